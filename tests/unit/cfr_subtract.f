@@ -1,0 +1,3 @@
+rtl/cfr_pkg.sv
+rtl/cfr_subtract.sv
+tests/unit/cfr_subtract_tb.sv
