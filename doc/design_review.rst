@@ -1,0 +1,193 @@
+=========================
+Brodick-CFR design review
+=========================
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Every fault below was
+shown with a failing case, and the specification now carries the fix. Rows 1 to
+12 come from the first review of the plan, and rows 13 to 18 from a second
+review of the fixed plan. Later changes to the architecture are reviewed the
+same way and added here.
+
+The covering tests are the runs of the top-level testbench (test=NAME), the unit
+benches in tests/unit, the assertions in the iteration control, the four-state
+simulation with tck idle, the floorplan script's utilization figure and the
+sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Window n is the last to select bank A, and its iteration 2 reads A from
+       S + 1082 to S + 1337. The plan freed the bank three slots after selection,
+       at S + 768 to S + 1024, so software could rewrite A while it was still
+       read. The window got mixed weights, and the AXI writes met engine reads
+       on the single port.
+     - serious
+     - A bank is in use until the weighting has read the last bin of the last
+       pass tagged with it. An access to a bank in use gets SLVERR and changes
+       nothing.
+     - test=banks, cfr_axi_regs, cfr_sram_mask
+   * - 2
+     - A signal-memory read was issued at one edge, with a stall from the next.
+       The gated capture register missed the data while the macro output changed or
+       went unknown. Up to four samples were corrupted at each backpressure
+       event, and the FFT delay lines failed the same way.
+     - serious
+     - Read data is captured by registers that the stall does not gate, and
+       stalls last whole four-cycle frames. Row 13 completes this fix.
+     - test=backpressure, cfr_sram_delay, cfr_control
+   * - 3
+     - With L = 620 and a bubble in slot 2n+2, the subtractor and the result
+       writer still used the signal memory, but the input writer could take any
+       free cycle. Two accesses met on one single-port macro about once in
+       thirteen hops.
+     - serious
+     - A fixed four-cycle frame that never stops gives each stream its own access
+       to each macro. The input writer and the output reader share the fourth in
+       alternate frames, and no stream takes another's.
+     - test=composite, assertion of no two requests to one macro in a cycle
+   * - 4
+     - A sink taking one sample per 4.32 cycles filled an 8-entry output FIFO
+       within a window, and the stall then froze the engine. A hop took about
+       903 cycles, which is 151 MS/s, below the composite rate.
+     - serious
+     - The output stays in the signal memory (regions C0 to C2) and is read by
+       its own stream. The engine stalls only when the output is more than 215
+       cycles behind.
+     - test=composite, test=workload (bench_cycles_per_block)
+   * - 5
+     - A hop that just missed an even slot waited 511 cycles, and its region was
+       released as a whole 1258 cycles after that, while hop k+4 started
+       arriving after 1107 cycles. With 8 FIFO entries in_ready was low for
+       about 117 cycles in about one hop in four at the composite rate.
+     - serious
+     - Hop regions are released word by word behind the subtractor read, and the
+       input FIFO has 16 entries.
+     - test=composite (longest in_ready low stretch at most 16 cycles),
+       cfr_control
+   * - 6
+     - Input stopped after hop N. Samples 64 to 127 of hop N belong to window
+       N+1, which waits for hop N+1, so the tail of the burst stayed inside.
+     - serious
+     - A flush completes the open hop with zeros and adds one more hop of zeros.
+       The output starts with 64 leading samples, as specified.
+     - test=flush
+   * - 7
+     - With tck idle and trst_n low, synchronous TAP flops never reset. From the
+       all-ones start of a gate simulation the START bit read 1, crossed into the
+       core, halted the engine and overwrote the SRAMs, and in_ready and
+       out_valid were unknown.
+     - serious
+     - TAP flops, off the chains, are reset asynchronously by trst_n (see row 17).
+       The core starts a test only on a rising edge of START seen after its own
+       reset.
+     - four-state simulation with tck idle, cfr_tap, sign-off gate-level runs
+       from all ones
+   * - 8
+     - With rst_core_n low and rst_axi_n high, a mask write completed with OKAY
+       and was dropped, and a read accepted just before the core reset could wait for
+       RVALID forever.
+     - serious
+     - The slave holds its ready signals low for core addresses while the
+       datapath is in reset. The outcomes of a transfer already accepted and of
+       one in the first cycle after each reset are specified (see row 16).
+     - test=resets, test=axi, cfr_axi_regs
+   * - 9
+     - cap_out seemed to have 941 - 470 - 30 = 441 ps, which a gated tree of about
+       410 ps plus clock-to-output would miss by 89 ps.
+     - none
+     - Not a fault. Port budgets count from the mean clock arrival at the
+       registers, so the insertion delay is outside the budget. Clocking port
+       registers early would break the sign-off rule that they lie within 30 ps
+       of the mean. Port registers are kept off deep clock-gate branches and
+       near their pins.
+     - sign-off timing
+   * - 10
+     - The noise-path budget 2 x 255 + 24 + 35 + 6 + 35 + 10 adds up to 620
+       cycles, not the 600 stated.
+     - minor
+     - L = 620 is planned, within 640, and leaves 148 cycles from the iteration 1
+       write to the iteration 2 read.
+     - assertions of a noise path of at most 640 cycles and of the iteration 2
+       read after the iteration 1 write
+   * - 11
+     - March C- leaves a solid background in both mask banks, and the engine then
+       ran with all-zero or all-one weights.
+     - minor
+     - After MBIST the engine stays halted with RUN clear until software has
+       rewritten a bank and set RUN.
+     - test=mbist
+   * - 12
+     - The kit's LEF sizes give 3,341 um2 of macros, not 3,240, so a core of
+       168 x 120 um is at 53.3%.
+     - minor
+     - The outline is derived from the LEF sizes, 168.4 x 120.3 um at the planned
+       cell area, and is provisional until synthesis gives the measured area.
+     - the floorplan script's utilization figure
+   * - 13
+     - A delay line is read every engine cycle. With a single ungated holding
+       register after the macro, two words are in flight when a stall starts,
+       one in the holding register and one on the macro output. The holding
+       register takes the second at the first stalled edge, and the engine never
+       sees the first. Each stall lost one word on every delay line and on the
+       masks.
+     - serious
+     - The delay and mask wrappers have a save register that takes the macro
+       output at the first stalled edge after an engine read, and their read
+       register loads it at the first enabled edge after the stall. On the
+       signal memory each stream has its own holding register, loaded only after
+       that stream's own access.
+     - cfr_sram_delay, cfr_sram_mask, cfr_control, test=backpressure
+   * - 14
+     - Two bits of one word are shorted. March C- with solid backgrounds always
+       writes them the same value, so the short never shows and the memory
+       passes.
+     - serious
+     - March C- also runs with backgrounds alternating every 1, 2, 4, 8, 16 and
+       32 bits, which drive any two bits of a word apart.
+     - cfr_mbist with a memory model whose two bits of one word are shorted (a
+       pass there is a failure), test=mbist
+   * - 15
+     - RUN = 1 and BANK_SEL selects bank A, and the input pauses. Once the last
+       tagged window has read its bins, A read as free. Software began rewriting
+       it, the input resumed, and the next window started on a half-written
+       mask while software writes met engine reads.
+     - serious
+     - A bank is in use while RUN is set and BANK_SEL selects it, while a tagged
+       window still has bins to read, or while MBIST runs.
+     - test=banks (access to the selected bank during an input pause expects
+       SLVERR), cfr_axi_regs
+   * - 16
+     - A mask read accepted just before a core reset never got RVALID, because
+       the core side that would answer it was in reset. The outcome of an AXI
+       reset alone on RUN and on the datapath was also left open.
+     - serious
+     - An accepted core access cut off by a core reset ends with SLVERR (read
+       data 0). An AXI reset clears CTRL and CLIP_LEVEL, so RUN = 0, and resets
+       the datapath. Each reset alone is specified at the ports.
+     - test=resets, test=axi, cfr_axi_regs
+   * - 17
+     - A reset synchronizer on tck held the TAP in reset for two tck edges after
+       trst_n rose. A test program that started its TMS sequence at once was two
+       edges out of step and loaded the wrong instruction.
+     - serious
+     - TAP flops are reset directly by trst_n, at assertion and at release, and
+       TMS is held high while trst_n rises, so an edge near the release leaves
+       the TAP in Test-Logic-Reset.
+     - cfr_tap (a sequence from the first tck edge after release), four-state
+       simulation with tck idle, test=mbist
+   * - 18
+     - The limits give budgets only for the in_* inputs and the out_* outputs.
+       in_ready, an output, and out_ready, an input, were untimed at the
+       boundary.
+     - minor
+     - The constraints give in_ready an output delay of 376 ps and out_ready an
+       input delay of 424 ps, the budgets of their interfaces.
+     - sign-off timing

@@ -1,0 +1,566 @@
+===================================
+Brodick-CFR interface specification
+===================================
+
+Brodick-CFR takes a stream of complex samples on its west edge and returns the
+same stream, cleaned and delayed by 64 samples, on its east edge. Software sets
+the clip levels, the mask banks and the run state over AXI4-Lite, and the test
+program reaches the memory test through an IEEE 1149.1 TAP. The 192-bit capture
+bus of the DPD adaptation block passes through from north to south. This
+document gives everything seen at the ports and in the registers, and the
+testbench is written from it.
+
+
+Ports
+=====
+
+Every output on clk_core or clk_axi comes straight from a flop, and no output
+depends combinationally on an input. Port budgets are the time outside the block
+for the clock period, counted from the mean clock arrival at the block's
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 7 10 9 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning and budget outside
+   * - clk_core
+     - in
+     - 1
+     -
+     - south
+     - core clock, 1.0625 GHz
+   * - clk_axi
+     - in
+     - 1
+     -
+     - south
+     - AXI clock, 531.25 MHz, divided from clk_core, rising edges on every other clk_core rising edge
+   * - tck
+     - in
+     - 1
+     -
+     - south
+     - TAP clock, 50 MHz, asynchronous
+   * - rst_core_n
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - rst_axi_n
+     - in
+     - 1
+     - async
+     - south
+     - AXI reset, active low
+   * - trst_n
+     - in
+     - 1
+     - async
+     - south
+     - TAP reset, active low
+   * - in_data
+     - in
+     - 32
+     - clk_core
+     - west
+     - Q in 31:16, I in 15:0, two's complement, 376 ps
+   * - in_valid
+     - in
+     - 1
+     - clk_core
+     - west
+     - 376 ps
+   * - in_ready
+     - out
+     - 1
+     - clk_core
+     - west
+     - registered, 376 ps
+   * - out_data
+     - out
+     - 32
+     - clk_core
+     - east
+     - Q in 31:16, I in 15:0, registered, 424 ps
+   * - out_valid
+     - out
+     - 1
+     - clk_core
+     - east
+     - registered, 424 ps
+   * - out_ready
+     - in
+     - 1
+     - clk_core
+     - east
+     - 424 ps
+   * - cap_in
+     - in
+     - 192
+     - clk_core
+     - north
+     - capture bus from the north, 470 ps
+   * - cap_out
+     - out
+     - 192
+     - clk_core
+     - south
+     - capture bus to the south, two stages later, 470 ps
+   * - axi_awaddr
+     - in
+     - 12
+     - clk_axi
+     - south
+     - write address, 847 ps
+   * - axi_awvalid, axi_awready
+     - in, out
+     - 1
+     - clk_axi
+     - south
+     - 847 ps
+   * - axi_wdata
+     - in
+     - 32
+     - clk_axi
+     - south
+     - 847 ps
+   * - axi_wstrb
+     - in
+     - 4
+     - clk_axi
+     - south
+     - 847 ps
+   * - axi_wvalid, axi_wready
+     - in, out
+     - 1
+     - clk_axi
+     - south
+     - 847 ps
+   * - axi_bresp
+     - out
+     - 2
+     - clk_axi
+     - south
+     - OKAY or SLVERR, 847 ps
+   * - axi_bvalid, axi_bready
+     - out, in
+     - 1
+     - clk_axi
+     - south
+     - 847 ps
+   * - axi_araddr
+     - in
+     - 12
+     - clk_axi
+     - south
+     - read address, 847 ps
+   * - axi_arvalid, axi_arready
+     - in, out
+     - 1
+     - clk_axi
+     - south
+     - 847 ps
+   * - axi_rdata
+     - out
+     - 32
+     - clk_axi
+     - south
+     - 847 ps
+   * - axi_rresp
+     - out
+     - 2
+     - clk_axi
+     - south
+     - OKAY or SLVERR, 847 ps
+   * - axi_rvalid, axi_rready
+     - out, in
+     - 1
+     - clk_axi
+     - south
+     - 847 ps
+   * - tms, tdi
+     - in
+     - 1
+     - tck
+     - south
+     - 40% of the tck period
+   * - tdo
+     - out
+     - 1
+     - tck
+     - south
+     - changes on the falling edge of tck, 40% of the period
+   * - scan_en
+     - in
+     - 1
+     -
+     - south
+     - scan shift enable, test enable of every clock gate
+   * - scan_mode
+     - in
+     - 1
+     -
+     - south
+     - 1 in shift and capture
+   * - scan_in
+     - in
+     - 16
+     -
+     - south
+     - chain inputs, 40% of the shift period
+   * - scan_out
+     - out
+     - 16
+     -
+     - south
+     - chain outputs, 40% of the shift period
+
+in_ready and out_ready have no budget of their own in the limits, which give one
+only for the in_* inputs and the out_* outputs. Each takes the budget of its
+interface, so in_ready gets an output delay of 376 ps and out_ready an input delay
+of 424 ps.
+
+In functional use scan_mode and scan_en are 0, and scan_in is ignored.
+
+
+Clocks and resets at the boundary
+=================================
+
+clk_core and clk_axi are one clock system. clk_axi has exactly twice the period
+of clk_core, and each clk_axi rising edge coincides with a clk_core rising edge
+at the ports. tck is asynchronous to both.
+
+The three resets are asserted asynchronously at any time, and each is released
+inside the block in its own domain. rst_core_n and rst_axi_n are synchronous
+resets behind a two-flop synchronizer, so their clocks must run while they are
+low, and each must stay low for at least four cycles of its own clock.
+
+.. list-table:: Reset timing
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Takes effect
+     - Released
+   * - rst_core_n
+     - the datapath is in reset from the third or fourth clk_core edge after the fall
+     - the datapath leaves reset on the third or fourth clk_core edge after the rise
+   * - rst_axi_n
+     - the AXI slave is in reset from the second or third clk_axi edge after the fall, the
+       datapath one clk_core edge later
+     - the AXI slave leaves reset on the second or third clk_axi edge after the
+       rise, the datapath at most one clk_core edge later
+   * - trst_n
+     - at once, without tck
+     - at once, without tck, with TMS held high while trst_n rises
+
+Tests should not rely on an exact count. They wait on the handshakes
+(in_ready, the AXI ready signals) or on STATUS.CORE_READY.
+
+
+Sample stream
+=============
+
+Protocol
+--------
+
+Both streams use valid and ready in the usual way. A sample moves in a cycle in
+which valid and ready are both high at the rising edge of clk_core. out_data and
+out_valid hold while out_ready is low. in_ready is low while the datapath is in
+reset, while RUN is 0, while a flush writes its padding, and whenever the input
+FIFO is full.
+
+Windows and output
+------------------
+
+Input samples form hops of 128, counted from 0 after the datapath reset. Window
+n is hop n-1 followed by hop n, in positions 0 to 255, and hop -1 reads as zero.
+Each window gets two iterations of clip, forward FFT, weighting, inverse FFT and
+subtraction, and its output is positions 64 to 191 after iteration 2, in order.
+Output sample j is therefore input sample j - 64 after cleaning, and the first 64
+output samples are the cleaned zeros of hop -1. They are zero unless clipping
+noise from hop 0 spreads into them. The numerics are defined bit-exactly by the
+reference model in ``model/cfr_model.py``, and the testbench compares the output
+with it.
+
+Window n depends only on hops n-1 and n, on its two clip levels and on its mask
+bank. CLIP_LEVEL (both levels) and BANK_SEL are sampled when iteration 1 of a
+window starts, and apply to both iterations of that window.
+
+RUN
+---
+
+With RUN = 1, each 512-cycle engine period starts the next window if its hop is
+complete in memory. With RUN = 0, no new window starts, windows already started
+finish both iterations and their output drains, and samples already accepted
+stay in memory. Setting RUN again continues the stream seamlessly, as if it had
+never stopped.
+
+Flush
+-----
+
+A hop's second half leaves only with the next window, so the last 64 to 191
+samples of a burst stay inside until more input comes. Writing CTRL with FLUSH
+set completes the open hop with zeros and then adds one whole hop of zeros. If
+the open hop is empty, only the whole hop is added. in_ready is low while the
+padding is written, and CTRL.FLUSH and STATUS.FLUSH_BUSY read 1 until the last
+padding sample is in memory. The stream then goes on as if those zeros had been
+input, so after a flush with RUN = 1 every sample accepted before it leaves.
+Every sample accepted before in_ready falls for the flush is ahead of the
+padding. A FLUSH write while the datapath is in reset (either reset, or an MBIST
+test) has no effect. Software writes FLUSH again only after CTRL.FLUSH reads 0.
+
+For example, after a reset 300 samples are accepted and then FLUSH is written.
+Hop 2 holds 44 samples, so 84 zeros complete it and 128 more form hop 3. Windows
+0 to 3 run and give 512 output samples. These are the 64 leading samples, the
+300 input samples and 148 cleaned padding samples, and the last 64 padding
+samples stay inside.
+
+Throughput
+----------
+
+At full rate (in_valid and out_ready always high) the block gives 128 output
+samples every 512 cycles once running. The workload run measures this as
+bench_cycles_per_block, which must not exceed 512.
+
+At the composite rate the source offers and the sink takes one sample per 4.323
+cycles on average (245.76 MS/s). Each keeps a credit of one sample per 4.323
+cycles and spends it when the other side is ready, so a cycle missed is made up
+later. Then no sample is lost, and in_ready is never low for more than 16 cycles
+in a row. The engine may skip about one even slot in thirteen, and may stall for a
+few frames when the output runs late, and neither is seen at the ports apart
+from the handshakes.
+
+The first output sample of window 0 leaves about 1,460 cycles after the window
+starts, and the window starts at the first 512-cycle boundary after hop 0 is in
+memory. This latency is an estimate and is not checked.
+
+Capture bus
+-----------
+
+cap_out is cap_in delayed by exactly two clk_core cycles, in every mode. The
+stages have no reset, and no reset, stall or MBIST test affects them.
+
+
+Register summary
+================
+
+The registers sit in a 4 KB window of 12-bit byte addresses with 32-bit data.
+ID, CTRL (RUN, BANK_SEL and FLUSH), STATUS, CLIP_LEVEL (one level per
+iteration), the MBIST status mirror and the WINDOWS count lie from 0x000 to
+0x014, and the two mask banks of 256 words start at 0x800 and 0xC00. CTRL and
+CLIP_LEVEL live on clk_axi. STATUS, MBIST, WINDOWS and the masks are core
+addresses, which are served only while the datapath is out of reset. Unmapped
+addresses, writes to read-only registers, mask writes with partial strobes and
+mask accesses to a bank in use get SLVERR, and change nothing. One write and one
+read may be in flight at once.
+
+.. include:: registers.rst
+
+
+TAP and MBIST
+=============
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
+4'b0101. Data registers shift least significant bit first. tdo is defined in
+Shift-IR and Shift-DR only, where it changes on the falling edge of tck.
+
+.. list-table:: Instructions
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Instruction
+     - Code
+     - Data register
+   * - IDCODE
+     - 4'b0001
+     - 32 bits, captures 0x1CF0_1001, selected after a TAP reset
+   * - MBIST_CTRL
+     - 4'b1000
+     - 1 bit, START, written by Update-DR
+   * - MBIST_STATUS
+     - 4'b1001
+     - 16 bits, captures the MBIST status, Update-DR has no effect
+   * - BYPASS
+     - 4'b1111 and every other code
+     - 1 bit, captures 0
+
+A test starts when START changes from 0 to 1 and the core has seen START = 0
+since its own reset. The core synchronizes START and acts on its rising edge, so
+a START that is already 1 when the core leaves reset starts nothing until it has
+been written 0 and then 1. Between the two writes at least four clk_core cycles
+must pass, which any two Update-DR states at 50 MHz give.
+
+A test halts the engine. CTRL.RUN is cleared and held at 0 while the test runs,
+the datapath is held in reset (data in flight is dropped, in_ready and out_valid
+are low), and both mask banks count as in use. The test runs March C- on all ten
+SRAMs one after another, at speed, with the solid background and with
+backgrounds alternating every 1, 2, 4, 8, 16 and 32 bits. It takes about 103,000
+clk_core cycles (an estimate). When it ends the engine stays halted with RUN = 0
+until software sets RUN, and software rewrites the masks first, because the test
+leaves patterns in them.
+
+.. list-table:: MBIST status (TAP register and AXI mirror at 0x010)
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - RUNNING
+     - a test is running
+   * - 1
+     - DONE
+     - the last test has ended
+   * - 2
+     - FAIL
+     - the last test found a fault
+   * - 7:4
+     - MEMORY
+     - index of the first failing memory
+   * - 15:8
+     - ADDRESS
+     - word address of the first failure
+   * - 3
+     -
+     - reads 0
+
+The test passes when DONE is 1 and FAIL is 0. The status holds until the next
+test starts or the core is reset, which clears it. The memory index is 0 for
+u_sig0, 1 for u_sig1, 2 for u_mask0, 3 for u_mask1, 4 to 6 for the forward
+delay lines of 128, 64 and 32, and 7 to 9 for the inverse ones.
+
+
+Resets of one domain
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 30 30
+
+   * - Reset
+     - Clears and keeps
+     - Transfer already accepted
+     - Access in the first cycle after it ends
+   * - rst_core_n
+     - Clears the datapath, FIFOs, counters, the MBIST controller and its
+       status. Keeps CTRL, CLIP_LEVEL, the masks and the TAP, so with RUN = 1
+       the stream restarts by itself at hop 0.
+     - Accepted samples are dropped, and out_valid falls without a handshake. An
+       AXI access to a core address ends with SLVERR (read data 0). An access
+       to ID, CTRL or CLIP_LEVEL completes normally.
+     - An AXI access to any address is accepted within five clk_axi cycles of
+       rst_core_n rising and is served normally. in_ready rises once the
+       datapath is out of reset with RUN = 1, and the first sample accepted is
+       sample 0 of hop 0.
+   * - rst_axi_n
+     - Clears CTRL and CLIP_LEVEL (RUN = 0), the AXI slave, and the datapath,
+       whose data in flight is discarded. Keeps the masks, the MBIST controller
+       and its status, and the TAP.
+     - An AXI transfer in flight is dropped without a response, since the bus
+       itself is in reset. Stream transfers behave as for a core reset.
+     - An AXI access is accepted within five clk_axi cycles of rst_axi_n rising
+       and served normally, and the registers read their reset values. in_ready
+       stays low until software sets RUN.
+   * - trst_n
+     - Puts the TAP in Test-Logic-Reset, loads IDCODE into the IR and clears
+       START. A running test goes on, with its status readable.
+     - A TAP scan in progress is abandoned and its Update has no effect.
+     - The first tck edge is acted on. With TMS high the TAP stays in
+       Test-Logic-Reset, and with TMS low it enters Run-Test/Idle.
+
+In scan mode the TAP is held in reset as if trst_n were low.
+
+
+Requests that meet
+==================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource, or says that the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - Mask access to a bank in use (RUN = 1 and BANK_SEL selects it, a tagged
+       window still has bins to read, or MBIST runs)
+     - SLVERR, read data 0, bank unchanged. The same holds while the input
+       pauses, because the selected bank stays in use while RUN is set.
+   * - Mask access to a free bank
+     - Served normally. A bank that STATUS shows free stays free until software
+       selects it with RUN set or an MBIST test starts.
+   * - Mask access in the cycle its bank stops being in use
+     - The order is free, and the access gets SLVERR or is served. Either is
+       safe, because the engine has read its last bin.
+   * - Engine read and software access to one bank in one cycle
+     - Cannot happen under the bank rule. The mask wrapper would give the engine
+       priority, and an assertion flags it.
+   * - Write and read accepted in the same cycle, to one register or mask word
+     - The write takes effect first, and the read returns the new value.
+   * - Write to CTRL and mask read accepted in the same cycle
+     - The write takes effect first, so a read of the bank that the write selects
+       with RUN set gets SLVERR.
+   * - A second write (or read) while one is in flight
+     - AWREADY and WREADY (or ARREADY) stay low until the response of the first
+       has been taken.
+   * - Write to CLIP_LEVEL or BANK_SEL in the cycle a window starts
+     - The window takes the value held before that edge, and the new value
+       applies from the next window. Software cannot see the slot edges, so it
+       changes settings with RUN = 0, or uses the other bank and BANK_SEL.
+   * - CLIP_LEVEL or BANK_SEL changed while a window is in flight
+     - The window keeps the values it sampled, for both iterations.
+   * - RUN cleared while a window is in flight
+     - The window finishes both iterations and its output drains. No new window
+       starts, in_ready falls, and the selected bank becomes free after the last
+       tagged bin is read. Setting RUN again continues the stream seamlessly.
+   * - FLUSH written during traffic
+     - Samples accepted before in_ready falls for the flush precede the padding,
+       and samples accepted after it rises again follow it. Nothing is lost.
+   * - FLUSH written with RUN = 0
+     - The padding is written as hop space frees up, and FLUSH_BUSY stays 1 until
+       it is in. The padded windows start when RUN is set.
+   * - FLUSH written while the datapath is in reset or MBIST runs
+     - No effect, OKAY response.
+   * - out_ready low for a long stretch during traffic
+     - The engine stalls in whole frames once the output buffer is full, input is
+       accepted until the hop space is full, and then in_ready falls. No sample is
+       lost or reordered.
+   * - MBIST started during traffic
+     - The engine halts at once. Data in flight is dropped, out_valid and in_ready
+       fall, RUN is cleared, and both banks are in use. ID, CTRL, CLIP_LEVEL,
+       STATUS, MBIST and WINDOWS are served.
+   * - Mask access accepted as an MBIST test starts
+     - The order is free. The access is served before the test (and then
+       overwritten by it), or gets SLVERR.
+   * - RUN written 1 while MBIST runs
+     - OKAY. BANK_SEL takes the written value, and RUN stays 0.
+   * - START rising while the core is in reset
+     - Ignored. START must be written 0 and then 1 after the reset.
+   * - Any access during an AXI reset
+     - Not accepted. Every AXI ready and valid output is low, and the stream is
+       held as in a core reset.
+   * - AXI access to a core address during a core reset or an AXI-induced
+       datapath reset
+     - Not accepted until the datapath is out of reset, then served normally.
+       ID, CTRL and CLIP_LEVEL are served during a core reset.
+   * - Stream during any datapath reset
+     - in_ready and out_valid are low.
+   * - Access cut off by a reset
+     - As in the table of resets above. A core access ends with SLVERR on a core
+       reset, an AXI transfer is dropped on an AXI reset, stream data is dropped
+       on either, and a TAP scan is abandoned on a TAP reset.
+   * - Access in the first cycle after a reset ends
+     - Accepted and served normally, as in the table of resets above.
+   * - TAP reset while MBIST runs
+     - The test goes on. Its status stays readable through the AXI mirror, and
+       through the TAP once MBIST_STATUS is loaded again.

@@ -1,0 +1,747 @@
+=========================
+Brodick-CFR specification
+=========================
+
+Brodick-CFR lowers the crest factor of one transmit path of the radio SoC. It
+takes complex samples from the carrier combiner, cuts them into 256-sample
+windows that overlap by half, and cleans each window twice with the same engine.
+In each pass the clipper takes the part of the signal above a programmed
+magnitude as clipping noise, the forward FFT moves that noise into bins, every
+bin is weighted by a programmed mask, the inverse FFT brings the shaped noise
+back, and the subtractor takes it off the delayed signal. The weights spend each
+carrier's EVM budget and zero the out-of-band bins. The central 128 samples of
+each twice-cleaned window go on to the DPD block.
+
+The block is one flat level, ``brodick_cfr``, in ASAP7 at 1.0625 GHz (941.176 ps),
+with about 52,000 cells and ten SRAM macros. The ports and registers are specified
+in the interface specification, and the SoC's side in the integration notes.
+
+
+Design
+======
+
+The engine streams one sample a cycle. Both iterations of a window run through
+one clipper, one forward FFT, one weighting stage, one inverse FFT and one
+subtractor, and the iteration control interleaves windows so that the engine is
+never idle while input is waiting. A signal memory of two single-port macros
+holds the input hops, the results of the first iteration and the output until the
+DPD takes it.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 20 48 14
+
+   * - Unit
+     - Module
+     - Function
+     - Cells (estimate)
+   * - input
+     - ``cfr_input``
+     - in_* handshake, 16-entry FIFO, two samples a word, hop writes, flush padding
+     - 1,500
+   * - iteration control
+     - ``cfr_iteration``
+     - slot schedule, bubbles, stall, signal-memory frame and addresses, window tags
+     - 2,500
+   * - clipper
+     - ``cfr_clipper``
+     - power, reciprocal square root, scale, noise is x minus clip(x)
+     - 7,000
+   * - forward FFT
+     - ``cfr_fft_dif``
+     - radix-2^4 single-path delay feedback, natural in, bit-reversed out
+     - 13,000
+   * - bin weighting
+     - ``cfr_bin_weight``
+     - real weight per bin and iteration from the window's mask bank
+     - 2,500
+   * - inverse FFT
+     - ``cfr_fft_dit``
+     - radix-2^4 single-path delay feedback, bit-reversed in, natural out
+     - 13,000
+   * - subtractor
+     - ``cfr_subtract``
+     - delayed signal minus shaped noise, saturated to 16 bits
+     - 1,200
+   * - output
+     - ``cfr_output``
+     - output read stream from the signal memory, small FIFO, out_* handshake
+     - 1,000
+   * - registers
+     - ``cfr_axi_regs``
+     - AXI4-Lite slave, control and status, mask window
+     - 2,500
+   * - TAP
+     - ``cfr_tap``
+     - IEEE 1149.1 controller, IDCODE, BYPASS, MBIST registers
+     - 600
+   * - MBIST
+     - ``cfr_mbist``
+     - one March C- controller, a collar per SRAM with local compare
+     - 3,500
+   * - capture bus
+     - ``cfr_capture_pipe``
+     - 192 bits of the DPD capture bus, two clk_core stages, scanned
+     - 450
+   * - wrappers
+     - ``cfr_sram_*``, ``cfr_clock_gate``, ``cfr_sync``
+     - SRAMs with their MBIST muxes, clock gates, synchronizers
+     - 1,000
+
+The units add up to about 49,750 cells before scan, clock tree and repair,
+against the 52,000 of the specification. The FFT component width ``FFT_WIDTH``
+moves the total the most. It is 20 as planned and may be set from 18 to 22 after
+the first synthesis, to come nearest 52,000 cells. Throughput does not depend
+on it.
+
+
+Engine data flow and the noise path
+===================================
+
+A pass is 256 consecutive engine cycles that carry positions 0 to 255 of one
+window at one iteration, or nothing (a bubble). Passes follow each other without
+a gap, so every FFT stage sees a continuous stream and gets a ``start`` pulse
+exactly every 256 cycles. With t0 the engine cycle at which position 0 of a pass
+is at the clipper input, the units line up as follows.
+
+.. list-table:: Latency of each point, position or index 0
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Point
+     - Engine cycle
+   * - clipper input (sample and clip level)
+     - t0
+   * - clipper output, forward FFT input
+     - t0 + 24
+   * - forward FFT output (bit-reversed), weighting input
+     - t0 + 314
+   * - weighting output, inverse FFT input (bit-reversed)
+     - t0 + 320
+   * - inverse FFT output (natural order), subtractor noise input
+     - t0 + 610
+   * - subtractor output
+     - t0 + 612
+
+Each FFT needs its whole block before its first output, so 255 of its 290 cycles
+are the block itself and 35 are pipeline. The noise path L runs from the clipper
+input of a position to the write of its result into the signal memory. Results
+are written two samples to a word, in the result writer's own cycle of the
+memory frame, and we budget 8 cycles for that alignment.
+
+.. list-table:: Noise path budget
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Stage
+     - Cycles
+     - Pipeline
+   * - clipper
+     - 24
+     - 24
+   * - forward FFT
+     - 290
+     - 35
+   * - bin weighting
+     - 6
+     - 6
+   * - inverse FFT
+     - 290
+     - 35
+   * - subtractor
+     - 2
+     - 2
+   * - memory alignment
+     - 8
+     - 8
+   * - **L**
+     - **620**
+     - **110**
+
+A window's second iteration starts 768 cycles after its first (see the slot
+schedule below), and the specification allows L up to 640. L = 620 leaves 20
+cycles of that, and a result is in memory 148 cycles before the second iteration
+reaches its position. The clipper stream reads a few cycles ahead of t0, which
+comes out of the 148. Because a pass is exactly 64 four-cycle frames and stalls
+last whole frames, each stream keeps a fixed phase in the frame, so the
+alignment is a constant and not a range.
+
+.. include:: fft_numerics.rst
+
+.. include:: datapath_numerics.rst
+
+
+Windows, hops and the slot schedule
+===================================
+
+A hop is 128 new input samples. Window n is hop n-1 followed by hop n, in
+positions 0 to 255. One pass of one window takes a slot of 256 cycles, and every
+window needs two passes, so a hop costs two slots. Even and odd slots
+alternate. Even slot 2n carries iteration 1 of window n, and odd slot 2n+3
+carries iteration 2 of the same window.
+
+.. list-table:: Slot schedule (S is the start of slot 2n)
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Slot
+     - Starts at
+     - Pass
+   * - 2n
+     - S
+     - window n, iteration 1
+   * - 2n+1
+     - S + 256
+     - window n-1, iteration 2
+   * - 2n+2
+     - S + 512
+     - window n+1, iteration 1
+   * - 2n+3
+     - S + 768
+     - window n, iteration 2
+
+The engine therefore takes 128 new samples every 512 cycles, which is
+1.0625 GHz / 4 = 265.6 MS/s. That is 8.1% above the composite rate of
+245.76 MS/s. At the composite rate a sample arrives every 4.323 cycles and a hop
+every 553.4 cycles.
+
+An even slot starts iteration 1 only if RUN is set and its whole hop is already
+in the signal memory. Otherwise the slot is a bubble, and the odd slots go on, so
+windows already in flight still finish. At the composite rate the share of
+bubbles is 1 - 512 / 553.4 = 7.5%, about one even slot in 13.4. The phase between
+a hop's arrival and the next even slot moves by 41.4 cycles a hop, so it sweeps
+the whole 0 to 511 cycles, and each bubble resets it by 512.
+
+The life of window n, counted from S, is the main timing rule of the design.
+
+.. list-table:: Window n, from the start S of its first pass
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Cycle
+     - Event
+   * - S
+     - iteration 1 starts, hop n is complete, CLIP_LEVEL and BANK_SEL are sampled
+   * - S + 314 to S + 569
+     - weighting reads the window's mask bank for iteration 1
+   * - S + 620 to S + 875
+     - iteration 1 results are written (E for positions 0 to 63 and 192 to 255, C for 64 to 191)
+   * - S + 768
+     - iteration 2 starts, reading the iteration 1 results
+   * - S + 1082 to S + 1337
+     - weighting reads the mask bank for iteration 2, last use of the bank
+   * - S + 1452 to S + 1579
+     - iteration 2 results of positions 64 to 191 are written over C in place
+   * - from S + 1452
+     - the output stream reads the window's 128 output samples from C
+   * - S + 2005
+     - last output read when the DPD takes samples at the composite rate
+
+The output of window n is its positions 64 to 191 after iteration 2, so
+consecutive windows tile the stream. After the datapath reset hop -1 reads as
+zero. The output is therefore the cleaned input delayed by 64 samples, and its
+first 64 samples are the cleaned zeros of hop -1.
+
+
+Signal memory
+=============
+
+The signal memory is ``u_sig0`` and ``u_sig1``, two 256 x 64 single-port macros,
+with two samples in each word. Word
+address bit 0 selects the macro, so every sequential stream alternates between
+the two. The 512 words form eight regions of 64 words, each holding 128 samples.
+
+.. list-table:: Regions (L = 620)
+   :header-rows: 1
+   :widths: 14 34 22 30
+
+   * - Regions
+     - Holds
+     - Written
+     - Last read
+   * - H0 to H3
+     - hop m in H(m mod 4), original samples
+     - by the input writer
+     - S + 1259, by window m+1's iteration 1 subtractor
+   * - C0 to C2
+     - window m positions 64 to 191 in C(m mod 3), iteration 1 result, then iteration 2 result in place
+     - from S + 684
+     - by the output stream, S + 2005 at the composite rate
+   * - E
+     - window m positions 0 to 63 and 192 to 255, iteration 1 result
+     - from S + 620
+     - S + 1023, by iteration 2's clipper
+
+Window m+1 writes E again from S + 1132, 109 cycles after window m has read it
+for the last time. A hop region is released word by word as window m+1's
+subtractor reads it, and the input writer fills hop m+4 behind that read. The
+subtractor reads a sample a cycle and the writer writes at most one every two
+cycles, so once the writer is behind the release it never catches up with it.
+
+The macros run a fixed frame of four cycles, which never stops, not even during a
+stall. In each frame every stream gets exactly one access to each macro.
+
+.. list-table:: Accesses in one frame, per macro
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Stream
+     - Rate
+   * - clipper read
+     - one word a frame from each macro, one sample a cycle
+   * - subtractor read
+     - one word a frame from each macro, one sample a cycle
+   * - result write
+     - one word a frame to each macro, one sample a cycle
+   * - input write or output read
+     - the fourth access, given to the input writer and the output reader in
+       alternate frames, one sample every two cycles for each
+
+Every cycle of both macros is booked. A stream whose pass is a bubble leaves its
+access unused, and no stream ever takes another's. The cycle that each stream
+owns inside the frame, and its addresses, are given in the control section
+below. An assertion in the iteration control checks that no two requests reach
+one macro in one cycle.
+
+At the composite rate the 16-entry input FIFO covers 16 x 4.323 = 69 cycles of
+input. The worst wait of the input writer comes when a hop has just missed an
+even slot: hop m+4 then starts about 24 cycles before window m+1's subtractor
+begins to release hop m, plus up to 8 cycles for the writer's frame slot. That is
+about 8 samples, well inside the FIFO, so in_ready does not fall at the
+composite rate for this reason.
+
+
+Mask banks
+==========
+
+The masks are ``u_mask0`` and ``u_mask1``, two 256 x 32 single-port macros used
+ping-pong. Word k holds bin k, with the iteration 1 weight in bits 15:0 and the
+iteration 2 weight in bits 31:16. Software addresses bins by natural number,
+and the engine reads them in bit-reversed order as the forward FFT delivers them.
+
+The bank is sampled with BANK_SEL when iteration 1 of a window starts and travels
+with the window to its iteration 2. The last bin of window n is read at
+S + 1337, so a bank stays in use up to 1337 cycles (1.26 us) after the last
+window that selected it started. A bank is in use while any of these holds:
+
+* RUN is set and BANK_SEL selects it,
+* a window tagged with it still has bins to read in the weighting stage,
+* MBIST runs.
+
+The first condition matters when the input pauses. Without it, the selected bank
+would read as free while no window is tagged, software could start rewriting it,
+and the next window would start on a half-written mask. An access to a bank in
+use gets SLVERR and leaves the bank unchanged. The engine and software
+therefore never reach one bank in one cycle, and the mask wrapper carries an
+assertion that they don't.
+
+For example, software that wants new weights writes them into the free bank,
+then flips BANK_SEL. Windows that started before the flip keep the old bank, and
+the old bank shows free in STATUS at most about 1340 cycles later, ready for the
+next update.
+
+
+Output buffer and stalls
+========================
+
+The engine produces a window's 128 output samples in 128 cycles, but the DPD may
+take them as slowly as the composite rate. The output therefore stays in its C
+region and is read out by the output stream at up to one sample every two
+cycles. Window m+3 overwrites C(m mod 3) from S + 2220, and at the composite
+rate window m's output is read by S + 2005, which leaves 215 cycles of slack for
+further DPD delay.
+
+Only when the output falls further behind does the engine stall. One registered
+enable, ``engine_enable``, stops the engine clock through the engine clock gate
+for whole frames. This freezes every engine register, every engine memory access
+and the slot counters, while the frame counter, the input and output streams and
+the holding registers keep running on clk_core. The input side never stalls the
+engine.
+
+A stall must not lose a read that is in flight. Every engine read port of the
+FFT delay lines and the masks ends in a read register R on clk_core that loads
+only at enabled edges, and a save register S beside it. S takes the macro
+output at the first stalled edge after an engine read, and R loads S instead of
+the macro output at the first enabled edge after the stall. The engine then sees
+every read's data exactly one engine cycle after the read, however the stalls
+fall. A delay line is read every cycle, so two words are in flight when a stall
+starts, one in the read register and one on the macro output. A single ungated
+holding register would keep only one of them and lose a word at every stall. On
+the signal memory each stream has its own holding register on clk_core, which
+loads only in the cycle after that stream's own access and holds the word until
+the engine takes it.
+
+The 215 cycles are counted from each window's own results. A sink that takes
+samples at exactly the composite rate also inherits the wait of each hop for its
+even slot, which sweeps 0 to 511 cycles. By our estimate the buffer can then be
+a few tens of cycles short at the worst phase, and the engine stalls for a few
+frames. Such a stall takes the place of bubble time and would have to last about
+430 cycles before it held back a hop region long enough to stop the input. This
+estimate is checked by the composite run.
+
+.. include:: control.rst
+
+
+Memories
+========
+
+.. list-table:: SRAM macros (sizes from the kit's LEF)
+   :header-rows: 1
+   :widths: 28 22 14 20 16
+
+   * - Instance
+     - Macro
+     - Words x bits
+     - Size (um)
+     - Area (um2)
+   * - ``u_sig0``, ``u_sig1``
+     - fakeram_256x64
+     - 256 x 64
+     - 16.72 x 42.0
+     - 2 x 702.2
+   * - ``u_mask0``, ``u_mask1``
+     - fakeram7_256x32
+     - 256 x 32
+     - 8.36 x 42.0
+     - 2 x 351.1
+   * - ``u_fwd_delay128``, ``u_inv_delay128``
+     - fakeregfile_128x64
+     - 128 x 64
+     - 8.36 x 33.6
+     - 2 x 280.9
+   * - ``u_fwd_delay64``, ``u_inv_delay64``
+     - fakeregfile_64x64
+     - 64 x 64
+     - 8.36 x 28.0
+     - 2 x 234.1
+   * - ``u_fwd_delay32``, ``u_inv_delay32``
+     - fakeregfile_32x46
+     - 32 x 46
+     - 6.08 x 16.8
+     - 2 x 102.1
+   * - total
+     -
+     -
+     -
+     - 3,341
+
+The two-clock register files are the FFT delay lines of 128, 64 and 32. Both of
+their clocks are clk_core. A delay line is written and read every engine cycle,
+with the read address one ahead of the write address, so it never reads and
+writes one address in the same cycle. The 32 x 46 macro holds 23 bits a
+component, which bounds the width at that stage to FFT_WIDTH + 1. Delays of 16
+and below are flops inside the FFTs.
+
+The kit's models make a macro's output unknown while it is not enabled, so read
+data is always registered in the cycle after the access (or saved as described
+above). The kit's register file models have the wrong ports, and the project
+writes its own models for the three register files. Every macro sits in a wrapper
+with its MBIST collar, and the functional and MBIST inputs meet in one mux right
+at the macro pins. SRAM contents are never cleared by a reset.
+
+
+Clocks and resets
+=================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Clock
+     - Period
+     - Use
+   * - clk_core
+     - 941.176 ps (1.0625 GHz)
+     - engine, memories, input and output streams, MBIST, capture bus, core side of the mask port
+   * - clk_axi
+     - 1882.353 ps (531.25 MHz)
+     - AXI slave, CTRL and CLIP_LEVEL
+   * - tck
+     - 20 ns (50 MHz)
+     - TAP only, asynchronous to both
+   * - clk_engine
+     - gated from clk_core
+     - every engine register and engine memory access
+
+clk_axi is divided from clk_core in the SoC's clock controller and enters on its
+own port, with its rising edges on every other clk_core rising edge. We time the
+two clocks together, so a path from clk_core to clk_axi gets one core period, and
+their trees are balanced to the same insertion delay. Signals cross between them
+without synchronizers. The engine clock gate is enabled by ``engine_enable`` or by
+the datapath reset, so the engine clock runs during a reset and the synchronous
+resets take effect.
+
+tck is asynchronous. The MBIST start command crosses into clk_core through a
+two-flop synchronizer, and the status crosses back the same way, with the data
+held stable and qualified by the synchronized flag.
+
+There is one reset for each clock. ASAP7 has no scan flop with an asynchronous
+reset, so every scanned flop resets synchronously, and clk_core and clk_axi must
+run while their resets are asserted. ``rst_core_n`` and ``rst_axi_n`` pass through
+a two-flop synchronizer in their own domain, which gives ``core_reset`` and
+``axi_reset``. The datapath reset ``engine_rst_n`` is a clk_core register that is
+low while either is asserted or while MBIST runs. The TAP must reset without tck
+(IEEE 1149.1), so its flops, which are off the chains, are reset directly by
+``trst_n``, at assertion and at release, with no synchronizer. A synchronizer on
+the release would keep the TAP in reset for two tck edges after trst_n rises,
+and a test program that starts its sequence at once would be two edges out of
+step. The SoC holds TMS high while trst_n rises, so a tck edge near the release
+leaves the TAP in Test-Logic-Reset whichever way it falls. In scan mode the TAP
+is held in reset too.
+
+.. list-table:: What each reset alone does
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - rst_core_n
+     - datapath, FIFOs, slot and window counters, MBIST controller, core status
+     - CTRL and CLIP_LEVEL (with RUN set, the stream restarts by itself at hop 0), masks, TAP
+   * - rst_axi_n
+     - CTRL and CLIP_LEVEL (RUN = 0), the AXI slave, and the datapath through engine_rst_n
+     - masks, MBIST controller and status, TAP
+   * - trst_n
+     - TAP state (Test-Logic-Reset), IR (IDCODE), the MBIST START bit
+     - a running MBIST test, which goes on with its status readable
+
+No port accepts a transfer while the logic behind it is in reset. in_ready and
+out_valid are low while the datapath is in reset. During an AXI reset every AXI
+ready and valid output is low. While the datapath is in reset the AXI slave holds
+its ready signals low for the core addresses (STATUS, MBIST, WINDOWS and the mask
+windows), and a core access that was already accepted when a core reset arrives
+ends with SLVERR, so the bus never hangs. An access in the first cycle after a
+reset ends is accepted as soon as the handshake allows and is served normally.
+The exact outcome at the ports for
+each reset, for a transfer already accepted and for an access in the first cycle
+after the reset ends, is given in the interface specification (section Resets of
+one domain).
+
+
+Modes
+=====
+
+.. list-table:: Timing modes
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - Mode
+     - scan_mode
+     - scan_en
+     - Clocks and state
+   * - func
+     - 0
+     - 0
+     - functional periods, MBIST logic idle
+   * - shift
+     - 1
+     - 1
+     - clk_core and clk_axi at 10 ns from the tester, tck at 20 ns, TAP held in reset
+   * - capture
+     - 1
+     - 0
+     - functional periods, launch on capture
+   * - mbist
+     - 0
+     - 0
+     - functional periods, the memories driven by their collars
+
+All four modes are closed at the slow corner for setup and at the slow and fast
+corners for hold, with the uncertainties of the specification (setup 30 ps on
+clk_core and 55 ps on clk_axi, hold 8 ps).
+
+
+Test
+====
+
+Every flop outside the TAP is scanned, the capture-bus stages included. The TAP
+holds the test state, so its own flops stay off the chains and are tested
+through the TAP. Sixteen chains are stitched in placement order after the first
+global placement, with lengths within 2% of each other. A DLLx1 lockup latch sits
+wherever a chain passes from one clock to the other, and no chain ends on the
+first stage of a synchronizer. Clock gates are ICGx1 cells behind
+``cfr_clock_gate``, with their test enable on scan_en. Besides the engine clock,
+the MBIST controller, the TAP data path and idle FFT halves are gated.
+
+One March C- controller tests all ten SRAMs at speed on clk_core, one after
+another. It runs with the solid background and with backgrounds that alternate
+every 1, 2, 4, 8, 16 and 32 bits. Solid backgrounds alone give every bit of a
+word the same value, so a short between two bits of one word would never show.
+Any two bits of a 64-bit word differ in at least one bit of their index, so one
+of the six alternating backgrounds drives them apart. March C- takes 10
+operations a word for each background, and the ten macros hold 1,472 words, so a
+full run is about 7 x 10 x 1,472 = 103,000 operations, about 0.1 ms at one
+operation a cycle. This is an estimate, and the test program polls DONE instead
+of waiting a fixed time.
+
+A test started from the TAP halts the engine and drops the data in flight.
+March C- leaves its last background in every memory, so after MBIST the engine
+stays halted, with RUN clear, until software has rewritten the masks and set RUN
+again.
+
+.. include:: test_logic.rst
+
+
+First floorplan
+===============
+
+The outline is a rectangle of 1.4:1, long east-west, at 53% utilization. With
+about 7,400 um2 of cells after scan and repair (52,000 cells at about 0.14 um2,
+an estimate) and 3,341 um2 of macros, the core needs
+(7,400 + 3,341) / 0.53 = 20,270 um2, which gives **168.4 x 120.3 um**. This die
+size is provisional. The measured cell area comes from synthesis, and the
+outline is fixed at RTL freeze from it. The floorplan script reports the
+utilization of the first placement.
+
+Data flows west to east along the north half and back west along the south half.
+In the sketch FD and ID are the forward and inverse delay lines.
+
+.. code-block:: text
+
+                         north: cap_in[191:0]
+     +-------------------------------------------------------------+
+     | SIG0 | clipper   FD128  FD64  FD32 |cap|  fwd FFT    | MASK0 |
+     |      |  ------------------------>  | 1 | ----------> |       |
+  W  |      |                             |   |  weighting  |       |  E
+  in | input FIFO                         | c |     output FIFO     | out
+     | iteration control                  | o |                     |
+     | subtractor                         | r |  AXI, MBIST | MASK1 |
+     | SIG1 |  <------------------------  | r | <---------- |       |
+     |      |     ID128  ID64  ID32       |cap|  inv FFT    |       |
+     +-------------------------------------------------------------+
+          south: scan, TAP, clocks and resets, cap_out[191:0], AXI
+
+.. list-table:: Macro placement
+   :header-rows: 1
+   :widths: 32 22 46
+
+   * - Macros
+     - Edge
+     - Placement
+   * - ``u_sig0``, ``u_sig1``
+     - west
+     - north-west and south-west corners, pins facing east (mirrored), input
+       FIFO, iteration control and subtractor between them
+   * - ``u_fwd_delay128``, ``_64``, ``_32``
+     - north
+     - west of the corridor in stage order, next to their butterflies
+   * - ``u_inv_delay128``, ``_64``, ``_32``
+     - south
+     - below their forward twins, in reverse stage order from the east
+   * - ``u_mask0``, ``u_mask1``
+     - east
+     - north-east and south-east corners beside the weighting, pins facing west
+
+The three macro stages of each FFT lie west of the middle, and the stages with
+flop delays of 16 and below, with the twiddle multiplier, lie east of it. The inverse FFT's output reaches the subtractor beside the signal
+memory, and the output stream runs east in two register stages to the output
+FIFO at the middle of the east edge. Macros stay at least 5 um apart, with their
+pins facing placeable area. None is turned by 90 degrees. All of them have their
+pins on one long side, so a mirror is enough.
+
+A corridor about 12 um wide is kept free of macros down the middle of the die
+for the capture bus. The first stage is placed near the north edge and the
+second near the south edge. The bus runs on M5 and M7, both vertical, which
+give 250 and 187 tracks in 12 um, and it may pass over macros, which block only
+M1 to M4.
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Ports
+     - Pins
+   * - west
+     - in_data, in_valid, in_ready
+     - 34
+   * - east
+     - out_data, out_valid, out_ready
+     - 34
+   * - north
+     - cap_in
+     - 192
+   * - south
+     - cap_out, AXI (106), TAP (5), scan (34), clocks and resets (4)
+     - 341
+
+The south edge holds 341 pins over 168.4 um, about 0.49 um a pin on M5 and M7.
+The in_* and out_* pins sit in the middle of their edges, between the two
+macros on each side, and cap_out lies below cap_in so that the bus runs
+straight.
+
+The power grid uses M1 rails, M5 and M6 straps, and M8 and M9 as a mesh for
+power alone. Signal routing stops at M7. The supply comes from VDD and VSS
+bumps on a 50 um grid, which are the sources in the drop analysis.
+
+
+Budgets and risks
+=================
+
+.. list-table:: Budgets
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Budget
+     - Derivation
+     - Margin
+   * - throughput
+     - 128 samples per 512 cycles, 265.6 MS/s
+     - 8.1% over 245.76 MS/s
+   * - noise path
+     - 24 + 290 + 6 + 290 + 2 + 8 = 620
+     - 20 cycles to 640
+   * - iteration 1 write to iteration 2 read
+     - 768 - 620
+     - 148 cycles
+   * - E region reuse
+     - S + 1132 - (S + 1023)
+     - 109 cycles
+   * - output buffer
+     - S + 2220 - (S + 2005)
+     - 215 cycles
+   * - input FIFO at the composite rate
+     - 16 x 4.323 cycles against a wait of about 32
+     - about 37 cycles
+   * - utilization
+     - (7,400 + 3,341) / (168.4 x 120.3)
+     - 53% (provisional)
+   * - SRAM power
+     - 2 x 2.0 + 8 x 1.2 mW
+     - 13.6 mW
+
+Static IR drop at 1.25 times the peak workload power must stay within 3% per
+rail, so within 2.4% at the workload's own power. We estimate peak power at 50
+to 70 mW, 13.6 mW of it in the SRAMs, over 0.020 mm2, which is 2.5 to 3.5 W/mm2. These
+figures are estimates until the workload run gives the activity. The M8 and M9
+mesh needs wide straps, and every bump over the block is a source.
+
+The specification allows SLVT for at most 25% of the cells. The twiddle
+multipliers, the clipper's multipliers and the MBIST muxes ahead of each SRAM
+are pipelined for 941 ps with RVT and LVT cells first.
+
+The capture bus needs M5 to M7 tracks through a middle that the FFT paths
+crowd, with 470 ps budgets at each end. Its stages sit near their pins, and the
+corridor keeps macros out of its way.
+
+Shift hold at the fast corner across clk_core, clk_axi and the capture-bus
+flops is closed by the lockup latches and by hold repair with scan_en free in the
+flow.
+
+Port budgets count from the mean clock arrival at the registers, and sign-off
+wants every register on a port path within 30 ps of that mean (or 5% of the
+period). Port registers (capture stages, in_* and out_* registers, AXI port
+registers) are kept off deep clock-gate branches and placed near their pins. The
+limits give budgets for the in_* inputs and the out_* outputs only, so the
+constraints give in_ready an output delay of 376 ps and out_ready an input delay
+of 424 ps, the budget of the interface each belongs to. Without them both would
+go untimed.
+
+Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and the
+uncertainties in, must come within about 5% of the period before a trial netlist
+is accepted.
+
+The cell estimate rests on the unit estimates above, and FFT_WIDTH is the knob
+that brings it to 52,000 after the first synthesis. Figures that rest on the
+kit's abstract or typical-only SRAM views are estimates until sign-off.
