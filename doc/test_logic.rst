@@ -1,0 +1,384 @@
+Test logic
+==========
+
+The test logic of Brodick-CFR has three parts. An IEEE 1149.1 TAP on ``tck``
+holds the test state and gives access to MBIST. One MBIST controller on
+``clk_core`` runs March C- on the ten SRAMs, one memory after another at speed.
+Each SRAM sits in a wrapper with its own collar, which registers the
+controller's commands, drives the macro pins through one mux and compares the
+read data locally. The wrappers also give the engine its stall-safe read ports.
+
+TAP
+---
+
+The TAP (``cfr_tap``) follows the standard state machine with a 4-bit
+instruction register. Capture-IR loads ``4'b0101``. IR and DR updates take
+effect at the rising TCK edge that leaves Update-IR or Update-DR. TDO comes from
+a flop on the falling edge of TCK and reads 0 outside the shift states.
+
+.. list-table:: Instructions
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+   * - ``0001``
+     - IDCODE (selected after reset)
+     - 32 bits, captures ``0x1CF0_1001``
+   * - ``1000``
+     - MBIST_CTRL
+     - 1 bit, START, captures its own value, updates START
+   * - ``1001``
+     - MBIST_STATUS
+     - 16 bits, captures the status, update has no effect
+   * - ``1111`` and every other code
+     - BYPASS
+     - 1 bit, captures 0
+
+The data registers share one 32-bit shift register. TDI enters at bit 31 for
+IDCODE, at bit 15 for MBIST_STATUS and at bit 0 for the one-bit registers, and
+TDO always comes from bit 0. The shift register is clocked through
+``cfr_clock_gate`` only in Capture-DR and Shift-DR.
+
+Every TAP flop is reset asynchronously by ``trst_n``, with no synchronizer,
+and the assertion and the release both act directly. The TAP therefore resets
+with TCK stopped, and the first TCK edge after the release already moves the
+state machine. TMS must be high while ``trst_n`` rises, as IEEE 1149.1 asks, so
+the TAP stays in Test-Logic-Reset. For example, right after the release the
+TMS sequence 0, 1, 1, 0, 0 on five rising edges reaches Shift-IR, and the next
+four falling edges put 1, 0, 1, 0 on TDO. A synchronizer on the release would
+swallow the first two of those edges. ``scan_mode`` = 1 holds the TAP in reset
+too. A TAP reset (by ``trst_n`` or by five TMS ones) sets IR to IDCODE and
+clears START. An MBIST run already going is not stopped by it.
+
+Note that a simulator sees an asynchronous reset only on its edge, so
+testbenches drive ``trst_n`` high at time 0 and take it low afterwards.
+
+MBIST
+-----
+
+Start
+~~~~~
+
+START is the TAP's ``mbist_start`` level. The controller (``cfr_mbist``)
+synchronizes it with ``cfr_sync`` and starts a run on a rising edge, provided
+it has seen START at 0 since its own reset. A START that is already 1 when the
+core reset ends therefore starts nothing, whatever state the TAP came up in.
+START edges during a run are ignored. The start gives a one-cycle
+``mbist_clear_run`` pulse (which clears CTRL.RUN) and raises ``mbist_running``
+one cycle later. ``mbist_running`` holds the engine in reset and marks both
+mask banks in use until the run ends. A core reset stops a run and clears the
+status.
+
+Algorithm
+~~~~~~~~~
+
+Each memory gets March C- with every background in turn, before the next
+memory starts. The memories are taken in index order.
+
+.. list-table:: March C-
+   :header-rows: 1
+
+   * - Element
+     - Order
+     - Operations
+   * - M0
+     - up
+     - w0
+   * - M1
+     - up
+     - r0, w1
+   * - M2
+     - up
+     - r1, w0
+   * - M3
+     - down
+     - r0, w1
+   * - M4
+     - down
+     - r1, w0
+   * - M5
+     - up
+     - r0
+
+Here 0 is the background word and 1 its inverse. With a solid background the
+bits of a word always hold equal values, so two bits of one word shorted
+together are never seen. The six alternating backgrounds give every pair of
+bit positions opposite values in at least one background, because the two
+positions differ in at least one bit of their index.
+
+.. list-table:: Backgrounds (bit ``j`` of the word)
+   :header-rows: 1
+
+   * - Code
+     - Background
+     - Bit ``j``
+     - 64-bit word
+   * - 0
+     - solid
+     - 0
+     - ``0x0000_0000_0000_0000``
+   * - 1
+     - alternating every bit
+     - ``j[0]``
+     - ``0xAAAA_AAAA_AAAA_AAAA``
+   * - 2
+     - every 2 bits
+     - ``j[1]``
+     - ``0xCCCC_CCCC_CCCC_CCCC``
+   * - 3
+     - every 4 bits
+     - ``j[2]``
+     - ``0xF0F0_F0F0_F0F0_F0F0``
+   * - 4
+     - every 8 bits
+     - ``j[3]``
+     - ``0xFF00_FF00_FF00_FF00``
+   * - 5
+     - every 16 bits
+     - ``j[4]``
+     - ``0xFFFF_0000_FFFF_0000``
+   * - 6
+     - every 32 bits
+     - ``j[5]``
+     - ``0xFFFF_FFFF_0000_0000``
+
+Narrower words use the low bits. For the 32-bit masks background 6 is the same
+as the solid one, and we run it anyway to keep the sequence uniform.
+
+Run time
+~~~~~~~~
+
+One operation is issued every cycle. March C- takes 10 N cycles on N words,
+and one idle cycle follows each background (see the collar below), so a memory
+takes 7 (10 N + 1) cycles. One clear cycle at the start and four drain cycles
+at the end are added.
+
+.. list-table:: Run time at 1.0625 GHz
+   :header-rows: 1
+
+   * - Index
+     - Instance
+     - Words
+     - Cycles
+   * - 0, 1
+     - ``u_sig0``, ``u_sig1``
+     - 256
+     - 17,927 each
+   * - 2, 3
+     - ``u_mask0``, ``u_mask1``
+     - 256
+     - 17,927 each
+   * - 4, 7
+     - ``u_fwd_delay128``, ``u_inv_delay128``
+     - 128
+     - 8,967 each
+   * - 5, 8
+     - ``u_fwd_delay64``, ``u_inv_delay64``
+     - 64
+     - 4,487 each
+   * - 6, 9
+     - ``u_fwd_delay32``, ``u_inv_delay32``
+     - 32
+     - 2,247 each
+   * - all
+     -
+     - 1,472
+     - 103,115 (97.0 us)
+
+The TAP sees the final status about 1,024 cycles later (see the status copy
+below).
+
+Status
+~~~~~~
+
+The status is the same in the TAP's MBIST_STATUS register and in the AXI
+mirror. The controller compares nothing itself. When the run ends, it reads
+the collars' fail flags, and the lowest failing index is the memory that failed
+first, because the memories run in index order.
+
+.. list-table:: MBIST status
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - RUNNING
+     - a run is going on
+   * - 1
+     - DONE
+     - the last run has ended
+   * - 2
+     - FAIL
+     - the last run found a fault
+   * - 3
+     -
+     - 0
+   * - 7:4
+     - MEMORY
+     - index of the first failing memory
+   * - 15:8
+     - ADDRESS
+     - its first failing word address
+
+PASS is DONE and not FAIL, so a clean run reads ``0x0002``. For example, a
+bit stuck at 1 in word 99 of ``u_sig1`` reads ``0x6316``.
+
+Status copy for the TAP
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``mbist_status`` (to the AXI mirror) follows the controller at once, since
+the AXI clock is synchronous. The TAP gets a separate copy, ``tap_status``,
+with a flag ``tap_status_valid``. While the flag is high the copy is stable.
+When the status changes, the controller drops the flag, waits 512 cycles,
+loads the copy, waits 512 more and raises the flag again. The TAP passes the
+flag through ``cfr_sync`` on TCK and loads its own hold register from
+``tap_status`` only while the synchronized flag is high. Its Capture-DR reads
+that hold register. The 482 ns before the copy changes covers the three TCK
+periods a synchronized flag can lag, so TCK must run at 7 MHz or faster (50 MHz
+is planned).
+
+Collars
+-------
+
+One collar (``cfr_mbist_collar``) serves every macro kind. The controller
+sends each wrapper a 16-bit command (``mbist_cmd_t``) and gets back a 9-bit
+response (``mbist_rsp_t``), both from flops, so no long path leads back.
+
+.. list-table:: Command fields
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - ``clear``
+     - 1
+     - clear the fail record (first cycle of a run)
+   * - ``select``
+     - 1
+     - the collar drives the macro pins (the whole run, every memory)
+   * - ``read``, ``write``
+     - 1, 1
+     - operation, only for the memory under test
+   * - ``invert``
+     - 1
+     - data is the inverted background
+   * - ``background``
+     - 3
+     - background code
+   * - ``addr``
+     - 8
+     - word address
+
+The collar registers the command. From that register it drives the test side
+of the pin mux, with write data decoded from the background code, so no wide
+data bus leaves the controller. The read data is compared in the next cycle,
+and the first failing address is kept until the next run starts.
+
+Write data and expected data share one pattern decoder, which reads the
+background from the command register at compare time. The command register
+then already holds the operation after the read, so the controller keeps the
+background for one idle cycle after the last read of each background. The
+inversion of the read is kept in its own flop.
+
+Stall-safe reads
+----------------
+
+The engine clock stops for whole four-cycle frames, and the macros give
+unknown data after any edge without a read, so every engine read port goes
+through a read register that only loads at edges with ``engine_enable`` = 1.
+A read issued in engine cycle k is in the read register in engine cycle k + 2,
+however the stalls fall.
+
+The mask wrapper (``cfr_sram_mask``) uses a save register. The read register
+R loads the macro output Q at enabled edges, except at the first enabled edge
+after a stall, where it loads the save register S. S loads Q at the first
+stalled edge after an engine read. The software port may then use the macro
+during the stall without disturbing the engine's data.
+
+.. list-table:: Example, engine read of word A at edge 1, stall over edges 2 to 5
+   :header-rows: 1
+
+   * - Edge
+     - ``engine_enable``
+     - Macro
+     - Q after the edge
+     - S
+     - R after the edge
+   * - 1
+     - 1
+     - read A
+     - A
+     -
+     - previous read
+   * - 2
+     - 0
+     - idle or software
+     - unknown
+     - loads A
+     - previous read
+   * - 3 to 5
+     - 0
+     - idle or software
+     - unknown
+     - A
+     - previous read
+   * - 6
+     - 1
+     - next read
+     - next word
+     - A
+     - A (from S)
+
+The delay wrappers (``cfr_sram_delay``) have no software port, so they do
+without S. In an engine cycle the macro writes ``in_data`` at the write
+address and reads the write address plus two. In a stalled cycle it writes
+nothing and reads the last engine read's word again, so Q is valid when R
+loads at the first enabled edge after the stall. The read leads the write by
+two rather than one because R adds a cycle, and ``out_data`` is then
+``in_data`` delayed by exactly DEPTH engine cycles. This saves a save register
+and a mux per bit, 348 flops over the six delay lines.
+
+Scan
+----
+
+The scan chains take every flop outside the TAP, including the controller,
+the collars and the read registers. The TAP's flops (all of ``u_tap``,
+including its status synchronizer and its gated shift register) stay off the
+chains. They are the only flops with an asynchronous reset, and ASAP7 has no
+scan flop with one. The TAP also holds the test state, so shifting through it
+would disturb the very access that runs the test, and ``scan_mode`` holds it in
+reset during scan. The TAP is tested through its own pins instead (IDCODE,
+BYPASS and the MBIST registers). The macros are covered by MBIST, not by scan.
+
+Verification
+------------
+
+The unit testbenches run with ``make unit-NAME`` and were also run in
+Verilator (``--binary --timing``).
+
+.. list-table:: Unit testbenches
+   :header-rows: 1
+
+   * - Testbench
+     - What it checks
+   * - ``cfr_mbist``
+     - controller with the ten wrappers: no start from a START already high at
+       reset, a clean run passes in 103,115 cycles, a stuck bit in
+       ``u_inv_delay64`` reports memory 8 and its address, bits 3 and 5
+       shorted in ``u_mask1`` fail first in background 2 and are reported
+       before memory 8, bits 12 and 44 shorted in ``u_fwd_delay32`` fail
+       only in background 6, a core reset stops a run, and the TAP copy
+       follows the status
+   * - ``cfr_tap``
+     - reset with TCK idle, TMS 0, 1, 1, 0, 0 after the release reaching
+       Shift-IR, IDCODE, BYPASS, an unused code as BYPASS, MBIST start and
+       status read through the TAP, a TAP reset during a run, and scan mode
+   * - ``cfr_sram_delay``
+     - the three delay depths under random stalls in whole frames, output
+       against the input DEPTH engine cycles earlier
+   * - ``cfr_sram_mask``
+     - engine reads under random stalls with software accesses in the free
+       cycles, and with ``+collide`` the assertion that both ports never ask
+       in one cycle

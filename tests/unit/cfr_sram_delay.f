@@ -1,0 +1,7 @@
+sim/macros/fakeregfile_128x64.v
+sim/macros/fakeregfile_64x64.v
+sim/macros/fakeregfile_32x46.v
+rtl/cfr_mbist_pkg.sv
+rtl/cfr_mbist_collar.sv
+rtl/cfr_sram_delay.sv
+tests/unit/cfr_sram_delay_tb.sv

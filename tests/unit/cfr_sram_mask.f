@@ -1,0 +1,5 @@
+sim/macros/fakeram7_256x32.v
+rtl/cfr_mbist_pkg.sv
+rtl/cfr_mbist_collar.sv
+rtl/cfr_sram_mask.sv
+tests/unit/cfr_sram_mask_tb.sv
