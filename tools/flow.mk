@@ -1,0 +1,98 @@
+# Layout flow: gatesyn for synthesis, laypnr for the stages through detailed placement.
+# Each stage reads the last stage's database and saves its own under build/flow.
+# A stage runs again when the content of its inputs changes (hashes, not dates).
+
+FLOW_BUILD ?= build/flow
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_THREADS ?= 8
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+FLOW_SCRIPTS := flow/scripts
+FLOW_SETTINGS := flow/settings.tcl
+FLOW_SDC := $(wildcard constraints/*.sdc)
+FLOW_RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FLOW_TOP ?= $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['top'])")
+
+# Settings that synthesis shares with the layout stages
+flow_setting = $(shell sed -n 's/^set $(1) {\{0,1\}\([^}]*\)}\{0,1\}$$/\1/p' $(FLOW_SETTINGS))
+
+FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
+LAYPNR_RUN = $(FLOW_ENV) $(LAYPNR) -threads $(FLOW_THREADS) -exit
+
+FLOW_STAGES := floorplan pdn scan place stitch dplace
+flow_previous_floorplan := synth.v
+flow_previous_pdn := floorplan.odb
+flow_previous_scan := pdn.odb
+flow_previous_place := scan.odb
+flow_previous_stitch := place.odb
+flow_previous_dplace := stitch.odb
+
+.PHONY: synth floorplan pdn scan place stitch dplace check-floorplan flow-ci flow-report flow-picture FORCE
+FORCE:
+
+# Input hashes: rewritten only when the content or the tool version changes
+$(FLOW_BUILD)/hash/synth.sha: FORCE
+	@mkdir -p $(@D)
+	@{ $(GATESYN) --version; cat tools/synth.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_RTL) design.json; } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_BUILD)/hash/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ $(LAYPNR) -version; cat $(FLOW_SCRIPTS)/$*.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SETTINGS) $(FLOW_SDC); } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# Synthesis
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/hash/synth.sha
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	env FLOW_TOP=$(FLOW_TOP) FLOW_OUT=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
+	    FLOW_VT_LIST="$(call flow_setting,vt_list)" FLOW_DONT_USE="$(call flow_setting,dont_use)" \
+	    FLOW_MACROS="$(call flow_setting,macros)" FLOW_RTL="$(FLOW_RTL)" FLOW_SDC=constraints/func.sdc \
+	    $(GATESYN) tools/synth.tcl > $(FLOW_BUILD)/logs/synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/synth.log; exit 1; }
+	cp constraints/*.sdc $(FLOW_BUILD)/
+	$(PYTHON) $(FLOW_SCRIPTS)/unit_cells.py $(FLOW_BUILD)/synth.v $(FLOW_TOP) > $(FLOW_BUILD)/reports/synth_units.rpt
+	@grep -E 'FLOW-040|worst slack' $(FLOW_BUILD)/logs/synth.log
+
+synth: $(FLOW_BUILD)/synth.v
+
+# Layout stages
+define flow_stage
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/hash/$(1).sha $(FLOW_BUILD)/$(flow_previous_$(1))
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(LAYPNR_RUN) $(FLOW_SCRIPTS)/$(1).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { grep -E 'Error|ERROR' $(FLOW_BUILD)/logs/$(1).log | tail -20; exit 1; }
+	@grep -E '^(floorplan|scan|stage):' $(FLOW_BUILD)/logs/$(1).log || true
+
+$(1): $(FLOW_BUILD)/$(1).odb
+endef
+$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(stage))))
+
+# Reports and checks
+flow-report: $(FLOW_BUILD)/dplace.odb
+	@mkdir -p $(FLOW_BUILD)/reports
+	REPORT_STAGE=dplace REPORT_MODE=func $(LAYPNR_RUN) $(FLOW_SCRIPTS)/report.tcl > $(FLOW_BUILD)/logs/report.log 2>&1
+	@cat $(FLOW_BUILD)/reports/dplace_func_summary.rpt
+
+check-floorplan: $(FLOW_BUILD)/dplace.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/dplace.def --settings $(FLOW_SETTINGS) \
+	    --chains $(FLOW_BUILD)/chains --platform $(PLATFORM_DIR)
+
+flow-picture: $(FLOW_BUILD)/dplace.odb
+	PICTURE_DEF=$(FLOW_BUILD)/dplace.def PICTURE_PNG=$(abspath $(FLOW_BUILD))/dplace.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
+
+# CI: through global placement, then constraints, macros and supplies
+flow-ci: $(FLOW_BUILD)/place.odb
+	@mkdir -p $(FLOW_BUILD)/reports
+	@! grep -E 'STA-0(349|363|366|471)|not found' $(FLOW_BUILD)/logs/place.log || { echo 'CHECK FAIL: a constraint matches nothing'; exit 1; }
+	CHECK_STAGE=place $(LAYPNR_RUN) $(FLOW_SCRIPTS)/ci_check.tcl > $(FLOW_BUILD)/logs/ci_check.log 2>&1; status=$$?; \
+	    grep '^CHECK' $(FLOW_BUILD)/logs/ci_check.log; exit $$status
+
+# Feed points for the drop analysis, from the grid's M9 straps
+$(FLOW_BUILD)/power_sources.toml: $(FLOW_BUILD)/pdn.odb flow/scripts/bumps.py
+	$(PYTHON) flow/scripts/bumps.py $(FLOW_BUILD)/pdn.def --pitch $(call flow_setting,bump_pitch) \
+	    --pad $(call flow_setting,bump_pad) --output $@
+
+pdn: $(FLOW_BUILD)/power_sources.toml
