@@ -1,0 +1,18 @@
+# Layout: functional clocks with scan_en free
+set sdc_mode flow
+set sdc_dir [file dirname [info script]]
+source [file join $sdc_dir clocks.sdc]
+
+# Functional mode
+# scan_en is left free, so the shift paths into SI pins are timed and get hold
+# repair at the functional period; the sign-off modes hold it by case analysis
+# or time it at the shift period.
+set_case_analysis 0 [get_ports scan_mode]
+
+source [file join $sdc_dir ports.sdc]
+source [file join $sdc_dir derates.sdc]
+
+# scan_en only changes between shift and capture, which are 10 ns apart, so its
+# setup gets ten core periods while hold stays on the launch edge.
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold 9 -from [get_ports scan_en]
