@@ -1,0 +1,233 @@
+# Floorplan: outline, macros, pins, taps
+
+source [file join [file dirname [info script]] load.tcl]
+load_design synth
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+proc um {value} { return [expr {double($value) / $::dbu}] }
+proc um2 {value} { return [expr {double($value) / $::dbu / $::dbu}] }
+
+# Measured area
+# The scan swap replaces every DFFHQN by the SDFH of the same drive, so its
+# growth is known now; repair and the clock tree come on top as an allowance.
+set cell_area 0.0
+set macro_area 0.0
+set scan_growth 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [um2 [expr {[$master getWidth] * [$master getHeight]}]]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+        set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+        set scan_growth [expr {$scan_growth + [um2 [expr {[$twin getWidth] * [$twin getHeight]}]] - $area}]
+    }
+}
+set logic_area [expr {($cell_area + $scan_growth) * (1.0 + $repair_allowance)}]
+
+# Outline
+# The die is the 1.4:1 rectangle; the core sits inside it by an equal margin,
+# and taps are counted with the cells at their share of a row.
+set site_master [[lindex [$db getLibs] 1] findSite $site]
+foreach lib [$db getLibs] {
+    if {[$lib findSite $site] ne "NULL"} { set site_master [$lib findSite $site] }
+}
+set row_height [um [$site_master getHeight]]
+set site_width [um [$site_master getWidth]]
+set tap [$db findMaster $tap_cell]
+set tap_share [expr {[um [$tap getWidth]] / $tap_distance}]
+set core_area [expr {($logic_area + $macro_area) / ($utilization - $tap_share)}]
+set die_width [expr {sqrt($core_area * $aspect_ratio)}]
+for {set i 0} {$i < 20} {incr i} {
+    set die_height [expr {$die_width / $aspect_ratio}]
+    set core_width [expr {$die_width - 2 * $core_margin}]
+    set core_height [expr {$die_height - 2 * $core_margin}]
+    set die_width [expr {$die_width * sqrt($core_area / ($core_width * $core_height))}]
+}
+set core_width [expr {ceil(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
+set core_height [expr {ceil(($die_width / $aspect_ratio - 2 * $core_margin) / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, allowance %.0f%%, macros %.1f um2" \
+    $cell_area $scan_growth [expr {100 * $repair_allowance}] $macro_area]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, planned utilization %.1f%%" \
+    $die_width $die_height $core_width $core_height \
+    [expr {100 * ($logic_area + $macro_area) / ($core_width * $core_height) + 100 * $tap_share}]]
+
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$core_margin + $core_width}]
+set core_top [expr {$core_margin + $core_height}]
+set middle [expr {$die_width / 2}]
+set corridor_left [expr {$middle - $corridor_width / 2}]
+set corridor_right [expr {$middle + $corridor_width / 2}]
+
+# Macros, found by master and instance name
+proc find_macro {master pattern} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "floorplan: expected one $master named $pattern, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    return [list [um [$master getWidth]] [um [$master getHeight]]]
+}
+proc snap {value step} { return [expr {round($value / $step) * $step}] }
+
+# Each entry: instance, x, y, orientation. The pins of every macro lie on its
+# west edge, so R0 faces them west and MY faces them east.
+set placements {}
+proc plan_macro {inst x y orient} {
+    lappend ::placements [list $inst $x $y $orient]
+}
+
+# Signal memory on the west edge, pins east to the input and subtractor
+set sig0 [find_macro fakeram_256x64 *u_sig0*]
+set sig1 [find_macro fakeram_256x64 *u_sig1*]
+lassign [macro_size $sig0] width height
+plan_macro $sig0 $core_left [expr {$core_top - $height}] MY
+plan_macro $sig1 $core_left $core_bottom MY
+
+# FFT delay lines: forward against the north edge, inverse against the south
+# edge, the 32 stage just east of the corridor and the 64 and 128 stages
+# stepping west from it, a tenth of the core apart for their butterflies. The
+# forward FFT runs east, so its macros face west towards their inputs; the
+# inverse runs west and faces east.
+set stage_gap [expr {max($macro_spacing, 0.1 * $core_width)}]
+set x [expr {$corridor_left - $macro_halo}]
+foreach depth {64 128 32} {
+    set master [expr {$depth == 32 ? "fakeregfile_32x46" : "fakeregfile_${depth}x64"}]
+    set fwd [find_macro $master *u_fwd_delay$depth*]
+    set inv [find_macro $master *u_inv_delay$depth*]
+    lassign [macro_size $fwd] width height
+    if {$depth == 32} {
+        set x [expr {$corridor_right + $macro_halo}]
+    } else {
+        set x [expr {$x - $width}]
+    }
+    plan_macro $fwd $x [expr {$core_top - $height}] R0
+    plan_macro $inv $x $core_bottom MY
+    set x [expr {$x - $stage_gap}]
+}
+
+# Masks on the east edge beside the weighting, pins west
+set mask0 [find_macro fakeram7_256x32 *u_mask0*]
+set mask1 [find_macro fakeram7_256x32 *u_mask1*]
+lassign [macro_size $mask0] width height
+plan_macro $mask0 [expr {$core_right - $width}] [expr {$core_top - $height}] R0
+plan_macro $mask1 [expr {$core_right - $width}] $core_bottom R0
+
+# Placement on the site and row grid, checked for spacing and the corridor
+set boxes {}
+foreach entry $placements {
+    lassign $entry inst x y orient
+    lassign [macro_size $inst] width height
+    set x [snap $x $site_width]
+    if {$x + $width > $core_right} { set x [expr {$x - $site_width}] }
+    if {$y > $core_bottom} {
+        set y [expr {$core_top - $height}]
+    }
+    # place_macro puts the pins on track, which can push a macro a little past
+    # the core's top or east edge: step it back until it fits.
+    for {set try 0} {$try < 10} {incr try} {
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+        set box [$inst getBBox]
+        if {[um [$box yMax]] > $core_top + 1e-6} {
+            set y [expr {$y - 0.048}]
+        } elseif {[um [$box xMax]] > $core_right + 1e-6} {
+            set x [expr {$x - $site_width}]
+        } else {
+            break
+        }
+    }
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    set box [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    if {[lindex $box 2] > $corridor_left && [lindex $box 0] < $corridor_right} {
+        error "floorplan: [$inst getName] enters the capture corridor"
+    }
+    foreach {other other_box} $boxes {
+        lassign $box x0 y0 x1 y1
+        lassign $other_box u0 v0 u1 v1
+        set gap_x [expr {max($u0 - $x1, $x0 - $u1)}]
+        set gap_y [expr {max($v0 - $y1, $y0 - $v1)}]
+        if {max($gap_x, $gap_y) < $macro_spacing} {
+            error "floorplan: [$inst getName] and $other are closer than $macro_spacing um"
+        }
+    }
+    lappend boxes [$inst getName] $box
+    puts [format "floorplan: %-40s %-20s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] {*}[lrange $box 0 1] $orient]
+}
+
+# Routing layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# Pins
+# The capture bus crosses in a band over the corridor, in on the north and out
+# on the south. The south edge carries about 340 pins, so its pins use both
+# vertical layers at their least spacing.
+set capture_left [expr {$middle - $capture_pin_span / 2}]
+set capture_right [expr {$middle + $capture_pin_span / 2}]
+set_io_pin_constraint -pin_names [get_ports {cap_in[*]}] -region top:$capture_left-$capture_right
+set_io_pin_constraint -pin_names [get_ports {cap_out[*]}] -region bottom:$capture_left-$capture_right
+set_io_pin_constraint -pin_names [get_ports {in_data[*] in_valid in_ready}] -region left:*
+set_io_pin_constraint -pin_names [get_ports {out_data[*] out_valid out_ready}] -region right:*
+set south [get_ports {axi_* tck tms tdi tdo trst_n scan_en scan_mode scan_in[*] scan_out[*] clk_core clk_axi rst_core_n rst_axi_n}]
+set_io_pin_constraint -pin_names $south -region bottom:*
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks -corner_avoidance 2
+
+# Taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Rows whose every site lies within reach of a tap; a piece beside a macro
+# that lost its taps is removed so that no cell can land there.
+set taps_by_row [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_cell} {
+        lassign [$inst getLocation] x y
+        dict lappend taps_by_row $y [um $x]
+    }
+}
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    set xs [expr {[dict exists $taps_by_row $y] ? [dict get $taps_by_row $y] : {}}]
+    set left [um [$box xMin]]
+    set right [um [$box xMax]]
+    set inside {}
+    foreach tx $xs {
+        if {$tx >= $left && $tx <= $right} { lappend inside $tx }
+    }
+    set far 0
+    for {set x $left} {$x <= $right} {set x [expr {$x + 1.0}]} {
+        set near 1e9
+        foreach tx $inside { set near [expr {min($near, abs($tx - $x))}] }
+        if {$near > $tap_reach} { set far 1; break }
+    }
+    if {$far} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+puts "floorplan: [llength [$block getRows]] rows, $removed removed for want of a tap"
+
+save_stage floorplan

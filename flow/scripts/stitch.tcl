@@ -1,0 +1,206 @@
+# Scan chains stitched in placement order
+
+source [file join [file dirname [info script]] load.tcl]
+load_design place
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+
+# Clock root of a flop: the port behind clock gates and buffers
+proc clock_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Scan flops by clock
+set flops {}
+set domain [dict create]
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set root [clock_root [[$inst findITerm CLK] getNet]]
+        if {$root eq ""} {
+            error "scan: no clock port found behind [$inst getName]"
+        }
+        dict set domain $inst $root
+        lappend flops $inst
+    }
+}
+
+# First stages of synchronizers: the D pin reads an asynchronous port or a
+# flop of another clock. A chain must not end on one.
+set first_stage [dict create]
+foreach inst $flops {
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] in {rst_core_n rst_axi_n trst_n}} {
+            dict set first_stage $inst 1
+        }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [dict exists $domain [$driver getInst]]} {
+        if {[dict get $domain [$driver getInst]] ne [dict get $domain $inst]} {
+            dict set first_stage $inst 1
+        }
+    } elseif {$driver ne "NULL" && [string match DFFASRHQN* [[[$driver getInst] getMaster] getName]]} {
+        dict set first_stage $inst 1
+    }
+}
+
+# Placement order: a serpentine through bands as tall as a chain's share of
+# the core, so each chain stays in its own stretch of the die
+set core [$block getCoreArea]
+set band [expr {max(1, ([$core yMax] - [$core yMin]) / (2 * $scan_chains))}]
+set order {}
+foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {($y - [$core yMin]) / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend order [list [dict get $domain $inst] $row $key $inst]
+}
+
+# Clocks one after another, so that a chain changes clock at most once
+# between clk_core and clk_axi; each change gets a lockup latch.
+set clock_rank {clk_core 0 clk_axi 1 tck 2}
+set ranked {}
+foreach entry $order {
+    lassign $entry root row key inst
+    set rank [expr {[dict exists $clock_rank $root] ? [dict get $clock_rank $root] : 3}]
+    lappend ranked [list $rank $row $key $inst]
+}
+# lsort is stable, so the last key sorted is the first key of the order
+set ranked [lsort -integer -index 2 $ranked]
+set ranked [lsort -integer -index 1 $ranked]
+set ranked [lsort -integer -index 0 $ranked]
+set ordered [lmap entry $ranked { lindex $entry 3 }]
+
+# Sixteen chains of equal length, one flop apart at most
+set total [llength $ordered]
+set chains {}
+set start 0
+for {set c 0} {$c < $scan_chains} {incr c} {
+    set length [expr {$total / $scan_chains + ($c < $total % $scan_chains ? 1 : 0)}]
+    set chain [lrange $ordered $start [expr {$start + $length - 1}]]
+    incr start $length
+    # End rule
+    set last [expr {[llength $chain] - 1}]
+    if {[dict exists $first_stage [lindex $chain $last]]} {
+        for {set k [expr {$last - 1}]} {$k >= 0} {incr k -1} {
+            if {![dict exists $first_stage [lindex $chain $k]]} {
+                set end [lindex $chain $k]
+                set chain [lreplace $chain $k $k [lindex $chain $last]]
+                set chain [lreplace $chain $last $last $end]
+                break
+            }
+        }
+    }
+    lappend chains $chain
+}
+
+# Wiring
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+set lockup_master [$db findMaster $lockup_cell]
+set chain_dir $build/chains
+file mkdir $chain_dir
+foreach old [glob -nocomplain $chain_dir/*.txt] { file delete $old }
+set lockups 0
+for {set c 0} {$c < $scan_chains} {incr c} {
+    set chain [lindex $chains $c]
+    set file [open [format "%s/chain_%02d.txt" $chain_dir $c] w]
+    puts $file "# position instance kind clock inverting"
+
+    # scan_in to the first flop
+    set port [$block findBTerm "scan_in\[$c\]"]
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$c\]"]
+        $port connect $net
+    }
+    set position 0
+    set previous ""
+    foreach inst $chain {
+        set clock [dict get $domain $inst]
+        if {$previous ne "" && [dict get $domain $previous] ne $clock} {
+            # Lockup latch on the clock of the flop before it, transparent
+            # while that clock is low, so the next clock's flop samples data
+            # held for half a cycle.
+            set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$c"]
+            lassign [$previous getLocation] x y
+            $latch setLocation $x $y
+            $latch setPlacementStatus PLACED
+            [$latch findITerm D] connect $net
+            [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+            set net [odb::dbNet_create $block "scan_lockup_${c}_Q"]
+            [$latch findITerm Q] connect $net
+            puts $file "$position [$latch getName] lockup [dict get $domain $previous] 0"
+            incr lockups
+        }
+        [$inst findITerm SI] disconnect
+        [$inst findITerm SI] connect $net
+        puts $file "$position [$inst getName] flop $clock 1"
+        set net [output_net $inst QN]
+        set previous $inst
+        incr position
+    }
+
+    # Last flop to scan_out through the port's own buffer, off the tie
+    set port [$block findBTerm "scan_out\[$c\]"]
+    set port_net [$port getNet]
+    set driver [$port_net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        set input [[$driver getInst] findITerm A]
+        set tie [$input getNet]
+        $input disconnect
+        $input connect $net
+    } else {
+        set tie ""
+        if {$driver ne "NULL"} {
+            set tie $port_net
+            $driver disconnect
+        }
+        $port disconnect
+        $port connect $net
+    }
+    if {$tie ne "" && [llength [$tie getITerms]] == 1} {
+        set cell [[lindex [$tie getITerms] 0] getInst]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $tie
+    }
+    puts $file "$position scan_out\[$c\] port - -"
+    close $file
+    puts [format "scan: chain %2d has %d flops" $c [llength $chain]]
+}
+puts "scan: $total flops on $scan_chains chains, $lockups lockup latches"
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+save_stage stitch

@@ -1,0 +1,38 @@
+# Flow settings, by stage
+
+# All stages
+set design brodick_cfr
+set threads 8
+set site asap7sc7p5t
+set vt_list {RVT LVT}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG* DLL*}
+set macros {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46}
+set tap_cell TAPCELL_ASAP7_75t_R
+set min_routing_layer M2
+set max_routing_layer M7
+set power_layers {M8 M9}
+
+# Floorplan
+set utilization 0.53
+set aspect_ratio 1.4
+set core_margin 2.16
+set repair_allowance 0.10
+set macro_spacing 5.0
+set macro_halo 2.0
+set corridor_width 12.0
+set tap_distance 25.0
+set tap_reach 30.0
+set capture_pin_span 48.0
+
+# Power grid
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# Scan
+set scan_chains 16
+set scan_skip {u_tap.*}
+set scan_balance 0.02
+set lockup_cell DLLx1_ASAP7_75t_R
+
+# Placement
+set place_density 0.70
