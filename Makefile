@@ -1,1 +1,46 @@
+# Brodick-CFR: simulation, layout flow, sign-off and CI
+
 include tools/sim.mk
+include tools/flow.mk
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+TEST ?= workload
+SEED ?= 1
+BENCH_BUILD ?= build/bench
+
+BENCH_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+.PHONY: bench vectors model-check lint signoff-ci early ci
+
+# Top-level bench in Verilator, one run: make bench TEST=composite
+$(BENCH_BUILD)/obj/bench: $(BENCH_RTL) $(BENCH_FILES) $(wildcard sim/macros/*.v) sim/cells/ICGx1_ASAP7_75t_R.v
+	mkdir -p $(BENCH_BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 8 --timescale 1ns/1ps \
+	    --x-initial unique --x-assign unique --Mdir $(BENCH_BUILD)/obj -o bench --top-module brodick_cfr_tb \
+	    $(BENCH_RTL) sim/macros/*.v sim/cells/ICGx1_ASAP7_75t_R.v $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
+	    || { tail -30 $(BENCH_BUILD)/build.log; exit 1; }
+
+bench: $(BENCH_BUILD)/obj/bench
+	$(BENCH_BUILD)/obj/bench +verilator+seed+$(SEED) +test=$(TEST) +period_ns=0.941177
+
+# Model self-test and the committed vectors against their generators
+model-check:
+	$(PYTHON) model/cfr_model.py selftest
+
+vectors:
+	$(PYTHON) tests/cases/gen_datapath_vectors.py
+	$(PYTHON) tests/cases/gen_fft_vectors.py
+	$(PYTHON) tests/cases/gen_bench_vectors.py
+
+# Sign-off groups that need only the sources
+signoff-ci:
+	$(SIGNOFF) run signoff/brodick_cfr.toml --only lock,design,bench --out build/signoff/ci
+
+# Constraints and taps on the placed layout
+early: $(FLOW_BUILD)/place.odb
+	$(SIGNOFF) run signoff/brodick_cfr.toml --early $(FLOW_BUILD)/place.def --out build/signoff/early
+
+# What CI runs on every landing
+ci: model-check signoff-ci flow-ci check-floorplan early
