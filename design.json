@@ -80,7 +80,9 @@
     "plusargs": [
       "+test=workload",
       "+test=composite",
+      "+test=composite +seed=2",
       "+test=backpressure",
+      "+test=backpressure +seed=2",
       "+test=flush",
       "+test=banks",
       "+test=resets",

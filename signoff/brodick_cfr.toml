@@ -51,3 +51,20 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted by the layout flow after synthesis"
+
+# Handshake budgets: the specification's port table gives in_* only an input
+# and out_* only an output budget; the ready signals take the budget of the
+# samples they answer
+[[timing.port]]
+name = "out_ready"
+input_ns = [0.0, 0.424]
+
+[[timing.port]]
+name = "in_ready"
+output_ns = [0.0, 0.376]
+
+# Drivers and loads assumed at every port (integration notes)
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 7
