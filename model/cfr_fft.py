@@ -3,9 +3,22 @@
 
 import argparse
 import math
+import os
+import re
 import sys
 
-FFT_WIDTH = 20
+
+def package_width():
+    """FFT_WIDTH as the RTL package sets it, so the model never drifts from it."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'rtl', 'cfr_pkg.sv')
+    with open(path) as package:
+        match = re.search(r'FFT_WIDTH\s*=\s*(\d+)\s*;', package.read())
+    if match is None:
+        raise RuntimeError('FFT_WIDTH not found in ' + path)
+    return int(match.group(1))
+
+
+FFT_WIDTH = package_width()
 POINTS = 256
 INPUT_WIDTH = 16
 

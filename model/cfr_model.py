@@ -12,7 +12,10 @@ import os
 import random
 import sys
 
-FFT_WIDTH = 20
+if __package__:
+    from .cfr_fft import FFT_WIDTH
+else:
+    from cfr_fft import FFT_WIDTH
 WINDOW = 256
 HOP = 128
 OUTPUT_OFFSET = 64
