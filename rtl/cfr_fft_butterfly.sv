@@ -3,7 +3,9 @@
 // arrives, the sum leaves at once and the difference goes back into the line,
 // so the stage delays the stream by the line's length plus one register.
 // ROTATE merges the trivial turn of the partner by -j (or +j in the inverse)
-// into the adders, which avoids negating the most negative value.
+// into the adders, which avoids negating the most negative value. A stage
+// narrower than its input saturates to OUT_WIDTH, and its line is then as wide
+// as the input, because the first sample of a pair waits in it unchanged.
 module cfr_fft_butterfly #(
   parameter int IN_WIDTH = 16,
   parameter int OUT_WIDTH = 17,
@@ -17,11 +19,12 @@ module cfr_fft_butterfly #(
   input  logic                        rotate,
   output logic signed [OUT_WIDTH-1:0] out_re,
   output logic signed [OUT_WIDTH-1:0] out_im,
-  output logic [2*OUT_WIDTH-1:0]      delay_in,
-  input  logic [2*OUT_WIDTH-1:0]      delay_out
+  output logic [2*(IN_WIDTH > OUT_WIDTH ? IN_WIDTH : OUT_WIDTH)-1:0] delay_in,
+  input  logic [2*(IN_WIDTH > OUT_WIDTH ? IN_WIDTH : OUT_WIDTH)-1:0] delay_out
 );
 
-  localparam int SUM_WIDTH = OUT_WIDTH + 1;
+  localparam int LINE_WIDTH = IN_WIDTH > OUT_WIDTH ? IN_WIDTH : OUT_WIDTH;
+  localparam int SUM_WIDTH = LINE_WIDTH + 1;
 
   // The adders only see raw inputs, so a stage that grows by one bit can't
   // overflow. A halving stage can only round its largest difference up past
@@ -46,8 +49,8 @@ module cfr_fft_butterfly #(
     return halved[OUT_WIDTH-1:0];
   endfunction
 
-  logic signed [OUT_WIDTH-1:0] held_re;
-  logic signed [OUT_WIDTH-1:0] held_im;
+  logic signed [LINE_WIDTH-1:0] held_re;
+  logic signed [LINE_WIDTH-1:0] held_im;
   logic signed [SUM_WIDTH-1:0] first_re;
   logic signed [SUM_WIDTH-1:0] first_im;
   logic signed [SUM_WIDTH-1:0] partner_re;
@@ -63,8 +66,8 @@ module cfr_fft_butterfly #(
   logic signed [OUT_WIDTH-1:0] diff_re;
   logic signed [OUT_WIDTH-1:0] diff_im;
 
-  assign held_re = delay_out[OUT_WIDTH-1:0];
-  assign held_im = delay_out[2*OUT_WIDTH-1:OUT_WIDTH];
+  assign held_re = delay_out[LINE_WIDTH-1:0];
+  assign held_im = delay_out[2*LINE_WIDTH-1:LINE_WIDTH];
   assign first_re = SUM_WIDTH'(held_re);
   assign first_im = SUM_WIDTH'(held_im);
 
@@ -87,14 +90,14 @@ module cfr_fft_butterfly #(
   // line input: raw first sample, or the difference
   always_comb begin
     if (second)
-      delay_in = {diff_im, diff_re};
+      delay_in = {LINE_WIDTH'(diff_im), LINE_WIDTH'(diff_re)};
     else
-      delay_in = {OUT_WIDTH'(in_im), OUT_WIDTH'(in_re)};
+      delay_in = {LINE_WIDTH'(in_im), LINE_WIDTH'(in_re)};
   end
 
   always_ff @(posedge clk) begin
-    out_re <= second ? sum_re : held_re;
-    out_im <= second ? sum_im : held_im;
+    out_re <= second ? sum_re : held_re[OUT_WIDTH-1:0];
+    out_im <= second ? sum_im : held_im[OUT_WIDTH-1:0];
   end
 
 endmodule

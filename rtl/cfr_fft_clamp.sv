@@ -1,4 +1,4 @@
-// Output register of an FFT: saturates (or sign-extends) to OUT_WIDTH
+// Register that saturates (or sign-extends) a sample to OUT_WIDTH
 module cfr_fft_clamp #(
   parameter int IN_WIDTH = 21,
   parameter int OUT_WIDTH = 20

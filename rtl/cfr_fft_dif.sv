@@ -3,7 +3,7 @@
 // Eight radix-2 stages with delays 128 down to 1 are separated by trivial -j
 // turns (merged into every second stage), two constant rotators and one
 // twiddle multiplier. The last four stages halve their results, and the
-// input is padded so that index 0 leaves FFT_LATENCY cycles after start.
+// last one also saturates to FFT_WIDTH.
 module cfr_fft_dif
   import cfr_pkg::*;
 (
@@ -39,37 +39,39 @@ module cfr_fft_dif
   localparam int BF6_WIDTH = capped(21);
   localparam int W16B_WIDTH = capped(21);
   localparam int BF7_WIDTH = capped(21);
-  localparam int BF8_WIDTH = capped(21);
+  localparam int BF8_WIDTH = FFT_WIDTH < capped(21) ? FFT_WIDTH : capped(21);
 
-  // cycles from the first input register to each step's input
-  localparam int PAD = 17;
-  localparam int BF1_AT = PAD - 1;
+  // cycles from the input ports to each step's input
+  localparam int BF1_AT = 0;
   localparam int BF2_AT = BF1_AT + 129;
   localparam int W16A_AT = BF2_AT + 65;
-  localparam int BF3_AT = W16A_AT + 3;
+  localparam int BF3_AT = W16A_AT + 2;
   localparam int BF4_AT = BF3_AT + 33;
   localparam int TWIDDLE_AT = BF4_AT + 17;
   localparam int BF5_AT = TWIDDLE_AT + 3;
   localparam int BF6_AT = BF5_AT + 9;
   localparam int W16B_AT = BF6_AT + 5;
-  localparam int BF7_AT = W16B_AT + 3;
+  localparam int BF7_AT = W16B_AT + 2;
   localparam int BF8_AT = BF7_AT + 3;
 
-  // position of the sample in the first input register
+  // position of the sample at the input ports
   logic [7:0] count;
+  logic [7:0] position;
+
+  assign position = start ? 8'd0 : count;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       count <= '0;
-    else if (start)
-      count <= '0;
     else
-      count <= count + 8'd1;
+      count <= position + 8'd1;
   end
 
   // Step controls are registered, so each is computed from the position its
   // step will see in the next cycle. The twiddle multiplier wants its
-  // exponent two cycles earlier still.
+  // exponent two cycles earlier still. The first stage sees position 0 in the
+  // cycle of start itself, too early for any register, so start forces it to
+  // keep that sample: position 0 is always the first of its pair.
   logic [7:0] bf1_next;
   logic [7:0] bf2_next;
   logic [7:0] w16a_next;
@@ -82,17 +84,17 @@ module cfr_fft_dif
   logic [7:0] bf7_next;
   logic [7:0] bf8_next;
 
-  assign bf1_next = count - 8'(BF1_AT - 1);
-  assign bf2_next = count - 8'(BF2_AT - 1);
-  assign w16a_next = count - 8'(W16A_AT - 1);
-  assign bf3_next = count - 8'(BF3_AT - 1);
-  assign bf4_next = count - 8'(BF4_AT - 1);
-  assign twiddle_next = count - 8'(TWIDDLE_AT - 3);
-  assign bf5_next = count - 8'(BF5_AT - 1);
-  assign bf6_next = count - 8'(BF6_AT - 1);
-  assign w16b_next = count - 8'(W16B_AT - 1);
-  assign bf7_next = count - 8'(BF7_AT - 1);
-  assign bf8_next = count - 8'(BF8_AT - 1);
+  assign bf1_next = position - 8'(BF1_AT - 1);
+  assign bf2_next = position - 8'(BF2_AT - 1);
+  assign w16a_next = position - 8'(W16A_AT - 1);
+  assign bf3_next = position - 8'(BF3_AT - 1);
+  assign bf4_next = position - 8'(BF4_AT - 1);
+  assign twiddle_next = position - 8'(TWIDDLE_AT - 3);
+  assign bf5_next = position - 8'(BF5_AT - 1);
+  assign bf6_next = position - 8'(BF6_AT - 1);
+  assign w16b_next = position - 8'(W16B_AT - 1);
+  assign bf7_next = position - 8'(BF7_AT - 1);
+  assign bf8_next = position - 8'(BF8_AT - 1);
 
   logic [7:0] second;
   logic [3:0] rotate;
@@ -116,19 +118,6 @@ module cfr_fft_dif
     w16a_angle <= {2'd0, w16a_next[5], w16a_next[4]} * {2'd0, w16a_next[6], w16a_next[7]};
     w16b_angle <= {2'd0, w16b_next[1], w16b_next[0]} * {2'd0, w16b_next[2], w16b_next[3]};
     twiddle_exponent <= {4'd0, twiddle_next[3:0]} * {4'd0, twiddle_next[4], twiddle_next[5], twiddle_next[6], twiddle_next[7]};
-  end
-
-  // input pad
-  logic signed [IN_WIDTH-1:0] pad_re [PAD];
-  logic signed [IN_WIDTH-1:0] pad_im [PAD];
-
-  always_ff @(posedge clk) begin
-    pad_re[0] <= in_re;
-    pad_im[0] <= in_im;
-    for (int i = 1; i < PAD; i++) begin
-      pad_re[i] <= pad_re[i-1];
-      pad_im[i] <= pad_im[i-1];
-    end
   end
 
   // first radix-16 block
@@ -155,9 +144,9 @@ module cfr_fft_dif
     .INVERSE(1'b0)
   ) u_bf1 (
     .clk(clk),
-    .in_re(pad_re[PAD-1]),
-    .in_im(pad_im[PAD-1]),
-    .second(second[0]),
+    .in_re(in_re),
+    .in_im(in_im),
+    .second(second[0] & ~start),
     .rotate(1'b0),
     .out_re(bf1_re),
     .out_im(bf1_im),
@@ -278,8 +267,8 @@ module cfr_fft_dif
   logic [2*BF7_WIDTH-1:0]        bf7_line_out;
   logic signed [BF8_WIDTH-1:0]   bf8_re;
   logic signed [BF8_WIDTH-1:0]   bf8_im;
-  logic [2*BF8_WIDTH-1:0]        bf8_line_in;
-  logic [2*BF8_WIDTH-1:0]        bf8_line_out;
+  logic [2*BF7_WIDTH-1:0]        bf8_line_in;
+  logic [2*BF7_WIDTH-1:0]        bf8_line_out;
 
   cfr_fft_butterfly #(
     .IN_WIDTH(TWIDDLE_WIDTH),
@@ -391,23 +380,14 @@ module cfr_fft_dif
 
   cfr_fft_delay #(
     .DEPTH(1),
-    .WIDTH(2 * BF8_WIDTH)
+    .WIDTH(2 * BF7_WIDTH)
   ) u_bf8_line (
     .clk(clk),
     .in_data(bf8_line_in),
     .out_data(bf8_line_out)
   );
 
-  // output saturation to FFT_WIDTH
-  cfr_fft_clamp #(
-    .IN_WIDTH(BF8_WIDTH),
-    .OUT_WIDTH(FFT_WIDTH)
-  ) u_clamp (
-    .clk(clk),
-    .in_re(bf8_re),
-    .in_im(bf8_im),
-    .out_re(out_re),
-    .out_im(out_im)
-  );
+  assign out_re = FFT_WIDTH'(bf8_re);
+  assign out_im = FFT_WIDTH'(bf8_im);
 
 endmodule

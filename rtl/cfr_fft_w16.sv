@@ -2,8 +2,8 @@
 // (clockwise in the forward FFT). The cosine and sine of every such angle are
 // 0, 1, cos(pi/8), sin(pi/8) or cos(pi/4), so each component is multiplied by
 // all three constants with shifts and adds (canonical signed digits), and the
-// angle picks the products. They are then summed with the quadrant's signs,
-// rounded half up and saturated, one register stage each.
+// angle picks the products, which are registered. The next stage sums them
+// with the quadrant's signs, rounds half up and saturates.
 module cfr_fft_w16 #(
   parameter int IN_WIDTH = 18,
   parameter int OUT_WIDTH = 19,
@@ -21,8 +21,6 @@ module cfr_fft_w16 #(
   localparam int SUM_WIDTH = IN_WIDTH + 17;
   localparam int ROUNDED_WIDTH = IN_WIDTH + 2;
   localparam logic signed [SUM_WIDTH-1:0] HALF = SUM_WIDTH'(2 ** 14);
-  localparam logic signed [ROUNDED_WIDTH-1:0] HIGHEST = ROUNDED_WIDTH'((2 ** (OUT_WIDTH - 1)) - 1);
-  localparam logic signed [ROUNDED_WIDTH-1:0] LOWEST = -ROUNDED_WIDTH'(2 ** (OUT_WIDTH - 1));
 
   // coefficient codes; 30274, 12540 and 23170 are the twiddle table's entries
   localparam logic [2:0] COEF_ZERO = 3'd0;
@@ -70,16 +68,6 @@ module cfr_fft_w16 #(
     first_term = SUM_WIDTH'(first) ^ {SUM_WIDTH{first_negative}};
     second_term = SUM_WIDTH'(second) ^ {SUM_WIDTH{second_negative}};
     return first_term + second_term + SUM_WIDTH'(first_negative) + SUM_WIDTH'(second_negative) + HALF;
-  endfunction
-
-  function automatic logic signed [OUT_WIDTH-1:0] clamp(input logic signed [SUM_WIDTH-1:0] sum);
-    logic signed [ROUNDED_WIDTH-1:0] rounded;
-    rounded = ROUNDED_WIDTH'(sum >>> 15);
-    if (rounded > HIGHEST)
-      return HIGHEST[OUT_WIDTH-1:0];
-    if (rounded < LOWEST)
-      return LOWEST[OUT_WIDTH-1:0];
-    return rounded[OUT_WIDTH-1:0];
   endfunction
 
   // angle decode: first octant pair of pi/8 steps, then the quadrant
@@ -132,19 +120,26 @@ module cfr_fft_w16 #(
     sin_negative_1 <= sin_negative;
   end
 
-  // signed sums
-  logic signed [SUM_WIDTH-1:0] sum_re;
-  logic signed [SUM_WIDTH-1:0] sum_im;
+  // signed sums, rounding and saturation
+  logic signed [SUM_WIDTH-1:0]     sum_re;
+  logic signed [SUM_WIDTH-1:0]     sum_im;
+  logic signed [ROUNDED_WIDTH-1:0] rounded_re;
+  logic signed [ROUNDED_WIDTH-1:0] rounded_im;
 
-  always_ff @(posedge clk) begin
-    sum_re <= signed_sum(re_cos, cos_negative_1, im_sin, sin_negative_1);
-    sum_im <= signed_sum(im_cos, cos_negative_1, re_sin, ~sin_negative_1);
-  end
+  assign sum_re = signed_sum(re_cos, cos_negative_1, im_sin, sin_negative_1);
+  assign sum_im = signed_sum(im_cos, cos_negative_1, re_sin, ~sin_negative_1);
+  assign rounded_re = ROUNDED_WIDTH'(sum_re >>> 15);
+  assign rounded_im = ROUNDED_WIDTH'(sum_im >>> 15);
 
-  // round and saturate
-  always_ff @(posedge clk) begin
-    out_re <= clamp(sum_re);
-    out_im <= clamp(sum_im);
-  end
+  cfr_fft_clamp #(
+    .IN_WIDTH(ROUNDED_WIDTH),
+    .OUT_WIDTH(OUT_WIDTH)
+  ) u_clamp (
+    .clk(clk),
+    .in_re(rounded_re),
+    .in_im(rounded_im),
+    .out_re(out_re),
+    .out_im(out_im)
+  );
 
 endmodule

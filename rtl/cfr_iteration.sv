@@ -267,7 +267,7 @@ module cfr_iteration (
     clip_read_addr <= read_address(clip_read_slot, clip_read_word);
   end
 
-  // subtractor read stream: word k at t0 + 606 + 2k; iteration 2 reads the central part only
+  // subtractor read stream: word k at t0 + 566 + 2k; iteration 2 reads the central part only
   slot_t      signal_read_slot;
   logic [6:0] signal_read_word;
   logic       signal_read_req;
@@ -296,7 +296,7 @@ module cfr_iteration (
     signal_read_addr <= read_address(signal_read_slot, signal_read_word);
   end
 
-  // result writer: the pair of words holding positions 4j..4j+3, at t0 + 617 + 4j
+  // result writer: the pair of words holding positions 4j..4j+3, at t0 + 577 + 4j
   slot_t      write_plan_slot;
   logic [6:0] write_plan_word;
   logic       write_plan_central;
@@ -545,7 +545,7 @@ module cfr_iteration (
     weight_iteration <= weight_slot.second;
   end
 
-  // subtractor signal stream: position p in engine cycle t0 + 610 + p
+  // subtractor signal stream: position p in engine cycle t0 + 570 + p
   slot_t       signal_ahead_slot;
   logic [7:0]  signal_ahead_position;
   logic [7:0]  signal_position;

@@ -126,7 +126,7 @@ module cfr_control_engine (
       weight_sum <= pass_sum;
   end
 
-  // pass alignment: clipper level at t0 + p, weighting tags at t0 + 314 + p
+  // pass alignment: clipper level at t0 + p, weighting tags at t0 + WEIGHT_OFFSET + p
   logic [15:0] level_line [WEIGHT_OFFSET];
   int          level_ptr = 0;
   int          cycles = 0;

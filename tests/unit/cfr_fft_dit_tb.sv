@@ -78,13 +78,15 @@ module cfr_fft_dit_tb;
     start = 1'b0;
     in_re = '0;
     in_im = '0;
-    first = 4 + 37 + 100;
+    first = 4 + 37 + 201;
     cycle = 0;
     while (cycle < first + 256 * (PASSES + 2) + FFT_LATENCY) begin
       @(negedge clk);
       rst_n = cycle >= 4;
 
-      // a free-running stretch, a pass cut short, then the passes
+      // a free-running stretch, a pass cut short at an odd position past 128
+      // (the first stage must not trust its count at the next start), then
+      // the passes
       start = cycle == 4 + 37 || (cycle >= first && (cycle - first) % 256 == 0);
       if (cycle >= first && cycle < first + 256 * PASSES) begin
         in_re = stimulus[2 * (cycle - first)][FFT_WIDTH-1:0];
