@@ -157,26 +157,26 @@ Streams
      - ``fwd_start`` at t0+24
      -
    * - weighting tags
-     - ``weight_pos`` = j at t0+314+j
+     - ``weight_pos`` = j at t0+294+j
      -
    * - inverse FFT start
-     - ``inv_start`` at t0+320
+     - ``inv_start`` at t0+300
      -
    * - subtractor read
-     - word k read at t0+606+2k
+     - word k read at t0+566+2k
      - even k on ``u_sig0`` in phase 2, odd k on ``u_sig1`` in phase 0
    * - subtractor signal
-     - position p on ``sub_sig_i``, ``sub_sig_q`` at t0+610+p
+     - position p on ``sub_sig_i``, ``sub_sig_q`` at t0+570+p
      -
    * - subtractor result
-     - position p on ``sub_out_i``, ``sub_out_q`` at t0+612+p
+     - position p on ``sub_out_i``, ``sub_out_q`` at t0+572+p
      -
    * - result write
-     - words 2j and 2j+1 (positions 4j to 4j+3) at t0+617+4j
+     - words 2j and 2j+1 (positions 4j to 4j+3) at t0+577+4j
      - both macros in phase 1
 
-A position is written at most 617 cycles after it entered the clipper, within the
-planned L = 620, and an assertion checks the noise path against 640 cycles. In
+A position is written at most 577 cycles after it entered the clipper, within the
+planned L = 580, and an assertion checks the noise path against 640 cycles. In
 iteration 2 the subtractor reads only the central words, and only the central
 words are written back.
 
@@ -191,24 +191,24 @@ iteration 1 slot, and S+768 that of its iteration 2.
      - second access
      - margin
    * - iteration 2 reads what iteration 1 wrote
-     - write of word k at S+617+2k (even k), S+615+2k (odd k)
+     - write of word k at S+577+2k (even k), S+575+2k (odd k)
      - clipper read at S+764+2k
-     - 147 cycles
+     - 187 cycles
    * - iteration 2 writes in place after its own read
-     - subtractor read of word k at S+1374+2k
-     - write at S+1385+2k (even k), S+1383+2k (odd k)
+     - subtractor read of word k at S+1334+2k
+     - write at S+1345+2k (even k), S+1343+2k (odd k)
      - 9 cycles
    * - window n+1 overwrites E
      - window n iteration 2 clipper read at S+764+2k
-     - window n+1 write at S+1129+2k (even k), S+1127+2k (odd k)
-     - 363 cycles
+     - window n+1 write at S+1089+2k (even k), S+1087+2k (odd k)
+     - 323 cycles
    * - input overwrites hop m
      - window m+1 subtractor read of hop m word k
      - input write of hop m+4 word k
      - released word by word
    * - window n+3 overwrites C(n mod 3)
      - output read of window n central word i
-     - window n+3 write of word i, from S+2217+2i
+     - window n+3 write of word i, from S+2177+2i
      - stall rule
 
 Assertions in ``cfr_iteration`` check that no two requests reach one macro in one
@@ -239,9 +239,9 @@ decision sees the write of the frame it decides for. ``engine_enable`` is
 registered, changes only at frame ends and is 1 in reset.
 
 At the composite rate (4.32 cycles a sample) the DPD takes 553 cycles for a
-window's 128 output samples. Window n's first central word is written at S+1449,
-so a DPD that starts on it at once has read all of it by S+2002. Window n+3
-starts writing C(n mod 3) at S+2217 at the earliest (no bubbles between). The
+window's 128 output samples. Window n's first central word is written at S+1409,
+so a DPD that starts on it at once has read all of it by S+1962. Window n+3
+starts writing C(n mod 3) at S+2177 at the earliest (no bubbles between). The
 output can therefore fall 215 cycles further behind before the engine stalls.
 This bound counts the whole window against the first write. Word by word the slack
 is larger, 341 cycles for the last word plus about 35 cycles for the output FIFO,
@@ -264,10 +264,10 @@ At the composite rate in_ready should never fall. The input writer can move 0.5
 samples a cycle and the source brings 0.23. The only wait is for released hop
 words. Hop m+1 completes at A, window m+1 starts by A+521 (the next even slot,
 when the hop just missed one), and its subtractor releases hop m word k by
-A+1127+2k. Word k of hop m+4 cannot be complete before about A+1123+17.3k, since
-hops m+2 and m+3 take 1,106 cycles to arrive. Only word 0 can wait, for at most
-about 12 cycles including its frame, which the FIFO covers with 16 entries (69
-cycles at this rate). The bench measures the longest in_ready low stretch over 34
+A+1087+2k. Word k of hop m+4 cannot be complete before about A+1123+17.3k, since
+hops m+2 and m+3 take 1,106 cycles to arrive. Every word is therefore released
+before it is complete, and the writer waits at most about 8 cycles for its frame,
+which the FIFO covers with 16 entries (69 cycles at this rate). The bench measures the longest in_ready low stretch over 34
 windows at the composite rate, including the stalled part, and requires at most
 16 cycles. It measured none.
 
@@ -294,8 +294,8 @@ Mask bank in use
 ``bank_in_use[b]`` is 1 while RUN = 1 and BANK_SEL = b, or while a slot-table
 entry tagged with bank b is pending. An iteration 1 entry is pending from its
 decision at S-9 until it is overwritten at S+1015, and the iteration 2 entry of
-the same window from S+759 until S+1346. The weighting reads the last bin of
-window n at S+1337, so the bank stays in use for nine cycles after it. Both parts
+the same window from S+759 until S+1326. The weighting reads the last bin of
+window n at S+1317, so the bank stays in use for nine cycles after it. Both parts
 are combinational from registers, so a bank selected by a CTRL write is in use in
 the next cycle and has no gap at the window's start. The top adds the MBIST term.
 

@@ -25,7 +25,7 @@ sign-off runs.
      - Covered by
    * - 1
      - Window n is the last to select bank A, and its iteration 2 reads A from
-       S + 1082 to S + 1337. The plan freed the bank three slots after selection,
+       S + 1062 to S + 1317. The plan freed the bank three slots after selection,
        at S + 768 to S + 1024, so software could rewrite A while it was still
        read. The window got mixed weights, and the AXI writes met engine reads
        on the single port.
@@ -44,10 +44,9 @@ sign-off runs.
        stalls last whole four-cycle frames. Row 13 completes this fix.
      - test=backpressure, cfr_sram_delay, cfr_control
    * - 3
-     - With L = 620 and a bubble in slot 2n+2, the subtractor and the result
-       writer still used the signal memory, but the input writer could take any
-       free cycle. Two accesses met on one single-port macro about once in
-       thirteen hops.
+     - With a bubble in slot 2n+2, the subtractor and the result writer still
+       used the signal memory, but the input writer could take any free cycle.
+       Two accesses met on one single-port macro about once in thirteen hops.
      - serious
      - A fixed four-cycle frame that never stops gives each stream its own access
        to each macro. The input writer and the output reader share the fourth in
@@ -113,8 +112,9 @@ sign-off runs.
      - The noise-path budget 2 x 255 + 24 + 35 + 6 + 35 + 10 adds up to 620
        cycles, not the 600 stated.
      - minor
-     - L = 620 is planned, within 640, and leaves 148 cycles from the iteration 1
-       write to the iteration 2 read.
+     - The budget was corrected to L = 620. Since the FFTs lost their input
+       pads, L = 580, which is within 640 and leaves 188 cycles from the
+       iteration 1 write to the iteration 2 read.
      - assertions of a noise path of at most 640 cycles and of the iteration 2
        read after the iteration 1 write
    * - 11

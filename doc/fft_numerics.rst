@@ -52,7 +52,10 @@ position p of the sample in the pass at that point, written with its bits p7
 
 A counter that restarts with ``start`` gives the position at the input. Each
 step takes its position from that counter less its own latency, so the passes
-must follow each other every 256 cycles, as the engine schedule has them.
+must follow each other every 256 cycles, as the engine schedule has them. The
+input goes straight into stage 1, which sees position 0 in the cycle of
+``start`` itself, before its registered control can know of it. Position 0 is
+always the first sample of its pair, so ``start`` forces stage 1 to keep it.
 
 Scaling and rounding
 --------------------
@@ -74,7 +77,8 @@ the final adder, so no data value is negated on its own.
 Saturation is symmetric two's complement clamping, applied where a step can
 exceed its width: in every rotator, at the output, in a halving stage whose
 largest difference rounds up past the top, and in any stage whose width is
-capped below its natural growth.
+capped below its natural growth. Stage 8 saturates straight to the output
+width, which gives the same values as saturating to its own width first.
 
 Twiddle coefficients
 --------------------
@@ -101,11 +105,19 @@ canonical signed digits:
    * - 23170
      - 2^15 - 2^13 - 2^11 + 2^9 + 2^7 + 2^1
 
-The twiddle multiplier splits each coefficient into two bytes. It forms the
-eight byte products of the sample in its first register stage, adds them with
-the quadrant's signs into high and low sums in the second, and combines,
-rounds and saturates in the third. The table lookup and the octant fold run
-two cycles ahead of the sample.
+Each constant rotator picks the three constants' products in its first
+register stage and sums, rounds and saturates them in the second.
+
+The twiddle multiplier needs three real products instead of four. With the
+quantized coefficient C + jS (S is minus the sine in the forward FFT) and the
+sample re + j im, it forms k1 = C (re + im), k2 = re (S - C) and k3 = im (C + S),
+and the result is re' = k1 - k3 and im' = k1 + k2 before rounding. The sums are
+exact, so the result is the same integer as with four products. If c and s are
+the table entry's magnitudes, S - C and C + S have the magnitudes c + s and
+c - s, which are both below 2^16. The multiplier splits each magnitude into two
+bytes and registers three things in turn: re + im with the three magnitudes and
+their signs, the six byte products, and the rounded and saturated result. The
+octant fold and the table lookup run two cycles ahead of the sample.
 
 Widths
 ------
@@ -136,14 +148,16 @@ needs no saturation inside, since no magnitude can exceed 16 x 2^15 x sqrt(2)
    * - stage 3
      - 20
      - W + 1
-   * - stage 4, twiddle, stages 5 to 8, second rotator
+   * - stage 4, twiddle, stages 5 to 7, second rotator
      - 21
      - W + 1
-   * - output
+   * - stage 8, the output
      - W, saturated
      - W, saturated
 
-A delay line is as wide as its stage's output. The regfile words carry the
+A delay line is as wide as its stage's output, except in stage 8. That line is
+as wide as the stage's input, because the first sample of each pair waits in it
+unchanged. The regfile words carry the
 real part in the low bits and the imaginary part above it, with the rest of
 the word written as zeros. At FFT_WIDTH = 20 the forward FFT uses 34, 36 and
 40 bits of the 128, 64 and 32 lines, and the inverse uses 42 bits of each.
@@ -160,10 +174,10 @@ and above.
 Latency
 -------
 
-Index 0 leaves FFT_LATENCY = 290 cycles after position 0 enters with ``start``.
-The delay lines account for 255 cycles, and the rest is registers. The input
-register chain pads the latency to 290 and is placed where the samples are
-narrowest.
+Index 0 leaves FFT_LATENCY = 270 cycles after position 0 enters with
+``start``. The delay lines account for 255 cycles, and the rest is registers.
+Nothing pads the latency. The input goes straight into stage 1, and the
+register of stage 8 is the output register.
 
 .. list-table::
    :header-rows: 1
@@ -171,24 +185,22 @@ narrowest.
    * - step
      - forward FFT
      - inverse FFT
-   * - input registers
-     - 17
-     - 17
    * - stages, delay plus one register each
      - 128 + 64 + 32 + 16 + 8 + 4 + 2 + 1 + 8
      - the same
    * - constant rotators
-     - 3 + 3
-     - 3 + 3
+     - 2 + 2
+     - 2 + 2
    * - twiddle multiplier
      - 3
      - 3
-   * - output register
-     - 1
-     - 1
    * - total
-     - 290
-     - 290
+     - 270
+     - 270
+
+The memory frame of the iteration control needs the forward and inverse
+latencies to add up to a multiple of four. With a separate output register and
+three-stage rotators both FFTs would take 273 cycles, which misses that rule.
 
 Measured error
 --------------

@@ -115,16 +115,16 @@ is at the clipper input, the units line up as follows.
    * - clipper output, forward FFT input
      - t0 + 24
    * - forward FFT output (bit-reversed), weighting input
-     - t0 + 314
+     - t0 + 294
    * - weighting output, inverse FFT input (bit-reversed)
-     - t0 + 320
+     - t0 + 300
    * - inverse FFT output (natural order), subtractor noise input
-     - t0 + 610
+     - t0 + 570
    * - subtractor output
-     - t0 + 612
+     - t0 + 572
 
-Each FFT needs its whole block before its first output, so 255 of its 290 cycles
-are the block itself and 35 are pipeline. The noise path L runs from the clipper
+Each FFT needs its whole block before its first output, so 255 of its 270 cycles
+are the block itself and 15 are pipeline. The noise path L runs from the clipper
 input of a position to the write of its result into the signal memory. Results
 are written two samples to a word, in the result writer's own cycle of the
 memory frame, and we budget 8 cycles for that alignment.
@@ -140,14 +140,14 @@ memory frame, and we budget 8 cycles for that alignment.
      - 24
      - 24
    * - forward FFT
-     - 290
-     - 35
+     - 270
+     - 15
    * - bin weighting
      - 6
      - 6
    * - inverse FFT
-     - 290
-     - 35
+     - 270
+     - 15
    * - subtractor
      - 2
      - 2
@@ -155,14 +155,14 @@ memory frame, and we budget 8 cycles for that alignment.
      - 8
      - 8
    * - **L**
-     - **620**
-     - **110**
+     - **580**
+     - **70**
 
 A window's second iteration starts 768 cycles after its first (see the slot
-schedule below), and the specification allows L up to 640. L = 620 leaves 20
-cycles of that, and a result is in memory 148 cycles before the second iteration
+schedule below), and the specification allows L up to 640. L = 580 leaves 60
+cycles of that, and a result is in memory 188 cycles before the second iteration
 reaches its position. The clipper stream reads a few cycles ahead of t0, which
-comes out of the 148. Because a pass is exactly 64 four-cycle frames and stalls
+comes out of the 188. Because a pass is exactly 64 four-cycle frames and stalls
 last whole frames, each stream keeps a fixed phase in the frame, so the
 alignment is a constant and not a range.
 
@@ -222,19 +222,19 @@ The life of window n, counted from S, is the main timing rule of the design.
      - Event
    * - S
      - iteration 1 starts, hop n is complete, CLIP_LEVEL and BANK_SEL are sampled
-   * - S + 314 to S + 569
+   * - S + 294 to S + 549
      - weighting reads the window's mask bank for iteration 1
-   * - S + 620 to S + 875
+   * - S + 580 to S + 835
      - iteration 1 results are written (E for positions 0 to 63 and 192 to 255, C for 64 to 191)
    * - S + 768
      - iteration 2 starts, reading the iteration 1 results
-   * - S + 1082 to S + 1337
+   * - S + 1062 to S + 1317
      - weighting reads the mask bank for iteration 2, last use of the bank
-   * - S + 1452 to S + 1579
+   * - S + 1412 to S + 1539
      - iteration 2 results of positions 64 to 191 are written over C in place
-   * - from S + 1452
+   * - from S + 1412
      - the output stream reads the window's 128 output samples from C
-   * - S + 2005
+   * - S + 1965
      - last output read when the DPD takes samples at the composite rate
 
 The output of window n is its positions 64 to 191 after iteration 2, so
@@ -251,7 +251,7 @@ with two samples in each word. Word
 address bit 0 selects the macro, so every sequential stream alternates between
 the two. The 512 words form eight regions of 64 words, each holding 128 samples.
 
-.. list-table:: Regions (L = 620)
+.. list-table:: Regions (L = 580)
    :header-rows: 1
    :widths: 14 34 22 30
 
@@ -262,17 +262,17 @@ the two. The 512 words form eight regions of 64 words, each holding 128 samples.
    * - H0 to H3
      - hop m in H(m mod 4), original samples
      - by the input writer
-     - S + 1259, by window m+1's iteration 1 subtractor
+     - S + 1219, by window m+1's iteration 1 subtractor
    * - C0 to C2
      - window m positions 64 to 191 in C(m mod 3), iteration 1 result, then iteration 2 result in place
-     - from S + 684
-     - by the output stream, S + 2005 at the composite rate
+     - from S + 644
+     - by the output stream, S + 1965 at the composite rate
    * - E
      - window m positions 0 to 63 and 192 to 255, iteration 1 result
-     - from S + 620
+     - from S + 580
      - S + 1023, by iteration 2's clipper
 
-Window m+1 writes E again from S + 1132, 109 cycles after window m has read it
+Window m+1 writes E again from S + 1092, 69 cycles after window m has read it
 for the last time. A hop region is released word by word as window m+1's
 subtractor reads it, and the input writer fills hop m+4 behind that read. The
 subtractor reads a sample a cycle and the writer writes at most one every two
@@ -305,10 +305,10 @@ one macro in one cycle.
 
 At the composite rate the 16-entry input FIFO covers 16 x 4.323 = 69 cycles of
 input. The worst wait of the input writer comes when a hop has just missed an
-even slot: hop m+4 then starts about 24 cycles before window m+1's subtractor
-begins to release hop m, plus up to 8 cycles for the writer's frame slot. That is
-about 8 samples, well inside the FIFO, so in_ready does not fall at the
-composite rate for this reason.
+even slot: hop m+4 then starts about 16 cycles after window m+1's subtractor
+begins to release hop m, so the writer waits only for its frame slot, up to 8
+cycles. That is about 2 samples, well inside the FIFO, so in_ready does not fall
+at the composite rate for this reason.
 
 
 Mask banks
@@ -321,7 +321,7 @@ and the engine reads them in bit-reversed order as the forward FFT delivers them
 
 The bank is sampled with BANK_SEL when iteration 1 of a window starts and travels
 with the window to its iteration 2. The last bin of window n is read at
-S + 1337, so a bank stays in use up to 1337 cycles (1.26 us) after the last
+S + 1317, so a bank stays in use up to 1317 cycles (1.24 us) after the last
 window that selected it started. A bank is in use while any of these holds:
 
 * RUN is set and BANK_SEL selects it,
@@ -337,7 +337,7 @@ assertion that they don't.
 
 For example, software that wants new weights writes them into the free bank,
 then flips BANK_SEL. Windows that started before the flip keep the old bank, and
-the old bank shows free in STATUS at most about 1340 cycles later, ready for the
+the old bank shows free in STATUS at most about 1320 cycles later, ready for the
 next update.
 
 
@@ -347,8 +347,8 @@ Output buffer and stalls
 The engine produces a window's 128 output samples in 128 cycles, but the DPD may
 take them as slowly as the composite rate. The output therefore stays in its C
 region and is read out by the output stream at up to one sample every two
-cycles. Window m+3 overwrites C(m mod 3) from S + 2220, and at the composite
-rate window m's output is read by S + 2005, which leaves 215 cycles of slack for
+cycles. Window m+3 overwrites C(m mod 3) from S + 2180, and at the composite
+rate window m's output is read by S + 1965, which leaves 215 cycles of slack for
 further DPD delay.
 
 Only when the output falls further behind does the engine stall. One registered
@@ -690,16 +690,16 @@ Budgets and risks
      - 128 samples per 512 cycles, 265.6 MS/s
      - 8.1% over 245.76 MS/s
    * - noise path
-     - 24 + 290 + 6 + 290 + 2 + 8 = 620
-     - 20 cycles to 640
+     - 24 + 270 + 6 + 270 + 2 + 8 = 580
+     - 60 cycles to 640
    * - iteration 1 write to iteration 2 read
-     - 768 - 620
-     - 148 cycles
+     - 768 - 580
+     - 188 cycles
    * - E region reuse
-     - S + 1132 - (S + 1023)
-     - 109 cycles
+     - S + 1092 - (S + 1023)
+     - 69 cycles
    * - output buffer
-     - S + 2220 - (S + 2005)
+     - S + 2180 - (S + 1965)
      - 215 cycles
    * - input FIFO at the composite rate
      - 16 x 4.323 cycles against a wait of about 32
