@@ -2,6 +2,7 @@
 
 include tools/sim.mk
 include tools/flow.mk
+include tools/netlist.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -43,7 +44,7 @@ early: $(FLOW_BUILD)/place.odb
 	$(SIGNOFF) run signoff/brodick_cfr.toml --early $(FLOW_BUILD)/place.def --out build/signoff/early
 
 # What CI runs on every landing
-ci: model-check signoff-ci flow-ci check-floorplan early
+ci: model-check signoff-ci flow-ci check-floorplan early equiv scan-sim mbist-sim
 
 # Small layout picture for the README, made from the flow's picture
 readme-picture: flow-picture
