@@ -23,13 +23,62 @@ module fakeregfile_64x64 (
 
   reg [63:0] mem [0:63];
 
-  // fault injection, set by testbenches through hierarchical names
+  // fault injection, set by testbenches through hierarchical names or a plusarg
   reg fault_stuck = 1'b0;
   reg fault_value = 1'b0;
   reg fault_short = 1'b0;
   reg [5:0] fault_addr = 0;
   reg [5:0] fault_bit = 0;
   reg [5:0] fault_other_bit = 0;
+
+  // Faults from the command line, none unless a run asks:
+  // +sram_fault=INSTANCE:KIND:ADDR:BIT[:BIT2][+...] with KIND stuck0, stuck1 or
+  // short. An entry applies where INSTANCE is part of this model's path (%m).
+  function automatic bit fault_here(input string part);
+    string path;
+    path = $sformatf("%m");
+    for (int i = 0; i + part.len() <= path.len(); i++)
+      if (path.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  initial begin : fault_plusarg
+    string list;
+    string field [0:4];
+    int count;
+    int start;
+    if ($value$plusargs("sram_fault=%s", list)) begin
+      list = {list, "+"};
+      count = 0;
+      start = 0;
+      for (int i = 0; i < list.len(); i++) begin
+        if (list[i] == ":" || list[i] == "+") begin
+          if (count < 5)
+            field[count] = list.substr(start, i - 1);
+          count++;
+          start = i + 1;
+        end
+        if (list[i] == "+") begin
+          if (count >= 4 && field[0].len() > 0 && fault_here(field[0])) begin
+            fault_addr = field[2].atoi();
+            fault_bit = field[3].atoi();
+            fault_other_bit = count >= 5 ? field[4].atoi() : field[3].atoi();
+            if (field[1] == "stuck0" || field[1] == "stuck1") begin
+              fault_stuck = 1'b1;
+              fault_value = field[1] == "stuck1";
+            end else if (field[1] == "short") begin
+              fault_short = 1'b1;
+            end else begin
+              $error("%m: unknown fault kind %s", field[1]);
+            end
+            $display("%m: fault %s at word %0d, bits %0d and %0d", field[1], fault_addr, fault_bit, fault_other_bit);
+          end
+          count = 0;
+        end
+      end
+    end
+  end
 
   // write replaces the bits where wmask_in is 1
   always @(posedge wclk) begin : write_port
