@@ -212,6 +212,24 @@ def fixed_run(name, masks, hops, seed, levels, bank, bank_mask, peaks=()):
     return run
 
 
+def backpressure_run(masks):
+    """Random traffic on bank 1, then bank 0 from the RUN pause on, so that
+    the engine stalls while either mask bank is read."""
+    run = Run('backpressure', masks)
+    run.header[2] = level_word(LEVELS_B)
+    run.header[3] = 3
+    run.header[4] = 0
+    run.header[5] = 1
+    trigger = 5
+    run.events = [(trigger, level_word(LEVELS_B), 1, 0)]
+    epochs = [
+        (0, 0, run.settings(LEVELS_B, 1)),
+        (trigger, 1, run.settings(LEVELS_B, 0)),
+    ]
+    run.add_segment(carrier_signal(16 * HOP, 3), epochs)
+    return run
+
+
 def banks_run(masks):
     run = Run('banks', masks)
     run.header[2] = level_word(LEVELS_A)
@@ -275,7 +293,7 @@ def main(argv=None):
     runs = [
         fixed_run('workload', masks, 16, 1, LEVELS_A, 0, 0, peaks),
         fixed_run('composite', masks, 20, 2, LEVELS_A, 0, 0),
-        fixed_run('backpressure', masks, 12, 3, LEVELS_B, 1, 1),
+        backpressure_run(masks),
         flush_run(masks),
         banks_run(masks),
         segmented_run('resets', masks, [8, 8, 6], [8, 9, 10]),
