@@ -139,11 +139,13 @@ sign-off runs.
        sees the first. Each stall lost one word on every delay line and on the
        masks.
      - serious
-     - The delay and mask wrappers have a save register that takes the macro
-       output at the first stalled edge after an engine read, and their read
-       register loads it at the first enabled edge after the stall. On the
-       signal memory each stream has its own holding register, loaded only after
-       that stream's own access.
+     - The mask wrapper has a save register that takes the macro output at the
+       first stalled edge after an engine read, and its read register loads it
+       at the first enabled edge after the stall. A delay line keeps reading the
+       same word while the engine is stalled, since its addresses move only with
+       the engine, so its output still holds the right word at the first enabled
+       edge. On the signal memory each stream has its own holding register,
+       loaded only after that stream's own access.
      - cfr_sram_delay, cfr_sram_mask, cfr_control, test=backpressure
    * - 14
      - Two bits of one word are shorted. March C- with solid backgrounds always
