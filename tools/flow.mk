@@ -1,4 +1,5 @@
-# Layout flow: gatesyn for synthesis, laypnr for the stages through detailed placement.
+# Layout flow: gatesyn for synthesis, laypnr for the stages from floorplan to the final
+# database and its views, KLayout for the GDS.
 # Each stage reads the last stage's database and saves its own under build/flow.
 # A stage runs again when the content of its inputs changes (hashes, not dates).
 
@@ -20,18 +21,26 @@ FLOW_TOP ?= $(shell $(PYTHON) -c "import json; print(json.load(open('design.json
 # Settings that synthesis shares with the layout stages
 flow_setting = $(shell sed -n 's/^set $(1) {\{0,1\}\([^}]*\)}\{0,1\}$$/\1/p' $(FLOW_SETTINGS))
 
-FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
+FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_FINAL_FROM=$(FLOW_FINAL_FROM)
 LAYPNR_RUN = $(FLOW_ENV) $(LAYPNR) -threads $(FLOW_THREADS) -exit
 
-FLOW_STAGES := floorplan pdn scan place stitch dplace
+FLOW_STAGES := floorplan pdn scan place stitch dplace cts groute route fill final
 flow_previous_floorplan := synth.v
 flow_previous_pdn := floorplan.odb
 flow_previous_scan := pdn.odb
 flow_previous_place := scan.odb
 flow_previous_stitch := place.odb
 flow_previous_dplace := stitch.odb
+flow_previous_cts := dplace.odb
+flow_previous_groute := cts.odb
+flow_previous_route := groute.odb
+flow_previous_fill := route.odb
+# The final database is the filled one, or the ECO round's when settings.tcl
+# asks for one.
+FLOW_FINAL_FROM := $(if $(filter 1,$(call flow_setting,eco_round)),eco,fill)
+flow_previous_final := $(FLOW_FINAL_FROM).odb
 
-.PHONY: synth floorplan pdn scan place stitch dplace check-floorplan flow-ci flow-report flow-picture FORCE
+.PHONY: synth floorplan pdn scan place stitch dplace cts groute route fill final eco views gds handoff check-floorplan flow-ci flow-report flow-picture flow-picture-final FORCE
 FORCE:
 
 # Input hashes: rewritten only when the content or the tool version changes
@@ -63,11 +72,61 @@ define flow_stage
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/hash/$(1).sha $(FLOW_BUILD)/$(flow_previous_$(1))
 	@mkdir -p $(FLOW_BUILD)/logs
 	$(LAYPNR_RUN) $(FLOW_SCRIPTS)/$(1).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { grep -E 'Error|ERROR' $(FLOW_BUILD)/logs/$(1).log | tail -20; exit 1; }
-	@grep -E '^(floorplan|scan|stage):' $(FLOW_BUILD)/logs/$(1).log || true
+	@grep -E '^(floorplan|scan|cts|groute|route|final|eco|stage):' $(FLOW_BUILD)/logs/$(1).log || true
 
 $(1): $(FLOW_BUILD)/$(1).odb
 endef
 $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(stage))))
+
+# ECO round on the filled database
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/hash/eco.sha $(FLOW_BUILD)/fill.odb
+	$(LAYPNR_RUN) $(FLOW_SCRIPTS)/eco.tcl > $(FLOW_BUILD)/logs/eco.log 2>&1 || { grep -E 'Error|ERROR' $(FLOW_BUILD)/logs/eco.log | tail -20; exit 1; }
+	@grep -E '^(eco|stage):' $(FLOW_BUILD)/logs/eco.log || true
+
+eco: $(FLOW_BUILD)/eco.odb
+
+# The final stage writes these beside its database; rules that need them
+# depend on final.odb, since make does not look at a file again that it made
+# with no recipe.
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb
+
+# Hand-off views: Liberty by corner, abstract and constraints, each from a
+# session of its own; GDS streamed by KLayout
+FLOW_VIEWS := $(FLOW_BUILD)/views
+FLOW_VIEW_FILES := $(FLOW_VIEWS)/$(FLOW_TOP)_slow.lib $(FLOW_VIEWS)/$(FLOW_TOP)_fast.lib \
+    $(FLOW_VIEWS)/$(FLOW_TOP).lef $(FLOW_VIEWS)/$(FLOW_TOP).sdc
+flow_view_slow := $(FLOW_TOP)_slow.lib
+flow_view_fast := $(FLOW_TOP)_fast.lib
+flow_view_abstract := $(FLOW_TOP).lef
+flow_view_constraints := $(FLOW_TOP).sdc
+
+define flow_view
+$(FLOW_VIEWS)/$(flow_view_$(1)): $(FLOW_BUILD)/hash/views.sha $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef
+	@mkdir -p $(FLOW_VIEWS)
+	VIEW=$(1) $(LAYPNR_RUN) $(FLOW_SCRIPTS)/views.tcl > $(FLOW_BUILD)/logs/views_$(1).log 2>&1 || { grep -E 'Error|ERROR' $(FLOW_BUILD)/logs/views_$(1).log | tail -20; exit 1; }
+endef
+$(foreach view,slow fast abstract constraints,$(eval $(call flow_view,$(view))))
+
+views: $(FLOW_VIEW_FILES)
+
+KLAYOUT ?= klayout
+FLOW_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,$(call flow_setting,macros),$(PLATFORM_DIR)/lef/$(macro).lef)
+FLOW_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The fakeram and fakeregfile macros have no layout and stay black boxes.
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_SCRIPTS)/gds.py
+	$(KLAYOUT) -zz -r $(FLOW_SCRIPTS)/gds.py -rd def_file=$(FLOW_BUILD)/final.def \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(FLOW_LEFS)" -rd cells="$(FLOW_CELL_GDS)" \
+	    -rd top=$(FLOW_TOP) -rd allow_empty='fake.*' -rd out=$@ > $(FLOW_BUILD)/logs/gds.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
+	@grep '^gds: wrote' $(FLOW_BUILD)/logs/gds.log
+
+gds: $(FLOW_BUILD)/final.gds
+
+# Everything that goes to chip integration, clean or not
+handoff: $(FLOW_BUILD)/final.gds $(FLOW_VIEW_FILES) $(FLOW_BUILD)/final.odb
+	@ls -l $^ $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef
 
 # Reports and checks
 flow-report: $(FLOW_BUILD)/dplace.odb
@@ -82,6 +141,10 @@ check-floorplan: $(FLOW_BUILD)/dplace.odb
 flow-picture: $(FLOW_BUILD)/dplace.odb
 	PICTURE_DEF=$(FLOW_BUILD)/dplace.def PICTURE_PNG=$(abspath $(FLOW_BUILD))/dplace.png PLATFORM_DIR=$(PLATFORM_DIR) \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
+
+flow-picture-final: $(FLOW_BUILD)/final.odb
+	PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_PNG=$(abspath $(FLOW_BUILD))/final.png PICTURE_WIRES=1 PLATFORM_DIR=$(PLATFORM_DIR) \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/picture.tcl > $(FLOW_BUILD)/logs/picture_final.log 2>&1
 
 # CI: through global placement, then constraints, macros and supplies
 flow-ci: $(FLOW_BUILD)/place.odb
