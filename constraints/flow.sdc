@@ -13,6 +13,8 @@ source [file join $sdc_dir ports.sdc]
 source [file join $sdc_dir derates.sdc]
 
 # scan_en only changes between shift and capture, which are 10 ns apart, so its
-# setup gets ten core periods while hold stays on the launch edge.
-set_multicycle_path -setup 10 -from [get_ports scan_en]
-set_multicycle_path -hold 9 -from [get_ports scan_en]
+# setup gets ten periods while hold stays on the launch edge. Both counts are
+# in the capturing clock's periods (-end), or the hold check at the clk_axi
+# registers would move by core periods and ask for 8 ns of delay.
+set_multicycle_path -setup -end 10 -from [get_ports scan_en]
+set_multicycle_path -hold -end 9 -from [get_ports scan_en]

@@ -5,7 +5,11 @@
 # neighbouring block through a BUFx4, a middling strength for a short abutted
 # wire. Every output drives about 30 um of M5 or M7 (about 6 fF) and the input
 # of a buffer in the neighbour (about 0.6 fF), so 7 fF.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views leave the driver out: a driving cell on the clock ports
+# would be counted into every arc of the model and then again at the top.
+if {$sdc_mode ne "model"} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 7 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -36,3 +36,22 @@ set lockup_cell DLLx1_ASAP7_75t_R
 
 # Placement
 set place_density 0.70
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_layer M5
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_macro_buffer BUFx4_ASAP7_75t_L
+set clock_max_skew 25
+set setup_margin 10
+set hold_margin 10
+
+# Routing
+set clock_min_routing_layer M4
+set routing_adjustment 0.25
+
+# Finishing
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# Set to 1 when the routed design has violations left for an ECO round
+set eco_round 0

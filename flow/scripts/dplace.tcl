@@ -11,3 +11,6 @@ detailed_placement
 check_placement -verbose
 
 save_stage dplace
+
+# Netlist for simulation and the equivalence check
+write_verilog $build/dplace.v

@@ -15,13 +15,27 @@ foreach vt {R L SL} {
 foreach macro $macros {
     read_lef $platform/lef/$macro.lef
 }
-foreach vt {RVT LVT SLVT} {
-    foreach group {INVBUF_${vt}_SS_nldm_220122.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz AO_${vt}_SS_nldm_211120.lib.gz OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[subst $group]
-    }
+# Libraries by corner: the stages up to placement time the slow corner alone,
+# and a stage that sets corners first (the tree, routing, views) gets each one
+# it names. The macros have a typical view only, which serves every corner.
+if {![info exists corners]} {
+    set corners {slow}
 }
-foreach macro $macros {
-    read_liberty $platform/lib/NLDM/$macro.lib
+set corner_tag {slow SS fast FF typical TT}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    set tag [dict get $corner_tag $corner]
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {RVT LVT SLVT} {
+        foreach group {INVBUF_${vt}_${tag}_nldm_220122.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz AO_${vt}_${tag}_nldm_211120.lib.gz OA_${vt}_${tag}_nldm_211120.lib.gz SEQ_${vt}_${tag}_nldm_220123.lib} {
+            read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_[subst $group]
+        }
+    }
+    foreach macro $macros {
+        read_liberty {*}$scope $platform/lib/NLDM/$macro.lib
+    }
 }
 
 # Thresholds outside the list are kept out of repair too

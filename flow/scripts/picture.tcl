@@ -11,11 +11,17 @@ foreach macro $macros {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros over the outline, without wires
+# Cells and macros over the outline, with wires only for a routed design
+set wires [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)}]
 gui::show {
     gui::fit
-    gui::set_display_controls "Nets/*" visible false
-    gui::set_display_controls "Shape Types/Routing/*" visible false
+    if {$wires} {
+        gui::set_display_controls "Nets/Power" visible false
+        gui::set_display_controls "Nets/Ground" visible false
+    } else {
+        gui::set_display_controls "Nets/*" visible false
+        gui::set_display_controls "Shape Types/Routing/*" visible false
+    }
     gui::set_display_controls "Misc/Scale bar" visible true
     set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
     save_image -resolution [expr {$height / 800}] $::env(PICTURE_PNG)

@@ -5,6 +5,9 @@ load_design scan
 load_constraints
 set_dont_use $dont_use
 
+# A buffer on every port, so that no port meets logic directly
+buffer_ports
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 save_stage place

@@ -44,13 +44,20 @@ foreach inst [$block getInsts] {
     }
 }
 
-# First stages of synchronizers: the D pin reads an asynchronous port or a
-# flop of another clock. A chain must not end on one.
+# First stages of synchronizers: the D pin reads an asynchronous port, also
+# through the port's input buffer, or a flop of another clock. A chain must not
+# end on one.
 set first_stage [dict create]
 foreach inst $flops {
     set net [[$inst findITerm D] getNet]
     if {$net eq "NULL"} continue
-    foreach bterm [$net getBTerms] {
+    set port_net $net
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set driver [$port_net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set port_net [[[$driver getInst] findITerm A] getNet]
+    }
+    foreach bterm [$port_net getBTerms] {
         if {[$bterm getName] in {rst_core_n rst_axi_n trst_n}} {
             dict set first_stage $inst 1
         }

@@ -1,0 +1,175 @@
+# Clock trees, then setup and hold repair on propagated clocks at both corners
+
+set corners {slow fast}
+source [file join [file dirname [info script]] load.tcl]
+load_design dplace
+load_constraints
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Clock wires
+# The platform estimates every clock wire at the average of all layers
+# (51 ohm/um); the tree runs on M5, at 19 ohm/um.
+set_wire_rc -clock -layer $clock_layer
+
+# SRAM clock pins off the tree
+# The tree builder gives macros a branch of their own, clocked well ahead of
+# the registers around them, so their clock pins are taken off now and hung on
+# the register tree once it stands.
+set clock_ports {clk_core clk_axi tck}
+set macro_clocks {}
+foreach port $clock_ports {
+    set net [[$block findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend macro_clocks [list $iterm $port]
+        }
+    }
+}
+foreach entry $macro_clocks {
+    [lindex $entry 0] disconnect
+}
+puts "cts: [llength $macro_clocks] macro clock pins off the tree"
+
+# Trees
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -no_inverters
+
+# Register leaves of each clock
+# A leaf qualifies if only buffers stand between it and the port, so that no
+# macro lands behind a clock gate.
+proc ungated_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+set leaves {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(SDF|DFF|DLL|ICG)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            incr sinks
+        }
+    }
+    if {$sinks == 0} continue
+    set root [ungated_root $net]
+    if {$root ne ""} {
+        lassign [[$driver getInst] getLocation] x y
+        lappend leaves [list $net $root $x $y]
+    }
+}
+
+# Each macro clock pin gets a leaf buffer of its own beside it, fed from the net
+# that feeds the nearest register leaf, so it is clocked with the registers
+# and its long wire and pin load stay off their leaf (hung straight on a leaf,
+# the macros took the slew at its registers to 165 ps).
+foreach entry $macro_clocks {
+    lassign $entry iterm port
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set box [$iterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 1e18
+    foreach leaf $leaves {
+        lassign $leaf net root x y
+        if {$root ne $port} continue
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no leaf of $port for $name"
+    }
+    set feed [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+    $iterm connect $feed
+    insert_buffer -buffer_cell $clock_macro_buffer -load_pins [get_pins $name] \
+        -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
+        -buffer_name clk_macro -net_name clk_macro
+    puts [format "cts: %s on %s through its own buffer, %.1f um from the nearest leaf" $name \
+        [$feed getName] [expr {double($best_distance) / $dbu}]]
+}
+
+# Timing on the built trees
+# The flow constraints are read again now that the tree stands, so that the
+# port delays count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+load_constraints
+set_wire_rc -clock -layer $clock_layer
+estimate_parasitics -placement
+
+proc report_latencies {label} {
+    foreach corner $::corners {
+        foreach clock $::clock_ports {
+            puts [format "cts: %s, %s corner, %s mean arrival %.1f ps" $label $corner $clock [mean_clock_arrival $clock $corner]]
+        }
+    }
+}
+report_latencies tree
+
+# clk_axi level with clk_core
+# The AXI clock is divided from the core clock outside the block, so their
+# edges meet at the ports; its tree of 146 registers is far shorter than the
+# core's, and a chain of buffers at its root brings its registers level.
+set axi_port [$block findBTerm clk_axi]
+set axi_net [$axi_port getNet]
+set axi_box [$axi_port getBBox]
+set axi_location [list [expr {double([$axi_box xMin]) / $dbu}] [expr {double([$axi_box yMax]) / $dbu + 1.0}]]
+set core_arrival [mean_clock_arrival clk_core slow]
+set axi_arrival [mean_clock_arrival clk_axi slow]
+set added 0
+while {$axi_arrival < $core_arrival && $added < 40} {
+    set step_before $axi_arrival
+    set buffer [insert_buffer -buffer_cell $clock_delay_buffer -net $axi_net \
+        -location $axi_location -buffer_name clk_axi_delay -net_name clk_axi_delay]
+    estimate_parasitics -placement
+    set axi_arrival [mean_clock_arrival clk_axi slow]
+    incr added
+    # Stop on the side nearer the target
+    if {$axi_arrival > $core_arrival && $axi_arrival - $core_arrival > $core_arrival - $step_before} {
+        remove_buffers [list [$buffer getName]]
+        estimate_parasitics -placement
+        set axi_arrival [mean_clock_arrival clk_axi slow]
+        incr added -1
+        break
+    }
+}
+puts "cts: $added buffers ahead of the clk_axi tree"
+report_latencies balanced
+
+# Setup, then hold at both corners
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_latencies repaired
+
+set out $build/reports
+report_clock_latency > $out/cts_latency.rpt
+report_clock_skew > $out/cts_skew.rpt
+report_checks -path_delay max -group_path_count 20 -format end > $out/cts_setup_ends.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $out/cts_hold_ends.rpt
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $out/cts_setup_path.rpt
+puts [format "cts: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+save_stage cts
