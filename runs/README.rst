@@ -2,13 +2,16 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. Slack is in
-ps at the slow corner (SS, 0.63 V, 100 C) in functional mode, with 5% derates
-and the clock uncertainties, under ideal clocks before the tree. Overflow is
-that of global placement. No run has been routed yet, so there is no DRC
-count.
+ps in functional mode, with 5% derates and the clock uncertainties: setup at
+the slow corner (SS, 0.63 V, 100 C) and hold at the fast one (FF). A placed
+run is timed under ideal clocks before the tree, and its overflow is that of
+global placement. A routed run is timed by sign-off on extracted parasitics
+with propagated clocks, its overflow is that of global routing, and its DRC
+count is the router's markers plus the deck's (stock markers aside).
 
 ====  ===========  =================  ========  ========  ========  ========  =====  ===============
 run   commit       stage reached      WNS (ps)  TNS (ps)  hold      overflow  DRC    cell area (um2)
 ====  ===========  =================  ========  ========  ========  ========  =====  ===============
 01    f71ba61      detailed place     +39.1     0.0       +20.3     --        --     10,149.5
+02    111b6c3      routed, sign-off   +33.3     0.0       +7.3      0         0      9,775.2
 ====  ===========  =================  ========  ========  ========  ========  =====  ===============
