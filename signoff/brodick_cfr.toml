@@ -135,3 +135,11 @@ reason = "the sequencer state holds only its five enumerated codes"
 module = "cfr_tap"
 text = ["end else if (state == SHIFT_DR) begin"]
 reason = "the shift register's clock gate opens only in Capture-DR and Shift-DR, and scan_mode, which forces it open, holds the TAP in reset"
+
+# Scan ports keep the shift budget in the other modes too, since the
+# constraints time them in every mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "mbist"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
