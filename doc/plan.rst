@@ -586,13 +586,36 @@ again.
 First floorplan
 ===============
 
-The outline is a rectangle of 1.4:1, long east-west, at 53% utilization. With
-about 7,400 um2 of cells after scan and repair (52,000 cells at about 0.14 um2,
-an estimate) and 3,341 um2 of macros, the core needs
-(7,400 + 3,341) / 0.53 = 20,270 um2, which gives **168.4 x 120.3 um**. This die
-size is provisional. The measured cell area comes from synthesis, and the
-outline is fixed at RTL freeze from it. The floorplan script reports the
-utilization of the first placement.
+The outline is a rectangle of 1.4:1, long east-west, at 53% utilization. The
+plan started from about 7,400 um2 of cells after scan and repair (52,000 cells
+at about 0.14 um2) and 3,341 um2 of macros, which gave 168.4 x 120.3 um.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 297492e. From here on an RTL change needs a reason
+from a report, a review or a failing test, and it is recorded in runs/.
+
+The outline is fixed from the measured synthesis. The netlist holds 60,381
+cells with 8,359 um2 of cell area. The floorplan script adds the growth of the
+scan flop swap (769 um2) and 10% for the clock tree and repair, so it plans
+(1.1 x (8,359 + 769) + 3,341) / 0.53 = 25,250 um2 of core. At 1.4:1 and with a
+2.16 um margin for the rings this gives:
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - die
+     - 193.968 x 138.780 um (1.398:1)
+   * - core
+     - 189.648 x 134.460 um
+   * - planned utilization
+     - 52.9%
+   * - utilization after routing (run 02)
+     - 51.8% (cells, taps and macros over the core)
 
 Data flows west to east along the north half and back west along the south half.
 In the sketch FD and ID are the forward and inverse delay lines.
@@ -666,7 +689,7 @@ M1 to M4.
      - cap_out, AXI (106), TAP (5), scan (34), clocks and resets (4)
      - 341
 
-The south edge holds 341 pins over 168.4 um, about 0.49 um a pin on M5 and M7.
+The south edge holds 341 pins over 194 um, about 0.57 um a pin on M5 and M7.
 The in_* and out_* pins sit in the middle of their edges, between the two
 macros on each side, and cap_out lies below cap_in so that the bus runs
 straight.
@@ -705,17 +728,19 @@ Budgets and risks
      - 16 x 4.323 cycles against a wait of about 32
      - about 37 cycles
    * - utilization
-     - (7,400 + 3,341) / (168.4 x 120.3)
-     - 53% (provisional)
+     - (1.1 x (8,359 + 769) + 3,341) / (189.648 x 134.460)
+     - 52.9% planned, 51.8% routed
    * - SRAM power
      - 2 x 2.0 + 8 x 1.2 mW
      - 13.6 mW
 
 Static IR drop at 1.25 times the peak workload power must stay within 3% per
-rail, so within 2.4% at the workload's own power. We estimate peak power at 50
-to 70 mW, 13.6 mW of it in the SRAMs, over 0.020 mm2, which is 2.5 to 3.5 W/mm2. These
-figures are estimates until the workload run gives the activity. The M8 and M9
-mesh needs wide straps, and every bump over the block is a source.
+rail, so within 2.4% at the workload's own power. The plan estimated peak power
+at 50 to 70 mW, 13.6 mW of it in the SRAMs. The first sign-off run measured
+92.0 mW on the workload run over the 0.027 mm2 die, about 3.4 W/mm2, because
+the sign-off adds the specification's SRAM power to the macro views' own
+(60.8 mW of macro power in all). The M8 and M9 mesh needs wide straps, and
+every bump over the block is a source.
 
 The specification allows SLVT for at most 25% of the cells. The twiddle
 multipliers, the clipper's multipliers and the MBIST muxes ahead of each SRAM
