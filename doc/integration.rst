@@ -143,10 +143,12 @@ pin must fit in that budget.
      - 40% of the shift period (4 ns)
      - shift clock
 
-Every output on clk_core and clk_axi comes straight from a flop. The driving
-cell assumed at every input and the load assumed at every output are set in the
-block's constraints (see the constraints for the cells and values). A driver
-that is weaker, or a load that is heavier, eats into the budgets above.
+Every output on clk_core and clk_axi comes straight from a flop, through a port
+buffer. The constraints assume that every input, clocks included, is driven by
+a BUFx4_ASAP7_75t_R of the neighbouring block through a short abutted wire, and
+that every output drives 7 fF: about 30 um of M5 or M7 (6 fF) and the input of
+a buffer in the neighbour (0.6 fF). A driver that is weaker, or a load that is
+heavier, eats into the budgets above.
 
 
 Power
@@ -164,10 +166,11 @@ is frozen. The static IR drop of the block is at most 3% per rail at 1.25 times
 the peak workload power, measured from the bumps down. Any drop above the bumps,
 in the package and the SoC's own grid, adds to it and is the SoC's share.
 
-Peak power is estimated at 50 to 70 mW per block, 13.6 mW of it in the SRAMs.
-At 1.25 times 70 mW and 0.63 V that is about 140 mA, about 46 mA for each of
-three VDD bumps. These figures are estimates until the workload run gives the
-activity.
+The workload run of the testbench (full rate, nearly every window clipping)
+gave 92.0 mW in the first sign-off run, 60.8 mW of it in the macros, since the
+sign-off adds the specification's SRAM power (13.6 mW) to the macro views' own.
+At 1.25 times 92 mW and 0.63 V that is about 183 mA, about 61 mA for each of
+three VDD bumps.
 
 
 Scan
