@@ -10,10 +10,10 @@
 
 EQCHECK ?= eqcheck
 EQUIV_NETLIST ?= $(FLOW_BUILD)/dplace.v
-# Hints: the inner stages of the synthesis run (synthesize -stages). Without
-# them the search found no answer in 21 minutes; with them it takes about one.
+# Hints: the inner stages that synthesis writes beside synth.v (synthesize
+# -stages in tools/synth.tcl). Without them the search found no answer in 21
+# minutes; with them it takes about one.
 EQUIV_STAGES ?= $(FLOW_BUILD)/stages
-EQUIV_STAGE_DIR ?= build/equiv_stages
 EQUIV_DIR ?= build/equiv
 EQUIV_WALL_S ?= 1800
 EQUIV_THREADS ?= 8
@@ -23,12 +23,12 @@ EQUIV_LIB_GROUPS := INVBUF_%_SS_nldm_220122.lib.gz SIMPLE_%_SS_nldm_211120.lib.g
 EQUIV_LIBS = $(foreach vt,$(call flow_setting,vt_list),$(foreach group,$(EQUIV_LIB_GROUPS),\
         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt),$(group)))) \
     $(foreach macro,$(call flow_setting,macros),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-EQUIV_HINTS = $(if $(wildcard $(EQUIV_STAGES)),$(EQUIV_STAGES),$(EQUIV_STAGE_DIR)/stages)
 EQUIV_CLOCKS = $(shell $(PYTHON) -c "import json; print(', '.join(repr(c['port']) for c in json.load(open('design.json'))['clocks']))")
 
-.PHONY: equiv equiv-stages
+.PHONY: equiv
 
-equiv: $(EQUIV_NETLIST) $(if $(wildcard $(EQUIV_STAGES)),,equiv-stages)
+equiv: $(EQUIV_NETLIST) $(FLOW_BUILD)/synth.v
+	@test -d $(EQUIV_STAGES) || { echo "EQUIV FAIL: no synthesis stages in $(EQUIV_STAGES) (run make synth)"; exit 1; }
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/in
 	@dir=$$(readlink -f $(EQUIV_DIR)); \
@@ -40,7 +40,7 @@ equiv: $(EQUIV_NETLIST) $(if $(wildcard $(EQUIV_STAGES)),,equiv-stages)
 	    || { tail -20 $$dir/ref.log; exit 1; }; \
 	sed -e "s|@TOP@|$(FLOW_TOP)|" -e "s|@LIBERTY@|$${libs%, }|" -e "s|@CLOCKS@|$(EQUIV_CLOCKS)|" \
 	    -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" tools/eqcheck_job.tpl > $$dir/job.yaml; \
-	cp -r $(EQUIV_HINTS) $$dir/in/stages && echo "hints: ['in/stages']" >> $$dir/job.yaml; \
+	cp -r $(EQUIV_STAGES) $$dir/in/stages && echo "hints: ['in/stages']" >> $$dir/job.yaml; \
 	start=$$(date +%s); \
 	cd $$dir && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	grep -v 'search is at work' eqcheck.out | tail -15; \
@@ -52,20 +52,3 @@ equiv: $(EQUIV_NETLIST) $(if $(wildcard $(EQUIV_STAGES)),,equiv-stages)
 	    *) echo "EQUIV FAIL: eqcheck refused the job or could not run (exit $$status)";; \
 	esac; \
 	exit $$status
-
-# Stages for a netlist whose synthesis kept none: synthesis runs again with
-# -stages, which leaves the netlist as it was, and must give the flow's
-# synth.v byte for byte, or the stages would belong to another netlist.
-equiv-stages: $(FLOW_BUILD)/synth.v
-	@rm -rf $(EQUIV_STAGE_DIR)
-	@mkdir -p $(EQUIV_STAGE_DIR)
-	@sed 's|^synthesize$$|synthesize -stages $$out/stages|' tools/synth.tcl > $(EQUIV_STAGE_DIR)/synth.tcl
-	@grep -q -- '-stages' $(EQUIV_STAGE_DIR)/synth.tcl || { echo "EQUIV FAIL: no synthesize line to add -stages to"; exit 1; }
-	@env FLOW_TOP=$(FLOW_TOP) FLOW_OUT=$(EQUIV_STAGE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(EQUIV_THREADS) \
-	    FLOW_VT_LIST="$(call flow_setting,vt_list)" FLOW_DONT_USE="$(call flow_setting,dont_use)" \
-	    FLOW_MACROS="$(call flow_setting,macros)" FLOW_RTL="$(FLOW_RTL)" FLOW_SDC=constraints/func.sdc \
-	    $(GATESYN) $(EQUIV_STAGE_DIR)/synth.tcl > $(EQUIV_STAGE_DIR)/synth.log 2>&1 \
-	    || { tail -20 $(EQUIV_STAGE_DIR)/synth.log; exit 1; }
-	@cmp -s $(EQUIV_STAGE_DIR)/synth.v $(FLOW_BUILD)/synth.v \
-	    || { echo "EQUIV FAIL: synthesis of the present sources differs from $(FLOW_BUILD)/synth.v (run make synth)"; exit 1; }
-	@echo "equiv: synthesis stages written again, netlist identical to $(FLOW_BUILD)/synth.v"

@@ -33,7 +33,11 @@ set_register_policy keep
 set_keep_registers
 
 read_sdc -read_dir /opt/signoff $env(FLOW_SDC)
-synthesize
+
+# The inner stages are the equivalence check's hints, so they are kept beside
+# the netlist they belong to.
+file delete -force $out/stages
+synthesize -stages $out/stages
 report_results
 
 write_netlist $out/synth.v
