@@ -1,6 +1,7 @@
 # Checks on the flow's netlists: equivalence with eqcheck, and gate-level runs
-# in Poppy of the benches in tests/netlist (reset from X, scan shift, MBIST).
-# Needs tools/flow.mk for FLOW_BUILD, PLATFORM_DIR and the settings.
+# in Poppy of the benches in tests/netlist (reset from X, scan shift, MBIST);
+# then the routed layout's own targets. Needs tools/flow.mk for FLOW_BUILD,
+# PLATFORM_DIR, LAYPNR_RUN and the settings.
 
 include tools/eqcheck.mk
 
@@ -16,6 +17,13 @@ SCAN_NETLIST ?= $(FLOW_BUILD)/dplace.v
 SCAN_CHAINS ?= $(FLOW_BUILD)/chains
 MBIST_NETLIST ?= $(FLOW_BUILD)/dplace.v
 MBIST_FAULT ?= +fault_memory=7 +fault_address=77 +fault_bit=40 +fault_value=0
+
+# Routed netlist and its chains, as the final stage writes them
+ROUTED_NETLIST ?= $(FLOW_BUILD)/final.v
+ROUTED_CHAINS ?= $(FLOW_BUILD)/chains
+LAYOUT_DEF ?= $(FLOW_BUILD)/final.def
+LAYOUT_LOGS ?= $(FLOW_BUILD)/logs
+LAYOUT_ARRIVALS ?= $(NETLIST_BUILD)/layout/arrivals.txt
 
 # One run: $(call netlist_sim,BENCH,NETLIST,FOLDER,PLUSARGS). Four states from
 # X, no timing. A run passes on exit 0 with the bench's own PASS line.
@@ -37,7 +45,7 @@ endef
 
 xprop_runs := $(addprefix xprop@,$(XPROP_NETLISTS))
 
-.PHONY: xprop scan-sim mbist-sim netlist-checks $(xprop_runs)
+.PHONY: xprop scan-sim mbist-sim netlist-checks routed-checks check-layout $(xprop_runs)
 
 # The detailed placement stage writes its netlist beside the database
 $(FLOW_BUILD)/dplace.v: $(FLOW_BUILD)/dplace.odb
@@ -61,3 +69,34 @@ mbist-sim: $(MBIST_NETLIST)
 	$(call netlist_sim,mbist_tb,$(MBIST_NETLIST),$(NETLIST_BUILD)/mbist_fault,$(MBIST_FAULT))
 
 netlist-checks: equiv xprop scan-sim mbist-sim
+
+# The three runs on the routed netlist, each in a folder of its own. All three
+# run even when one fails (-k), and any failure fails the target.
+routed-checks: $(ROUTED_NETLIST)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k scan-sim mbist-sim xprop NETLIST_BUILD=$(NETLIST_BUILD)/routed \
+	    SCAN_NETLIST=$(ROUTED_NETLIST) SCAN_CHAINS=$(ROUTED_CHAINS) MBIST_NETLIST=$(ROUTED_NETLIST) \
+	    XPROP_NETLISTS=$(ROUTED_NETLIST) XPROP_ARGS="$(XPROP_ARGS)"; \
+	status=$$?; \
+	echo "NETLIST TIME: routed checks on $(ROUTED_NETLIST) took $$(( $$(date +%s) - start )) s"; \
+	[ $$status -eq 0 ] && echo "NETLIST PASS: routed checks on $(ROUTED_NETLIST)" \
+	    || { echo "NETLIST FAIL: routed checks on $(ROUTED_NETLIST)"; exit 1; }
+
+# Mean clock arrival of the registers of clk_core and clk_axi on the extracted
+# routed layout, at both corners. The flow prints it only on global-route
+# estimates, which put clk_axi on the other side of clk_core.
+$(NETLIST_BUILD)/layout/arrivals.txt: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef
+	@mkdir -p $(@D)
+	@printf '%s\n' 'set corners {slow fast}' 'source flow/scripts/load.tcl' 'set_thread_count $(FLOW_THREADS)' \
+	    'load_design final' 'set ::clock_tree_built 1' 'load_constraints' \
+	    'foreach corner $$corners { read_spef -corner $$corner $$build/final.spef }' \
+	    'foreach corner $$corners { foreach clock {clk_core clk_axi} { puts "arrival $$clock $$corner [mean_clock_arrival $$clock $$corner]" } }' \
+	    > $(@D)/arrivals.tcl
+	$(LAYPNR_RUN) $(@D)/arrivals.tcl > $(@D)/arrivals.log 2>&1 || { grep -E 'Error|ERROR' $(@D)/arrivals.log | tail -20; exit 1; }
+	grep '^arrival ' $(@D)/arrivals.log > $@
+
+# Targets of the routed layout that sign-off does not judge: SLVT share,
+# utilization and outline, pin sides, supply layers, clk_axi against clk_core
+check-layout: $(LAYOUT_DEF) $(LAYOUT_ARRIVALS)
+	$(PYTHON) scripts/check_layout.py --def $(LAYOUT_DEF) --settings $(FLOW_SETTINGS) \
+	    --limits signoff/$(FLOW_TOP).limits.toml --logs $(LAYOUT_LOGS) --arrivals $(LAYOUT_ARRIVALS) --platform $(PLATFORM_DIR)
