@@ -20,23 +20,8 @@ bits 31:0 and the odd one in bits 63:32, and each sample has Q in 31:16 and I in
 Slots
 -----
 
-The engine runs one pass of 256 cycles per slot, back to back. Even slot 2n
-carries iteration 1 of window n, and odd slot 2n+3 carries iteration 2 of the
-same window, 768 cycles later.
-
-.. list-table:: Slot sequence
-   :header-rows: 1
-
-   * - slot
-     - 2n
-     - 2n+1
-     - 2n+2
-     - 2n+3
-   * - pass
-     - window n, iteration 1
-     - window n-1, iteration 2
-     - window n+1, iteration 1
-     - window n, iteration 2
+The engine runs one pass of 256 cycles per slot, back to back, in the slot
+schedule given above (Windows, hops and the slot schedule).
 
 The slot table has one entry per slot modulo four. Nine cycles before a slot
 starts (t0-9) the scheduler writes the entry for it. For an even slot the entry
@@ -45,7 +30,7 @@ bits), its central region, whether it is the first window since reset, BANK_SEL,
 and both clip levels. For an odd slot the entry is a copy of the entry three
 slots back, marked as iteration 2. Every stream reads the entry of its own pass,
 and an entry is overwritten only 1,024 cycles later, after the last stream of its
-pass (the result writer, until t0+869) has finished.
+pass (the result writer, until t0+829) has finished.
 
 An even slot starts window n only if RUN = 1 and hop n is complete in memory,
 that is, the input writer has written 64(n+1) hop words since reset. Otherwise
@@ -244,9 +229,9 @@ so a DPD that starts on it at once has read all of it by S+1962. Window n+3
 starts writing C(n mod 3) at S+2177 at the earliest (no bubbles between). The
 output can therefore fall 215 cycles further behind before the engine stalls.
 This bound counts the whole window against the first write. Word by word the slack
-is larger, 341 cycles for the last word plus about 35 cycles for the output FIFO,
-and a scratch run of the bench with a single sink pause first stalled the
-engine at a pause between 360 and 380 cycles.
+is larger, 341 cycles for the last word plus about 35 cycles for the output FIFO
+(derived). A scratch run of the unit bench with a single sink pause, not kept,
+first stalled the engine at a pause between 360 and 380 cycles.
 
 Stalls do not starve the input at the composite rate, because the engine has one
 bubble in about thirteen even slots to spare. In the bench the sink falls 200 and
@@ -264,12 +249,13 @@ At the composite rate in_ready should never fall. The input writer can move 0.5
 samples a cycle and the source brings 0.23. The only wait is for released hop
 words. Hop m+1 completes at A, window m+1 starts by A+521 (the next even slot,
 when the hop just missed one), and its subtractor releases hop m word k by
-A+1087+2k. Word k of hop m+4 cannot be complete before about A+1123+17.3k, since
-hops m+2 and m+3 take 1,106 cycles to arrive. Every word is therefore released
-before it is complete, and the writer waits at most about 8 cycles for its frame,
-which the FIFO covers with 16 entries (69 cycles at this rate). The bench measures the longest in_ready low stretch over 34
-windows at the composite rate, including the stalled part, and requires at most
-16 cycles. It measured none.
+A+1087+2k. Word k of hop m+4 cannot be complete before about A+1115+8.6k, since
+hops m+2 and m+3 take 1,107 cycles to arrive and each word holds two samples.
+Every word is therefore released before it is complete, and the writer waits at
+most about 8 cycles for its frame, which the FIFO covers with 16 entries
+(69 cycles at this rate). These figures are derived. The unit bench measures
+the longest in_ready low stretch over 34 windows at the composite rate,
+including the stalled part, and requires at most 16 cycles. It measured none.
 
 At full rate (in_valid and out_ready always high) windows start in every even
 slot and the output runs at 128 samples per 512 cycles. The bench sees 1,536

@@ -97,8 +97,9 @@ seed is worst at index 16, where e reaches 1.5%, so y1 and g can be up to
 3.4e-4 below their ideal values. The error is always on the low side, so a
 clipped sample ends slightly inside the level. The table below compares the
 noise with a floating-point clip over 60,000 clipped random samples in each
-band of levels. The model's ``clip_error`` function and its self-test make the
-same comparison on fewer samples.
+band of levels, in a comparison made once with the model and not kept as a
+run. The model's ``clip_error`` function and its self-test make the same
+comparison on fewer samples.
 
 .. list-table:: Clip against floating point
    :header-rows: 1

@@ -113,8 +113,8 @@ sign-off runs.
        cycles, not the 600 stated.
      - minor
      - The budget was corrected to L = 620. Since the FFTs lost their input
-       pads, L = 580, which is within 640 and leaves 188 cycles from the
-       iteration 1 write to the iteration 2 read.
+       pads, L = 580, which is within 640. The RTL writes each result by 577
+       cycles, and iteration 2 reads it at least 187 cycles later.
      - assertions of a noise path of at most 640 cycles and of the iteration 2
        read after the iteration 1 write
    * - 11
@@ -128,8 +128,9 @@ sign-off runs.
      - The kit's LEF sizes give 3,341 um2 of macros, not 3,240, so a core of
        168 x 120 um is at 53.3%.
      - minor
-     - The outline is derived from the LEF sizes, 168.4 x 120.3 um at the planned
-       cell area, and is provisional until synthesis gives the measured area.
+     - The outline is derived from the LEF sizes, first 168.4 x 120.3 um at the
+       planned cell area. At RTL freeze it was fixed from the measured
+       synthesis at 193.968 x 138.780 um.
      - the floorplan script's utilization figure
    * - 13
      - A delay line is read every engine cycle. With a single ungated holding

@@ -205,9 +205,11 @@ three-stage rotators both FFTs would take 273 cycles, which misses that rule.
 Measured error
 --------------
 
-The model was compared with numpy.fft in double precision (forward: fft / 16
-in bit-reversed order, inverse: 16 x ifft of the forward output), at
-FFT_WIDTH = 20. Errors are per component in output LSB.
+The model was compared once with numpy.fft in double precision (forward:
+fft / 16 in bit-reversed order, inverse: 16 x ifft of the forward output), at
+FFT_WIDTH = 20, when the FFTs were designed. That comparison is not kept as a
+run, and the self-test below repeats part of it. Errors are per component in
+output LSB.
 
 .. list-table::
    :header-rows: 1

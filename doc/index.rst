@@ -6,8 +6,8 @@ Brodick-CFR is a frequency-domain clip-and-filter crest factor reducer for one
 transmit path of the radio SoC. Samples from the carrier combiner are cut into
 256-sample windows with half overlap, cleaned twice by clipping, FFT, per-bin
 weighting, inverse FFT and subtraction, and passed on to the DPD block at up to
-265.6 MS/s. The block is one flat level in ASAP7 at 1.0625 GHz, with about
-52,000 cells and ten SRAM macros.
+265.6 MS/s. The block is one flat level in ASAP7 at 1.0625 GHz, with ten SRAM
+macros and an estimate of 52,000 cells.
 
 .. toctree::
    :maxdepth: 2

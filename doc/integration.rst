@@ -3,9 +3,9 @@ Brodick-CFR integration notes
 =============================
 
 Brodick-CFR is the crest factor reducer of one transmit path, and the SoC carries
-eight copies, one per path. Each is one flat hard block, ``brodick_cfr``, of about
-168.4 x 120.3 um in ASAP7. This size is provisional until the outline is fixed
-from the measured cell area at RTL freeze. The block sits between the carrier
+eight copies, one per path. Each is one flat hard block, ``brodick_cfr``, of
+193.968 x 138.780 um in ASAP7, an outline fixed at RTL freeze from the measured
+synthesis. The block sits between the carrier
 combiner on its west side and the DPD on its east side, and the DPD's capture
 bus runs straight through it from north to south. These notes give what the SoC
 must supply and what it can assume. The behaviour at the ports is in the
@@ -140,8 +140,8 @@ pin must fit in that budget.
      - 40% of the tck period (8 ns)
      - tck
    * - scan_in, scan_out
-     - 40% of the shift period (4 ns)
-     - shift clock
+     - 40% of the period (4 ns in shift)
+     - clk_core
 
 Every output on clk_core and clk_axi comes straight from a flop, through a port
 buffer. The constraints assume that every input, clocks included, is driven by
@@ -154,23 +154,24 @@ heavier, eats into the budgets above.
 Power
 =====
 
-The block has one supply, VDD and VSS. It is fed from VDD and VSS bumps on a
-50 um grid, and its grid uses M1 rails, straps on M5 and M6, and a mesh on M8
-and M9, which carry power alone. The block uses every routing layer up to M9,
-so no SoC signal may pass over it.
+The block has one supply, VDD and VSS. Its grid uses M1 and M2 rails, straps
+on M5 to M7, and a mesh on M8 and M9, which carry power alone. The block uses
+every routing layer up to M9, so no SoC signal may pass over it.
 
-Depending on where the SoC's bump grid falls, 6 to 12 bump sites lie over the
-block. We plan for the fewest, six, with VDD and VSS alternating, so three for
-each rail, and the SoC must confirm the bump positions before the power grid
+The drop analysis feeds the block from VDD and VSS bumps, each rail on a 50 um
+grid, the VSS grid shifted half a pitch east of the VDD grid. Over the block
+this gives four columns and three rows of each, 12 VDD and 12 VSS bumps, with
+the first VDD column 12.5 um from the west edge and the first row 25 um from
+the south edge. The SoC must confirm the bump positions before the power grid
 is frozen. The static IR drop of the block is at most 3% per rail at 1.25 times
 the peak workload power, measured from the bumps down. Any drop above the bumps,
 in the package and the SoC's own grid, adds to it and is the SoC's share.
 
 The workload run of the testbench (full rate, nearly every window clipping)
-gave 92.0 mW in the first sign-off run, 60.8 mW of it in the macros, since the
-sign-off adds the specification's SRAM power (13.6 mW) to the macro views' own.
-At 1.25 times 92 mW and 0.63 V that is about 183 mA, about 61 mA for each of
-three VDD bumps.
+gave 92.0 mW in the first sign-off run (run 02), 60.8 mW of it in the macros,
+since the sign-off adds the specification's SRAM power (13.6 mW) to the macro
+views' own. At 1.25 times 92 mW and 0.63 V that is about 183 mA, about 15 mA
+for each of the 12 VDD bumps (derived).
 
 
 Scan
@@ -198,11 +199,12 @@ Scan
      - functional
 
 The block has 16 scan chains, from scan_in[i] to scan_out[i], stitched in
-placement order, whose lengths agree within 2%. Every flop outside the TAP is on
-a chain, the capture-bus stages included. Lockup latches sit where a chain
-passes between clk_core and clk_axi. scan_en is also the test enable of every
-clock gate. The chain description (order and length of each chain) is handed
-over with the layout for the test program. The SRAMs are not tested by scan.
+placement order, whose lengths agree within 2%. In run 02 they hold 659 or 660
+flops each, 10,547 in all. Every flop outside the TAP is on a chain, the
+capture-bus stages included. A lockup latch sits where a chain passes between
+clk_core and clk_axi, which happens once. scan_en is also the test enable of
+every clock gate outside the TAP. The chain description (order and length of each chain) is handed over with the
+layout for the test program. The SRAMs are not tested by scan.
 
 
 MBIST
@@ -221,10 +223,10 @@ and trst_n high. The test program runs it as follows.
 4. The memories pass when DONE is 1 and FAIL (bit 2) is 0. On a failure, bits
    7:4 give the first failing memory and bits 15:8 its word address.
 
-A test takes about 103,000 clk_core cycles, about 0.1 ms, which is an
-estimate, so the program polls DONE with a time-out of a few times that. To run
-again, START is written 0 and then 1. The status is also readable over AXI at
-address 0x010.
+The run time of a test, about 0.1 ms, and the delay of the TAP's copy of the
+status are given exactly in the interface specification (section TAP and
+MBIST). The program polls DONE with a time-out of a few times the run time. To run again, START is written 0 and then 1. The
+status is also readable over AXI at address 0x010.
 
 A test halts the datapath and leaves test patterns in the masks, which no reset
 clears. Before the block returns to mission use, software rewrites the mask bank

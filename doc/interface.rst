@@ -14,7 +14,7 @@ testbench is written from it.
 Ports
 =====
 
-Every output on clk_core or clk_axi comes straight from a flop, and no output
+Every output on clk_core or clk_axi comes straight from a flop, and none
 depends combinationally on an input. Port budgets are the time outside the block
 for the clock period, counted from the mean clock arrival at the block's
 registers.
@@ -202,7 +202,7 @@ registers.
      - 1
      -
      - south
-     - scan shift enable, test enable of every clock gate
+     - scan shift enable, test enable of every clock gate outside the TAP
    * - scan_mode
      - in
      - 1
@@ -214,13 +214,14 @@ registers.
      - 16
      -
      - south
-     - chain inputs, 40% of the shift period
+     - chain inputs, 40% of the clk_core period in every mode (4 ns in shift)
    * - scan_out
      - out
      - 16
      -
      - south
-     - chain outputs, 40% of the shift period
+     - chain outputs, 0 while scan_mode is 0, 40% of the clk_core period in
+       every mode (4 ns in shift)
 
 in_ready and out_ready have no budget of their own in the limits, which give one
 only for the in_* inputs and the out_* outputs. Each takes the budget of its
@@ -291,8 +292,9 @@ reference model in ``model/cfr_model.py``, and the testbench compares the output
 with it.
 
 Window n depends only on hops n-1 and n, on its two clip levels and on its mask
-bank. CLIP_LEVEL (both levels) and BANK_SEL are sampled when iteration 1 of a
-window starts, and apply to both iterations of that window.
+bank. CLIP_LEVEL (both levels) and BANK_SEL are sampled once per window, when
+its iteration 1 is scheduled shortly before it starts, and apply to both
+iterations of that window.
 
 RUN
 ---
@@ -313,9 +315,7 @@ the open hop is empty, only the whole hop is added. in_ready is low while the
 padding is written, and CTRL.FLUSH and STATUS.FLUSH_BUSY read 1 until the last
 padding sample is in memory. The stream then goes on as if those zeros had been
 input, so after a flush with RUN = 1 every sample accepted before it leaves.
-Every sample accepted before in_ready falls for the flush is ahead of the
-padding. A FLUSH write while the datapath is in reset (either reset, or an MBIST
-test) has no effect. Software writes FLUSH again only after CTRL.FLUSH reads 0.
+Software writes FLUSH again only after CTRL.FLUSH reads 0.
 
 For example, after a reset 300 samples are accepted and then FLUSH is written.
 Hop 2 holds 44 samples, so 84 zeros complete it and 128 more form hop 3. Windows
@@ -338,9 +338,10 @@ in a row. The engine may skip about one even slot in thirteen, and may stall for
 few frames when the output runs late, and neither is seen at the ports apart
 from the handshakes.
 
-The first output sample of window 0 leaves about 1,460 cycles after the window
+The first output sample of window 0 leaves about 1,420 cycles after the window
 starts, and the window starts at the first 512-cycle boundary after hop 0 is in
-memory. This latency is an estimate and is not checked.
+memory. This latency is derived from the stream timing of the specification
+and is not checked.
 
 Capture bus
 -----------
@@ -348,19 +349,6 @@ Capture bus
 cap_out is cap_in delayed by exactly two clk_core cycles, in every mode. The
 stages have no reset, and no reset, stall or MBIST test affects them.
 
-
-Register summary
-================
-
-The registers sit in a 4 KB window of 12-bit byte addresses with 32-bit data.
-ID, CTRL (RUN, BANK_SEL and FLUSH), STATUS, CLIP_LEVEL (one level per
-iteration), the MBIST status mirror and the WINDOWS count lie from 0x000 to
-0x014, and the two mask banks of 256 words start at 0x800 and 0xC00. CTRL and
-CLIP_LEVEL live on clk_axi. STATUS, MBIST, WINDOWS and the masks are core
-addresses, which are served only while the datapath is out of reset. Unmapped
-addresses, writes to read-only registers, mask writes with partial strobes and
-mask accesses to a bank in use get SLVERR, and change nothing. One write and one
-read may be in flight at once.
 
 .. include:: registers.rst
 
@@ -384,7 +372,7 @@ Shift-IR and Shift-DR only, where it changes on the falling edge of tck.
      - 32 bits, captures 0x1CF0_1001, selected after a TAP reset
    * - MBIST_CTRL
      - 4'b1000
-     - 1 bit, START, written by Update-DR
+     - 1 bit, START, captures START and is written by Update-DR
    * - MBIST_STATUS
      - 4'b1001
      - 16 bits, captures the MBIST status, Update-DR has no effect
@@ -402,10 +390,11 @@ A test halts the engine. CTRL.RUN is cleared and held at 0 while the test runs,
 the datapath is held in reset (data in flight is dropped, in_ready and out_valid
 are low), and both mask banks count as in use. The test runs March C- on all ten
 SRAMs one after another, at speed, with the solid background and with
-backgrounds alternating every 1, 2, 4, 8, 16 and 32 bits. It takes about 103,000
-clk_core cycles (an estimate). When it ends the engine stays halted with RUN = 0
-until software sets RUN, and software rewrites the masks first, because the test
-leaves patterns in them.
+backgrounds alternating every 1, 2, 4, 8, 16 and 32 bits. RUNNING is high for
+103,115 clk_core cycles (97.0 us), counted in the test logic section of the
+specification, and DONE rises as it falls. When the test ends the engine stays
+halted with RUN = 0 until software sets RUN, and software rewrites the masks
+first, because the test leaves patterns in them.
 
 .. list-table:: MBIST status (TAP register and AXI mirror at 0x010)
    :header-rows: 1
@@ -423,20 +412,21 @@ leaves patterns in them.
    * - 2
      - FAIL
      - the last test found a fault
+   * - 3
+     -
+     - reads 0
    * - 7:4
      - MEMORY
      - index of the first failing memory
    * - 15:8
      - ADDRESS
      - word address of the first failure
-   * - 3
-     -
-     - reads 0
 
-The test passes when DONE is 1 and FAIL is 0. The status holds until the next
-test starts or the core is reset, which clears it. The memory index is 0 for
-u_sig0, 1 for u_sig1, 2 for u_mask0, 3 for u_mask1, 4 to 6 for the forward
-delay lines of 128, 64 and 32, and 7 to 9 for the inverse ones.
+The test passes when DONE is 1 and FAIL is 0, which reads 0x0002. The status
+holds until the next test starts or the core is reset, which clears it. The
+TAP register follows the mirror about 1,024 clk_core cycles later. The memory
+index is 0 for u_sig0, 1 for u_sig1, 2 for u_mask0, 3 for u_mask1, 4 to 6 for
+the forward delay lines of 128, 64 and 32, and 7 to 9 for the inverse ones.
 
 
 Resets of one domain
@@ -457,19 +447,21 @@ Resets of one domain
      - Accepted samples are dropped, and out_valid falls without a handshake. An
        AXI access to a core address ends with SLVERR (read data 0). An access
        to ID, CTRL or CLIP_LEVEL completes normally.
-     - An AXI access to any address is accepted within five clk_axi cycles of
-       rst_core_n rising and is served normally. in_ready rises once the
-       datapath is out of reset with RUN = 1, and the first sample accepted is
-       sample 0 of hop 0.
+     - An AXI access whose valid rises in that cycle is accepted at the second
+       clk_axi edge, as at any other time, and served normally, core addresses
+       included. From rst_core_n rising this takes at most five clk_axi cycles.
+       in_ready rises once the datapath is out of reset with RUN = 1, and the
+       first sample accepted is sample 0 of hop 0.
    * - rst_axi_n
      - Clears CTRL and CLIP_LEVEL (RUN = 0), the AXI slave, and the datapath,
        whose data in flight is discarded. Keeps the masks, the MBIST controller
        and its status, and the TAP.
      - An AXI transfer in flight is dropped without a response, since the bus
        itself is in reset. Stream transfers behave as for a core reset.
-     - An AXI access is accepted within five clk_axi cycles of rst_axi_n rising
-       and served normally, and the registers read their reset values. in_ready
-       stays low until software sets RUN.
+     - An AXI access whose valid rises in that cycle is accepted at the second
+       clk_axi edge and served normally for every address, and the registers
+       read their reset values. The datapath leaves reset on the same edge as
+       the slave, and in_ready stays low until software sets RUN.
    * - trst_n
      - Puts the TAP in Test-Logic-Reset, loads IDCODE into the IR and clears
        START. A running test goes on, with its status readable.
@@ -484,7 +476,9 @@ Requests that meet
 ==================
 
 The table gives the outcome wherever two requests can meet on one address or
-resource, or says that the order is free.
+resource, or says that the order is free. Collisions between AXI transfers, and
+accesses during a reset, are given in the register interface (sections
+Collisions and Resets) and in the table of resets above.
 
 .. list-table::
    :header-rows: 1
@@ -492,10 +486,6 @@ resource, or says that the order is free.
 
    * - Case
      - Outcome
-   * - Mask access to a bank in use (RUN = 1 and BANK_SEL selects it, a tagged
-       window still has bins to read, or MBIST runs)
-     - SLVERR, read data 0, bank unchanged. The same holds while the input
-       pauses, because the selected bank stays in use while RUN is set.
    * - Mask access to a free bank
      - Served normally. A bank that STATUS shows free stays free until software
        selects it with RUN set or an MBIST test starts.
@@ -505,24 +495,15 @@ resource, or says that the order is free.
    * - Engine read and software access to one bank in one cycle
      - Cannot happen under the bank rule. The mask wrapper would give the engine
        priority, and an assertion flags it.
-   * - Write and read accepted in the same cycle, to one register or mask word
-     - The write takes effect first, and the read returns the new value.
-   * - Write to CTRL and mask read accepted in the same cycle
-     - The write takes effect first, so a read of the bank that the write selects
-       with RUN set gets SLVERR.
-   * - A second write (or read) while one is in flight
-     - AWREADY and WREADY (or ARREADY) stay low until the response of the first
-       has been taken.
-   * - Write to CLIP_LEVEL or BANK_SEL in the cycle a window starts
+   * - Write to CLIP_LEVEL or BANK_SEL in the cycle a window is scheduled
      - The window takes the value held before that edge, and the new value
        applies from the next window. Software cannot see the slot edges, so it
        changes settings with RUN = 0, or uses the other bank and BANK_SEL.
    * - CLIP_LEVEL or BANK_SEL changed while a window is in flight
      - The window keeps the values it sampled, for both iterations.
    * - RUN cleared while a window is in flight
-     - The window finishes both iterations and its output drains. No new window
-       starts, in_ready falls, and the selected bank becomes free after the last
-       tagged bin is read. Setting RUN again continues the stream seamlessly.
+     - As described under RUN above. in_ready falls, and the selected bank
+       becomes free once the last tagged bin has been read.
    * - FLUSH written during traffic
      - Samples accepted before in_ready falls for the flush precede the padding,
        and samples accepted after it rises again follow it. Nothing is lost.
@@ -536,31 +517,16 @@ resource, or says that the order is free.
        accepted until the hop space is full, and then in_ready falls. No sample is
        lost or reordered.
    * - MBIST started during traffic
-     - The engine halts at once. Data in flight is dropped, out_valid and in_ready
-       fall, RUN is cleared, and both banks are in use. ID, CTRL, CLIP_LEVEL,
-       STATUS, MBIST and WINDOWS are served.
+     - The engine halts at once, as described under TAP and MBIST. ID, CTRL,
+       CLIP_LEVEL, STATUS, MBIST and WINDOWS are still served, because a test
+       does not hold the AXI ready signals low.
    * - Mask access accepted as an MBIST test starts
      - The order is free. The access is served before the test (and then
        overwritten by it), or gets SLVERR.
-   * - RUN written 1 while MBIST runs
-     - OKAY. BANK_SEL takes the written value, and RUN stays 0.
    * - START rising while the core is in reset
      - Ignored. START must be written 0 and then 1 after the reset.
-   * - Any access during an AXI reset
-     - Not accepted. Every AXI ready and valid output is low, and the stream is
-       held as in a core reset.
-   * - AXI access to a core address during a core reset or an AXI-induced
-       datapath reset
-     - Not accepted until the datapath is out of reset, then served normally.
-       ID, CTRL and CLIP_LEVEL are served during a core reset.
    * - Stream during any datapath reset
      - in_ready and out_valid are low.
-   * - Access cut off by a reset
-     - As in the table of resets above. A core access ends with SLVERR on a core
-       reset, an AXI transfer is dropped on an AXI reset, stream data is dropped
-       on either, and a TAP scan is abandoned on a TAP reset.
-   * - Access in the first cycle after a reset ends
-     - Accepted and served normally, as in the table of resets above.
    * - TAP reset while MBIST runs
      - The test goes on. Its status stays readable through the AXI mirror, and
        through the TAP once MBIST_STATUS is loaded again.

@@ -13,7 +13,7 @@ carrier's EVM budget and zero the out-of-band bins. The central 128 samples of
 each twice-cleaned window go on to the DPD block.
 
 The block is one flat level, ``brodick_cfr``, in ASAP7 at 1.0625 GHz (941.176 ps),
-with about 52,000 cells and ten SRAM macros. The ports and registers are specified
+with ten SRAM macros and an estimate of 52,000 cells. The ports and registers are specified
 in the interface specification, and the SoC's side in the integration notes.
 
 
@@ -88,11 +88,11 @@ DPD takes it.
      - SRAMs with their MBIST muxes, clock gates, synchronizers
      - 1,000
 
-The units add up to about 49,750 cells before scan, clock tree and repair,
+The estimates add up to about 49,750 cells before scan, clock tree and repair,
 against the 52,000 of the specification. The FFT component width ``FFT_WIDTH``
-moves the total the most. It is 20 as planned and may be set from 18 to 22 after
-the first synthesis, to come nearest 52,000 cells. Throughput does not depend
-on it.
+moves the total the most and may be set from 18 to 22 without changing the
+throughput. The first synthesis (run 01) showed that 18 overflows on full-scale
+noise, so it stays at 20. The frozen RTL synthesizes to 60,381 cells (run 02).
 
 
 Engine data flow and the noise path
@@ -126,8 +126,8 @@ is at the clipper input, the units line up as follows.
 Each FFT needs its whole block before its first output, so 255 of its 270 cycles
 are the block itself and 15 are pipeline. The noise path L runs from the clipper
 input of a position to the write of its result into the signal memory. Results
-are written two samples to a word, in the result writer's own cycle of the
-memory frame, and we budget 8 cycles for that alignment.
+are written two words at a time, in the result writer's own cycle of the memory
+frame, and we budget 8 cycles for that alignment.
 
 .. list-table:: Noise path budget
    :header-rows: 1
@@ -158,13 +158,13 @@ memory frame, and we budget 8 cycles for that alignment.
      - **580**
      - **70**
 
-A window's second iteration starts 768 cycles after its first (see the slot
-schedule below), and the specification allows L up to 640. L = 580 leaves 60
-cycles of that, and a result is in memory 188 cycles before the second iteration
-reaches its position. The clipper stream reads a few cycles ahead of t0, which
-comes out of the 188. Because a pass is exactly 64 four-cycle frames and stalls
-last whole frames, each stream keeps a fixed phase in the frame, so the
-alignment is a constant and not a range.
+The specification allows L up to 640. The RTL uses 5 of the 8 alignment
+cycles (Control cluster, section Streams). A window's second iteration starts
+768 cycles after its first (see the slot schedule below), so every result is in
+memory well before iteration 2 reads it, and the exact margins between the
+streams are derived in the control cluster section. Because a pass is exactly
+64 four-cycle frames and stalls last whole frames, each stream keeps a fixed
+phase in the frame, so the alignment is a constant and not a range.
 
 .. include:: fft_numerics.rst
 
@@ -205,14 +205,16 @@ The engine therefore takes 128 new samples every 512 cycles, which is
 245.76 MS/s. At the composite rate a sample arrives every 4.323 cycles and a hop
 every 553.4 cycles.
 
-An even slot starts iteration 1 only if RUN is set and its whole hop is already
-in the signal memory. Otherwise the slot is a bubble, and the odd slots go on, so
-windows already in flight still finish. At the composite rate the share of
-bubbles is 1 - 512 / 553.4 = 7.5%, about one even slot in 13.4. The phase between
-a hop's arrival and the next even slot moves by 41.4 cycles a hop, so it sweeps
-the whole 0 to 511 cycles, and each bubble resets it by 512.
+An even slot whose hop is not yet complete in the signal memory, or that finds
+RUN clear, is a bubble. The odd slots go on regardless, so windows already in
+flight still finish. At the composite rate the share of bubbles is
+1 - 512 / 553.4 = 7.5%, about one even slot in 13.4. The phase between a hop's
+arrival and the next even slot moves by 41.4 cycles a hop, so it sweeps the
+whole 0 to 511 cycles, and each bubble resets it by 512.
 
 The life of window n, counted from S, is the main timing rule of the design.
+The cycles follow from the stream timing in the control cluster section and
+assume no stall.
 
 .. list-table:: Window n, from the start S of its first pass
    :header-rows: 1
@@ -220,22 +222,24 @@ The life of window n, counted from S, is the main timing rule of the design.
 
    * - Cycle
      - Event
+   * - S - 9
+     - the slot is decided, so RUN and a complete hop n start the window, and CLIP_LEVEL and BANK_SEL are sampled
    * - S
-     - iteration 1 starts, hop n is complete, CLIP_LEVEL and BANK_SEL are sampled
+     - iteration 1 starts
    * - S + 294 to S + 549
      - weighting reads the window's mask bank for iteration 1
-   * - S + 580 to S + 835
+   * - S + 577 to S + 829
      - iteration 1 results are written (E for positions 0 to 63 and 192 to 255, C for 64 to 191)
    * - S + 768
-     - iteration 2 starts, reading the iteration 1 results
+     - iteration 2 starts, its clipper stream reading the iteration 1 results from S + 764
    * - S + 1062 to S + 1317
      - weighting reads the mask bank for iteration 2, last use of the bank
-   * - S + 1412 to S + 1539
+   * - S + 1409 to S + 1533
      - iteration 2 results of positions 64 to 191 are written over C in place
-   * - from S + 1412
-     - the output stream reads the window's 128 output samples from C
-   * - S + 1965
-     - last output read when the DPD takes samples at the composite rate
+   * - after S + 1409
+     - the output stream reads the window's 128 output samples from C, each word once it is written
+   * - S + 1962
+     - last output read when the DPD takes samples at the composite rate (derived)
 
 The output of window n is its positions 64 to 191 after iteration 2, so
 consecutive windows tile the stream. After the datapath reset hop -1 reads as
@@ -246,69 +250,27 @@ first 64 samples are the cleaned zeros of hop -1.
 Signal memory
 =============
 
-The signal memory is ``u_sig0`` and ``u_sig1``, two 256 x 64 single-port macros,
-with two samples in each word. Word
-address bit 0 selects the macro, so every sequential stream alternates between
-the two. The 512 words form eight regions of 64 words, each holding 128 samples.
+The signal memory is ``u_sig0`` and ``u_sig1``, two 256 x 64 single-port macros
+with two samples in each word. Word address bit 0 selects the macro, so every
+sequential stream alternates between the two. The 512 words form eight regions
+of 64 words, each holding 128 samples: four hop regions H0 to H3 for the input,
+three central regions C0 to C2 for the iteration 1 results of positions 64 to
+191 and then the output, and one edge region E for the iteration 1 results of
+positions 0 to 63 and 192 to 255. The region map, the address of every word and
+the margins between the streams are given in the control cluster section below.
 
-.. list-table:: Regions (L = 580)
-   :header-rows: 1
-   :widths: 14 34 22 30
+A hop region is released word by word as window m+1's subtractor reads hop m,
+and the input writer fills hop m+4 behind that read. The subtractor reads a
+sample a cycle and the writer writes at most one every two cycles, so once the
+writer is behind the release it never catches up with it.
 
-   * - Regions
-     - Holds
-     - Written
-     - Last read
-   * - H0 to H3
-     - hop m in H(m mod 4), original samples
-     - by the input writer
-     - S + 1219, by window m+1's iteration 1 subtractor
-   * - C0 to C2
-     - window m positions 64 to 191 in C(m mod 3), iteration 1 result, then iteration 2 result in place
-     - from S + 644
-     - by the output stream, S + 1965 at the composite rate
-   * - E
-     - window m positions 0 to 63 and 192 to 255, iteration 1 result
-     - from S + 580
-     - S + 1023, by iteration 2's clipper
-
-Window m+1 writes E again from S + 1092, 69 cycles after window m has read it
-for the last time. A hop region is released word by word as window m+1's
-subtractor reads it, and the input writer fills hop m+4 behind that read. The
-subtractor reads a sample a cycle and the writer writes at most one every two
-cycles, so once the writer is behind the release it never catches up with it.
-
-The macros run a fixed frame of four cycles, which never stops, not even during a
-stall. In each frame every stream gets exactly one access to each macro.
-
-.. list-table:: Accesses in one frame, per macro
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Stream
-     - Rate
-   * - clipper read
-     - one word a frame from each macro, one sample a cycle
-   * - subtractor read
-     - one word a frame from each macro, one sample a cycle
-   * - result write
-     - one word a frame to each macro, one sample a cycle
-   * - input write or output read
-     - the fourth access, given to the input writer and the output reader in
-       alternate frames, one sample every two cycles for each
-
-Every cycle of both macros is booked. A stream whose pass is a bubble leaves its
-access unused, and no stream ever takes another's. The cycle that each stream
-owns inside the frame, and its addresses, are given in the control section
-below. An assertion in the iteration control checks that no two requests reach
-one macro in one cycle.
-
-At the composite rate the 16-entry input FIFO covers 16 x 4.323 = 69 cycles of
-input. The worst wait of the input writer comes when a hop has just missed an
-even slot: hop m+4 then starts about 16 cycles after window m+1's subtractor
-begins to release hop m, so the writer waits only for its frame slot, up to 8
-cycles. That is about 2 samples, well inside the FIFO, so in_ready does not fall
-at the composite rate for this reason.
+The macros run a fixed frame of four cycles, which never stops, not even during
+a stall. In each frame the clipper read, the subtractor read and the result
+write each get one access to each macro, which moves one sample a cycle for
+each of them. The fourth access goes to the input writer and the output reader
+in alternate frames, one sample every two cycles for each. Every cycle of both
+macros is booked. A stream whose pass is a bubble leaves its access unused, and
+no stream ever takes another's.
 
 
 Mask banks
@@ -319,10 +281,9 @@ ping-pong. Word k holds bin k, with the iteration 1 weight in bits 15:0 and the
 iteration 2 weight in bits 31:16. Software addresses bins by natural number,
 and the engine reads them in bit-reversed order as the forward FFT delivers them.
 
-The bank is sampled with BANK_SEL when iteration 1 of a window starts and travels
-with the window to its iteration 2. The last bin of window n is read at
-S + 1317, so a bank stays in use up to 1317 cycles (1.24 us) after the last
-window that selected it started. A bank is in use while any of these holds:
+The bank is sampled with BANK_SEL when iteration 1 of a window is decided and
+travels with the window to its iteration 2, whose weighting reads the last bin
+at S + 1317. A bank is in use while any of these holds:
 
 * RUN is set and BANK_SEL selects it,
 * a window tagged with it still has bins to read in the weighting stage,
@@ -337,8 +298,8 @@ assertion that they don't.
 
 For example, software that wants new weights writes them into the free bank,
 then flips BANK_SEL. Windows that started before the flip keep the old bank, and
-the old bank shows free in STATUS at most about 1320 cycles later, ready for the
-next update.
+the old bank shows free in STATUS 1,326 cycles (1.25 us) after the last window
+that selected it started, ready for the next update.
 
 
 Output buffer and stalls
@@ -347,9 +308,9 @@ Output buffer and stalls
 The engine produces a window's 128 output samples in 128 cycles, but the DPD may
 take them as slowly as the composite rate. The output therefore stays in its C
 region and is read out by the output stream at up to one sample every two
-cycles. Window m+3 overwrites C(m mod 3) from S + 2180, and at the composite
-rate window m's output is read by S + 1965, which leaves 215 cycles of slack for
-further DPD delay.
+cycles, until window m+3 overwrites C(m mod 3) with its iteration 1 result. The
+slack this leaves at the composite rate for further DPD delay is derived in the
+control cluster section (Stall).
 
 Only when the output falls further behind does the engine stall. One registered
 enable, ``engine_enable``, stops the engine clock through the engine clock gate
@@ -358,20 +319,13 @@ and the slot counters, while the frame counter, the input and output streams and
 the holding registers keep running on clk_core. The input side never stalls the
 engine.
 
-A stall must not lose a read that is in flight. Every engine read port of the
-FFT delay lines and the masks ends in a read register R on clk_core that loads
-only at enabled edges, and a save register S beside it. S takes the macro
-output at the first stalled edge after an engine read, and R loads S instead of
-the macro output at the first enabled edge after the stall. The engine then sees
-every read's data exactly one engine cycle after the read, however the stalls
-fall. A delay line is read every cycle, so two words are in flight when a stall
-starts, one in the read register and one on the macro output. A single ungated
-holding register would keep only one of them and lose a word at every stall. On
-the signal memory each stream has its own holding register on clk_core, which
-loads only in the cycle after that stream's own access and holds the word until
-the engine takes it.
+A stall must not lose a read that is in flight. The mask and delay-line
+wrappers give the engine read ports that keep their data over any stall
+(Test logic, section Stall-safe reads). On the signal memory each stream has
+its own holding register on clk_core, which loads only in the cycle after that
+stream's own access and holds the word until the engine takes it.
 
-The 215 cycles are counted from each window's own results. A sink that takes
+That slack is counted from each window's own results. A sink that takes
 samples at exactly the composite rate also inherits the wait of each hop for its
 even slot, which sweeps 0 to 511 cycles. By our estimate the buffer can then be
 a few tens of cycles short at the worst phase, and the engine stalls for a few
@@ -427,14 +381,14 @@ Memories
 
 The two-clock register files are the FFT delay lines of 128, 64 and 32. Both of
 their clocks are clk_core. A delay line is written and read every engine cycle,
-with the read address one ahead of the write address, so it never reads and
+with the read address two ahead of the write address, so it never reads and
 writes one address in the same cycle. The 32 x 46 macro holds 23 bits a
 component, which bounds the width at that stage to FFT_WIDTH + 1. Delays of 16
 and below are flops inside the FFTs.
 
 The kit's models make a macro's output unknown while it is not enabled, so read
-data is always registered in the cycle after the access (or saved as described
-above). The kit's register file models have the wrong ports, and the project
+data is always registered in the cycle after the access, or saved over a
+stall. The kit's register file models have the wrong ports, and the project
 writes its own models for the three register files. Every macro sits in a wrapper
 with its MBIST collar, and the functional and MBIST inputs meet in one mux right
 at the macro pins. SRAM contents are never cleared by a reset.
@@ -478,8 +432,8 @@ held stable and qualified by the synchronized flag.
 There is one reset for each clock. ASAP7 has no scan flop with an asynchronous
 reset, so every scanned flop resets synchronously, and clk_core and clk_axi must
 run while their resets are asserted. ``rst_core_n`` and ``rst_axi_n`` pass through
-a two-flop synchronizer in their own domain, which gives ``core_reset`` and
-``axi_reset``. The datapath reset ``engine_rst_n`` is a clk_core register that is
+a two-flop synchronizer in their own domain, which gives ``core_rst_n`` and
+``axi_rst_n``. The datapath reset ``engine_rst_n`` is a clk_core register that is
 low while either is asserted or while MBIST runs. The TAP must reset without tck
 (IEEE 1149.1), so its flops, which are off the chains, are reset directly by
 ``trst_n``, at assertion and at release, with no synchronizer. A synchronizer on
@@ -489,34 +443,9 @@ step. The SoC holds TMS high while trst_n rises, so a tck edge near the release
 leaves the TAP in Test-Logic-Reset whichever way it falls. In scan mode the TAP
 is held in reset too.
 
-.. list-table:: What each reset alone does
-   :header-rows: 1
-   :widths: 14 43 43
-
-   * - Reset
-     - Clears
-     - Keeps
-   * - rst_core_n
-     - datapath, FIFOs, slot and window counters, MBIST controller, core status
-     - CTRL and CLIP_LEVEL (with RUN set, the stream restarts by itself at hop 0), masks, TAP
-   * - rst_axi_n
-     - CTRL and CLIP_LEVEL (RUN = 0), the AXI slave, and the datapath through engine_rst_n
-     - masks, MBIST controller and status, TAP
-   * - trst_n
-     - TAP state (Test-Logic-Reset), IR (IDCODE), the MBIST START bit
-     - a running MBIST test, which goes on with its status readable
-
-No port accepts a transfer while the logic behind it is in reset. in_ready and
-out_valid are low while the datapath is in reset. During an AXI reset every AXI
-ready and valid output is low. While the datapath is in reset the AXI slave holds
-its ready signals low for the core addresses (STATUS, MBIST, WINDOWS and the mask
-windows), and a core access that was already accepted when a core reset arrives
-ends with SLVERR, so the bus never hangs. An access in the first cycle after a
-reset ends is accepted as soon as the handshake allows and is served normally.
-The exact outcome at the ports for
-each reset, for a transfer already accepted and for an access in the first cycle
-after the reset ends, is given in the interface specification (section Resets of
-one domain).
+What each reset alone clears and keeps, and the outcome at the ports for a
+transfer already accepted and for an access in the first cycle after the reset
+ends, is given in the interface specification (section Resets of one domain).
 
 
 Modes
@@ -560,25 +489,18 @@ holds the test state, so its own flops stay off the chains and are tested
 through the TAP. Sixteen chains are stitched in placement order after the first
 global placement, with lengths within 2% of each other. A DLLx1 lockup latch sits
 wherever a chain passes from one clock to the other, and no chain ends on the
-first stage of a synchronizer. Clock gates are ICGx1 cells behind
-``cfr_clock_gate``, with their test enable on scan_en. Besides the engine clock,
-the MBIST controller, the TAP data path and idle FFT halves are gated.
+first stage of a synchronizer. There are three clock gates, all ICGx1 cells
+behind ``cfr_clock_gate``: the engine clock, the MBIST controller's march clock
+and the TAP's shift register. The first two take scan_en as their test enable,
+and the TAP's takes scan_mode.
 
 One March C- controller tests all ten SRAMs at speed on clk_core, one after
-another. It runs with the solid background and with backgrounds that alternate
-every 1, 2, 4, 8, 16 and 32 bits. Solid backgrounds alone give every bit of a
-word the same value, so a short between two bits of one word would never show.
-Any two bits of a 64-bit word differ in at least one bit of their index, so one
-of the six alternating backgrounds drives them apart. March C- takes 10
-operations a word for each background, and the ten macros hold 1,472 words, so a
-full run is about 7 x 10 x 1,472 = 103,000 operations, about 0.1 ms at one
-operation a cycle. This is an estimate, and the test program polls DONE instead
-of waiting a fixed time.
-
-A test started from the TAP halts the engine and drops the data in flight.
-March C- leaves its last background in every memory, so after MBIST the engine
-stays halted, with RUN clear, until software has rewritten the masks and set RUN
-again.
+another, with the solid background and six alternating ones, so that a short
+between two bits of one word shows. The test started from the TAP halts the
+engine and drops the data in flight. March C- leaves its last background in
+every memory, so after MBIST the engine stays halted, with RUN clear, until
+software has rewritten the masks and set RUN again. The algorithm, the
+backgrounds and the run time are given in the test logic section below.
 
 .. include:: test_logic.rst
 
@@ -587,20 +509,21 @@ First floorplan
 ===============
 
 The outline is a rectangle of 1.4:1, long east-west, at 53% utilization. The
-plan started from about 7,400 um2 of cells after scan and repair (52,000 cells
-at about 0.14 um2) and 3,341 um2 of macros, which gave 168.4 x 120.3 um.
+first plan started from the cell estimate and gave 168.4 x 120.3 um.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 297492e. From here on an RTL change needs a reason
-from a report, a review or a failing test, and it is recorded in runs/.
+from a report, a review or a failing test, and it is recorded in a run record.
 
-The outline is fixed from the measured synthesis. The netlist holds 60,381
-cells with 8,359 um2 of cell area. The floorplan script adds the growth of the
-scan flop swap (769 um2) and 10% for the clock tree and repair, so it plans
-(1.1 x (8,359 + 769) + 3,341) / 0.53 = 25,250 um2 of core. At 1.4:1 and with a
-2.16 um margin for the rings this gives:
+The frozen outline comes from the measured synthesis of run 02, 8,359 um2 of
+cell area. The floorplan script adds the growth of the scan flop swap
+(769 um2) and 10% for the clock tree and repair, adds the 3,341 um2 of macros,
+and counts the tap cells (0.108 um every 25 um of row, 0.43% of the core) at
+their share. This plans (1.1 x (8,359 + 769) + 3,341) / (0.53 - 0.0043) =
+25,455 um2 of core, which rounds up to whole sites and rows and, with a
+2.16 um margin for the rings, gives the outline below (derived).
 
 .. list-table:: Frozen outline
    :header-rows: 1
@@ -611,11 +534,11 @@ scan flop swap (769 um2) and 10% for the clock tree and repair, so it plans
    * - die
      - 193.968 x 138.780 um (1.398:1)
    * - core
-     - 189.648 x 134.460 um
-   * - planned utilization
+     - 189.648 x 134.460 um (25,500 um2)
+   * - planned utilization, taps included
      - 52.9%
-   * - utilization after routing (run 02)
-     - 51.8% (cells, taps and macros over the core)
+   * - utilization after routing (run 02, sign-off)
+     - 51.8%
 
 Data flows west to east along the north half and back west along the south half.
 In the sketch FD and ID are the forward and inverse delay lines.
@@ -694,15 +617,16 @@ The in_* and out_* pins sit in the middle of their edges, between the two
 macros on each side, and cap_out lies below cap_in so that the bus runs
 straight.
 
-The power grid uses M1 rails, M5 and M6 straps, and M8 and M9 as a mesh for
-power alone. Signal routing stops at M7. The supply comes from VDD and VSS
-bumps on a 50 um grid, which are the sources in the drop analysis.
+The power grid joins the M1 and M2 rails through straps on M5 to M7 to a mesh
+on M8 and M9 that carries power alone (Layout flow, section Power grid).
+Signal routing stops at M7. The supply comes from the VDD and VSS bumps over
+the block, which are the sources in the drop analysis.
 
 
 Budgets and risks
 =================
 
-.. list-table:: Budgets
+.. list-table:: Budgets (derived)
    :header-rows: 1
    :widths: 34 36 30
 
@@ -715,29 +639,23 @@ Budgets and risks
    * - noise path
      - 24 + 270 + 6 + 270 + 2 + 8 = 580
      - 60 cycles to 640
-   * - iteration 1 write to iteration 2 read
-     - 768 - 580
-     - 188 cycles
-   * - E region reuse
-     - S + 1092 - (S + 1023)
-     - 69 cycles
-   * - output buffer
-     - S + 2180 - (S + 1965)
-     - 215 cycles
+   * - signal-memory streams
+     - stream times of the control cluster
+     - every margin positive (Control cluster, Margins)
    * - input FIFO at the composite rate
-     - 16 x 4.323 cycles against a wait of about 32
-     - about 37 cycles
+     - 16 x 4.323 = 69 cycles of input against a wait of at most about 8
+     - about 61 cycles
    * - utilization
-     - (1.1 x (8,359 + 769) + 3,341) / (189.648 x 134.460)
-     - 52.9% planned, 51.8% routed
+     - (1.1 x (8,359 + 769) + 3,341) / 25,500 + 0.43% taps
+     - 52.9% planned against 53%
    * - SRAM power
      - 2 x 2.0 + 8 x 1.2 mW
      - 13.6 mW
 
 Static IR drop at 1.25 times the peak workload power must stay within 3% per
 rail, so within 2.4% at the workload's own power. The plan estimated peak power
-at 50 to 70 mW, 13.6 mW of it in the SRAMs. The first sign-off run measured
-92.0 mW on the workload run over the 0.027 mm2 die, about 3.4 W/mm2, because
+at 50 to 70 mW, 13.6 mW of it in the SRAMs. The first sign-off run (run 02)
+measured 92.0 mW on the workload run over the 0.027 mm2 die, about 3.4 W/mm2, because
 the sign-off adds the specification's SRAM power to the macro views' own
 (60.8 mW of macro power in all). The M8 and M9 mesh needs wide straps, and
 every bump over the block is a source.
@@ -757,16 +675,16 @@ flow.
 Port budgets count from the mean clock arrival at the registers, and sign-off
 wants every register on a port path within 30 ps of that mean (or 5% of the
 period). Port registers (capture stages, in_* and out_* registers, AXI port
-registers) are kept off deep clock-gate branches and placed near their pins. The
-limits give budgets for the in_* inputs and the out_* outputs only, so the
-constraints give in_ready an output delay of 376 ps and out_ready an input delay
-of 424 ps, the budget of the interface each belongs to. Without them both would
-go untimed.
+registers) are kept off deep clock-gate branches and placed near their pins.
+in_ready and out_ready take the budget of the interface each belongs to
+(interface specification, section Ports), since the limits give none of
+their own.
 
 Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and the
 uncertainties in, must come within about 5% of the period before a trial netlist
 is accepted.
 
-The cell estimate rests on the unit estimates above, and FFT_WIDTH is the knob
-that brings it to 52,000 after the first synthesis. Figures that rest on the
-kit's abstract or typical-only SRAM views are estimates until sign-off.
+The cell count stays above the estimate of 52,000 (see Design above), because
+the FFTs came out larger than planned and the smaller FFT width overflows.
+Figures that rest on the kit's abstract or typical-only SRAM views are
+estimates until sign-off.

@@ -53,8 +53,8 @@ Register map
      - MBIST
      - RO, core
      - 0
-     - [15:0] copy of the TAP's MBIST status (running, done, fail, failing
-       memory and address), [31:16] read 0
+     - [15:0] MBIST status, in the format of the TAP's MBIST_STATUS
+       register, [31:16] read 0
    * - 0x014
      - WINDOWS
      - RO, core
@@ -202,9 +202,11 @@ Mask banks in use
 A bank is in use while RUN is 1 and BANK_SEL selects it, while any window
 tagged with it still has bins to read in the weighting stage, and while MBIST
 runs. The selected bank therefore stays in use while RUN is 1 even if the
-input pauses and no window is in flight. The core reports the second and third
-terms on ``bank_in_use`` and the register interface adds the RUN term itself,
-both in STATUS and in the check at the mask port.
+input pauses and no window is in flight. The iteration control forms the RUN
+term and the windows' term, and the top adds the MBIST term, so
+``bank_in_use`` carries all three. The slave (for STATUS) and the mask port
+(for its check) add the RUN term again from their own inputs, which changes
+nothing.
 
 The rule is checked in the ``clk_core`` cycle in which ``cfr_mask_port`` would
 drive ``sw_req``, so the engine and software can never meet on one bank. A
@@ -240,27 +242,25 @@ Collisions
      - The write is sent to the core first
    * - Software write of RUN = 1 while MBIST runs, or in the cycle that MBIST
        clears RUN
-     - RUN stays 0
+     - OKAY. RUN stays 0, and BANK_SEL takes the written value
    * - FLUSH written while a flush is busy
-     - Another ``flush_req`` pulse is sent, and FLUSH reads 1 until
-       ``flush_busy`` has been seen high and has fallen
+     - Another ``flush_req`` pulse is sent, which the input stage ignores while
+       it is busy. FLUSH reads 1 until the running flush ends
 
 Resets
 ------
 
-The slave is reset by the synchronized AXI reset. While it is in reset every
-AXI ready and valid output is low and any transfer in flight is dropped without
-a response, as the AXI master is reset too. An AXI reset clears CTRL (so RUN is
-0) and CLIP_LEVEL. It also holds the datapath in reset, which discards the data
-in flight and cancels a pending flush. Mask contents are never reset.
+What each reset clears and keeps is given in the table of resets of the
+interface specification (section Resets of one domain). The slave is reset by
+the synchronized AXI reset. While it is in reset every AXI ready and valid
+output is low and any transfer in flight is dropped without a response, as the
+AXI master is reset too.
 
-A core reset alone leaves CTRL and CLIP_LEVEL as they are, so with RUN = 1 the
-stream restarts by itself. While the datapath is in reset (core or AXI reset,
-not MBIST), the slave holds AWREADY and WREADY low for a write to a core
-address and ARREADY low for a read of one. The transfer waits and is accepted
+While the datapath is in reset (core or AXI reset, not MBIST), the slave holds
+AWREADY and WREADY low for a write to a core address and ARREADY low for a
+read of one. The transfer waits and is accepted
 once the datapath is out of reset. ID, CTRL, CLIP_LEVEL and unmapped addresses
-are served as usual. A FLUSH write in this time has no effect, and the same
-holds while MBIST runs.
+are served as usual.
 
 An access to a core address that has been accepted and is cut off by a
 datapath reset before its response is answered SLVERR with read data 0, and the
@@ -273,20 +273,6 @@ bus never hangs. This covers the following cases:
 
 A mask write cut off this way may or may not have reached the bank. A mask
 access that was answered before the reset keeps its answer.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - First cycle after
-     - Outcome of an access whose valid rises in that cycle
-   * - AXI reset
-     - Accepted at the second edge, as at any other time, and served
-       normally for every address. The datapath leaves reset on the same edge
-       as the slave.
-   * - Core reset
-     - Accepted at the second edge and served normally, core addresses
-       included
 
 A datapath reset seen by the core for a single ``clk_core`` cycle that falls
 between two ``clk_axi`` edges is not seen by the slave. A mask access in flight
@@ -303,9 +289,10 @@ the crossings safe. A ``clk_axi`` flop read in the core domain changes only on
 ``clk_axi`` edges, so the core sees each value for two of its cycles. A core
 signal read by the slave must stay valid across a ``clk_axi`` edge, so every
 core-to-AXI signal is either a level held until it is acknowledged or a status
-level. ``mbist_clear_run`` is sampled on ``clk_axi`` edges and must be high
-across one of them. RUN is also held at 0 for as long as ``mbist_running`` is
-high, which covers a shorter pulse.
+level. ``mbist_clear_run`` is the one exception, a pulse of one ``clk_core``
+cycle that the slave misses when it falls between two ``clk_axi`` edges. RUN
+is therefore also held at 0 for as long as ``mbist_running`` is high, which
+rises in the cycle after the pulse and covers it.
 
 Mask handshake
 ~~~~~~~~~~~~~~
@@ -402,8 +389,8 @@ between ``clk_axi`` and ``clk_core`` directly.
    * - ``bank_in_use``
      - 2
      - iteration control
-     - Banks read by windows in flight, with the MBIST term. It reaches
-       ``sw_req`` through one gate, so it should come from a flop.
+     - Banks in use by the engine: the RUN term, windows in flight and the
+       MBIST term, combinational from flops
    * - ``active``
      - 1
      - iteration control
@@ -423,7 +410,7 @@ between ``clk_axi`` and ``clk_core`` directly.
    * - ``mbist_clear_run``
      - 1
      - MBIST controller
-     - Clears RUN. Must be high across a ``clk_axi`` edge.
+     - Clears RUN, a one-cycle pulse at the start of a test
    * - ``run``, ``bank_sel``
      - 1, 1
      - slave

@@ -11,29 +11,11 @@ read data locally. The wrappers also give the engine its stall-safe read ports.
 TAP
 ---
 
-The TAP (``cfr_tap``) follows the standard state machine with a 4-bit
-instruction register. Capture-IR loads ``4'b0101``. IR and DR updates take
-effect at the rising TCK edge that leaves Update-IR or Update-DR. TDO comes from
-a flop on the falling edge of TCK and reads 0 outside the shift states.
-
-.. list-table:: Instructions
-   :header-rows: 1
-
-   * - Code
-     - Instruction
-     - Data register
-   * - ``0001``
-     - IDCODE (selected after reset)
-     - 32 bits, captures ``0x1CF0_1001``
-   * - ``1000``
-     - MBIST_CTRL
-     - 1 bit, START, captures its own value, updates START
-   * - ``1001``
-     - MBIST_STATUS
-     - 16 bits, captures the status, update has no effect
-   * - ``1111`` and every other code
-     - BYPASS
-     - 1 bit, captures 0
+The TAP (``cfr_tap``) follows the standard state machine with the instructions,
+codes and data registers of the interface specification (section TAP and
+MBIST). IR and DR updates take effect at the rising TCK edge that leaves
+Update-IR or Update-DR. TDO comes from a flop on the falling edge of TCK and
+reads 0 outside the shift states.
 
 The data registers share one 32-bit shift register. TDI enters at bit 31 for
 IDCODE, at bit 15 for MBIST_STATUS and at bit 0 for the one-bit registers, and
@@ -41,7 +23,9 @@ TDO always comes from bit 0. The shift register is clocked through
 ``cfr_clock_gate`` only in Capture-DR and Shift-DR.
 
 Every TAP flop is reset asynchronously by ``trst_n``, with no synchronizer,
-and the assertion and the release both act directly. The TAP therefore resets
+and the assertion and the release both act directly. The two flops of the
+status synchronizer are the exception, since they carry only a flag that
+settles within two TCK edges. The TAP therefore resets
 with TCK stopped, and the first TCK edge after the release already moves the
 state machine. TMS must be high while ``trst_n`` rises, as IEEE 1149.1 asks, so
 the TAP stays in Test-Logic-Reset. For example, right after the release the
@@ -152,9 +136,10 @@ Run time
 One operation is issued every cycle. March C- takes 10 N cycles on N words,
 and one idle cycle follows each background (see the collar below), so a memory
 takes 7 (10 N + 1) cycles. One clear cycle at the start and four drain cycles
-at the end are added.
+at the end are added. ``mbist_running`` is high for exactly the total below,
+and DONE rises as it falls.
 
-.. list-table:: Run time at 1.0625 GHz
+.. list-table:: Run time at 1.0625 GHz (derived)
    :header-rows: 1
 
    * - Index
@@ -186,44 +171,15 @@ at the end are added.
      - 1,472
      - 103,115 (97.0 us)
 
-The TAP sees the final status about 1,024 cycles later (see the status copy
-below).
-
 Status
 ~~~~~~
 
-The status is the same in the TAP's MBIST_STATUS register and in the AXI
-mirror. The controller compares nothing itself. When the run ends, it reads
-the collars' fail flags, and the lowest failing index is the memory that failed
-first, because the memories run in index order.
-
-.. list-table:: MBIST status
-   :header-rows: 1
-
-   * - Bits
-     - Field
-     - Meaning
-   * - 0
-     - RUNNING
-     - a run is going on
-   * - 1
-     - DONE
-     - the last run has ended
-   * - 2
-     - FAIL
-     - the last run found a fault
-   * - 3
-     -
-     - 0
-   * - 7:4
-     - MEMORY
-     - index of the first failing memory
-   * - 15:8
-     - ADDRESS
-     - its first failing word address
-
-PASS is DONE and not FAIL, so a clean run reads ``0x0002``. For example, a
-bit stuck at 1 in word 99 of ``u_sig1`` reads ``0x6316``.
+The status has the same format in the TAP's MBIST_STATUS register and in the
+AXI mirror (interface specification, section TAP and MBIST). The controller
+compares nothing itself. When the run ends, it reads the collars' fail flags,
+and the lowest failing index is the memory that failed first, because the
+memories run in index order. A clean run reads ``0x0002``. For example, a bit
+stuck at 1 in word 99 of ``u_sig1`` reads ``0x6316``.
 
 Status copy for the TAP
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -346,8 +302,8 @@ Scan
 The scan chains take every flop outside the TAP, including the controller,
 the collars and the read registers. The TAP's flops (all of ``u_tap``,
 including its status synchronizer and its gated shift register) stay off the
-chains. They are the only flops with an asynchronous reset, and ASAP7 has no
-scan flop with one. The TAP also holds the test state, so shifting through it
+chains. Apart from the status synchronizer, they are the only flops with an
+asynchronous reset, and ASAP7 has no scan flop with one. The TAP also holds the test state, so shifting through it
 would disturb the very access that runs the test, and ``scan_mode`` holds it in
 reset during scan. The TAP is tested through its own pins instead (IDCODE,
 BYPASS and the MBIST registers). The macros are covered by MBIST, not by scan.

@@ -9,26 +9,26 @@ counted 13,000. The clipper took 8,945 cells against 7,000.
 Cells by unit
 -------------
 
-================  =======  ======================
-unit              cells    plan estimate
-================  =======  ======================
-u_fft_dit         19,314   13,000
-u_fft_dif         19,018   13,000
-u_clipper          8,945    7,000
-u_iteration        3,527    2,500
-(top level)        2,656    --
-u_bin_weight       2,370    2,500
-u_input            2,265    1,500
-u_output             796    1,000
-u_regs               625    2,500 (with the mask port)
-u_capture            576      450
+=================  =======  ======================
+unit               cells    plan estimate
+=================  =======  ======================
+u_fft_dit          19,314   13,000
+u_fft_dif          19,018   13,000
+u_clipper           8,945    7,000
+u_iteration         3,527    2,500
+(top level)         2,656    --
+u_bin_weight        2,370    2,500
+u_input             2,265    1,500
+u_output              796    1,000
+u_regs                625    2,500 (with the mask port)
+u_capture             576      450
 ten SRAM wrappers  3,525    1,000 (with clock gates and synchronizers)
-u_mbist              384    3,500 (with the collars, counted in the wrappers)
-u_subtract           278    1,200
-u_tap                254      600
-u_mask_port          166    --
-total             64,708   49,000 before scan and repair
-================  =======  ======================
+u_mbist               384    3,500 (with the collars, counted in the wrappers)
+u_subtract            278    1,200
+u_tap                 254      600
+u_mask_port           166    --
+total              64,708   49,000 before scan and repair
+=================  =======  ======================
 
 Every register costs about two cells, because the kit's scan flop has only an
 inverted output and synthesis keeps each register's polarity with an inverter.

@@ -63,8 +63,8 @@ netlist-checks`` call on that netlist, which took 1 min 42 s.
 
 Times are wall clock and include compilation. An MBIST run simulates about
 113,000 core cycles (DONE is seen 106 us after START at the TAP's 10 us polls).
-A stuck 1 at word 99 of ``u_sig1`` read ``0x6316``, the example of the test
-logic document. Both MBIST runs also passed on the synthesized netlist
+A stuck 1 at word 99 of ``u_sig1`` read ``0x6316``, the example of the
+specification's test logic section. Both MBIST runs also passed on the synthesized netlist
 (``MBIST_NETLIST`` set to it), in 11 s each.
 
 Routed netlist
@@ -286,7 +286,7 @@ Not checked
 -----------
 
 Scan capture (only shift is simulated), and ``tdo`` outside Shift-IR and
-Shift-DR, where the interface document leaves it undefined. Glitches and clock
+Shift-DR, where the interface specification leaves it undefined. Glitches and clock
 crossings, which the equivalence check leaves out because the three clocks are
 compared together. Timing, since every simulation is zero-delay with both
 shift clocks in phase. The AXI mirror of the MBIST status. On the routed
