@@ -25,6 +25,9 @@ set tap_reach 30.0
 set capture_pin_span 48.0
 
 # Power grid
+# Bumps at a 50 um pitch are about 25 um across. Their landing pad is taken as
+# a 16 um square, the part sure to lie over the M9 straps, so the drop analysis
+# does not count on the bump's full width.
 set bump_pitch 50.0
 set bump_pad 16.0
 
@@ -33,6 +36,7 @@ set scan_chains 16
 set scan_skip {u_tap.*}
 set scan_balance 0.02
 set lockup_cell DLLx1_ASAP7_75t_R
+set scan_out_gate_cell AND2x2_ASAP7_75t_R
 
 # Placement
 set place_density 0.70
