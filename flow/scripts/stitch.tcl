@@ -134,6 +134,8 @@ proc output_net {inst pin} {
 }
 
 set lockup_master [$db findMaster $lockup_cell]
+set gate_master [$db findMaster $scan_out_gate_cell]
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
 set chain_dir $build/chains
 file mkdir $chain_dir
 foreach old [glob -nocomplain $chain_dir/*.txt] { file delete $old }
@@ -177,16 +179,30 @@ for {set c 0} {$c < $scan_chains} {incr c} {
         incr position
     }
 
-    # Last flop to scan_out through the port's own buffer, off the tie
+    # Last flop to scan_out through a gate and the port's own buffer, off the tie
+    # The gate passes the chain only while scan_mode is high, so scan_out reads 0
+    # in functional mode, as the RTL ties it, whichever flop ends the chain.
+    # Ending every chain on a flop with a reset instead would bind the chain
+    # order to wherever such flops are placed.
     set port [$block findBTerm "scan_out\[$c\]"]
     set port_net [$port getNet]
     set driver [$port_net getFirstOutput]
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$c"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_mode_net
+    set net [odb::dbNet_create $block "scan_out_gate_${c}_Y"]
+    [$gate findITerm Y] connect $net
+    $gate setPlacementStatus PLACED
     if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        lassign [[$driver getInst] getLocation] x y
+        $gate setLocation $x $y
         set input [[$driver getInst] findITerm A]
         set tie [$input getNet]
         $input disconnect
         $input connect $net
     } else {
+        set box [$port getBBox]
+        $gate setLocation [expr {max([$box xMin], [$core xMin])}] [expr {max([$box yMin], [$core yMin])}]
         set tie ""
         if {$driver ne "NULL"} {
             set tie $port_net
