@@ -16,7 +16,11 @@ set power_layers {M8 M9}
 set utilization 0.53
 set aspect_ratio 1.4
 set core_margin 2.16
-set repair_allowance 0.10
+# Growth of the cell area from the scan-swapped netlist to the routed one, as
+# measured in run 03 (9,128 to 9,654 um2): port buffers 1.9%, the clock tree and
+# its repair 2.8%, placement and global-route repair the rest. With the earlier
+# 10% the routed core came out at 51.4%.
+set repair_allowance 0.058
 set macro_spacing 5.0
 set macro_halo 2.0
 set corridor_width 12.0
@@ -46,6 +50,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_layer M5
 set clock_delay_buffer BUFx2_ASAP7_75t_L
+# Sizes the clk_axi chain may take in its trim after detailed routing. One of
+# these in place of a BUFx2 moves clk_axi by 0.1 to 18 ps at SS, either way. The
+# HB*xp67 delay cells stay barred, since one alone moves it by 47 to 69 ps.
+set clock_trim_buffers {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set clock_macro_buffer BUFx4_ASAP7_75t_L
 set clock_max_skew 25
 set setup_margin 10

@@ -11,7 +11,8 @@ proc um2 {value} { return [expr {double($value) / $::dbu / $::dbu}] }
 
 # Measured area
 # The scan swap replaces every DFFHQN by the SDFH of the same drive, so its
-# growth is known now; repair and the clock tree come on top as an allowance.
+# growth is known now. Port buffers, the clock tree and repair come on top as
+# an allowance.
 set cell_area 0.0
 set macro_area 0.0
 set scan_growth 0.0
@@ -57,7 +58,7 @@ initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
-puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, allowance %.0f%%, macros %.1f um2" \
+puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, allowance %.1f%%, macros %.1f um2" \
     $cell_area $scan_growth [expr {100 * $repair_allowance}] $macro_area]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, planned utilization %.1f%%" \
     $die_width $die_height $core_width $core_height \
