@@ -28,5 +28,8 @@ foreach corner $corners {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/final_electrical.rpt
 report_clock_latency > $out/final_latency.rpt
+puts [format "final: clk_axi %+.1f ps from clk_core at SS, %+.1f ps at FF" \
+    [expr {[mean_clock_arrival clk_axi slow] - [mean_clock_arrival clk_core slow]}] \
+    [expr {[mean_clock_arrival clk_axi fast] - [mean_clock_arrival clk_core fast]}]]
 puts [format "final: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, hold TNS %.1f ps" \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]

@@ -28,6 +28,8 @@ global_route -start_incremental
 # The core tree runs faster on its routes than on the M5 estimate, while the
 # delay chain at the clk_axi root has almost no wire, so the chain comes out
 # long: it loses a buffer from the port end while that brings the two closer.
+# Whole buffers land within about 9 ps, and the route stage sizes the chain on
+# the extracted wires after that.
 set block [ord::get_db_block]
 set axi_net [[$block findBTerm clk_axi] getNet]
 set gap [expr {[mean_clock_arrival clk_axi slow] - [mean_clock_arrival clk_core slow]}]
