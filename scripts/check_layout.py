@@ -6,12 +6,28 @@ import re
 import sys
 import tomllib
 
-from check_floorplan import ASPECT_TOLERANCE, UTILIZATION_TOLERANCE, expected_side, read_def, read_lef_sizes, read_settings
+from check_floorplan import ASPECT_TOLERANCE, UTILIZATION_TOLERANCE, expected_side, read_def, read_settings
 
 SLVT_LIMIT = 0.25
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+# Fill and decap cells are CORE SPACER in the kit's LEF; every other class
+# counts towards utilization.
+UNCOUNTED_CLASS = "CORE SPACER"
 PIN_EDGE_TOLERANCE = 1.0
 POWER_LAYERS = ("M8", "M9")
+
+
+def read_lef_masters(paths):
+    """Size and class of every LEF macro."""
+    masters = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO (\S+)\s*$(.*?)^END \1", text, re.S | re.M):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", match.group(2))
+            kind = re.search(r"CLASS ([^;]+);", match.group(2))
+            if size:
+                masters[match.group(1)] = (float(size.group(1)), float(size.group(2)), kind.group(1).strip() if kind else "")
+    return masters
 
 
 def hold_uncertainty_ps(limits_path, clock):
@@ -36,12 +52,12 @@ def supply_layers(def_path):
     return layers
 
 
-def route_estimate(log_path):
-    """clk_axi offset from clk_core at SS and FF as the flow balanced it on global routes."""
+def trim_figures(log_path):
+    """clk_axi offset from clk_core at SS and FF as the route stage left it after its trim."""
     found = None
     if os.path.exists(log_path):
         for line in open(log_path):
-            match = re.search(r"clk_axi (-?[\d.]+) ps after clk_core at SS, (-?[\d.]+) ps at FF", line)
+            match = re.search(r"chain buffers resized, clk_axi ([-+]?[\d.]+) ps from clk_core at SS, ([-+]?[\d.]+) ps at FF", line)
             if match:
                 found = (float(match.group(1)), float(match.group(2)))
     return found
@@ -72,7 +88,7 @@ def main():
     lef_dir = os.path.join(args.platform, "lef")
     lefs = [os.path.join(lef_dir, name) for name in os.listdir(lef_dir) if re.match(r"asap7sc7p5t_28_\w+_1x_.*\.lef$", name)]
     lefs += [os.path.join(lef_dir, m + ".lef") for m in macros]
-    sizes = read_lef_sizes(lefs)
+    masters = read_lef_masters(lefs)
     die, rows, components, pins = read_def(args.def_path)
     results = []
 
@@ -90,18 +106,20 @@ def main():
           f"{len(low)} LVT")
 
     # Utilization and outline
-    # Cells, taps and macros over the core, as sign-off counts them
-    tap_height = sizes[settings["tap_cell"]][1]
-    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + tap_height)
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    unsized = sorted({c[1] for c in components if c[1] not in sizes})
-    counted = [c for c in components if c[1] in sizes and not re.match(r"^(FILLER|DECAP)", c[1])]
-    used = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in counted)
+    # As sign-off's utilisation_pct: cells, taps and macros (every LEF class but
+    # CORE SPACER) over the core that the floorplan set, which is the die less
+    # the core margin on every side. The DEF does not carry the core box. The
+    # tolerance is the floorplan check's, 1.5 points either way.
+    margin = float(settings["core_margin"])
+    core_area = (die[2] - die[0] - 2 * margin) * (die[3] - die[1] - 2 * margin)
+    unsized = sorted({c[1] for c in components if c[1] not in masters})
+    counted = [c for c in components if c[1] in masters and masters[c[1]][2] != UNCOUNTED_CLASS]
+    used = sum(masters[c[1]][0] * masters[c[1]][1] for c in counted)
     utilization = 100 * used / core_area
     target = 100 * float(settings["utilization"])
     check("utilization", not unsized and abs(utilization - target) <= UTILIZATION_TOLERANCE,
           f"{utilization:.2f}% of the {core_area:.0f} um2 core (cells, taps and macros), target {target:.0f}% "
-          f"+- {UTILIZATION_TOLERANCE}, masters without a size: {unsized[:5] or 'none'}")
+          f"within {UTILIZATION_TOLERANCE} points, masters without a size: {unsized[:5] or 'none'}")
 
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = float(settings["aspect_ratio"])
@@ -151,13 +169,13 @@ def main():
               f"or no hold uncertainty of clk_core in {args.limits}")
     else:
         offsets = [arrivals[("clk_axi", corner)] - arrivals[("clk_core", corner)] for corner in corners]
-        estimate = route_estimate(os.path.join(args.logs, "groute.log"))
+        trimmed = trim_figures(os.path.join(args.logs, "route.log"))
         check("clk_axi balance", all(abs(offset) <= bound for offset in offsets),
               f"mean arrival clk_core {arrivals[('clk_core', 'slow')]:.1f} / clk_axi {arrivals[('clk_axi', 'slow')]:.1f} ps at SS, "
               f"{arrivals[('clk_core', 'fast')]:.1f} / {arrivals[('clk_axi', 'fast')]:.1f} ps at FF, so clk_axi "
               f"{offsets[0]:+.1f} and {offsets[1]:+.1f} ps from clk_core (at most {bound:.0f}); "
-              f"the flow's estimate on global routes was "
-              f"{f'{estimate[0]:+.1f} and {estimate[1]:+.1f} ps' if estimate else 'not found'}")
+              f"the route stage's trim left "
+              f"{f'{trimmed[0]:+.1f} and {trimmed[1]:+.1f} ps' if trimmed else 'no figure'}")
 
     passed = sum(results)
     print(f"{passed} passed, {len(results) - passed} failed")
