@@ -40,7 +40,7 @@ flow_previous_fill := route.odb
 FLOW_FINAL_FROM := $(if $(filter 1,$(call flow_setting,eco_round)),eco,fill)
 flow_previous_final := $(FLOW_FINAL_FROM).odb
 
-.PHONY: synth floorplan pdn scan place stitch dplace cts groute route fill final eco views gds handoff check-floorplan flow-ci flow-report flow-picture flow-picture-final FORCE
+.PHONY: synth floorplan pdn scan place stitch dplace cts groute route fill final eco views gds handoff check-floorplan flow-ci flow-report flow-picture flow-picture-final power-sources FORCE
 FORCE:
 
 # Input hashes: rewritten only when the content or the tool version changes
@@ -153,9 +153,16 @@ flow-ci: $(FLOW_BUILD)/place.odb
 	CHECK_STAGE=place $(LAYPNR_RUN) $(FLOW_SCRIPTS)/ci_check.tcl > $(FLOW_BUILD)/logs/ci_check.log 2>&1; status=$$?; \
 	    grep '^CHECK' $(FLOW_BUILD)/logs/ci_check.log; exit $$status
 
-# Feed points for the drop analysis, from the grid's M9 straps
-$(FLOW_BUILD)/power_sources.toml: $(FLOW_BUILD)/pdn.odb flow/scripts/bumps.py
-	$(PYTHON) flow/scripts/bumps.py $(FLOW_BUILD)/pdn.def --pitch $(call flow_setting,bump_pitch) \
-	    --pad $(call flow_setting,bump_pad) --output $@
+# Feed points for the drop analysis, from the grid's M9 straps. The sign-off
+# configuration includes the file, which is committed, so it follows every new
+# power grid.
+FLOW_POWER_SOURCES := signoff/$(FLOW_TOP).power.toml
 
-pdn: $(FLOW_BUILD)/power_sources.toml
+$(FLOW_POWER_SOURCES): $(FLOW_BUILD)/pdn.odb flow/scripts/bumps.py
+	$(PYTHON) flow/scripts/bumps.py $(FLOW_BUILD)/pdn.def --pitch $(call flow_setting,bump_pitch) \
+	    --pad $(call flow_setting,bump_pad) --target "make power-sources" --output $@
+
+power-sources: $(FLOW_POWER_SOURCES)
+
+pdn: $(FLOW_POWER_SOURCES)
+handoff: $(FLOW_POWER_SOURCES)
