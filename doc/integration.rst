@@ -4,8 +4,9 @@ Brodick-CFR integration notes
 
 Brodick-CFR is the crest factor reducer of one transmit path, and the SoC carries
 eight copies, one per path. Each is one flat hard block, ``brodick_cfr``, of
-193.968 x 138.780 um in ASAP7, an outline fixed at RTL freeze from the measured
-synthesis. The block sits between the carrier
+191.268 x 136.620 um in ASAP7 (core 186.948 x 132.300 um, 53.1% utilized after
+routing), an outline set from the measured synthesis and the area that layout
+adds to it. The block sits between the carrier
 combiner on its west side and the DPD on its east side, and the DPD's capture
 bus runs straight through it from north to south. These notes give what the SoC
 must supply and what it can assume. The behaviour at the ports is in the

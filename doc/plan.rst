@@ -517,28 +517,31 @@ RTL freeze
 The RTL is frozen at commit 297492e. From here on an RTL change needs a reason
 from a report, a review or a failing test, and it is recorded in a run record.
 
-The frozen outline comes from the measured synthesis of run 02, 8,359 um2 of
-cell area. The floorplan script adds the growth of the scan flop swap
-(769 um2) and 10% for the clock tree and repair, adds the 3,341 um2 of macros,
-and counts the tap cells (0.108 um every 25 um of row, 0.43% of the core) at
-their share. This plans (1.1 x (8,359 + 769) + 3,341) / (0.53 - 0.0043) =
-25,455 um2 of core, which rounds up to whole sites and rows and, with a
-2.16 um margin for the rings, gives the outline below (derived).
+The outline comes from the measured synthesis of run 02, 8,359 um2 of cell
+area. The floorplan script adds the growth of the scan flop swap (769 um2) and
+an allowance of 5.8% for the port buffers, the clock tree and repair, adds the
+3,341 um2 of macros, and counts the tap cells (0.108 um every 25 um of row,
+0.43% of the core) at their share. The allowance is what the routed layout of
+run 03 grew from the scan netlist (9,128 to 9,654 um2). The first outline
+allowed 10% and routed at 51.4%, so run 04 shrank it. This plans
+(1.058 x (8,359 + 769) + 3,341) / (0.53 - 0.0043) = 24,727 um2 of core,
+which rounds up to whole sites and rows and, with a 2.16 um margin for the
+rings, gives the outline below (derived).
 
-.. list-table:: Frozen outline
+.. list-table:: Outline
    :header-rows: 1
    :widths: 40 60
 
    * - Item
      - Value
    * - die
-     - 193.968 x 138.780 um (1.398:1)
+     - 191.268 x 136.620 um (1.400:1)
    * - core
-     - 189.648 x 134.460 um (25,500 um2)
+     - 186.948 x 132.300 um (24,733 um2)
    * - planned utilization, taps included
-     - 52.9%
-   * - utilization after routing (run 02, sign-off)
-     - 51.8%
+     - 53.0%
+   * - utilization after routing (run 04, sign-off)
+     - 53.1%
 
 Data flows west to east along the north half and back west along the south half.
 In the sketch FD and ID are the forward and inverse delay lines.

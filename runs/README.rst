@@ -15,4 +15,5 @@ run   commit       stage reached      WNS (ps)  TNS (ps)  hold      overflow  DR
 01    f71ba61      detailed place     +39.1     0.0       +20.3     --        --     10,149.5
 02    111b6c3      routed, sign-off   +33.3     0.0       +7.3      0         0      9,775.2
 03    92d4261      routed, sign-off   +35.7     0.0       +3.9      0         0      9,653.8
+04    4c72c38      routed, sign-off   +32.8     0.0       +14.0     1         0      9,698.9
 ====  ===========  =================  ========  ========  ========  ========  =====  ===============

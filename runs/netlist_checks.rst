@@ -70,15 +70,13 @@ specification's test logic section. Both MBIST runs also passed on the synthesiz
 Routed netlist
 --------------
 
-The routed layout was built from the sources of 92d4261, whose flow inputs
-(RTL, constraints, settings and scripts) are unchanged up to 1eba19f. The
-final stage wrote ``final.v`` (SHA-256 ``b7a7fcab``) and ``final.def``
-(``f1408eed``). Both, with the chain descriptions, the database and
-the parasitics, were copied to a folder of their own before the layout was
-rebuilt, and every run below read the copies. The netlist has 66,380 cells
-(48,037 RVT, 18,343 LVT, no SLVT) without fill and taps, with 10,547 scan
-flops on 16 chains of 659 and 660 flops and one lockup latch. One
-``make routed-checks`` call ran the three simulations in 33 s.
+The routed layout of run 04 was built from 4c72c38 with the run 04 flow
+changes (outline at 53%, clk_axi trim and hold repair after detailed
+routing). The final stage wrote ``final.v`` (SHA-256 ``27c0aeb4``) and
+``final.def`` (``c0b77dcb``), and every check below read those files. The
+netlist has 66,675 cells (46,142 RVT, 20,533 LVT, no SLVT) without fill and
+taps, with 10,547 scan flops on 16 chains of 659 and 660 flops and one lockup
+latch. One ``make routed-checks`` call ran the three simulations in 38 s.
 
 .. list-table::
    :header-rows: 1
@@ -90,38 +88,33 @@ flops on 16 chains of 659 and 660 flops and one lockup latch. One
    * - ``scan-sim``
      - routed
      - pass, 10,717 output bits and 337,504 flop reads
-     - 2.2 s
+     - 2.3 s
    * - ``mbist-sim``, clean
      - routed
      - pass, status ``0x0002``
-     - 11.9 s
+     - 13.9 s
    * - ``mbist-sim``, stuck 0 at bit 40 of word 77 of memory 7
      - routed
      - pass, status ``0x4D76``
-     - 10.9 s
+     - 15.6 s
    * - ``xprop``
      - routed
-     - **fail**: 8 of 16 ``scan_out`` bits unknown, all else known
-     - 1.3 s
-   * - ``xprop`` with ``+scan_out_free``
-     - routed
-     - pass, 3,627 checks, ``scan_out`` unknown in 513 and not judged
-     - 1.4 s
+     - pass, 4,140 checks, no unknown control output
+     - 1.2 s
    * - ``equiv``
      - placed, same layout
      - pass, proved equal
-     - 59 s
+     - 49 s
    * - ``equiv`` (``EQUIV_NETLIST`` set)
      - routed
      - pass, proved equal
      - 55 s
 
-The routed netlist behaves as the placed one did. After the resets
-``scan_out`` reads ``1xxxxx1x11xx0111``, unknown on chains 4, 5, 8 and 10 to 14,
-and 512 cycles later still on chains 5, 8 and 10. Each of those eight chains
-ends on a clk_core datapath register without a reset, such as
-``u_fft_dif.u_bf6_line.line[1][9]`` on chain 11, or
-``u_input.fifo[13][5]`` on chain 8.
+Since run 03 the stitching gates each ``scan_out`` with ``scan_mode``, so
+``xprop`` passes without ``+scan_out_free``. On the routed netlist of 92d4261,
+before that change, ``scan_out`` read ``1xxxxx1x11xx0111`` after the resets,
+unknown on the eight chains that end on a clk_core datapath register without
+a reset (``u_fft_dif.u_bf6_line.line[1][9]`` on chain 11, for example).
 
 Synthesis now writes its inner stages beside ``synth.v``, so ``make equiv``
 no longer runs synthesis again. A synthesis with the stages gave the flow's
@@ -169,7 +162,10 @@ limits and the flow's logs. It also reads the mean clock arrival of the
 registers of clk_core and clk_axi at SS and FF, which a short session of the
 layout tool measures on ``final.odb`` with ``final.spef`` read back. Signal
 wires above M7 are left to sign-off's routing check, which has ``top_layer``
-set to M7. On the copy of the routed layout it gave:
+set to M7. Utilization is counted as sign-off's ``utilisation_pct`` counts
+it: every cell but the LEF class CORE SPACER (fill and decap), with the taps
+and macros, over the core that the floorplan sets (the die less 2.16 um on
+every side). On the run 04 layout it gave:
 
 .. list-table::
    :header-rows: 1
@@ -180,15 +176,15 @@ set to M7. On the copy of the routed layout it gave:
      - Result
    * - SLVT share
      - at most 25% of cells
-     - 0 of 66,380
+     - 0 of 66,675
      - pass
    * - utilization
      - 53% within 1.5 points (cells, taps and macros over the core)
-     - 51.46% of 25,500 um2
-     - **fail**
+     - 53.13% of 24,733 um2
+     - pass
    * - outline
      - rectangle, 1.4:1 within 1%, long east-west
-     - 193.968 x 138.780 um, 1.398:1
+     - 191.268 x 136.620 um, 1.400:1
      - pass
    * - pin sides
      - each signal pin within 1 um of its edge
@@ -200,10 +196,13 @@ set to M7. On the copy of the routed layout it gave:
      - pass
    * - clk_axi against clk_core
      - mean arrivals within 8 ps at SS and FF
-     - +8.9 ps at SS, +2.5 ps at FF
-     - **fail**
+     - +1.1 ps at SS, -1.0 ps at FF
+     - pass
 
-The whole check took 14 s, 7 s of them in the timing session.
+The whole check took 17 s, most of it in the timing session::
+
+    mean arrival clk_core 254.7 / clk_axi 255.8 ps at SS, 145.4 / 144.4 ps at FF,
+    so clk_axi +1.1 and -1.0 ps from clk_core (at most 8)
 
 The bound for the two clocks comes from the clocking plan. clk_core and
 clk_axi are timed as one synchronous pair, and the integration notes promise
@@ -214,19 +213,13 @@ crossing path in the same way. It may therefore use no more than the smaller
 of the two uncertainties, the 8 ps for hold, at either corner. The check
 reads that figure from the limits.
 
-The two misses are real. The utilization misses by 0.04 points because clock
-tree and repair grew the cell area by 3.9% (9,319 to 9,679 um2) against the
-10% that the floorplan set aside. The outline is fixed since the RTL freeze,
-and the placed layout meets the target as planned (52.9%). The clk_axi delay
-chain is trimmed on global-route estimates, which put clk_axi 4.8 ps ahead
-of clk_core at SS; after extraction it is 8.9 ps behind::
-
-    mean arrival clk_core 257.1 / clk_axi 266.0 ps at SS, 146.1 / 148.6 ps at FF,
-    so clk_axi +8.9 and +2.5 ps from clk_core (at most 8)
-
-One BUFx2 of that chain is worth about 18 ps at SS (11 of them took clk_axi
-from 84.9 to 285.0 ps), so the chain alone can land only within about 9 ps of
-the core.
+The run 03 layout failed both targets. Its utilization read 51.36%, the same
+figure as sign-off's ``utilisation_pct`` on that layout, because the floorplan
+had set aside 10% for the growth after the scan swap and the layout took 5.8%.
+Its clk_axi chain was trimmed only in whole BUFx2 cells (about 18 ps each at
+SS) on global-route estimates, and landed 8.9 ps late at SS. Run 04 sizes the
+core with a 5.8% allowance and trims the chain by buffer sizes on the
+extracted wires (Runs, run 04).
 
 Each check failed on a scratch copy of the routed layout with one change, and
 none is kept:
@@ -258,19 +251,20 @@ none is kept:
    * - utilization
      - target of 52% in a copy of the settings
      - passes at 51.46%, so the check is not stuck
+   * - utilization
+     - the run 03 layout, with the count of sign-off
+     - 51.36%, fails
 
 Findings
 --------
 
-``scan_out`` is unknown after the resets in functional mode, on the placed and
-on the routed netlist. The chains end
-on whatever flop the placement order puts last, and eight of them end on
-datapath registers without reset (``u_fft_dif.u_bf6_line.line[1][9]``, for
-example), so those ``scan_out`` bits stay X until the engine runs, where the
-RTL ties them low. ``make xprop`` fails on this. With
-``XPROP_ARGS=+scan_out_free`` it is reported as a note and every other control
-output passes. Gating each ``scan_out`` with ``scan_mode`` in the stitching
-stage, or ending each chain on a flop with a reset, would clear it.
+``scan_out`` was unknown after the resets in functional mode, on the placed
+and on the routed netlist of 92d4261. The chains end on whatever flop the
+placement order puts last, and eight of them ended on datapath registers
+without reset, so those ``scan_out`` bits stayed X until the engine ran, where
+the RTL ties them low. Since run 03 the stitching stage gates each
+``scan_out`` with ``scan_mode``, and ``make xprop`` passes on the placed and
+the routed netlist.
 
 The equivalence check needs the inner stages of the synthesis run as hints.
 Without them the checker gave no answer, after 7.7 minutes with registers
@@ -291,5 +285,4 @@ crossings, which the equivalence check leaves out because the three clocks are
 compared together. Timing, since every simulation is zero-delay with both
 shift clocks in phase. The AXI mirror of the MBIST status. On the routed
 layout, the clock balance at the typical corner, which the flow does not
-load, and the layout that was being rebuilt while these checks ran: every
-routed figure above is of the copy described under Routed netlist.
+load.
