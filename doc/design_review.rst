@@ -130,7 +130,7 @@ sign-off runs.
      - minor
      - The outline is derived from the LEF sizes, first 168.4 x 120.3 um at the
        planned cell area. At RTL freeze it was fixed from the measured
-       synthesis at 193.968 x 138.780 um.
+       synthesis, and run 04 set it at 191.268 x 136.620 um (53.1% routed).
      - the floorplan script's utilization figure
    * - 13
      - A delay line is read every engine cycle. With a single ungated holding

@@ -615,7 +615,7 @@ M1 to M4.
      - cap_out, AXI (106), TAP (5), scan (34), clocks and resets (4)
      - 341
 
-The south edge holds 341 pins over 194 um, about 0.57 um a pin on M5 and M7.
+The south edge holds 341 pins over 191 um, about 0.56 um a pin on M5 and M7.
 The in_* and out_* pins sit in the middle of their edges, between the two
 macros on each side, and cap_out lies below cap_in so that the bus runs
 straight.
@@ -649,8 +649,8 @@ Budgets and risks
      - 16 x 4.323 = 69 cycles of input against a wait of at most about 8
      - about 61 cycles
    * - utilization
-     - (1.1 x (8,359 + 769) + 3,341) / 25,500 + 0.43% taps
-     - 52.9% planned against 53%
+     - (1.058 x (8,359 + 769) + 3,341) / 24,733 + 0.43% taps
+     - 53.0% planned, 53.1% routed (run 04)
    * - SRAM power
      - 2 x 2.0 + 8 x 1.2 mW
      - 13.6 mW
