@@ -13,7 +13,7 @@ BENCH_BUILD ?= build/bench
 BENCH_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
-.PHONY: bench vectors model-check signoff-ci early ci readme-picture readme-picture-routed signoff
+.PHONY: bench vectors model-check signoff-ci early ci readme-picture-routed signoff
 
 # Top-level bench in Verilator, one run: make bench TEST=composite
 $(BENCH_BUILD)/obj/bench: $(BENCH_RTL) $(BENCH_FILES) $(wildcard sim/macros/*.v) sim/cells/ICGx1_ASAP7_75t_R.v
@@ -45,10 +45,6 @@ early: $(FLOW_BUILD)/place.odb
 
 # What CI runs on every landing
 ci: model-check signoff-ci flow-ci check-floorplan early equiv scan-sim mbist-sim
-
-# Small layout picture for the README, made from the flow's picture
-readme-picture: flow-picture
-	convert $(FLOW_BUILD)/dplace.png -resize 520x -colors 64 doc/images/brodick_cfr_placed.png
 
 readme-picture-routed: flow-picture-final
 	convert $(FLOW_BUILD)/final.png -resize 520x -colors 64 doc/images/brodick_cfr_routed.png
