@@ -46,6 +46,7 @@ early: $(FLOW_BUILD)/place.odb
 # What CI runs on every landing
 ci: model-check signoff-ci flow-ci check-floorplan early equiv scan-sim mbist-sim
 
+# Small routed layout picture for the README, made from the flow's picture
 readme-picture-routed: flow-picture-final
 	convert $(FLOW_BUILD)/final.png -resize 520x -colors 64 doc/images/brodick_cfr_routed.png
 
