@@ -121,6 +121,15 @@ and ``make equiv`` proved the placed netlist equal to the RTL with scan off
 with ``make equiv`` on the routed netlist too (55 s), and ``make
 check-floorplan`` passed all eleven of its checks.
 
+Clean rebuild
+-------------
+
+A fresh clone of commit b3a5465 (the README and tools notes on top of this run)
+ran CI (``.ci/run``, 4 min 52 s, exit 0) and then ``make handoff`` (1 min 44 s).
+Its ``final.def`` and ``final.v`` had the same SHA-256 as those sign-off judged
+(``c0b77dcb`` and ``27c0aeb4``), and the bump feed points it wrote equalled the
+committed ones. The GDS differs only in its header's time stamp.
+
 What failed or was not checked
 ------------------------------
 
