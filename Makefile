@@ -37,7 +37,7 @@ vectors:
 
 # Sign-off groups that need only the sources
 signoff-ci:
-	$(SIGNOFF) run signoff/brodick_cfr.toml --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) run signoff/brodick_cfr.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 # Constraints and taps on the placed layout
 early: $(FLOW_BUILD)/place.odb

@@ -121,6 +121,48 @@ and ``make equiv`` proved the placed netlist equal to the RTL with scan off
 with ``make equiv`` on the routed netlist too (55 s), and ``make
 check-floorplan`` passed all eleven of its checks.
 
+Sign-off report
+---------------
+
+The checks and main figures of the whole run, as its report.json gives them::
+
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  bench        17 of 17 items passed
+    PASS  coverage     7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  size         2 of 2 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    12 of 12 items passed
+    N/A   frozen
+    PASS  placement    4 of 4 items passed
+    PASS  macros       23 of 23 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    N/A   antenna
+    PASS  power        5 of 5 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  corners      17 of 17 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        78 of 78 items passed
+    PASS  clocks       44 of 44 items passed
+    PASS  electrical   25 of 25 items passed
+    PASS  sdc          40 of 40 items passed
+    PASS  constrained  33 of 33 items passed
+    PASS  exceptions   3 of 3 items passed
+    N/A   rebuilt
+    N/A   levels
+    PASS  goals        1 of 1 items passed
+    N/A   faults
+    N/A   record
+    SIGNOFF PASS brodick_cfr
+    figures: setup_slack_ns=0.0328 hold_slack_ns=0.0140 clock_skew_ns=0.0303 port_skew_ns=0.0162 clock_slew_ps=26.6 ir_drop_pct=1.446 power_mw=92.1 utilisation_pct=53.13
+
 Clean rebuild
 -------------
 
