@@ -40,7 +40,7 @@ flow_previous_fill := route.odb
 FLOW_FINAL_FROM := $(if $(filter 1,$(call flow_setting,eco_round)),eco,fill)
 flow_previous_final := $(FLOW_FINAL_FROM).odb
 
-.PHONY: synth floorplan pdn scan place stitch dplace cts groute route fill final eco views gds handoff check-floorplan flow-ci flow-report flow-picture flow-picture-final power-sources FORCE
+.PHONY: synth floorplan pdn scan place stitch dplace cts groute route fill final eco views gds handoff check-floorplan flow-ci flow-report flow-picture flow-picture-final power-sources tools-present FORCE
 FORCE:
 
 # Input hashes: rewritten only when the content or the tool version changes
@@ -166,3 +166,9 @@ power-sources: $(FLOW_POWER_SOURCES)
 
 pdn: $(FLOW_POWER_SOURCES)
 handoff: $(FLOW_POWER_SOURCES)
+
+# The team's tools must be installed; a missing one fails the run
+tools-present:
+	@for tool in $(GATESYN) $(LAYPNR) eqcheck poppy; do \
+	    command -v $$tool >/dev/null || { echo "CHECK FAIL: $$tool is not installed"; exit 1; }; \
+	done
