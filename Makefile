@@ -44,7 +44,7 @@ early: $(FLOW_BUILD)/place.odb
 	$(SIGNOFF) run signoff/brodick_cfr.toml --early $(FLOW_BUILD)/place.def --out build/signoff/early
 
 # What CI runs on every landing
-ci: model-check signoff-ci flow-ci check-floorplan early equiv scan-sim mbist-sim
+ci: tools-present model-check signoff-ci flow-ci check-floorplan early equiv scan-sim mbist-sim
 
 # Small routed layout picture for the README, made from the flow's picture
 readme-picture-routed: flow-picture-final
