@@ -116,7 +116,10 @@ Port timing
 
 Each interface has a budget for the time outside the block, counted from the
 mean clock arrival at the block's registers. The SoC's own path to or from the
-pin must fit in that budget.
+pin must fit in that budget. All of these budgets are the specification's,
+the ready signals and the scan ports included. in_ready takes the output
+budget of the samples it answers and out_ready their input budget, in every
+mode, and the scan ports keep 40% of their period in every mode.
 
 .. list-table::
    :header-rows: 1

@@ -56,17 +56,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted by the layout flow after synthesis"
 
-# Handshake budgets: the specification's port table gives in_* only an input
-# and out_* only an output budget; the ready signals take the budget of the
-# samples they answer
-[[timing.port]]
-name = "out_ready"
-input_ns = [0.0, 0.424]
-
-[[timing.port]]
-name = "in_ready"
-output_ns = [0.0, 0.376]
-
 # Drivers and loads assumed at every port (integration notes)
 [[timing.port]]
 name = "*"
@@ -133,11 +122,3 @@ reason = "the sequencer state holds only its five enumerated codes"
 module = "cfr_tap"
 text = ["end else if (state == SHIFT_DR) begin"]
 reason = "the shift register's clock gate opens only in Capture-DR and Shift-DR, and scan_mode, which forces it open, holds the TAP in reset"
-
-# Scan ports keep the shift budget in the other modes too, since the
-# constraints time them in every mode
-[[timing.port]]
-name = "scan_*"
-modes = ["func", "capture", "mbist"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
