@@ -21,7 +21,8 @@ FLOW_TOP ?= $(shell $(PYTHON) -c "import json; print(json.load(open('design.json
 # Settings that synthesis shares with the layout stages
 flow_setting = $(shell sed -n 's/^set $(1) {\{0,1\}\([^}]*\)}\{0,1\}$$/\1/p' $(FLOW_SETTINGS))
 
-FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_FINAL_FROM=$(FLOW_FINAL_FROM)
+FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_FINAL_FROM=$(FLOW_FINAL_FROM) \
+    FLOW_HOLD_HOOK=tools/hooks/hold_repair.tcl
 LAYPNR_RUN = $(FLOW_ENV) $(LAYPNR) -threads $(FLOW_THREADS) -exit
 
 FLOW_STAGES := floorplan pdn scan place stitch dplace cts groute route fill final
@@ -51,7 +52,7 @@ $(FLOW_BUILD)/hash/synth.sha: FORCE
 
 $(FLOW_BUILD)/hash/%.sha: FORCE
 	@mkdir -p $(@D)
-	@{ $(LAYPNR) -version; cat $(FLOW_SCRIPTS)/$*.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SETTINGS) $(FLOW_SDC); } | sha256sum > $@.new
+	@{ $(LAYPNR) -version; cat $(FLOW_SCRIPTS)/$*.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SETTINGS) $(FLOW_SDC) tools/hooks/*.tcl; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Synthesis
