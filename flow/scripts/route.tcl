@@ -90,7 +90,12 @@ puts [format "route: %d chain buffers resized, clk_axi %+.1f ps from clk_core at
 # repair, and the estimates of global routing read hold a few ps better than
 # extraction does.
 puts [format "route: before repair, setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
-repair_timing -hold -hold_margin $hold_margin
+# The layout tool's own hook mends only the ends under the margin.
+if {[info exists ::env(FLOW_HOLD_HOOK)]} {
+    source $::env(FLOW_HOLD_HOOK)
+} else {
+    repair_timing -hold -hold_margin $hold_margin
+}
 
 # Only new and resized cells move in legalization
 set held {}
