@@ -60,10 +60,49 @@ always the first sample of its pair, so ``start`` forces stage 1 to keep it.
 Scaling and rounding
 --------------------
 
-Stages 5 to 8 halve their results in both FFTs, so the forward FFT gives
-X = DFT(x) / 16 and the inverse gives x = (1/16) sum X W^-nk, and a forward pass
-followed by an inverse pass returns the input. Halving late keeps the rounding
-noise low, at the price of wider delay lines in the first half.
+Some stages of each FFT halve their results. The masks ``DIF_HALVING`` and
+``DIT_HALVING`` in ``cfr_pkg`` choose them from FFT_WIDTH (bit s - 1 for stage
+s), and the model reads the same two lines. The halvings of the two FFTs add
+up to eight, so a forward pass followed by an inverse pass returns the input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FFT_WIDTH
+     - forward FFT halves in
+     - forward output
+     - inverse FFT halves in
+     - inverse output
+   * - 18 and 19
+     - stages 2 to 8
+     - X = DFT(x) / 128
+     - stage 8
+     - x = (1/2) sum X W^-nk
+   * - 20 to 22
+     - stages 5 to 8
+     - X = DFT(x) / 16
+     - stages 5 to 8
+     - x = (1/16) sum X W^-nk
+
+A bin of a 16-bit pass reaches 256 x 2^15 x sqrt(2) = 11,863,283 in magnitude
+when every sample is a corner in phase with it. At 18 bits the output must
+stay below 2^17, so the forward FFT needs seven halvings, and with them no
+value anywhere in it can overflow (see Widths). Stage 1 is the one that keeps
+its full result. It only adds two 16-bit samples, which always fits 17 bits,
+while every later stage follows a -j turn or a rotator that can move a corner
+onto an axis, where a component grows by sqrt(2).
+
+The inverse FFT halves as late as its widths allow. The rounding noise of a
+rotator passes through every stage after it, and each stage that does not
+halve doubles its power, so halving late keeps the noise low at the price of
+wider values early on. At 18 bits this costs nothing. Inverse stage s of a
+round trip holds sums of the bins 256 / 2^s apart, which are 2^s / 128 times
+sums of 256 / 2^s time samples turned by unit factors (the aliased time
+signal), so apart from rounding no value exceeds 2 x 46,341 = 92,682 before
+the last stage halves it.
+Width 20 keeps the schedule it was designed with, so its vectors and figures
+stay as they were. Its forward output can saturate, but only on a nearly
+full-scale coherent input.
 
 A halving stage rounds half to even, (v >> 1) + (v0 and v1). Rounding half up
 would add a bias of a quarter LSB at every halving, and the bias of all
@@ -122,54 +161,137 @@ octant fold and the table lookup run two cycles ahead of the sample.
 Widths
 ------
 
-Component widths follow the growth of a full-scale 16-bit input and are capped
-at FFT_WIDTH + 1. The table gives them for FFT_WIDTH = 20. The forward FFT then
-needs no saturation inside, since no magnitude can exceed 16 x 2^15 x sqrt(2)
-= 741,455 before the output.
+Forward widths follow the growth of a full-scale 16-bit input. They grow by
+one bit in each stage that does not halve and by one bit at the first
+constant rotator, and they are capped at FFT_WIDTH + 1. Every step of the
+inverse FFT is FFT_WIDTH + 1 wide. Stage 8 of both gives the output width W.
 
 .. list-table::
    :header-rows: 1
 
    * - after
-     - forward FFT
-     - inverse FFT
+     - forward, W = 18
+     - forward, W = 20
+     - inverse, W = 18
+     - inverse, W = 20
    * - input
      - 16
-     - W
+     - 16
+     - 18
+     - 20
    * - stage 1
      - 17
-     - W + 1
-   * - stage 2
-     - 18
-     - W + 1
-   * - first constant rotator
+     - 17
      - 19
-     - W + 1
-   * - stage 3
-     - 20
-     - W + 1
-   * - stage 4, twiddle, stages 5 to 7, second rotator
      - 21
-     - W + 1
+   * - stage 2
+     - 17
+     - 18
+     - 19
+     - 21
+   * - first constant rotator
+     - 18
+     - 19
+     - 19
+     - 21
+   * - stage 3
+     - 18
+     - 20
+     - 19
+     - 21
+   * - stage 4, twiddle, stages 5 to 7, second rotator
+     - 18
+     - 21
+     - 19
+     - 21
    * - stage 8, the output
-     - W, saturated
-     - W, saturated
+     - 18
+     - 20, saturated
+     - 18, saturated
+     - 20, saturated
 
-A delay line is as wide as its stage's output, except in stage 8. That line is
-as wide as the stage's input, because the first sample of each pair waits in it
-unchanged. The regfile words carry the
-real part in the low bits and the imaginary part above it, with the rest of
-the word written as zeros. At FFT_WIDTH = 20 the forward FFT uses 34, 36 and
-40 bits of the 128, 64 and 32 lines, and the inverse uses 42 bits of each.
-FFT_WIDTH = 22 fills the 46 bits of the 32-word regfile.
+The model checks these widths with ``cfr_fft.headroom``. It carries the exact
+linear map of each step (with the quantized coefficients) and a bound on the
+rounding error through both FFTs, and gives the largest value a component
+can reach for any 16-bit input, here for the forward FFT and for a round trip
+whose weights are all 1.0. With the bench masks (``tests/cases/bench``, three
+masks, two iterations each) the inverse goes further. The figures come from
+``python3 model/cfr_fft.py --headroom --width W --masks
+tests/cases/bench/masks.hex``.
 
-The forward output saturates only when a bin component exceeds 2^19 - 1, which
-takes a nearly full-scale coherent input. The test vectors include one, a
-square wave of corner values at bin 32. At FFT_WIDTH = 18 the cap makes stages
-3 onwards saturate, and full-scale random input already overflows, so that
-width relies on the clipping noise staying well below full scale. A round trip
-of any 16-bit pass stays inside the inverse FFT's W + 1 bits at FFT_WIDTH = 20
-and above.
+.. list-table::
+   :header-rows: 1
+
+   * - worst component, any 16-bit input
+     - W = 18
+     - W = 20
+   * - forward, inside
+     - 92,683 in 18 bits (131,071)
+     - 741,431 in 21 bits (1,048,575)
+   * - forward output
+     - 83,444 in 18 bits
+     - 667,509 in 20 bits (524,287), saturates
+   * - inverse inside, round trip
+     - 93,113 in 19 bits (262,143)
+     - 741,490 in 21 bits
+   * - inverse output, round trip
+     - 33,602 in 18 bits
+     - 32,864 in 20 bits
+   * - inverse inside, bench masks
+     - 237,632 in 19 bits
+     - 1,345,038 in 21 bits, saturates
+   * - inverse output, bench masks
+     - 142,873 in 18 bits, saturates
+     - 142,598 in 20 bits
+
+Forward stages 1 and 2 at 18 bits fill their 17 bits exactly (65,535 up and
+-65,536 down). The model's self-test runs the analysis at the package width,
+then runs the input that drives each step to its worst case through the
+integer model, which must stay within the bound and saturate nowhere (at 20
+bits, where the output may saturate, it checks the forward steps only).
+
+A weighted round trip can go further than a plain one, because the weights
+can favour the bins that one input happens to line up. Note that the output
+saturating at 18 bits is harmless. Any noise estimate beyond 65,535 already
+saturates the subtractor's 16-bit result, whatever its exact value. Inside
+the inverse, the bench masks stay within 19 bits (0.14 bits to spare at
+worst), where width 20 could overflow its inverse stage 4 on the same
+inputs. Arbitrary weights up to 1.0 can overflow inverse stage 7 at 18 bits:
+a random pattern of 0 and 1.0 reached 464,024 with the input lined up to it.
+Such an input needs every sample of the pass at full scale with the phase of
+the mask's response, which clipping noise, the excess of each sample over the
+level, never comes close to.
+
+A delay line is as wide as its stage's output, except in stage 8. That line
+is as wide as the stage's input, because the first sample of each pair waits
+in it unchanged. The regfile words carry the real part in the low bits and
+the imaginary part above it, with the rest of the word written as zeros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - delay line (regfile word)
+     - forward, W = 18
+     - forward, W = 20
+     - inverse, W = 18
+     - inverse, W = 20
+   * - 128 (64 bits)
+     - 34
+     - 34
+     - 38
+     - 42
+   * - 64 (64 bits)
+     - 34
+     - 36
+     - 38
+     - 42
+   * - 32 (46 bits)
+     - 36
+     - 40
+     - 38
+     - 42
+
+FFT_WIDTH = 22 fills the 46 bits of the 32-word regfile in the inverse FFT.
 
 Latency
 -------
@@ -202,42 +324,130 @@ The memory frame of the iteration control needs the forward and inverse
 latencies to add up to a multiple of four. With a separate output register and
 three-stage rotators both FFTs would take 273 cycles, which misses that rule.
 
+Error bound
+-----------
+
+The weights spend each carrier's EVM budget. They trade the in-band clipping
+noise that a carrier may take for PAPR, and the fixed-point arithmetic of the
+noise path (clipper, FFTs, weighting and subtractor) may add only a tenth of
+that EVM in rms. Errors that are not correlated add in power, so a tenth
+raises the EVM by at most 0.5% of itself.
+
+We take the budget from the workload with the model in double precision. The
+bench's workload run (``tests/cases/gen_bench_vectors.py``) has levels of
+6,900 and 6,400 and mask 0, and its carriers leave the two iterations with
+13.34% and 13.25% EVM (PAPR from 8.66 dB down to 5.83 dB). These figures
+leave out the run's three full-scale test peaks. They are impulses outside
+every carrier's modulation, and their in-band share, which the block also
+takes out, would count as EVM and double the figure. The bound is a tenth of
+the smaller carrier EVM:
+
+    error rms / output rms <= 1.325% (-37.6 dB)
+
+The error is the rms difference between the output of the integer model and
+that of a double-precision model of the same algorithm (same quantized
+weights, same clip levels, same 16-bit output range), over the whole output
+and both iterations, relative to the output's rms. It counts error out of
+band too, so it never understates what a carrier sees. The bound applies at
+every width and to every case of ``model/fft_error.py``, which exits with
+status 1 when a case breaks it. A deployment that spends less EVM gets a
+tighter bound by the same rule. On the workload, width 18 would meet it down
+to a carrier EVM of 1.29%.
+
 Measured error
 --------------
 
-The model was compared once with numpy.fft in double precision (forward:
-fft / 16 in bit-reversed order, inverse: 16 x ifft of the forward output), at
-FFT_WIDTH = 20, when the FFTs were designed. That comparison is not kept as a
-run, and the self-test below repeats part of it. Errors are per component in
-output LSB.
+``python3 model/fft_error.py`` gives both tables and checks the bound at
+widths 18 and 20 (``--widths`` picks others). The FFTs alone are measured on
+200 full-scale random passes against numpy.fft, per component in 16-bit
+input LSB. Forward errors are referred to the unitary DFT (DFT / 16), whose
+LSB is one input LSB. One LSB of the forward output is 8 of them at 18 bits.
 
 .. list-table::
    :header-rows: 1
 
-   * - input
+   * - width
      - forward peak
      - forward rms
      - inverse peak
      - inverse rms
      - round trip peak
      - round trip rms
-   * - uniform full scale, 1000 passes
-     - 2.61
+   * - 18
+     - 14.99
+     - 3.81
+     - 5.86
+     - 1.12
+     - 18
+     - 3.99
+   * - 20
+     - 2.67
      - 0.60
-     - 2.66
+     - 2.59
      - 0.60
-     - 5
+     - 4
      - 0.96
-   * - uniform within +-2000, 300 passes
-     - 1.82
-     - 0.47
-     - 1.82
-     - 0.47
-     - 3
-     - 0.66
 
-``python3 model/cfr_fft.py --self-test`` repeats the full-scale check on 50
-passes with bounds of 3.5 LSB peak and 0.75 LSB rms for each FFT and 6 LSB for
-the round trip. The unit benches (``make unit-cfr_fft_dif`` and ``make
-unit-cfr_fft_dit``) stream six back-to-back passes of the vectors in
-``tests/cases/fft`` and compare every output word with the model.
+The whole clip-and-filter output, with two iterations, is compared with the
+double-precision model on three inputs: the workload as the bench streams it
+(peaks included), the same two carriers at full scale (rms 11,000, so that
+the peaks saturate the input) clipped at 11,000 and 10,500, and uniform
+full-scale noise clipped at 16,384, all with mask 0. No step of either FFT
+saturated in any of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - width
+     - output rms
+     - error rms
+     - error / output
+   * - workload
+     - 18
+     - 4,412.6
+     - 5.68
+     - -57.8 dB, 0.129%
+   * - workload
+     - 20
+     - 4,412.6
+     - 1.16
+     - -71.6 dB, 0.026%
+   * - full-scale carriers
+     - 18
+     - 8,300.1
+     - 5.61
+     - -63.4 dB, 0.068%
+   * - full-scale carriers
+     - 20
+     - 8,300.1
+     - 1.16
+     - -77.1 dB, 0.014%
+   * - full-scale noise
+     - 18
+     - 21,595.7
+     - 5.05
+     - -72.6 dB, 0.023%
+   * - full-scale noise
+     - 20
+     - 21,595.7
+     - 1.29
+     - -84.5 dB, 0.006%
+
+Width 18 stays 20 dB inside the bound on the workload. Its round trip error is
+about four times that of width 20, almost all of it from the bins, which are
+eight times coarser. ``--drop-bits N`` rounds the bins to a multiple of 2^N
+before the weighting, to force a larger error. With ``--drop-bits 5`` the
+workload at width 18 reaches 1.960% and the script fails.
+
+``make model-check`` runs the FFT self-test at the package width
+(``python3 model/cfr_fft.py --self-test`` runs it alone). Besides the
+worst-case inputs above it repeats the comparison with numpy.fft on 50
+full-scale passes, with bounds in output LSB taken from 1000 passes with some
+margin: 3.5 peak and 0.75 rms for each FFT and 6 for the round trip at 20
+bits, and 2.5 and 0.55 (forward), 7.5 and 1.3 (inverse) and 26 (round trip)
+at 18 bits. The unit benches (``make unit-cfr_fft_dif`` and ``make
+unit-cfr_fft_dit``) stream seven back-to-back passes of the vectors in
+``tests/cases/fft`` and compare every output word with the model. The last
+pass of each is the worst-case input of the forward output and of the
+fullest inverse step.

@@ -395,8 +395,9 @@ def selftest(verbose=True):
         failures.append('Newton step reaches t = %d' % largest_t)
 
     # unity weight passes bins unchanged
-    bins_re = [generator.randint(-(1 << 19), (1 << 19) - 1) for _ in range(WINDOW)]
-    bins_im = [generator.randint(-(1 << 19), (1 << 19) - 1) for _ in range(WINDOW)]
+    top = 1 << (FFT_WIDTH - 1)
+    bins_re = [generator.randint(-top, top - 1) for _ in range(WINDOW)]
+    bins_im = [generator.randint(-top, top - 1) for _ in range(WINDOW)]
     unity = [0x80008000] * WINDOW
     for iteration in (1, 2):
         if weight(bins_re, bins_im, unity, iteration) != (bins_re, bins_im):
@@ -405,7 +406,7 @@ def selftest(verbose=True):
         failures.append('zero weight left bins')
 
     # subtractor saturates
-    if subtract([32767, -32768], [0, 5], [-(1 << 19), (1 << 19) - 1], [3, 6]) != ([32767, -32768], [-3, -1]):
+    if subtract([32767, -32768], [0, 5], [-top, top - 1], [3, 6]) != ([32767, -32768], [-3, -1]):
         failures.append('subtract does not saturate')
 
     # a window below its level comes out unchanged
@@ -437,6 +438,10 @@ def selftest(verbose=True):
         peak_out = max(math.hypot(i, q) for i, q in out)
         if not peak_out < 0.75 * peak_in:
             failures.append('clipping left the peak at %.0f of %.0f' % (peak_out, peak_in))
+
+        # the FFTs at the package width: schedule, overflow bounds, error
+        if not _fft().self_test():
+            failures.append('FFT self-test failed at width %d' % FFT_WIDTH)
 
     if verbose:
         for failure in failures:

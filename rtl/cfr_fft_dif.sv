@@ -1,9 +1,10 @@
 // Forward FFT, 256 points, radix-2^4 single-path delay feedback, decimation
-// in frequency: natural order in, bit-reversed order out, X = DFT / 16.
+// in frequency: natural order in, bit-reversed order out, X = DFT / 2^h.
 // Eight radix-2 stages with delays 128 down to 1 are separated by trivial -j
 // turns (merged into every second stage), two constant rotators and one
-// twiddle multiplier. The last four stages halve their results, and the
-// last one also saturates to FFT_WIDTH.
+// twiddle multiplier. The stages in DIF_HALVING halve their results (h of
+// them: stages 5 to 8 from 20 bits up, 2 to 8 below), and the last stage
+// also saturates to FFT_WIDTH.
 module cfr_fft_dif
   import cfr_pkg::*;
 (
@@ -22,24 +23,30 @@ module cfr_fft_dif
   input  logic [45:0]          d32_out
 );
 
-  // Widths follow the growth of a full-scale input and are capped at
-  // FFT_WIDTH + 1; a capped stage saturates.
-  function automatic int capped(input int natural);
-    return natural < FFT_WIDTH + 1 ? natural : FFT_WIDTH + 1;
+  // Widths follow the growth of a full-scale input: one bit for each stage
+  // that does not halve and one for the first constant rotator, which can
+  // turn a corner onto an axis. They are capped at FFT_WIDTH + 1, and a
+  // capped stage saturates.
+  function automatic int grown(input int stage, input int rotators);
+    int bits;
+    bits = 16 + rotators;
+    for (int s = 0; s < stage; s++)
+      bits += int'(!DIF_HALVING[s]);
+    return bits < FFT_WIDTH + 1 ? bits : FFT_WIDTH + 1;
   endfunction
 
   localparam int IN_WIDTH = 16;
-  localparam int BF1_WIDTH = capped(17);
-  localparam int BF2_WIDTH = capped(18);
-  localparam int W16A_WIDTH = capped(19);
-  localparam int BF3_WIDTH = capped(20);
-  localparam int BF4_WIDTH = capped(21);
-  localparam int TWIDDLE_WIDTH = capped(21);
-  localparam int BF5_WIDTH = capped(21);
-  localparam int BF6_WIDTH = capped(21);
-  localparam int W16B_WIDTH = capped(21);
-  localparam int BF7_WIDTH = capped(21);
-  localparam int BF8_WIDTH = FFT_WIDTH < capped(21) ? FFT_WIDTH : capped(21);
+  localparam int BF1_WIDTH = grown(1, 0);
+  localparam int BF2_WIDTH = grown(2, 0);
+  localparam int W16A_WIDTH = grown(2, 1);
+  localparam int BF3_WIDTH = grown(3, 1);
+  localparam int BF4_WIDTH = grown(4, 1);
+  localparam int TWIDDLE_WIDTH = grown(4, 1);
+  localparam int BF5_WIDTH = grown(5, 1);
+  localparam int BF6_WIDTH = grown(6, 1);
+  localparam int W16B_WIDTH = grown(6, 1);
+  localparam int BF7_WIDTH = grown(7, 1);
+  localparam int BF8_WIDTH = FFT_WIDTH < grown(8, 1) ? FFT_WIDTH : grown(8, 1);
 
   // cycles from the input ports to each step's input
   localparam int BF1_AT = 0;
@@ -140,7 +147,7 @@ module cfr_fft_dif
   cfr_fft_butterfly #(
     .IN_WIDTH(IN_WIDTH),
     .OUT_WIDTH(BF1_WIDTH),
-    .SCALE(1'b0),
+    .SCALE(DIF_HALVING[0]),
     .INVERSE(1'b0)
   ) u_bf1 (
     .clk(clk),
@@ -159,7 +166,7 @@ module cfr_fft_dif
   cfr_fft_butterfly #(
     .IN_WIDTH(BF1_WIDTH),
     .OUT_WIDTH(BF2_WIDTH),
-    .SCALE(1'b0),
+    .SCALE(DIF_HALVING[1]),
     .INVERSE(1'b0)
   ) u_bf2 (
     .clk(clk),
@@ -191,7 +198,7 @@ module cfr_fft_dif
   cfr_fft_butterfly #(
     .IN_WIDTH(W16A_WIDTH),
     .OUT_WIDTH(BF3_WIDTH),
-    .SCALE(1'b0),
+    .SCALE(DIF_HALVING[2]),
     .INVERSE(1'b0)
   ) u_bf3 (
     .clk(clk),
@@ -210,7 +217,7 @@ module cfr_fft_dif
   cfr_fft_butterfly #(
     .IN_WIDTH(BF3_WIDTH),
     .OUT_WIDTH(BF4_WIDTH),
-    .SCALE(1'b0),
+    .SCALE(DIF_HALVING[3]),
     .INVERSE(1'b0)
   ) u_bf4 (
     .clk(clk),
@@ -273,7 +280,7 @@ module cfr_fft_dif
   cfr_fft_butterfly #(
     .IN_WIDTH(TWIDDLE_WIDTH),
     .OUT_WIDTH(BF5_WIDTH),
-    .SCALE(1'b1),
+    .SCALE(DIF_HALVING[4]),
     .INVERSE(1'b0)
   ) u_bf5 (
     .clk(clk),
@@ -299,7 +306,7 @@ module cfr_fft_dif
   cfr_fft_butterfly #(
     .IN_WIDTH(BF5_WIDTH),
     .OUT_WIDTH(BF6_WIDTH),
-    .SCALE(1'b1),
+    .SCALE(DIF_HALVING[5]),
     .INVERSE(1'b0)
   ) u_bf6 (
     .clk(clk),
@@ -338,7 +345,7 @@ module cfr_fft_dif
   cfr_fft_butterfly #(
     .IN_WIDTH(W16B_WIDTH),
     .OUT_WIDTH(BF7_WIDTH),
-    .SCALE(1'b1),
+    .SCALE(DIF_HALVING[6]),
     .INVERSE(1'b0)
   ) u_bf7 (
     .clk(clk),
@@ -364,7 +371,7 @@ module cfr_fft_dif
   cfr_fft_butterfly #(
     .IN_WIDTH(BF7_WIDTH),
     .OUT_WIDTH(BF8_WIDTH),
-    .SCALE(1'b1),
+    .SCALE(DIF_HALVING[7]),
     .INVERSE(1'b0)
   ) u_bf8 (
     .clk(clk),

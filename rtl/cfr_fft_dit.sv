@@ -1,8 +1,9 @@
 // Inverse FFT, 256 points, radix-2^4 single-path delay feedback, decimation
-// in time: bit-reversed order in, natural order out, x = (1/16) sum X W^-nk.
+// in time: bit-reversed order in, natural order out, x = 2^-h sum X W^-nk.
 // It mirrors cfr_fft_dif with delays 1 up to 128, +j turns and conjugate
-// rotations. The last four stages halve their results, and the last one
-// also saturates to FFT_WIDTH.
+// rotations. The stages in DIT_HALVING halve their results (h of them:
+// stages 5 to 8 from 20 bits up, stage 8 alone below), so that a round trip
+// returns its input, and the last stage also saturates to FFT_WIDTH.
 module cfr_fft_dit
   import cfr_pkg::*;
 (
@@ -137,7 +138,7 @@ module cfr_fft_dit
   cfr_fft_butterfly #(
     .IN_WIDTH(IN_WIDTH),
     .OUT_WIDTH(BF1_WIDTH),
-    .SCALE(1'b0),
+    .SCALE(DIT_HALVING[0]),
     .INVERSE(1'b1)
   ) u_bf1 (
     .clk(clk),
@@ -163,7 +164,7 @@ module cfr_fft_dit
   cfr_fft_butterfly #(
     .IN_WIDTH(BF1_WIDTH),
     .OUT_WIDTH(BF2_WIDTH),
-    .SCALE(1'b0),
+    .SCALE(DIT_HALVING[1]),
     .INVERSE(1'b1)
   ) u_bf2 (
     .clk(clk),
@@ -202,7 +203,7 @@ module cfr_fft_dit
   cfr_fft_butterfly #(
     .IN_WIDTH(W16A_WIDTH),
     .OUT_WIDTH(BF3_WIDTH),
-    .SCALE(1'b0),
+    .SCALE(DIT_HALVING[2]),
     .INVERSE(1'b1)
   ) u_bf3 (
     .clk(clk),
@@ -228,7 +229,7 @@ module cfr_fft_dit
   cfr_fft_butterfly #(
     .IN_WIDTH(BF3_WIDTH),
     .OUT_WIDTH(BF4_WIDTH),
-    .SCALE(1'b0),
+    .SCALE(DIT_HALVING[3]),
     .INVERSE(1'b1)
   ) u_bf4 (
     .clk(clk),
@@ -288,7 +289,7 @@ module cfr_fft_dit
   cfr_fft_butterfly #(
     .IN_WIDTH(TWIDDLE_WIDTH),
     .OUT_WIDTH(BF5_WIDTH),
-    .SCALE(1'b1),
+    .SCALE(DIT_HALVING[4]),
     .INVERSE(1'b1)
   ) u_bf5 (
     .clk(clk),
@@ -314,7 +315,7 @@ module cfr_fft_dit
   cfr_fft_butterfly #(
     .IN_WIDTH(BF5_WIDTH),
     .OUT_WIDTH(BF6_WIDTH),
-    .SCALE(1'b1),
+    .SCALE(DIT_HALVING[5]),
     .INVERSE(1'b1)
   ) u_bf6 (
     .clk(clk),
@@ -346,7 +347,7 @@ module cfr_fft_dit
   cfr_fft_butterfly #(
     .IN_WIDTH(W16B_WIDTH),
     .OUT_WIDTH(BF7_WIDTH),
-    .SCALE(1'b1),
+    .SCALE(DIT_HALVING[6]),
     .INVERSE(1'b1)
   ) u_bf7 (
     .clk(clk),
@@ -365,7 +366,7 @@ module cfr_fft_dit
   cfr_fft_butterfly #(
     .IN_WIDTH(BF7_WIDTH),
     .OUT_WIDTH(BF8_WIDTH),
-    .SCALE(1'b1),
+    .SCALE(DIT_HALVING[7]),
     .INVERSE(1'b1)
   ) u_bf8 (
     .clk(clk),

@@ -16,6 +16,18 @@ import cfr_fft  # noqa: E402
 POINTS = cfr_fft.POINTS
 
 
+def worst_passes(width):
+    """Inputs that drive the forward output and the inverse's fullest step to
+    their worst case, the inverse one given as its forward output."""
+    rows = cfr_fft.headroom(width)
+    forward = [row for row in rows if row[0] == 'forward' and row[1] == 'bf8'][0]
+    inverse = max((row for row in rows if row[0] == 'inverse'), key=lambda row: row[3] / row[4])
+    forward_worst = np.array(cfr_fft.worst_input(width, 'forward', 'bf8', forward[5]))
+    re, im = cfr_fft.worst_input(width, 'inverse', inverse[1], inverse[5])
+    inverse_worst = np.array(cfr_fft.fft_dif(re, im, width))
+    return forward_worst, inverse_worst
+
+
 def forward_passes(rng):
     passes = []
 
@@ -35,7 +47,7 @@ def forward_passes(rng):
     passes.append(np.full((2, POINTS), -32768, dtype=np.int64))
     passes.append(rng.choice([-32768, 32767], size=(2, POINTS)))
 
-    # corners following bin 32, which overflows the output and saturates
+    # corners following bin 32, a large output that saturates at 20 bits
     n = np.arange(POINTS)
     phase = 2 * math.pi * 32 * n / POINTS
     square = np.stack([np.where(np.cos(phase) >= 0, 32767, -32768),
@@ -87,13 +99,15 @@ def main():
     rng = np.random.default_rng(args.seed)
     os.makedirs(args.out, exist_ok=True)
 
-    forward_in = forward_passes(rng)
+    # the worst cases of the analysis go last, so that the other passes keep their data
+    forward_worst, inverse_worst = worst_passes(args.width)
+    forward_in = forward_passes(rng) + [forward_worst]
     forward_out = [np.array(cfr_fft.fft_dif(list(p[0]), list(p[1]), args.width))
                    for p in forward_in]
     write_hex(os.path.join(args.out, 'dif_in.hex'), forward_in)
     write_hex(os.path.join(args.out, 'dif_out.hex'), forward_out)
 
-    inverse_in = inverse_passes(rng, args.width)
+    inverse_in = inverse_passes(rng, args.width) + [inverse_worst]
     inverse_out = [np.array(cfr_fft.fft_dit(list(p[0]), list(p[1]), args.width))
                    for p in inverse_in]
     write_hex(os.path.join(args.out, 'dit_in.hex'), inverse_in)

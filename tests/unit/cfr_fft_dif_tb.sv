@@ -2,7 +2,7 @@
 module cfr_fft_dif_tb;
   import cfr_pkg::*;
 
-  localparam int PASSES = 6;
+  localparam int PASSES = 7;
   localparam int WORDS = 2 * 256 * PASSES;
   localparam string IN_FILE = "tests/cases/fft/dif_in.hex";
   localparam string OUT_FILE = "tests/cases/fft/dif_out.hex";

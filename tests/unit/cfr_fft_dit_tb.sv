@@ -2,7 +2,7 @@
 module cfr_fft_dit_tb;
   import cfr_pkg::*;
 
-  localparam int PASSES = 6;
+  localparam int PASSES = 7;
   localparam int WORDS = 2 * 256 * PASSES;
   localparam string IN_FILE = "tests/cases/fft/dit_in.hex";
   localparam string OUT_FILE = "tests/cases/fft/dit_out.hex";
