@@ -1,4 +1,4 @@
-# Synthesis with gatesyn: ASAP7 slow corner
+# Synthesis with gatesyn: ASAP7 slow corner, registers kept as written
 # Inputs come from the environment, set by tools/flow.mk.
 
 set top $env(FLOW_TOP)
@@ -28,10 +28,9 @@ foreach macro $env(FLOW_MACROS) {
 
 # Design
 read_rtl -top $top {*}$env(FLOW_RTL)
-
-# Registers may store the complement of the RTL value and merge where they are
-# equal from reset on; the register record gives each one's polarity.
-set_register_policy free
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
 
 read_sdc -read_dir /opt/signoff $env(FLOW_SDC)
 
