@@ -96,11 +96,6 @@ what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "every register is a 32-bit word on a word-aligned address, so the byte-offset bits are not decoded"
 
-[[allow]]
-what = "constant_output"
-names = ["axi_bresp[0]", "axi_rresp[0]"]
-reason = "the block answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0 and synthesis ties it"
-
 # Power from the workload run, fed at the bumps. The feed points under each
 # bump pad (sources.VDD and sources.VSS) follow the power grid and are written
 # into signoff/brodick_cfr.power.toml by the flow.
