@@ -5,8 +5,9 @@ Brodick-CFR design review
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Every fault below was
 shown with a failing case, and the specification now carries the fix. Rows 1 to
-12 come from the first review of the plan, and rows 13 to 18 from a second
-review of the fixed plan. Later changes to the architecture are reviewed the
+12 come from the first review of the plan, rows 13 to 18 from a second
+review of the fixed plan, and rows 19 to 22 from a reading of the first routed
+layout and its records. Later changes to the architecture are reviewed the
 same way and added here.
 
 The covering tests are the runs of the top-level testbench (test=NAME), the unit
@@ -192,5 +193,47 @@ sign-off runs.
        boundary.
      - minor
      - The constraints give in_ready an output delay of 376 ps and out_ready an
-       input delay of 424 ps, the budgets of their interfaces.
-     - sign-off timing
+       input delay of 424 ps, the budgets of their interfaces. The
+       specification's limits now carry both budgets in every mode, and the
+       scan ports' 40% in every mode.
+     - sign-off timing (sdc and ports, on the limits)
+   * - 19
+     - Synthesis kept every register's RTL polarity. ASAP7's flops have only a
+       QN output, so most registers carried an inverter, with a gate delay on
+       every path out of a register, for no function.
+     - moderate
+     - Tried and dropped: with registers free to store their complement the
+       block lost 5,590 cells at FFT width 18, and make equiv and sign-off
+       equiv still passed, but the sign-off rtl check does not follow a
+       stored complement (7,060 next states failed, and 376 still failed with
+       the inverted registers listed as retimed). Synthesis keeps the
+       same-polarity rule, whose cost is recorded.
+     - sign-off rtl, run 05
+   * - 20
+     - FFT_WIDTH stayed at 20, 8,400 cells above the specification's 52,000,
+       while width 18 came within 4,000 but overflowed, since the forward FFT
+       grew through stage 3 without halving.
+     - moderate
+     - The FFTs' halving schedule follows the width, so that no 16-bit input
+       can overflow the forward FFT at width 18. The error of the whole noise
+       path against floating point is held to a bound derived from the EVM
+       the weights spend.
+     - model self-test, the error script's bound, FFT unit benches, every
+       bench run, run 05
+   * - 21
+     - Hold repair after the clk_axi trim inserted 683 buffers for 14 ends
+       under the margin (run 04). The layout tool's repair also pads ends that
+       already meet the margin, mostly scan shift paths.
+     - minor
+     - The route stage repairs only ends under the margin. The same design
+       then needed no buffer there, against 666, and 3 nets were routed again
+       instead of 1,507.
+     - route stage log, run 08
+   * - 22
+     - The project's own checks (floorplan and scan targets, layout targets,
+       chain shift, MBIST and four-state simulations, the equivalence rule)
+       had never been seen to fail on a real fault.
+     - moderate
+     - Each has a planted fault in the sign-off configuration that must make
+       it fail.
+     - sign-off faults (with --release for those that need the layout)

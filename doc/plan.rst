@@ -91,8 +91,12 @@ DPD takes it.
 The estimates add up to about 49,750 cells before scan, clock tree and repair,
 against the 52,000 of the specification. The FFT component width ``FFT_WIDTH``
 moves the total the most and may be set from 18 to 22 without changing the
-throughput. The first synthesis (run 01) showed that 18 overflows on full-scale
-noise, so it stays at 20. The frozen RTL synthesizes to 60,381 cells (run 02).
+throughput. It is 18, which synthesizes to 55,995 cells against 60,391 at 20
+and 62,528 at 22 (run 05). Width 18 needs the FFTs' own halving schedule (FFT
+numerics, section Scaling and rounding), so that no 16-bit input can overflow
+the forward FFT. The measured 55,995 replaces the estimate. It includes an
+inverter behind most registers, because synthesis keeps each register's RTL
+polarity for the sign-off rtl check (run 05).
 
 
 Engine data flow and the noise path
@@ -514,8 +518,12 @@ first plan started from the cell estimate and gave 168.4 x 120.3 um.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 297492e. From here on an RTL change needs a reason
-from a report, a review or a failing test, and it is recorded in a run record.
+The RTL was first frozen at commit 297492e. A reading of the first routed
+layout then asked for the FFT width that comes nearest the specification's
+cell count (design review, row 20), which changed the FFTs' halving schedule
+and set FFT_WIDTH to 18 (run 05). The RTL is frozen again at commit e7fc0b0.
+From here on an RTL change needs a reason from a report, a review or a failing
+test, and it is recorded in a run record.
 
 The outline comes from the measured synthesis of run 02, 8,359 um2 of cell
 area. The floorplan script adds the growth of the scan flop swap (769 um2) and
@@ -688,6 +696,7 @@ uncertainties in, must come within about 5% of the period before a trial netlist
 is accepted.
 
 The cell count stays above the estimate of 52,000 (see Design above), because
-the FFTs came out larger than planned and the smaller FFT width overflows.
+the FFTs came out larger than planned and synthesis keeps each register's
+polarity, which costs an inverter behind most registers.
 Figures that rest on the kit's abstract or typical-only SRAM views are
 estimates until sign-off.
