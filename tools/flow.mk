@@ -91,24 +91,8 @@ eco: $(FLOW_BUILD)/eco.odb
 # with no recipe.
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb
 
-# Hand-off views: Liberty by corner, abstract and constraints, each from a
-# session of its own; GDS streamed by KLayout
-FLOW_VIEWS := $(FLOW_BUILD)/views
-FLOW_VIEW_FILES := $(FLOW_VIEWS)/$(FLOW_TOP)_slow.lib $(FLOW_VIEWS)/$(FLOW_TOP)_fast.lib \
-    $(FLOW_VIEWS)/$(FLOW_TOP).lef $(FLOW_VIEWS)/$(FLOW_TOP).sdc
-flow_view_slow := $(FLOW_TOP)_slow.lib
-flow_view_fast := $(FLOW_TOP)_fast.lib
-flow_view_abstract := $(FLOW_TOP).lef
-flow_view_constraints := $(FLOW_TOP).sdc
-
-define flow_view
-$(FLOW_VIEWS)/$(flow_view_$(1)): $(FLOW_BUILD)/hash/views.sha $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef
-	@mkdir -p $(FLOW_VIEWS)
-	VIEW=$(1) $(LAYPNR_RUN) $(FLOW_SCRIPTS)/views.tcl > $(FLOW_BUILD)/logs/views_$(1).log 2>&1 || { grep -E 'Error|ERROR' $(FLOW_BUILD)/logs/views_$(1).log | tail -20; exit 1; }
-endef
-$(foreach view,slow fast abstract constraints,$(eval $(call flow_view,$(view))))
-
-views: $(FLOW_VIEW_FILES)
+# Hand-off views and their checks
+include tools/views.mk
 
 KLAYOUT ?= klayout
 FLOW_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -124,10 +108,6 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_SCRIPTS)/gds.py
 	@grep '^gds: wrote' $(FLOW_BUILD)/logs/gds.log
 
 gds: $(FLOW_BUILD)/final.gds
-
-# Everything that goes to chip integration, clean or not
-handoff: $(FLOW_BUILD)/final.gds $(FLOW_VIEW_FILES) $(FLOW_BUILD)/final.odb
-	@ls -l $^ $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef
 
 # Reports and checks
 flow-report: $(FLOW_BUILD)/dplace.odb

@@ -15,8 +15,16 @@ XPROP_NETLISTS ?= $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/dplace.v
 XPROP_ARGS ?=
 SCAN_NETLIST ?= $(FLOW_BUILD)/dplace.v
 SCAN_CHAINS ?= $(FLOW_BUILD)/chains
+SCAN_REGISTERS ?= $(FLOW_BUILD)/synth_registers.tsv
 MBIST_NETLIST ?= $(FLOW_BUILD)/dplace.v
 MBIST_FAULT ?= +fault_memory=7 +fault_address=77 +fault_bit=40 +fault_value=0
+
+# Test program descriptions that the shift and MBIST benches read. Runs on the
+# routed netlist read the hand-off views; other runs get descriptions of their
+# own netlist, made by the same generator.
+SCAN_DESCRIPTION ?= $(NETLIST_BUILD)/test_program/$(FLOW_TOP)_chains.json
+MBIST_DESCRIPTION ?= $(NETLIST_BUILD)/test_program/$(FLOW_TOP)_mbist.json
+MBIST_CHAIN_DESCRIPTION ?= $(SCAN_DESCRIPTION)
 
 # Routed netlist and its chains, as the final stage writes them
 ROUTED_NETLIST ?= $(FLOW_BUILD)/final.v
@@ -57,25 +65,41 @@ xprop: $(xprop_runs)
 $(xprop_runs): xprop@%: %
 	$(call netlist_sim,xprop_tb,$*,$(NETLIST_BUILD)/xprop/$(basename $(notdir $*)),$(XPROP_ARGS))
 
-# Shift through every chain against the chain descriptions
-scan-sim: $(SCAN_NETLIST)
+# Made again on every call, since the netlist named may change between calls;
+# the generator leaves an unchanged file untouched.
+$(NETLIST_BUILD)/test_program/$(FLOW_TOP)_chains.json: $(SCAN_NETLIST) FORCE
+	$(PYTHON) scripts/test_program.py chains --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	    --registers $(SCAN_REGISTERS) --settings $(FLOW_SETTINGS) --output $@
+
+$(NETLIST_BUILD)/test_program/$(FLOW_TOP)_mbist.json: FORCE
+	$(PYTHON) scripts/test_program.py mbist --output $@
+
+# Shift through every chain against the chain description
+scan-sim: $(SCAN_NETLIST) $(SCAN_DESCRIPTION)
 	@mkdir -p $(NETLIST_BUILD)/scan
-	$(PYTHON) scripts/scan_chains.py $(SCAN_CHAINS) $(NETLIST_BUILD)/scan/scan_chains.svh
+	$(PYTHON) scripts/scan_chains.py $(SCAN_DESCRIPTION) $(NETLIST_BUILD)/scan/scan_chains.svh
 	$(call netlist_sim,scan_tb,$(SCAN_NETLIST),$(NETLIST_BUILD)/scan)
 
-# A clean MBIST run must pass and one with a stuck bit must name its memory
-mbist-sim: $(MBIST_NETLIST)
+# A clean MBIST run must pass and one with a stuck bit must name its memory.
+# Both follow the MBIST description's TAP steps and figures.
+mbist-sim: $(MBIST_NETLIST) $(MBIST_DESCRIPTION) $(MBIST_CHAIN_DESCRIPTION)
+	@for run in mbist_pass mbist_fault; do \
+	    $(PYTHON) scripts/test_program.py mbist-bench --mbist $(MBIST_DESCRIPTION) --chains $(MBIST_CHAIN_DESCRIPTION) \
+	        --output $(NETLIST_BUILD)/$$run/mbist_program.svh || exit 1; \
+	done
 	$(call netlist_sim,mbist_tb,$(MBIST_NETLIST),$(NETLIST_BUILD)/mbist_pass)
 	$(call netlist_sim,mbist_tb,$(MBIST_NETLIST),$(NETLIST_BUILD)/mbist_fault,$(MBIST_FAULT))
 
 netlist-checks: equiv xprop scan-sim mbist-sim
 
-# The three runs on the routed netlist, each in a folder of its own. All three
-# run even when one fails (-k), and any failure fails the target.
+# The three runs on the routed netlist, each in a folder of its own, with the
+# hand-off descriptions of the test program. All three run even when one fails
+# (-k), and any failure fails the target.
 routed-checks: $(ROUTED_NETLIST)
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k scan-sim mbist-sim xprop NETLIST_BUILD=$(NETLIST_BUILD)/routed \
 	    SCAN_NETLIST=$(ROUTED_NETLIST) SCAN_CHAINS=$(ROUTED_CHAINS) MBIST_NETLIST=$(ROUTED_NETLIST) \
+	    SCAN_DESCRIPTION=$(TEST_PROGRAM_CHAINS) MBIST_DESCRIPTION=$(TEST_PROGRAM_MBIST) \
 	    XPROP_NETLISTS=$(ROUTED_NETLIST) XPROP_ARGS="$(XPROP_ARGS)"; \
 	status=$$?; \
 	echo "NETLIST TIME: routed checks on $(ROUTED_NETLIST) took $$(( $$(date +%s) - start )) s"; \
