@@ -15,4 +15,5 @@ macros and an estimate of 52,000 cells.
    plan
    interface
    integration
+   test_program
    design_review

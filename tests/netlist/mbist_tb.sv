@@ -1,15 +1,13 @@
-// MBIST through the TAP on a netlist: START after the core reset, DONE, then
-// the status. With +fault_memory=N a stuck bit in that memory must be reported.
+// MBIST on a netlist by the steps of the MBIST description. With
+// +fault_memory=N a stuck bit in that memory must be reported.
 `timescale 1ps/1ps
 module mbist_tb;
 
   `include "netlist_dut.svh"
   `include "netlist_tap.svh"
+  `include "mbist_program.svh"
 
   localparam int RESET_CYCLES = 32;
-  localparam int POLL_PS = 10_000_000;
-  // 103,115 cycles of test, the TAP copy and margin
-  localparam int RUN_LIMIT_PS = 130_000_000;
 
   int fault_memory = -1;
   int fault_address = 0;
@@ -17,90 +15,51 @@ module mbist_tb;
   int fault_value = 1;
 
   initial begin : watchdog
-    #(64'(RUN_LIMIT_PS) + 64'(20_000_000));
+    #(TIMEOUT_PS + 64'(20_000_000));
     $fatal(1, "MBIST FAIL: watchdog");
   end
 
-  // Stuck bit through the macro model's own fault hooks
-  task automatic inject_fault();
-    case (fault_memory)
-      0: begin
-        dut.\u_sig0.u_macro .fault_addr = fault_address;
-        dut.\u_sig0.u_macro .fault_bit = fault_bit;
-        dut.\u_sig0.u_macro .fault_value = fault_value;
-        dut.\u_sig0.u_macro .fault_stuck = 1'b1;
-      end
-      1: begin
-        dut.\u_sig1.u_macro .fault_addr = fault_address;
-        dut.\u_sig1.u_macro .fault_bit = fault_bit;
-        dut.\u_sig1.u_macro .fault_value = fault_value;
-        dut.\u_sig1.u_macro .fault_stuck = 1'b1;
-      end
-      2: begin
-        dut.\u_mask0.u_macro .fault_addr = fault_address;
-        dut.\u_mask0.u_macro .fault_bit = fault_bit;
-        dut.\u_mask0.u_macro .fault_value = fault_value;
-        dut.\u_mask0.u_macro .fault_stuck = 1'b1;
-      end
-      3: begin
-        dut.\u_mask1.u_macro .fault_addr = fault_address;
-        dut.\u_mask1.u_macro .fault_bit = fault_bit;
-        dut.\u_mask1.u_macro .fault_value = fault_value;
-        dut.\u_mask1.u_macro .fault_stuck = 1'b1;
-      end
-      4: begin
-        dut.\u_fwd_delay128.g_macro.u_macro .fault_addr = fault_address;
-        dut.\u_fwd_delay128.g_macro.u_macro .fault_bit = fault_bit;
-        dut.\u_fwd_delay128.g_macro.u_macro .fault_value = fault_value;
-        dut.\u_fwd_delay128.g_macro.u_macro .fault_stuck = 1'b1;
-      end
-      5: begin
-        dut.\u_fwd_delay64.g_macro.u_macro .fault_addr = fault_address;
-        dut.\u_fwd_delay64.g_macro.u_macro .fault_bit = fault_bit;
-        dut.\u_fwd_delay64.g_macro.u_macro .fault_value = fault_value;
-        dut.\u_fwd_delay64.g_macro.u_macro .fault_stuck = 1'b1;
-      end
-      6: begin
-        dut.\u_fwd_delay32.g_macro.u_macro .fault_addr = fault_address;
-        dut.\u_fwd_delay32.g_macro.u_macro .fault_bit = fault_bit;
-        dut.\u_fwd_delay32.g_macro.u_macro .fault_value = fault_value;
-        dut.\u_fwd_delay32.g_macro.u_macro .fault_stuck = 1'b1;
-      end
-      7: begin
-        dut.\u_inv_delay128.g_macro.u_macro .fault_addr = fault_address;
-        dut.\u_inv_delay128.g_macro.u_macro .fault_bit = fault_bit;
-        dut.\u_inv_delay128.g_macro.u_macro .fault_value = fault_value;
-        dut.\u_inv_delay128.g_macro.u_macro .fault_stuck = 1'b1;
-      end
-      8: begin
-        dut.\u_inv_delay64.g_macro.u_macro .fault_addr = fault_address;
-        dut.\u_inv_delay64.g_macro.u_macro .fault_bit = fault_bit;
-        dut.\u_inv_delay64.g_macro.u_macro .fault_value = fault_value;
-        dut.\u_inv_delay64.g_macro.u_macro .fault_stuck = 1'b1;
-      end
-      9: begin
-        dut.\u_inv_delay32.g_macro.u_macro .fault_addr = fault_address;
-        dut.\u_inv_delay32.g_macro.u_macro .fault_bit = fault_bit;
-        dut.\u_inv_delay32.g_macro.u_macro .fault_value = fault_value;
-        dut.\u_inv_delay32.g_macro.u_macro .fault_stuck = 1'b1;
-      end
-      default: $fatal(1, "MBIST FAIL: no memory %0d", fault_memory);
-    endcase
-  endtask
+  // Run time from the controller's own registers, counted in clk_core edges.
+  // They are sampled on the falling edge, away from their updates.
+  longint core_edges = 0;
+  longint start_edges = -1;
+  longint running_edges = 0;
+  longint done_edge = -1;
+  longint copy_edge = -1;
+  bit copy_dropped = 1'b0;
 
-  task automatic read_status(output logic [15:0] status);
-    logic [3:0] ir_captured;
-    logic [31:0] captured;
-    tap_ir(IR_MBIST_STATUS, ir_captured);
-    tap_dr(32'h0, 16, captured);
-    status = captured[15:0];
-  endtask
+  longint tck_rise_edges = 0;
+  int figure_errors = 0;
+
+  always @(posedge clk_core)
+    core_edges++;
+
+  always @(posedge tck)
+    tck_rise_edges = core_edges;
+
+  always @(negedge clk_core) begin
+    if (mbist_running_now() === 1'b1)
+      running_edges++;
+    if (start_edges >= 0 && done_edge < 0 && mbist_done_now() === 1'b1)
+      done_edge = core_edges;
+    if (done_edge >= 0 && copy_edge < 0) begin
+      if (status_copy_valid_now() === 1'b0)
+        copy_dropped = 1'b1;
+      else if (copy_dropped && status_copy_valid_now() === 1'b1)
+        copy_edge = core_edges;
+    end
+  end
+
+  function automatic void expect_figure(input string name, input longint measured, input longint described);
+    if (measured == described)
+      return;
+    figure_errors++;
+    $error("%s took %0d clk_core cycles, the MBIST description gives %0d", name, measured, described);
+  endfunction
 
   initial begin : stimulus
-    logic [3:0] ir_captured;
-    logic [31:0] captured;
-    logic [15:0] status;
-    logic [15:0] expected;
+    logic [STATUS_WIDTH-1:0] status;
+    logic [STATUS_WIDTH-1:0] expected;
     time started;
     int polls;
 
@@ -108,8 +67,11 @@ module mbist_tb;
     void'($value$plusargs("fault_address=%d", fault_address));
     void'($value$plusargs("fault_bit=%d", fault_bit));
     void'($value$plusargs("fault_value=%d", fault_value));
+    tck_half_ps = TAP_HALF_PS;
+    core_high_ps = CORE_PERIOD_PS / 2;
+    core_low_ps = CORE_PERIOD_PS - CORE_PERIOD_PS / 2;
 
-    // Resets with the core clocks running and tck idle
+    // Resets with the core clocks running, tck idle and TMS high
     #(1000);
     trst_n = 1'b0;
     clocks_on = 1'b1;
@@ -119,37 +81,42 @@ module mbist_tb;
     trst_n = 1'b1;
     rst_axi_n = 1'b1;
     rst_core_n = 1'b1;
-    repeat (64)
+    repeat (RESET_TO_SEQUENCE_CYCLES)
       @(posedge clk_core);
     if (fault_memory >= 0)
-      inject_fault();
+      inject_fault(fault_memory, fault_address, fault_bit, 1'(fault_value));
 
-    // START = 1 through MBIST_CTRL
-    tap_steps(16'b0, 1);
-    tap_ir(IR_MBIST_CTRL, ir_captured);
-    if (ir_captured !== IR_CAPTURE)
-      $error("Capture-IR gave %b, expected %b", ir_captured, IR_CAPTURE);
-    tap_dr(32'h1, 1, captured);
-    started = $time;
+    // START rises at the last rising tck edge of the sequence
+    start_sequence();
+    started = tck_rise_time;
+    start_edges = tck_rise_edges;
+    poll_setup();
 
-    // Poll the status until DONE
+    // Poll until DONE
     polls = 0;
     status = '0;
-    while (status[1] !== 1'b1 && $time - started < RUN_LIMIT_PS) begin
-      #(POLL_PS);
+    while (status[DONE_BIT] !== 1'b1 && $time - started < TIMEOUT_PS) begin
+      tap_idle(POLL_TCK_CYCLES);
       read_status(status);
       polls++;
       $display("MBIST status %h at %0.1f us after START", status, ($time - started) / 1.0e6);
-      if (polls == 1 && status[0] !== 1'b1)
-        $error("MBIST not running 10 us after START (status %h)", status);
+      if (status[DONE_BIT] !== 1'b1 && status !== STATUS_RUNNING)
+        $error("MBIST status %h before DONE, expected %h", status, STATUS_RUNNING);
     end
 
-    expected = fault_memory < 0 ? 16'h0002 : {8'(fault_address), 4'(fault_memory), 4'b0110};
-    if (status === expected)
-      $display("MBIST PASS: status %h as expected%s", status,
-               fault_memory < 0 ? "" : $sformatf(" for the stuck bit in memory %0d", fault_memory));
+    $display("MBIST cycles: %0d running, DONE %0d after START, TAP copy %0d after DONE", running_edges,
+             done_edge - start_edges, copy_edge - done_edge);
+    expect_figure("RUNNING", running_edges, RUNNING_CYCLES);
+    expect_figure("START to DONE", done_edge - start_edges, START_TO_DONE_CYCLES);
+    expect_figure("DONE to the TAP copy", copy_edge - done_edge, STATUS_COPY_CYCLES);
+
+    expected = fault_memory < 0 ? STATUS_PASS : failure_status(fault_memory, fault_address);
+    if (status === expected && tdo_errors == 0 && figure_errors == 0)
+      $display("MBIST PASS: status %h as expected%s, after %0d polls", status,
+               fault_memory < 0 ? "" : $sformatf(" for the stuck bit in memory %0d", fault_memory), polls);
     else
-      $error("MBIST FAIL: status %h, expected %h", status, expected);
+      $error("MBIST FAIL: status %h, expected %h, %0d tdo errors, %0d figures off", status, expected, tdo_errors,
+             figure_errors);
     $finish;
   end
 

@@ -1,18 +1,18 @@
 // TAP driver: tck is idle low between accesses, TMS and TDI change while it
 // is low, and TDO is sampled just before the rising edge.
 
-  localparam int TCK_HALF_PS = 10000;
-  localparam logic [3:0] IR_CAPTURE = 4'b0101;
-  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
-  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  int tck_half_ps = 10000;
+  time tck_rise_time = 0;
+  int tdo_errors = 0;
 
   task automatic tap_step(input bit tms_value, input bit tdi_value, output logic tdo_value);
     tms = tms_value;
     tdi = tdi_value;
-    #(TCK_HALF_PS);
+    #(tck_half_ps);
     tdo_value = tdo;
     tck = 1'b1;
-    #(TCK_HALF_PS);
+    tck_rise_time = $time;
+    #(tck_half_ps);
     tck = 1'b0;
   endtask
 
@@ -20,6 +20,13 @@
     logic unused;
     for (int i = 0; i < count; i++)
       tap_step(tms_values[i], 1'b0, unused);
+  endtask
+
+  // tck running in Run-Test/Idle
+  task automatic tap_idle(input int cycles);
+    logic unused;
+    for (int i = 0; i < cycles; i++)
+      tap_step(1'b0, 1'b0, unused);
   endtask
 
   // From Shift-IR or Shift-DR: count bits, least significant first, then
@@ -34,15 +41,23 @@
     tap_steps(16'b01, 2);
   endtask
 
-  // From Run-Test/Idle
-  task automatic tap_ir(input logic [3:0] instruction, output logic [3:0] captured);
-    logic [31:0] shifted;
-    tap_steps(16'b0011, 4);
-    tap_shift(32'(instruction), 4, shifted);
-    captured = shifted[3:0];
-  endtask
-
   task automatic tap_dr(input logic [31:0] value, input int count, output logic [31:0] captured);
     tap_steps(16'b001, 3);
     tap_shift(value, count, captured);
+  endtask
+
+  // One step of a test program description: a character per tck cycle, in
+  // time order, and x where TDO is not compared
+  task automatic tap_vector(input string tms_values, input string tdi_values, input string tdo_values,
+                            input string name, output logic [63:0] seen);
+    logic bit_out;
+    seen = '0;
+    for (int i = 0; i < tms_values.len(); i++) begin
+      tap_step(tms_values[i] == "1", tdi_values[i] == "1", bit_out);
+      seen[i] = bit_out;
+      if (tdo_values[i] != "x" && bit_out !== (tdo_values[i] == "1")) begin
+        tdo_errors++;
+        $error("%s: tdo is %b in cycle %0d, expected %s", name, bit_out, i, tdo_values.substr(i, i));
+      end
+    end
   endtask
