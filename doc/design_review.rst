@@ -232,8 +232,22 @@ sign-off runs.
    * - 22
      - The project's own checks (floorplan and scan targets, layout targets,
        chain shift, MBIST and four-state simulations, the equivalence rule)
-       had never been seen to fail on a real fault.
+       had never been seen to fail on a real fault, so a check that passed
+       everything would have gone unnoticed.
      - moderate
-     - Each has a planted fault in the sign-off configuration that must make
-       it fail.
-     - sign-off faults (with --release for those that need the layout)
+     - Each check has a planted fault in ``signoff/brodick_cfr.faults.toml``,
+       run on a clean copy and on a copy with the fault. A register file macro
+       turned by 90 degrees in the placed DEF failed the macro orientation
+       check. in_valid moved to the east edge of the routed DEF failed pin
+       sides (191.2 um off the west edge). With the test enable of the engine
+       clock gate tied low, every chain shifted X out of scan_out, and the
+       MBIST clock gate did the same to chains 5 to 7 of the routed netlist. A
+       bit stuck at 1 in word 45 of both 64 x 64 register files gave MBIST
+       status 2d56 (memory 5, word 45) where 0002 was expected. The axi_bvalid
+       register, cut off from its reset and next-state logic, stayed unknown in
+       513 of 4,140 four-state checks. The AND gate of the write response
+       handshake, swapped for an OR, made the equivalence rule report a
+       difference after 13 s.
+     - sign-off faults (the pin and routed chain faults only with
+       --release), make check-floorplan, check-layout, scan-sim, mbist-sim,
+       xprop and equiv

@@ -1,4 +1,9 @@
-include = ["signoff/brodick_cfr.limits.toml", "signoff/brodick_cfr.power.toml"]
+include = [
+    "signoff/brodick_cfr.limits.toml",
+    "signoff/brodick_cfr.power.toml",
+    "signoff/brodick_cfr.faults.toml",
+    "signoff/brodick_cfr.views.toml",
+]
 design = "design.json"
 
 # clk_axi is divided from clk_core outside the block and reaches it in phase,
