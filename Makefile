@@ -13,7 +13,7 @@ BENCH_BUILD ?= build/bench
 BENCH_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
-.PHONY: bench vectors model-check signoff-ci early ci readme-picture-routed signoff
+.PHONY: bench vectors model-check signoff-ci early ci readme-picture-routed signoff test-program
 
 # Top-level bench in Verilator, one run: make bench TEST=composite
 $(BENCH_BUILD)/obj/bench: $(BENCH_RTL) $(BENCH_FILES) $(wildcard sim/macros/*.v) sim/cells/ICGx1_ASAP7_75t_R.v
@@ -44,7 +44,23 @@ early: $(FLOW_BUILD)/place.odb
 	$(SIGNOFF) run signoff/brodick_cfr.toml --early $(FLOW_BUILD)/place.def --out build/signoff/early
 
 # What CI runs on every landing
-ci: tools-present model-check signoff-ci flow-ci check-floorplan early equiv scan-sim mbist-sim
+ci: tools-present model-check faultsim-selftest signoff-ci flow-ci check-floorplan early equiv scan-sim mbist-sim
+
+# Chain and MBIST descriptions of the routed layout for the test program
+TEST_PROGRAM_CHAINS := $(FLOW_BUILD)/views/$(FLOW_TOP)_chains.json
+TEST_PROGRAM_MBIST := $(FLOW_BUILD)/views/$(FLOW_TOP)_mbist.json
+
+test-program: $(TEST_PROGRAM_CHAINS) $(TEST_PROGRAM_MBIST)
+
+# The hand-off and the committed views take both
+VIEWS_TEST += $(TEST_PROGRAM_CHAINS) $(TEST_PROGRAM_MBIST)
+
+$(TEST_PROGRAM_CHAINS): $(FLOW_BUILD)/final.odb FORCE
+	$(PYTHON) scripts/test_program.py chains --netlist $(FLOW_BUILD)/final.v --chains $(FLOW_BUILD)/chains \
+	    --registers $(FLOW_BUILD)/synth_registers.tsv --settings $(FLOW_SETTINGS) --output $@
+
+$(TEST_PROGRAM_MBIST): FORCE
+	$(PYTHON) scripts/test_program.py mbist --output $@
 
 # Small routed layout picture for the README, made from the flow's picture
 readme-picture-routed: flow-picture-final
@@ -55,3 +71,29 @@ readme-picture-routed: flow-picture-final
 signoff: handoff
 	$(SIGNOFF) run signoff/brodick_cfr.toml -j 8 --out build/signoff/full
 	$(MAKE) check-layout routed-checks
+
+# Stuck-at fault coverage of the routed scan design, with our own fault
+# simulator (scripts/faultsim). Both resets are held high in shift and capture
+# (integration notes, section Resets), and the one capture pulse goes to
+# clk_core and clk_axi together. tck stays idle, since scan_mode holds the TAP
+# in reset.
+FAULTSIM_BUILD ?= build/faultsim
+FAULTSIM_NETLIST ?= $(FLOW_BUILD)/final.v
+FAULTSIM_CHAINS ?= $(TEST_PROGRAM_CHAINS)
+FAULTSIM_THREADS ?= 4
+FAULTSIM_ARGS ?=
+
+.PHONY: stuck-at faultsim-selftest
+
+$(FAULTSIM_BUILD)/engine: scripts/faultsim/engine.cpp
+	@mkdir -p $(FAULTSIM_BUILD)
+	g++ -O2 -std=c++17 -pthread -o $@ $<
+
+stuck-at: $(FAULTSIM_BUILD)/engine $(FAULTSIM_CHAINS)
+	$(PYTHON) scripts/faultsim/faultsim.py --netlist $(FAULTSIM_NETLIST) --chains $(FAULTSIM_CHAINS) \
+	    --liberty $(PLATFORM_DIR)/lib/NLDM --hold rst_core_n=1 --hold rst_axi_n=1 --pulse clk_core --pulse clk_axi \
+	    --engine $< --output $(FAULTSIM_BUILD) --threads $(FAULTSIM_THREADS) --min-test-coverage 95 $(FAULTSIM_ARGS)
+
+faultsim-selftest: $(FAULTSIM_BUILD)/engine
+	$(PYTHON) scripts/faultsim/selftest.py --engine $< --liberty $(PLATFORM_DIR)/lib/NLDM \
+	    --output $(FAULTSIM_BUILD)/selftest

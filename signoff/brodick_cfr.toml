@@ -3,6 +3,7 @@ include = [
     "signoff/brodick_cfr.power.toml",
     "signoff/brodick_cfr.faults.toml",
     "signoff/brodick_cfr.views.toml",
+    "signoff/brodick_cfr.faultsim.toml",
 ]
 design = "design.json"
 

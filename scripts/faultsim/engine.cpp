@@ -1,0 +1,1246 @@
+// Stuck-at fault simulation and PODEM test generation on a full-scan model
+
+#include <algorithm>
+#include <atomic>
+#include <chrono>
+#include <cstdint>
+#include <cstdlib>
+#include <fstream>
+#include <functional>
+#include <iostream>
+#include <memory>
+#include <string>
+#include <thread>
+#include <vector>
+
+using u64 = uint64_t;
+using u32 = uint32_t;
+
+enum { PUSH_0 = 32, PUSH_1, PUSH_X, OP_NOT, OP_AND, OP_OR, OP_XOR };
+enum { FREE = 0, LOW = 1, HIGH = 2, UNKNOWN = 3 };
+enum { CAPTURE = 0, SHIFT = 1 };
+
+// Per-fault results
+enum Status { UNDETECTED = 0, DETECTED_SHIFT, DETECTED_RANDOM, DETECTED_DIRECTED, REDUNDANT, BLOCKED_BY_X, ABORTED };
+enum Flag { TIED_BY_TIE = 1, TIED = 2, UNOBSERVABLE = 4, UNCONTROLLED = 8, NO_EFFECT = 16 };
+
+static const u32 INF = 1u << 28;
+
+struct Cube {
+    u32 mask, value;
+};
+
+struct Type {
+    int inputs = 0;
+    std::vector<uint8_t> program;
+    std::vector<uint8_t> table;  // 0, 1, or 2 for unknown
+    std::vector<Cube> cubes[2];
+    std::vector<std::vector<Cube>> sensitize;
+};
+
+struct Graph {
+    int nodes = 0;
+    std::vector<Type> types;
+    std::vector<int> type;
+    std::vector<uint8_t> value[2];
+    std::vector<uint8_t> end, xkind;
+    std::vector<int> fanin_start, fanin, fanout_start, fanout;
+    std::vector<int> level, order;
+    int max_level = 0;
+    std::vector<uint8_t> observed[2];
+    std::vector<int> free_sources[2];
+    std::vector<int> fault_node, fault_value, fault_flags;
+    std::vector<int> alias_start, alias_node, alias_value;  // equivalent faults of each collapsed fault
+};
+
+static void fail(const std::string& message) {
+    std::cerr << "faultsim engine: " << message << std::endl;
+    std::exit(2);
+}
+
+static inline void evaluate(const Type& type, const u64* h, const u64* l, u64& out_h, u64& out_l) {
+    u64 stack_h[32], stack_l[32];
+    int top = 0;
+    for (uint8_t op : type.program) {
+        if (op < 32) {
+            stack_h[top] = h[op];
+            stack_l[top] = l[op];
+            ++top;
+            continue;
+        }
+        switch (op) {
+        case PUSH_0: stack_h[top] = 0; stack_l[top] = ~0ull; ++top; break;
+        case PUSH_1: stack_h[top] = ~0ull; stack_l[top] = 0; ++top; break;
+        case PUSH_X: stack_h[top] = 0; stack_l[top] = 0; ++top; break;
+        case OP_NOT: std::swap(stack_h[top - 1], stack_l[top - 1]); break;
+        case OP_AND: --top; stack_h[top - 1] &= stack_h[top]; stack_l[top - 1] |= stack_l[top]; break;
+        case OP_OR: --top; stack_h[top - 1] |= stack_h[top]; stack_l[top - 1] &= stack_l[top]; break;
+        case OP_XOR: {
+            --top;
+            u64 ah = stack_h[top - 1], al = stack_l[top - 1], bh = stack_h[top], bl = stack_l[top];
+            stack_h[top - 1] = (ah & bl) | (al & bh);
+            stack_l[top - 1] = (ah & bh) | (al & bl);
+            break;
+        }
+        }
+    }
+    out_h = stack_h[0];
+    out_l = stack_l[0];
+}
+
+// Truth table and prime cubes of each type
+
+static std::vector<Cube> primes(int inputs, const std::function<bool(u32)>& on) {
+    u32 rows = 1u << inputs;
+    std::vector<uint8_t> implicant((size_t)rows * rows, 0);
+    for (u32 mask = 0; mask < rows; ++mask) {
+        u32 value = 0;
+        do {
+            bool all = true;
+            u32 free = (rows - 1) & ~mask;
+            u32 sub = 0;
+            do {
+                if (!on(value | sub)) { all = false; break; }
+                sub = (sub - free) & free;
+            } while (sub != 0);
+            implicant[(size_t)mask * rows + value] = all;
+            value = (value - mask) & mask;
+        } while (value != 0);
+    }
+    std::vector<Cube> result;
+    for (u32 mask = 0; mask < rows; ++mask) {
+        u32 value = 0;
+        do {
+            if (implicant[(size_t)mask * rows + value]) {
+                bool prime = true;
+                for (int bit = 0; bit < inputs && prime; ++bit) {
+                    if (mask >> bit & 1) {
+                        u32 wider = mask & ~(1u << bit);
+                        if (implicant[(size_t)wider * rows + (value & wider)]) prime = false;
+                    }
+                }
+                if (prime) result.push_back({mask, value});
+            }
+            value = (value - mask) & mask;
+        } while (value != 0);
+    }
+    return result;
+}
+
+static void prepare_type(Type& type) {
+    if (type.inputs > 10) fail("a cell with more than 10 inputs");
+    u32 rows = 1u << type.inputs;
+    type.table.assign(rows, 2);
+    for (u32 row = 0; row < rows; ++row) {
+        u64 h[32], l[32];
+        for (int input = 0; input < type.inputs; ++input) {
+            h[input] = (row >> input & 1) ? ~0ull : 0;
+            l[input] = ~h[input];
+        }
+        u64 out_h, out_l;
+        evaluate(type, h, l, out_h, out_l);
+        type.table[row] = (out_h & 1) ? 1 : (out_l & 1) ? 0 : 2;
+    }
+    for (int v = 0; v < 2; ++v)
+        type.cubes[v] = primes(type.inputs, [&](u32 row) { return type.table[row] == v; });
+    type.sensitize.resize(type.inputs);
+    for (int input = 0; input < type.inputs; ++input) {
+        u32 bit = 1u << input;
+        type.sensitize[input] = primes(type.inputs, [&](u32 row) {
+            uint8_t a = type.table[row & ~bit], b = type.table[row | bit];
+            return a != 2 && b != 2 && a != b;
+        });
+    }
+}
+
+// Whether the output of node depends on input slot, with the other inputs at their constants
+static bool depends(const Graph& graph, int node, int slot, const std::vector<int8_t>& constant) {
+    const Type& type = graph.types[graph.type[node]];
+    u32 fixed_mask = 0, fixed_value = 0;
+    int start = graph.fanin_start[node];
+    for (int k = 0; k < type.inputs; ++k) {
+        if (k == slot) continue;
+        int8_t c = constant[graph.fanin[start + k]];
+        if (c >= 0) {
+            fixed_mask |= 1u << k;
+            if (c) fixed_value |= 1u << k;
+        }
+    }
+    u32 bit = 1u << slot;
+    u32 rows = 1u << type.inputs;
+    for (u32 row = 0; row < rows; ++row) {
+        if ((row & bit) || (row & fixed_mask) != fixed_value) continue;
+        uint8_t a = type.table[row], b = type.table[row | bit];
+        if (a != 2 && b != 2 && a != b) return true;
+    }
+    return false;
+}
+
+// Model file
+
+static Graph read_model(const std::string& path) {
+    std::ifstream in(path);
+    if (!in) fail("cannot open " + path);
+    Graph graph;
+    std::string word;
+    int version;
+    in >> word >> version;
+    if (word != "faultsim" || version != 1) fail(path + " is not a model file");
+    int count;
+    in >> word >> count;
+    if (word != "types") fail("expected types");
+    graph.types.resize(count);
+    for (auto& type : graph.types) {
+        int length;
+        in >> type.inputs >> length;
+        type.program.resize(length);
+        int depth = 0, deepest = 0;
+        for (auto& op : type.program) {
+            int value;
+            in >> value;
+            op = (uint8_t)value;
+            if (op < 32 || op == PUSH_0 || op == PUSH_1 || op == PUSH_X) ++depth;
+            else if (op != OP_NOT) --depth;
+            deepest = std::max(deepest, depth);
+            if (op < 32 && op >= type.inputs) fail("program reads a missing input");
+        }
+        if (depth != 1 || deepest > 32) fail("malformed program");
+        prepare_type(type);
+    }
+    in >> word >> graph.nodes;
+    if (word != "nodes") fail("expected nodes");
+    int n = graph.nodes;
+    graph.type.assign(n, -1);
+    graph.value[0].assign(n, FREE);
+    graph.value[1].assign(n, FREE);
+    graph.end.assign(n, 0);
+    graph.xkind.assign(n, 0);
+    graph.fanin_start.assign(n + 1, 0);
+    std::vector<std::vector<int>> fanins(n);
+    for (int node = 0; node < n; ++node) {
+        std::string kind;
+        in >> kind;
+        if (kind == "s") {
+            std::string capture, shift;
+            int end, xkind;
+            in >> capture >> shift >> end >> xkind;
+            auto code = [&](const std::string& text) {
+                if (text == "F") return FREE;
+                if (text == "0") return LOW;
+                if (text == "1") return HIGH;
+                if (text == "X") return UNKNOWN;
+                fail("bad source value " + text);
+                return FREE;
+            };
+            graph.value[CAPTURE][node] = code(capture);
+            graph.value[SHIFT][node] = code(shift);
+            graph.end[node] = end;
+            graph.xkind[node] = xkind;
+        } else if (kind == "g") {
+            int type, end, inputs;
+            in >> type >> end >> inputs;
+            graph.type[node] = type;
+            graph.end[node] = end;
+            if (type < 0 || type >= (int)graph.types.size() || graph.types[type].inputs != inputs) fail("bad gate");
+            fanins[node].resize(inputs);
+            for (auto& source : fanins[node]) {
+                in >> source;
+                if (source < 0 || source >= n) fail("bad fan-in");
+            }
+        } else {
+            fail("bad node kind " + kind);
+        }
+    }
+    for (int node = 0; node < n; ++node) {
+        graph.fanin_start[node] = graph.fanin.size();
+        graph.fanin.insert(graph.fanin.end(), fanins[node].begin(), fanins[node].end());
+    }
+    graph.fanin_start[n] = graph.fanin.size();
+
+    graph.observed[0].assign(n, 0);
+    graph.observed[1].assign(n, 0);
+    in >> word >> count;
+    if (word != "observe") fail("expected observe");
+    for (int i = 0; i < count; ++i) {
+        int node, capture, shift;
+        in >> node >> capture >> shift;
+        graph.observed[CAPTURE][node] = capture;
+        graph.observed[SHIFT][node] = shift;
+    }
+    in >> word >> count;
+    if (word != "faults") fail("expected faults");
+    graph.fault_node.resize(count);
+    graph.fault_value.resize(count);
+    graph.fault_flags.resize(count);
+    graph.alias_start.assign(count + 1, 0);
+    for (int i = 0; i < count; ++i) {
+        int aliases;
+        in >> graph.fault_node[i] >> graph.fault_value[i] >> graph.fault_flags[i] >> aliases;
+        for (int k = 0; k < aliases; ++k) {
+            int node, value;
+            in >> node >> value;
+            if (node < 0 || node >= n) fail("bad fault node");
+            graph.alias_node.push_back(node);
+            graph.alias_value.push_back(value);
+        }
+        graph.alias_start[i + 1] = graph.alias_node.size();
+    }
+    in >> word;
+    if (word != "end") fail("model file ends early");
+
+    // Fan-out and levels
+    std::vector<int> outs(n, 0);
+    for (int v : graph.fanin) outs[v]++;
+    graph.fanout_start.assign(n + 1, 0);
+    for (int node = 0; node < n; ++node) graph.fanout_start[node + 1] = graph.fanout_start[node] + outs[node];
+    graph.fanout.assign(graph.fanin.size(), 0);
+    std::vector<int> fill(graph.fanout_start.begin(), graph.fanout_start.end() - 1);
+    for (int node = 0; node < n; ++node)
+        for (int k = graph.fanin_start[node]; k < graph.fanin_start[node + 1]; ++k)
+            graph.fanout[fill[graph.fanin[k]]++] = node;
+    std::vector<int> waiting(n);
+    graph.level.assign(n, 0);
+    std::vector<int> ready;
+    for (int node = 0; node < n; ++node) {
+        waiting[node] = graph.fanin_start[node + 1] - graph.fanin_start[node];
+        if (waiting[node] == 0) ready.push_back(node);
+    }
+    while (!ready.empty()) {
+        int node = ready.back();
+        ready.pop_back();
+        graph.order.push_back(node);
+        for (int k = graph.fanout_start[node]; k < graph.fanout_start[node + 1]; ++k) {
+            int next = graph.fanout[k];
+            graph.level[next] = std::max(graph.level[next], graph.level[node] + 1);
+            if (--waiting[next] == 0) ready.push_back(next);
+        }
+    }
+    if ((int)graph.order.size() != n) fail("the model has a combinational loop");
+    std::stable_sort(graph.order.begin(), graph.order.end(), [&](int a, int b) { return graph.level[a] < graph.level[b]; });
+    graph.max_level = graph.level[graph.order.back()];
+    for (int mode = 0; mode < 2; ++mode)
+        for (int node = 0; node < n; ++node)
+            if (graph.type[node] < 0 && graph.value[mode][node] == FREE) graph.free_sources[mode].push_back(node);
+    return graph;
+}
+
+// Threads
+
+static int thread_count = 4;
+
+static void parallel_for(size_t count, const std::function<void(size_t, int)>& body) {
+    std::atomic<size_t> next(0);
+    const size_t chunk = 64;
+    auto run = [&](int worker) {
+        for (;;) {
+            size_t start = next.fetch_add(chunk);
+            if (start >= count) break;
+            size_t stop = std::min(count, start + chunk);
+            for (size_t i = start; i < stop; ++i) body(i, worker);
+        }
+    };
+    std::vector<std::thread> threads;
+    for (int worker = 1; worker < thread_count; ++worker) threads.emplace_back(run, worker);
+    run(0);
+    for (auto& thread : threads) thread.join();
+}
+
+// Good-machine simulation of 64 patterns
+
+static inline u64 mix(u64 x) {
+    x += 0x9e3779b97f4a7c15ull;
+    x = (x ^ (x >> 30)) * 0xbf58476d1ce4e5b9ull;
+    x = (x ^ (x >> 27)) * 0x94d049bb133111ebull;
+    return x ^ (x >> 31);
+}
+
+struct Frame {
+    int mode;
+    std::vector<u64> h, l;
+};
+
+// One word per free source of the mode. Without words the free sources stay unknown.
+static void simulate(const Graph& graph, int mode, const u64* words, Frame& frame) {
+    frame.mode = mode;
+    frame.h.assign(graph.nodes, 0);
+    frame.l.assign(graph.nodes, 0);
+    const auto& sources = graph.free_sources[mode];
+    if (words) {
+        for (size_t i = 0; i < sources.size(); ++i) {
+            frame.h[sources[i]] = words[i];
+            frame.l[sources[i]] = ~words[i];
+        }
+    }
+    for (int node : graph.order) {
+        int type = graph.type[node];
+        if (type < 0) {
+            if (graph.value[mode][node] == LOW) frame.l[node] = ~0ull;
+            if (graph.value[mode][node] == HIGH) frame.h[node] = ~0ull;
+            continue;
+        }
+        const Type& t = graph.types[type];
+        u64 h[32], l[32];
+        int start = graph.fanin_start[node];
+        for (int k = 0; k < t.inputs; ++k) {
+            h[k] = frame.h[graph.fanin[start + k]];
+            l[k] = frame.l[graph.fanin[start + k]];
+        }
+        evaluate(t, h, l, frame.h[node], frame.l[node]);
+    }
+}
+
+// Single-fault propagation against a good frame
+
+struct Worker {
+    std::vector<u64> h, l;
+    std::vector<u32> stamp, queued;
+    u32 now = 0;
+    std::vector<std::vector<int>> bucket;
+
+    void size(const Graph& graph) {
+        h.assign(graph.nodes, 0);
+        l.assign(graph.nodes, 0);
+        stamp.assign(graph.nodes, 0);
+        queued.assign(graph.nodes, 0);
+        bucket.assign(graph.max_level + 1, {});
+    }
+};
+
+static u64 propagate(const Graph& graph, const Frame& frame, Worker& w, int site, int forced) {
+    u64 fh = forced ? ~0ull : 0, fl = ~fh;
+    if (fh == frame.h[site] && fl == frame.l[site]) return 0;
+    ++w.now;
+    u64 detected = 0;
+    int top = graph.level[site];
+    const auto& observed = graph.observed[frame.mode];
+    auto set = [&](int node, u64 h, u64 l) {
+        w.stamp[node] = w.now;
+        w.h[node] = h;
+        w.l[node] = l;
+        if (observed[node]) detected |= (frame.h[node] & l) | (frame.l[node] & h);
+        for (int k = graph.fanout_start[node]; k < graph.fanout_start[node + 1]; ++k) {
+            int next = graph.fanout[k];
+            if (w.queued[next] != w.now) {
+                w.queued[next] = w.now;
+                w.bucket[graph.level[next]].push_back(next);
+                top = std::max(top, graph.level[next]);
+            }
+        }
+    };
+    set(site, fh, fl);
+    for (int level = graph.level[site] + 1; level <= top; ++level) {
+        auto& nodes = w.bucket[level];
+        for (size_t i = 0; i < nodes.size(); ++i) {
+            int node = nodes[i];
+            const Type& t = graph.types[graph.type[node]];
+            u64 h[32], l[32];
+            int start = graph.fanin_start[node];
+            for (int k = 0; k < t.inputs; ++k) {
+                int source = graph.fanin[start + k];
+                bool faulty = w.stamp[source] == w.now;
+                h[k] = faulty ? w.h[source] : frame.h[source];
+                l[k] = faulty ? w.l[source] : frame.l[source];
+            }
+            u64 out_h, out_l;
+            evaluate(t, h, l, out_h, out_l);
+            if (out_h != frame.h[node] || out_l != frame.l[node]) set(node, out_h, out_l);
+        }
+        nodes.clear();
+    }
+    return detected;
+}
+
+// Structural analysis
+
+struct Structure {
+    std::vector<int8_t> constant[2], tie_constant;
+    std::vector<uint8_t> observable[2], open_observable[2], controllable[2];
+    std::vector<uint8_t> reach, xsources;
+    std::vector<u32> distance[2], open_distance[2];
+    std::vector<u32> cost[2][2][2];  // [mode][unknowns free][value]
+};
+
+static std::vector<int8_t> constants(const Graph& graph, int mode, bool ties_only) {
+    Frame frame;
+    frame.mode = mode;
+    frame.h.assign(graph.nodes, 0);
+    frame.l.assign(graph.nodes, 0);
+    for (int node : graph.order) {
+        int type = graph.type[node];
+        if (type < 0) {
+            if (!ties_only && graph.value[mode][node] == LOW) frame.l[node] = ~0ull;
+            if (!ties_only && graph.value[mode][node] == HIGH) frame.h[node] = ~0ull;
+            continue;
+        }
+        const Type& t = graph.types[type];
+        u64 h[32], l[32];
+        int start = graph.fanin_start[node];
+        for (int k = 0; k < t.inputs; ++k) {
+            h[k] = frame.h[graph.fanin[start + k]];
+            l[k] = frame.l[graph.fanin[start + k]];
+        }
+        evaluate(t, h, l, frame.h[node], frame.l[node]);
+    }
+    std::vector<int8_t> result(graph.nodes, -1);
+    for (int node = 0; node < graph.nodes; ++node) {
+        if (frame.h[node] & 1) result[node] = 1;
+        else if (frame.l[node] & 1) result[node] = 0;
+    }
+    return result;
+}
+
+// Observable through gates that the constants leave open. A node that is
+// itself constant must be judged with no constants (an all-open vector), since
+// a fault on it can move the constants behind it.
+static void observability(const Graph& graph, int mode, const std::vector<int8_t>& constant,
+                          std::vector<uint8_t>& observable, std::vector<u32>& distance) {
+    observable.assign(graph.nodes, 0);
+    distance.assign(graph.nodes, INF);
+    for (auto it = graph.order.rbegin(); it != graph.order.rend(); ++it) {
+        int node = *it;
+        if (graph.observed[mode][node]) {
+            observable[node] = 1;
+            distance[node] = 0;
+        }
+        for (int k = graph.fanout_start[node]; k < graph.fanout_start[node + 1]; ++k) {
+            int next = graph.fanout[k];
+            if (!observable[next] || distance[next] + 1 >= distance[node]) continue;
+            int start = graph.fanin_start[next];
+            for (int slot = 0; start + slot < graph.fanin_start[next + 1]; ++slot) {
+                if (graph.fanin[start + slot] == node && depends(graph, next, slot, constant)) {
+                    observable[node] = 1;
+                    distance[node] = distance[next] + 1;
+                    break;
+                }
+            }
+        }
+    }
+}
+
+static Structure analyse(const Graph& graph) {
+    Structure s;
+    int n = graph.nodes;
+    s.tie_constant = constants(graph, CAPTURE, true);
+    for (int mode = 0; mode < 2; ++mode) {
+        s.constant[mode] = constants(graph, mode, false);
+        const auto& constant = s.constant[mode];
+
+        observability(graph, mode, constant, s.observable[mode], s.distance[mode]);
+        observability(graph, mode, std::vector<int8_t>(n, -1), s.open_observable[mode], s.open_distance[mode]);
+
+        // controllable from a free source through gates that the constants leave open
+        auto& controllable = s.controllable[mode];
+        controllable.assign(n, 0);
+        for (int node : graph.order) {
+            if (constant[node] >= 0) continue;
+            if (graph.type[node] < 0) {
+                controllable[node] = graph.value[mode][node] == FREE;
+                continue;
+            }
+            int start = graph.fanin_start[node];
+            int inputs = graph.fanin_start[node + 1] - start;
+            for (int slot = 0; slot < inputs && !controllable[node]; ++slot)
+                if (controllable[graph.fanin[start + slot]] && depends(graph, node, slot, constant)) controllable[node] = 1;
+        }
+
+        // controllability cost, SCOAP-like over prime cubes
+        for (int unknowns_free = 0; unknowns_free < 2; ++unknowns_free) {
+            auto& cost0 = s.cost[mode][unknowns_free][0];
+            auto& cost1 = s.cost[mode][unknowns_free][1];
+            cost0.assign(n, INF);
+            cost1.assign(n, INF);
+            for (int node : graph.order) {
+                int type = graph.type[node];
+                if (type < 0) {
+                    int v = graph.value[mode][node];
+                    if (v == FREE || (v == UNKNOWN && unknowns_free)) cost0[node] = cost1[node] = 1;
+                    else if (v == LOW) cost0[node] = 0;
+                    else if (v == HIGH) cost1[node] = 0;
+                    continue;
+                }
+                const Type& t = graph.types[type];
+                int start = graph.fanin_start[node];
+                for (int v = 0; v < 2; ++v) {
+                    u32 best = INF;
+                    for (const Cube& cube : t.cubes[v]) {
+                        u32 total = 1;
+                        for (int k = 0; k < t.inputs; ++k) {
+                            if (!(cube.mask >> k & 1)) continue;
+                            int source = graph.fanin[start + k];
+                            total += (cube.value >> k & 1) ? s.cost[mode][unknowns_free][1][source]
+                                                           : s.cost[mode][unknowns_free][0][source];
+                            if (total >= INF) break;
+                        }
+                        best = std::min(best, total);
+                    }
+                    (v ? cost1 : cost0)[node] = std::min(best, INF);
+                }
+            }
+        }
+    }
+
+    s.reach.assign(n, 0);
+    for (auto it = graph.order.rbegin(); it != graph.order.rend(); ++it) {
+        int node = *it;
+        uint8_t mask = graph.end[node];
+        if (graph.observed[0][node] || graph.observed[1][node]) mask |= 1;
+        for (int k = graph.fanout_start[node]; k < graph.fanout_start[node + 1]; ++k) mask |= s.reach[graph.fanout[k]];
+        s.reach[node] = mask;
+    }
+    s.xsources.assign(n, 0);
+    for (int node : graph.order) {
+        uint8_t mask = graph.xkind[node];
+        for (int k = graph.fanin_start[node]; k < graph.fanin_start[node + 1]; ++k) mask |= s.xsources[graph.fanin[k]];
+        s.xsources[node] = mask;
+    }
+    return s;
+}
+
+// PODEM on one frame, with a good machine in bit 0 and the faulty one in bit 1
+
+struct Podem {
+    const Graph& graph;
+    const Structure& structure;
+    const Frame& base;
+    int mode = CAPTURE;
+    bool unknowns_free = false;
+    int limit = 100;
+
+    std::vector<u64> h, l;
+    std::vector<u32> touched_stamp, queued, seen;
+    std::vector<int> touched, dlist;
+    std::vector<std::vector<int>> bucket;
+    u32 now = 1, search = 1;
+    int site = -1, forced = 0, observed_d = 0, top = 0;
+    std::vector<int8_t> assigned;
+
+    Podem(const Graph& g, const Structure& s, const Frame& b) : graph(g), structure(s), base(b) {
+        h = base.h;
+        l = base.l;
+        touched_stamp.assign(g.nodes, 0);
+        queued.assign(g.nodes, 0);
+        seen.assign(g.nodes, 0);
+        bucket.assign(g.max_level + 1, {});
+        assigned.assign(g.nodes, -1);
+    }
+
+    static bool is_d(u64 vh, u64 vl) { return ((vh & 1) && (vl & 2)) || ((vl & 1) && (vh & 2)); }
+    int good(int node) const { return (h[node] & 1) ? 1 : (l[node] & 1) ? 0 : -1; }
+    int faulty(int node) const { return (h[node] & 2) ? 1 : (l[node] & 2) ? 0 : -1; }
+    bool unknown(int node) const { return good(node) < 0 || faulty(node) < 0; }
+
+    void store(int node, u64 vh, u64 vl) {
+        vh &= 3;
+        vl &= 3;
+        if (node == site) {
+            vh = (vh & ~2ull) | (forced ? 2 : 0);
+            vl = (vl & ~2ull) | (forced ? 0 : 2);
+        }
+        if (vh == (h[node] & 3) && vl == (l[node] & 3)) return;
+        bool was = is_d(h[node], l[node]), is = is_d(vh, vl);
+        if (touched_stamp[node] != search) {
+            touched_stamp[node] = search;
+            touched.push_back(node);
+        }
+        h[node] = vh;
+        l[node] = vl;
+        if (graph.observed[mode][node] && was != is) observed_d += is ? 1 : -1;
+        if (is && !was) dlist.push_back(node);
+        for (int k = graph.fanout_start[node]; k < graph.fanout_start[node + 1]; ++k) {
+            int next = graph.fanout[k];
+            if (queued[next] != now) {
+                queued[next] = now;
+                bucket[graph.level[next]].push_back(next);
+                top = std::max(top, graph.level[next]);
+            }
+        }
+    }
+
+    void imply(int from_level) {
+        for (int level = from_level; level <= top; ++level) {
+            auto& nodes = bucket[level];
+            for (size_t i = 0; i < nodes.size(); ++i) {
+                int node = nodes[i];
+                const Type& t = graph.types[graph.type[node]];
+                u64 ih[32], il[32];
+                int start = graph.fanin_start[node];
+                for (int k = 0; k < t.inputs; ++k) {
+                    ih[k] = h[graph.fanin[start + k]];
+                    il[k] = l[graph.fanin[start + k]];
+                }
+                u64 out_h, out_l;
+                evaluate(t, ih, il, out_h, out_l);
+                store(node, out_h, out_l);
+            }
+            nodes.clear();
+        }
+        ++now;
+        top = 0;
+    }
+
+    void assign(int source, int value) {
+        assigned[source] = value;
+        u64 vh = value == 1 ? 3 : 0, vl = value == 0 ? 3 : 0;
+        ++now;
+        top = 0;
+        store(source, vh, vl);
+        imply(graph.level[source] + 1);
+    }
+
+    void restore() {
+        for (int node : touched) {
+            h[node] = base.h[node];
+            l[node] = base.l[node];
+        }
+        touched.clear();
+        dlist.clear();
+        observed_d = 0;
+        ++search;
+    }
+
+    bool is_decision(int node) const {
+        if (graph.type[node] >= 0) return false;
+        int v = graph.value[mode][node];
+        return v == FREE || (v == UNKNOWN && unknowns_free);
+    }
+
+    u32 cost(int node, int value) const { return structure.cost[mode][unknowns_free][value][node]; }
+
+    // Any unassigned decision source behind the unknown values of start
+    int find_source(const std::vector<int>& start) {
+        ++now;
+        std::vector<int> stack(start.begin(), start.end());
+        size_t visits = 0;
+        while (!stack.empty()) {
+            int node = stack.back();
+            stack.pop_back();
+            if (seen[node] == now) continue;
+            seen[node] = now;
+            if (++visits > 200000) return -2;
+            if (!unknown(node)) continue;
+            if (graph.type[node] < 0) {
+                if (is_decision(node) && assigned[node] < 0) return node;
+                continue;
+            }
+            for (int k = graph.fanin_start[node]; k < graph.fanin_start[node + 1]; ++k) stack.push_back(graph.fanin[k]);
+        }
+        return -1;
+    }
+
+    // Objective back to a decision source, or -1 when no cube leads there
+    int backtrace(int node, int value, int& source_value) {
+        for (int steps = 0; steps < 100000; ++steps) {
+            if (graph.type[node] < 0) {
+                if (is_decision(node) && assigned[node] < 0) {
+                    source_value = value;
+                    return node;
+                }
+                return -1;
+            }
+            const Type& t = graph.types[graph.type[node]];
+            int start = graph.fanin_start[node];
+            const Cube* best = nullptr;
+            u32 best_cost = INF + 1;
+            for (const Cube& cube : t.cubes[value]) {
+                u32 total = 0;
+                bool consistent = true, open = false;
+                for (int k = 0; k < t.inputs && consistent; ++k) {
+                    if (!(cube.mask >> k & 1)) continue;
+                    int source = graph.fanin[start + k];
+                    int want = cube.value >> k & 1;
+                    int have = good(source);
+                    if (have < 0) {
+                        open = true;
+                        total += cost(source, want);
+                    } else if (have != want) {
+                        consistent = false;
+                    }
+                }
+                if (consistent && open && total < best_cost) {
+                    best_cost = total;
+                    best = &cube;
+                }
+            }
+            if (!best) return -1;
+            int next = -1, next_value = 0;
+            u32 hardest = 0;
+            for (int k = 0; k < t.inputs; ++k) {
+                if (!(best->mask >> k & 1)) continue;
+                int source = graph.fanin[start + k];
+                if (good(source) >= 0) continue;
+                int want = best->value >> k & 1;
+                u32 c = cost(source, want);
+                if (next < 0 || c > hardest) {
+                    next = source;
+                    next_value = want;
+                    hardest = c;
+                }
+            }
+            node = next;
+            value = next_value;
+        }
+        return -1;
+    }
+
+    // Next decision (source and value). -1 means this branch cannot detect the
+    // fault, -2 that the search gave up.
+    int objective(int& value) {
+        int site_value = good(site);
+        if (site_value == forced) return -1;
+        if (site_value < 0) {
+            int source = backtrace(site, 1 - forced, value);
+            if (source >= 0) return source;
+            source = find_source({site});
+            value = 0;
+            return source;
+        }
+
+        // D-frontier, nearest to an observed node first
+        ++now;
+        std::vector<int> frontier;
+        size_t keep = 0;
+        for (size_t i = 0; i < dlist.size(); ++i) {
+            int node = dlist[i];
+            if (!is_d(h[node], l[node])) continue;
+            dlist[keep++] = node;
+            for (int k = graph.fanout_start[node]; k < graph.fanout_start[node + 1]; ++k) {
+                int next = graph.fanout[k];
+                if (seen[next] == now) continue;
+                seen[next] = now;
+                if (unknown(next) && structure.open_distance[mode][next] < INF) frontier.push_back(next);
+            }
+        }
+        dlist.resize(keep);
+        if (frontier.empty()) return -1;
+        std::stable_sort(frontier.begin(), frontier.end(), [&](int a, int b) {
+            return structure.open_distance[mode][a] < structure.open_distance[mode][b];
+        });
+        for (int gate : frontier) {
+            const Type& t = graph.types[graph.type[gate]];
+            int start = graph.fanin_start[gate];
+            for (int slot = 0; slot < t.inputs; ++slot) {
+                int input = graph.fanin[start + slot];
+                if (!is_d(h[input], l[input])) continue;
+                const Cube* best = nullptr;
+                u32 best_cost = INF + 1;
+                for (const Cube& cube : t.sensitize[slot]) {
+                    u32 total = 0;
+                    bool consistent = true, open = false;
+                    for (int k = 0; k < t.inputs && consistent; ++k) {
+                        if (!(cube.mask >> k & 1)) continue;
+                        int source = graph.fanin[start + k];
+                        int want = cube.value >> k & 1;
+                        int g = good(source), f = faulty(source);
+                        if ((g >= 0 && g != want) || (f >= 0 && f != want)) consistent = false;
+                        else if (g < 0) {
+                            open = true;
+                            total += cost(source, want);
+                        }
+                    }
+                    if (consistent && open && total < best_cost) {
+                        best_cost = total;
+                        best = &cube;
+                    }
+                }
+                if (!best) continue;
+                int target = -1, target_value = 0;
+                u32 hardest = 0;
+                for (int k = 0; k < t.inputs; ++k) {
+                    if (!(best->mask >> k & 1)) continue;
+                    int source = graph.fanin[start + k];
+                    if (good(source) >= 0) continue;
+                    int want = best->value >> k & 1;
+                    u32 c = cost(source, want);
+                    if (target < 0 || c > hardest) {
+                        target = source;
+                        target_value = want;
+                        hardest = c;
+                    }
+                }
+                int source = backtrace(target, target_value, value);
+                if (source >= 0) return source;
+            }
+        }
+        value = 0;
+        return find_source(frontier);
+    }
+
+    struct Decision {
+        int source, value;
+        bool flipped;
+    };
+
+    // 1 test found (cube in assigned), 0 untestable, -1 aborted
+    int run(int fault_site, int fault_value, std::vector<std::pair<int, int>>& cube) {
+        site = fault_site;
+        forced = fault_value;
+        ++now;
+        top = 0;
+        store(site, h[site], l[site]);
+        imply(graph.level[site] + 1);
+        std::vector<Decision> stack;
+        int backtracks = 0, result = 0;
+        for (;;) {
+            if (observed_d > 0) {
+                result = 1;
+                break;
+            }
+            int value = 0;
+            int source = objective(value);
+            if (source == -2) {
+                result = -1;
+                break;
+            }
+            if (source >= 0) {
+                stack.push_back({source, value, false});
+                assign(source, value);
+                continue;
+            }
+            bool resumed = false;
+            while (!stack.empty()) {
+                Decision& d = stack.back();
+                if (!d.flipped) {
+                    d.flipped = true;
+                    d.value ^= 1;
+                    assign(d.source, d.value);
+                    resumed = true;
+                    break;
+                }
+                assigned[d.source] = -1;
+                ++now;
+                top = 0;
+                store(d.source, 0, 0);
+                imply(graph.level[d.source] + 1);
+                assigned[d.source] = -1;
+                stack.pop_back();
+            }
+            if (!resumed) {
+                result = 0;
+                break;
+            }
+            if (++backtracks > limit) {
+                result = -1;
+                break;
+            }
+        }
+        cube.clear();
+        if (result == 1)
+            for (const Decision& d : stack) cube.push_back({d.source, d.value});
+        for (const Decision& d : stack) assigned[d.source] = -1;
+        restore();
+        site = -1;
+        return result;
+    }
+};
+
+// Main
+
+struct Options {
+    std::string model, output;
+    int shift_batches = 4;
+    int random_patterns = 16384;
+    int backtracks = 100;
+    int directed_limit = 1 << 30;
+    u64 seed = 1;
+    bool directed = true;
+    int dump_count = 0;
+    std::string dump_path;
+};
+
+static double seconds_since(std::chrono::steady_clock::time_point start) {
+    return std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+}
+
+int main(int argc, char** argv) {
+    Options options;
+    for (int i = 1; i < argc; ++i) {
+        std::string arg = argv[i];
+        auto next = [&]() -> std::string {
+            if (i + 1 >= argc) fail("missing value after " + arg);
+            return argv[++i];
+        };
+        if (arg == "--threads") thread_count = std::max(1, std::stoi(next()));
+        else if (arg == "--shift-batches") options.shift_batches = std::stoi(next());
+        else if (arg == "--random") options.random_patterns = std::stoi(next());
+        else if (arg == "--backtracks") options.backtracks = std::stoi(next());
+        else if (arg == "--directed-limit") options.directed_limit = std::stoi(next());
+        else if (arg == "--no-directed") options.directed = false;
+        else if (arg == "--seed") options.seed = std::stoull(next());
+        else if (arg == "--dump-patterns") {
+            options.dump_count = std::min(64, std::stoi(next()));
+            options.dump_path = next();
+        }
+        else if (options.model.empty()) options.model = arg;
+        else if (options.output.empty()) options.output = arg;
+        else fail("unexpected argument " + arg);
+    }
+    if (options.model.empty() || options.output.empty()) fail("usage: engine MODEL OUTPUT [options]");
+
+    auto start = std::chrono::steady_clock::now();
+    Graph graph = read_model(options.model);
+    double time_read = seconds_since(start);
+    int faults = graph.fault_node.size();
+    std::vector<int> status(faults, UNDETECTED), first(faults, -1), flags(faults, 0), candidate(faults, 0);
+
+    // Structure
+    auto phase = std::chrono::steady_clock::now();
+    Structure structure = analyse(graph);
+    // Reason per mode (1 tied, 2 unobservable, 3 never set, 0 none) of one node and value
+    auto reasons = [&](int node, int value, int reason[2]) {
+        for (int mode = 0; mode < 2; ++mode) {
+            int constant = structure.constant[mode][node];
+            if (constant == value) reason[mode] = 1;
+            else if (constant >= 0 ? !structure.open_observable[mode][node] : !structure.observable[mode][node]) reason[mode] = 2;
+            else if (constant < 0 && !structure.controllable[mode][node]) reason[mode] = 3;
+            else reason[mode] = 0;
+        }
+    };
+    for (int f = 0; f < faults; ++f) {
+        int node = graph.fault_node[f], value = graph.fault_value[f];
+        int reason[2];
+        reasons(node, value, reason);
+        for (int mode = 0; mode < 2; ++mode)
+            if (!reason[mode]) candidate[f] |= 1 << mode;
+        // an equivalent fault that the structure rules out settles the whole class
+        for (int k = graph.alias_start[f]; k < graph.alias_start[f + 1] && (!reason[0] || !reason[1]); ++k) {
+            int other[2];
+            reasons(graph.alias_node[k], graph.alias_value[k], other);
+            if (other[0] && other[1]) {
+                reason[0] = other[0];
+                reason[1] = other[1];
+                node = graph.alias_node[k];
+                value = graph.alias_value[k];
+                candidate[f] = 0;
+            }
+        }
+        int flag = graph.fault_flags[f] & NO_EFFECT;
+        if (flag) candidate[f] = 0;
+        if (structure.tie_constant[node] == value) flag |= TIED_BY_TIE;
+        if (reason[CAPTURE] && reason[SHIFT]) {
+            int main_reason = reason[CAPTURE] != 1 ? reason[CAPTURE] : reason[SHIFT];
+            flag |= main_reason == 1 ? TIED : main_reason == 2 ? UNOBSERVABLE : UNCONTROLLED;
+        }
+        flags[f] = flag | structure.reach[node] << 8 | structure.xsources[node] << 12;
+    }
+    double time_structure = seconds_since(phase);
+
+    std::vector<Worker> workers(thread_count);
+    for (auto& w : workers) w.size(graph);
+    std::vector<int> active;
+    for (int f = 0; f < faults; ++f)
+        if (!(flags[f] & (TIED | UNOBSERVABLE | UNCONTROLLED | NO_EFFECT))) active.push_back(f);
+
+    auto run_batch = [&](const Frame& frame, int new_status, int pattern_base, u64 lanes) {
+        std::vector<u64> found(active.size(), 0);
+        parallel_for(active.size(), [&](size_t i, int worker) {
+            int f = active[i];
+            found[i] = propagate(graph, frame, workers[worker], graph.fault_node[f], graph.fault_value[f]) & lanes;
+        });
+        size_t keep = 0;
+        int newly = 0;
+        for (size_t i = 0; i < active.size(); ++i) {
+            int f = active[i];
+            if (found[i]) {
+                status[f] = new_status;
+                first[f] = pattern_base < 0 ? -1 : pattern_base + __builtin_ctzll(found[i]);
+                ++newly;
+            } else {
+                active[keep++] = f;
+            }
+        }
+        active.resize(keep);
+        return newly;
+    };
+
+    // Shift frames: the chain test and every load and unload
+    phase = std::chrono::steady_clock::now();
+    Frame frame;
+    std::vector<u64> words;
+    for (int batch = 0; batch < options.shift_batches; ++batch) {
+        const auto& sources = graph.free_sources[SHIFT];
+        words.resize(sources.size());
+        for (size_t i = 0; i < sources.size(); ++i) words[i] = mix(options.seed * 0x100000001ull + (u64)batch * 1000003ull + i + (1ull << 62));
+        simulate(graph, SHIFT, words.data(), frame);
+        run_batch(frame, DETECTED_SHIFT, -1, ~0ull);
+    }
+    double time_shift = seconds_since(phase);
+
+    // Pseudo-random capture patterns
+    phase = std::chrono::steady_clock::now();
+    int random_batches = (options.random_patterns + 63) / 64;
+    int random_used = 0;
+    for (int batch = 0; batch < random_batches && !active.empty(); ++batch) {
+        const auto& sources = graph.free_sources[CAPTURE];
+        words.resize(sources.size());
+        for (size_t i = 0; i < sources.size(); ++i) words[i] = mix(options.seed * 0x100000001ull + (u64)batch * 1000003ull + i);
+        simulate(graph, CAPTURE, words.data(), frame);
+        if (batch == 0 && options.dump_count > 0) {
+            // the first patterns with their good responses, for a check in another simulator
+            std::ofstream dump(options.dump_path);
+            for (int p = 0; p < options.dump_count; ++p) {
+                dump << "pattern " << p << "\n";
+                for (int node : sources) dump << "s " << node << " " << (frame.h[node] >> p & 1) << "\n";
+                for (int node = 0; node < graph.nodes; ++node) {
+                    if (!graph.observed[CAPTURE][node]) continue;
+                    char value = (frame.h[node] >> p & 1) ? '1' : (frame.l[node] >> p & 1) ? '0' : 'X';
+                    dump << "o " << node << " " << value << "\n";
+                }
+            }
+            if (!dump) fail("cannot write " + options.dump_path);
+        }
+        run_batch(frame, DETECTED_RANDOM, batch * 64, ~0ull);
+        random_used = (batch + 1) * 64;
+    }
+    double time_random = seconds_since(phase);
+
+    // Directed patterns from PODEM
+    phase = std::chrono::steady_clock::now();
+    int directed_patterns = 0, targets = 0, proven = 0, aborted = 0, escapes = 0;
+    Frame base[2];
+    simulate(graph, CAPTURE, nullptr, base[CAPTURE]);
+    simulate(graph, SHIFT, nullptr, base[SHIFT]);
+    for (int mode = 0; mode < 2; ++mode)
+        for (int node = 0; node < graph.nodes; ++node) {
+            base[mode].h[node] = base[mode].h[node] & 3;
+            base[mode].l[node] = base[mode].l[node] & 3;
+        }
+    if (options.directed) {
+        std::vector<std::unique_ptr<Podem>> engines[2];
+        for (int mode = 0; mode < 2; ++mode)
+            for (int t = 0; t < thread_count; ++t) {
+                engines[mode].emplace_back(new Podem(graph, structure, base[mode]));
+                engines[mode].back()->mode = mode;
+                engines[mode].back()->limit = options.backtracks;
+            }
+        std::vector<int> queue(active.begin(), active.end());
+        std::vector<uint8_t> tried(faults, 0);
+        const size_t group = 128;
+        size_t position = 0;
+        const auto& sources = graph.free_sources[CAPTURE];
+        std::vector<int> source_index(graph.nodes, -1);
+        for (size_t i = 0; i < sources.size(); ++i) source_index[sources[i]] = i;
+        while (position < queue.size() && targets < options.directed_limit) {
+            std::vector<int> batch_faults;
+            while (position < queue.size() && batch_faults.size() < group && targets < options.directed_limit) {
+                int f = queue[position++];
+                if (status[f] != UNDETECTED) continue;
+                batch_faults.push_back(f);
+                ++targets;
+            }
+            if (batch_faults.empty()) break;
+            std::vector<int> outcome(batch_faults.size(), 0);
+            std::vector<std::vector<std::pair<int, int>>> cubes(batch_faults.size());
+            parallel_for(batch_faults.size(), [&](size_t i, int worker) {
+                int f = batch_faults[i];
+                int node = graph.fault_node[f], value = graph.fault_value[f];
+                Podem& capture = *engines[CAPTURE][worker];
+                capture.unknowns_free = false;
+                int result = capture.run(node, value, cubes[i]);
+                if (result == 0 && (candidate[f] & 1 << SHIFT)) {
+                    std::vector<std::pair<int, int>> unused;
+                    Podem& shift = *engines[SHIFT][worker];
+                    shift.unknowns_free = false;
+                    if (shift.run(node, value, unused) != 0) result = -1;
+                }
+                if (result == 0) {
+                    std::vector<std::pair<int, int>> unused;
+                    capture.unknowns_free = true;
+                    int free_result = capture.run(node, value, unused);
+                    capture.unknowns_free = false;
+                    outcome[i] = free_result == 0 ? 2 : 3;
+                } else {
+                    outcome[i] = result == 1 ? 1 : -1;
+                }
+            });
+
+            // merge compatible cubes into patterns
+            std::vector<std::vector<int8_t>> patterns;
+            std::vector<int> pattern_of(batch_faults.size(), -1);
+            for (size_t i = 0; i < batch_faults.size(); ++i) {
+                int f = batch_faults[i];
+                if (outcome[i] == 2) { status[f] = REDUNDANT; ++proven; continue; }
+                if (outcome[i] == 3) { status[f] = BLOCKED_BY_X; ++proven; continue; }
+                if (outcome[i] == -1) { status[f] = ABORTED; ++aborted; continue; }
+                for (size_t p = 0; p < patterns.size() && pattern_of[i] < 0; ++p) {
+                    bool fits = true;
+                    for (auto& [source, value] : cubes[i]) {
+                        int8_t have = patterns[p][source_index[source]];
+                        if (have >= 0 && have != value) { fits = false; break; }
+                    }
+                    if (fits) pattern_of[i] = p;
+                }
+                if (pattern_of[i] < 0) {
+                    pattern_of[i] = patterns.size();
+                    patterns.emplace_back(sources.size(), -1);
+                }
+                for (auto& [source, value] : cubes[i]) patterns[pattern_of[i]][source_index[source]] = value;
+            }
+
+            for (size_t offset = 0; offset < patterns.size(); offset += 64) {
+                size_t count = std::min<size_t>(64, patterns.size() - offset);
+                words.assign(sources.size(), 0);
+                for (size_t i = 0; i < sources.size(); ++i) {
+                    u64 fill = mix(options.seed * 0x100000001ull + (u64)(directed_patterns + offset) * 7919ull + i + (1ull << 61));
+                    u64 word = 0;
+                    for (size_t p = 0; p < 64; ++p) {
+                        int8_t v = p < count ? patterns[offset + p][i] : -1;
+                        u64 bit = v >= 0 ? (u64)v : (fill >> p & 1);
+                        word |= bit << p;
+                    }
+                    words[i] = word;
+                }
+                simulate(graph, CAPTURE, words.data(), frame);
+                int pattern_base = random_used + directed_patterns + (int)offset;
+                std::vector<int> still;
+                for (int f : active) if (status[f] == UNDETECTED) still.push_back(f);
+                active.swap(still);
+                run_batch(frame, DETECTED_DIRECTED, pattern_base, count == 64 ? ~0ull : (1ull << count) - 1);
+            }
+            directed_patterns += patterns.size();
+            for (size_t i = 0; i < batch_faults.size(); ++i) {
+                int f = batch_faults[i];
+                if (outcome[i] == 1 && status[f] == UNDETECTED) {
+                    status[f] = ABORTED;
+                    ++escapes;
+                }
+            }
+            std::vector<int> still;
+            for (int f : active) if (status[f] == UNDETECTED) still.push_back(f);
+            active.swap(still);
+        }
+    }
+    double time_directed = seconds_since(phase);
+
+    // Effective patterns: those that first detect a fault
+    std::vector<uint8_t> useful(random_used + directed_patterns + 1, 0);
+    for (int f = 0; f < faults; ++f)
+        if (first[f] >= 0) useful[first[f]] = 1;
+    int random_effective = 0, directed_effective = 0;
+    for (int p = 0; p < random_used; ++p) random_effective += useful[p];
+    for (int p = random_used; p < random_used + directed_patterns; ++p) directed_effective += useful[p];
+
+    std::ofstream out(options.output);
+    if (!out) fail("cannot write " + options.output);
+    out << "stat nodes " << graph.nodes << "\n";
+    out << "stat faults " << faults << "\n";
+    out << "stat threads " << thread_count << "\n";
+    out << "stat seed " << options.seed << "\n";
+    out << "stat shift_frames " << options.shift_batches * 64 << "\n";
+    out << "stat random_patterns " << random_used << "\n";
+    out << "stat random_effective " << random_effective << "\n";
+    out << "stat directed_targets " << targets << "\n";
+    out << "stat directed_patterns " << directed_patterns << "\n";
+    out << "stat directed_effective " << directed_effective << "\n";
+    out << "stat directed_proven " << proven << "\n";
+    out << "stat directed_aborted " << aborted << "\n";
+    out << "stat directed_escapes " << escapes << "\n";
+    out << "stat backtrack_limit " << options.backtracks << "\n";
+    out << "stat time_read " << time_read << "\n";
+    out << "stat time_structure " << time_structure << "\n";
+    out << "stat time_shift " << time_shift << "\n";
+    out << "stat time_random " << time_random << "\n";
+    out << "stat time_directed " << time_directed << "\n";
+    for (int f = 0; f < faults; ++f) out << "fault " << status[f] << " " << first[f] << " " << flags[f] << "\n";
+    out << "end\n";
+    return 0;
+}
