@@ -418,9 +418,12 @@ module cfr_axi_regs_tb;
     end
   end
 
-  // core cycle monitor: bank rule at the macro pins, flush pulses
+  // core cycle monitor: bank rule at the macro pins, flush pulses, mask answer held
   int   flush_pulses = 0;
   logic last_flush_req = 1'b0;
+  logic last_mask_ack = 1'b0;
+  logic last_mask_error = 1'b0;
+  logic [31:0] last_mask_rdata = '0;
   logic [1:0] in_use_reference;
 
   assign in_use_reference = bank_in_use | {run && bank_sel, run && !bank_sel};
@@ -435,6 +438,11 @@ module cfr_axi_regs_tb;
       if (flush_req) flush_pulses++;
       if (flush_req && last_flush_req) check(1'b0, "flush_req longer than one clk_core cycle");
       last_flush_req = flush_req;
+      if (last_mask_ack && mask_ack && (mask_error !== last_mask_error || mask_rdata !== last_mask_rdata))
+        check(1'b0, "mask_error or mask_rdata changed while mask_ack was high");
+      last_mask_ack = mask_ack;
+      last_mask_error = mask_error;
+      last_mask_rdata = mask_rdata;
     end
   end
 

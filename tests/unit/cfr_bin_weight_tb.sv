@@ -177,6 +177,27 @@ module cfr_bin_weight_tb;
       end
     end
 
+    // A reset in mid-pass leaves no stage active: with idle input after it,
+    // the output stays zero although the bins still carry data.
+    @(negedge clk);
+    in_re = FFT_WIDTH'(12345);
+    in_im = FFT_WIDTH'(-54321);
+    active = 1'b1;
+    repeat (WEIGHT_LATENCY)
+      @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4)
+      @(negedge clk);
+    active = 1'b0;
+    rst_n = 1'b1;
+    for (int cycle = 0; cycle < 2 * WEIGHT_LATENCY; cycle++) begin
+      @(negedge clk);
+      if (out_re !== '0 || out_im !== '0) begin
+        errors++;
+        $display("output (%h, %h) %0d cycles after a reset in mid-pass", out_re, out_im, cycle);
+      end
+    end
+
     if (errors != 0) begin
       $display("BENCH FAIL cfr_bin_weight: %0d errors over %0d vectors", errors, count);
       $fatal(1, "cfr_bin_weight mismatches");

@@ -135,6 +135,8 @@ module cfr_mbist_tb;
     u_memories.u_mask1.u_macro.fault_short = 1'b0;
     u_memories.u_fwd_delay32.g_macro.u_macro.fault_stuck = 1'b0;
     u_memories.u_fwd_delay32.g_macro.u_macro.fault_short = 1'b0;
+    u_memories.u_fwd_delay64.g_macro.u_macro.fault_stuck = 1'b0;
+    u_memories.u_fwd_delay64.g_macro.u_macro.fault_short = 1'b0;
     u_memories.u_inv_delay64.g_macro.u_macro.fault_stuck = 1'b0;
     u_memories.u_inv_delay64.g_macro.u_macro.fault_short = 1'b0;
   endtask
@@ -177,6 +179,15 @@ module cfr_mbist_tb;
     u_memories.u_fwd_delay32.g_macro.u_macro.fault_short = 1'b1;
     run(1'b1, 6, 31, "short in fwd_delay32");
     check(fail_seen == 10'b00_0100_0000 && fail_background[6] == 6, $sformatf("short in fwd_delay32: found in background %0d", fail_background[6]));
+
+    // bits 62 and 63 differ only in the background alternating every bit
+    clear_faults();
+    u_memories.u_fwd_delay64.g_macro.u_macro.fault_addr = 6'd41;
+    u_memories.u_fwd_delay64.g_macro.u_macro.fault_bit = 6'd62;
+    u_memories.u_fwd_delay64.g_macro.u_macro.fault_other_bit = 6'd63;
+    u_memories.u_fwd_delay64.g_macro.u_macro.fault_short = 1'b1;
+    run(1'b1, 5, 41, "short in fwd_delay64");
+    check(fail_seen == 10'b00_0010_0000 && fail_background[5] == 1, $sformatf("short in fwd_delay64: found in background %0d", fail_background[5]));
 
     // stuck-at 0 in u_sig0 word 0
     clear_faults();
