@@ -66,11 +66,14 @@ $(TEST_PROGRAM_MBIST): FORCE
 readme-picture-routed: flow-picture-final
 	convert $(FLOW_BUILD)/final.png -resize 520x -colors 64 doc/images/brodick_cfr_routed.png
 
-# Whole sign-off: layout to GDS and views, the sign-off command, and the
-# project's own checks on the routed design. Runs outside CI (about 40 minutes).
+# Release build: layout to GDS and views, the sign-off command with the
+# release bars, and the project's own checks on the routed design. Runs
+# outside CI (about an hour). SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: handoff
-	$(SIGNOFF) run signoff/brodick_cfr.toml -j 8 --out build/signoff/full
-	$(MAKE) check-layout routed-checks
+	$(SIGNOFF) run signoff/brodick_cfr.toml --release -j 8 --out build/signoff/full $(SIGNOFF_ARGS)
+	$(MAKE) -k check-layout routed-checks check-views equiv stuck-at EQUIV_NETLIST=$(FLOW_BUILD)/final.v
 
 # Stuck-at fault coverage of the routed scan design, with our own fault
 # simulator (scripts/faultsim). Both resets are held high in shift and capture

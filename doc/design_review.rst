@@ -6,7 +6,7 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Every fault below was
 shown with a failing case, and the specification now carries the fix. Rows 1 to
 12 come from the first review of the plan, rows 13 to 18 from a second
-review of the fixed plan, and rows 19 to 22 from a reading of the first routed
+review of the fixed plan, and rows 19 to 23 from a reading of the first routed
 layout and its records. Later changes to the architecture are reviewed the
 same way and added here.
 
@@ -251,3 +251,14 @@ sign-off runs.
      - sign-off faults (the pin and routed chain faults only with
        --release), make check-floorplan, check-layout, scan-sim, mbist-sim,
        xprop and equiv
+   * - 23
+     - Mutant draws other than the default left survivors: 3 with seed 2 and
+       6 with seed 3, two of them not analysed. A flush with samples still in
+       the input FIFO, a bank held too long after its last window, and a
+       collar whose fail flag never sets went unseen by the bench.
+     - moderate
+     - The flush, banks and backpressure runs check those cases at the
+       ports, and the mbist run carries a memory fault that it must report.
+       The survivors that no test at the ports can see are each given with
+       the reason, and unit benches catch three of them.
+     - sign-off mutants (default, seed 2 and seed 3 draws), run 07
