@@ -45,6 +45,27 @@ set scan_out_gate_cell AND2x2_ASAP7_75t_R
 # Placement
 set place_density 0.70
 
+# Spare cells, added before detailed placement
+# Each of the 48 clusters holds the gates a small fix most often needs: three
+# inverters (also to invert a mux select), two NAND2 and two NOR2, an AO22 as
+# the 2:1 mux (the kit has no mux cell), an AND2 and an OR2 for enables, a
+# buffer, and one scan flop for a missed register stage. RVT keeps their
+# leakage low. With the tie cell that is 13 cells and 1.31 um2 a cluster, 624
+# cells and 63 um2 in all, 0.7% of the scan netlist's cell area.
+# The outline is not grown for them yet. Growing it by those 0.7% moved
+# u_inv_delay128 by 0.162 um, and the router then left about 480 violations at
+# that macro's east pins, spares or not. The spares raise the routed
+# utilization by a few tenths of a point instead. Set spare_allowance to 0.007
+# once the macro placement no longer depends on the outline this way.
+set spare_prefix spare_
+set spare_bands 6
+set spare_columns 8
+set spare_cluster {INVx2_ASAP7_75t_R 3 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 1 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 1}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_clock clk_core
+set spare_allowance 0.0
+set repair_allowance [expr {$repair_allowance + $spare_allowance}]
+
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L

@@ -2,8 +2,8 @@
 """Holds a placed DEF and the flow settings to the floorplan and scan targets.
 
 Utilization is judged as the floorplan planned it: the placed cells grown by
-the repair allowance of the settings, plus the macros, over the core, within
-1.5 points of the target. The die must be 1.4:1 within 1%.
+the repair allowance of the settings, plus the spare cells and the macros, over
+the core, within 1.5 points of the target. The die must be 1.4:1 within 1%.
 """
 import argparse
 import glob
@@ -19,6 +19,8 @@ SOUTH = ("axi_", "scan_", "tck", "tms", "tdi", "tdo", "trst_n", "clk_core", "clk
 
 
 def read_settings(path):
+    """Literal values only. A line that computes a value in Tcl (repair_allowance
+    with the spares' share added) is skipped, so the literal before it stands."""
     settings = {}
     for line in open(path):
         match = re.match(r"^set (\w+) \{?([^}]*)\}?\s*$", line.strip())
@@ -125,15 +127,19 @@ def main():
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows),
             max(r[1] for r in rows) + sizes[settings["tap_cell"]][1])
     core_area = (core[2] - core[0]) * (core[3] - core[1])
+    # Spare cells do not grow in repair, so they count at their own area.
+    spare_prefix = settings.get("spare_prefix", "spare_")
+    spares = [c for c in components if c[0].startswith(spare_prefix)]
+    spare_area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in spares)
     cell_area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in components if c[1] not in macros)
     macro_area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in components if c[1] in macros)
     allowance = float(settings["repair_allowance"])
     target = 100 * float(settings["utilization"])
     placed = 100 * (cell_area + macro_area) / core_area
-    planned = 100 * (cell_area * (1 + allowance) + macro_area) / core_area
+    planned = 100 * ((cell_area - spare_area) * (1 + allowance) + spare_area + macro_area) / core_area
     check("utilization", abs(planned - target) <= UTILIZATION_TOLERANCE,
-          f"{placed:.1f}% placed, {planned:.1f}% with the {100 * allowance:.0f}% repair allowance, "
-          f"target {target:.0f}% +- {UTILIZATION_TOLERANCE}")
+          f"{placed:.1f}% placed, {planned:.1f}% with the {100 * allowance:.1f}% repair allowance, "
+          f"{len(spares)} spare cells of {spare_area:.1f} um2 included, target {target:.0f}% +- {UTILIZATION_TOLERANCE}")
 
     # Outline
     width, height = die[2] - die[0], die[3] - die[1]
@@ -215,10 +221,13 @@ def main():
     check("scan chains", len(files) == wanted and spread <= balance,
           f"{len(files)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
           f"spread {100 * spread:.2f}% (at most {100 * balance:.0f}%)")
-    scan_flops = {c[0] for c in components if c[1].startswith("SDFH")}
+    # Spare flops stay off the chains.
+    scan_flops = {c[0] for c in components if c[1].startswith("SDFH") and not c[0].startswith(spare_prefix)}
+    spare_flops = sorted(c[0] for c in spares if c[1].startswith("SDFH"))
     missing = sorted(scan_flops - chained)
     check("every scan flop chained", not missing and len(scan_flops) == len(chained),
-          f"{len(scan_flops)} scan flops, {len(chained)} in chains, missing: {missing[:5] or 'none'}")
+          f"{len(scan_flops)} scan flops, {len(chained)} in chains, missing: {missing[:5] or 'none'}, "
+          f"{len(spare_flops)} spare flops left off")
 
     passed = sum(results)
     print(f"{passed} passed, {len(results) - passed} failed")

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 load_design stitch
 load_constraints
 set_dont_use $dont_use
+source [file join [file dirname [info script]] spares.tcl]
 
 estimate_parasitics -placement
 repair_design
