@@ -458,3 +458,50 @@ unnoticed. Only the three controller registers that the MBIST run measures
 (RUNNING, DONE and the TAP copy's flag) are checked against their behaviour.
 Both runs are zero-delay with ideal clocks, and shorter waits after the core
 reset or slower tck than in the description were not tried.
+
+
+Stuck-at coverage
+=================
+
+The scan patterns are graded by our own fault simulator, which ``make
+stuck-at`` runs on the routed netlist and its chains. It assumes the protocol
+above with a single capture pulse on clk_core and clk_axi together, which is
+all a stuck-at pattern needs. Every input other than the clocks, ``scan_mode``,
+``scan_en`` and the two resets is set by the pattern, every output is strobed
+before the pulse, and every scan cell is unloaded after it. The SRAMs are left
+to MBIST and the TAP to its own vectors, so the simulator treats the macros'
+read data and the TAP's flops as unknown.
+
+.. list-table:: Stuck-at figures of the run 04 layout
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - faults, after collapsing
+     - 367,035
+   * - fault coverage (detected over all)
+     - 86.90%
+   * - test coverage (detected over testable)
+     - 99.40%
+   * - test coverage with the faults behind the macros counted testable
+     - 90.85%
+   * - patterns that detect a fault first
+     - 2,244
+   * - scan time for them at 10 ns per shift (derived)
+     - 14.8 ms
+
+The scan time counts one load of 660 shifts per pattern and one more for the
+last unload, since each unload overlaps the next load: (2,244 + 1) x 660 x
+10 ns. The test coverage treats as untestable what no scan pattern can reach,
+mostly the logic that only writes an SRAM or only reads one (8.2% of all
+faults) and cell inputs that synthesis tied to the same net (3.4%). Run 06
+gives the classes, the figures by unit and what would raise them.
+
+Some cells capture the SRAMs' read data, which no load sets. In the four
+patterns we looked at, 160 to 256 of the 10,547 captured values of a pattern
+were unknown for that reason, and the program must mask those bits of the
+unload.
+The simulator does not yet write its patterns in a tester format. It can write
+its first 64 pseudo-random patterns with the expected values, flop by flop,
+which is how its model was checked against a netlist simulation.
