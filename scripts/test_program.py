@@ -465,14 +465,13 @@ def command_chains(args):
             "cells": cells,
         })
 
-    # Spare flops wait unclocked for an ECO; a clocked one belongs on a chain.
+    # Spare flops hold no design state and wait off the chains for an ECO
     stray = []
     spares = 0
     for name, (master, pins) in sorted(netlist.cells.items()):
         if not SCAN_FLOP.match(master) or name in seen:
             continue
-        clocked = pins.get("CLK") is not None and netlist.clock_root(pins["CLK"])[0] is not None
-        if name.startswith(settings.get("spare_prefix") or "\0") and not clocked:
+        if name.startswith(settings.get("spare_prefix") or "\0"):
             spares += 1
         else:
             stray.append(name)
