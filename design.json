@@ -87,7 +87,7 @@
       "+test=banks",
       "+test=resets",
       "+test=axi",
-      "+test=mbist +sram_fault=u_fwd_delay64:short:41:62:63",
+      "+test=mbist +sram_fault=u_fwd_delay64:short:41:62:63+u_fwd_delay64:stuck0:50:63",
       "+test=mbist_fault +sram_fault=u_sig1:short:165:50:54+u_inv_delay64:stuck1:37:60",
       "+test=mbist_fault +sram_fault=u_inv_delay32:short:26:41:43"
     ]

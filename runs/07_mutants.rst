@@ -13,8 +13,9 @@ Survivors
 ---------
 
 The last column is a draw on a scratch copy of the project in which the
-``mbist`` run carries ``+sram_fault=u_fwd_delay64:short:41:62:63``, as the
-bench's list of runs in ``design.json`` now does.
+``mbist`` run carries ``+sram_fault=u_fwd_delay64:short:41:62:63``. The
+second fault and the tone that kill seed 2, 4 and 12 came later (see Second
+MBIST fault and bin 1 tone).
 
 .. list-table::
    :header-rows: 1
@@ -76,23 +77,23 @@ sign-off report, for example::
      - The case item of background 1 becomes 0 in the ``u_fwd_delay64``
        collar, so background 0 is the alternating one (0xAAAA...) and
        background 1 the solid one. The set of backgrounds is unchanged.
-     - Not killed at the top level. A fault in one word is found in that
-       word in either order, so the status is the same, and the run above
-       does not catch it either. It shows with two faults in one memory: a
-       short between bits 62 and 63 in word A and a stuck bit in word B
-       above it give address B in the right order and A with the mutant.
-       The SRAM models take one fault per instance. The ``cfr_mbist`` unit
-       bench kills it by checking in which background the short is first
-       found.
+     - Killed by ``mbist``, which now also has bit 63 of word 50 stuck at
+       0. The solid background finds the stuck bit in its second read pass,
+       and only the alternating one finds the short, so the right order
+       reports word 50 (status ``0x3256``) and the mutant word 41
+       (``0x2956``). The forward FFT writes bit 63 as zero, so the stream
+       after the test is unchanged. The ``cfr_mbist`` unit bench also kills
+       it, by checking in which background the short is first found.
    * - seed 2, 4
      - The weighting wraps the imaginary part of a bin instead of saturating
        it.
-     - Not killed at the top level. No bench vector has a weight above 1.0.
-       At width 18 a component of a forward FFT bin stays below about
-       83,500 (derived). A full-scale square wave at bin 1 with LEVEL1 = 0
-       gives 83,438 in the model, which saturates only with a weight of
-       0xC913 (1.571) or more, and bins 0, 64, 128 and 192 never saturate.
-       The unit bench ``cfr_bin_weight`` kills it with its corner weights.
+     - Killed by ``composite``. The run now ends with four hops of a
+       full-scale square wave at bin 1 and loads the flat mask, whose bin 1
+       now has weight 0xFFFF in both halves. At LEVEL1 = 6900 the tone
+       leaves -71,017 in the imaginary part of bin 1, and any weight from
+       0xEC40 up takes it past the 18-bit range, so windows 21 to 23
+       saturate in the model. The unit bench ``cfr_bin_weight`` kills it
+       as well, with its corner weights.
    * - seed 2, 91
      - The mask port raises ``mask_ack`` one clk_core cycle early on a mask
        read, with ``mask_rdata`` still 0, and loads the data in the next
@@ -170,11 +171,61 @@ Unit benches
 Unit benches do not count for the sign-off check. The mutants were applied
 to copies of the RTL by hand, to every instance, where the draw mutates one.
 
+Second MBIST fault and bin 1 tone
+---------------------------------
+
+Seed 2, 12 needed two faults in one memory, so every SRAM model now takes up
+to two ``+sram_fault`` entries for one instance (a third stops the run with
+an error), and the single-entry form works as before. The ``mbist`` run adds
+bit 63 of word 50 stuck at 0 to the short in word 41. The testbench derives
+the expected word from the order in which March C- meets the faults, which
+gives word 50 and status ``0x3256``. On a scratch copy of the RTL with
+background 1 decoded as 0 in every collar, the run fails with::
+
+    ERROR MBIST mirror 00002956, expected 3256
+    ERROR MBIST status 2956 through the TAP, expected 3256
+
+and the same copy still passes with the short alone.
+
+Seed 2, 4 needed a weighted bin above the 18-bit range. The ``composite``
+vectors now end with four hops of a full-scale square wave at bin 1, and the
+run loads the flat mask, which has weight 0xFFFF at bin 1 in both halves.
+At LEVEL1 = 0 the bin would hold 83,438 and need 0xC913 or more. The run
+keeps LEVEL1 = 6900, which leaves -71,017 in the imaginary part and needs
+0xEC40 or more. The model saturates one component in each of windows 21
+to 23, and a model with wrapping changes exactly those windows. On a scratch
+copy of the RTL with the saturation condition tied to 0, both ``composite``
+runs fail::
+
+    ERROR output mismatch in segment 0 window 21 position 0: got 410b7fff, expected 48af03c7
+
+The mask change also moves the ``banks`` expectations after the rewrite of
+bank 0, and only the bench vectors changed when all vectors were
+regenerated. All twelve runs passed on the unchanged RTL in 3.2 s together.
+
+.. list-table:: Draws with 4 cores, bench, design and mutants only
+   :header-rows: 1
+
+   * - draw
+     - before
+     - after
+     - time
+   * - default
+     - 1 (49 caught)
+     - 1 (49 caught, 1 equivalent), default 6
+     - 3.4 min
+   * - seed 2
+     - 3 (47 caught)
+     - 1 (49 caught, 1 equivalent), seed 2, 91
+     - 4.3 min
+
+Seed 3 was not drawn again.
+
 Open
 ----
 
-* The ``mbist`` run carries ``+sram_fault=u_fwd_delay64:short:41:62:63``, so
-  it no longer shows a clean pass at the top level. A clean March C- pass is
+* The ``mbist`` run carries two faults in ``u_fwd_delay64``, so it no longer
+  shows a clean pass at the top level. A clean March C- pass is
   shown by the ``cfr_mbist`` unit bench and by the MBIST simulations of the
   placed and routed netlists. The two fault runs still catch a false failure in any memory
   below theirs, as they caught seed 3, 7 (a mismatch bit of the
@@ -182,9 +233,8 @@ Open
   before was still caught. Putting the fault into the second fault run
   instead would lose the ``u_inv_delay32`` collar, which caught seed 2, 18
   and seed 3, 21.
-* Seed 2, 12 needs SRAM models that take two faults in one instance.
-* Seed 2, 4 needs a bench case from the model with a weight of 0xC913 or more
-  and a coherent full-scale tone at LEVEL1 = 0.
+* The gate-level simulations were not run with the two-fault SRAM models
+  or the new ``composite`` vectors.
 * The bank check relies on the documented release of a bank at S + 1326
   and the first central write at S + 1409. Its margin against a late
   release was not measured.

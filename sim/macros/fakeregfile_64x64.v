@@ -31,9 +31,18 @@ module fakeregfile_64x64 (
   reg [5:0] fault_bit = 0;
   reg [5:0] fault_other_bit = 0;
 
+  // second fault in the same memory, from a second entry
+  reg second_stuck = 1'b0;
+  reg second_value = 1'b0;
+  reg second_short = 1'b0;
+  reg [5:0] second_addr = 0;
+  reg [5:0] second_bit = 0;
+  reg [5:0] second_other_bit = 0;
+
   // Faults from the command line, none unless a run asks:
   // +sram_fault=INSTANCE:KIND:ADDR:BIT[:BIT2][+...] with KIND stuck0, stuck1 or
-  // short. An entry applies where INSTANCE is part of this model's path (%m).
+  // short. An entry applies where INSTANCE is part of this model's path (%m),
+  // and one model takes up to two entries.
   function automatic bit fault_here(input string part);
     string path;
     path = $sformatf("%m");
@@ -48,6 +57,9 @@ module fakeregfile_64x64 (
     string field [0:4];
     int count;
     int start;
+    int faults = 0;
+    bit kind_stuck;
+    bit kind_short;
     if ($value$plusargs("sram_fault=%s", list)) begin
       list = {list, "+"};
       count = 0;
@@ -61,18 +73,30 @@ module fakeregfile_64x64 (
         end
         if (list[i] == "+") begin
           if (count >= 4 && field[0].len() > 0 && fault_here(field[0])) begin
-            fault_addr = field[2].atoi();
-            fault_bit = field[3].atoi();
-            fault_other_bit = count >= 5 ? field[4].atoi() : field[3].atoi();
-            if (field[1] == "stuck0" || field[1] == "stuck1") begin
-              fault_stuck = 1'b1;
-              fault_value = field[1] == "stuck1";
-            end else if (field[1] == "short") begin
-              fault_short = 1'b1;
-            end else begin
+            kind_stuck = field[1] == "stuck0" || field[1] == "stuck1";
+            kind_short = field[1] == "short";
+            if (!kind_stuck && !kind_short) begin
               $error("%m: unknown fault kind %s", field[1]);
+            end else if (faults == 0) begin
+              fault_stuck = kind_stuck;
+              fault_value = field[1] == "stuck1";
+              fault_short = kind_short;
+              fault_addr = field[2].atoi();
+              fault_bit = field[3].atoi();
+              fault_other_bit = count >= 5 ? field[4].atoi() : field[3].atoi();
+            end else if (faults == 1) begin
+              second_stuck = kind_stuck;
+              second_value = field[1] == "stuck1";
+              second_short = kind_short;
+              second_addr = field[2].atoi();
+              second_bit = field[3].atoi();
+              second_other_bit = count >= 5 ? field[4].atoi() : field[3].atoi();
+            end else begin
+              $error("%m: more than two faults in one memory");
             end
-            $display("%m: fault %s at word %0d, bits %0d and %0d", field[1], fault_addr, fault_bit, fault_other_bit);
+            $display("%m: fault %s at word %s, bits %s and %s", field[1], field[2], field[3],
+                     count >= 5 ? field[4] : field[3]);
+            faults++;
           end
           count = 0;
         end
@@ -91,6 +115,12 @@ module fakeregfile_64x64 (
       end
       if (fault_stuck && waddr_in == fault_addr)
         word[fault_bit] = fault_value;
+      if (second_short && waddr_in == second_addr) begin
+        word[second_bit] = word[second_bit] & word[second_other_bit];
+        word[second_other_bit] = word[second_bit];
+      end
+      if (second_stuck && waddr_in == second_addr)
+        word[second_bit] = second_value;
       mem[waddr_in] <= word;
     end
   end

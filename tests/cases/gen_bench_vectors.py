@@ -31,6 +31,9 @@ CARRIERS = [(14, 76), (168, 228)]
 
 SIGNAL_RMS = 4600
 
+# full-scale square-wave tone, Q a quarter period behind I
+TONE_BIN = 1
+
 LEVELS_A = (6900, 6400)
 LEVELS_B = (8300, 7600)
 
@@ -59,6 +62,15 @@ def carrier_signal(count, seed, rms=SIGNAL_RMS, peaks=()):
     for position, sample in peaks:
         samples[position] = sample
     return samples
+
+
+def tone_signal(count):
+    period = WINDOW // TONE_BIN
+
+    def level(n):
+        return 32767 if n % period < period // 2 else -32768
+
+    return [(level(n), level(n - period // 4)) for n in range(count)]
 
 
 # masks
@@ -97,8 +109,12 @@ def make_masks():
         words.append((weight2 << 16) | weight1)
     masks.append(words)
 
-    # flat in-band weights
+    # Flat in-band weights, and the largest weight at the tone's bin. At
+    # LEVEL1 = 6900 the tone leaves about -71,000 in the imaginary part of
+    # that bin, and any weight from 0xEC40 up takes it past the 18-bit FFT
+    # range, so the weighting must saturate it.
     words = [((30000 << 16) | 20000) if in_band(b) else 0 for b in range(WINDOW)]
+    words[TONE_BIN] = 0xFFFFFFFF
     masks.append(words)
     return masks
 
@@ -201,13 +217,14 @@ def write_words(path, words):
 
 # runs
 
-def fixed_run(name, masks, hops, seed, levels, bank, bank_mask, peaks=()):
+def fixed_run(name, masks, hops, seed, levels, bank, bank_mask, peaks=(), tone_hops=0):
     run = Run(name, masks)
     run.header[2] = level_word(levels)
     run.header[3] = 1 | (bank << 1)
     run.header[4] = 0
     run.header[5] = 1
-    samples = carrier_signal(hops * HOP, seed, peaks=peaks)
+    run.header[4 + bank] = bank_mask
+    samples = carrier_signal(hops * HOP, seed, peaks=peaks) + tone_signal(tone_hops * HOP)
     run.add_segment(samples, [(0, 0, run.settings(levels, bank_mask))])
     return run
 
@@ -292,7 +309,7 @@ def main(argv=None):
     peaks = [(700, (-32768, -32768)), (1500, (32767, -32768)), (1900, (-32768, 32767))]
     runs = [
         fixed_run('workload', masks, 16, 1, LEVELS_A, 0, 0, peaks),
-        fixed_run('composite', masks, 20, 2, LEVELS_A, 0, 0),
+        fixed_run('composite', masks, 20, 2, LEVELS_A, 0, 2, tone_hops=4),
         backpressure_run(masks),
         flush_run(masks),
         banks_run(masks),
