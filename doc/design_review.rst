@@ -258,7 +258,10 @@ sign-off runs.
        collar whose fail flag never sets went unseen by the bench.
      - moderate
      - The flush, banks and backpressure runs check those cases at the
-       ports, and the mbist run carries a memory fault that it must report.
-       The survivors that no test at the ports can see are each given with
-       the reason, and unit benches catch three of them.
+       ports. The mbist run carries two faults in one memory, a short and a
+       stuck bit above it, so a swapped background reports the wrong word,
+       and composite ends with a full-scale tone weighted 0xFFFF, so a
+       weighting that wraps instead of saturating fails. The survivors that
+       no test at the ports can see are each given with the reason, and unit
+       benches catch three of them.
      - sign-off mutants (default, seed 2 and seed 3 draws), run 07
