@@ -18,6 +18,14 @@ built = "build/flow/views/brodick_cfr_fast.lib"
 committed = "views/brodick_cfr.sdc"
 built = "build/flow/views/brodick_cfr.sdc"
 
+[[rebuilt]]
+committed = "views/brodick_cfr_chains.json"
+built = "build/flow/views/brodick_cfr_chains.json"
+
+[[rebuilt]]
+committed = "views/brodick_cfr_mbist.json"
+built = "build/flow/views/brodick_cfr_mbist.json"
+
 # One clock-to-output arc of the slow model 5% slower than the layout
 [[fault]]
 name = "views_liberty_arc"
