@@ -3,16 +3,16 @@ brodick_cfr,bench_cycles_per_block,512
 brodick_cfr,bench_in_ready_low_max,0
 brodick_cfr,bench_mbist_cycles,103121
 brodick_cfr,bench_source_backlog_max,1
-brodick_cfr,cell_area_um2,9698.91
-brodick_cfr,core_area_um2,24733.2
-brodick_cfr,die_area_um2,26131
+brodick_cfr,cell_area_um2,9131.5
+brodick_cfr,core_area_um2,23542.1
+brodick_cfr,die_area_um2,24906.3
 brodick_cfr,excepted_endpoints,412
 brodick_cfr,exceptions,15
-brodick_cfr,hold_slack_ns,0.014001
+brodick_cfr,hold_slack_ns,0.008833
 brodick_cfr,max_delays_ns,18.9412
 brodick_cfr,period_ns,0.941176
-brodick_cfr,power_mw,92.1339
-brodick_cfr,setup_slack_ns,0.032823
-brodick_cfr,synth_cells,60381
-brodick_cfr,timed_endpoints,98959
-brodick_cfr,wire_length_um,302933
+brodick_cfr,power_mw,90.3655
+brodick_cfr,setup_slack_ns,0.032681
+brodick_cfr,synth_cells,55985
+brodick_cfr,timed_endpoints,94198
+brodick_cfr,wire_length_um,285424
