@@ -21,8 +21,9 @@ def slacks(folder, kind):
             continue
         if len(fields) < 7:
             sys.exit(f"worst_paths: unparsed line in {path}: {line.strip()}")
-        if fields[2] == kind:
-            rows.append((float(fields[4]), fields[5], fields[6]))
+        # Every check of the kind: register, latch, output port, recovery
+        if fields[1] == ("max" if kind == "setup" else "min"):
+            rows.append((float(fields[4]), fields[5], fields[6], fields[2]))
     if not rows:
         sys.exit(f"worst_paths: no {kind} slack in {path}")
     return sorted(rows)
@@ -93,9 +94,9 @@ def table(title, rows):
     print(".. list-table::")
     print("   :header-rows: 1")
     print()
-    print("   * - slack (ps)\n     - endpoint\n     - startpoint")
-    for slack, end, start in rows:
-        print(f"   * - {1000 * slack:+.1f}\n     - ``{end}``\n     - ``{start}``")
+    print("   * - slack (ps)\n     - check\n     - endpoint\n     - startpoint")
+    for slack, end, start, check in rows:
+        print(f"   * - {1000 * slack:+.1f}\n     - {check}\n     - ``{end}``\n     - ``{start}``")
     print()
 
 
@@ -112,7 +113,7 @@ def main():
             rows = slacks(folder, kind)[:args.count]
             table(f"{kind} at {corner}, {mode}", rows)
             reported = paths(folder, kind)
-            for slack, end, start in rows[:args.detail]:
+            for slack, end, start, _check in rows[:args.detail]:
                 endpoint = end.rsplit("/", 1)[0]
                 block = reported.get(endpoint)
                 if block is None:
