@@ -4,13 +4,13 @@ Brodick-CFR integration notes
 
 Brodick-CFR is the crest factor reducer of one transmit path, and the SoC carries
 eight copies, one per path. Each is one flat hard block, ``brodick_cfr``, of
-191.268 x 136.620 um in ASAP7 (core 186.948 x 132.300 um, 53.1% utilized after
-routing), an outline set from the measured synthesis and the area that layout
-adds to it. The block sits between the carrier
-combiner on its west side and the DPD on its east side, and the DPD's capture
-bus runs straight through it from north to south. These notes give what the SoC
-must supply and what it can assume. The behaviour at the ports is in the
-interface specification.
+186.732 x 133.380 um in ASAP7 (core 182.412 x 129.060 um, 53.4% utilized after
+routing, run 08), an outline set from the measured synthesis and the area that
+layout adds to it. The block sits between the carrier combiner on its west
+side and the DPD on its east side, and the DPD's capture bus runs straight
+through it from north to south. These notes give what the SoC must supply and
+what it can assume. The behaviour at the ports is in the interface
+specification.
 
 
 Clocks
@@ -40,6 +40,27 @@ to the block's ports with their rising edges aligned, from trees balanced to the
 same insertion delay. Inside the block both trees are balanced to the same
 insertion delay as well. Any skew between the two at the ports comes straight
 out of the 30 ps setup and 8 ps hold uncertainty of the core clock.
+
+The block's own trees have the insertion delays below, from the port to the
+mean arrival at the registers, on the extracted routed layout (run 08). The
+port budgets count from that mean arrival, so the SoC's tree must deliver the
+clock to the block's clock port early by this much for the budgets to hold
+as stated. Equivalently, the SoC may time its side against the Liberty
+models, whose arcs include these delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Clock
+     - Slow corner (SS)
+     - Fast corner (FF)
+   * - clk_core
+     - 262.4 ps
+     - 156.0 ps
+   * - clk_axi
+     - 265.7 ps
+     - 151.4 ps
 
 In scan shift the tester drives clk_core and clk_axi at 10 ns (100 MHz) with
 aligned edges, and tck at 20 ns. In scan capture both run at their functional
@@ -104,11 +125,72 @@ Pins
      - cap_out, AXI4-Lite, TAP, scan, clocks and resets
      - 341
 
-The in_* and out_* pins lie in the middle of their edges. cap_out[i] lies
-directly below cap_in[i], so the bus passes straight through. We plan pins on
-the vertical layers M5 and M7 on the north and south edges, and on the
-horizontal layers M4 and M6 on the east and west edges. The exact pin positions
-and layers are those of the LEF abstract handed over with the block.
+Pins on the north and south edges are on the vertical layers M5 and M7, and
+pins on the east and west edges on the horizontal layers M4 and M6, each on
+the routing tracks (48 nm apart on M4 and M5, 64 nm on M6 and M7). Pins of
+one bus alternate between the two layers. The exact positions are those of
+the LEF abstract in ``views/``. In run 08 they lie as follows (distances from
+the south-west corner of the die):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Ports
+     - Edge
+     - Position
+   * - in_data
+     - west
+     - y = 69.7 to 75.3 um, in_valid and in_ready at y = 45.2 and 44.8 um
+   * - out_data
+     - east
+     - y = 41.9 to 44.7 um, out_valid and out_ready at y = 41.2 and 41.3 um
+   * - cap_in
+     - north
+     - x = 93.0 to 108.8 um
+   * - cap_out
+     - south
+     - x = 94.8 to 110.7 um, each bit 1.7 to 1.9 um east of its cap_in bit
+   * - axi_*
+     - south
+     - x = 2.0 to 137.4 um, the data and control pins between 121.8 and
+       137.4 um
+   * - scan_in, scan_out
+     - south
+     - scan_in spread over x = 2.1 to 184.7 um at its chains' starts,
+       scan_out at x = 70.3 to 72.2 um
+   * - clk_core, clk_axi
+     - south
+     - x = 60.2 and 128.4 um
+   * - tck, tms, tdi, tdo, trst_n, resets, scan_en, scan_mode
+     - south
+     - x = 100.2 to 109.8 um
+
+The capture bus therefore passes straight through the block, and copies
+stacked north to south need only a jog of under 2 um between the cap_out of
+one and the cap_in of the next.
+
+
+Placing the copies
+==================
+
+Each copy is placed as drawn (R0) or mirrored about the vertical axis (MY),
+which swaps its east and west edges, where the combiner and the DPD of a
+path lie the other way round. A copy mirrored about the horizontal axis (MX,
+or R180) has its capture bus running south to north and its clock, test and
+AXI pins on the north edge, which is allowed where the SoC's capture bus and
+AXI run that way. The 90-degree orientations are not allowed, because they
+would put pins on layers that run along their edge, and the M8 and M9 power
+straps across those of the SoC's grid.
+
+The block has no halo of its own: its cells come to 2.16 um from the die edge
+and its pins sit on the edge. The SoC keeps a channel of at least 5 um around
+each copy for the wires into its pins on M4 to M7 (more on the south edge,
+where 341 pins arrive), and routes no signal over a copy, which uses every
+layer up to M9. The static IR drop in these notes assumes the bump grid
+described under Power, so each copy should sit at a pitch that is a multiple
+of the 50 um bump pitch in both directions (for example 200 x 150 um), which
+gives every copy the same bumps that the analysis used.
 
 
 Port timing
@@ -163,19 +245,48 @@ on M5 to M7, and a mesh on M8 and M9, which carry power alone. The block uses
 every routing layer up to M9, so no SoC signal may pass over it.
 
 The drop analysis feeds the block from VDD and VSS bumps, each rail on a 50 um
-grid, the VSS grid shifted half a pitch east of the VDD grid. Over the block
-this gives four columns and three rows of each, 12 VDD and 12 VSS bumps, with
-the first VDD column 12.5 um from the west edge and the first row 25 um from
-the south edge. The SoC must confirm the bump positions before the power grid
-is frozen. The static IR drop of the block is at most 3% per rail at 1.25 times
-the peak workload power, measured from the bumps down. Any drop above the bumps,
-in the package and the SoC's own grid, adds to it and is the SoC's share.
+grid with a 16 um landing pad, the VSS grid shifted half a pitch east of the
+VDD grid, with the first VDD column 12.5 um from the west edge and the first
+row 25 um from the south edge. Over the run 08 outline this gives four columns
+and three rows of VDD bumps (12) and three columns and three rows of VSS
+bumps (9), since the fourth VSS column, at 187.5 um, falls just outside the
+186.732 um die. The SoC must confirm the bump positions before the power grid
+is frozen, and a grid that gives the block a fourth VSS column lowers its VSS
+drop.
 
-The workload run of the testbench (full rate, nearly every window clipping)
-gave 92.0 mW in the first sign-off run (run 02), 60.8 mW of it in the macros,
-since the sign-off adds the specification's SRAM power (13.6 mW) to the macro
-views' own. At 1.25 times 92 mW and 0.63 V that is about 183 mA, about 15 mA
-for each of the 12 VDD bumps (derived).
+.. list-table:: Power and drop at the workload (run 08)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - One copy
+     - Eight copies
+   * - power (full rate, nearly every window clipping)
+     - 90.4 mW
+     - 723 mW
+   * - of it in the SRAM macros (estimate)
+     - 60.8 mW
+     - 486 mW
+   * - current at 0.7 V
+     - 129 mA
+     - 1.03 A
+   * - current at 1.25 times the workload
+     - 161 mA
+     - 1.29 A
+   * - static drop from the bumps, VDD / VSS
+     - 1.66% / 1.90%
+     - --
+
+The macro power is the fakeram views' own plus the specification's SRAM
+figures, so power and drop are estimates. The specification allows 3% of
+static drop per rail at 1.25 times the workload's power, which sign-off
+checks as 2.4% at the workload. The block takes 1.25 x 1.90% = 2.38% of the
+3% on VSS and 2.07% on VDD, measured from the bumps down. That leaves 0.62%
+on VSS (4.3 mV) and 0.93% on VDD (6.5 mV) for the package and the SoC's grid
+above the bumps. Each copy draws its current from its own bumps, so eight
+copies add nothing to one another's drop as long as each sits over the bump
+grid as assumed (see Placing the copies). At 1.25 times the workload, each
+VDD bump carries about 13 mA and each VSS bump about 18 mA (derived).
 
 
 Scan
@@ -203,12 +314,137 @@ Scan
      - functional
 
 The block has 16 scan chains, from scan_in[i] to scan_out[i], stitched in
-placement order, whose lengths agree within 2%. In run 02 they hold 659 or 660
-flops each, 10,547 in all. Every flop outside the TAP is on a chain, the
-capture-bus stages included. A lockup latch sits where a chain passes between
-clk_core and clk_axi, which happens once. scan_en is also the test enable of
-every clock gate outside the TAP. The chain description (order and length of each chain) is handed over with the
-layout for the test program. The SRAMs are not tested by scan.
+placement order, whose lengths agree within 2%. In run 08 they hold 626 or 627
+flops each, 10,018 in all. Every flop outside the TAP is on a chain, the
+capture-bus stages included, and the 48 spare flops are on none. A lockup
+latch sits where a chain passes between clk_core and clk_axi, which happens
+once. scan_en is also the test enable of every clock gate outside the TAP.
+The chain description in ``views/`` gives each chain's cells in shift order
+with their clock, RTL register and polarity, and the test program notes
+explain it. The SRAMs are not tested by scan. The scan patterns reach a
+stuck-at test coverage of 99.49% (run 06).
+
+
+Spare cells
+===========
+
+The block carries 624 spare cells for metal-only fixes after tapeout. They
+sit in 48 clusters of 13 cells spread over the placed logic, and every cluster
+holds the same mix. Half of all placed cells lie within 7.4 um of a cluster
+and 95% within 12.6 um, so a fix can nearly always be wired from a cluster
+right beside the logic it patches.
+
+.. list-table:: One cluster
+   :header-rows: 1
+   :widths: 30 8 10 52
+
+   * - Cell
+     - Count
+     - Block
+     - Typical use
+   * - ``INVx2_ASAP7_75t_R``
+     - 3
+     - 144
+     - inversion, the select of a mux, a light buffer
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 96
+     - any two-input function, with the inverters
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 96
+     - any two-input function, with the inverters
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 48
+     - 2:1 mux, with an inverter on the select (the kit has no mux cell)
+   * - ``AND2x2_ASAP7_75t_R``
+     - 1
+     - 48
+     - an enable or a qualifying condition
+   * - ``OR2x2_ASAP7_75t_R``
+     - 1
+     - 48
+     - an enable or a qualifying condition
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - 48
+     - a buffer on a long or heavily loaded net
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - 48
+     - a missed register stage on clk_core
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 48
+     - holds the cluster's unused inputs low
+
+The spares take 63.0 um2 in all. They are RVT cells, since they leak for the
+whole life of the part and most fixes are not on a critical path.
+
+Finding them
+------------
+
+Every spare and its tie net carry the prefix ``spare_`` followed by the
+cluster number (00 to 47), so a query in the layout tool or the timer finds
+them directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Name
+     - Object
+   * - ``spare_NN_tie``
+     - the tie cell of cluster NN
+   * - ``spare_NN_low``
+     - its net, which holds the unused inputs
+   * - ``spare_NN_inv_0`` to ``_2``, ``spare_NN_nand2_0`` and ``_1``,
+       ``spare_NN_nor2_0`` and ``_1``
+     - inverters, NAND2 and NOR2
+   * - ``spare_NN_ao22_0``, ``spare_NN_and2_0``, ``spare_NN_or2_0``,
+       ``spare_NN_buf_0``
+     - mux, AND2, OR2 and buffer
+   * - ``spare_NN_sdfh_0``
+     - scan flop
+
+For example, ``get_cells spare_*`` returns all 624 cells,
+``get_cells spare_*_nand2_*`` the 96 NAND2 and ``get_cells spare_17_*`` one
+cluster. The detailed placement log gives the position of each cluster in a
+line such as ``spares: spare_17 at 42.8 57.1 um, 13 cells, beside 1297 logic
+cells``, and ``final.def`` gives the place of every spare cell.
+
+How they are connected
+----------------------
+
+Every input of the spare gates sits on the cluster's tie net, and their
+outputs are left open. The spare flop has D, SE and SI on the tie net and its
+clock on a clk_core leaf of the clock tree, so it is already a balanced sink
+and a fix only wires its data. It is on no scan chain and in no chain
+description. The cells and their tie nets are marked dont_touch, so the
+flow's repair never resizes, buffers or removes them.
+
+Using a spare in a fix
+----------------------
+
+A metal-only fix takes the nearest cluster that has the cell it needs. In the
+netlist, the spare's input pins are moved from ``spare_NN_low`` to the nets of
+the fix, and its output is connected to the loads. No cell is placed or moved,
+so the base layers stay as taped out and only the changed nets are routed
+again. The other cells of the cluster stay on the tie net.
+
+As an example, a mux ``y = s ? d1 : d0`` takes ``spare_NN_inv_0`` on ``s``
+and ``spare_NN_ao22_0`` with A1 on ``s``, A2 on ``d1``, B1 on the inverter's
+output and B2 on ``d0``. A missed register stage takes ``spare_NN_sdfh_0``
+with D on the data. Note that SDFH has only an inverted output (QN), so the
+fix must absorb one inversion, with a spare inverter or by inverting the logic
+that the flop feeds. A register for clk_axi or tck needs its clock pin moved to
+a leaf of that tree, and the hold and skew of its paths must then be checked.
+A register added this way is not scan tested.
+
+After the change, the layout is extracted again and timed in every mode and
+corner, LVS is run, and the sign-off frozen check compares the changed
+layout with the taped-out database, keeping placement and base layers.
 
 
 MBIST
@@ -232,14 +468,163 @@ status are given exactly in the interface specification (section TAP and
 MBIST). The program polls DONE with a time-out of a few times the run time. To run again, START is written 0 and then 1. The
 status is also readable over AXI at address 0x010.
 
+The TAP copies the status on tck, so tck must keep running in Run-Test/Idle
+between two reads of MBIST_STATUS. With tck stopped, the first read after the
+test returns the status of the last read. The MBIST description in ``views/``
+gives the sequence with the tck cycles between polls (500).
+
 A test halts the datapath and leaves test patterns in the masks, which no reset
 clears. Before the block returns to mission use, software rewrites the mask bank
 that it selects and then sets RUN.
 
 
-Hand-off
-========
+Hand-off views
+==============
 
-The block is handed over as GDS, a LEF abstract, Liberty timing models, the
-netlist, SPEF, the constraints by mode, and the chain and MBIST descriptions
-for the test program.
+The text views of the routed block are committed in ``views/``, so a SoC
+team can take them from the repository. GDS, the routed netlist and its SPEF
+stay in the build (``final.gds``, ``final.v``, ``final.spef``) and are handed
+over from there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``brodick_cfr.lef``
+     - LEF abstract: the 186.732 x 133.380 um outline, the 601 signal pins
+       with their layers and shapes as placed, VDD and VSS on the M9 straps,
+       and obstructions over M1 to M9 across the whole block
+   * - ``brodick_cfr_slow.lib``
+     - timing model at the slow corner (SS, 0.63 V, 100 C)
+   * - ``brodick_cfr_fast.lib``
+     - timing model at the fast corner (FF, 0.77 V, 0 C)
+   * - ``brodick_cfr.sdc``
+     - functional constraints: the three clocks with their uncertainty, the
+       port budgets, the assumed drivers and loads, case analysis on
+       scan_mode and scan_en, the exceptions on the resets and the TAP
+       crossings, and the derates
+
+``make handoff`` writes each view in a layout session of its own from the
+final database, and ``make views-commit`` copies them into ``views/``. Every
+file starts with a comment that names the make target and script and the
+source commit, which is the last commit that changed the RTL, the
+constraints, the flow, the tools or the limits. A rebuild from the same
+sources therefore gives the same files, and the sign-off command compares the
+committed copies with the build (its rebuilt check).
+
+Timing models
+-------------
+
+Each model is written with one corner loaded, from the functional constraints
+of ``constraints/model.sdc`` and the extracted parasitics. That SDC leaves out
+the driving cells, because a driver on a clock port would be counted into
+every arc of the model and then again at the top. The model holds setup and
+hold checks at every input, early and late clock-to-output delays at every
+output, and the clock tree delays, minimum period and pulse widths of
+clk_core, clk_axi and tck. The early arcs are the ones with an ``sdf_cond``,
+as the file's own comment says. Note that scan_out, scan_en and scan_mode
+have no arcs, since scan is off in this mode.
+
+Two points matter when the block is timed from its model:
+
+* The clock-to-output arcs carry no derate, while the setup and hold arcs
+  already include the block's own. The top must therefore derate the
+  instance's cell delays by 0.95 early and 1.05 late, as the committed SDC
+  does, and must not derate its checks.
+* An output pin's capacitance is the block's own port wire, up to 27 fF on
+  out_data. A timer adds it to the load outside, so the tables are read at
+  that sum (7 fF outside gives about 29 fF on out_data).
+
+The clock tree delays in the models give the spread of the insertion delay at
+each corner, and the Clocks section gives the mean at the registers. The budgets in the committed SDC are written against the
+clock at the port, but they count from the mean clock arrival at the block's
+registers, as in the Port timing section.
+
+Check against the layout
+------------------------
+
+``make check-views`` times the routed netlist with its parasitics at each
+corner, one corner a session, under the same constraints the models were
+written from. For every input it takes the worst setup and hold path of each
+data edge and capture clock edge, and for every output the earliest and
+latest clock-to-output path of each edge. It turns these into the model's
+figures (setup, hold and clock-to-output from the clock edge at the port)
+and compares them with the model's tables, read at the load and slew that the
+flat timing uses and derated as above. A figure passes within 1% or 1 ps,
+whichever is larger. A pin, group or corner that is missing on either side,
+an arc without a path or a path without an arc, and any line that the check
+cannot read fail it.
+
+On the routed layout of run 08, 2,298 figures were compared at each corner
+and all passed. The worst difference in each group, model minus layout, was:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 18 18 30
+
+   * - Group
+     - Pins
+     - Slow (ps)
+     - Fast (ps)
+     - Worst figure at slow
+   * - samples in
+     - 34
+     - +0.81
+     - +0.30
+     - in_ready, late, rise
+   * - samples out
+     - 34
+     - -1.10
+     - -0.28
+     - out_data[31], late, rise
+   * - capture bus
+     - 384
+     - -0.78
+     - -0.37
+     - cap_out[33], early, rise
+   * - AXI
+     - 106
+     - +0.76
+     - +0.40
+     - axi_wvalid, setup, fall
+   * - TAP
+     - 5
+     - -0.21
+     - +0.07
+     - tdo, early, rise
+   * - scan
+     - 34
+     - +0.01
+     - +0.01
+     - scan_in[12], hold, rise
+   * - resets
+     - 2
+     - +0.00
+     - -0.00
+     - rst_axi_n, setup, fall
+
+Setup figures agree within 0.8 ps and hold figures within 0.01 ps. The larger
+differences, up to 1.1 ps (0.23% of the 481.9 ps of out_data[31]), are on
+clock-to-output delays.
+
+The same target holds the abstract to ``final.def``: every pin with its
+direction and shapes within the 1 nm manufacturing grid (668 shapes on 603
+pins), the outline, VDD and VSS as the only supply pins and on M8 or M9
+only, and obstructions that cover the wiring of each routed layer (M1 to M9).
+It also reads the SDC for names inside the block (pins, cells, nets,
+reference pins) and for a clock, budget or case analysis on every port. Each
+of the three checks was seen to fail on a planted fault: one late
+clock-to-output arc of out_data[0] 5% slower, the in_data[0] pin moved by
+48 nm, and a reference pin on a tdi budget. The sign-off configuration keeps
+the three as faults.
+
+The check leaves out the transition tables, pin capacitances and limits, the
+clock tree, period and pulse width arcs, loads and slews other than those of
+the constraints, and the test modes, which have no model. The GDS is not
+compared with the abstract.
+
+GDS, the routed database (``final.odb`` and ``final.def``), the routed netlist
+(``final.v``) and its SPEF stay in ``build/flow`` and are handed over from
+there. The release note gives their SHA-256 from the release build.

@@ -515,6 +515,57 @@ First floorplan
 The outline is a rectangle of 1.4:1, long east-west, at 53% utilization. The
 first plan started from the cell estimate and gave 168.4 x 120.3 um.
 
+Spare cells
+-----------
+
+The layout flow adds 48 clusters of 13 spare cells (624 cells, 63.0 um2)
+after the scan chains are stitched and before detailed placement. That is
+0.7% of the scan netlist's cell area and 0.9% of the routed cells. The cluster
+mix, the names and the use in a fix are given in the integration notes
+(section Spare cells).
+
+We place the clusters from the globally placed logic. The placed cells are cut
+into six bands of equal cell count from south to north, and each band into
+eight columns of equal count. That gives 48 shares of about 1,300 cells each,
+small where the logic is dense and large where it is sparse, and a cluster
+goes to the placed cell nearest the middle of its share. Since that cell is
+logic, no cluster can land in a macro, its halo or an empty corner. Detailed
+placement then finds legal sites for the cluster and the cells around it.
+
+.. list-table:: Spread of the clusters after detailed placement
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - distance from a placed cell to the nearest cluster, median
+     - 7.4 um
+   * - the same, 95th percentile
+     - 12.6 um
+   * - the same, largest
+     - 23.3 um
+   * - cluster centre to the nearest logic cell, largest
+     - 3.5 um
+   * - spare cells inside a macro or its 2 um halo
+     - none
+
+The spare flops stay off the scan chains. A spare flop holds no state of the
+design, so scanning it would test nothing the part needs. Putting it on a
+chain would also tie every spare to the chain order and lengths that the test
+program is given. Their clock is on clk_core instead of tied low, for two
+reasons. A flop with a constant clock is an unclocked register in timing,
+which the constraints check fails and cannot list. A spare on the tree also
+needs no clock edit in a metal-only fix, which could not rebalance the tree.
+
+The outline is not grown for the spares yet. Sized with them (a 6.5% in
+place of a 5.8% allowance), the die became 191.700 x 137.160 um, which moved
+``u_inv_delay128`` 0.162 um east, and the router left about 480 violations
+at that macro's east pins, with or without the spares. Until the macro
+placement no longer depends on the outline this way, the spares raise the
+utilization instead. The routed layout comes out at 53.27% against 53.13%
+without them in a trial on the run 04 netlist, and run 08 routed at 53.40%,
+within the 1.5 points that the checks allow.
+
 RTL freeze
 ----------
 
@@ -525,16 +576,16 @@ and set FFT_WIDTH to 18 (run 05). The RTL is frozen again at commit e7fc0b0.
 From here on an RTL change needs a reason from a report, a review or a failing
 test, and it is recorded in a run record.
 
-The outline comes from the measured synthesis of run 02, 8,359 um2 of cell
-area. The floorplan script adds the growth of the scan flop swap (769 um2) and
-an allowance of 5.8% for the port buffers, the clock tree and repair, adds the
-3,341 um2 of macros, and counts the tap cells (0.108 um every 25 um of row,
-0.43% of the core) at their share. The allowance is what the routed layout of
-run 03 grew from the scan netlist (9,128 to 9,654 um2). The first outline
-allowed 10% and routed at 51.4%, so run 04 shrank it. This plans
-(1.058 x (8,359 + 769) + 3,341) / (0.53 - 0.0043) = 24,727 um2 of core,
+The outline comes from the measured synthesis of the frozen RTL (run 08),
+7,803 um2 of cell area. The floorplan script adds the growth of the scan flop
+swap (731 um2) and an allowance of 5.8% for the port buffers, the clock tree
+and repair, adds the 3,341 um2 of macros, and counts the tap cells (0.108 um
+every 25 um of row, 0.43% of the core) at their share. The allowance is what
+the routed layout of run 03 grew from the scan netlist (9,128 to 9,654 um2).
+The first outline allowed 10% and routed at 51.4%, so run 04 shrank it. This
+plans (1.058 x (7,803 + 731) + 3,341) / (0.53 - 0.0043) = 23,530 um2 of core,
 which rounds up to whole sites and rows and, with a 2.16 um margin for the
-rings, gives the outline below (derived).
+rings, gives the outline below (derived). The spare cells come on top of it.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -543,13 +594,13 @@ rings, gives the outline below (derived).
    * - Item
      - Value
    * - die
-     - 191.268 x 136.620 um (1.400:1)
+     - 186.732 x 133.380 um (1.400:1, 24,906 um2)
    * - core
-     - 186.948 x 132.300 um (24,733 um2)
+     - 182.412 x 129.060 um (23,542 um2)
    * - planned utilization, taps included
      - 53.0%
-   * - utilization after routing (run 04, sign-off)
-     - 53.1%
+   * - utilization after routing (run 08, sign-off)
+     - 53.4%
 
 Data flows west to east along the north half and back west along the south half.
 In the sketch FD and ID are the forward and inverse delay lines.

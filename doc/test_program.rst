@@ -98,9 +98,12 @@ differ exactly when the chain inverts.
      - same
      - 0
 
-Chain 0 has 660 cells, an even number of inverting outputs, so it does not
-invert. Cell 1 is loaded through the QN of cell 0, hence ``load`` inverted.
-Chain 15 has 659 cells and inverts, so its cell 513 has opposite polarities.
+In the run 04 layout chain 0 had 660 cells, an even number of inverting
+outputs, so it did not invert. Cell 1 is loaded through the QN of cell 0,
+hence ``load`` inverted. Chain 15 had 659 cells and inverted, so its cell 513
+had opposite polarities. In the run 08 layout, whose description is in
+``views/``, the chains hold 626 or 627 cells (10,018 in all), chain 0 has 627
+and inverts, and chain 15 has 626 and does not.
 
 A chain that passes from one clock to the other has a lockup latch at the
 change. The latch is clocked like the cell before it and is open while that
@@ -431,6 +434,8 @@ generator.
      - Outcome
    * - ``scan-sim``, routed netlist
      - pass, 21,261 output bits, 337,504 register reads, 10,547 unloaded bits
+       (run 08: 20,206 output bits, 320,576 register reads, 10,018 unloaded
+       bits)
    * - ``mbist-sim``, routed netlist, clean and with a stuck 0 in memory 7
      - pass, ``0x0002`` and ``0x4D76``, 103,115, 103,119 and 1,025 cycles
    * - SI of chain 7 cell 300 moved to the flop's own D
@@ -472,34 +477,34 @@ before the pulse, and every scan cell is unloaded after it. The SRAMs are left
 to MBIST and the TAP to its own vectors, so the simulator treats the macros'
 read data and the TAP's flops as unknown.
 
-.. list-table:: Stuck-at figures of the run 04 layout
+.. list-table:: Stuck-at figures of the run 08 layout
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - faults, after collapsing
-     - 367,035
+     - 343,323
    * - fault coverage (detected over all)
-     - 86.90%
+     - 86.30%
    * - test coverage (detected over testable)
-     - 99.40%
+     - 99.49%
    * - test coverage with the faults behind the macros counted testable
-     - 90.85%
+     - 90.72%
    * - patterns that detect a fault first
-     - 2,244
+     - 2,168
    * - scan time for them at 10 ns per shift (derived)
-     - 14.8 ms
+     - 13.6 ms
 
 The scan time counts one load of 660 shifts per pattern and one more for the
-last unload, since each unload overlaps the next load: (2,244 + 1) x 660 x
+last unload, since each unload overlaps the next load: (2,168 + 1) x 627 x
 10 ns. The test coverage treats as untestable what no scan pattern can reach,
 mostly the logic that only writes an SRAM or only reads one (8.2% of all
 faults) and cell inputs that synthesis tied to the same net (3.4%). Run 06
 gives the classes, the figures by unit and what would raise them.
 
 Some cells capture the SRAMs' read data, which no load sets. In the four
-patterns we looked at, 160 to 256 of the 10,547 captured values of a pattern
+patterns we looked at on the run 04 layout, 160 to 256 of the 10,547 captured values of a pattern
 were unknown for that reason, and the program must mask those bits of the
 unload.
 The simulator does not yet write its patterns in a tester format. It can write

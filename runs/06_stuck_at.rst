@@ -633,3 +633,32 @@ Not checked
 * The current layout of the flow (``final.v`` ``c9e8e34d``, 10,338 scan flops)
   was run once to try the default paths: fault coverage 86.67%, test coverage
   99.42%. It is not the layout of this record.
+
+On the run 08 layout
+--------------------
+
+The closing layout (run 08, FFT width 18, spare cells off the chains) was
+graded by the same ``make stuck-at`` from its chain description
+(``views/brodick_cfr_chains.json``)::
+
+    STUCK-AT brodick_cfr: fault coverage 86.30%, test coverage 99.49%, 16,893 patterns (2,168 effective), 343,323 collapsed faults
+    STUCK-AT PASS: test coverage 99.49% against 95.0%
+
+=====================================  ===========  ===========
+figure                                 run 04       run 08
+=====================================  ===========  ===========
+collapsed faults                       367,035      343,323
+fault coverage                         86.90%       86.30%
+test coverage                          99.40%       99.49%
+test coverage, macro faults testable   90.85%       90.72%
+patterns applied (effective)           16,955       16,893
+                                       (2,244)      (2,168)
+untestable                             46,156       45,538
+aborted by test generation             1,922        1,513
+=====================================  ===========  ===========
+
+The classes keep their shares: 5.1% of the faults only reach macro inputs,
+3.4% sit on cell inputs that share a net with another input, and 2.5% are
+proved untestable while the macros' read data is unknown. The 48 spare flops
+and their tied gates are in the fault list and fall in the untestable classes
+(tied or driving nothing).

@@ -7,7 +7,9 @@ the slow corner (SS, 0.63 V, 100 C) and hold at the fast one (FF). A placed
 run is timed under ideal clocks before the tree, and its overflow is that of
 global placement. A routed run is timed by sign-off on extracted parasitics
 with propagated clocks, its overflow is that of global routing, and its DRC
-count is the router's markers plus the deck's (stock markers aside).
+count is the router's markers plus the deck's (stock markers aside). The
+commit is the one whose sources the layout was built from (run 04 was built
+from the change that b6c5136 committed, on top of 4c72c38).
 
 ====  ===========  =================  ========  ========  ========  ========  =====  ===============
 run   commit       stage reached      WNS (ps)  TNS (ps)  hold      overflow  DRC    cell area (um2)
@@ -15,5 +17,15 @@ run   commit       stage reached      WNS (ps)  TNS (ps)  hold      overflow  DR
 01    f71ba61      detailed place     +39.1     0.0       +20.3     --        --     10,149.5
 02    111b6c3      routed, sign-off   +33.3     0.0       +7.3      0         0      9,775.2
 03    92d4261      routed, sign-off   +35.7     0.0       +3.9      0         0      9,653.8
-04    4c72c38      routed, sign-off   +32.8     0.0       +14.0     1         0      9,698.9
+04    b6c5136      routed, sign-off   +32.8     0.0       +14.0     1         0      9,698.9
+05    e7fc0b0      synthesis          --        --        --        --        --     11,040.7
+08    5e09630      routed, sign-off   +32.7     0.0       +8.8      1         0      9,131.5
 ====  ===========  =================  ========  ========  ========  ========  =====  ===============
+
+Runs 05 to 08 follow the reading of run 04. Run 05 tried registers that store
+their complement and set FFT_WIDTH to 18 (synthesis cell area above), run 06
+measured stuck-at coverage, run 07 answered the mutant survivors, and run 08
+is the closing layout (``08_closure.rst``, worst endpoints in
+``08_worst_paths.rst``). ``signoff.csv`` holds the figures of run 08's
+sign-off, written with ``--record``. ``netlist_checks.rst`` records the
+gate-level checks of the netlists.
