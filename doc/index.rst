@@ -7,7 +7,7 @@ transmit path of the radio SoC. Samples from the carrier combiner are cut into
 256-sample windows with half overlap, cleaned twice by clipping, FFT, per-bin
 weighting, inverse FFT and subtraction, and passed on to the DPD block at up to
 265.6 MS/s. The block is one flat level in ASAP7 at 1.0625 GHz, with ten SRAM
-macros and an estimate of 52,000 cells.
+macros and 55,985 cells after synthesis.
 
 .. toctree::
    :maxdepth: 2
@@ -17,3 +17,4 @@ macros and an estimate of 52,000 cells.
    integration
    test_program
    design_review
+   release_1.0
