@@ -50,7 +50,12 @@ def describe(block):
     launch_edge = capture_edge = 0.0
     stages = []
     in_data = False
+    crpr = 0.0
     for i, line in enumerate(lines):
+        pessimism = re.match(r"\s*(-?\d+\.\d+)\s+-?\d+\.\d+\s+clock reconvergence pessimism", line)
+        if pessimism:
+            crpr = float(pessimism.group(1))
+            continue
         edge = re.match(r"\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+clock \S+ \((rise|fall) edge\)", line)
         if edge:
             if i < arrival:
@@ -80,6 +85,7 @@ def describe(block):
         "capture": None if capture_clock is None else capture_clock - capture_edge,
         "slowest": slowest,
         "macro": macro,
+        "crpr": crpr,
     }
 
 
@@ -122,8 +128,13 @@ def main():
                 info = describe(block)
                 skew = None if info["launch"] is None or info["capture"] is None else \
                     info["capture"] - info["launch"]
+                if skew is not None and kind == "setup":
+                    skew += info["crpr"]
+                elif skew is not None:
+                    skew -= info["crpr"]
                 print(f"* ``{end}``: {info['levels']} levels of logic, launch clock at {ps(info['launch'])} ps, "
-                      f"capture clock at {ps(info['capture'])} ps (skew {ps(skew)} ps), slowest stage "
+                      f"capture clock at {ps(info['capture'])} ps, {ps(info['crpr'])} ps of it common "
+                      f"(skew after that {ps(skew)} ps), slowest stage "
                       f"{ps(info['slowest'][0])} ps at ``{info['slowest'][1]}`` ({info['slowest'][2]})"
                       f"{', through a macro pin' if info['macro'] else ''}")
             print()
