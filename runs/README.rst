@@ -20,6 +20,7 @@ run   commit       stage reached      WNS (ps)  TNS (ps)  hold      overflow  DR
 04    b6c5136      routed, sign-off   +32.8     0.0       +14.0     1         0      9,698.9
 05    e7fc0b0      synthesis          --        --        --        --        --     11,040.7
 08    5e09630      routed, sign-off   +32.7     0.0       +8.8      1         0      9,131.5
+1.0   1c62114      release build      +32.7     0.0       +8.8      1         0      9,131.5
 ====  ===========  =================  ========  ========  ========  ========  =====  ===============
 
 Runs 05 to 08 follow the reading of run 04. Run 05 tried registers that store
@@ -27,5 +28,7 @@ their complement and set FFT_WIDTH to 18 (synthesis cell area above), run 06
 measured stuck-at coverage, run 07 answered the mutant survivors, and run 08
 is the closing layout (``08_closure.rst``, worst endpoints in
 ``08_worst_paths.rst``). ``signoff.csv`` holds the figures of run 08's
-sign-off, written with ``--record``. ``netlist_checks.rst`` records the
+sign-off, written with ``--record``. The release build (row 1.0) rebuilt run
+08's layout from a clean checkout of 1c62114 and passed sign-off with the
+release bars (``doc/release_1.0.rst``). ``netlist_checks.rst`` records the
 gate-level checks of the netlists.
