@@ -505,11 +505,20 @@ over from there.
        port budgets, the assumed drivers and loads, case analysis on
        scan_mode and scan_en, the exceptions on the resets and the TAP
        crossings, and the derates
+   * - ``brodick_cfr_chains.json``
+     - the 16 scan chains with their cells in shift order, clock, RTL
+       register and polarity, and the shift and capture protocol (test
+       program notes)
+   * - ``brodick_cfr_mbist.json``
+     - the TAP codes and registers, the sequence of a March C- run, the
+       status word and the run time (test program notes)
 
-``make handoff`` writes each view in a layout session of its own from the
-final database, and ``make views-commit`` copies them into ``views/``. Every
-file starts with a comment that names the make target and script and the
-source commit, which is the last commit that changed the RTL, the
+``make handoff`` writes each timing view and the abstract in a layout session
+of its own from the final database, and ``make test-program`` writes the two
+descriptions from the routed netlist, the chains and the RTL. ``make
+views-commit`` copies all six into ``views/``. The LEF, Liberty and SDC files
+start with a comment, and the JSON files with fields, that name the generator
+and the source commit, which is the last commit that changed the RTL, the
 constraints, the flow, the tools or the limits. A rebuild from the same
 sources therefore gives the same files, and the sign-off command compares the
 committed copies with the build (its rebuilt check).
