@@ -1,5 +1,5 @@
 Run 03: power grid under the bumps, gated scan outputs
-=====================================================
+======================================================
 
 Run 02 failed static IR drop on both rails, at 6.2% on VDD and 7.0% on VSS
 against 2.4%, with 92 mW of workload power (60.8 mW of it in the ten
