@@ -103,6 +103,8 @@ module brodick_cfr (
   logic [15:0] mbist_status;
   logic [15:0] window_count;
   logic        mbist_clear_run;
+  logic        clip_seen;
+  logic        status_read;
   logic        mask_req;
   logic        mask_bank;
   logic [7:0]  mask_word;
@@ -140,6 +142,8 @@ module brodick_cfr (
     .mbist_status(mbist_status),
     .window_count(window_count),
     .mbist_clear_run(mbist_clear_run),
+    .clip_seen(clip_seen),
+    .status_read(status_read),
     .run(run),
     .bank_sel(bank_sel),
     .clip_level1(clip_level1),
@@ -333,6 +337,8 @@ module brodick_cfr (
   cfr_sram_sig u_sig0 (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .req(sig0_req),
     .we(sig0_we),
     .addr(sig0_addr),
@@ -345,6 +351,8 @@ module brodick_cfr (
   cfr_sram_sig u_sig1 (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .req(sig1_req),
     .we(sig1_we),
     .addr(sig1_addr),
@@ -357,6 +365,7 @@ module brodick_cfr (
   // clipper
   logic [15:0] noise_i;
   logic [15:0] noise_q;
+  logic        clip_decision;
 
   cfr_clipper u_clipper (
     .clk(clk_engine),
@@ -364,8 +373,27 @@ module brodick_cfr (
     .in_q(clip_q),
     .level(clip_level),
     .noise_i(noise_i),
-    .noise_q(noise_q)
+    .noise_q(noise_q),
+    .decision(clip_decision)
   );
+
+  // STATUS.CLIP_SEEN
+  // A decision counts at the engine edge that moves it on, and only while a
+  // window is in flight, so stale samples left in the clipper by a datapath
+  // reset never set the flag. status_read lasts one clk_axi cycle, two
+  // clk_core edges, and the second one loads the read data: the flag clears
+  // there, unless a decision comes in at the same edge.
+  logic status_read_seen;
+
+  always_ff @(posedge clk_core) begin
+    status_read_seen <= status_read;
+    if (!engine_rst_n)
+      clip_seen <= 1'b0;
+    else if (clip_decision && engine_enable && engine_active)
+      clip_seen <= 1'b1;
+    else if (status_read && status_read_seen)
+      clip_seen <= 1'b0;
+  end
 
   // forward FFT and its delay lines
   logic [FFT_WIDTH-1:0] bin_re;
@@ -396,6 +424,8 @@ module brodick_cfr (
   cfr_sram_delay #(.DEPTH(128), .WIDTH(64)) u_fwd_delay128 (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .engine_enable(engine_enable),
     .in_data(fwd_d128_in),
     .out_data(fwd_d128_out),
@@ -406,6 +436,8 @@ module brodick_cfr (
   cfr_sram_delay #(.DEPTH(64), .WIDTH(64)) u_fwd_delay64 (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .engine_enable(engine_enable),
     .in_data(fwd_d64_in),
     .out_data(fwd_d64_out),
@@ -416,6 +448,8 @@ module brodick_cfr (
   cfr_sram_delay #(.DEPTH(32), .WIDTH(46)) u_fwd_delay32 (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .engine_enable(engine_enable),
     .in_data(fwd_d32_in),
     .out_data(fwd_d32_out),
@@ -451,6 +485,8 @@ module brodick_cfr (
   cfr_sram_mask u_mask0 (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .engine_enable(engine_enable),
     .eng_read(mask_read[0]),
     .eng_addr(mask_addr),
@@ -467,6 +503,8 @@ module brodick_cfr (
   cfr_sram_mask u_mask1 (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .engine_enable(engine_enable),
     .eng_read(mask_read[1]),
     .eng_addr(mask_addr),
@@ -509,6 +547,8 @@ module brodick_cfr (
   cfr_sram_delay #(.DEPTH(128), .WIDTH(64)) u_inv_delay128 (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .engine_enable(engine_enable),
     .in_data(inv_d128_in),
     .out_data(inv_d128_out),
@@ -519,6 +559,8 @@ module brodick_cfr (
   cfr_sram_delay #(.DEPTH(64), .WIDTH(64)) u_inv_delay64 (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .engine_enable(engine_enable),
     .in_data(inv_d64_in),
     .out_data(inv_d64_out),
@@ -529,6 +571,8 @@ module brodick_cfr (
   cfr_sram_delay #(.DEPTH(32), .WIDTH(46)) u_inv_delay32 (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .engine_enable(engine_enable),
     .in_data(inv_d32_in),
     .out_data(inv_d32_out),

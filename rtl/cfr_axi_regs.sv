@@ -34,6 +34,8 @@ module cfr_axi_regs (
   input  logic [15:0] mbist_status,
   input  logic [15:0] window_count,
   input  logic        mbist_clear_run,
+  input  logic        clip_seen,
+  output logic        status_read,
 
   output logic        run,
   output logic        bank_sel,
@@ -88,6 +90,8 @@ module cfr_axi_regs (
   logic [7:0]  read_mask_word;
 
   assign write_accept = axi_awready && axi_awvalid && axi_wvalid;
+  // the STATUS read whose data loads at the next edge; CLIP_SEEN clears there
+  assign status_read = read_register_pending && read_word == ADDR_STATUS && core_ready;
   assign read_accept = axi_arready && axi_arvalid;
   assign write_word = axi_awaddr[11:2];
 
@@ -250,7 +254,7 @@ module cfr_axi_regs (
           ADDR_CLIP_LEVEL: axi_rdata <= {clip_level2, clip_level1};
           ADDR_STATUS: begin
             if (core_ready) begin
-              axi_rdata <= {26'd0, mbist_running, active, in_use, flush_read, core_ready};
+              axi_rdata <= {25'd0, clip_seen, mbist_running, active, in_use, flush_read, core_ready};
             end else begin
               axi_rresp <= SLVERR;
             end

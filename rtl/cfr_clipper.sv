@@ -11,7 +11,8 @@ module cfr_clipper
   input  logic [15:0] in_q,
   input  logic [15:0] level,
   output logic [15:0] noise_i,
-  output logic [15:0] noise_q
+  output logic [15:0] noise_q,
+  output logic        decision
 );
 
   localparam int NOISE_STAGE = 20;
@@ -105,6 +106,8 @@ module cfr_clipper
       shift_pairs[stage] <= shift_pairs[stage-1];
     end
   end
+
+  assign decision = clipping[6];
 
   // normalized mantissa
   logic [31:0] normalized;

@@ -1,4 +1,6 @@
-// FFT delay line on a two-clock regfile, written and read every engine cycle.
+// FFT delay line on a two-clock regfile, written and read every engine cycle,
+// with its MBIST collar and its scan bypass, whose read data the read
+// register and the collar see.
 // In an engine cycle the read address leads the write address by two, since
 // the read register out_data adds a cycle to the macro's own, so in_data
 // comes out exactly DEPTH engine cycles later. In a stalled cycle nothing is
@@ -11,6 +13,8 @@ module cfr_sram_delay #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_mode,
+  input  logic                      scan_en,
   input  logic                      engine_enable,
   input  logic [WIDTH-1:0]          in_data,
   output logic [WIDTH-1:0]          out_data,
@@ -33,6 +37,8 @@ module cfr_sram_delay #(
   logic [ADDR_WIDTH-1:0] macro_waddr;
   logic [WIDTH-1:0]      macro_wdata;
   logic [WIDTH-1:0]      macro_rdata;
+  logic [WIDTH-1:0]      observe;
+  logic [WIDTH-1:0]      read_data;
 
   // ring addresses
   always_ff @(posedge clk) begin
@@ -57,7 +63,7 @@ module cfr_sram_delay #(
     .test_write(test_write),
     .test_addr(test_addr),
     .test_wdata(test_wdata),
-    .macro_rdata(macro_rdata)
+    .macro_rdata(read_data)
   );
 
   // pin mux
@@ -106,9 +112,24 @@ module cfr_sram_delay #(
     );
   end
 
+  // scan bypass: bank bit 0 sees ren, bit 1 wen, then the read address and
+  // the write address, low bit first
+  assign observe = macro_wdata ^ {(WIDTH-2-2*ADDR_WIDTH)'(0), macro_waddr, macro_raddr, macro_wen, macro_ren};
+
+  cfr_scan_bypass #(
+    .WIDTH(WIDTH)
+  ) u_bypass (
+    .clk(clk),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .observe(observe),
+    .macro_rdata(macro_rdata),
+    .rdata(read_data)
+  );
+
   // read register
   always_ff @(posedge clk)
     if (engine_enable)
-      out_data <= macro_rdata;
+      out_data <= read_data;
 
 endmodule

@@ -1,5 +1,6 @@
 // Mask bank: fakeram7_256x32 with a stall-safe engine read port, the software
-// port and the MBIST collar. The engine has priority, but the bank rule means
+// port, the MBIST collar and the scan bypass, whose read data every reader
+// sees. The engine has priority, but the bank rule means
 // both ports never ask in one cycle, and an assertion checks that.
 // Engine read data goes through R (eng_rdata), which loads at enabled edges.
 // A read whose data comes out during a stall is saved in S at the first
@@ -8,6 +9,8 @@
 module cfr_sram_mask (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_mode,
+  input  logic                      scan_en,
   input  logic                      engine_enable,
   input  logic                      eng_read,
   input  logic [7:0]                eng_addr,
@@ -32,6 +35,8 @@ module cfr_sram_mask (
   logic [7:0]  macro_addr;
   logic [31:0] macro_wdata;
   logic [31:0] macro_rdata;
+  logic [31:0] observe;
+  logic [31:0] read_data;
   logic        last_read;
   logic        stalled;
   logic [31:0] saved_rdata;
@@ -51,7 +56,7 @@ module cfr_sram_mask (
     .test_write(test_write),
     .test_addr(test_addr),
     .test_wdata(test_wdata),
-    .macro_rdata(macro_rdata)
+    .macro_rdata(read_data)
   );
 
   // pin mux, engine first
@@ -69,7 +74,21 @@ module cfr_sram_mask (
     .rd_out(macro_rdata)
   );
 
-  assign sw_rdata = macro_rdata;
+  // scan bypass: bank bit 0 sees ce, bit 1 we, bits 2 to 9 the address
+  assign observe = macro_wdata ^ {22'd0, macro_addr, macro_we, macro_ce};
+
+  cfr_scan_bypass #(
+    .WIDTH(32)
+  ) u_bypass (
+    .clk(clk),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .observe(observe),
+    .macro_rdata(macro_rdata),
+    .rdata(read_data)
+  );
+
+  assign sw_rdata = read_data;
 
   // stall-safe engine read
   always_ff @(posedge clk) begin
@@ -84,12 +103,12 @@ module cfr_sram_mask (
 
   always_ff @(posedge clk) begin
     if (!engine_enable && last_read)
-      saved_rdata <= macro_rdata;
+      saved_rdata <= read_data;
   end
 
   always_ff @(posedge clk) begin
     if (engine_enable)
-      eng_rdata <= stalled ? saved_rdata : macro_rdata;
+      eng_rdata <= stalled ? saved_rdata : read_data;
   end
 
   a_one_port: assert property (@(posedge clk) disable iff (!rst_n) !(eng_req && sw_req))

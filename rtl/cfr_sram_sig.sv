@@ -1,7 +1,10 @@
-// Signal memory bank: fakeram_256x64 with its MBIST collar
+// Signal memory bank: fakeram_256x64 with its MBIST collar and its scan
+// bypass; every reader, the collar too, sees the bypassed read data
 module cfr_sram_sig (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_mode,
+  input  logic                      scan_en,
   input  logic                      req,
   input  logic                      we,
   input  logic [7:0]                addr,
@@ -21,6 +24,8 @@ module cfr_sram_sig (
   logic [7:0]  macro_addr;
   logic [63:0] macro_wdata;
   logic [63:0] macro_rdata;
+  logic [63:0] observe;
+  logic [63:0] read_data;
 
   cfr_mbist_collar #(
     .WIDTH(64),
@@ -35,7 +40,7 @@ module cfr_sram_sig (
     .test_write(test_write),
     .test_addr(test_addr),
     .test_wdata(test_wdata),
-    .macro_rdata(macro_rdata)
+    .macro_rdata(read_data)
   );
 
   // pin mux
@@ -53,6 +58,20 @@ module cfr_sram_sig (
     .rd_out(macro_rdata)
   );
 
-  assign rdata = macro_rdata;
+  // scan bypass: bank bit 0 sees ce, bit 1 we, bits 2 to 9 the address
+  assign observe = macro_wdata ^ {54'd0, macro_addr, macro_we, macro_ce};
+
+  cfr_scan_bypass #(
+    .WIDTH(64)
+  ) u_bypass (
+    .clk(clk),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .observe(observe),
+    .macro_rdata(macro_rdata),
+    .rdata(read_data)
+  );
+
+  assign rdata = read_data;
 
 endmodule

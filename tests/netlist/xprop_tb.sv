@@ -41,6 +41,35 @@ module xprop_tb;
       scan_out_unknown++;
   endtask
 
+  // One AXI read, driven and sampled on falling clk_core edges. An unknown
+  // ready or valid counts as low, so a read that never completes fails.
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output bit answered);
+    int waited = 0;
+    answered = 1'b0;
+    data = 'x;
+    @(negedge clk_core);
+    axi_araddr = address;
+    axi_arvalid = 1'b1;
+    while (!(axi_arready === 1'b1 && clk_axi === 1'b0) && waited < 64) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    @(negedge clk_core);
+    axi_arvalid = 1'b0;
+    while (axi_rvalid !== 1'b1 && waited < 64) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (waited >= 64)
+      return;
+    answered = 1'b1;
+    data = axi_rdata;
+    axi_rready = 1'b1;
+    @(posedge clk_axi);
+    @(negedge clk_core);
+    axi_rready = 1'b0;
+  endtask
+
   initial begin : watchdog
     #(10_000_000);
     $fatal(1, "XPROP FAIL: watchdog");
@@ -49,6 +78,8 @@ module xprop_tb;
   initial begin : stimulus
     logic tdo_bit;
     logic [31:0] captured;
+    logic [31:0] status;
+    bit answered;
 
     scan_out_free = $test$plusargs("scan_out_free");
 
@@ -73,6 +104,14 @@ module xprop_tb;
       check_outputs($sformatf("%0d core cycles after the resets ended", cycle));
       @(negedge clk_core);
     end
+
+    // STATUS after the datapath reset: CLIP_SEEN has no reset of its own
+    axi_read(12'h008, status, answered);
+    if (!answered) begin
+      failures++;
+      $error("STATUS read not answered after the resets");
+    end
+    expect_known(16'(status[6]), "STATUS.CLIP_SEEN", "in a read after the resets");
 
     // tdo is defined in the shift states only: 0, 1, 1, 0, 0 from
     // Test-Logic-Reset reaches Shift-IR, where IDCODE goes in, then a
