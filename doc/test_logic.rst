@@ -306,7 +306,80 @@ chains. Apart from the status synchronizer, they are the only flops with an
 asynchronous reset, and ASAP7 has no scan flop with one. The TAP also holds the test state, so shifting through it
 would disturb the very access that runs the test, and ``scan_mode`` holds it in
 reset during scan. The TAP is tested through its own pins instead (IDCODE,
-BYPASS and the MBIST registers). The macros are covered by MBIST, not by scan.
+BYPASS and the MBIST registers). The macros themselves are covered by MBIST,
+not by scan; the logic around them is reached through the memory bypass.
+
+Memory bypass for scan
+----------------------
+
+From release 2.0 every SRAM wrapper (``u_sig0``, ``u_sig1``, ``u_mask0``,
+``u_mask1`` and the six delay lines) has a bypass (``cfr_scan_bypass``, one
+instance ``u_bypass`` in each wrapper) that stands in for the macro while
+``scan_mode`` is 1. It makes the logic that drives the macro's pins
+observable, and the logic that reads the macro's data controllable, by scan.
+
+Bank
+  A register of W scan flops (``u_bypass.bank``), W being the macro's read
+  width: 64 for the signal memories and the 128 and 64 delay lines, 32 for
+  the masks, 46 for the 32 delay lines. It loads at every rising clk_core
+  edge at which its clock runs, with the word O defined below.
+
+Clock
+  The bank has its own clock gate (``u_bypass.u_bank_gate``, a
+  ``cfr_clock_gate``) on clk_core with enable ``scan_mode`` and test enable
+  ``scan_en``. So the bank is clocked in shift (it is on the chains) and in
+  capture, and not at all in function or MBIST, where ``scan_mode`` and
+  ``scan_en`` are 0.
+
+Observe word O
+  O is taken from the macro's input pins as driven, after the MBIST pin mux,
+  so it follows the functional inputs in function and capture and the
+  collar's inputs while MBIST selects the memory. With D the write data and
+  C the list of control pins below, bit k of O is D[k] XOR C[k] for k less
+  than the length of C, and D[k] above. Each bit sees at most one control
+  pin; the write mask of the delay macros is tied to ones and is not
+  observed.
+
+  ==========================  ====================================================
+  wrapper                     C, from bit 0 upwards
+  ==========================  ====================================================
+  signal memory, mask         ``ce``, ``we``, ``addr[0]`` .. ``addr[7]``
+  (W = 64 and 32)             (10 bits: O[0] = D[0] ^ ce, O[1] = D[1] ^ we,
+                              O[2 + i] = D[2 + i] ^ addr[i])
+  delay line of depth N,      ``ren``, ``wen``, ``raddr[0]`` .. ``raddr[A-1]``,
+  A = log2 N                  ``waddr[0]`` .. ``waddr[A-1]`` (2 + 2A bits:
+                              O[2 + i] = D[2 + i] ^ raddr[i],
+                              O[2 + A + i] = D[2 + A + i] ^ waddr[i]);
+                              A is 7, 6 and 5 for depths 128, 64 and 32, so
+                              16, 14 and 12 bits
+  ==========================  ====================================================
+
+  The macro pins are those of the kit's views: ``ce_in``, ``we_in``,
+  ``addr_in`` and ``wd_in`` on the single-port SRAMs; ``ren_in``,
+  ``wen_in``, ``raddr_in``, ``waddr_in`` and ``wdata_in`` on the register
+  files. In the delay lines ``ren`` is 1 outside MBIST.
+
+Read data
+  Every reader of the macro's data sees R = ``scan_mode ? bank : Q``, Q
+  being the macro's read data: the collar's compare, the signal memory's
+  readers (``rdata``), the mask's software data and its engine read and save
+  registers, and the delay line's read register. With ``scan_mode`` at 1 the
+  data read in cycle k + 1 is therefore the word O that the wrapper put on
+  the macro's pins in cycle k, whether that cycle read, wrote or did
+  neither, as the macro's data follows its access by one cycle.
+
+With ``scan_mode`` at 0 the readers see the macro and the bank's clock is
+stopped, so the design behaves as release 1.1 cycle for cycle. ``scan_mode``
+is static in every mode; the capture mode times the bypass at the functional
+periods. In func and mbist the timing analysis does not carry ``scan_mode``
+= 0 through the bank's clock gate, so the paths from the macro's input nets
+into the bank are timed there as well and are closed as ordinary paths
+(plan review, finding 15).
+
+In scan mode the macros themselves are not read: their outputs are blocked
+by the read-data mux. The select's stuck-at-1 fault and the macro-side input
+of each mux are therefore not testable by the stuck-at patterns (test program
+notes, section Stuck-at coverage).
 
 Verification
 ------------
