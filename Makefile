@@ -3,7 +3,6 @@
 include tools/sim.mk
 include tools/flow.mk
 include tools/netlist.mk
-include tools/eco.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -53,15 +52,12 @@ macro-liberty: $(MACRO_LIBERTY)
 signoff-ci: macro-liberty
 	$(SIGNOFF) run signoff/brodick_cfr.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
-# The ECO configuration reads the same macro Liberty
-eco-bench-ci: macro-liberty
-
 # Constraints and taps on the placed layout
 early: $(FLOW_BUILD)/place.odb macro-liberty
 	$(SIGNOFF) run signoff/brodick_cfr.toml --early $(FLOW_BUILD)/place.def --out build/signoff/early
 
 # What CI runs on every landing
-ci: tools-present model-check faultsim-selftest signoff-ci eco-bench-ci flow-ci check-floorplan early equiv scan-sim mbist-sim
+ci: tools-present model-check faultsim-selftest signoff-ci flow-ci check-floorplan early equiv scan-sim mbist-sim
 
 # Chain and MBIST descriptions of the routed layout for the test program
 TEST_PROGRAM_CHAINS := $(FLOW_BUILD)/views/$(FLOW_TOP)_chains.json
@@ -83,17 +79,15 @@ $(TEST_PROGRAM_MBIST): FORCE
 readme-picture-routed: flow-picture-final
 	convert $(FLOW_BUILD)/final.png -resize 520x -colors 64 doc/images/brodick_cfr_routed.png
 
-# Release build: release 1.0's layout to GDS, the ECO of release 1.1 on it
-# with its GDS and views, the sign-off command with the release bars on both,
-# and the project's own checks on the ECO'd layout, which is the hand-off.
-# Runs outside CI (about an hour). SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# Release build: the layout to GDS with its views, the sign-off command with
+# the release bars, then the project's own checks on the routed layout, the
+# stuck-at grading and the serial simulation of the patterns. Runs outside CI.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: $(FLOW_BUILD)/final.gds $(FLOW_POWER_SOURCES) eco-handoff eco-report macro-liberty
+signoff: $(FLOW_BUILD)/final.gds $(FLOW_POWER_SOURCES) handoff macro-liberty
 	$(SIGNOFF) run signoff/brodick_cfr.toml --release -j 8 --out build/signoff/full $(SIGNOFF_ARGS)
-	$(SIGNOFF) run $(ECO_CONFIG) --release -j 8 --out build/signoff/eco1 $(SIGNOFF_ARGS)
-	$(MAKE) eco-checks
+	$(MAKE) -k check-layout routed-checks check-views equiv stuck-at
 
 # Stuck-at fault coverage of the routed scan design, with our own fault
 # simulator (scripts/faultsim). Both resets are held high in shift and capture

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of a flat netlist with some output ports made internal, physical-only cells left out and instances renamed."""
+"""Copy of a flat netlist with some output ports made internal, and physical-only cells left out."""
 
 import argparse
 import re
@@ -13,8 +13,6 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-port", action="append", default=[], help="output port to turn into a wire")
     parser.add_argument("--drop-cell", action="append", default=[], help="cell master without pins to leave out")
-    parser.add_argument("--rename", help="file of lines 'INSTANCE REGISTER': a register's instance in the netlist and "
-                        "its RTL name, for instances whose names say nothing of their function")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
@@ -43,22 +41,6 @@ def main():
         pattern = re.compile(r"^\s*%s\s+\S+\s*\(\s*\)\s*;\n" % re.escape(master), re.MULTILINE)
         text, count = pattern.subn("", text)
         dropped += count
-
-    # Register names for an equivalence check's pairing; the function stays
-    renamed = 0
-    if args.rename:
-        for number, line in enumerate(open(args.rename), 1):
-            fields = line.split("#")[0].split()
-            if not fields:
-                continue
-            if len(fields) != 2:
-                sys.exit(f"netlist_strip: {args.rename}:{number}: expected 'INSTANCE REGISTER'")
-            instance, register = fields
-            pattern = re.compile(r"^(\s*\S+\s+)%s(\s+\()" % re.escape(instance), re.MULTILINE)
-            text, count = pattern.subn(lambda match: f"{match.group(1)}\\{register}$_DFF_P_ {match.group(2)}", text)
-            if count != 1:
-                sys.exit(f"netlist_strip: {count} instances named {instance}")
-            renamed += 1
 
     open(args.output, "w").write(text)
     print(f"netlist_strip: {len(args.remove_port)} ports made internal, {dropped} cells left out, "

@@ -9,7 +9,7 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-LAYOUT_INPUTS = ["rtl", "constraints", "flow", "tools", "eco", "design.json", "signoff/brodick_cfr.limits.toml"]
+LAYOUT_INPUTS = ["rtl", "constraints", "flow", "tools", "design.json", "signoff/brodick_cfr.limits.toml"]
 GENERATOR = "scripts/test_program.py"
 FORMAT_VERSION = 1
 # Time between two status reads, with tck running in Run-Test/Idle

@@ -5,6 +5,7 @@ include = [
     "signoff/brodick_cfr.faultsim.toml",
     "signoff/brodick_cfr.macros.toml",
     "signoff/brodick_cfr.common.toml",
+    "signoff/brodick_cfr.views.toml",
 ]
 design = "design.json"
 
