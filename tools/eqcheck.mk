@@ -17,9 +17,6 @@ EQUIV_STAGES ?= $(FLOW_BUILD)/stages
 EQUIV_DIR ?= build/equiv
 EQUIV_WALL_S ?= 1800
 EQUIV_THREADS ?= 8
-# Lines 'INSTANCE REGISTER' that name registers made from spare cells by an
-# ECO; the copy of the netlist carries the RTL names, so the search pairs them.
-EQUIV_RENAME ?=
 
 EQUIV_LIB_GROUPS := INVBUF_%_SS_nldm_220122.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz AO_%_SS_nldm_211120.lib.gz \
     OA_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
@@ -37,7 +34,7 @@ equiv: $(EQUIV_NETLIST) $(FLOW_BUILD)/synth.v
 	@dir=$$(readlink -f $(EQUIV_DIR)); \
 	libs=""; for lib in $(EQUIV_LIBS); do libs="$$libs'$$(readlink -f $$lib)', "; done; \
 	$(PYTHON) scripts/netlist_strip.py $(EQUIV_NETLIST) $$dir/in/net.v --top $(FLOW_TOP) \
-	    --remove-port scan_out --drop-cell $(call flow_setting,tap_cell) $(if $(EQUIV_RENAME),--rename $(EQUIV_RENAME)) || exit 1; \
+	    --remove-port scan_out --drop-cell $(call flow_setting,tap_cell) || exit 1; \
 	$(GATESYN) ref --top $(FLOW_TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
 	    --findings $$dir/in/ref.findings -o $$dir/in/ref.v $(FLOW_RTL) > $$dir/ref.log 2>&1 \
 	    || { tail -20 $$dir/ref.log; exit 1; }; \

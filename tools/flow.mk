@@ -80,14 +80,10 @@ $(1): $(FLOW_BUILD)/$(1).odb
 endef
 $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(stage))))
 
-# ECO round on the filled database. A metal-only ECO on a released database
-# (tools/eco.mk) brings its own eco.odb and sets ECO_ROUND_EXTERNAL, and its
-# folder has no earlier stages, grid or feed points.
-ifndef ECO_ROUND_EXTERNAL
+# ECO round on the filled database
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/hash/eco.sha $(FLOW_BUILD)/fill.odb
 	$(LAYPNR_RUN) $(FLOW_SCRIPTS)/eco.tcl > $(FLOW_BUILD)/logs/eco.log 2>&1 || { grep -E 'Error|ERROR' $(FLOW_BUILD)/logs/eco.log | tail -20; exit 1; }
 	@grep -E '^(eco|stage):' $(FLOW_BUILD)/logs/eco.log || true
-endif
 
 eco: $(FLOW_BUILD)/eco.odb
 
@@ -144,7 +140,6 @@ flow-ci: $(FLOW_BUILD)/place.odb
 # power grid.
 FLOW_POWER_SOURCES := signoff/$(FLOW_TOP).power.toml
 
-ifndef ECO_ROUND_EXTERNAL
 $(FLOW_POWER_SOURCES): $(FLOW_BUILD)/pdn.odb flow/scripts/bumps.py
 	$(PYTHON) flow/scripts/bumps.py $(FLOW_BUILD)/pdn.def --pitch $(call flow_setting,bump_pitch) \
 	    --pad $(call flow_setting,bump_pad) --target "make power-sources" --output $@
@@ -153,7 +148,6 @@ power-sources: $(FLOW_POWER_SOURCES)
 
 pdn: $(FLOW_POWER_SOURCES)
 handoff: $(FLOW_POWER_SOURCES)
-endif
 
 # The team's tools must be installed; a missing one fails the run
 tools-present:

@@ -9,8 +9,7 @@ NETLIST_BUILD ?= build/netlist
 NETLIST_POPPY ?= poppy
 NETLIST_SIM_THREADS ?= 4
 NETLIST_MACROS ?= $(wildcard sim/macros/*.v)
-# Benches of the gate-level runs; an ECO's runs take its patched copy
-NETLIST_TESTS ?= tests/netlist
+NETLIST_TESTS := tests/netlist
 
 XPROP_NETLISTS ?= $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/dplace.v
 # +scan_out_free reports an unknown scan_out without failing on it
