@@ -52,18 +52,16 @@ set place_density 0.70
 # buffer, and one scan flop for a missed register stage. RVT keeps their
 # leakage low. With the tie cell that is 13 cells and 1.31 um2 a cluster, 624
 # cells and 63 um2 in all, 0.7% of the scan netlist's cell area.
-# The outline is not grown for them yet. Growing it by those 0.7% moved
-# u_inv_delay128 by 0.162 um, and the router then left about 480 violations at
-# that macro's east pins, spares or not. The spares raise the routed
-# utilization by a few tenths of a point instead. Set spare_allowance to 0.007
-# once the macro placement no longer depends on the outline this way.
+# The outline is grown for them by their share of the cell area. Since
+# release 2.0 the macros' places no longer depend on the outline this way (see
+# the floorplan's pin tracks), which run 08 found they did.
 set spare_prefix spare_
 set spare_bands 6
 set spare_columns 8
 set spare_cluster {INVx2_ASAP7_75t_R 3 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 1 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 1}
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_clock clk_core
-set spare_allowance 0.0
+set spare_allowance 0.007
 set repair_allowance [expr {$repair_allowance + $spare_allowance}]
 
 # Clock tree

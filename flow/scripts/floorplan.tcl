@@ -94,16 +94,16 @@ proc snap {value step} { return [expr {round($value / $step) * $step}] }
 # Each entry: instance, x, y, orientation. The pins of every macro lie on its
 # west edge, so R0 faces them west and MY faces them east.
 set placements {}
-proc plan_macro {inst x y orient} {
-    lappend ::placements [list $inst $x $y $orient]
+proc plan_macro {inst x y orient step} {
+    lappend ::placements [list $inst $x $y $orient $step]
 }
 
 # Signal memory on the west edge, pins east to the input and subtractor
 set sig0 [find_macro fakeram_256x64 *u_sig0*]
 set sig1 [find_macro fakeram_256x64 *u_sig1*]
 lassign [macro_size $sig0] width height
-plan_macro $sig0 $core_left [expr {$core_top - $height}] MY
-plan_macro $sig1 $core_left $core_bottom MY
+plan_macro $sig0 $core_left [expr {$core_top - $height}] MY 1
+plan_macro $sig1 $core_left $core_bottom MY 1
 
 # FFT delay lines: forward against the north edge, inverse against the south
 # edge, the 32 stage just east of the corridor and the 64 and 128 stages
@@ -122,8 +122,9 @@ foreach depth {64 128 32} {
     } else {
         set x [expr {$x - $width}]
     }
-    plan_macro $fwd $x [expr {$core_top - $height}] R0
-    plan_macro $inv $x $core_bottom MY
+    set step [expr {$depth == 32 ? 1 : -1}]
+    plan_macro $fwd $x [expr {$core_top - $height}] R0 $step
+    plan_macro $inv $x $core_bottom MY $step
     set x [expr {$x - $stage_gap}]
 }
 
@@ -131,33 +132,110 @@ foreach depth {64 128 32} {
 set mask0 [find_macro fakeram7_256x32 *u_mask0*]
 set mask1 [find_macro fakeram7_256x32 *u_mask1*]
 lassign [macro_size $mask0] width height
-plan_macro $mask0 [expr {$core_right - $width}] [expr {$core_top - $height}] R0
-plan_macro $mask1 [expr {$core_right - $width}] $core_bottom R0
+plan_macro $mask0 [expr {$core_right - $width}] [expr {$core_top - $height}] R0 -1
+plan_macro $mask1 [expr {$core_right - $width}] $core_bottom R0 -1
 
-# Placement on the site and row grid, checked for spacing and the corridor
+# Macro pins on tracks
+# The pins are 24 nm squares on one edge. The router reaches one only where a
+# track of its own layer runs through its middle and a track of the layers
+# above and below crosses it. Run 08 moved a register file by three sites
+# with the outline, no M3 or M5 track then crossed its pins, and about 480
+# violations were left there. So each origin is chosen on the site grid such
+# that every pin meets those tracks, found from the pins and track grids as
+# placed, and the macro steps away from the edge or corridor it stands on
+# until they do.
+set tech [$db getTech]
+proc track_grid {layer axis} {
+    set grid [$::block findTrackGrid $layer]
+    set lines [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    return [list [lindex $lines 0] [expr {[lindex $lines 1] - [lindex $lines 0]}]]
+}
+proc crosses {grid low high} {
+    lassign $grid origin step
+    set line [expr {$origin + int(ceil(double($low - $origin) / $step)) * $step}]
+    return [expr {$line <= $high}]
+}
+proc on_track {grid value} {
+    lassign $grid origin step
+    return [expr {($value - $origin) % $step == 0}]
+}
+proc pin_boxes {inst} {
+    set boxes {}
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ne "SIGNAL"} { continue }
+        set geometry [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+        set box [$iterm getBBox]
+        lappend boxes [list [$geometry getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $boxes
+}
+proc routing_neighbours {layer} {
+    set level [$layer getRoutingLevel]
+    set found {}
+    foreach other [$::tech getLayers] {
+        if {[$other getType] eq "ROUTING" && abs([$other getRoutingLevel] - $level) == 1} {
+            lappend found $other
+        }
+    }
+    return $found
+}
+proc pins_on_track {inst} {
+    foreach pin [pin_boxes $inst] {
+        lassign $pin layer x0 y0 x1 y1
+        set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+        set along [expr {$horizontal ? "y" : "x"}]
+        set centre [expr {$horizontal ? ($y0 + $y1) / 2 : ($x0 + $x1) / 2}]
+        if {![on_track [track_grid $layer $along] $centre]} { return 0 }
+        foreach other [routing_neighbours $layer] {
+            if {[$other getDirection] eq [$layer getDirection]} { continue }
+            set low [expr {$horizontal ? $x0 : $y0}]
+            set high [expr {$horizontal ? $x1 : $y1}]
+            if {![crosses [track_grid $other [expr {$horizontal ? "x" : "y"}]] $low $high]} { return 0 }
+        }
+    }
+    return 1
+}
+
+# Placement on the site grid and the pins' tracks, checked for spacing and the
+# corridor
 set boxes {}
 foreach entry $placements {
-    lassign $entry inst x y orient
+    lassign $entry inst x y orient step
     lassign [macro_size $inst] width height
     set x [snap $x $site_width]
     if {$x + $width > $core_right} { set x [expr {$x - $site_width}] }
-    if {$y > $core_bottom} {
+    if {$x < $core_left} { set x [expr {$x + $site_width}] }
+    set top [expr {$y > $core_bottom}]
+    if {$top} {
         set y [expr {$core_top - $height}]
     }
-    # place_macro puts the pins on track, which can push a macro a little past
-    # the core's top or east edge: step it back until it fits.
-    for {set try 0} {$try < 10} {incr try} {
-        $inst setPlacementStatus PLACED
-        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    $inst setOrient $orient
+    $inst setPlacementStatus PLACED
+    set placed 0
+    for {set try 0} {$try < 24 && !$placed} {incr try} {
+        set try_x [expr {$x + $step * $try * $site_width}]
+        set dbu_x [expr {round($try_x * $dbu)}]
+        set dbu_y [expr {round($y * $dbu)}]
+        $inst setLocation $dbu_x $dbu_y
+        # the first pin's track sets the height
+        lassign [lindex [pin_boxes $inst] 0] layer x0 y0 x1 y1
+        lassign [track_grid $layer y] origin pitch
+        set centre [expr {($y0 + $y1) / 2}]
+        set offset [expr {($centre - $origin) % $pitch}]
+        set dbu_y [expr {$top ? $dbu_y - $offset : $dbu_y + ($offset == 0 ? 0 : $pitch - $offset)}]
+        $inst setLocation $dbu_x $dbu_y
         set box [$inst getBBox]
-        if {[um [$box yMax]] > $core_top + 1e-6} {
-            set y [expr {$y - 0.048}]
-        } elseif {[um [$box xMax]] > $core_right + 1e-6} {
-            set x [expr {$x - $site_width}]
-        } else {
-            break
+        if {[um [$box xMin]] < $core_left - 1e-6 || [um [$box xMax]] > $core_right + 1e-6 ||
+            [um [$box yMin]] < $core_bottom - 1e-6 || [um [$box yMax]] > $core_top + 1e-6} {
+            continue
         }
+        set placed [pins_on_track $inst]
     }
+    if {!$placed} {
+        error "floorplan: no place near [format %.3f $x] um puts the pins of [$inst getName] on their tracks"
+    }
+    puts [format "floorplan: %s moved %d sites for its pin tracks" [$inst getName] [expr {$try - 1}]]
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     set box [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]

@@ -61,7 +61,13 @@ puts [format "groute: %d buffers off the clk_axi chain, clk_axi %.1f ps after cl
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# The layout tool's own hook mends only the ends under the margin; a plain
+# hold repair here padded 865 ends that met it in run 08.
+if {[info exists ::env(FLOW_HOLD_HOOK)]} {
+    source $::env(FLOW_HOLD_HOOK)
+} else {
+    repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/groute_congestion.rpt
 check_placement -verbose
