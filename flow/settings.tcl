@@ -44,6 +44,9 @@ set scan_out_gate_cell AND2x2_ASAP7_75t_R
 
 # Placement
 set place_density 0.70
+# Each scan bypass bank is held in a band this wide beside its macro's pins,
+# outside the halo, so that its observe and read paths stay short.
+set bank_band 8.0
 
 # Spare cells, added before detailed placement
 # Each of the 48 clusters holds the gates a small fix most often needs: three

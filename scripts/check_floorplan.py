@@ -40,6 +40,23 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_pin_edges(paths):
+    """x of each macro's signal pins in its own frame, which must share one edge."""
+    edges = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO (\S+)\s*$(.*?)^END \1", text, re.S | re.M):
+            xs = set()
+            for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1", match.group(2), re.S | re.M):
+                if re.search(r"USE (POWER|GROUND)", pin.group(2)):
+                    continue
+                for rect in re.finditer(r"RECT ([\d.]+) [\d.]+ ([\d.]+) [\d.]+", pin.group(2)):
+                    xs.add(round((float(rect.group(1)) + float(rect.group(2))) / 2, 4))
+            if len(xs) == 1:
+                edges[match.group(1)] = xs.pop()
+    return edges
+
+
 def section(text, name):
     match = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.S | re.M)
     return match.group(1) if match else ""
@@ -178,6 +195,33 @@ def main():
     check("macro spacing", not close, f"at least {spacing} um apart, closer: {close or 'none'}")
     outside = [b[0] for b in boxes if b[1] < core[0] - 1e-6 or b[2] < core[1] - 1e-6 or b[3] > core[2] + 1e-6 or b[4] > core[3] + 1e-6]
     check("macros in core", not outside, f"outside the core: {outside or 'none'}")
+
+    # Scan bypass banks beside their macro's pins
+    edges = read_pin_edges(lefs[-len(macros):])
+    reach = float(settings["macro_halo"]) + float(settings["bank_band"]) + 1.0
+    far = []
+    banks = 0
+    worst = 0.0
+    for name, master, x, y, orient in placed_macros:
+        if master not in edges:
+            far.append(f"{name}: pins not on one edge")
+            continue
+        wrapper = name.split(".")[0]
+        width, height = sizes[master]
+        pin_x = x + (width - edges[master] if orient in ("FN", "FS") else edges[master])
+        flops = [c for c in components if c[0].startswith(wrapper + ".u_bypass.bank") and c[2] is not None]
+        if not flops:
+            far.append(f"{wrapper}: no bank flops")
+        for flop in flops:
+            centre = flop[2] + sizes[flop[1]][0] / 2
+            distance = abs(centre - pin_x) + max(0.0, y - flop[3], flop[3] - (y + height))
+            worst = max(worst, distance)
+            banks += 1
+            if distance > reach:
+                far.append(f"{flop[0]} {distance:.1f} um")
+    check("bypass banks at macro pins", not far,
+          f"{banks} bank flops, worst {worst:.1f} um from their macro's pins (at most {reach:.1f}), "
+          f"farther: {far[:4] or 'none'}{' ...' if len(far) > 4 else ''}")
 
     # Pins
     wrong = []
