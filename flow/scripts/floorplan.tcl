@@ -136,24 +136,20 @@ plan_macro $mask0 [expr {$core_right - $width}] [expr {$core_top - $height}] R0 
 plan_macro $mask1 [expr {$core_right - $width}] $core_bottom R0 -1
 
 # Macro pins on tracks
-# The pins are 24 nm squares on one edge. The router reaches one only where a
-# track of its own layer runs through its middle and a track of the layers
-# above and below crosses it. Run 08 moved a register file by three sites
-# with the outline, no M3 or M5 track then crossed its pins, and about 480
-# violations were left there. So each origin is chosen on the site grid such
-# that every pin meets those tracks, found from the pins and track grids as
-# placed, and the macro steps away from the edge or corridor it stands on
-# until they do.
+# The pins are 24 nm squares on one edge, 24 nm from the macro's own M4 rails.
+# The router reached them either along their M4 track from outside, which is
+# clean, or by a V4 via on the pin where an M5 track crossed it, with a 50 nm
+# M4 patch for minimum area that it sometimes turned into the macro's rails.
+# Which of the two it took depended on where the M5 tracks fell, so on the
+# outline: run 08 left about 480 violations at one register file, and a grown
+# outline in run 10 about 630 at two. So each macro stands on the site grid
+# with every pin's middle on a track of its layer, and M5 is blocked over the
+# pin column, which leaves the router the M4 access alone whatever the outline.
 set tech [$db getTech]
 proc track_grid {layer axis} {
     set grid [$::block findTrackGrid $layer]
     set lines [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
     return [list [lindex $lines 0] [expr {[lindex $lines 1] - [lindex $lines 0]}]]
-}
-proc crosses {grid low high} {
-    lassign $grid origin step
-    set line [expr {$origin + int(ceil(double($low - $origin) / $step)) * $step}]
-    return [expr {$line <= $high}]
 }
 proc on_track {grid value} {
     lassign $grid origin step
@@ -170,29 +166,15 @@ proc pin_boxes {inst} {
     }
     return $boxes
 }
-proc routing_neighbours {layer} {
-    set level [$layer getRoutingLevel]
-    set found {}
-    foreach other [$::tech getLayers] {
-        if {[$other getType] eq "ROUTING" && abs([$other getRoutingLevel] - $level) == 1} {
-            lappend found $other
-        }
-    }
-    return $found
-}
 proc pins_on_track {inst} {
     foreach pin [pin_boxes $inst] {
         lassign $pin layer x0 y0 x1 y1
-        set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
-        set along [expr {$horizontal ? "y" : "x"}]
-        set centre [expr {$horizontal ? ($y0 + $y1) / 2 : ($x0 + $x1) / 2}]
-        if {![on_track [track_grid $layer $along] $centre]} { return 0 }
-        foreach other [routing_neighbours $layer] {
-            if {[$other getDirection] eq [$layer getDirection]} { continue }
-            set low [expr {$horizontal ? $x0 : $y0}]
-            set high [expr {$horizontal ? $x1 : $y1}]
-            if {![crosses [track_grid $other [expr {$horizontal ? "x" : "y"}]] $low $high]} { return 0 }
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+            set fits [on_track [track_grid $layer y] [expr {($y0 + $y1) / 2}]]
+        } else {
+            set fits [on_track [track_grid $layer x] [expr {($x0 + $x1) / 2}]]
         }
+        if {!$fits} { return 0 }
     }
     return 1
 }
@@ -213,7 +195,7 @@ foreach entry $placements {
     $inst setOrient $orient
     $inst setPlacementStatus PLACED
     set placed 0
-    for {set try 0} {$try < 24 && !$placed} {incr try} {
+    for {set try 0} {$try < 4 && !$placed} {incr try} {
         set try_x [expr {$x + $step * $try * $site_width}]
         set dbu_x [expr {round($try_x * $dbu)}]
         set dbu_y [expr {round($y * $dbu)}]
@@ -235,7 +217,18 @@ foreach entry $placements {
     if {!$placed} {
         error "floorplan: no place near [format %.3f $x] um puts the pins of [$inst getName] on their tracks"
     }
-    puts [format "floorplan: %s moved %d sites for its pin tracks" [$inst getName] [expr {$try - 1}]]
+
+    # M5 over the pin column
+    set column_left 1e12
+    set column_right -1e12
+    foreach pin [pin_boxes $inst] {
+        set column_left [expr {min($column_left, [lindex $pin 1])}]
+        set column_right [expr {max($column_right, [lindex $pin 3])}]
+    }
+    set reach [expr {2 * [lindex [track_grid [$tech findLayer M5] x] 1]}]
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block [$tech findLayer M5] [expr {$column_left - $reach}] [$box yMin] \
+        [expr {$column_right + $reach}] [$box yMax]
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     set box [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
