@@ -62,6 +62,8 @@ module cfr_axi_regs_tb;
   logic [15:0] mbist_status = '0;
   logic [15:0] window_count = '0;
   logic        mbist_clear_run = 1'b0;
+  logic        clip_seen = 1'b0;
+  logic        status_read;
 
   // settings and mask channel
   logic        run;
@@ -118,6 +120,8 @@ module cfr_axi_regs_tb;
     .mbist_status    (mbist_status),
     .window_count    (window_count),
     .mbist_clear_run (mbist_clear_run),
+    .clip_seen       (clip_seen),
+    .status_read     (status_read),
     .run             (run),
     .bank_sel        (bank_sel),
     .clip_level1     (clip_level1),
@@ -484,13 +488,19 @@ module cfr_axi_regs_tb;
     check(mask_memory(bank, word) === data, $sformatf("bank %0d word %0d holds %08h after write", bank, word, data));
   endtask
 
+  int status_read_cycles = 0;
+
+  always @(posedge clk_axi)
+    if (status_read === 1'b1)
+      status_read_cycles++;
+
   task automatic status_expect(input string what);
     logic [31:0] value;
     logic [1:0]  in_use;
     logic        flush;
     in_use = bank_in_use | {run && bank_sel, run && !bank_sel};
     flush = u_regs.flush_pending || flush_busy;
-    value = {26'd0, mbist_running, active, in_use, flush, 1'b1};
+    value = {25'd0, clip_seen, mbist_running, active, in_use, flush, 1'b1};
     expect_read(STATUS, value, OKAY, what);
   endtask
 
@@ -593,6 +603,16 @@ module cfr_axi_regs_tb;
     active = 1'b1;
     status_expect("STATUS active");
     active = 1'b0;
+
+    // CLIP_SEEN is passed through, and each STATUS read raises status_read for one cycle
+    clip_seen = 1'b1;
+    status_read_cycles = 0;
+    status_expect("STATUS with CLIP_SEEN");
+    check(status_read_cycles == 1, $sformatf("status_read high for %0d cycles in a STATUS read", status_read_cycles));
+    status_read_cycles = 0;
+    expect_read(CTRL, 32'h0, OKAY, "CTRL with CLIP_SEEN");
+    check(status_read_cycles == 0, $sformatf("status_read high for %0d cycles in a CTRL read", status_read_cycles));
+    clip_seen = 1'b0;
     expect_write(CTRL, 32'h1, 4'b1111, OKAY, "RUN with bank 0");
     expect_read(STATUS, 32'h5, OKAY, "STATUS selected bank 0 in use while RUN");
     expect_write(CTRL, 32'h3, 4'b1111, OKAY, "RUN with bank 1");

@@ -2,6 +2,8 @@
 module cfr_mbist_memories (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_mode,
+  input  logic                            scan_en,
   input  logic                            engine_enable,
   input  logic [63:0]                     delay_data,
   input  logic                            sig_req,
@@ -28,6 +30,8 @@ module cfr_mbist_memories (
   cfr_sram_sig u_sig0 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .req(sig_req),
     .we(sig_we),
     .addr(sig_addr),
@@ -40,6 +44,8 @@ module cfr_mbist_memories (
   cfr_sram_sig u_sig1 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .req(1'b0),
     .we(1'b0),
     .addr(8'd0),
@@ -52,6 +58,8 @@ module cfr_mbist_memories (
   cfr_sram_mask u_mask0 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .engine_enable(engine_enable),
     .eng_read(1'b0),
     .eng_addr(8'd0),
@@ -68,6 +76,8 @@ module cfr_mbist_memories (
   cfr_sram_mask u_mask1 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .engine_enable(engine_enable),
     .eng_read(1'b0),
     .eng_addr(8'd0),
@@ -84,6 +94,8 @@ module cfr_mbist_memories (
   cfr_sram_delay #(.DEPTH(128), .WIDTH(64)) u_fwd_delay128 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .engine_enable(engine_enable),
     .in_data(delay_data),
     .out_data(unused_fwd128),
@@ -94,6 +106,8 @@ module cfr_mbist_memories (
   cfr_sram_delay #(.DEPTH(64), .WIDTH(64)) u_fwd_delay64 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .engine_enable(engine_enable),
     .in_data(delay_data),
     .out_data(unused_fwd64),
@@ -104,6 +118,8 @@ module cfr_mbist_memories (
   cfr_sram_delay #(.DEPTH(32), .WIDTH(46)) u_fwd_delay32 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .engine_enable(engine_enable),
     .in_data(delay_data[45:0]),
     .out_data(unused_fwd32),
@@ -114,6 +130,8 @@ module cfr_mbist_memories (
   cfr_sram_delay #(.DEPTH(128), .WIDTH(64)) u_inv_delay128 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .engine_enable(engine_enable),
     .in_data(delay_data),
     .out_data(unused_inv128),
@@ -124,6 +142,8 @@ module cfr_mbist_memories (
   cfr_sram_delay #(.DEPTH(64), .WIDTH(64)) u_inv_delay64 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .engine_enable(engine_enable),
     .in_data(delay_data),
     .out_data(unused_inv64),
@@ -134,6 +154,8 @@ module cfr_mbist_memories (
   cfr_sram_delay #(.DEPTH(32), .WIDTH(46)) u_inv_delay32 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .engine_enable(engine_enable),
     .in_data(delay_data[45:0]),
     .out_data(unused_inv32),
@@ -150,14 +172,35 @@ module cfr_mbist_memories (
                     u_fwd_delay64.u_collar.compare, u_fwd_delay128.u_collar.compare,
                     u_mask1.u_collar.compare, u_mask0.u_collar.compare,
                     u_sig1.u_collar.compare, u_sig0.u_collar.compare};
-  assign unknown = {$isunknown(u_inv_delay32.macro_rdata), $isunknown(u_inv_delay64.macro_rdata),
-                    $isunknown(u_inv_delay128.macro_rdata), $isunknown(u_fwd_delay32.macro_rdata),
-                    $isunknown(u_fwd_delay64.macro_rdata), $isunknown(u_fwd_delay128.macro_rdata),
-                    $isunknown(u_mask1.macro_rdata), $isunknown(u_mask0.macro_rdata),
-                    $isunknown(u_sig1.macro_rdata), $isunknown(u_sig0.macro_rdata)};
+  assign unknown = {$isunknown(u_inv_delay32.read_data), $isunknown(u_inv_delay64.read_data),
+                    $isunknown(u_inv_delay128.read_data), $isunknown(u_fwd_delay32.read_data),
+                    $isunknown(u_fwd_delay64.read_data), $isunknown(u_fwd_delay128.read_data),
+                    $isunknown(u_mask1.read_data), $isunknown(u_mask0.read_data),
+                    $isunknown(u_sig1.read_data), $isunknown(u_sig0.read_data)};
 
   always @(posedge clk)
     if ((compare & unknown) != '0)
       $error("unknown read data under test, memories %b", compare & unknown);
+
+  // Each bypass bank is clocked at an edge exactly when scan_mode | scan_en
+  // was high just before it, which its clock gate latches while clk is low.
+  logic [9:0] bank_clocks;
+  int bank_clock_errors = 0;
+
+  assign bank_clocks = {u_inv_delay32.u_bypass.bank_clk, u_inv_delay64.u_bypass.bank_clk,
+                        u_inv_delay128.u_bypass.bank_clk, u_fwd_delay32.u_bypass.bank_clk,
+                        u_fwd_delay64.u_bypass.bank_clk, u_fwd_delay128.u_bypass.bank_clk,
+                        u_mask1.u_bypass.bank_clk, u_mask0.u_bypass.bank_clk,
+                        u_sig1.u_bypass.bank_clk, u_sig0.u_bypass.bank_clk};
+
+  always @(posedge clk) begin : bank_clock_check
+    logic enable_at_edge;
+    enable_at_edge = scan_mode | scan_en;
+    #1;
+    if (bank_clocks !== {10{enable_at_edge}}) begin
+      bank_clock_errors++;
+      $error("bank clocks %b at an edge with scan_mode | scan_en %b", bank_clocks, enable_at_edge);
+    end
+  end
 
 endmodule

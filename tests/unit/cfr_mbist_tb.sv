@@ -1,4 +1,5 @@
-// MBIST controller with the ten wrappers: clean runs, injected faults, resets
+// MBIST controller with the ten wrappers: clean runs, injected faults, resets,
+// scan mode during a run and on the signal memory's port
 `timescale 1ps/1ps
 module cfr_mbist_tb;
 
@@ -9,6 +10,7 @@ module cfr_mbist_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_mode = 1'b0;
   logic mbist_start = 1'b0;
   logic engine_enable = 1'b1;
   logic [63:0] delay_data = '0;
@@ -57,6 +59,8 @@ module cfr_mbist_tb;
   cfr_mbist_memories u_memories (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(1'b0),
     .engine_enable(engine_enable),
     .delay_data(delay_data),
     .sig_req(sig_req),
@@ -98,6 +102,38 @@ module cfr_mbist_tb;
       $error("%s", what);
     end
   endtask
+
+  // Signal memory bypass: with scan_mode at 1 the read data is O of the
+  // cycle before, the write data with ce, we and the address XORed into bits
+  // 0 to 9, taken from the macro pins as driven (by the collar during a run).
+  logic [63:0] sig_bank_model;
+  logic sig_bank_known = 1'b0;
+  int sig_scan_checks = 0;
+  bit [3:0] sig_control_seen [10];
+  bit [1:0] sig_data_seen [64];
+
+  always @(posedge clk) begin : sig_bypass_check
+    logic [63:0] control;
+    control = {54'd0, u_memories.u_sig0.u_macro.addr_in, u_memories.u_sig0.u_macro.we_in,
+               u_memories.u_sig0.u_macro.ce_in};
+    if (scan_mode && sig_bank_known) begin
+      if (sig_rdata !== sig_bank_model) begin
+        failed++;
+        $error("scan mode: u_sig0 read data %h, expected O %h of the cycle before", sig_rdata, sig_bank_model);
+      end
+      sig_scan_checks++;
+    end
+    if (scan_mode) begin
+      sig_bank_model = u_memories.u_sig0.u_macro.wd_in ^ control;
+      sig_bank_known = !$isunknown(sig_bank_model);
+      for (int k = 0; k < 64; k++) begin
+        if (k < 10)
+          sig_control_seen[k][{control[k], u_memories.u_sig0.u_macro.wd_in[k]}] = 1'b1;
+        else
+          sig_data_seen[k][u_memories.u_sig0.u_macro.wd_in[k]] = 1'b1;
+      end
+    end
+  end
 
   task automatic cycles(input int count);
     repeat (count) @(posedge clk);
@@ -197,6 +233,26 @@ module cfr_mbist_tb;
     u_memories.u_sig0.u_macro.fault_stuck = 1'b1;
     run(1'b1, 0, 0, "stuck bit in sig0");
 
+    // Scan mode from inside the first write element of u_fwd_delay128
+    // (memory 4) into its first read element. The compare of the first read
+    // sees O, whose bit 0 carries ren, so memory 4 fails at word 0, and every
+    // other memory passes with scan_mode back at 0.
+    clear_faults();
+    fork
+      run(1'b1, 4, 0, "scan mode in memory 4");
+      begin
+        wait (mbist_running);
+        cycles(1 + 4 * 17927 + 60);
+        @(negedge clk);
+        scan_mode = 1'b1;
+        cycles(300);
+        @(negedge clk);
+        scan_mode = 1'b0;
+      end
+    join
+    check(fail_seen == 10'b00_0001_0000 && fail_background[4] == 0,
+          $sformatf("scan mode in memory 4: failures %b, first in background %0d", fail_seen, fail_background[4]));
+
     // core reset in mid-run clears the run and the status
     clear_faults();
     mbist_start = 1'b0;
@@ -225,6 +281,43 @@ module cfr_mbist_tb;
     @(negedge clk);
     sig_req = 1'b0;
     check(sig_rdata == 64'h0123_4567_89AB_CDEF, $sformatf("functional read %h", sig_rdata));
+
+    // signal memory port in scan mode, then the words written there read back in function
+    begin
+      logic [63:0] written [logic [7:0]];
+      @(negedge clk);
+      scan_mode = 1'b1;
+      for (int i = 0; i < 4000; i++) begin
+        @(negedge clk);
+        sig_req = $urandom_range(99) < 70;
+        sig_we = $urandom_range(99) < 40;
+        sig_addr = 8'($urandom);
+        sig_wdata = {$urandom, $urandom};
+        if (sig_req && sig_we)
+          written[sig_addr] = sig_wdata;
+      end
+      @(negedge clk);
+      sig_req = 1'b0;
+      @(negedge clk);
+      scan_mode = 1'b0;
+      foreach (written[address]) begin
+        @(negedge clk);
+        sig_req = 1'b1;
+        sig_we = 1'b0;
+        sig_addr = address;
+        @(negedge clk);
+        sig_req = 1'b0;
+        check(sig_rdata === written[address], $sformatf("word %0d after scan mode: %h, written %h", address, sig_rdata, written[address]));
+      end
+    end
+    check(sig_scan_checks > 4000, $sformatf("only %0d scan-mode reads of u_sig0 checked", sig_scan_checks));
+    for (int k = 0; k < 64; k++) begin
+      if (k < 10)
+        check(sig_control_seen[k] == 4'b1111, $sformatf("bit %0d of u_sig0's O seen with control and data %b only", k, sig_control_seen[k]));
+      else
+        check(sig_data_seen[k] == 2'b11, $sformatf("bit %0d of u_sig0's O seen at %b only", k, sig_data_seen[k]));
+    end
+    check(u_memories.bank_clock_errors == 0, $sformatf("%0d edges with a wrong bank clock", u_memories.bank_clock_errors));
 
     $display("cfr_mbist_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0)

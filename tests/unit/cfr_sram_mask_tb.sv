@@ -1,5 +1,6 @@
 // Mask wrapper: engine reads under random stalls in whole four-cycle frames,
-// software accesses in the cycles the engine leaves free.
+// software accesses in the cycles the engine leaves free, then the same
+// traffic and the collar's in scan mode against the memory bypass.
 // +collide makes both ports ask in one cycle, which the assertion must catch.
 `timescale 1ps/1ps
 module cfr_sram_mask_tb;
@@ -7,9 +8,13 @@ module cfr_sram_mask_tb;
   import cfr_mbist_pkg::*;
 
   localparam int CYCLES = 60000;
+  localparam int SCAN_CYCLES = 20000;
+  localparam int COLLAR_CYCLES = 3000;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
   logic engine_enable = 1'b0;
   logic eng_read = 1'b0;
   logic [7:0] eng_addr = '0;
@@ -19,6 +24,7 @@ module cfr_sram_mask_tb;
   logic [7:0] sw_addr = '0;
   logic [31:0] sw_wdata = '0;
   logic [31:0] sw_rdata;
+  mbist_cmd_t mbist_cmd = '0;
   mbist_rsp_t mbist_rsp;
 
   logic [31:0] model [256];
@@ -26,6 +32,7 @@ module cfr_sram_mask_tb;
   logic software_running = 1'b0;
   logic collide = 1'b0;
   logic filling = 1'b1;
+  logic collar_running = 1'b0;
   int engine_cycles = 0;
   int frame_phase = 0;
   int passed = 0;
@@ -49,6 +56,8 @@ module cfr_sram_mask_tb;
   cfr_sram_mask u_mask (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .engine_enable(engine_enable),
     .eng_read(eng_read),
     .eng_addr(eng_addr),
@@ -58,7 +67,7 @@ module cfr_sram_mask_tb;
     .sw_addr(sw_addr),
     .sw_wdata(sw_wdata),
     .sw_rdata(sw_rdata),
-    .mbist_cmd('0),
+    .mbist_cmd(mbist_cmd),
     .mbist_rsp(mbist_rsp)
   );
 
@@ -72,6 +81,88 @@ module cfr_sram_mask_tb;
     end
   endtask
 
+  // Memory bypass. O is formed from the macro pins as driven, with ce, we and
+  // the address XORed into bits 0 to 9, and every reader sees it one cycle
+  // later: the software data at once, the engine through its read and save
+  // registers as in function, with the bank in place of the macro.
+  localparam int CONTROL_BITS = 10;
+
+  logic [31:0] bank_model;
+  logic bank_known = 1'b0;
+  logic [31:0] save_model;
+  logic save_known = 1'b0;
+  logic [31:0] engine_model;
+  logic engine_known = 1'b0;
+  logic stalled_model = 1'b0;
+  logic last_read_model = 1'b0;
+  int scan_checks = 0;
+  int scan_engine_checks = 0;
+  bit [3:0] control_seen [CONTROL_BITS];
+  bit [1:0] data_seen [32];
+
+  function automatic logic [31:0] observe_word(logic ce, logic we, logic [7:0] addr, logic [31:0] data);
+    return data ^ {22'd0, addr, we, ce};
+  endfunction
+
+  always @(posedge clk) begin : bypass_check
+    logic [31:0] pins_control;
+    logic [31:0] observe_now;
+    logic [31:0] read_now;
+    logic read_known;
+
+    pins_control = {22'd0, u_mask.u_macro.addr_in, u_mask.u_macro.we_in, u_mask.u_macro.ce_in};
+    observe_now = observe_word(u_mask.u_macro.ce_in, u_mask.u_macro.we_in, u_mask.u_macro.addr_in, u_mask.u_macro.wd_in);
+
+    // readers in this cycle
+    read_known = scan_mode && bank_known;
+    read_now = bank_model;
+    if (read_known) begin
+      check(sw_rdata === bank_model, $sformatf("scan mode: software data %h, expected O %h of the cycle before", sw_rdata, bank_model));
+      scan_checks++;
+    end
+    if (scan_mode && engine_known && rst_n) begin
+      check(eng_rdata === engine_model, $sformatf("scan mode: engine data %h, expected %h", eng_rdata, engine_model));
+      scan_engine_checks++;
+    end
+
+    // engine read and save registers
+    if (engine_enable) begin
+      engine_model = stalled_model ? save_model : read_now;
+      engine_known = stalled_model ? save_known : read_known;
+    end else if (last_read_model) begin
+      save_model = read_now;
+      save_known = read_known;
+    end
+    stalled_model = rst_n && !engine_enable;
+    last_read_model = rst_n && engine_enable && eng_read;
+
+    // the bank loads at this edge while scan_mode is 1
+    if (scan_mode) begin
+      bank_model = observe_now;
+      bank_known = !$isunknown(observe_now);
+      for (int k = 0; k < 32; k++) begin
+        if (k < CONTROL_BITS)
+          control_seen[k][{pins_control[k], u_mask.u_macro.wd_in[k]}] = 1'b1;
+        else
+          data_seen[k][u_mask.u_macro.wd_in[k]] = 1'b1;
+      end
+    end
+  end
+
+  // The bank's clock gate latches scan_mode | scan_en while clk is low, so the
+  // bank must pulse at an edge exactly when that was high just before it.
+  int bank_pulses = 0;
+
+  always @(posedge clk) begin : bank_clock_check
+    logic enable_at_edge;
+    enable_at_edge = scan_mode | scan_en;
+    #1;
+    if (u_mask.u_bypass.bank_clk === 1'b1)
+      bank_pulses++;
+    check(u_mask.u_bypass.bank_clk === enable_at_edge,
+          $sformatf("bank clock %b at an edge with scan_mode | scan_en %b", u_mask.u_bypass.bank_clk, enable_at_edge));
+  end
+
   always @(posedge clk) begin
     logic engine_edge;
     logic next_enable;
@@ -79,11 +170,11 @@ module cfr_sram_mask_tb;
 
     // checks on what the edge samples
     engine_edge = rst_n && engine_enable;
-    if (engine_edge && read_issued[0]) begin
+    if (engine_edge && read_issued[0] && !scan_mode) begin
       check(eng_rdata == read_expected[0], $sformatf("engine read at cycle %0d: %h, expected %h", engine_cycles, eng_rdata, read_expected[0]));
       engine_checks++;
     end
-    if (sw_read_pending) begin
+    if (sw_read_pending && !scan_mode) begin
       check(sw_rdata == sw_expected, $sformatf("software read: %h, expected %h", sw_rdata, sw_expected));
       software_checks++;
     end
@@ -97,6 +188,8 @@ module cfr_sram_mask_tb;
       read_issued[1] = eng_read;
       read_expected[1] = model[eng_addr];
     end
+    if (collar_running && u_mask.u_macro.ce_in && u_mask.u_macro.we_in)
+      model[u_mask.u_macro.addr_in] = u_mask.u_macro.wd_in;
     if (sw_req && !(engine_edge && eng_read)) begin
       if (sw_we) begin
         model[sw_addr] = sw_wdata;
@@ -138,6 +231,35 @@ module cfr_sram_mask_tb;
     end
   end
 
+  // Random collar commands in scan mode. The compare of the first read sees
+  // O of its own cycle, whose bit 0 carries ce, so the collar must fail there.
+  task automatic collar_traffic();
+    mbist_cmd_t command;
+    int first_read = -1;
+    collar_running = 1'b1;
+    @(posedge clk);
+    mbist_cmd <= '{clear: 1'b1, select: 1'b1, default: '0};
+    for (int i = 0; i < COLLAR_CYCLES; i++) begin
+      @(posedge clk);
+      command = '0;
+      command.select = 1'b1;
+      command.read = $urandom_range(99) < 40;
+      command.write = !command.read && $urandom_range(99) < 60;
+      command.invert = $urandom_range(1);
+      command.background = 3'($urandom_range(6));
+      command.addr = 8'($urandom);
+      if (command.read && first_read < 0)
+        first_read = int'(command.addr);
+      mbist_cmd <= command;
+    end
+    @(posedge clk);
+    mbist_cmd <= '0;
+    repeat (4) @(posedge clk);
+    check(mbist_rsp.fail === 1'b1 && int'(mbist_rsp.fail_addr) == first_read,
+          $sformatf("collar in scan mode: fail %b at %0d, expected the first read at %0d", mbist_rsp.fail, mbist_rsp.fail_addr, first_read));
+    collar_running = 1'b0;
+  endtask
+
   initial begin
     collide = $test$plusargs("collide");
     repeat (8) @(posedge clk);
@@ -152,10 +274,42 @@ module cfr_sram_mask_tb;
     repeat (CYCLES / 2) @(posedge clk);
     engine_running = 1'b0;
     software_running = 1'b0;
+    repeat (200) @(posedge clk);
+
+    // scan mode, engine and software traffic
+    scan_mode <= 1'b1;
+    repeat (4) @(posedge clk);
+    engine_running = 1'b1;
+    software_running = 1'b1;
+    repeat (SCAN_CYCLES) @(posedge clk);
+    engine_running = 1'b0;
+    software_running = 1'b0;
+    repeat (200) @(posedge clk);
+
+    // scan mode, collar on the pins
+    collar_traffic();
+
+    // function again, with the words written in scan mode
+    scan_mode <= 1'b0;
+    repeat (4) @(posedge clk);
+    engine_running = 1'b1;
+    software_running = 1'b1;
+    repeat (CYCLES / 4) @(posedge clk);
+    engine_running = 1'b0;
+    software_running = 1'b0;
     repeat (20) @(posedge clk);
 
     check(engine_checks > 10000, $sformatf("only %0d engine reads checked", engine_checks));
     check(software_checks > 1000, $sformatf("only %0d software reads checked", software_checks));
+    check(scan_checks > SCAN_CYCLES, $sformatf("only %0d scan-mode reads checked", scan_checks));
+    check(scan_engine_checks > SCAN_CYCLES / 4, $sformatf("only %0d scan-mode engine reads checked", scan_engine_checks));
+    for (int k = 0; k < 32; k++) begin
+      if (k < CONTROL_BITS)
+        check(control_seen[k] == 4'b1111, $sformatf("bit %0d of O seen with control and data %b only", k, control_seen[k]));
+      else
+        check(data_seen[k] == 2'b11, $sformatf("bit %0d of O seen at %b only", k, data_seen[k]));
+    end
+    check(bank_pulses > SCAN_CYCLES, $sformatf("bank clocked %0d times", bank_pulses));
     $display("cfr_sram_mask_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "cfr_sram_mask_tb failed");

@@ -8,6 +8,7 @@ sim/macros/fakeregfile_64x64.v
 sim/macros/fakeregfile_32x46.v
 rtl/cfr_mbist_pkg.sv
 rtl/cfr_mbist_collar.sv
+rtl/cfr_scan_bypass.sv
 rtl/cfr_sram_sig.sv
 rtl/cfr_sram_mask.sv
 rtl/cfr_sram_delay.sv

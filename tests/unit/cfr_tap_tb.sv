@@ -63,6 +63,8 @@ module cfr_tap_tb;
   cfr_mbist_memories u_memories (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(1'b0),
     .engine_enable(1'b1),
     .delay_data(64'd0),
     .sig_req(1'b0),
@@ -245,6 +247,7 @@ module cfr_tap_tb;
     step(1'b0);
     check(u_tap.state == u_tap.TEST_LOGIC_RESET, "scan mode holds the TAP");
     scan_mode = 1'b0;
+    check(u_memories.bank_clock_errors == 0, $sformatf("%0d edges with a wrong bank clock", u_memories.bank_clock_errors));
 
     $display("cfr_tap_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0)
