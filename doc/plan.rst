@@ -557,14 +557,12 @@ reasons. A flop with a constant clock is an unclocked register in timing,
 which the constraints check fails and cannot list. A spare on the tree also
 needs no clock edit in a metal-only fix, which could not rebalance the tree.
 
-The outline is not grown for the spares yet. Sized with them (a 6.5% in
-place of a 5.8% allowance), the die became 191.700 x 137.160 um, which moved
-``u_inv_delay128`` 0.162 um east, and the router left about 480 violations
-at that macro's east pins, with or without the spares. Until the macro
-placement no longer depends on the outline this way, the spares raise the
-utilization instead. The routed layout comes out at 53.27% against 53.13%
-without them in a trial on the run 04 netlist, and run 08 routed at 53.40%,
-within the 1.5 points that the checks allow.
+Up to release 1.1 the outline was not grown for the spares. Sized with them,
+the die moved ``u_inv_delay128`` 0.162 um east, and the router left about
+480 violations at that macro's east pins, because no M3 or M5 track then
+crossed them. From release 2.0 the floorplan puts every macro's pins on their
+tracks whatever the outline (section Outline below), and the spares are
+counted in the sizing at their 0.7% share.
 
 RTL freeze
 ----------
@@ -576,23 +574,36 @@ and set FFT_WIDTH to 18 (run 05). The RTL is frozen again at commit e7fc0b0.
 From here on an RTL change needs a reason from a report, a review or a failing
 test, and it is recorded in a run record.
 
-Release 1.0 is taped out in its base layers, so later changes are made in
-metal only, with the spare cells. The RTL and the layout scripts in the
-repository stay those of release 1.0, and each change is a patch of the RTL,
-model and benches with a script on release 1.0's routed database (``eco/``).
-Release 1.1 adds STATUS.CLIP_SEEN this way (run 09, design review rows 24 to
-27).
+Release 1.0 was taped out in its base layers, so release 1.1 added
+STATUS.CLIP_SEEN in metal only, with spare cells, as a patch and a script on
+release 1.0's routed database (run 09, design review rows 24 to 27). Both
+releases build from their own commits (release notes 1.0 and 1.1).
 
-The outline comes from the measured synthesis of the frozen RTL (run 08),
-7,803 um2 of cell area. The floorplan script adds the growth of the scan flop
-swap (731 um2) and an allowance of 5.8% for the port buffers, the clock tree
-and repair, adds the 3,341 um2 of macros, and counts the tap cells (0.108 um
-every 25 um of row, 0.43% of the core) at their share. The allowance is what
-the routed layout of run 03 grew from the scan netlist (9,128 to 9,654 um2).
-The first outline allowed 10% and routed at 51.4%, so run 04 shrank it. This
-plans (1.058 x (7,803 + 731) + 3,341) / (0.53 - 0.0043) = 23,530 um2 of core,
-which rounds up to whole sites and rows and, with a 2.16 um margin for the
-rings, gives the outline below (derived). The spare cells come on top of it.
+The stuck-at report of run 06 lifted the freeze. It gave 90.25% test
+coverage, because 8.2% of the collapsed faults sit around the ten SRAMs: seen
+only at macro inputs, set only by macro outputs, or needing a known macro
+output. That is too low for production test at this speed, so release 2.0 is
+a base-layer revision for test. It adds the memory bypass for scan (section
+Memory bypass for scan) and takes STATUS.CLIP_SEEN into the RTL with release
+1.1's behaviour, so the metal-only patches retire and the 48 spare clusters
+are all free again for the next metal-only change. The release 2.0 RTL is
+frozen again at commit e992b57, the commit whose RTL passes the sign-off
+function group, equivalence and the stuck-at bar (runs 10 to 12).
+
+Outline
+-------
+
+The outline comes from the measured synthesis of the frozen RTL (run 10),
+8,117 um2 of cell area. The floorplan script adds the growth of the scan flop
+swap (770 um2) and an allowance of 6.5% (5.8% for the port buffers, the clock
+tree and repair, as the routed layout of run 03 grew from the scan netlist,
+and 0.7% for the spare cells), adds the 3,341 um2 of macros, and counts the
+tap cells (0.108 um every 25 um of row, 0.43% of the core) at their share.
+This plans (1.065 x (8,117 + 770) + 3,341) / (0.53 - 0.0043) = 24,360 um2 of
+core, which rounds up to whole sites and rows and, with a 2.16 um margin for
+the rings, gives the outline below (derived). Release 1.x had 186.732 x
+133.380 um without the bypass and the spares' share. Kept for release 2.0,
+that outline would have routed at about 54.9%.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -601,13 +612,29 @@ rings, gives the outline below (derived). The spare cells come on top of it.
    * - Item
      - Value
    * - die
-     - 186.732 x 133.380 um (1.400:1, 24,906 um2)
+     - 189.864 x 135.810 um (1.398:1, 25,785 um2)
    * - core
-     - 182.412 x 129.060 um (23,542 um2)
+     - 185.544 x 131.490 um (24,397 um2)
    * - planned utilization, taps included
-     - 53.0%
-   * - utilization after routing (run 08, sign-off)
-     - 53.4%
+     - 52.9%
+
+The macro pins are 24 nm squares on one long side, 24 nm from the macro's
+own M4 rails. The router reaches a pin either along its M4 track from
+outside, which is clean, or by a via up to an M5 track that crosses the pin,
+with a 50 nm M4 patch for minimum area that it sometimes turned into the
+rails. Which of the two it took depended on where the M5 tracks fell, so on
+the outline: run 08 left about 480 violations at one register file, and a
+trial in run 10 with the outline grown to 190.512 x 136.080 um about 630 at
+two. The floorplan therefore places each macro on the site grid with every
+pin's middle on an M4 track, both read from the database, and blocks M5 over
+the pin column (two M5 tracks either side of it). The pins are then reached
+along M4 alone, whatever the outline, and both outlines routed with no
+router marker (run 10).
+
+Each scan bypass bank is held in an 8 um band beside its macro's pins,
+outside the 2 um halo, by a placement region that other cells may share. The
+observe paths from the pin mux into the bank and the read paths out of it
+then stay short (the floorplan check allows 11 um from the pins).
 
 Data flows west to east along the north half and back west along the south half.
 In the sketch FD and ID are the forward and inverse delay lines.

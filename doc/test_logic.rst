@@ -399,15 +399,26 @@ Verilator (``--binary --timing``).
        shorted in ``u_mask1`` fail first in background 2 and are reported
        before memory 8, bits 12 and 44 shorted in ``u_fwd_delay32`` fail
        only in background 6, a core reset stops a run, and the TAP copy
-       follows the status
+       follows the status; with scan_mode at 1 for 300 cycles inside memory
+       4's first element only memory 4 fails, at word 0, and random
+       ``u_sig0`` accesses in scan mode read the observe word of the cycle
+       before
    * - ``cfr_tap``
      - reset with TCK idle, TMS 0, 1, 1, 0, 0 after the release reaching
        Shift-IR, IDCODE, BYPASS, an unused code as BYPASS, MBIST start and
        status read through the TAP, a TAP reset during a run, and scan mode
    * - ``cfr_sram_delay``
      - the three delay depths under random stalls in whole frames, output
-       against the input DEPTH engine cycles earlier
+       against the input DEPTH engine cycles earlier; 20,000 cycles in scan
+       mode, the read register loading the observe word of the cycle before
+       at every engine edge
    * - ``cfr_sram_mask``
      - engine reads under random stalls with software accesses in the free
        cycles, and with ``+collide`` the assertion that both ports never ask
-       in one cycle
+       in one cycle; 20,000 cycles in scan mode and 3,000 collar commands,
+       every bit of the software and engine data against the observe word,
+       bits 0 to 9 seen with all four combinations of control and data bit
+
+In the MBIST, TAP, delay and mask testbenches every bypass bank's clock must
+pulse at an edge exactly when scan_mode or scan_en was 1 before it. The top
+testbench's bypass checks are listed in the testbench notes.
