@@ -43,8 +43,7 @@ def main():
         dropped += count
 
     open(args.output, "w").write(text)
-    print(f"netlist_strip: {len(args.remove_port)} ports made internal, {dropped} cells left out, "
-          f"{renamed} instances renamed, in {args.output}")
+    print(f"netlist_strip: {len(args.remove_port)} ports made internal, {dropped} cells left out, in {args.output}")
 
 
 if __name__ == "__main__":
