@@ -3,6 +3,7 @@
 include tools/sim.mk
 include tools/flow.mk
 include tools/netlist.mk
+include tools/patterns.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -87,29 +88,44 @@ SIGNOFF_ARGS ?=
 
 signoff: $(FLOW_BUILD)/final.gds $(FLOW_POWER_SOURCES) handoff macro-liberty
 	$(SIGNOFF) run signoff/brodick_cfr.toml --release -j 8 --out build/signoff/full $(SIGNOFF_ARGS)
-	$(MAKE) -k check-layout routed-checks check-views equiv stuck-at
+	$(MAKE) -k check-layout routed-checks check-views equiv pattern-sim
 
 # Stuck-at fault coverage of the routed scan design, with our own fault
-# simulator (scripts/faultsim). Both resets are held high in shift and capture
-# (integration notes, section Resets), and the one capture pulse goes to
-# clk_core and clk_axi together. tck stays idle, since scan_mode holds the TAP
-# in reset.
+# simulator (scripts/faultsim), and the graded patterns in STIL. Both resets
+# are held high in shift and capture (integration notes, section Resets), and
+# the one capture pulse goes to clk_core and clk_axi together. tck stays idle
+# and trst_n low, since scan_mode holds the TAP in reset either way.
 FAULTSIM_BUILD ?= build/faultsim
 FAULTSIM_NETLIST ?= $(FLOW_BUILD)/final.v
 FAULTSIM_CHAINS ?= $(TEST_PROGRAM_CHAINS)
 FAULTSIM_THREADS ?= 4
+FAULTSIM_MIN_TEST_COVERAGE ?= 98
 FAULTSIM_ARGS ?=
+FAULTSIM_MODEL = --netlist $(FAULTSIM_NETLIST) --chains $(FAULTSIM_CHAINS) --liberty $(PLATFORM_DIR)/lib/NLDM \
+    --hold rst_core_n=1 --hold rst_axi_n=1 --hold trst_n=0 --pulse clk_core --pulse clk_axi \
+    --engine $(FAULTSIM_BUILD)/engine --threads $(FAULTSIM_THREADS)
 
-.PHONY: stuck-at faultsim-selftest
+# Capture at the functional periods, shift at 10 ns (integration notes, section Scan)
+PATTERNS_STIL ?= $(FAULTSIM_BUILD)/$(FLOW_TOP).stil
+PATTERNS_PERIODS ?= --shift-period 10 --capture-period clk_core=0.941176 --capture-period clk_axi=1.882353
+
+.PHONY: stuck-at patterns faultsim-selftest
 
 $(FAULTSIM_BUILD)/engine: scripts/faultsim/engine.cpp
 	@mkdir -p $(FAULTSIM_BUILD)
 	g++ -O2 -std=c++17 -pthread -o $@ $<
 
 stuck-at: $(FAULTSIM_BUILD)/engine $(FAULTSIM_CHAINS)
-	$(PYTHON) scripts/faultsim/faultsim.py --netlist $(FAULTSIM_NETLIST) --chains $(FAULTSIM_CHAINS) \
-	    --liberty $(PLATFORM_DIR)/lib/NLDM --hold rst_core_n=1 --hold rst_axi_n=1 --pulse clk_core --pulse clk_axi \
-	    --engine $< --output $(FAULTSIM_BUILD) --threads $(FAULTSIM_THREADS) --min-excluding-au 95 $(FAULTSIM_ARGS)
+	$(PYTHON) scripts/faultsim/faultsim.py $(FAULTSIM_MODEL) --output $(FAULTSIM_BUILD) \
+	    --min-test-coverage $(FAULTSIM_MIN_TEST_COVERAGE) $(FAULTSIM_ARGS)
+
+# The STIL file is read back and graded again, and must detect exactly the
+# faults of the grading.
+patterns: stuck-at
+	$(PYTHON) scripts/patterns/stil.py --patterns $(FAULTSIM_BUILD)/patterns.txt --chains $(FAULTSIM_CHAINS) \
+	    $(PATTERNS_PERIODS) --output $(PATTERNS_STIL)
+	$(PYTHON) scripts/patterns/regrade.py $(FAULTSIM_MODEL) --stil $(PATTERNS_STIL) --graded $(FAULTSIM_BUILD) \
+	    --output $(FAULTSIM_BUILD)/regrade
 
 faultsim-selftest: $(FAULTSIM_BUILD)/engine
 	$(PYTHON) scripts/faultsim/selftest.py --engine $< --liberty $(PLATFORM_DIR)/lib/NLDM \

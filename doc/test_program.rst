@@ -455,8 +455,8 @@ synthesis stores 3,104 registers inverted and merges 205 into other flops, with
 Not checked
 -----------
 
-Capture is not simulated, so the capture protocol rests on the capture
-constraints alone. The shift run checks the chains' order and inversions and
+Neither run captures. The capture protocol is simulated only with the
+stuck-at patterns (section Serial simulation below). The shift run checks the chains' order and inversions and
 that the description agrees with itself, but it takes each register's polarity
 from the register record. A wrong polarity in the record would pass it
 unnoticed. Only the three controller registers that the MBIST run measures
@@ -468,14 +468,49 @@ reset or slower tck than in the description were not tried.
 Stuck-at coverage
 =================
 
-The scan patterns are graded by our own fault simulator, which ``make
-stuck-at`` runs on the routed netlist and its chains. It assumes the protocol
-above with a single capture pulse on clk_core and clk_axi together, which is
-all a stuck-at pattern needs. Every input other than the clocks, ``scan_mode``,
-``scan_en`` and the two resets is set by the pattern, every output is strobed
-before the pulse, and every scan cell is unloaded after it. The SRAMs are left
-to MBIST and the TAP to its own vectors, so the simulator treats the macros'
-read data and the TAP's flops as unknown.
+The scan patterns are made and graded by our own fault simulator
+(``scripts/faultsim``), which ``make stuck-at`` runs on the routed netlist and
+its chain description. The run fails when the test coverage is below 98%
+(``FAULTSIM_MIN_TEST_COVERAGE``). It writes ``report.txt`` with the figures,
+the classes and the classes by unit, ``faults.txt`` with every fault that was
+not detected, and ``patterns.txt`` with the patterns it keeps, all into
+``build/faultsim``. The same inputs give the same files byte for byte. The
+first release 2.0 routed netlist gave the same files on 3 threads as on 4.
+
+How the patterns are made
+-------------------------
+
+The simulator assumes the protocol above. In shift and capture ``scan_mode``
+is 1, both resets are held high, ``trst_n`` is held low and tck stays low.
+Every other input is set by the pattern in capture and held at 0 in shift.
+One capture pulse reaches clk_core and clk_axi together, every output is
+strobed before it, and every scan cell is unloaded after it. A flop behind a
+clock gate captures only when the gate's enable or test enable is high. The
+ten SRAM macros are black boxes whose outputs are unknown (X), and the 112
+flops off the chains are unknown unless their reset holds them, as
+``scan_mode`` does for the TAP's.
+
+The patterns come in three parts.
+
+* The chain test shifts two loads through every chain, 0011 repeated and then
+  pseudo-random bits. Every shift cycle of the second load is simulated as a
+  frame of its own, since every cell's value is known there, and a fault seen
+  in one of them counts as detected in the shift (class DS).
+* 16,384 pseudo-random capture patterns, simulated 64 at a time.
+* Directed patterns from PODEM for every fault that is left, with a limit of
+  1,000 backtracks. Tests of compatible faults are merged into one pattern. A
+  fault on which PODEM gives up stays in the simulation of the directed
+  patterns that follow, and counts as aborted (AB) only if none of them
+  detects it.
+
+The kept set is every pseudo-random pattern that detects a fault first and
+every directed pattern. The patterns are independent of each other, since
+each is one load and one capture, so a fault is detected by the kept set
+exactly when it is detected by its first pattern. ``make patterns`` checks
+this again on the STIL file (section Scan patterns in STIL).
+
+Classes
+-------
 
 We quote coverage the way ATPG reports do. Fault coverage is the share of all
 collapsed faults that the patterns detect. Test coverage leaves out of its
@@ -483,12 +518,11 @@ denominator only the faults that no test can detect in any mode: faults tied to
 their stuck value (UT), faults on logic that drives nothing (UU), faults
 blocked by a tie (UB) and redundant faults (UR). A fault that only this
 protocol keeps from being tested is ATPG-untestable (AU) and stays in the
-denominator. That is the logic behind the SRAMs, the logic held by
-``scan_mode`` and the resets, and the logic seen only by flops off the chains.
-The simulator sorts faults into finer classes of its own (run 06), which map as
-below.
+denominator. The report also gives the test coverage without the AU faults,
+for information only. The simulator sorts faults into finer classes of its own
+(run 06), which map as below.
 
-.. list-table:: Fault classes of the run 08 layout
+.. list-table:: Fault classes, release 2.0 routed netlist
    :header-rows: 1
    :widths: 10 22 48 20
 
@@ -499,7 +533,7 @@ below.
    * - DT
      - detected
      - DS, DL, DR, DD
-     - 296,272
+     - 335,390
    * - UT
      - tied
      - UT-tie
@@ -507,7 +541,7 @@ below.
    * - UU
      - unused
      - UO-none
-     - 1,866
+     - 1,694
    * - UB
      - blocked by a tie
      - none
@@ -515,50 +549,16 @@ below.
    * - UR
      - redundant
      - UR-input, UR, UL
-     - 12,048
+     - 14,157
    * - AU
      - ATPG-untestable
      - UO-macro, UC-macro, UX, UT-protocol, UO-blocked, UO-nonscan,
        UC-nonscan, UC-open
-     - 30,455
+     - 5,134
    * - ND
      - not detected
      - AB, NT
-     - 1,513
-
-.. list-table:: Stuck-at figures of the run 08 layout
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Figure
-     - Value
-   * - faults, after collapsing
-     - 343,323
-   * - fault coverage (DT over all faults)
-     - 86.30%
-   * - test coverage (DT over all faults less UT, UU, UB and UR)
-     - 90.26%
-   * - test coverage excluding AU faults (DT over all faults less UT, UU,
-       UB, UR and AU)
-     - 99.49%
-   * - patterns that detect a fault first
-     - 2,168
-   * - scan time for them at 10 ns per shift (derived)
-     - 13.6 ms
-
-The figures come from ``make stuck-at`` on the release 1.0 netlist
-(``final.v``, SHA-256 ``56eef084``, the same bytes as in run 08) with the chain
-description in ``views/``. The release 1.0 notes and the run records up to
-run 08 call the last of the three the test coverage. It is still the figure
-that ``make stuck-at`` requires to be at least 95%, and no bar applies to the
-test coverage itself. On the netlist of release 1.1 (the ECO rewires 13
-spares), the release build gave 343,305 faults, fault
-coverage 86.30%, test coverage 90.25% and 99.49% without the AU faults, with
-the same 2,168 patterns.
-
-The scan time counts one load of 627 shifts per pattern and one more for the
-last unload, since each unload overlaps the next load: (2,168 + 1) x 627 x
-10 ns.
+     - 1,120
 
 The simulator proves its UR faults with ``scan_mode`` and the resets held, so
 a fault that only the protocol makes redundant would be counted there and not
@@ -566,35 +566,331 @@ as AU. On the run 08 netlist all 366 of them were still redundant with those
 inputs left free in capture (run 06). The UR-input faults sit on cell inputs
 that synthesis tied to the same net, and they are redundant in any mode.
 
+Figures
+-------
+
+Release 2.0 adds the memory bypass for scan (Test logic, section Memory bypass
+for scan). The bank flops observe what each wrapper drives onto its macro's
+pins, and every reader of a macro sees the bank, so the logic around the ten
+SRAMs is tested by scan. The table compares the release 1.1 netlist (the ECO'd
+``final.v``, SHA-256 ``5725e7c2``) with the release 2.0 routed netlist
+(``final.v``, SHA-256 ``309b7527``, chain description ``c0f2dd1b``, layout
+inputs of commit 572c65d), each graded by ``make stuck-at`` with its own chain
+description.
+
+.. list-table:: Stuck-at figures, collapsed faults
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Release 1.1
+     - Release 2.0
+   * - faults after collapsing
+     - 343,305
+     - 358,664
+   * - detected (DT)
+     - 296,482
+     - 335,390
+   * - undetectable (UT, UU, UB, UR)
+     - 15,037
+     - 17,020
+   * - ATPG-untestable (AU)
+     - 30,478
+     - 5,134
+   * - aborted (AB)
+     - 1,308
+     - 1,120
+   * - test coverage
+     - 90.32%
+     - 98.17%
+   * - fault coverage
+     - 86.36%
+     - 93.51%
+   * - test coverage without the AU faults (for information)
+     - 99.56%
+     - 99.67%
+   * - capture patterns applied, pseudo-random and directed
+     - 16,384 and 546
+     - 16,384 and 765
+   * - patterns kept, pseudo-random and directed
+     - 1,760 and 546
+     - 1,805 and 765
+   * - run time of ``make stuck-at`` on 4 threads
+     - 96 s
+     - 89 s
+
+The release 1.1 build itself reported 90.25% for that netlist. Three changes
+of the simulator came since. The chain test's frames replace 256 frames of
+random values, ``trst_n`` is held low, and aborted faults stay in the
+simulation of later directed patterns. The first two together, with the
+pseudo-random patterns that change with them, gave 90.22%, and the third
+90.32%.
+
+.. list-table:: Classes by unit where the bypass acts (collapsed faults)
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Unit
+     - Faults 1.1
+     - AU 1.1
+     - TC % 1.1
+     - Faults 2.0
+     - AU 2.0
+     - TC % 2.0
+   * - ``u_sig0``, ``u_sig1``
+     - 6,425
+     - 5,249
+     - 13.37
+     - 8,211
+     - 49
+     - 99.36
+   * - ``u_mask0``, ``u_mask1``
+     - 6,592
+     - 3,195
+     - 48.01
+     - 8,191
+     - 398
+     - 94.80
+   * - six delay lines
+     - 26,540
+     - 18,010
+     - 26.27
+     - 34,923
+     - 2,344
+     - 92.50
+   * - ``u_iteration``
+     - 25,346
+     - 2,112
+     - 91.04
+     - 27,619
+     - 649
+     - 97.41
+   * - every unit
+     - 343,305
+     - 30,478
+     - 90.32
+     - 358,664
+     - 5,134
+     - 98.17
+
+The report gives every unit. Outside these units the figures hardly move.
+
 What stays open
 ---------------
 
-The logic around the SRAMs is the open item. 28,788 faults (8.4% of all) sit
-in logic that only writes a macro (UO-macro, 17,610), in logic set only by a
-read (UC-macro, 2,692) and in logic whose faults would show only with a known
-read value (UX, 8,486). They make up nearly all of the gap between the two test
-coverages, and detecting every one of them would raise the test coverage to
-99.03% (derived). Any of these would reach them:
+Of the 6,254 faults that keep the test coverage from 100%, 5,134 are AU.
 
-* A memory bypass in scan mode, which passes each macro's write data to its
-  read data. The write side becomes observable and the read side
-  controllable. This is an RTL change.
-* RAM-sequential patterns, which write a macro in one capture and read it back
-  in a later one. They need a model of the macros in the fault simulator,
-  several capture pulses per pattern and a tester program that applies them.
-* Test points, which are scan flops that observe the macros' inputs, and
-  control points on their read data. They cost area and rebalance the chains.
+* 2,698 belong to the bypass itself. ``scan_mode`` selects the bank at every
+  read-data mux, so a 1 stuck on the select and every fault on the mux's
+  macro side cannot be seen (UT-protocol and UO-blocked, in the wrappers and in
+  ``u_iteration``, whose registers the mux cells feed).
+* 666 sit on cells whose only loads are macro pins, between the net that the
+  bank observes and the pin (UO-macro).
+* 1,432 are in the TAP, which ``scan_mode`` holds in reset and which is tested
+  through its own pins.
+* 241 reach only the 48 spare flops, 76 are proved untestable while the
+  macros' and the TAP's outputs are unknown (UX), and 21 are held by
+  ``scan_mode`` or the resets elsewhere.
 
-Of the other 1,667 AU faults, 1,405 are in the TAP, which ``scan_mode`` holds
-in reset and which is tested through its own pins. A fault simulation of the
-TAP's vectors would credit them. Another 241 reach only the 48 spare flops,
-and 21 are held by ``scan_mode`` or the resets outside the TAP. Run 06 gives
-the classes, the figures by unit and what else would raise them.
+PODEM gave up on the other 1,120, 983 of them in the two FFTs. On the first
+release 2.0 routed netlist (``final.v``, SHA-256 ``efba3902``) a limit of
+10,000 backtracks left 849 aborted instead of 1,143 and raised the test
+coverage from 98.11% to 98.19%, but the directed patterns took 153 s instead
+of 31 s (``FAULTSIM_ARGS="--backtracks 10000"``). Models of
+the macros in the simulator, written in one capture and read in the next with
+the mux select taken from a scanned bit, would reach the bypass's own faults,
+but that needs an RTL change.
 
-Some cells capture the SRAMs' read data, which no load sets. In the four
-patterns we looked at on the run 04 layout, 160 to 256 of the 10,547 captured values of a pattern
-were unknown for that reason, and the program must mask those bits of the
-unload.
-The simulator does not yet write its patterns in a tester format. It can write
-its first 64 pseudo-random patterns with the expected values, flop by flop,
-which is how its model was checked against a netlist simulation.
+The stuck-at patterns grade no transition faults. Their capture runs at the
+functional periods, but a launch and capture pair is neither made nor
+simulated, so they carry no figure for delay faults.
+
+
+Scan patterns in STIL
+=====================
+
+``make patterns`` grades the routed netlist as ``make stuck-at`` does and then
+writes the kept patterns in STIL (IEEE 1450-1999) to
+``build/faultsim/brodick_cfr.stil``. The file is what the tester program is
+built from. The generator (``scripts/patterns/stil.py``) takes the periods
+from the make call and fails when they differ from the chain description's
+protocol, and it fails when a chain's cells, order or polarity differ from the
+chain description.
+
+What the file holds
+-------------------
+
+.. list-table:: Blocks of the STIL file
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Block
+     - Contents
+   * - ``Header``
+     - the netlist with its SHA-256 and the graded figures
+   * - ``Signals``
+     - every port, ``scan_in[i]`` marked ``ScanIn`` and ``scan_out[i]``
+       ``ScanOut``
+   * - ``SignalGroups``
+     - ``_clocks`` (clk_core, clk_axi), ``_in`` (every other input), ``_pi``
+       (the inputs that each pattern sets), ``_po`` (every output), ``_si``
+       and ``_so``
+   * - ``Timing``
+     - the waveform tables ``shift`` and ``capture``
+   * - ``ScanStructures``
+     - the 16 chains, each with ``ScanLength``, ``ScanIn``, ``ScanOut``,
+       ``ScanInversion`` and its cells in shift order from ``scan_in``
+   * - ``Procedures``
+     - ``load_unload`` and ``capture``
+   * - ``MacroDefs``
+     - ``test_setup``
+   * - ``Pattern``
+     - the chain test, every kept pattern, and a last unload
+
+In ``ScanCells`` a ``!`` stands before a cell whose QN pin holds the
+complement of what the cell before it holds on its own QN pin, both compared
+with the bit that came in on ``scan_in``. The chain's ``ScanInversion`` is 1
+when a bit leaves ``scan_out`` inverted.
+
+Scan data run in time order. The first character of a ``scan_in`` string is
+shifted in first and ends in the last cell, and the first character of a
+``scan_out`` string is strobed first and comes from the last cell. Every
+string is as long as the longest chain. A shorter chain takes padding at the
+start of its load and X at the end of its unload. In the release 2.0 netlist
+all 16 chains hold 660 cells, and no expected bit is X, since the bypass
+blocks the macros' read data and ``scan_mode`` holds the TAP.
+
+Protocol
+--------
+
+``test_setup`` holds ``scan_mode``, ``scan_en`` and both resets at 1, and
+``trst_n``, tck and every pattern input at 0. Each pattern is then one
+``load_unload`` and one ``capture``.
+
+* ``load_unload`` raises ``scan_en``, holds the pattern inputs at 0 and shifts
+  660 times. Each shift drives ``scan_in``, strobes ``scan_out`` and pulses
+  both clocks. The unload of the pattern before travels with the load.
+* ``capture`` first drops ``scan_en`` and applies the pattern's inputs, with
+  the clocks stopped, and strobes every output. Its second vector pulses
+  clk_core and clk_axi once, together, as the fault simulator assumes.
+
+.. list-table:: Waveform tables
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Event
+     - ``shift``, 10 ns
+     - ``capture``, 1.882353 ns
+   * - inputs change
+     - 0 ns
+     - 0 ns
+   * - outputs strobed
+     - 5 ns
+     - not strobed
+   * - clk_core pulse
+     - 7 ns to 9 ns
+     - 0 ns to 0.470588 ns
+   * - clk_axi pulse
+     - 7 ns to 9 ns
+     - 0 ns to 0.9411765 ns
+
+In shift both clocks run at 10 ns with aligned edges. ``scan_in`` changes
+3 ns after the last rising edge and ``scan_out`` is strobed 2 ns before the
+next, inside the 4 ns budgets of the chain ports. ``scan_en`` falls a whole
+shift period before the capture edge and rises a capture period after it. The
+capture table spans one clk_axi period at the functional frequency, with each
+clock high for half of its own period and both rising at its start.
+
+The first load of the chain test shifts out the power-up state and compares
+nothing. The second load compares everything the first put in, and the first
+pattern's load compares the second. After the last capture, ``last_unload``
+shifts out the result with ``scan_in`` at 0.
+
+.. list-table:: Release 2.0 routed netlist
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - capture patterns, pseudo-random and directed
+     - 2,570 (1,805 and 765)
+   * - loads, with the chain test's two and the last unload
+     - 2,573
+   * - file size
+     - 65.5 MB
+   * - tester time at 10 ns per shift (derived)
+     - 17.0 ms
+
+The tester time counts 661 shift-table vectors per load and one of each
+table per capture: 2,573 x 661 x 10 ns + 2,570 x 11.88 ns.
+
+Read back and graded again
+--------------------------
+
+After writing the file, ``make patterns`` reads it back with our own STIL
+reader and grades it again (``scripts/patterns/regrade.py``). The loads are
+turned back into flop states through the chains' polarity, the chain test's
+second load becomes the shift frames, and the capture patterns are simulated
+against every fault. The target fails unless the file detects exactly the
+faults that the grading detected, and unless every expected value in it equals
+the fault simulator's good machine. On the release 2.0 routed netlist the
+file detects the same 335,390 faults, a test coverage of 98.17%, and all
+27,869,080 expected bits agree. On the placed release 2.0 netlist, before
+aborted faults were kept in the simulation, this check failed with 384 faults
+that the file detected and the grading had counted as aborted.
+
+
+Serial simulation
+=================
+
+``make pattern-sim`` (``tools/patterns.mk``) runs ``make patterns`` and then
+simulates patterns of the STIL file serially on the routed netlist, as a
+tester would apply them. ``scripts/patterns/serial.py`` reads the STIL file,
+expands its procedures into vectors and writes them for the bench
+``tests/netlist/pattern_tb.sv``, which runs in the gate-level simulator with
+the kit's cell models, as the other gate-level benches do. Every vector is
+applied with the times of its waveform table, every non-X expected output is
+compared at its strobe, and any difference fails the run.
+
+The sample is the chain test, every directed pattern and the first 64
+pseudo-random ones (``PATTERN_SIM_OTHERS``), with the unload of each pattern
+paired with the next pattern of the sample. A second run takes the same sample
+with one expected bit flipped, the first compared ``scan_out`` bit of the first
+directed pattern's unload. The target passes only when the clean run passes
+and the second run fails on that bit and on nothing else. On 4 threads both
+runs with their vector files take 128 s, after 158 s for ``make patterns``.
+
+.. list-table:: ``make pattern-sim``, release 2.0 routed netlist
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Outcome
+   * - clean
+     - pass, 829 capture patterns (765 directed, 64 pseudo-random) and the
+       chain test, 551,611 vectors, 9,010,796 expected bits compared, no
+       mismatch, 34 s in the simulator
+   * - one expected bit flipped
+     - fails with 1 mismatch, ``scan_out[15]`` in the first shift vector of
+       the load after the first directed pattern
+   * - release 1.1 netlist, clean
+     - pass, 610 capture patterns (546 directed), 386,185 vectors,
+       6,114,679 bits compared, no mismatch
+
+On the release 1.1 netlist the first serial run failed with 2,168,862
+mismatches. The capture procedure left the clocks pulsing from the shift, so
+the bench clocked the design during the capture's first vector. The procedure now
+stops the clocks there, and the runs above pass.
+
+Not checked
+-----------
+
+* Transition faults are not graded, and no pattern launches a transition on
+  purpose.
+* Only 829 of the 2,570 capture patterns are simulated serially. The others
+  rest on the second grading, whose good machine is the fault simulator's own.
+* The serial simulation is zero-delay with ideal clock edges. The waveform
+  times are not checked against the layout's timing.
+* The STIL file was read by our own reader only, not by a tester's tools.
+* The untestable classes rest on our structural analysis and on PODEM's
+  proofs, which no other tool has checked.

@@ -21,7 +21,8 @@ enum { FREE = 0, LOW = 1, HIGH = 2, UNKNOWN = 3 };
 enum { CAPTURE = 0, SHIFT = 1 };
 
 // Per-fault results
-enum Status { UNDETECTED = 0, DETECTED_SHIFT, DETECTED_RANDOM, DETECTED_DIRECTED, REDUNDANT, BLOCKED_BY_X, ABORTED };
+enum Status { UNDETECTED = 0, DETECTED_SHIFT, DETECTED_RANDOM, DETECTED_DIRECTED, REDUNDANT, BLOCKED_BY_X, ABORTED,
+              DETECTED_APPLIED };
 enum Flag { TIED_BY_TIE = 1, TIED = 2, UNOBSERVABLE = 4, UNCONTROLLED = 8, NO_EFFECT = 16 };
 
 static const u32 INF = 1u << 28;
@@ -359,16 +360,17 @@ struct Frame {
     std::vector<u64> h, l;
 };
 
-// One word per free source of the mode. Without words the free sources stay unknown.
-static void simulate(const Graph& graph, int mode, const u64* words, Frame& frame) {
+// One word per free source of the mode, a lane being known where its bit is set
+// in high or low. Without words the free sources stay unknown.
+static void simulate(const Graph& graph, int mode, const u64* high, const u64* low, Frame& frame) {
     frame.mode = mode;
     frame.h.assign(graph.nodes, 0);
     frame.l.assign(graph.nodes, 0);
     const auto& sources = graph.free_sources[mode];
-    if (words) {
+    if (high) {
         for (size_t i = 0; i < sources.size(); ++i) {
-            frame.h[sources[i]] = words[i];
-            frame.l[sources[i]] = ~words[i];
+            frame.h[sources[i]] = high[i];
+            frame.l[sources[i]] = low ? low[i] : ~high[i];
         }
     }
     for (int node : graph.order) {
@@ -386,6 +388,54 @@ static void simulate(const Graph& graph, int mode, const u64* words, Frame& fram
             l[k] = frame.l[graph.fanin[start + k]];
         }
         evaluate(t, h, l, frame.h[node], frame.l[node]);
+    }
+}
+
+// Frames or patterns read from a file: one string per free source of the
+// mode, with a character (0, 1 or X) for each frame
+
+struct Stimulus {
+    int count = 0;
+    std::vector<std::string> values;
+};
+
+static Stimulus read_stimulus(const Graph& graph, int mode, const std::string& path, const std::string& keyword,
+                              const std::string& allowed) {
+    std::ifstream in(path);
+    if (!in) fail("cannot open " + path);
+    Stimulus stimulus;
+    std::string word;
+    in >> word >> stimulus.count;
+    if (!in || word != keyword || stimulus.count <= 0) fail(path + ": expected '" + keyword + " COUNT'");
+    const auto& sources = graph.free_sources[mode];
+    std::vector<int> slot(graph.nodes, -1);
+    for (size_t i = 0; i < sources.size(); ++i) slot[sources[i]] = i;
+    stimulus.values.assign(sources.size(), std::string());
+    for (size_t k = 0; k < sources.size(); ++k) {
+        int node;
+        std::string text;
+        if (!(in >> node >> text)) fail(path + ": fewer lines than free sources");
+        if (node < 0 || node >= graph.nodes || slot[node] < 0) fail(path + ": node " + std::to_string(node) + " is not a free source");
+        if (!stimulus.values[slot[node]].empty()) fail(path + ": node " + std::to_string(node) + " given twice");
+        if ((int)text.size() != stimulus.count || text.find_first_not_of(allowed) != std::string::npos)
+            fail(path + ": bad values for node " + std::to_string(node));
+        stimulus.values[slot[node]] = text;
+    }
+    in >> word;
+    if (word != "end") fail(path + ": expected end");
+    return stimulus;
+}
+
+static void stimulus_words(const Stimulus& stimulus, int batch, std::vector<u64>& high, std::vector<u64>& low) {
+    high.assign(stimulus.values.size(), 0);
+    low.assign(stimulus.values.size(), 0);
+    int start = batch * 64, stop = std::min(stimulus.count, start + 64);
+    for (size_t i = 0; i < stimulus.values.size(); ++i) {
+        const std::string& text = stimulus.values[i];
+        for (int p = start; p < stop; ++p) {
+            if (text[p] == '1') high[i] |= 1ull << (p - start);
+            else if (text[p] == '0') low[i] |= 1ull << (p - start);
+        }
     }
 }
 
@@ -936,15 +986,12 @@ struct Podem {
 // Main
 
 struct Options {
-    std::string model, output;
-    int shift_batches = 4;
+    std::string model, output, shift_frames, apply, write_patterns;
     int random_patterns = 16384;
     int backtracks = 100;
     int directed_limit = 1 << 30;
     u64 seed = 1;
     bool directed = true;
-    int dump_count = 0;
-    std::string dump_path;
 };
 
 static double seconds_since(std::chrono::steady_clock::time_point start) {
@@ -960,21 +1007,20 @@ int main(int argc, char** argv) {
             return argv[++i];
         };
         if (arg == "--threads") thread_count = std::max(1, std::stoi(next()));
-        else if (arg == "--shift-batches") options.shift_batches = std::stoi(next());
+        else if (arg == "--shift-frames") options.shift_frames = next();
+        else if (arg == "--apply") options.apply = next();
+        else if (arg == "--write-patterns") options.write_patterns = next();
         else if (arg == "--random") options.random_patterns = std::stoi(next());
         else if (arg == "--backtracks") options.backtracks = std::stoi(next());
         else if (arg == "--directed-limit") options.directed_limit = std::stoi(next());
         else if (arg == "--no-directed") options.directed = false;
         else if (arg == "--seed") options.seed = std::stoull(next());
-        else if (arg == "--dump-patterns") {
-            options.dump_count = std::min(64, std::stoi(next()));
-            options.dump_path = next();
-        }
         else if (options.model.empty()) options.model = arg;
         else if (options.output.empty()) options.output = arg;
         else fail("unexpected argument " + arg);
     }
     if (options.model.empty() || options.output.empty()) fail("usage: engine MODEL OUTPUT [options]");
+    if (options.shift_frames.empty()) fail("no --shift-frames");
 
     auto start = std::chrono::steady_clock::now();
     Graph graph = read_model(options.model);
@@ -1052,53 +1098,57 @@ int main(int argc, char** argv) {
         return newly;
     };
 
-    // Shift frames: the chain test and every load and unload
+    // Shift frames of the chain test, as the pattern file applies them
     phase = std::chrono::steady_clock::now();
     Frame frame;
-    std::vector<u64> words;
-    for (int batch = 0; batch < options.shift_batches; ++batch) {
-        const auto& sources = graph.free_sources[SHIFT];
-        words.resize(sources.size());
-        for (size_t i = 0; i < sources.size(); ++i) words[i] = mix(options.seed * 0x100000001ull + (u64)batch * 1000003ull + i + (1ull << 62));
-        simulate(graph, SHIFT, words.data(), frame);
-        run_batch(frame, DETECTED_SHIFT, -1, ~0ull);
+    std::vector<u64> words, lows;
+    Stimulus shift = read_stimulus(graph, SHIFT, options.shift_frames, "frames", "01X");
+    for (int batch = 0; batch * 64 < shift.count; ++batch) {
+        stimulus_words(shift, batch, words, lows);
+        simulate(graph, SHIFT, words.data(), lows.data(), frame);
+        int lanes = std::min(64, shift.count - batch * 64);
+        run_batch(frame, DETECTED_SHIFT, -1, lanes == 64 ? ~0ull : (1ull << lanes) - 1);
     }
     double time_shift = seconds_since(phase);
 
-    // Pseudo-random capture patterns
+    // Capture patterns: pseudo-random, or those of a pattern file
     phase = std::chrono::steady_clock::now();
-    int random_batches = (options.random_patterns + 63) / 64;
+    const auto& capture_sources = graph.free_sources[CAPTURE];
+    auto random_words = [&](int batch) {
+        std::vector<u64> result(capture_sources.size());
+        for (size_t i = 0; i < capture_sources.size(); ++i) result[i] = mix(options.seed * 0x100000001ull + (u64)batch * 1000003ull + i);
+        return result;
+    };
+    Stimulus applied;
     int random_used = 0;
-    for (int batch = 0; batch < random_batches && !active.empty(); ++batch) {
-        const auto& sources = graph.free_sources[CAPTURE];
-        words.resize(sources.size());
-        for (size_t i = 0; i < sources.size(); ++i) words[i] = mix(options.seed * 0x100000001ull + (u64)batch * 1000003ull + i);
-        simulate(graph, CAPTURE, words.data(), frame);
-        if (batch == 0 && options.dump_count > 0) {
-            // the first patterns with their good responses, for a check in another simulator
-            std::ofstream dump(options.dump_path);
-            for (int p = 0; p < options.dump_count; ++p) {
-                dump << "pattern " << p << "\n";
-                for (int node : sources) dump << "s " << node << " " << (frame.h[node] >> p & 1) << "\n";
-                for (int node = 0; node < graph.nodes; ++node) {
-                    if (!graph.observed[CAPTURE][node]) continue;
-                    char value = (frame.h[node] >> p & 1) ? '1' : (frame.l[node] >> p & 1) ? '0' : 'X';
-                    dump << "o " << node << " " << value << "\n";
-                }
-            }
-            if (!dump) fail("cannot write " + options.dump_path);
+    if (!options.apply.empty()) {
+        applied = read_stimulus(graph, CAPTURE, options.apply, "patterns", "01");
+        options.directed = false;
+        for (int batch = 0; batch * 64 < applied.count && !active.empty(); ++batch) {
+            stimulus_words(applied, batch, words, lows);
+            simulate(graph, CAPTURE, words.data(), lows.data(), frame);
+            int lanes = std::min(64, applied.count - batch * 64);
+            run_batch(frame, DETECTED_APPLIED, batch * 64, lanes == 64 ? ~0ull : (1ull << lanes) - 1);
         }
-        run_batch(frame, DETECTED_RANDOM, batch * 64, ~0ull);
-        random_used = (batch + 1) * 64;
+    } else {
+        int random_batches = (options.random_patterns + 63) / 64;
+        for (int batch = 0; batch < random_batches && !active.empty(); ++batch) {
+            words = random_words(batch);
+            simulate(graph, CAPTURE, words.data(), nullptr, frame);
+            run_batch(frame, DETECTED_RANDOM, batch * 64, ~0ull);
+            random_used = (batch + 1) * 64;
+        }
     }
     double time_random = seconds_since(phase);
 
     // Directed patterns from PODEM
     phase = std::chrono::steady_clock::now();
     int directed_patterns = 0, targets = 0, proven = 0, aborted = 0, escapes = 0;
+    std::vector<std::vector<u64>> directed_words;
+    std::vector<size_t> directed_counts;
     Frame base[2];
-    simulate(graph, CAPTURE, nullptr, base[CAPTURE]);
-    simulate(graph, SHIFT, nullptr, base[SHIFT]);
+    simulate(graph, CAPTURE, nullptr, nullptr, base[CAPTURE]);
+    simulate(graph, SHIFT, nullptr, nullptr, base[SHIFT]);
     for (int mode = 0; mode < 2; ++mode)
         for (int node = 0; node < graph.nodes; ++node) {
             base[mode].h[node] = base[mode].h[node] & 3;
@@ -1116,7 +1166,7 @@ int main(int argc, char** argv) {
         std::vector<uint8_t> tried(faults, 0);
         const size_t group = 128;
         size_t position = 0;
-        const auto& sources = graph.free_sources[CAPTURE];
+        const auto& sources = capture_sources;
         std::vector<int> source_index(graph.nodes, -1);
         for (size_t i = 0; i < sources.size(); ++i) source_index[sources[i]] = i;
         while (position < queue.size() && targets < options.directed_limit) {
@@ -1189,10 +1239,13 @@ int main(int argc, char** argv) {
                     }
                     words[i] = word;
                 }
-                simulate(graph, CAPTURE, words.data(), frame);
+                simulate(graph, CAPTURE, words.data(), nullptr, frame);
+                directed_words.push_back(words);
+                directed_counts.push_back(count);
                 int pattern_base = random_used + directed_patterns + (int)offset;
+                // An aborted fault stays in the simulation, since a later pattern may still detect it
                 std::vector<int> still;
-                for (int f : active) if (status[f] == UNDETECTED) still.push_back(f);
+                for (int f : active) if (status[f] == UNDETECTED || status[f] == ABORTED) still.push_back(f);
                 active.swap(still);
                 run_batch(frame, DETECTED_DIRECTED, pattern_base, count == 64 ? ~0ull : (1ull << count) - 1);
             }
@@ -1205,19 +1258,77 @@ int main(int argc, char** argv) {
                 }
             }
             std::vector<int> still;
-            for (int f : active) if (status[f] == UNDETECTED) still.push_back(f);
+            for (int f : active) if (status[f] == UNDETECTED || status[f] == ABORTED) still.push_back(f);
             active.swap(still);
         }
+        aborted = 0;
+        for (int f = 0; f < faults; ++f) aborted += status[f] == ABORTED;
     }
     double time_directed = seconds_since(phase);
 
     // Effective patterns: those that first detect a fault
-    std::vector<uint8_t> useful(random_used + directed_patterns + 1, 0);
+    int applied_count = options.apply.empty() ? 0 : applied.count;
+    std::vector<uint8_t> useful(random_used + directed_patterns + applied_count + 1, 0);
     for (int f = 0; f < faults; ++f)
         if (first[f] >= 0) useful[first[f]] = 1;
-    int random_effective = 0, directed_effective = 0;
-    for (int p = 0; p < random_used; ++p) random_effective += useful[p];
-    for (int p = random_used; p < random_used + directed_patterns; ++p) directed_effective += useful[p];
+    int random_effective = 0, directed_effective = 0, applied_effective = 0;
+    if (applied_count) {
+        for (int p = 0; p < applied_count; ++p) applied_effective += useful[p];
+    } else {
+        for (int p = 0; p < random_used; ++p) random_effective += useful[p];
+        for (int p = random_used; p < random_used + directed_patterns; ++p) directed_effective += useful[p];
+    }
+
+    // Patterns to keep with their good responses: the pseudo-random ones that
+    // detect a fault first and every directed one, or every applied one
+    if (!options.write_patterns.empty()) {
+        std::ofstream out(options.write_patterns);
+        if (!out) fail("cannot write " + options.write_patterns);
+        std::vector<int> observed_nodes;
+        for (int node = 0; node < graph.nodes; ++node)
+            if (graph.observed[CAPTURE][node]) observed_nodes.push_back(node);
+        out << "sources " << capture_sources.size();
+        for (int node : capture_sources) out << " " << node;
+        out << "\nobserved " << observed_nodes.size();
+        for (int node : observed_nodes) out << " " << node;
+        out << "\n";
+        auto write_batch = [&](const std::vector<u64>& high, const std::vector<u64>* low, int base, int lanes,
+                               const char* kind, bool keep_all) {
+            bool any = keep_all;
+            for (int lane = 0; lane < lanes && !any; ++lane) any = useful[base + lane];
+            if (!any) return;
+            simulate(graph, CAPTURE, high.data(), low ? low->data() : nullptr, frame);
+            for (int lane = 0; lane < lanes; ++lane) {
+                if (!keep_all && !useful[base + lane]) continue;
+                std::string in(capture_sources.size(), '0'), response(observed_nodes.size(), 'X');
+                for (size_t i = 0; i < capture_sources.size(); ++i)
+                    if (high[i] >> lane & 1) in[i] = '1';
+                for (size_t i = 0; i < observed_nodes.size(); ++i) {
+                    int node = observed_nodes[i];
+                    if (frame.h[node] >> lane & 1) response[i] = '1';
+                    else if (frame.l[node] >> lane & 1) response[i] = '0';
+                }
+                out << "pattern " << base + lane << " " << kind << (useful[base + lane] ? " first" : " none") << "\n"
+                    << "in " << in << "\nout " << response << "\n";
+            }
+        };
+        if (applied_count) {
+            for (int batch = 0; batch * 64 < applied_count; ++batch) {
+                stimulus_words(applied, batch, words, lows);
+                write_batch(words, &lows, batch * 64, std::min(64, applied_count - batch * 64), "applied", true);
+            }
+        } else {
+            for (int batch = 0; batch * 64 < random_used; ++batch)
+                write_batch(random_words(batch), nullptr, batch * 64, 64, "random", false);
+            int base = random_used;
+            for (size_t k = 0; k < directed_words.size(); ++k) {
+                write_batch(directed_words[k], nullptr, base, (int)directed_counts[k], "directed", true);
+                base += directed_counts[k];
+            }
+        }
+        out << "end\n";
+        if (!out) fail("cannot write " + options.write_patterns);
+    }
 
     std::ofstream out(options.output);
     if (!out) fail("cannot write " + options.output);
@@ -1225,9 +1336,11 @@ int main(int argc, char** argv) {
     out << "stat faults " << faults << "\n";
     out << "stat threads " << thread_count << "\n";
     out << "stat seed " << options.seed << "\n";
-    out << "stat shift_frames " << options.shift_batches * 64 << "\n";
+    out << "stat shift_frames " << shift.count << "\n";
     out << "stat random_patterns " << random_used << "\n";
     out << "stat random_effective " << random_effective << "\n";
+    out << "stat applied_patterns " << applied_count << "\n";
+    out << "stat applied_effective " << applied_effective << "\n";
     out << "stat directed_targets " << targets << "\n";
     out << "stat directed_patterns " << directed_patterns << "\n";
     out << "stat directed_effective " << directed_effective << "\n";

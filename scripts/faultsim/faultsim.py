@@ -5,6 +5,7 @@ import argparse
 import collections
 import hashlib
 import pathlib
+import random
 import re
 import subprocess
 import sys
@@ -17,17 +18,19 @@ import model as fault_model  # noqa: E402
 import netlist as netlist_reader  # noqa: E402
 
 # Engine status codes and flag bits (engine.cpp)
-UNDETECTED, DETECTED_SHIFT, DETECTED_RANDOM, DETECTED_DIRECTED, REDUNDANT, BLOCKED_BY_X, ABORTED = range(7)
+(UNDETECTED, DETECTED_SHIFT, DETECTED_RANDOM, DETECTED_DIRECTED, REDUNDANT, BLOCKED_BY_X, ABORTED,
+ DETECTED_APPLIED) = range(8)
 TIED_BY_TIE, TIED, UNOBSERVABLE, UNCONTROLLED, NO_EFFECT = 1, 2, 4, 8, 16
 
 # Group and industry class of each class. Only UT, UU, UB and UR faults leave
 # the test coverage's denominator. The faults behind the macros, those the
 # protocol holds and those seen only by non-scan flops are AU and stay in it.
 CLASSES = {
-    "DS": ("detected", "DT", "in the scan shift (chain test, loads and unloads)"),
+    "DS": ("detected", "DT", "in the shift cycles of the chain test"),
     "DL": ("detected", "DT", "lockup latch held shut, which the chain test sees"),
     "DR": ("detected", "DT", "by pseudo-random capture patterns"),
     "DD": ("detected", "DT", "by directed capture patterns"),
+    "DP": ("detected", "DT", "by a capture pattern read back from a pattern file"),
     "UT-tie": ("untestable", "UT", "tied by a tie cell"),
     "UT-protocol": ("untestable", "AU", "held constant by the scan protocol"),
     "UO-none": ("untestable", "UU", "drives nothing"),
@@ -104,6 +107,8 @@ def classify(model, records):
             code = "DR"
         elif status == DETECTED_DIRECTED:
             code = "DD"
+        elif status == DETECTED_APPLIED:
+            code = "DP"
         elif key in lockup_rule:
             code = lockup_rule[key]
         elif flags & NO_EFFECT:
@@ -147,7 +152,7 @@ def read_results(path, count):
         if not fields:
             continue
         if fields[0] == "stat":
-            stats[fields[1]] = float(fields[2]) if "." in fields[2] else int(fields[2])
+            stats[fields[1]] = int(fields[2]) if fields[2].lstrip("-").isdigit() else float(fields[2])
         elif fields[0] == "fault":
             records.append((int(fields[1]), int(fields[2]), int(fields[3])))
         elif fields[0] == "end":
@@ -172,10 +177,10 @@ def tally(classes, weights):
 
 
 def figures(industry, total):
-    """Fault coverage, test coverage and test coverage excluding AU faults, in percent."""
+    """Test coverage, fault coverage and test coverage excluding AU faults, in percent."""
     detected = industry["DT"]
     undetectable = sum(industry[name] for name in UNDETECTABLE)
-    return (percent(detected, total), percent(detected, total - undetectable),
+    return (percent(detected, total - undetectable), percent(detected, total),
             percent(detected, total - undetectable - industry["AU"]))
 
 
@@ -194,25 +199,28 @@ def table(header, rows, align):
     return lines
 
 
-def report(args, model, classes, stats, netlist_path, timings):
+def report(args, model, classes, stats):
     keys = model.fault_keys()
     collapsed = {key: 1 for key in keys}
     uncollapsed = {key: len(model.classes[key]) for key in keys}
     counts, industry, total = tally(classes, collapsed)
     counts_pins, industry_pins, total_pins = tally(classes, uncollapsed)
-    coverage, test_coverage, excluding_au = figures(industry, total)
+    test_coverage, coverage, excluding_au = figures(industry, total)
     detected = industry["DT"]
     undetectable = sum(industry[name] for name in UNDETECTABLE)
     testable = total - undetectable
     reachable = testable - industry["AU"]
-    patterns = stats["random_patterns"] + stats["directed_patterns"]
-    effective = stats["random_effective"] + stats["directed_effective"]
+    applied = stats["applied_patterns"]
+    patterns = stats["random_patterns"] + stats["directed_patterns"] + applied
+    effective = stats["random_effective"] + stats["directed_effective"] + stats["applied_effective"]
+    kept = stats["random_effective"] + stats["directed_patterns"]
 
     lines = [f"Stuck-at fault coverage of {model.top}", ""]
-    digest = hashlib.sha256(pathlib.Path(netlist_path).read_bytes()).hexdigest()[:8]
+    digest = hashlib.sha256(pathlib.Path(args.netlist).read_bytes()).hexdigest()[:8]
     flops = sum(1 for chain in model.chains for stage in chain["stages"] if stage["kind"] == "flop")
+    physical = f", {model.physical:,} physical cells left out" if model.physical else ""
     lines += [
-        f"netlist      {netlist_path} (SHA-256 {digest}), {len(model.instances):,} instances",
+        f"netlist      {args.netlist} (SHA-256 {digest}), {len(model.instances):,} instances{physical}",
         f"chains       {args.chains}: {len(model.chains)} chains, {flops:,} scan flops, "
         f"{len(model.lockups)} lockup latch{'' if len(model.lockups) == 1 else 'es'}, each traced from scan_in to scan_out",
         f"non-scan     {len(model.nonscan)} flops, state unknown unless an asynchronous set or reset holds it",
@@ -220,32 +228,40 @@ def report(args, model, classes, stats, netlist_path, timings):
         "outputs unknown (X), inputs unobserved",
         "capture      " + " ".join(f"{port}={value}" for port, value in sorted(model.protocol["capture"].items()))
         + ", one pulse on " + " ".join(sorted(model.protocol["pulsed"])),
-        "shift        " + " ".join(f"{port}={value}" for port, value in sorted(model.protocol["shift"].items())),
-        f"model        {stats['nodes']:,} nodes, seed {stats['seed']}, {stats['threads']} threads",
+        "shift        " + " ".join(f"{port}={value}" for port, value in sorted(model.protocol["shift"].items()))
+        + ", other inputs 0",
+        f"chain test   0011 repeated, then pseudo-random bits, the {stats['shift_frames']} shift cycles of the "
+        "second load graded as frames",
+        f"model        {stats['nodes']:,} nodes, seed {stats['seed']}",
         f"faults       {total_pins:,} on cell pins, {total:,} after collapsing",
         "",
     ]
     pins = figures(industry_pins, total_pins)
+    if applied:
+        pattern_lines = [f"patterns                           {applied:,} capture patterns read from {args.apply_name}, "
+                         f"{effective:,} of them detect a fault first"]
+    else:
+        pattern_lines = [
+            f"patterns                           {patterns:,} capture patterns applied "
+            f"({stats['random_patterns']:,} pseudo-random, {stats['directed_patterns']:,} directed), "
+            f"{effective:,} of them detect a fault first",
+            f"patterns kept                      {kept:,} ({stats['random_effective']:,} pseudo-random that detect a "
+            f"fault first, every directed one)",
+            f"directed                           {stats['directed_targets']:,} faults targeted, "
+            f"backtrack limit {stats['backtrack_limit']}, "
+            f"{stats['directed_proven']:,} proved untestable, {stats['directed_aborted']:,} aborted, "
+            f"{stats['directed_escapes']} targets missed by their own pattern",
+        ]
     lines += [
         "Result (collapsed faults)",
         "",
-        f"fault coverage                     {coverage:6.2f}%  ({detected:,} detected of {total:,})",
-        f"test coverage                      {test_coverage:6.2f}%  ({detected:,} of {testable:,}, "
+        f"test coverage                      {test_coverage:6.2f}%  ({detected:,} detected of {testable:,}, "
         f"all faults less {undetectable:,} UT, UU, UB and UR)",
+        f"fault coverage                     {coverage:6.2f}%  ({detected:,} detected of {total:,})",
         f"test coverage excluding AU faults  {excluding_au:6.2f}%  ({detected:,} of {reachable:,}, "
-        f"also less {industry['AU']:,} AU)",
-        f"uncollapsed                        fault coverage {pins[0]:.2f}%, test coverage {pins[1]:.2f}%, "
-        f"excluding AU {pins[2]:.2f}%",
-        f"patterns                           {patterns:,} capture patterns applied "
-        f"({stats['random_patterns']:,} pseudo-random, {stats['directed_patterns']:,} directed), "
-        f"{effective:,} of them detect a fault first",
-        f"shift frames                       {stats['shift_frames']} simulated for the chain test",
-        f"directed                           {stats['directed_targets']:,} faults targeted, "
-        f"backtrack limit {stats['backtrack_limit']}, "
-        f"{stats['directed_proven']:,} proved untestable, {stats['directed_aborted']:,} aborted, "
-        f"{stats['directed_escapes']} targets missed by their own pattern",
-        "",
-    ]
+        f"also less {industry['AU']:,} AU, for information)",
+        f"uncollapsed                        test coverage {pins[0]:.2f}%, fault coverage {pins[1]:.2f}%",
+    ] + pattern_lines + [""]
 
     # Industry classes
     rows = []
@@ -259,23 +275,24 @@ def report(args, model, classes, stats, netlist_path, timings):
               "behind the macros, those the protocol holds and those seen only by non-scan flops.", ""]
 
     # Coverage curve over the pseudo-random patterns
-    shift_detected = counts["DS"] + counts["DL"]
-    firsts = sorted(first for key, (code, first) in classes.items() if code == "DR")
-    points = []
-    mark = 64
-    while mark < stats["random_patterns"]:
-        points.append(mark)
-        mark *= 4
-    points.append(stats["random_patterns"])
-    steps = [("chain test only", shift_detected)]
-    for point in points:
-        steps.append((f"{point:,} random", shift_detected + sum(1 for first in firsts if first < point)))
-    steps.append((f"+ {stats['directed_patterns']:,} directed", detected))
-    rows = [[label, f"{number:,}", f"{percent(number, total):.2f}", f"{percent(number, testable):.2f}",
-             f"{percent(number, reachable):.2f}"] for label, number in steps]
-    lines += ["Coverage after each number of patterns", ""]
-    lines += table(["patterns", "detected", "FC %", "TC %", "TC excl. AU %"], rows, "lrrrr")
-    lines += ["", "The test coverages use the final counts of the classes throughout.", ""]
+    if not applied:
+        shift_detected = counts["DS"] + counts["DL"]
+        firsts = sorted(first for key, (code, first) in classes.items() if code == "DR")
+        points = []
+        mark = 64
+        while mark < stats["random_patterns"]:
+            points.append(mark)
+            mark *= 4
+        points.append(stats["random_patterns"])
+        steps = [("chain test only", shift_detected)]
+        for point in points:
+            steps.append((f"{point:,} random", shift_detected + sum(1 for first in firsts if first < point)))
+        steps.append((f"+ {stats['directed_patterns']:,} directed", detected))
+        rows = [[label, f"{number:,}", f"{percent(number, testable):.2f}", f"{percent(number, total):.2f}"]
+                for label, number in steps]
+        lines += ["Coverage after each number of patterns", ""]
+        lines += table(["patterns", "detected", "TC %", "FC %"], rows, "lrrr")
+        lines += ["", "The test coverages use the final counts of the classes throughout.", ""]
 
     # Classes
     rows = []
@@ -287,7 +304,7 @@ def report(args, model, classes, stats, netlist_path, timings):
     lines += table(["class", "group", "industry", "meaning", "collapsed", "pins", "% of all"], rows, "llllrrr")
     lines.append("")
 
-    # Units
+    # Classes by unit
     unit_industry = collections.defaultdict(collections.Counter)
     unit_codes = collections.defaultdict(collections.Counter)
     for key, (code, _) in classes.items():
@@ -295,38 +312,32 @@ def report(args, model, classes, stats, netlist_path, timings):
         unit_industry[unit][CLASSES[code][1]] += 1
         unit_codes[unit][code] += 1
     rows = []
-    for unit in sorted(unit_industry, key=lambda name: -sum(unit_industry[name].values())):
+    for unit in sorted(unit_industry, key=lambda name: (-sum(unit_industry[name].values()), name)):
         entry = unit_industry[unit]
         faults = sum(entry.values())
-        unit_figures = figures(entry, faults)
+        unit_test, unit_fault, _ = figures(entry, faults)
         limiting = sorted(((number, code) for code, number in unit_codes[unit].items()
-                           if CLASSES[code][0] != "detected"), reverse=True)[:2]
-        rows.append([unit, f"{faults:,}", f"{entry['DT']:,}", f"{sum(entry[name] for name in UNDETECTABLE):,}",
-                     f"{entry['AU']:,}", f"{entry['ND']:,}"] + [f"{figure:.2f}" for figure in unit_figures]
-                    + [", ".join(f"{code} {number:,}" for number, code in limiting)])
-    rows.append(["total", f"{total:,}", f"{detected:,}", f"{undetectable:,}", f"{industry['AU']:,}",
-                 f"{industry['ND']:,}", f"{coverage:.2f}", f"{test_coverage:.2f}", f"{excluding_au:.2f}", ""])
-    lines += ["Units (cells take the unit of the registers they feed)", ""]
-    lines += table(["unit", "faults", "DT", "UT UU UB UR", "AU", "ND", "FC %", "TC %", "TC excl. AU %",
-                    "largest other classes"], rows, "lrrrrrrrrl")
+                           if CLASSES[code][0] != "detected"), key=lambda item: (-item[0], item[1]))[:2]
+        rows.append([unit, f"{faults:,}"] + [f"{entry[name]:,}" for name in INDUSTRY]
+                    + [f"{unit_test:.2f}", f"{unit_fault:.2f}", ", ".join(f"{code} {number:,}" for number, code in limiting)])
+    rows.append(["total", f"{total:,}"] + [f"{industry[name]:,}" for name in INDUSTRY]
+                + [f"{test_coverage:.2f}", f"{coverage:.2f}", ""])
+    lines += ["Classes by unit (cells take the unit of the registers they feed)", ""]
+    lines += table(["unit", "faults"] + list(INDUSTRY) + ["TC %", "FC %", "largest other classes"], rows,
+                   "l" + "r" * (len(INDUSTRY) + 3) + "l")
     lines.append("")
-
-    lines += ["Run times (s)", ""]
-    lines += [f"{name:22s}{seconds:8.1f}" for name, seconds in timings]
-    lines += [f"{'engine: read':22s}{stats['time_read']:8.1f}",
-              f"{'engine: structure':22s}{stats['time_structure']:8.1f}",
-              f"{'engine: shift frames':22s}{stats['time_shift']:8.1f}",
-              f"{'engine: random':22s}{stats['time_random']:8.1f}",
-              f"{'engine: directed':22s}{stats['time_directed']:8.1f}", ""]
     if model.notes:
         lines += ["Notes", ""] + [f"- {note}" for note in model.notes] + [""]
 
+    if applied:
+        scope = f"{applied:,} patterns read back, {effective:,} effective"
+    else:
+        scope = f"{patterns:,} patterns applied, {kept:,} kept"
     summary = [
-        f"STUCK-AT {model.top}: fault coverage {coverage:.2f}%, test coverage {test_coverage:.2f}%, "
-        f"test coverage excluding AU faults {excluding_au:.2f}%, "
-        f"{patterns:,} patterns ({effective:,} effective), {total:,} collapsed faults",
+        f"STUCK-AT {model.top}: test coverage {test_coverage:.2f}%, fault coverage {coverage:.2f}%, "
+        f"test coverage excluding AU faults {excluding_au:.2f}%, {scope}, {total:,} collapsed faults",
     ]
-    return lines, summary, excluding_au
+    return lines, summary, test_coverage
 
 
 def write_faults(path, model, classes):
@@ -340,27 +351,205 @@ def write_faults(path, model, classes):
             out.write(f"{code} {model.unit[members[0].instance.name]} {members[0].label()} {len(members)}\n")
 
 
-def write_patterns(raw, path, model):
-    """The first pseudo-random patterns by name: flop states and inputs to apply, values to expect."""
+# Scan view of the model: the chains with their polarity, and the ports
+
+def flops_of(chain):
+    return [stage["instance"] for stage in chain["stages"] if stage["kind"] == "flop"]
+
+
+def longest_chain(model):
+    return max(len(flops_of(chain)) for chain in model.chains)
+
+
+def pattern_inputs(model):
+    """Input ports that each capture pattern sets: the free sources of the capture that are ports."""
+    return [port for port in model.inputs
+            if port in model.net_node and model.node_kind[model.net_node[port]] == "s"
+            and model.node_value[model.net_node[port]][0] == fault_model.FREE]
+
+
+def chain_test(model, seed):
+    """The two loads of the chain test as driven on scan_in: 0011 repeated, then pseudo-random bits.
+
+    Each load is as long as the longest chain, and at least 64 bits so that
+    short chains get one full word of frames.
+    """
+    generator = random.Random(seed * 7919 + 17)
+    length = max(64, longest_chain(model))
+    flush = ("0011" * (length // 4 + 1))[:length]
+    return [[flush for _ in model.chains],
+            ["".join(generator.choice("01") for _ in range(length)) for _ in model.chains]]
+
+
+def chain_test_unload(model, polarity, first, second):
+    """What scan_out shows during the second load of the chain test, every bit known."""
+    length = len(first[0])
+    result = []
+    for number, chain in enumerate(model.chains):
+        cells = len(flops_of(chain))
+        result.append(flip(first[number][length - cells:] + second[number][:length - cells], polarity[number]["chain"]))
+    return result
+
+
+def flip(text, inverted):
+    return text.translate(str.maketrans("01", "10")) if inverted else text
+
+
+def shift_frames(model, polarity, first, second):
+    """Free shift sources in each shift cycle of the second load: flop states, scan_in and the other inputs at 0."""
+    length = len(first[0])
+    if any(len(text) != length for text in first + second) or length < longest_chain(model):
+        raise ValueError("the chain test's loads must be of one length, at least the longest chain's")
+    values = {}
+    for number, chain in enumerate(model.chains):
+        for position, name in enumerate(flops_of(chain)):
+            # the cell holds the first load, shifted on, until the second reaches it
+            text = first[number][length - 1 - position:] + second[number][:length - 1 - position]
+            values[model.state_node[name]] = flip(text, polarity[number]["load"][position])
+        values[model.net_node[chain["scan_in"]]] = second[number]
+    inputs = set(model.inputs)
+    for node, kind in enumerate(model.node_kind):
+        if kind != "s" or model.node_value[node][1] != fault_model.FREE or node in values:
+            continue
+        if model.node_label[node] not in inputs:
+            raise ValueError(f"free shift source {model.node_label[node]} is neither a scan flop nor an input")
+        values[node] = "0" * length
+    return values
+
+
+def write_stimulus(path, keyword, values, count):
     with open(path, "w") as out:
-        for line in pathlib.Path(raw).read_text().splitlines():
-            fields = line.split()
-            if fields[0] == "pattern":
-                out.write(line + "\n")
-                continue
-            label = model.node_label[int(fields[1])]
-            if label.endswith(" state"):
-                out.write(f"load {label[:-6]} {fields[2]}\n")
-            elif label.endswith(" capture"):
-                out.write(f"capture {label[:-8]} {fields[2]}\n")
-            elif fields[0] == "s":
-                out.write(f"input {label} {fields[2]}\n")
-            else:
-                out.write(f"output {label} {fields[2]}\n")
+        out.write(f"{keyword} {count}\n")
+        for node in sorted(values):
+            out.write(f"{node} {values[node]}\n")
+        out.write("end\n")
 
 
-def run(args):
-    started = time.monotonic()
+def read_engine_patterns(path):
+    """Patterns that the engine kept: its free sources and observed nodes, then each pattern's values."""
+    lines = pathlib.Path(path).read_text().splitlines()
+    if len(lines) < 3 or lines[0].split()[:1] != ["sources"] or lines[1].split()[:1] != ["observed"] \
+            or lines[-1] != "end" or (len(lines) - 3) % 3:
+        raise ValueError(f"{path}: not a pattern file of the engine")
+    sources = [int(item) for item in lines[0].split()[2:]]
+    observed = [int(item) for item in lines[1].split()[2:]]
+    patterns = []
+    for index in range(2, len(lines) - 1, 3):
+        head, given, response = lines[index].split(), lines[index + 1].split(), lines[index + 2].split()
+        if head[0] != "pattern" or given[0] != "in" or response[0] != "out" \
+                or len(given[1]) != len(sources) or len(response[1]) != len(observed):
+            raise ValueError(f"{path}:{index + 1}: expected a pattern")
+        patterns.append({"index": int(head[1]), "kind": head[2], "first": head[3] == "first",
+                         "in": given[1], "out": response[1]})
+    return sources, observed, patterns
+
+
+class ScanView:
+    """Patterns as the tester sees them: scan_in and scan_out strings per chain, inputs and outputs.
+
+    A chain's strings are as long as the longest chain, first character first.
+    A shorter chain's load starts with padding, and its unload ends with X.
+    """
+
+    def __init__(self, model, polarity, sources, observed):
+        self.longest = longest_chain(model)
+        source_slot = {node: slot for slot, node in enumerate(sources)}
+        observed_slot = {node: slot for slot, node in enumerate(observed)}
+        self.sources = sources
+        self.chains = []
+        for number, chain in enumerate(model.chains):
+            names = flops_of(chain)
+            load, inverted = polarity[number]["load"], polarity[number]["chain"]
+            self.chains.append([(source_slot[model.state_node[name]], observed_slot[model.capture_node[name]],
+                                 load[position], load[position] ^ inverted) for position, name in enumerate(names)])
+        self.inputs = [source_slot[model.net_node[port]] for port in pattern_inputs(model)]
+        self.outputs = [observed_slot[model.net_node[port]] for port in model.outputs]
+
+    def tester(self, given, response):
+        loads, unloads = [], []
+        for cells in self.chains:
+            length = len(cells)
+            text = ["0"] * self.longest
+            expected = ["X"] * self.longest
+            for position, (source, captured, load, unload) in enumerate(cells):
+                text[self.longest - 1 - position] = "01"[int(given[source]) ^ load]
+                value = response[captured]
+                if value != "X":
+                    expected[length - 1 - position] = "01"[int(value) ^ unload]
+            loads.append("".join(text))
+            unloads.append("".join(expected))
+        return {"load": loads, "unload": unloads, "inputs": "".join(given[slot] for slot in self.inputs),
+                "outputs": "".join(response[slot] for slot in self.outputs)}
+
+    def engine(self, loads, inputs):
+        """The engine's source string of a pattern from its scan_in strings and inputs."""
+        given = ["?"] * len(self.sources)
+        for cells, text in zip(self.chains, loads):
+            for position, (source, _, load, _) in enumerate(cells):
+                given[source] = "01"[int(text[self.longest - 1 - position]) ^ load]
+        for slot, value in zip(self.inputs, inputs):
+            given[slot] = value
+        if "?" in given:
+            raise ValueError(f"{given.count('?')} free capture sources are neither scan flops nor pattern inputs")
+        return "".join(given)
+
+
+def write_tester_patterns(path, args, model, polarity, streams, view, patterns, summary):
+    longest = longest_chain(model)
+    digest = hashlib.sha256(pathlib.Path(args.netlist).read_bytes()).hexdigest()
+    with open(path, "w") as out:
+        out.write(f"# Generated by scripts/faultsim/faultsim.py from {args.netlist} and {args.chains}\n")
+        out.write(f"design {model.top}\n")
+        out.write(f"netlist {args.netlist} {digest}\n")
+        out.write(f"summary {summary}\n")
+        out.write(f"inputs {' '.join(model.inputs)}\n")
+        out.write(f"outputs {' '.join(model.outputs)}\n")
+        out.write(f"pattern_inputs {' '.join(pattern_inputs(model))}\n")
+        out.write(f"pulsed {' '.join(sorted(model.protocol['pulsed']))}\n")
+        out.write(f"clocks {' '.join(model.protocol['clocks'])}\n")
+        out.write("capture " + " ".join(f"{port}={value}" for port, value in sorted(model.protocol["capture"].items()))
+                  + "\n")
+        out.write("shift " + " ".join(f"{port}={value}" for port, value in sorted(model.protocol["shift"].items()))
+                  + "\n")
+        out.write(f"longest {longest}\n")
+        for number, chain in enumerate(model.chains):
+            names = flops_of(chain)
+            out.write(f"chain {number} {chain['scan_in']} {chain['scan_out']} {len(names)} "
+                      f"{polarity[number]['chain']}\n")
+            for position, name in enumerate(names):
+                out.write(f"cell {number} {position} {name} {polarity[number]['load'][position]} "
+                          f"{polarity[number]['pin'][position]}\n")
+
+        # The first load leaves the power-up state unread. The second load's
+        # shift cycles are the graded frames, so every bit it shifts out is
+        # known and compared.
+        first, second = streams
+        out.write("record chain_test_1 chain_test\n")
+        for number, text in enumerate(first):
+            out.write(f"load {number} {text}\n")
+        for number, text in enumerate(chain_test_unload(model, polarity, first, second)):
+            out.write(f"unload {number} {text}\n")
+        out.write("record chain_test_2 chain_test\n")
+        for number, text in enumerate(second):
+            out.write(f"load {number} {text}\n")
+        for number, chain in enumerate(model.chains):
+            cells = len(flops_of(chain))
+            text = flip(second[number][len(second[number]) - cells:], polarity[number]["chain"])
+            out.write(f"unload {number} {text + 'X' * (longest - cells)}\n")
+        for pattern in patterns:
+            tester = view.tester(pattern["in"], pattern["out"])
+            out.write(f"record {pattern['kind']}_{pattern['index']} {pattern['kind']}\n")
+            for number, text in enumerate(tester["load"]):
+                out.write(f"load {number} {text}\n")
+            out.write(f"inputs {tester['inputs']}\n")
+            out.write(f"outputs {tester['outputs']}\n")
+            for number, text in enumerate(tester["unload"]):
+                out.write(f"unload {number} {text}\n")
+        out.write("end\n")
+
+
+def prepare(args):
+    """Netlist, cells, chains and protocol as an engine model, with the chains' polarity."""
     timings = []
     protocol = read_protocol(args)
 
@@ -375,55 +564,80 @@ def run(args):
     cells = liberty.read(files, masters)
     timings.append(("Liberty", time.monotonic() - step))
 
+    # Tap and fill cells of a placed netlist have no pins and no Liberty view
+    instances = [instance for instance in design.instances if instance.master in cells or instance.pins]
+    physical = len(design.instances) - len(instances)
+    design.instances = instances
+
     step = time.monotonic()
     chains = netlist_reader.read_chains(args.chains)
     model = fault_model.build(design, cells, chains, protocol)
     model.top = design.name
+    model.inputs = design.inputs
+    model.outputs = design.outputs
+    model.physical = physical
     problems = fault_model.trace_chains(model)
     if problems:
         raise ValueError("chains do not match the netlist:\n  " + "\n  ".join(problems[:10]))
-    output = pathlib.Path(args.output)
-    output.mkdir(parents=True, exist_ok=True)
-    model.write(output / "model.txt")
+    polarity = fault_model.chain_polarity(model)
     timings.append(("model", time.monotonic() - step))
+    return model, polarity, timings
 
-    step = time.monotonic()
+
+def run_engine(args, model, output, extra):
+    model.write(output / "model.txt")
     command = [args.engine, str(output / "model.txt"), str(output / "engine.txt"), "--threads", str(args.threads),
-               "--random", str(args.random), "--backtracks", str(args.backtracks), "--seed", str(args.seed),
-               "--shift-batches", str(args.shift_batches)]
+               "--random", str(args.random), "--backtracks", str(args.backtracks), "--seed", str(args.seed)] + extra
     if args.no_directed:
         command.append("--no-directed")
     if args.directed_limit is not None:
         command += ["--directed-limit", str(args.directed_limit)]
-    if args.patterns:
-        command += ["--dump-patterns", str(args.patterns), str(output / "patterns_raw.txt")]
-    finished = subprocess.run(command)
+    finished = subprocess.run(command, stderr=subprocess.PIPE, text=True)
     if finished.returncode != 0:
-        raise RuntimeError(f"engine exited with {finished.returncode}")
+        raise RuntimeError(f"engine exited with {finished.returncode}: {finished.stderr.strip()}")
+    stats, records = read_results(output / "engine.txt", len(model.fault_keys()))
+    return stats, classify(model, records)
+
+
+def run(args):
+    started = time.monotonic()
+    model, polarity, timings = prepare(args)
+    output = pathlib.Path(args.output)
+    output.mkdir(parents=True, exist_ok=True)
+
+    step = time.monotonic()
+    streams = chain_test(model, args.seed)
+    frames = shift_frames(model, polarity, *streams)
+    write_stimulus(output / "frames.txt", "frames", frames, len(streams[0][0]))
+    stats, classes = run_engine(args, model, output, ["--shift-frames", str(output / "frames.txt"),
+                                                      "--write-patterns", str(output / "engine_patterns.txt")])
     timings.append(("engine", time.monotonic() - step))
 
-    if args.patterns:
-        write_patterns(output / "patterns_raw.txt", output / "patterns.txt", model)
-
-    keys = model.fault_keys()
-    stats, records = read_results(output / "engine.txt", len(keys))
-    classes = classify(model, records)
-    timings.append(("total", time.monotonic() - started))
-    lines, summary, excluding_au = report(args, model, classes, stats, args.netlist, timings)
+    args.apply_name = None
+    lines, summary, test_coverage = report(args, model, classes, stats)
+    step = time.monotonic()
+    sources, observed, patterns = read_engine_patterns(output / "engine_patterns.txt")
+    view = ScanView(model, polarity, sources, observed)
+    write_tester_patterns(output / "patterns.txt", args, model, polarity, streams, view, patterns, summary[0])
+    timings.append(("pattern file", time.monotonic() - step))
     (output / "report.txt").write_text("\n".join(lines) + "\n")
     write_faults(output / "faults.txt", model, classes)
-    if args.min_excluding_au is not None:
-        verdict = "PASS" if excluding_au >= args.min_excluding_au else "FAIL"
-        summary.append(f"STUCK-AT {verdict}: test coverage excluding AU faults {excluding_au:.2f}% "
-                       f"against {args.min_excluding_au}%")
+    timings.append(("total", time.monotonic() - started))
+    engine_times = [(f"engine: {name[5:]}", stats[name]) for name in
+                    ("time_read", "time_structure", "time_shift", "time_random", "time_directed")]
+    (output / "times.txt").write_text("".join(f"{name:22s}{seconds:8.1f}\n" for name, seconds in timings + engine_times))
+    if args.min_test_coverage is not None:
+        verdict = "PASS" if test_coverage >= args.min_test_coverage else "FAIL"
+        summary.append(f"STUCK-AT {verdict}: test coverage {test_coverage:.2f}% against {args.min_test_coverage}%")
     (output / "summary.txt").write_text("\n".join(summary) + "\n")
     print("\n".join(summary))
-    print(f"stuck-at: report in {output / 'report.txt'}, undetected faults in {output / 'faults.txt'}")
-    return model, classes, excluding_au
+    print(f"stuck-at: report in {output / 'report.txt'}, undetected faults in {output / 'faults.txt'}, "
+          f"{len(patterns):,} patterns in {output / 'patterns.txt'}, {timings[-1][1]:.0f} s")
+    return model, classes, test_coverage
 
 
-def parse(argv=None):
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+def arguments(description):
+    parser = argparse.ArgumentParser(description=description)
     parser.add_argument("--netlist", default="build/flow/final.v")
     parser.add_argument("--top")
     parser.add_argument("--chains", default="build/flow/chains",
@@ -439,27 +653,28 @@ def parse(argv=None):
     parser.add_argument("--output", default="build/faultsim")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--random", type=int, default=16384, help="pseudo-random capture patterns")
-    parser.add_argument("--shift-batches", type=int, default=4, help="shift frames, 64 each")
     parser.add_argument("--backtracks", type=int, default=1000)
     parser.add_argument("--directed-limit", type=int)
     parser.add_argument("--no-directed", action="store_true")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--patterns", type=int, default=0,
-                        help="write the first N pseudo-random patterns (64 at most) with their good responses")
-    # --min-test-coverage is the older spelling, which make stuck-at still passes
-    parser.add_argument("--min-excluding-au", "--min-test-coverage", dest="min_excluding_au", type=float,
-                        help="lowest test coverage excluding AU faults, in percent")
+    return parser
+
+
+def parse(argv=None):
+    parser = arguments(__doc__.splitlines()[0])
+    parser.add_argument("--min-test-coverage", type=float,
+                        help="lowest test coverage (UT, UU, UB and UR faults out of the denominator), in percent")
     return parser.parse_args(argv)
 
 
 def main():
     args = parse()
     try:
-        _, _, excluding_au = run(args)
+        _, _, test_coverage = run(args)
     except (OSError, ValueError, RuntimeError) as error:
         print(f"STUCK-AT FAIL: {error}")
         sys.exit(2)
-    if args.min_excluding_au is not None and excluding_au < args.min_excluding_au:
+    if args.min_test_coverage is not None and test_coverage < args.min_test_coverage:
         sys.exit(1)
 
 

@@ -54,6 +54,8 @@ class Model:
         self.notes = []
         self.chains = []
         self.no_effect = set()
+        self.state_node = {}
+        self.capture_node = {}
 
     # Nodes
     def source(self, capture, shift, label, xkind=0):
@@ -432,6 +434,8 @@ def build(netlist, cells, chains, protocol):
                 capture = model.gate([0, 1, liberty.AND, 0, liberty.NOT, 2, liberty.AND, liberty.OR],
                                      [active, following, state], f"{instance.name} capture")
                 model.observed[capture] = (True, True)
+                model.state_node[instance.name] = state
+                model.capture_node[instance.name] = capture
             else:
                 for node in fanin:
                     model.node_end[node] |= END_NONSCAN
@@ -631,3 +635,118 @@ def _held(model, net):
             return False
         net = source[0].pins[inputs[0]][0]
     return False
+
+
+def _shift_constant(model, net, depth=0):
+    """Value that the shift holds on a net, or None: a held port or a tie, through single-input cells."""
+    if net.startswith("1'b"):
+        return int(net[-1])
+    source = model.driver.get(net)
+    if source is None or depth > 64:
+        return None
+    if source[0] == "port":
+        value = model.protocol["shift"].get(source[1])
+        return int(value) if value in ("0", "1") else None
+    instance, pin = source
+    cell = model.cells[instance.master]
+    if cell.ff or cell.latch or cell.is_clock_gate() or cell.is_black_box() or len(cell.inputs()) > 1:
+        return None
+    values = []
+    for input_pin in cell.inputs():
+        value = _shift_constant(model, instance.pins[input_pin][0], depth + 1)
+        if value is None:
+            return None
+        values.append(value)
+    program = _program(cell.pins[pin]["function"], {name: slot for slot, name in enumerate(cell.inputs())})
+    return evaluate(program, values)
+
+
+def _inversion(model, function, inputs, values, free):
+    """Inversion of a function from one free input, the others at their values: 0 or 1, None if it does not follow."""
+    program = _program(function, {name: slot for slot, name in enumerate(inputs)})
+    unknown = [slot for slot, value in enumerate(values) if value is None and slot != free]
+    results = set()
+    for row in range(1 << len(unknown)):
+        for bit in (0, 1):
+            trial = [0 if value is None else value for value in values]
+            for index, slot in enumerate(unknown):
+                trial[slot] = (row >> index) & 1
+            trial[free] = bit
+            results.add((bit, evaluate(program, trial)))
+    low = {out for bit, out in results if bit == 0}
+    high = {out for bit, out in results if bit == 1}
+    if len(low) != 1 or len(high) != 1 or low == high:
+        return None
+    return low.pop()
+
+
+def _path_inversion(model, start, target):
+    """Inversion from net start to net target along the shift path, or None."""
+    inversion = 0
+    net = target
+    for _ in range(64):
+        if net == start:
+            return inversion
+        source = model.driver.get(net)
+        if source is None or source[0] == "port":
+            return None
+        instance, pin = source
+        cell = model.cells[instance.master]
+        inputs = cell.inputs()
+        nets = [instance.pins[name][0] for name in inputs]
+        values = [_shift_constant(model, item) for item in nets]
+        open_slots = [slot for slot, value in enumerate(values) if value is None]
+        if len(open_slots) != 1 or cell.ff or cell.latch:
+            return None
+        step = _inversion(model, cell.pins[pin]["function"], inputs, values, open_slots[0])
+        if step is None:
+            return None
+        inversion ^= step
+        net = nets[open_slots[0]]
+    return None
+
+
+def chain_polarity(model):
+    """For each chain, the inversion from scan_in to each flop's state and output pin, and to scan_out.
+
+    A bit b driven on scan_in sits in flop p as state b ^ load[p], shows on
+    its output pin as b ^ pin[p], and leaves scan_out as b ^ chain. A state v
+    of flop p therefore leaves scan_out as v ^ load[p] ^ chain.
+    """
+    result = []
+    for number, chain in enumerate(model.chains):
+        inversion = 0
+        net = chain["scan_in"]
+        load, pin = [], []
+        for stage in chain["stages"]:
+            instance = model.instances[stage["instance"]]
+            cell = model.cells[instance.master]
+            inputs = cell.inputs()
+            values = [_shift_constant(model, instance.pins[name][0]) if instance.pins.get(name) else None
+                      for name in inputs]
+            if cell.ff:
+                data, function, state = "SI", cell.ff["next_state"], cell.ff["names"]
+            else:
+                data = liberty.Expression(cell.latch["data_in"]).names()[0]
+                function, state = cell.latch["data_in"], cell.latch["names"]
+            step = _path_inversion(model, net, instance.pins[data][0])
+            inner = _inversion(model, function, inputs, values, inputs.index(data))
+            output = cell.outputs()[0]
+            operands = {state[0]: 0}
+            if len(state) > 1:
+                operands[state[1]] = ("not", ("name", state[0]))
+            out_program = _program(cell.pins[output]["function"], operands)
+            if step is None or inner is None:
+                raise ValueError(f"chain {number}: no fixed polarity into {instance.name}/{data}")
+            inversion ^= step ^ inner
+            if cell.ff:
+                load.append(inversion)
+            inversion ^= evaluate(out_program, [0])
+            if cell.ff:
+                pin.append(inversion)
+            net = instance.pins[output][0]
+        step = _path_inversion(model, net, chain["scan_out"])
+        if step is None:
+            raise ValueError(f"chain {number}: no fixed polarity into {chain['scan_out']}")
+        result.append({"load": load, "pin": pin, "chain": inversion ^ step})
+    return result

@@ -3,6 +3,7 @@
 
 import argparse
 import pathlib
+import subprocess
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
@@ -19,12 +20,13 @@ def main():
     options = parser.parse_args()
 
     case = pathlib.Path(options.case)
-    args = faultsim.parse([
+    arguments = [
         "--netlist", str(case / "selftest.v"), "--chains", str(case / "chains"),
         "--capture-sdc", str(case / "capture.sdc"), "--shift-sdc", str(case / "shift.sdc"),
         "--clocks-sdc", str(case / "clocks.sdc"), "--pulse", "clk", "--liberty", options.liberty,
-        "--engine", options.engine, "--output", options.output, "--threads", "2", "--random", "256",
-    ])
+        "--engine", options.engine, "--threads", "2", "--random", "256",
+    ]
+    args = faultsim.parse(arguments + ["--output", options.output])
     try:
         model, classes, _ = faultsim.run(args)
     except (OSError, ValueError, RuntimeError) as error:
@@ -72,12 +74,65 @@ def main():
             print(f"FAULTSIM SELFTEST FAIL: swapped chain stopped the run for another reason: {error}")
             misses += 1
 
-    checks = len(expected) + 1
+    # The kept patterns, applied again, must detect exactly the faults of the grading
+    output = pathlib.Path(options.output)
+    sources, observed, kept = faultsim.read_engine_patterns(output / "engine_patterns.txt")
+    columns = {node: "".join(column) for node, column in zip(sources, zip(*(pattern["in"] for pattern in kept)))}
+    faultsim.write_stimulus(output / "applied.txt", "patterns", columns, len(kept))
+    args.chains = str(case / "chains")
+    again = output / "again"
+    again.mkdir(exist_ok=True)
+    _, regraded = faultsim.run_engine(args, model, again, [
+        "--shift-frames", str(output / "frames.txt"), "--apply", str(output / "applied.txt"),
+        "--write-patterns", str(again / "engine_patterns.txt")])
+    detected = {key for key, (code, _) in classes.items() if faultsim.CLASSES[code][0] == "detected"}
+    detected_again = {key for key, (code, _) in regraded.items() if faultsim.CLASSES[code][0] == "detected"}
+    responses = [pattern["out"] for pattern in faultsim.read_engine_patterns(again / "engine_patterns.txt")[2]]
+    if detected_again != detected or responses != [pattern["out"] for pattern in kept]:
+        print(f"FAULTSIM SELFTEST FAIL: the {len(kept)} kept patterns applied again detect {len(detected_again)} "
+              f"faults, the grading {len(detected)}, or their responses differ")
+        misses += 1
+
+    # A frame file that leaves out a free source must stop the engine
+    lines = (output / "frames.txt").read_text().splitlines()
+    (output / "frames_short.txt").write_text("\n".join([lines[0]] + lines[2:]) + "\n")
+    try:
+        faultsim.run_engine(args, model, again, ["--shift-frames", str(output / "frames_short.txt")])
+        print("FAULTSIM SELFTEST FAIL: a frame file without one of the free sources was accepted")
+        misses += 1
+    except RuntimeError:
+        pass
+
+    # A bar above the figure must fail the run with exit code 1
+    bar = subprocess.run([sys.executable, str(pathlib.Path(__file__).resolve().parent / "faultsim.py")] + arguments
+                         + ["--output", str(output / "bar"), "--min-test-coverage", "100.5"],
+                         stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if bar.returncode != 1 or "STUCK-AT FAIL: test coverage" not in bar.stdout:
+        print(f"FAULTSIM SELFTEST FAIL: a test coverage bar of 100.5% gave exit code {bar.returncode}")
+        misses += 1
+
+    # With no pseudo-random patterns and no backtrack allowed, PODEM gives up on
+    # u_bt_or/Y sa0, and the pattern made for u_bt_buf0/A sa0 must still detect it
+    bare = faultsim.parse(arguments + ["--output", str(output / "bare"), "--random", "0", "--backtracks", "0"])
+    try:
+        bare_model, bare_classes, _ = faultsim.run(bare)
+        bare_found = {fault.label(): bare_classes[key][0] for key, members in bare_model.classes.items()
+                      for fault in members}
+        if bare_found.get("u_bt_or/Y sa0") != "DD":
+            print(f"FAULTSIM SELFTEST FAIL: an aborted fault that a later pattern detects ended in "
+                  f"{bare_found.get('u_bt_or/Y sa0')}, expected DD")
+            misses += 1
+    except (OSError, ValueError, RuntimeError) as error:
+        print(f"FAULTSIM SELFTEST FAIL: the run without pseudo-random patterns stopped: {error}")
+        misses += 1
+
+    checks = len(expected) + 5
     print(f"{checks - misses} passed, {misses} failed")
     if misses:
         sys.exit(1)
     print(f"FAULTSIM SELFTEST PASS: {len(expected)} faults in their expected classes, {len(found)} pin faults "
-          "classified, a swapped chain refused")
+          "classified, a swapped chain and a short frame file refused, the kept patterns graded again alike, "
+          "a bar above the figure failed, an aborted fault credited to a later pattern")
 
 
 if __name__ == "__main__":

@@ -1,5 +1,5 @@
 // Small scan netlist for the fault simulator's self-test
-module faultsim_selftest (clk, scan_en, scan_mode, scan_in, scan_out, a, b, c, y, z, w, v);
+module faultsim_selftest (clk, scan_en, scan_mode, scan_in, scan_out, a, b, c, f, g, y, z, w, v, u);
   input clk;
   input scan_en;
   input scan_mode;
@@ -8,10 +8,13 @@ module faultsim_selftest (clk, scan_en, scan_mode, scan_in, scan_out, a, b, c, y
   input a;
   input b;
   input c;
+  input f;
+  input g;
   output y;
   output z;
   output w;
   output v;
+  output u;
 
   wire n_and;
   wire n_or;
@@ -27,6 +30,10 @@ module faultsim_selftest (clk, scan_en, scan_mode, scan_in, scan_out, a, b, c, y
   wire [31:0] ram_q;
   wire n_mac;
   wire ns_qn;
+  wire f_or_g;
+  wire g_late;
+  wire g_later;
+  wire f_n;
 
   // Capture logic and the chain
   AND2x2_ASAP7_75t_R u_and (.A(a), .B(q0n), .Y(n_and));
@@ -56,4 +63,11 @@ module faultsim_selftest (clk, scan_en, scan_mode, scan_in, scan_out, a, b, c, y
   // Flop off the chain
   DFFHQNx1_ASAP7_75t_R u_ns (.CLK(clk), .D(a), .QN(ns_qn));
   AND2x2_ASAP7_75t_R u_ns_and (.A(ns_qn), .B(c), .Y(v));
+
+  // Needs one backtrack: the cheaper way to set the OR, f at 1, blocks the AND
+  BUFx2_ASAP7_75t_R u_bt_buf0 (.A(g), .Y(g_late));
+  BUFx2_ASAP7_75t_R u_bt_buf1 (.A(g_late), .Y(g_later));
+  OR2x2_ASAP7_75t_R u_bt_or (.A(f), .B(g_later), .Y(f_or_g));
+  INVx1_ASAP7_75t_R u_bt_inv (.A(f), .Y(f_n));
+  AND2x2_ASAP7_75t_R u_bt_and (.A(f_or_g), .B(f_n), .Y(u));
 endmodule

@@ -1,0 +1,646 @@
+#!/usr/bin/env python3
+"""Scan patterns in STIL (IEEE 1450-1999), written from the fault simulator's pattern file and read back."""
+
+import argparse
+import hashlib
+import json
+import pathlib
+import re
+import sys
+
+WRAP = 100
+TOKEN = re.compile(r'\s+|//[^\n]*|\{\*.*?\*\}|"[^"]*"|\'[^\']*\'|[{};=:]|[^\s{};="\']+', re.DOTALL)
+TIME = re.compile(r"^\s*([0-9.]+)\s*(ns|ps)\s*$")
+
+
+# Pattern file of the fault simulator
+
+def read_pattern_file(path):
+    data = {"chains": [], "records": []}
+    record = None
+    ended = False
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        if not line or line.startswith("#"):
+            continue
+        key, _, rest = line.partition(" ")
+        fields = rest.split()
+        if record is not None and key in ("inputs", "outputs"):
+            record[key] = fields[0]
+        elif key in ("design", "summary", "longest"):
+            data[key] = rest
+        elif key == "netlist":
+            data["netlist"], data["netlist_sha256"] = fields
+        elif key in ("inputs", "outputs", "pattern_inputs", "pulsed", "clocks"):
+            data[key] = fields
+        elif key in ("capture", "shift"):
+            data[key] = dict(item.split("=") for item in fields)
+        elif key == "chain":
+            index, scan_in, scan_out, length, inverted = fields
+            data["chains"].append({"scan_in": scan_in, "scan_out": scan_out, "length": int(length),
+                                   "inverted": int(inverted), "cells": []})
+        elif key == "cell":
+            chain, position, name, load, pin = fields
+            data["chains"][int(chain)]["cells"].append((name, int(load), int(pin)))
+        elif key == "record":
+            record = {"name": fields[0], "kind": fields[1], "load": [], "unload": []}
+            data["records"].append(record)
+        elif key in ("load", "unload"):
+            record[key].append(fields[1])
+        elif key == "end":
+            ended = True
+        else:
+            raise ValueError(f"{path}:{number}: unknown line '{key}'")
+    if not ended:
+        raise ValueError(f"{path}: no end line, the file is cut short")
+    data["longest"] = int(data["longest"])
+    return data
+
+
+# Writer
+
+def quoted(names):
+    return " + ".join(f'"{name}"' for name in names)
+
+
+def seconds(value):
+    text = f"{value:.7f}".rstrip("0").rstrip(".")
+    return f"'{text}ns'"
+
+
+def wrapped(text, indent):
+    if len(text) <= WRAP:
+        return text
+    pad = "\n" + " " * indent
+    return pad.join(text[start:start + WRAP] for start in range(0, len(text), WRAP))
+
+
+def repeat(count, character):
+    return f"\\r{count} {character}"
+
+
+def expected(text):
+    return text.translate(str.maketrans("01", "LH"))
+
+
+def check_periods(args, chains_path):
+    """The periods given must be those of the chain description's protocol, to the picosecond."""
+    if not str(chains_path).endswith(".json"):
+        return
+    protocol = json.loads(pathlib.Path(chains_path).read_text())["protocol"]
+    given = {"shift": {"clk_core": args.shift_period, "clk_axi": args.shift_period}, "capture": args.capture}
+    for mode in ("shift", "capture"):
+        for clock in ("clk_core", "clk_axi"):
+            described = protocol[mode].get(f"{clock}_period_ns")
+            if described is None or abs(described - given[mode][clock]) > 0.001:
+                raise ValueError(f"{clock} in {mode}: period {given[mode][clock]} ns, the chain description "
+                                 f"gives {described}")
+
+
+def check_cells(data, chains_path):
+    """Cells, their order and their output polarity must agree with the chain description."""
+    if not str(chains_path).endswith(".json"):
+        return
+    described = json.loads(pathlib.Path(chains_path).read_text())["chains"]
+    if len(described) != len(data["chains"]):
+        raise ValueError(f"{len(data['chains'])} chains, the chain description has {len(described)}")
+    for number, (chain, entry) in enumerate(zip(data["chains"], described)):
+        cells = sorted(entry["cells"], key=lambda cell: cell["position"])
+        if [cell["instance"] for cell in cells] != [name for name, _, _ in chain["cells"]]:
+            raise ValueError(f"chain {number}: cells differ from the chain description")
+        if (entry["polarity"] == "inverted") != bool(chain["inverted"]):
+            raise ValueError(f"chain {number}: polarity differs from the chain description")
+        for cell, (name, _, pin) in zip(cells, chain["cells"]):
+            if cell["register"] == "none":
+                continue
+            # register = bit ^ load, pin = register ^ pin_polarity
+            inverted = (cell["load"] == "inverted") ^ (cell["pin_polarity"] == "inverted")
+            if inverted != bool(pin):
+                raise ValueError(f"chain {number}: {name} has pin polarity {pin} against scan_in, the chain "
+                                 f"description gives {int(inverted)}")
+
+
+def write(args):
+    data = read_pattern_file(args.patterns)
+    check_periods(args, args.chains)
+    check_cells(data, args.chains)
+    inputs, outputs, pattern_inputs = data["inputs"], data["outputs"], data["pattern_inputs"]
+    pulsed = data["pulsed"]
+    scan_ins = [chain["scan_in"] for chain in data["chains"]]
+    scan_outs = [chain["scan_out"] for chain in data["chains"]]
+    longest = data["longest"]
+    if set(pulsed) != set(args.capture) or len(pulsed) != 2:
+        raise ValueError(f"capture periods given for {sorted(args.capture)}, the patterns pulse {pulsed}")
+
+    # Inputs that no pattern sets: the protocol holds them, idle clocks stay low
+    held = {}
+    for port in inputs:
+        if port in pattern_inputs or port in pulsed:
+            continue
+        if port in data["shift"]:
+            held[port] = data["shift"][port]
+        elif port in data["clocks"]:
+            held[port] = "0"
+        else:
+            raise ValueError(f"input {port} is neither set by the patterns nor held by the protocol")
+    shift_only = {port for port in held if data["capture"].get(port, held[port]) != held[port]}
+    if len(shift_only) != 1:
+        raise ValueError(f"expected one input that differs between shift and capture, found {sorted(shift_only)}")
+    scan_enable = shift_only.pop()
+
+    # Inputs change 3 ns after the last rising edge and outputs are strobed 2 ns
+    # before the next, inside the 4 ns budgets of the chain ports.
+    shift_drive, shift_strobe, shift_rise, shift_fall = 0.0, 5.0, 7.0, 9.0
+    capture_period = max(args.capture.values())
+    lines = ['STIL 1.0;', '']
+    lines += [
+        'Header {',
+        f'    Title "{data["design"]} stuck-at scan patterns";',
+        f'    Source "{data["netlist"]}, SHA-256 {data["netlist_sha256"]}";',
+        '    History {',
+        f'        Ann {{* Generated by scripts/patterns/stil.py from {args.patterns} *}}',
+        f'        Ann {{* {data["summary"]} *}}',
+        '        Ann {* Scan data: the first character is shifted in or strobed first. A chain shorter than the '
+        'longest takes padding at the start of its load and X at the end of its unload. *}',
+        '    }',
+        '}',
+        '',
+    ]
+
+    lines.append("Signals {")
+    for port in inputs:
+        lines.append(f'    "{port}" In' + (" { ScanIn; }" if port in scan_ins else ";"))
+    for port in outputs:
+        lines.append(f'    "{port}" Out' + (" { ScanOut; }" if port in scan_outs else ";"))
+    lines += ["}", ""]
+
+    driven = [port for port in inputs if port not in pulsed]
+    lines += [
+        "SignalGroups {",
+        f"    \"_clocks\" = '{quoted(pulsed)}';",
+        f"    \"_in\" = '{quoted(driven)}';",
+        f"    \"_pi\" = '{quoted(pattern_inputs)}';",
+        f"    \"_po\" = '{quoted(outputs)}';",
+        f"    \"_si\" = '{quoted(scan_ins)}';",
+        f"    \"_so\" = '{quoted(scan_outs)}';",
+        "}",
+        "",
+    ]
+
+    if abs(args.shift_period - 10.0) > 1e-9:
+        raise ValueError("the shift waveforms are laid out for a 10 ns period")
+    lines += [
+        "Timing {",
+        '    WaveformTable "shift" {',
+        f"        Period {seconds(args.shift_period)};",
+        "        Waveforms {",
+        f'            "_in" {{ 01 {{ {seconds(shift_drive)} D/U; }} }}',
+        f'            "_clocks" {{ 0 {{ \'0ns\' D; }} P {{ \'0ns\' D; {seconds(shift_rise)} U; '
+        f'{seconds(shift_fall)} D; }} }}',
+        f'            "_po" {{ LHX {{ \'0ns\' X; {seconds(shift_strobe)} L/H/X; }} }}',
+        "        }",
+        "    }",
+        '    WaveformTable "capture" {',
+        f"        Period {seconds(capture_period)};",
+        "        Waveforms {",
+        '            "_in" { 01 { \'0ns\' D/U; } }',
+    ]
+    for clock in pulsed:
+        lines.append(f'            "{clock}" {{ 0 {{ \'0ns\' D; }} P {{ \'0ns\' U; {seconds(args.capture[clock] / 2)} D; }} }}')
+    lines += [
+        '            "_po" { X { \'0ns\' X; } }',
+        "        }",
+        "    }",
+        "}",
+        "",
+    ]
+
+    lines.append("ScanStructures {")
+    for number, chain in enumerate(data["chains"]):
+        cells = []
+        previous = 0
+        for name, _, pin in chain["cells"]:
+            cells.append(("! " if pin != previous else "") + f'"{name}"')
+            previous = pin
+        lines += [
+            f'    ScanChain "chain_{number}" {{',
+            f"        ScanLength {chain['length']};",
+            f'        ScanIn "{chain["scan_in"]}";',
+            f'        ScanOut "{chain["scan_out"]}";',
+            f"        ScanInversion {chain['inverted']};",
+            "        ScanCells",
+        ]
+        lines += [f"            {cell}" for cell in cells]
+        lines += ["        ;", "    }"]
+    lines += ["}", ""]
+
+    name = f"{data['design']}_stuck_at"
+    lines += [
+        'PatternBurst "stuck_at" {',
+        f'    PatList {{ "{name}"; }}',
+        "}",
+        "",
+        "PatternExec {",
+        '    PatternBurst "stuck_at";',
+        "}",
+        "",
+    ]
+
+    chains = len(scan_ins)
+    lines += [
+        "Procedures {",
+        '    "load_unload" {',
+        '        W "shift";',
+        f'        V {{ "_clocks" = 00; "{scan_enable}" = {held[scan_enable]}; '
+        f'"_pi" = {repeat(len(pattern_inputs), 0)}; "_po" = {repeat(len(outputs), "X")}; }}',
+        f'        Shift {{ V {{ "_clocks" = PP; "_si" = {"#" * chains}; "_so" = {"#" * chains}; }} }}',
+        "    }",
+        '    "capture" {',
+        '        W "shift";',
+        f'        V {{ "_clocks" = 00; "{scan_enable}" = {data["capture"][scan_enable]}; '
+        f'"_pi" = {repeat(len(pattern_inputs), "#")}; '
+        f'"_po" = {repeat(len(outputs), "#")}; }}',
+        '        W "capture";',
+        f'        V {{ "_clocks" = PP; "_po" = {repeat(len(outputs), "X")}; }}',
+        "    }",
+        "}",
+        "",
+    ]
+
+    settings = " ".join(f'"{port}" = {value};' for port, value in held.items())
+    lines += [
+        "MacroDefs {",
+        '    "test_setup" {',
+        '        W "shift";',
+        f'        V {{ "_clocks" = 00; {settings} "_pi" = {repeat(len(pattern_inputs), 0)}; '
+        f'"_po" = {repeat(len(outputs), "X")}; }}',
+        "    }",
+        "}",
+        "",
+    ]
+
+    lines += [f'Pattern "{name}" {{', '    W "shift";', '    "test_setup": Macro "test_setup";']
+
+    def load_unload(label, loads, unloads):
+        result = [f'    "{label}": Call "load_unload" {{']
+        for port, text in zip(scan_ins, loads):
+            result.append(f'        "{port}" = {wrapped(text, 12)};')
+        for port, text in zip(scan_outs, unloads):
+            result.append(f'        "{port}" = {wrapped(expected(text), 12)};')
+        result.append("    }")
+        return result
+
+    previous = None
+    captures = 0
+    for record in data["records"]:
+        # the first load shifts out the power-up state, which is not compared
+        lines += load_unload(record["name"], record["load"], previous or ["X" * len(text) for text in record["load"]])
+        if record["kind"] != "chain_test":
+            captures += 1
+            lines += [
+                '    Call "capture" {',
+                f'        "_pi" = {wrapped(record["inputs"], 12)};',
+                f'        "_po" = {wrapped(expected(record["outputs"]), 12)};',
+                "    }",
+            ]
+        previous = record["unload"]
+    lines += load_unload("last_unload", ["0" * longest] * chains, previous)
+    lines += ["}", ""]
+
+    text = "\n".join(lines)
+    pathlib.Path(args.output).write_text(text)
+    digest = hashlib.sha256(text.encode()).hexdigest()[:8]
+    size = len(text.encode())
+    print(f"STIL: {args.output}, {captures:,} capture patterns after the chain test, {size / 1e6:.1f} MB, "
+          f"SHA-256 {digest}")
+
+
+# Reader
+
+class Node:
+    __slots__ = ("words", "children", "label")
+
+    def __init__(self, words, children=None, label=None):
+        self.words = words
+        self.children = children
+        self.label = label
+
+    def name(self, index=0):
+        return self.words[index][1]
+
+
+def tokens(text):
+    for match in TOKEN.finditer(text):
+        token = match.group(0)
+        if token[0].isspace() or token.startswith("//") or token.startswith("{*"):
+            continue
+        if token[0] == '"':
+            yield ("name", token[1:-1])
+        elif token[0] == "'":
+            yield ("expression", token[1:-1])
+        elif token in "{};=:":
+            yield ("symbol", token)
+        else:
+            yield ("word", token)
+
+
+def parse_blocks(text):
+    """Statements and blocks as a tree: each node holds its words and, for a block, its children."""
+    stack = [[]]
+    words = []
+    label = None
+    for token in tokens(text):
+        kind, value = token
+        if kind == "symbol" and value == ":" and len(words) == 1 and words[0][0] == "name" and label is None:
+            label = words[0][1]
+            words = []
+        elif kind == "symbol" and value == ";":
+            if words:
+                stack[-1].append(Node(words, None, label))
+            words, label = [], None
+        elif kind == "symbol" and value == "{":
+            node = Node(words, [], label)
+            stack[-1].append(node)
+            stack.append(node.children)
+            words, label = [], None
+        elif kind == "symbol" and value == "}":
+            if words:
+                stack[-1].append(Node(words, None, label))
+                words, label = [], None
+            if len(stack) == 1:
+                raise ValueError("STIL: unbalanced '}'")
+            stack.pop()
+        else:
+            words.append(token)
+    if len(stack) != 1 or words:
+        raise ValueError("STIL: the file ends inside a block or statement")
+    return stack[0]
+
+
+def time_ns(expression):
+    match = TIME.match(expression)
+    if not match:
+        raise ValueError(f"STIL: cannot read the time '{expression}'")
+    value = float(match.group(1))
+    return value / 1000 if match.group(2) == "ps" else value
+
+
+def vector_data(words):
+    """The characters of a vector or parameter value, with \\r repeats expanded."""
+    result = []
+    index = 0
+    while index < len(words):
+        kind, value = words[index]
+        if kind != "word":
+            raise ValueError(f"STIL: unexpected {value} in vector data")
+        if value.startswith("\\r"):
+            count = int(value[2:])
+            if index + 1 >= len(words):
+                raise ValueError("STIL: a repeat without data")
+            result.append(words[index + 1][1] * count)
+            index += 2
+            continue
+        result.append(value)
+        index += 1
+    return "".join(result)
+
+
+def assignments(node):
+    """Name and data of each assignment statement in a block."""
+    result = []
+    for child in node.children:
+        words = child.words
+        if len(words) < 3 or words[1] != ("symbol", "="):
+            raise ValueError(f"STIL: expected an assignment, found {' '.join(value for _, value in words)}")
+        result.append((words[0][1], vector_data(words[2:])))
+    return result
+
+
+class Stil:
+    """A STIL file read into its signals, groups, timing, scan chains, procedures, macros and pattern."""
+
+    def __init__(self, path):
+        text = pathlib.Path(path).read_text()
+        blocks = parse_blocks(text)
+        if not blocks or blocks[0].words[:2] != [("word", "STIL"), ("word", "1.0")]:
+            raise ValueError(f"{path}: does not start with 'STIL 1.0;'")
+        self.signals = {}
+        self.scan_in = set()
+        self.scan_out = set()
+        self.groups = {}
+        self.tables = {}
+        self.chains = []
+        self.procedures = {}
+        self.macros = {}
+        self.pattern = None
+        self._compiled = {}
+        for block in blocks[1:]:
+            keyword = block.words[0][1]
+            if keyword == "Signals":
+                self._signals(block)
+            elif keyword == "SignalGroups":
+                for child in block.children:
+                    members = [item.strip().strip('"') for item in child.words[2][1].split("+")]
+                    self.groups[child.name()] = members
+            elif keyword == "Timing":
+                for table in block.children:
+                    self._table(table)
+            elif keyword == "ScanStructures":
+                for chain in block.children:
+                    self._chain(chain)
+            elif keyword == "Procedures":
+                self.procedures = {child.name(): child.children for child in block.children}
+            elif keyword == "MacroDefs":
+                self.macros = {child.name(): child.children for child in block.children}
+            elif keyword == "Pattern":
+                if self.pattern is not None:
+                    raise ValueError(f"{path}: more than one Pattern block")
+                self.pattern = block.children
+            elif keyword not in ("Header", "PatternBurst", "PatternExec"):
+                raise ValueError(f"{path}: block {keyword} is not read")
+        if self.pattern is None:
+            raise ValueError(f"{path}: no Pattern block")
+        for group, members in self.groups.items():
+            unknown = [member for member in members if member not in self.signals]
+            if unknown:
+                raise ValueError(f"{path}: group {group} names unknown signals {unknown[:3]}")
+
+    def _signals(self, block):
+        for child in block.children:
+            name, direction = child.name(), child.words[1][1]
+            if direction not in ("In", "Out"):
+                raise ValueError(f"STIL: signal {name} is {direction}, only In and Out are read")
+            self.signals[name] = direction
+            for attribute in child.children or []:
+                if attribute.words[0][1] == "ScanIn":
+                    self.scan_in.add(name)
+                elif attribute.words[0][1] == "ScanOut":
+                    self.scan_out.add(name)
+
+    def _table(self, table):
+        if table.words[0][1] != "WaveformTable":
+            raise ValueError("STIL: Timing holds something other than a WaveformTable")
+        entry = {"period": None, "waves": {}}
+        for child in table.children:
+            keyword = child.words[0][1]
+            if keyword == "Period":
+                entry["period"] = time_ns(child.words[1][1])
+            elif keyword == "Waveforms":
+                for signal in child.children:
+                    for wave in signal.children:
+                        characters = wave.words[0][1]
+                        events = [[] for _ in characters]
+                        for event in wave.children:
+                            at = time_ns(event.words[0][1])
+                            choices = event.words[1][1].split("/")
+                            if len(choices) == 1:
+                                choices = choices * len(characters)
+                            if len(choices) != len(characters):
+                                raise ValueError(f"STIL: {signal.name()} {characters}: events do not match")
+                            for index, choice in enumerate(choices):
+                                events[index].append((at, choice))
+                        for member in self.members(signal.name()):
+                            waves = entry["waves"].setdefault(member, {})
+                            for character, sequence in zip(characters, events):
+                                waves[character] = sequence
+        if entry["period"] is None:
+            raise ValueError(f"STIL: WaveformTable {table.name(1)} has no Period")
+        self.tables[table.name(1)] = entry
+
+    def _chain(self, node):
+        chain = {"name": node.name(1), "cells": [], "inversions": []}
+        for child in node.children:
+            keyword = child.words[0][1]
+            if keyword == "ScanLength":
+                chain["length"] = int(child.words[1][1])
+            elif keyword == "ScanIn":
+                chain["scan_in"] = child.name(1)
+            elif keyword == "ScanOut":
+                chain["scan_out"] = child.name(1)
+            elif keyword == "ScanInversion":
+                chain["inverted"] = int(child.words[1][1])
+            elif keyword == "ScanCells":
+                inverted = 0
+                for kind, value in child.words[1:]:
+                    if kind == "word" and value == "!":
+                        inverted ^= 1
+                    elif kind == "name":
+                        chain["cells"].append(value)
+                        chain["inversions"].append(inverted)
+                    else:
+                        raise ValueError(f"STIL: unexpected {value} in ScanCells")
+        if chain.get("length") != len(chain["cells"]):
+            raise ValueError(f"STIL: chain {chain['name']} has {len(chain['cells'])} cells for ScanLength "
+                             f"{chain.get('length')}")
+        self.chains.append(chain)
+
+    def members(self, name):
+        if name in self.groups:
+            return self.groups[name]
+        if name in self.signals:
+            return [name]
+        raise ValueError(f"STIL: unknown signal or group {name}")
+
+    def statements(self):
+        """The pattern's calls in order: (label, kind, name, parameters by signal)."""
+        result = []
+        for node in self.pattern:
+            keyword = node.words[0][1]
+            if keyword == "W":
+                continue
+            if keyword not in ("Call", "Macro"):
+                raise ValueError(f"STIL: pattern statement {keyword} is not read")
+            parameters = {}
+            for name, data in assignments(node) if node.children is not None else []:
+                members = self.members(name)
+                if len(members) == 1:
+                    parameters[members[0]] = data
+                else:
+                    if len(data) != len(members):
+                        raise ValueError(f"STIL: {name} takes {len(members)} characters, given {len(data)}")
+                    for member, character in zip(members, data):
+                        parameters[member] = character
+            result.append((node.label, keyword, node.name(1), parameters))
+        return result
+
+    def compiled(self, node):
+        """A V statement as (signal, character) pairs, # standing for the next parameter character."""
+        if id(node) not in self._compiled:
+            pairs = []
+            for group, data in assignments(node):
+                members = self.members(group)
+                if len(data) != len(members):
+                    raise ValueError(f"STIL: {group} takes {len(members)} characters, given {len(data)}")
+                pairs += zip(members, data)
+            self._compiled[id(node)] = (node, pairs)
+        return self._compiled[id(node)][1]
+
+    def vectors(self, kind, name, parameters):
+        """Vectors of a procedure or macro call: (table, values by signal), with # taken from the parameters."""
+        body = (self.procedures if kind == "Call" else self.macros).get(name)
+        if body is None:
+            raise ValueError(f"STIL: no {'procedure' if kind == 'Call' else 'macro'} {name}")
+        used = {signal: 0 for signal in parameters}
+        table = None
+
+        def expand(pairs):
+            values = {}
+            for member, character in pairs:
+                if character == "#":
+                    if member not in parameters:
+                        raise ValueError(f"STIL: no data for {member} in a call of {name}")
+                    if used[member] >= len(parameters[member]):
+                        raise ValueError(f"STIL: data for {member} runs out in a call of {name}")
+                    character = parameters[member][used[member]]
+                    used[member] += 1
+                values[member] = character
+            return values
+
+        for node in body:
+            keyword = node.words[0][1]
+            if keyword == "W":
+                table = node.name(1)
+                if table not in self.tables:
+                    raise ValueError(f"STIL: no WaveformTable {table}")
+            elif keyword == "V":
+                yield table, expand(self.compiled(node))
+            elif keyword == "Shift":
+                if len(node.children) != 1 or node.children[0].words[0][1] != "V":
+                    raise ValueError("STIL: a Shift block must hold exactly one V")
+                pairs = self.compiled(node.children[0])
+                hashed = [member for member, character in pairs if character == "#"]
+                # the Shift repeats while any of its signals has data left
+                while any(used.get(member, 0) < len(parameters.get(member, "")) for member in hashed):
+                    yield table, expand(pairs)
+            else:
+                raise ValueError(f"STIL: statement {keyword} in {name} is not read")
+        left = [signal for signal in used if used[signal] != len(parameters[signal])]
+        if left:
+            raise ValueError(f"STIL: data left over for {left[:3]} in a call of {name}")
+
+
+def parse(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--patterns", required=True, help="pattern file of scripts/faultsim/faultsim.py")
+    parser.add_argument("--chains", required=True, help="chain description, for its protocol and polarities")
+    parser.add_argument("--shift-period", type=float, required=True, help="ns, both clocks")
+    parser.add_argument("--capture-period", action="append", default=[], help="CLOCK=NS")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args(argv)
+    args.capture = {}
+    for entry in args.capture_period:
+        clock, _, value = entry.partition("=")
+        args.capture[clock] = float(value)
+    return args
+
+
+def main():
+    args = parse()
+    try:
+        write(args)
+    except (OSError, ValueError, KeyError) as error:
+        print(f"STIL FAIL: {error}")
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
