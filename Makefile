@@ -17,11 +17,11 @@ BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open(
 .PHONY: bench vectors model-check signoff-ci early ci readme-picture-routed signoff test-program
 
 # Top-level bench in Verilator, one run: make bench TEST=composite
-$(BENCH_BUILD)/obj/bench: $(BENCH_RTL) $(BENCH_FILES) $(wildcard sim/macros/*.v) sim/cells/ICGx1_ASAP7_75t_R.v
+$(BENCH_BUILD)/obj/bench: $(BENCH_RTL) $(BENCH_FILES) $(wildcard sim/macros/*.v) $(wildcard sim/cells/*.v)
 	mkdir -p $(BENCH_BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 8 --timescale 1ns/1ps \
 	    --x-initial unique --x-assign unique --Mdir $(BENCH_BUILD)/obj -o bench --top-module brodick_cfr_tb \
-	    $(BENCH_RTL) sim/macros/*.v sim/cells/ICGx1_ASAP7_75t_R.v $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
+	    $(BENCH_RTL) sim/macros/*.v sim/cells/*.v $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
 	    || { tail -30 $(BENCH_BUILD)/build.log; exit 1; }
 
 bench: $(BENCH_BUILD)/obj/bench

@@ -26,6 +26,7 @@
     "rtl/cfr_output.sv",
     "rtl/cfr_rsqrt_table.sv",
     "rtl/cfr_scan_bypass.sv",
+    "rtl/cfr_scan_observe.sv",
     "rtl/cfr_sram_delay.sv",
     "rtl/cfr_sram_mask.sv",
     "rtl/cfr_sram_sig.sv",

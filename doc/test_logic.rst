@@ -354,6 +354,13 @@ Observe word O
                               16, 14 and 12 bits
   ==========================  ====================================================
 
+  Each XOR is a kit cell (``XOR2x1_ASAP7_75t_R``, instance
+  ``u_observe.g_xor[k].u_xor``) placed in the RTL, and the bits without one
+  take the write-data net itself, so every bank flop reads the net that
+  drives its macro pin. Written as plain XORs, synthesis merged 46 of the
+  540 terms into the pin mux logic, and the drivers of those pins were then
+  seen by the macro alone (run 10).
+
   The macro pins are those of the kit's views: ``ce_in``, ``we_in``,
   ``addr_in`` and ``wd_in`` on the single-port SRAMs; ``ren_in``,
   ``wen_in``, ``raddr_in``, ``waddr_in`` and ``wdata_in`` on the register

@@ -114,7 +114,14 @@ module cfr_sram_delay #(
 
   // scan bypass: bank bit 0 sees ren, bit 1 wen, then the read address and
   // the write address, low bit first
-  assign observe = macro_wdata ^ {(WIDTH-2-2*ADDR_WIDTH)'(0), macro_waddr, macro_raddr, macro_wen, macro_ren};
+  cfr_scan_observe #(
+    .WIDTH(WIDTH),
+    .CONTROLS(2 + 2 * ADDR_WIDTH)
+  ) u_observe (
+    .data(macro_wdata),
+    .control({macro_waddr, macro_raddr, macro_wen, macro_ren}),
+    .observe(observe)
+  );
 
   cfr_scan_bypass #(
     .WIDTH(WIDTH)

@@ -75,7 +75,14 @@ module cfr_sram_mask (
   );
 
   // scan bypass: bank bit 0 sees ce, bit 1 we, bits 2 to 9 the address
-  assign observe = macro_wdata ^ {22'd0, macro_addr, macro_we, macro_ce};
+  cfr_scan_observe #(
+    .WIDTH(32),
+    .CONTROLS(10)
+  ) u_observe (
+    .data(macro_wdata),
+    .control({macro_addr, macro_we, macro_ce}),
+    .observe(observe)
+  );
 
   cfr_scan_bypass #(
     .WIDTH(32)

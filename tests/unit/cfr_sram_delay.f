@@ -1,10 +1,12 @@
 rtl/cfr_clock_gate.sv
 sim/cells/ICGx1_ASAP7_75t_R.v
+sim/cells/XOR2x1_ASAP7_75t_R.v
 sim/macros/fakeregfile_128x64.v
 sim/macros/fakeregfile_64x64.v
 sim/macros/fakeregfile_32x46.v
 rtl/cfr_mbist_pkg.sv
 rtl/cfr_mbist_collar.sv
 rtl/cfr_scan_bypass.sv
+rtl/cfr_scan_observe.sv
 rtl/cfr_sram_delay.sv
 tests/unit/cfr_sram_delay_tb.sv

@@ -1,0 +1,9 @@
+// Simulation model of the kit's two-input XOR
+module XOR2x1_ASAP7_75t_R (Y, A, B);
+  output Y;
+  input A;
+  input B;
+
+  assign Y = A ^ B;
+
+endmodule
