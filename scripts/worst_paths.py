@@ -111,6 +111,7 @@ def main():
     parser.add_argument("timing", help="the sign-off run's timing folder")
     parser.add_argument("--count", type=int, default=10)
     parser.add_argument("--detail", type=int, default=3)
+    parser.add_argument("--endpoints", help="also the worst endpoint whose name holds this text, in every mode")
     args = parser.parse_args()
 
     for kind, corner, modes in (("setup", "SS", MODES), ("hold", "FF", MODES)):
@@ -138,6 +139,18 @@ def main():
                       f"{ps(info['slowest'][0])} ps at ``{info['slowest'][1]}`` ({info['slowest'][2]})"
                       f"{', through a macro pin' if info['macro'] else ''}")
             print()
+
+    if args.endpoints:
+        rows = []
+        for kind, corner in (("setup", "SS"), ("hold", "FF")):
+            for mode in MODES:
+                matching = [row for row in slacks(os.path.join(args.timing, mode, corner), kind)
+                            if args.endpoints in row[1]]
+                if not matching:
+                    sys.exit(f"worst_paths: no {kind} endpoint holds {args.endpoints} in {mode} at {corner}")
+                slack, end, start, check = matching[0]
+                rows.append((slack, end, start, f"{check}, {mode} at {corner}"))
+        table(f"worst endpoints holding {args.endpoints}", rows)
 
 
 if __name__ == "__main__":
