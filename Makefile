@@ -88,7 +88,7 @@ SIGNOFF_ARGS ?=
 
 signoff: $(FLOW_BUILD)/final.gds $(FLOW_POWER_SOURCES) handoff macro-liberty
 	$(SIGNOFF) run signoff/brodick_cfr.toml --release -j 8 --out build/signoff/full $(SIGNOFF_ARGS)
-	$(MAKE) -k check-layout routed-checks check-views equiv pattern-sim
+	$(MAKE) -k check-floorplan check-layout routed-checks check-views equiv pattern-sim
 
 # Stuck-at fault coverage of the routed scan design, with our own fault
 # simulator (scripts/faultsim), and the graded patterns in STIL. Both resets
