@@ -7,9 +7,11 @@ requirements and working concrete cases through it. Every fault below was
 shown with a failing case, and the specification now carries the fix. Rows 1 to
 12 come from the first review of the plan, rows 13 to 18 from a second
 review of the fixed plan, rows 19 to 23 from a reading of the first routed
-layout and its records, and rows 24 to 27 from working through the STATUS.CLIP_SEEN
-change of release 1.1, made in metal only from spare cells. Later changes to the architecture are reviewed the
-same way and added here.
+layout and its records, and rows 24 to 27 from working through the
+STATUS.CLIP_SEEN change of release 1.1, made in metal only from spare cells.
+Rows 28 to 32 come from the review of the release 2.0 plan (the memory bypass
+for scan), and rows 33 to 36 from hazards that the release 2.0 work found.
+Later changes to the architecture are reviewed the same way and added here.
 
 The covering tests are the runs of the top-level testbench (test=NAME), the unit
 benches in tests/unit, the assertions in the iteration control, the four-state
@@ -319,3 +321,93 @@ sign-off runs.
      - bench: test=axi, a peak every 11 samples with a random output sink,
        so the engine stalls, and back-to-back STATUS reads that must return
        exactly one 1 for each decision (361 of 361)
+   * - 28
+     - The bypass leaves faults of its own. With the read-data mux select
+       held at 1 by scan_mode, the macro side of each mux and the select's
+       stuck-at-1 are never seen, so 90.25% plus the 8.2% behind the macros
+       leaves almost no margin over 98%.
+     - serious
+     - Budgeted: 98.0 to 98.2% expected, with the aborted faults as reserve,
+       and write-then-read models of the macros with a scanned test-control
+       bit as the fallback. The bypass's own faults came out at 2,698
+       (0.79% of the denominator) against the estimate of 0.45%; the figure
+       still passes.
+     - make stuck-at on the release 2.0 routed netlist with the bar at 98%
+       test coverage, classes by unit before and after (run 12)
+   * - 29
+     - Keeping the release 1.x outline would route the bypass (about 335 um2)
+       at about 54.9%, outside the specification's 53%.
+     - serious
+     - The outline is derived again at 53% from the release 2.0 netlist
+       with the spare cells counted: 189.432 x 135.540 um (25,676 um2),
+       against the die-area goal of 26,050 um2. Macro pins are reached
+       along M4 whatever the outline (row 33).
+     - check-layout utilization and outline; sign-off goal on die area;
+       router markers 0 at every macro's pins, also with the outline grown
+       (run 10)
+   * - 30
+     - The bank's clock gate takes scan_mode on its enable, and timing does
+       not carry a case value through the gate's latch, so the paths from the
+       MBIST pin muxes through the XORs into the bank are timed in func and
+       mbist as well.
+     - minor
+     - Closed as ordinary paths; no exception. The bank flops stand beside
+       their macro's pins, so the paths are short.
+     - sign-off slack in func and mbist at SS and FF; the worst bank
+       endpoint of every mode in the worst-path excerpt (run 11)
+   * - 31
+     - Using the delay lines' read register as the bank does not fit: it
+       loads only with engine_enable, behind the stall gate, and the collar
+       would still need bypassed data.
+     - minor
+     - Dropped. Each delay line has a bank like every other wrapper, and its
+       read register reads the bypassed data.
+     - bench: test=mbist_fault (a delay line's bypass seen by its collar in
+       scan mode); unit benches cfr_sram_delay and cfr_mbist; stuck-at
+       classes of the six delay lines (run 12)
+   * - 32
+     - The XOR count was overstated (300); only addresses and enables need
+       one, since the write mask is tied.
+     - minor
+     - 124 XORs: 10 for each signal and mask macro, 16, 14 and 12 for each
+       FFT's register files.
+     - synthesized netlist: 124 XOR2x1 cells under ``u_observe``, each
+       with both inputs on macro pin nets, and 416 bank flops on a write-data
+       pin net (run 10)
+   * - 33
+     - The router reached a register file's pins by a V4 via on the pin
+       where an M5 track crossed it, with a 50 nm M4 patch for minimum area
+       that it sometimes turned into the macro's own M4 rails 24 nm away.
+       Which access it took depended on where the M5 tracks fell, so on the
+       outline: a trial with the outline grown by 0.65 um left about 630
+       violations at two register files.
+     - serious
+     - M5 is blocked over every macro's pin column and each pin's middle is
+       on an M4 track, so the pins are reached along M4 alone.
+     - run 10: both outlines route with 0 router markers
+   * - 34
+     - Written as plain XORs, synthesis merged 46 of the 540 observe terms
+       into the pin mux logic, so those bank flops read a copy of the pin's
+       function and the cells that drive the pins were seen by the macro
+       alone.
+     - moderate
+     - The XORs are kit cells placed in the RTL (``cfr_scan_observe``), and
+       every other bank flop reads the write-data pin net itself.
+     - structure of the synthesized netlist (run 10); stuck-at classes by
+       unit (run 12)
+   * - 35
+     - Left to the placer, the mask banks sat 18 to 31 um from their macro's
+       pins, drawn towards the weighting's read registers, which lengthens the
+       observe paths that row 30 times in every mode.
+     - minor
+     - Each bank is held in an 8 um band beside its macro's pins by a
+       placement region that other cells may share.
+     - check-floorplan: every bank flop within 11 um of its macro's pins
+       (it fails at 35.3 um without the bands; run 10)
+   * - 36
+     - Cells that layout adds between the bank's tap and a macro pin (hold
+       buffers into the macros) are seen by the macro alone, and the bypass
+       cannot reach them.
+     - minor
+     - Accepted; counted in the AU class (run 12).
+     - make stuck-at classes (run 12)

@@ -96,7 +96,8 @@ and 62,528 at 22 (run 05). Width 18 needs the FFTs' own halving schedule (FFT
 numerics, section Scaling and rounding), so that no 16-bit input can overflow
 the forward FFT. The measured 55,995 replaces the estimate. It includes an
 inverter behind most registers, because synthesis keeps each register's RTL
-polarity for the sign-off rtl check (run 05).
+polarity for the sign-off rtl check (run 05). Release 2.0's memory bypass
+for scan brings it to 57,613 (run 10).
 
 
 Engine data flow and the noise path
@@ -493,10 +494,13 @@ holds the test state, so its own flops stay off the chains and are tested
 through the TAP. Sixteen chains are stitched in placement order after the first
 global placement, with lengths within 2% of each other. A DLLx1 lockup latch sits
 wherever a chain passes from one clock to the other, and no chain ends on the
-first stage of a synchronizer. There are three clock gates, all ICGx1 cells
-behind ``cfr_clock_gate``: the engine clock, the MBIST controller's march clock
-and the TAP's shift register. The first two take scan_en as their test enable,
-and the TAP's takes scan_mode.
+first stage of a synchronizer. The clock gates are ICGx1 cells behind
+``cfr_clock_gate``: the engine clock, the MBIST controller's march clock, the
+TAP's shift register and, from release 2.0, one for each memory bypass bank.
+All but the TAP's take scan_en as their test enable, and the TAP's takes
+scan_mode. From release 2.0 the logic around the SRAMs is reached by scan
+through a memory bypass in each wrapper (section Memory bypass for scan), and
+the chains hold 10,560 flops, 660 in each.
 
 One March C- controller tests all ten SRAMs at speed on clk_core, one after
 another, with the solid background and six alternating ones, so that a short
@@ -587,19 +591,19 @@ a base-layer revision for test. It adds the memory bypass for scan (section
 Memory bypass for scan) and takes STATUS.CLIP_SEEN into the RTL with release
 1.1's behaviour, so the metal-only patches retire and the 48 spare clusters
 are all free again for the next metal-only change. The release 2.0 RTL is
-frozen again at commit e992b57, the commit whose RTL passes the sign-off
+frozen again at commit 78f448a, the commit whose RTL passes the sign-off
 function group, equivalence and the stuck-at bar (runs 10 to 12).
 
 Outline
 -------
 
-The outline comes from the measured synthesis of the frozen RTL (run 10),
-8,117 um2 of cell area. The floorplan script adds the growth of the scan flop
+The outline comes from the measured synthesis of the frozen RTL (runs 10
+and 11), 8,056 um2 of cell area. The floorplan script adds the growth of the scan flop
 swap (770 um2) and an allowance of 6.5% (5.8% for the port buffers, the clock
 tree and repair, as the routed layout of run 03 grew from the scan netlist,
 and 0.7% for the spare cells), adds the 3,341 um2 of macros, and counts the
 tap cells (0.108 um every 25 um of row, 0.43% of the core) at their share.
-This plans (1.065 x (8,117 + 770) + 3,341) / (0.53 - 0.0043) = 24,360 um2 of
+This plans (1.065 x (8,056 + 770) + 3,341) / (0.53 - 0.0043) = 24,235 um2 of
 core, which rounds up to whole sites and rows and, with a 2.16 um margin for
 the rings, gives the outline below (derived). Release 1.x had 186.732 x
 133.380 um without the bypass and the spares' share. Kept for release 2.0,
@@ -612,9 +616,9 @@ that outline would have routed at about 54.9%.
    * - Item
      - Value
    * - die
-     - 189.864 x 135.810 um (1.398:1, 25,785 um2)
+     - 189.432 x 135.540 um (1.398:1, 25,676 um2)
    * - core
-     - 185.544 x 131.490 um (24,397 um2)
+     - 185.112 x 131.220 um (24,290 um2)
    * - planned utilization, taps included
      - 52.9%
 
@@ -628,8 +632,8 @@ trial in run 10 with the outline grown to 190.512 x 136.080 um about 630 at
 two. The floorplan therefore places each macro on the site grid with every
 pin's middle on an M4 track, both read from the database, and blocks M5 over
 the pin column (two M5 tracks either side of it). The pins are then reached
-along M4 alone, whatever the outline, and both outlines routed with no
-router marker (run 10).
+along M4 alone, whatever the outline. The three outlines tried since
+(runs 10 and 11) routed with no router marker.
 
 Each scan bypass bank is held in an 8 um band beside its macro's pins,
 outside the 2 um halo, by a placement region that other cells may share. The
@@ -742,8 +746,8 @@ Budgets and risks
      - 16 x 4.323 = 69 cycles of input against a wait of at most about 8
      - about 61 cycles
    * - utilization
-     - (1.058 x (8,359 + 769) + 3,341) / 24,733 + 0.43% taps
-     - 53.0% planned, 53.1% routed (run 04)
+     - (1.065 x (8,056 + 770) + 3,341) / 24,290 + 0.43% taps
+     - 52.9% planned, 52.7% routed (release 2.0, run 11)
    * - SRAM power
      - 2 x 2.0 + 8 x 1.2 mW
      - 13.6 mW
