@@ -83,12 +83,16 @@ readme-picture-routed: flow-picture-final
 # Release build: the layout to GDS with its views, the sign-off command with
 # the release bars, then the project's own checks on the routed layout, the
 # stuck-at grading and the serial simulation of the patterns. Runs outside CI.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_ARGS ?=
+# A release run compares its figures with runs/signoff.csv, which a run of
+# its own renews (make signoff-record) when the layout has changed.
+.PHONY: signoff-record
 
 signoff: $(FLOW_BUILD)/final.gds $(FLOW_POWER_SOURCES) handoff macro-liberty
-	$(SIGNOFF) run signoff/brodick_cfr.toml --release -j 8 --out build/signoff/full $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/brodick_cfr.toml --release -j 8 --out build/signoff/full
 	$(MAKE) -k check-floorplan check-layout routed-checks check-views equiv pattern-sim
+
+signoff-record: $(FLOW_BUILD)/final.gds $(FLOW_POWER_SOURCES) handoff macro-liberty
+	$(SIGNOFF) run signoff/brodick_cfr.toml --record -j 8 --out build/signoff/record
 
 # Stuck-at fault coverage of the routed scan design, with our own fault
 # simulator (scripts/faultsim), and the graded patterns in STIL. Both resets

@@ -1,5 +1,5 @@
-# Settings that release 1.0 and its ECO share: modes, scan, ports, crossings,
-# allowed structures, the power workload and coverage exclusions.
+# Modes, scan, ports, crossings, allowed structures, the power workload and
+# coverage exclusions.
 
 # clk_axi is divided from clk_core outside the block and reaches it in phase,
 # every AXI edge on a core edge, and both are timed together in every mode.
