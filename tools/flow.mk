@@ -41,7 +41,7 @@ flow_previous_fill := route.odb
 FLOW_FINAL_FROM := $(if $(filter 1,$(call flow_setting,eco_round)),eco,fill)
 flow_previous_final := $(FLOW_FINAL_FROM).odb
 
-.PHONY: synth floorplan pdn scan place stitch dplace cts groute route fill final eco views gds handoff check-floorplan flow-ci flow-report flow-picture flow-picture-final power-sources tools-present FORCE
+.PHONY: synth floorplan pdn scan place stitch dplace cts groute route fill final eco views gds handoff bank-paths check-floorplan flow-ci flow-report flow-picture flow-picture-final power-sources tools-present FORCE
 FORCE:
 
 # Input hashes: rewritten only when the content or the tool version changes
@@ -115,6 +115,16 @@ flow-report: $(FLOW_BUILD)/dplace.odb
 	@mkdir -p $(FLOW_BUILD)/reports
 	REPORT_STAGE=dplace REPORT_MODE=func $(LAYPNR_RUN) $(FLOW_SCRIPTS)/report.tcl > $(FLOW_BUILD)/logs/report.log 2>&1
 	@cat $(FLOW_BUILD)/reports/dplace_func_summary.rpt
+
+# Worst paths into the scan bypass banks, each mode and corner in a session
+# of its own
+bank-paths: $(FLOW_BUILD)/final.odb
+	@for mode in func mbist capture; do for corner in slow fast; do \
+	    BANK_MODE=$$mode BANK_CORNER=$$corner $(LAYPNR_RUN) $(FLOW_SCRIPTS)/bank_paths.tcl \
+	        > $(FLOW_BUILD)/logs/bank_paths_$${mode}_$$corner.log 2>&1 \
+	        || { grep -E 'Error|ERROR' $(FLOW_BUILD)/logs/bank_paths_$${mode}_$$corner.log | tail -5; exit 1; }; \
+	    grep '^bank-paths:' $(FLOW_BUILD)/logs/bank_paths_$${mode}_$$corner.log; \
+	done; done
 
 check-floorplan: $(FLOW_BUILD)/dplace.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/dplace.def --settings $(FLOW_SETTINGS) \
