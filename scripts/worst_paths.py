@@ -142,15 +142,22 @@ def main():
 
     if args.endpoints:
         rows = []
+        untimed = []
         for kind, corner in (("setup", "SS"), ("hold", "FF")):
             for mode in MODES:
                 matching = [row for row in slacks(os.path.join(args.timing, mode, corner), kind)
                             if args.endpoints in row[1]]
                 if not matching:
-                    sys.exit(f"worst_paths: no {kind} endpoint holds {args.endpoints} in {mode} at {corner}")
+                    untimed.append(f"{kind} in {mode} at {corner}")
+                    continue
                 slack, end, start, check = matching[0]
                 rows.append((slack, end, start, f"{check}, {mode} at {corner}"))
+        if not rows:
+            sys.exit(f"worst_paths: no endpoint holds {args.endpoints} in any mode")
         table(f"worst endpoints holding {args.endpoints}", rows)
+        if untimed:
+            print(f"No endpoint holding ``{args.endpoints}`` has a check in: {', '.join(untimed)}.")
+            print()
 
 
 if __name__ == "__main__":
