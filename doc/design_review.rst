@@ -329,9 +329,9 @@ sign-off runs.
      - serious
      - Budgeted: 98.0 to 98.2% expected, with the aborted faults as reserve,
        and write-then-read models of the macros with a scanned test-control
-       bit as the fallback. The bypass's own faults came out at 2,698
-       (0.79% of the denominator) against the estimate of 0.45%; the figure
-       still passes.
+       bit as the fallback. The bypass's own faults came out at 2,751
+       (0.81% of the denominator) against the estimate of 0.45%, and the
+       release 2.0 netlist passes at 98.21%.
      - make stuck-at on the release 2.0 routed netlist with the bar at 98%
        test coverage, classes by unit before and after (run 12)
    * - 29

@@ -4,9 +4,11 @@ Brodick-CFR integration notes
 
 Brodick-CFR is the crest factor reducer of one transmit path, and the SoC carries
 eight copies, one per path. Each is one flat hard block, ``brodick_cfr``, of
-186.732 x 133.380 um in ASAP7 (core 182.412 x 129.060 um, 53.4% utilized after
-routing, run 08), an outline set from the measured synthesis and the area that
-layout adds to it. The block sits between the carrier combiner on its west
+189.432 x 135.540 um in ASAP7 (core 185.112 x 131.220 um, 52.7% utilized after
+routing, release 2.0, run 11), an outline set from the measured synthesis and
+the area that layout adds to it. Release 2.0 grew the outline from release
+1.x's 186.732 x 133.380 um for the memory bypass for scan and the spare
+cells, and the SoC floorplan must take the new size and pin places below. The block sits between the carrier combiner on its west
 side and the DPD on its east side, and the DPD's capture bus runs straight
 through it from north to south. These notes give what the SoC must supply and
 what it can assume. The behaviour at the ports is in the interface
@@ -42,7 +44,8 @@ insertion delay as well. Any skew between the two at the ports comes straight
 out of the 30 ps setup and 8 ps hold uncertainty of the core clock.
 
 The block's own trees have the insertion delays below, from the port to the
-mean arrival at the registers, on the extracted routed layout (run 08). The
+mean arrival at the registers, on the extracted routed layout of release 2.0
+(run 11, ``make check-layout``). The
 port budgets count from that mean arrival, so the SoC's tree must deliver the
 clock to the block's clock port early by this much for the budgets to hold
 as stated. Equivalently, the SoC may time its side against the Liberty
@@ -56,11 +59,11 @@ models, whose arcs include these delays.
      - Slow corner (SS)
      - Fast corner (FF)
    * - clk_core
-     - 262.4 ps
-     - 156.0 ps
+     - 258.9 ps
+     - 151.9 ps
    * - clk_axi
-     - 265.7 ps
-     - 151.4 ps
+     - 262.2 ps
+     - 148.9 ps
 
 In scan shift the tester drives clk_core and clk_axi at 10 ns (100 MHz) with
 aligned edges, and tck at 20 ns. In scan capture both run at their functional
@@ -129,8 +132,9 @@ Pins on the north and south edges are on the vertical layers M5 and M7, and
 pins on the east and west edges on the horizontal layers M4 and M6, each on
 the routing tracks (48 nm apart on M4 and M5, 64 nm on M6 and M7). Pins of
 one bus alternate between the two layers. The exact positions are those of
-the LEF abstract in ``views/``. In run 08 they lie as follows (distances from
-the south-west corner of the die):
+the LEF abstract in ``views/``. In release 2.0 they lie as follows (distances
+from the south-west corner of the die). The edges and the order along each
+edge are release 1.x's, and the positions moved with the outline.
 
 .. list-table::
    :header-rows: 1
@@ -141,30 +145,36 @@ the south-west corner of the die):
      - Position
    * - in_data
      - west
-     - y = 69.7 to 75.3 um, in_valid and in_ready at y = 45.2 and 44.8 um
+     - y = 69.0 to 74.8 um, in_valid and in_ready at y = 49.4 and 48.8 um
    * - out_data
      - east
-     - y = 41.9 to 44.7 um, out_valid and out_ready at y = 41.2 and 41.3 um
+     - y = 42.6 to 45.7 um, out_valid and out_ready at y = 44.0 and 44.7 um
    * - cap_in
      - north
-     - x = 93.0 to 108.8 um
+     - x = 81.9 to 106.8 um
    * - cap_out
      - south
-     - x = 94.8 to 110.7 um, each bit 1.7 to 1.9 um east of its cap_in bit
+     - x = 83.7 to 108.4 um, each bit 1.6 to 1.9 um east of its cap_in bit
    * - axi_*
      - south
-     - x = 2.0 to 137.4 um, the data and control pins between 121.8 and
-       137.4 um
+     - x = 2.0 to 132.8 um, the data and control pins between 119.9 and
+       132.8 um
    * - scan_in, scan_out
      - south
-     - scan_in spread over x = 2.1 to 184.7 um at its chains' starts,
-       scan_out at x = 70.3 to 72.2 um
+     - scan_in spread over x = 2.1 to 187.4 um at its chains' starts,
+       scan_out at x = 70.9 to 72.7 um
    * - clk_core, clk_axi
      - south
-     - x = 60.2 and 128.4 um
-   * - tck, tms, tdi, tdo, trst_n, resets, scan_en, scan_mode
+     - x = 59.3 and 125.5 um
+   * - tck, tms, tdi, tdo, trst_n, scan_en
      - south
-     - x = 100.2 to 109.8 um
+     - x = 82.8 to 88.4 um
+   * - rst_core_n, rst_axi_n
+     - south
+     - x = 117.9 and 120.0 um
+   * - scan_mode
+     - south
+     - x = 23.4 um
 
 The capture bus therefore passes straight through the block, and copies
 stacked north to south need only a jog of under 2 um between the cap_out of
@@ -247,14 +257,13 @@ every routing layer up to M9, so no SoC signal may pass over it.
 The drop analysis feeds the block from VDD and VSS bumps, each rail on a 50 um
 grid with a 16 um landing pad, the VSS grid shifted half a pitch east of the
 VDD grid, with the first VDD column 12.5 um from the west edge and the first
-row 25 um from the south edge. Over the run 08 outline this gives four columns
-and three rows of VDD bumps (12) and three columns and three rows of VSS
-bumps (9), since the fourth VSS column, at 187.5 um, falls just outside the
-186.732 um die. The SoC must confirm the bump positions before the power grid
-is frozen, and a grid that gives the block a fourth VSS column lowers its VSS
-drop.
+row 25 um from the south edge. Over the release 2.0 outline this gives four
+columns and three rows of each, 12 VDD and 12 VSS bumps. Release 1.x's
+outline was 2.7 um narrower and left out the fourth VSS column, at 187.5 um,
+so it had only 9 VSS bumps. The SoC must confirm the bump positions before
+the power grid is frozen.
 
-.. list-table:: Power and drop at the workload (release 1.1)
+.. list-table:: Power and drop at the workload (release 2.0)
    :header-rows: 1
    :widths: 46 27 27
 
@@ -262,43 +271,43 @@ drop.
      - One copy
      - Eight copies
    * - power (full rate, nearly every window clipping)
-     - 43.3 mW
-     - 347 mW
+     - 43.5 mW
+     - 348 mW
    * - of it in the SRAM macros
      - 13.7 mW
-     - 110 mW
+     - 109 mW
    * - current at 0.7 V
-     - 61.9 mA
-     - 495 mA
+     - 62.2 mA
+     - 497 mA
    * - current at 1.25 times the workload
-     - 77.4 mA
-     - 619 mA
+     - 77.7 mA
+     - 622 mA
    * - static drop from the bumps, VDD / VSS
-     - 0.66% / 1.16%
+     - 0.95% / 1.05%
      - --
 
-These figures come from the whole sign-off run of release 1.1
-(``signoff run signoff/brodick_cfr_eco1.toml``, run 09). Release 1.0's layout
-gives the same to 0.01 mW. The SRAM power is the specification's figure for each macro, 2.0 mW
-for each 256x64 RAM and 1.2 mW for each of the other eight macros, 13.6 mW
-in all. The other 0.14 mW in the macro row is the switching of the nets that
-the macros' outputs drive. Sign-off adds the specification's figures to the
-macros' Liberty power, and the kit's fakeram and fakeregfile views carry power
-of their own, so sign-off reads copies of those views with every power group
-removed (``make macro-liberty``) and their timing unchanged. Earlier figures
-that counted the kit's power as well (90.4 mW, 60.8 mW of it in the macros,
-and a drop of 1.66% / 1.90%) no longer apply. Power and drop stay estimates
-until the SRAMs have real views.
+These figures come from the whole sign-off run of release 2.0 (``make
+signoff-record``, run 11), and the release build gave the same. The SRAM
+power is the specification's figure for each macro, 2.0 mW for each 256x64
+RAM and 1.2 mW for each of the other eight macros, 13.6 mW in all. The other
+0.06 mW in the macro row is the switching of the nets that the macros'
+outputs drive. Sign-off adds the specification's figures to the macros'
+Liberty power, and the kit's fakeram and fakeregfile views carry power of
+their own, so sign-off reads copies of those views with every power group
+removed (``make macro-liberty``) and their timing unchanged. The memory
+bypass draws no clock power in mission mode, since its clock gates are shut
+while scan_mode is 0. Release 1.1 measured 43.3 mW and a drop of 0.66% /
+1.16% over its outline. Power and drop stay estimates until the SRAMs have
+real views.
 
 The specification allows 3% of static drop per rail at 1.25 times the
 workload's power, which sign-off checks as 2.4% at the workload. The block
-takes 1.25 x 1.16% = 1.45% of the 3% on VSS and 0.82% on VDD, measured from
-the bumps down. That leaves 1.55% on VSS (10.9 mV) and 2.18% on VDD (15.2 mV)
+takes 1.25 x 1.05% = 1.31% of the 3% on VSS and 1.19% on VDD, measured from
+the bumps down. That leaves 1.69% on VSS (11.8 mV) and 1.81% on VDD (12.7 mV)
 for the package and the SoC's grid above the bumps. Each copy draws its
 current from its own bumps, so eight copies add nothing to one another's drop
 as long as each sits over the bump grid as assumed (see Placing the copies).
-At 1.25 times the workload, each VDD bump carries about 6.4 mA and each VSS
-bump about 8.6 mA (derived).
+At 1.25 times the workload, each bump carries about 6.5 mA (derived).
 
 
 Scan
@@ -326,16 +335,32 @@ Scan
      - functional
 
 The block has 16 scan chains, from scan_in[i] to scan_out[i], stitched in
-placement order, whose lengths agree within 2%. In run 08 they hold 626 or 627
-flops each, 10,018 in all. Every flop outside the TAP is on a chain, the
-capture-bus stages included, and the 48 spare flops are on none. A lockup
-latch sits where a chain passes between clk_core and clk_axi, which happens
-once. scan_en is also the test enable of every clock gate outside the TAP.
-The chain description in ``views/`` gives each chain's cells in shift order
-with their clock, RTL register and polarity, and the test program notes
-explain it. The SRAMs are not tested by scan. The scan patterns reach a
-stuck-at test coverage of 90.25%, or 99.49% with the faults behind the
-SRAMs, the protocol-held faults and the non-scan faults left out (run 06).
+placement order, whose lengths agree within 2%. In release 2.0 they hold 660
+flops each, 10,560 in all. Every flop outside the TAP is on a chain, the
+capture-bus stages and the 540 flops of the memory bypass banks included, and
+the 48 spare flops are on none. A lockup latch sits where a chain passes
+between clk_core and clk_axi, which happens once. scan_en is also the test
+enable of every clock gate outside the TAP. The chain description in
+``views/`` gives each chain's cells in shift order with their clock, RTL
+register and polarity, and the test program notes explain it.
+
+While scan_mode is 1, each of the ten SRAM wrappers puts a bank of scan flops
+in place of its macro: the bank loads, at every clk_core edge, the word that
+the wrapper drives onto the macro's pins (the write data, with the control
+pins XORed into its low bits), and every reader of the macro sees the bank
+instead of the macro one cycle later. The logic around the SRAMs is then
+tested by scan like the rest, and the macros themselves by MBIST. The
+mapping of each bank bit is given in the test logic notes (section Memory
+bypass for scan), and the test program needs nothing else from the SoC:
+scan_mode is held at 1 in shift and capture and at 0 in mission mode and
+MBIST, when the banks draw no clock.
+
+The stuck-at patterns reach a test coverage of 98.21% in the industry's sense
+(fault coverage 93.35%) on the routed netlist of release 2.0 (run 12),
+against 90.25% in release 1.x. The patterns are handed
+over in STIL (IEEE 1450) with their test protocol, written by ``make
+patterns`` from the routed netlist (test program notes, sections Scan
+patterns in STIL and Serial simulation). Transition faults are not graded.
 
 
 Spare cells
@@ -394,8 +419,8 @@ right beside the logic it patches.
 
 The spares take 63.0 um2 in all. They are RVT cells, since they leak for the
 whole life of the part and most fixes are not on a critical path. Release 1.1
-uses 13 of them, in clusters 12 and 20, for STATUS.CLIP_SEEN (run 09), so 611
-are left, 46 of them flops.
+used 13 of them for STATUS.CLIP_SEEN (run 09). Release 2.0 has that change in
+its RTL, so all 624 are free again, 48 of them flops.
 
 Finding them
 ------------
@@ -581,8 +606,9 @@ whichever is larger. A pin, group or corner that is missing on either side,
 an arc without a path or a path without an arc, and any line that the check
 cannot read fail it.
 
-On the routed layout of run 08, 2,298 figures were compared at each corner
-and all passed. The worst difference in each group, model minus layout, was:
+On the routed layout of release 2.0 (run 11), 2,298 figures were compared at
+each corner and all passed. The worst difference in each group, model minus
+layout, was:
 
 .. list-table::
    :header-rows: 1
@@ -595,46 +621,45 @@ and all passed. The worst difference in each group, model minus layout, was:
      - Worst figure at slow
    * - samples in
      - 34
-     - +0.81
-     - +0.30
-     - in_ready, late, rise
+     - -0.43
+     - -0.14
+     - in_ready, early, rise
    * - samples out
      - 34
-     - -1.10
-     - -0.28
-     - out_data[31], late, rise
+     - -0.83
+     - -0.26
+     - out_data[4], early, rise
    * - capture bus
      - 384
-     - -0.78
-     - -0.37
-     - cap_out[33], early, rise
+     - -0.79
+     - +0.40
+     - cap_out[57], early, rise
    * - AXI
      - 106
-     - +0.76
-     - +0.40
-     - axi_wvalid, setup, fall
+     - +0.41
+     - -0.26
+     - axi_arready, late, rise
    * - TAP
      - 5
-     - -0.21
-     - +0.07
-     - tdo, early, rise
+     - +0.27
+     - +0.20
+     - tdo, late, fall
    * - scan
      - 34
-     - +0.01
-     - +0.01
-     - scan_in[12], hold, rise
+     - -0.01
+     - -0.01
+     - scan_in[10], hold, rise
    * - resets
      - 2
-     - +0.00
-     - -0.00
-     - rst_axi_n, setup, fall
+     - +0.01
+     - +0.01
+     - rst_axi_n, setup, rise
 
-Setup figures agree within 0.8 ps and hold figures within 0.01 ps. The larger
-differences, up to 1.1 ps (0.23% of the 481.9 ps of out_data[31]), are on
-clock-to-output delays.
+Setup figures agree within 0.31 ps and hold figures within 0.01 ps. The
+larger differences, up to 0.83 ps, are on clock-to-output delays.
 
 The same target holds the abstract to ``final.def``: every pin with its
-direction and shapes within the 1 nm manufacturing grid (668 shapes on 603
+direction and shapes within the 1 nm manufacturing grid (667 shapes on 603
 pins), the outline, VDD and VSS as the only supply pins and on M8 or M9
 only, and obstructions that cover the wiring of each routed layer (M1 to M9).
 It also reads the SDC for names inside the block (pins, cells, nets,
