@@ -26,7 +26,6 @@ set macro_halo 2.0
 set corridor_width 12.0
 set tap_distance 25.0
 set tap_reach 30.0
-set capture_pin_span 48.0
 
 # Power grid
 # Bumps at a 50 um pitch are about 25 um across. Their landing pad is taken as

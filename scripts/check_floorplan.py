@@ -125,6 +125,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--pins", default="flow/pins.tsv", help="pin table whose edges, layers and order hold")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     args = parser.parse_args()
 
@@ -237,6 +238,32 @@ def main():
         if want and want != got:
             wrong.append(f"{pin['name']} {got}")
     signal_pins = [p for p in pins if p["use"] not in ("POWER", "GROUND")]
+
+    # Edges, layers and order of the pin table
+    table = {}
+    for line in open(args.pins):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 9:
+            sys.exit(f"check_floorplan: unparsed line in {args.pins}: {line.strip()}")
+        table.setdefault(fields[0], []).append((fields[2], fields[3]))
+    placed = {}
+    for pin in signal_pins:
+        if pin["x"] is not None:
+            edge = {"west": "west", "east": "east", "south": "south", "north": "north"}[side_of(pin["x"], pin["y"], die)]
+            along = pin["y"] if edge in ("west", "east") else pin["x"]
+            placed.setdefault(edge, []).append((along, pin["name"], pin["layer"]))
+    moved = []
+    for edge in ("west", "east", "south", "north"):
+        order = [(name, layer) for _, name, layer in sorted(placed.get(edge, []))]
+        want = table.get(edge, [])
+        if order != want:
+            first = next((i for i, (a, b) in enumerate(zip(order, want)) if a != b), min(len(order), len(want)))
+            moved.append(f"{edge} from place {first} ({len(order)} pins, table {len(want)})")
+    check("pin order", not moved and table,
+          f"{sum(len(v) for v in table.values())} pins of {args.pins} on their edge, layer and place in order, "
+          f"differing: {moved or 'none'}")
     check("pin sides", not wrong and not unplaced_pins,
           f"{len(signal_pins)} signal pins, on the wrong side: {wrong[:8] or 'none'}"
           f"{' ...' if len(wrong) > 8 else ''}, unplaced: {unplaced_pins[:8] or 'none'}")

@@ -252,18 +252,68 @@ foreach entry $placements {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # Pins
-# The capture bus crosses in a band over the corridor, in on the north and out
-# on the south. The south edge carries about 340 pins, so its pins use both
-# vertical layers at their least spacing.
-set capture_left [expr {$middle - $capture_pin_span / 2}]
-set capture_right [expr {$middle + $capture_pin_span / 2}]
-set_io_pin_constraint -pin_names [get_ports {cap_in[*]}] -region top:$capture_left-$capture_right
-set_io_pin_constraint -pin_names [get_ports {cap_out[*]}] -region bottom:$capture_left-$capture_right
-set_io_pin_constraint -pin_names [get_ports {in_data[*] in_valid in_ready}] -region left:*
-set_io_pin_constraint -pin_names [get_ports {out_data[*] out_valid out_ready}] -region right:*
-set south [get_ports {axi_* tck tms tdi tdo trst_n scan_en scan_mode scan_in[*] scan_out[*] clk_core clk_axi rst_core_n rst_axi_n}]
-set_io_pin_constraint -pin_names $south -region bottom:*
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks -corner_avoidance 2
+# Every signal pin keeps the edge, layer and order of release 1.x, read from
+# flow/pins.tsv. Each edge's pins move together by the half growth of the
+# outline, rounded to a common multiple of the pitches of its two pin layers,
+# so that every pin stays on its tracks and the spacing of its neighbours.
+proc common_pitch {layers axis} {
+    set pitch 1
+    foreach name $layers {
+        set step [lindex [track_grid [$::tech findLayer $name] $axis] 1]
+        set a $pitch
+        set b $step
+        while {$b != 0} { lassign [list $b [expr {$a % $b}]] a b }
+        set pitch [expr {$pitch * $step / $a}]
+    }
+    return $pitch
+}
+set pin_table [open [file join $flow_dir pins.tsv]]
+set pin_rows {}
+while {[gets $pin_table line] >= 0} {
+    if {[regexp {^# die ([0-9.]+) ([0-9.]+)} $line -> old_width old_height]} { continue }
+    if {[string match "#*" $line] || [string trim $line] eq ""} { continue }
+    lappend pin_rows $line
+}
+close $pin_table
+set layers_of {west {M4 M6} east {M4 M6} south {M5 M7} north {M5 M7}}
+set die_box [$block getDieArea]
+set shifts {}
+foreach edge {west east south north} {
+    set axis [expr {$edge in {west east} ? "y" : "x"}]
+    set old [expr {round(($edge in {west east} ? $old_height : $old_width) * $dbu)}]
+    set new [expr {$edge in {west east} ? [$die_box dy] : [$die_box dx]}]
+    set pitch [common_pitch [dict get $layers_of $edge] $axis]
+    dict set shifts $edge [expr {round(($new - $old) / 2.0 / $pitch) * $pitch}]
+}
+set placed_pins 0
+foreach line $pin_rows {
+    lassign $line edge along name layer_name inset x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "floorplan: pin $name of the pin table is not a port"
+    }
+    set along [expr {round($along * $dbu) + [dict get $shifts $edge]}]
+    set inset [expr {round($inset * $dbu)}]
+    switch $edge {
+        west  { set x $inset; set y $along }
+        east  { set x [expr {[$die_box xMax] - $inset}]; set y $along }
+        south { set x $along; set y $inset }
+        north { set x $along; set y [expr {[$die_box yMax] - $inset}] }
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer_name] [expr {$x + round($x0 * $dbu)}] [expr {$y + round($y0 * $dbu)}] \
+        [expr {$x + round($x1 * $dbu)}] [expr {$y + round($y1 * $dbu)}]
+    $bpin setPlacementStatus PLACED
+    incr placed_pins
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} { continue }
+    if {[llength [$bterm getBPins]] == 0} {
+        error "floorplan: port [$bterm getName] is not in the pin table"
+    }
+}
+puts [format "floorplan: %d pins placed as release 1.x, moved by %s" $placed_pins \
+    [join [lmap {edge shift} $shifts {format "%s %.3f um" $edge [expr {double($shift) / $dbu}]}] ", "]]
 
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
