@@ -53,7 +53,7 @@ $(FLOW_BUILD)/hash/synth.sha: FORCE
 $(FLOW_BUILD)/hash/%.sha: FORCE
 	@mkdir -p $(@D)
 	@{ $(LAYPNR) -version; cat $(FLOW_SCRIPTS)/$*.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SETTINGS) $(FLOW_SDC) tools/hooks/*.tcl \
-	    $(if $(filter dplace,$*),$(FLOW_SCRIPTS)/spares.tcl); } | sha256sum > $@.new
+	    $(if $(filter dplace,$*),$(FLOW_SCRIPTS)/spares.tcl) $(if $(filter floorplan,$*),flow/pins.tsv); } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Synthesis
