@@ -261,7 +261,7 @@ def main():
         if order != want:
             first = next((i for i, (a, b) in enumerate(zip(order, want)) if a != b), min(len(order), len(want)))
             moved.append(f"{edge} from place {first} ({len(order)} pins, table {len(want)})")
-    check("pin order", not moved and table,
+    check("pin order", not moved and bool(table),
           f"{sum(len(v) for v in table.values())} pins of {args.pins} on their edge, layer and place in order, "
           f"differing: {moved or 'none'}")
     check("pin sides", not wrong and not unplaced_pins,
