@@ -89,7 +89,7 @@ readme-picture-routed: flow-picture-final
 
 signoff: $(FLOW_BUILD)/final.gds $(FLOW_POWER_SOURCES) handoff macro-liberty
 	$(SIGNOFF) run signoff/brodick_cfr.toml --release -j 8 --out build/signoff/full
-	$(MAKE) -k check-floorplan check-layout routed-checks check-views equiv pattern-sim
+	$(MAKE) -k check-floorplan check-layout routed-checks check-views equiv pattern-sim EQUIV_NETLIST=$(FLOW_BUILD)/final.v
 
 signoff-record: $(FLOW_BUILD)/final.gds $(FLOW_POWER_SOURCES) handoff macro-liberty
 	$(SIGNOFF) run signoff/brodick_cfr.toml --record -j 8 --out build/signoff/record
