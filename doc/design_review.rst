@@ -10,7 +10,7 @@ review of the fixed plan, rows 19 to 23 from a reading of the first routed
 layout and its records, and rows 24 to 27 from working through the
 STATUS.CLIP_SEEN change of release 1.1, made in metal only from spare cells.
 Rows 28 to 32 come from the review of the release 2.0 plan (the memory bypass
-for scan), and rows 33 to 36 from hazards that the release 2.0 work found.
+for scan), and rows 33 to 37 from hazards that the release 2.0 work found.
 Later changes to the architecture are reviewed the same way and added here.
 
 The covering tests are the runs of the top-level testbench (test=NAME), the unit
@@ -331,7 +331,7 @@ sign-off runs.
        and write-then-read models of the macros with a scanned test-control
        bit as the fallback. The bypass's own faults came out at 2,751
        (0.81% of the denominator) against the estimate of 0.45%, and the
-       release 2.0 netlist passes at 98.21%.
+       release 2.0 netlist passes at 98.22%.
      - make stuck-at on the release 2.0 routed netlist with the bar at 98%
        test coverage, classes by unit before and after (run 12)
    * - 29
@@ -411,3 +411,13 @@ sign-off runs.
      - minor
      - Accepted; counted in the AU class (run 12).
      - make stuck-at classes (run 12)
+   * - 37
+     - The pin placer gave the grown outline a new order of pins along every
+       edge, although each pin kept its edge, so the SoC floorplan and the
+       stacked copies' capture bus would have had to change with the block.
+     - serious
+     - Every signal pin is placed from a table of release 1.x's pins
+       (``flow/pins.tsv``), each edge moved as one by the outline's half
+       growth, rounded so that every pin stays on its tracks.
+     - check-floorplan: pin order (it fails on the first release 2.0
+       layouts); run 11

@@ -4,7 +4,7 @@ Brodick-CFR integration notes
 
 Brodick-CFR is the crest factor reducer of one transmit path, and the SoC carries
 eight copies, one per path. Each is one flat hard block, ``brodick_cfr``, of
-189.432 x 135.540 um in ASAP7 (core 185.112 x 131.220 um, 52.7% utilized after
+189.432 x 135.540 um in ASAP7 (core 185.112 x 131.220 um, 52.6% utilized after
 routing, release 2.0, run 11), an outline set from the measured synthesis and
 the area that layout adds to it. Release 2.0 grew the outline from release
 1.x's 186.732 x 133.380 um for the memory bypass for scan and the spare
@@ -59,11 +59,11 @@ models, whose arcs include these delays.
      - Slow corner (SS)
      - Fast corner (FF)
    * - clk_core
-     - 258.9 ps
-     - 151.9 ps
+     - 267.9 ps
+     - 158.4 ps
    * - clk_axi
-     - 262.2 ps
-     - 148.9 ps
+     - 272.5 ps
+     - 155.3 ps
 
 In scan shift the tester drives clk_core and clk_axi at 10 ns (100 MHz) with
 aligned edges, and tck at 20 ns. In scan capture both run at their functional
@@ -133,8 +133,10 @@ pins on the east and west edges on the horizontal layers M4 and M6, each on
 the routing tracks (48 nm apart on M4 and M5, 64 nm on M6 and M7). Pins of
 one bus alternate between the two layers. The exact positions are those of
 the LEF abstract in ``views/``. In release 2.0 they lie as follows (distances
-from the south-west corner of the die). The edges and the order along each
-edge are release 1.x's, and the positions moved with the outline.
+from the south-west corner of the die). Every pin keeps release 1.x's edge,
+layer and order, and the pins of each edge moved together with the outline:
+1.152 um north on the west and east edges and 1.344 um east on the north and
+south edges, multiples of both layers' track pitches (``flow/pins.tsv``).
 
 .. list-table::
    :header-rows: 1
@@ -145,36 +147,30 @@ edge are release 1.x's, and the positions moved with the outline.
      - Position
    * - in_data
      - west
-     - y = 69.0 to 74.8 um, in_valid and in_ready at y = 49.4 and 48.8 um
+     - y = 70.8 to 76.5 um, in_valid and in_ready at y = 46.4 and 46.0 um
    * - out_data
      - east
-     - y = 42.6 to 45.7 um, out_valid and out_ready at y = 44.0 and 44.7 um
+     - y = 43.0 to 45.9 um, out_valid and out_ready at y = 42.4 and 42.4 um
    * - cap_in
      - north
-     - x = 81.9 to 106.8 um
+     - x = 94.4 to 110.1 um
    * - cap_out
      - south
-     - x = 83.7 to 108.4 um, each bit 1.6 to 1.9 um east of its cap_in bit
+     - x = 96.2 to 112.0 um, each bit 1.7 to 1.9 um east of its cap_in bit
    * - axi_*
      - south
-     - x = 2.0 to 132.8 um, the data and control pins between 119.9 and
-       132.8 um
+     - x = 3.4 to 138.8 um, the data and control pins between 123.2 and
+       138.8 um
    * - scan_in, scan_out
      - south
-     - scan_in spread over x = 2.1 to 187.4 um at its chains' starts,
-       scan_out at x = 70.9 to 72.7 um
+     - scan_in spread over x = 3.5 to 186.0 um, scan_out at x = 71.7 to
+       73.5 um
    * - clk_core, clk_axi
      - south
-     - x = 59.3 and 125.5 um
-   * - tck, tms, tdi, tdo, trst_n, scan_en
+     - x = 61.5 and 129.8 um
+   * - tck, tms, tdi, tdo, trst_n, resets, scan_en, scan_mode
      - south
-     - x = 82.8 to 88.4 um
-   * - rst_core_n, rst_axi_n
-     - south
-     - x = 117.9 and 120.0 um
-   * - scan_mode
-     - south
-     - x = 23.4 um
+     - x = 101.6 to 123.3 um
 
 The capture bus therefore passes straight through the block, and copies
 stacked north to south need only a jog of under 2 um between the cap_out of
@@ -271,26 +267,26 @@ the power grid is frozen.
      - One copy
      - Eight copies
    * - power (full rate, nearly every window clipping)
-     - 43.5 mW
-     - 348 mW
+     - 42.9 mW
+     - 343 mW
    * - of it in the SRAM macros
      - 13.7 mW
      - 109 mW
    * - current at 0.7 V
-     - 62.2 mA
-     - 497 mA
+     - 61.3 mA
+     - 491 mA
    * - current at 1.25 times the workload
-     - 77.7 mA
-     - 622 mA
+     - 76.7 mA
+     - 613 mA
    * - static drop from the bumps, VDD / VSS
-     - 0.95% / 1.05%
+     - 0.93% / 1.06%
      - --
 
 These figures come from the whole sign-off run of release 2.0 (``make
 signoff-record``, run 11), and the release build gave the same. The SRAM
 power is the specification's figure for each macro, 2.0 mW for each 256x64
 RAM and 1.2 mW for each of the other eight macros, 13.6 mW in all. The other
-0.06 mW in the macro row is the switching of the nets that the macros'
+0.05 mW in the macro row is the switching of the nets that the macros'
 outputs drive. Sign-off adds the specification's figures to the macros'
 Liberty power, and the kit's fakeram and fakeregfile views carry power of
 their own, so sign-off reads copies of those views with every power group
@@ -302,12 +298,12 @@ real views.
 
 The specification allows 3% of static drop per rail at 1.25 times the
 workload's power, which sign-off checks as 2.4% at the workload. The block
-takes 1.25 x 1.05% = 1.31% of the 3% on VSS and 1.19% on VDD, measured from
-the bumps down. That leaves 1.69% on VSS (11.8 mV) and 1.81% on VDD (12.7 mV)
+takes 1.25 x 1.06% = 1.33% of the 3% on VSS and 1.16% on VDD, measured from
+the bumps down. That leaves 1.67% on VSS (11.7 mV) and 1.84% on VDD (12.9 mV)
 for the package and the SoC's grid above the bumps. Each copy draws its
 current from its own bumps, so eight copies add nothing to one another's drop
 as long as each sits over the bump grid as assumed (see Placing the copies).
-At 1.25 times the workload, each bump carries about 6.5 mA (derived).
+At 1.25 times the workload, each bump carries about 6.4 mA (derived).
 
 
 Scan
@@ -355,7 +351,7 @@ bypass for scan), and the test program needs nothing else from the SoC:
 scan_mode is held at 1 in shift and capture and at 0 in mission mode and
 MBIST, when the banks draw no clock.
 
-The stuck-at patterns reach a test coverage of 98.21% in the industry's sense
+The stuck-at patterns reach a test coverage of 98.22% in the industry's sense
 (fault coverage 93.35%) on the routed netlist of release 2.0 (run 12),
 against 90.25% in release 1.x. The patterns are handed
 over in STIL (IEEE 1450) with their test protocol, written by ``make
@@ -606,7 +602,7 @@ whichever is larger. A pin, group or corner that is missing on either side,
 an arc without a path or a path without an arc, and any line that the check
 cannot read fail it.
 
-On the routed layout of release 2.0 (run 11), 2,298 figures were compared at
+On the routed layout of release 2.0 (run 11), 2,290 figures were compared at
 each corner and all passed. The worst difference in each group, model minus
 layout, was:
 
@@ -621,42 +617,42 @@ layout, was:
      - Worst figure at slow
    * - samples in
      - 34
-     - -0.43
-     - -0.14
-     - in_ready, early, rise
+     - +0.85
+     - +0.28
+     - in_ready, late, rise
    * - samples out
      - 34
-     - -0.83
-     - -0.26
-     - out_data[4], early, rise
+     - -0.94
+     - +0.37
+     - out_data[29], early, rise
    * - capture bus
      - 384
-     - -0.79
-     - +0.40
-     - cap_out[57], early, rise
+     - +0.68
+     - +0.37
+     - cap_out[157], late, fall
    * - AXI
      - 106
-     - +0.41
-     - -0.26
-     - axi_arready, late, rise
+     - +0.55
+     - +0.30
+     - axi_wvalid, setup, fall
    * - TAP
      - 5
-     - +0.27
-     - +0.20
+     - +0.34
+     - +0.13
      - tdo, late, fall
    * - scan
      - 34
      - -0.01
      - -0.01
-     - scan_in[10], hold, rise
+     - scan_in[3], setup, rise
    * - resets
      - 2
-     - +0.01
-     - +0.01
-     - rst_axi_n, setup, rise
+     - -0.00
+     - -0.00
+     - rst_axi_n, setup, fall
 
-Setup figures agree within 0.31 ps and hold figures within 0.01 ps. The
-larger differences, up to 0.83 ps, are on clock-to-output delays.
+Setup figures agree within 0.55 ps and hold figures within 0.01 ps. The
+larger differences, up to 0.94 ps, are on clock-to-output delays.
 
 The same target holds the abstract to ``final.def``: every pin with its
 direction and shapes within the 1 nm manufacturing grid (667 shapes on 603

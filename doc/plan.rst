@@ -715,7 +715,10 @@ M1 to M4.
 The south edge holds 341 pins over 191 um, about 0.56 um a pin on M5 and M7.
 The in_* and out_* pins sit in the middle of their edges, between the two
 macros on each side, and cap_out lies below cap_in so that the bus runs
-straight.
+straight. From release 2.0 every pin keeps the edge, layer and order that
+the pin placer gave release 1.0 (``flow/pins.tsv``), and the pins of each
+edge move together with the outline by a multiple of both layers' track
+pitches, so the SoC floorplan keeps its order of wires to every copy.
 
 The power grid joins the M1 and M2 rails through straps on M5 to M7 to a mesh
 on M8 and M9 that carries power alone (Layout flow, section Power grid).
@@ -747,7 +750,7 @@ Budgets and risks
      - about 61 cycles
    * - utilization
      - (1.065 x (8,056 + 770) + 3,341) / 24,290 + 0.43% taps
-     - 52.9% planned, 52.7% routed (release 2.0, run 11)
+     - 52.9% planned, 52.6% routed (release 2.0, run 11)
    * - SRAM power
      - 2 x 2.0 + 8 x 1.2 mW
      - 13.6 mW

@@ -533,7 +533,7 @@ for information only. The simulator sorts faults into finer classes of its own
    * - DT
      - detected
      - DS, DL, DR, DD
-     - 334,824
+     - 334,574
    * - UT
      - tied
      - UT-tie
@@ -549,16 +549,16 @@ for information only. The simulator sorts faults into finer classes of its own
    * - UR
      - redundant
      - UR-input, UR, UL
-     - 14,574
+     - 14,585
    * - AU
      - ATPG-untestable
      - UO-macro, UC-macro, UX, UT-protocol, UO-blocked, UO-nonscan,
        UC-nonscan, UC-open
-     - 5,133
+     - 5,091
    * - ND
      - not detected
      - AB, NT
-     - 956
+     - 971
 
 The simulator proves its UR faults with ``scan_mode`` and the resets held, so
 a fault that only the protocol makes redundant would be counted there and not
@@ -574,7 +574,7 @@ for scan). The bank flops observe what each wrapper drives onto its macro's
 pins, and every reader of a macro sees the bank, so the logic around the ten
 SRAMs is tested by scan. The table compares the release 1.1 netlist (the ECO'd
 ``final.v``, SHA-256 ``5725e7c2``) with the release 2.0 routed netlist
-(``final.v``, SHA-256 ``76c1a0a5``, chain description ``0c584ce1``, the
+(``final.v``, SHA-256 ``6cff4363``, chain description ``39a7437e``, the
 layout of runs 11 and 12), each graded by ``make stuck-at`` with its own chain
 description.
 
@@ -587,37 +587,37 @@ description.
      - Release 2.0
    * - faults after collapsing
      - 343,305
-     - 358,688
+     - 358,422
    * - detected (DT)
      - 296,482
-     - 334,824
+     - 334,574
    * - undetectable (UT, UU, UB, UR)
      - 15,037
-     - 17,775
+     - 17,786
    * - ATPG-untestable (AU)
      - 30,478
-     - 5,133
+     - 5,091
    * - aborted (AB)
      - 1,308
-     - 956
+     - 971
    * - test coverage
      - 90.32%
-     - 98.21%
+     - 98.22%
    * - fault coverage
      - 86.36%
      - 93.35%
    * - test coverage without the AU faults (for information)
      - 99.56%
-     - 99.72%
+     - 99.71%
    * - capture patterns applied, pseudo-random and directed
      - 16,384 and 546
-     - 16,384 and 1,198
+     - 16,384 and 1,312
    * - patterns kept, pseudo-random and directed
      - 1,760 and 546
-     - 1,794 and 1,198
+     - 1,795 and 1,312
    * - run time of ``make stuck-at`` on 4 threads
      - 96 s
-     - 78 s
+     - 84 s
 
 The release 1.1 build itself reported 90.25% for that netlist. Three changes
 of the simulator came since. The chain test's frames replace 256 frames of
@@ -641,59 +641,59 @@ pseudo-random patterns that change with them, gave 90.22%, and the third
      - 6,425
      - 5,249
      - 13.37
-     - 7,917
-     - 102
-     - 98.51
+     - 7,810
+     - 9
+     - 99.74
    * - ``u_mask0``, ``u_mask1``
      - 6,592
      - 3,195
      - 48.01
-     - 8,099
-     - 364
-     - 95.17
+     - 8,085
+     - 350
+     - 95.34
    * - six delay lines
      - 26,540
      - 18,010
      - 26.27
-     - 34,975
-     - 2,303
-     - 92.59
+     - 35,064
+     - 2,367
+     - 92.47
    * - ``u_iteration``
      - 25,346
      - 2,112
      - 91.04
-     - 27,797
-     - 650
-     - 97.42
+     - 27,719
+     - 647
+     - 97.43
    * - every unit
      - 343,305
      - 30,478
      - 90.32
-     - 358,688
-     - 5,133
-     - 98.21
+     - 358,422
+     - 5,091
+     - 98.22
 
 The report gives every unit. Outside these units the figures hardly move.
 
 What stays open
 ---------------
 
-Of the 6,089 faults that keep the test coverage from 100%, 5,133 are AU.
+Of the 6,062 faults that keep the test coverage from 100%, 5,091 are AU.
 
 * 2,751 belong to the bypass itself. ``scan_mode`` selects the bank at every
   read-data mux, so a 1 stuck on the select and every fault on the mux's
   macro side cannot be seen (UT-protocol and UO-blocked, in the wrappers and in
   ``u_iteration``, whose registers the mux cells feed).
-* 652 sit on cells whose only loads are macro pins, between the net that the
+* 598 sit on cells whose only loads are macro pins, between the net that the
   bank observes and the pin, mostly hold buffers that layout put in front of
   the macros (UO-macro).
-* 1,452 are in the TAP, which ``scan_mode`` holds in reset and which is tested
+* 1,456 are in the TAP, which ``scan_mode`` holds in reset and which is tested
   through its own pins.
-* 241 reach only the 48 spare flops, 16 more are proved untestable while the
+* 241 reach only the 48 spare flops, 24 more are proved untestable while the
   macros' and the TAP's outputs are unknown (UX), and 21 are held by
   ``scan_mode`` or the resets elsewhere.
 
-PODEM gave up on the other 956, 804 of them in the two FFTs. On an earlier
+PODEM gave up on the other 971, 840 of them in the two FFTs. On an earlier
 release 2.0 routed netlist (``final.v``, SHA-256 ``efba3902``) a limit of
 10,000 backtracks left 849 aborted instead of 1,143 and raised the test
 coverage from 98.11% to 98.19%, but the directed patterns took 153 s instead
@@ -814,16 +814,16 @@ shifts out the result with ``scan_in`` at 0.
    * - Figure
      - Value
    * - capture patterns, pseudo-random and directed
-     - 2,992 (1,794 and 1,198)
+     - 3,107 (1,795 and 1,312)
    * - loads, with the chain test's two and the last unload
-     - 2,995
+     - 3,110
    * - file size
-     - 76.1 MB
+     - 79.0 MB
    * - tester time at 10 ns per shift (derived)
-     - 19.8 ms
+     - 20.6 ms
 
 The tester time counts 661 shift-table vectors per load and one of each
-table per capture: 2,995 x 661 x 10 ns + 2,992 x 11.88 ns.
+table per capture: 3,110 x 661 x 10 ns + 3,107 x 11.88 ns.
 
 Read back and graded again
 --------------------------
@@ -835,8 +835,8 @@ second load becomes the shift frames, and the capture patterns are simulated
 against every fault. The target fails unless the file detects exactly the
 faults that the grading detected, and unless every expected value in it equals
 the fault simulator's good machine. On the release 2.0 routed netlist the
-file detects the same 334,824 faults, a test coverage of 98.21%, and all
-32,445,248 expected bits agree. On the placed release 2.0 netlist, before
+file detects the same 334,574 faults, a test coverage of 98.22%, and all
+33,692,308 expected bits agree. On the placed release 2.0 netlist, before
 aborted faults were kept in the simulation, this check failed with 384 faults
 that the file detected and the grading had counted as aborted.
 
@@ -859,7 +859,7 @@ paired with the next pattern of the sample. A second run takes the same sample
 with one expected bit flipped, the first compared ``scan_out`` bit of the first
 directed pattern's unload. The target passes only when the clean run passes
 and the second run fails on that bit and on nothing else. On 4 threads each
-run takes about 145 s in the simulator.
+run takes two to three minutes in the simulator.
 
 .. list-table:: ``make pattern-sim``, release 2.0 routed netlist
    :header-rows: 1
@@ -868,9 +868,9 @@ run takes about 145 s in the simulator.
    * - Run
      - Outcome
    * - clean
-     - pass, 1,262 capture patterns (1,198 directed, 64 pseudo-random) and
-       the chain test, 838,690 vectors, 13,706,248 expected bits compared, no
-       mismatch, 144 s in the simulator
+     - pass, 1,376 capture patterns (1,312 directed, 64 pseudo-random) and
+       the chain test, 914,272 vectors, 14,942,464 expected bits compared, no
+       mismatch
    * - one expected bit flipped
      - fails with 1 mismatch, ``scan_out[15]`` in the first shift vector of
        the load after the first directed pattern
@@ -888,7 +888,7 @@ Not checked
 
 * Transition faults are not graded, and no pattern launches a transition on
   purpose.
-* Only 1,262 of the 2,992 capture patterns are simulated serially. The others
+* Only 1,376 of the 3,107 capture patterns are simulated serially. The others
   rest on the second grading, whose good machine is the fault simulator's own.
 * The serial simulation is zero-delay with ideal clock edges. The waveform
   times are not checked against the layout's timing.

@@ -19,12 +19,15 @@ under the new grading (90.25% under run 06's).
 Result
 ------
 
-``make stuck-at`` on ``build/flow/final.v`` of the release 2.0 layout (the
-netlist of commit 78f448a's RTL, run 11), four threads::
+``make stuck-at`` on ``build/flow/final.v`` of the release 2.0 layout (run
+11, RTL of commit 78f448a), four threads::
 
-    STUCK-AT brodick_cfr: test coverage 98.21%, fault coverage 93.35%, test coverage excluding AU faults 99.72%, 17,582 patterns applied, 2,992 kept, 358,688 collapsed faults
-    STUCK-AT PASS: test coverage 98.21% against 98.0%
-    REGRADE PASS: build/faultsim/brodick_cfr.stil detects 334,824 faults, the grading 334,824 (0 missed, 0 extra), test coverage 98.21%, 2,992 capture patterns, 32,445,248 expected bits compared with the good machine's, 0 differ
+    STUCK-AT brodick_cfr: test coverage 98.22%, fault coverage 93.35%, test coverage excluding AU faults 99.71%, 17,696 patterns applied, 3,107 kept, 358,422 collapsed faults
+    STUCK-AT PASS: test coverage 98.22% against 98.0%
+    REGRADE PASS: build/faultsim/brodick_cfr.stil detects 334,574 faults, the grading 334,574 (0 missed, 0 extra), test coverage 98.22%, 3,107 capture patterns, 33,692,308 expected bits compared with the good machine's, 0 differ
+
+The layout with the pins of release 1.x's order (run 11) was graded; the
+earlier release 2.0 layout with the kit XORs gave 98.21%.
 
 .. list-table:: Industry classes, collapsed faults
    :header-rows: 1
@@ -34,22 +37,22 @@ netlist of commit 78f448a's RTL, run 11), four threads::
      - release 2.0
    * - faults
      - 343,305
-     - 358,688
+     - 358,422
    * - detected (DT)
      - 296,482
-     - 334,824
+     - 334,574
    * - tied, unused, blocked, redundant (UT, UU, UB, UR)
      - 1,156, 1,851, 0, 12,030
-     - 1,169, 2,032, 0, 14,574
+     - 1,169, 2,032, 0, 14,585
    * - ATPG untestable (AU)
      - 30,478
-     - 5,133
+     - 5,091
    * - not detected (aborted)
      - 1,308
-     - 956
+     - 971
    * - test coverage
      - 90.32%
-     - 98.21%
+     - 98.22%
    * - fault coverage
      - 86.36%
      - 93.35%
@@ -73,52 +76,52 @@ of the registers they feed; the whole table is in ``build/faultsim/report.txt``)
      - 2.0 AU
    * - ``u_sig0``, ``u_sig1``
      - 13.5, 13.2
-     - 97.80, 99.24
-     - 78, 24
+     - 99.73, 99.75
+     - 6, 3
    * - ``u_mask0``, ``u_mask1``
      - 48.0, 48.1
-     - 95.39, 94.94
-     - 175, 189
+     - 95.47, 95.21
+     - 170, 180
    * - ``u_fwd_delay128``, ``_64``, ``_32``
      - 28.0, 22.8, 24.3
-     - 91.81, 92.34, 92.52
-     - 449, 400, 336
+     - 92.23, 92.10, 92.77
+     - 428, 419, 325
    * - ``u_inv_delay128``, ``_64``, ``_32``
      - 28.9, 24.2, 29.3
-     - 93.12, 92.27, 93.55
-     - 441, 393, 284
+     - 93.13, 91.09, 93.56
+     - 450, 460, 285
    * - ``u_iteration``
      - 91.0
-     - 97.42
-     - 650
+     - 97.43
+     - 647
    * - ``u_mask_port``
      - 66.4
      - 100.00
      - 0
    * - ``u_tap``
      - 0.7
-     - 0.48
-     - 1,452
+     - 0.55
+     - 1,456
    * - FFTs, clipper, weighting, input, output
      - 99.4 to 100
-     - 99.36 to 100
+     - 99.35 to 100
      - 0
 
 What stays out of reach
 -----------------------
 
-Of the 5,133 AU faults, 2,751 are the bypass's own. The read-data mux select
-is held at 1 by scan_mode in shift and capture (UT-protocol, 1,290 in the ten
-wrappers and 381 in ``u_iteration``, which holds the signal memories' read
+Of the 5,091 AU faults, 2,751 are the bypass's own. The read-data mux select
+is held at 1 by scan_mode in shift and capture (UT-protocol, 1,293 in the ten
+wrappers and 378 in ``u_iteration``, which holds the signal memories' read
 muxes), and the mux's macro side is then blocked (UO-blocked, 824 and 256).
 That is 0.81% of the test-coverage denominator against the plan's estimate of
 about 0.45%, which the aborted faults and the new chain test made up for.
-The TAP's 1,452 faults
+The TAP's 1,456 faults
 stay untestable by scan, since scan_mode holds it in reset (it is tested
-through its own pins). UO-macro (652) is the cells that layout put between
+through its own pins). UO-macro (598) is the cells that layout put between
 the bank's tap and a macro pin, mostly hold buffers into the macros, which
 only the macro sees (design review, row 36), and 241 faults in the top level
-reach only the spare flops, which are off the chains. The 956 aborted faults
+reach only the spare flops, which are off the chains. The 971 aborted faults
 are the reserve: a backtrack limit of 10,000 took an earlier release 2.0
 netlist from 98.11% to 98.19% at five times the directed run time, and is
 not the default.
@@ -127,10 +130,10 @@ Patterns
 --------
 
 ``make patterns`` writes ``build/faultsim/brodick_cfr.stil``: the chain test
-and the 2,992 kept capture patterns (1,794 pseudo-random patterns that detect
+and the 3,107 kept capture patterns (1,795 pseudo-random patterns that detect
 a fault first, and every directed one), with the 16 chains, load_unload,
 capture on both clocks and test_setup (test program notes). The serial
-simulation of the chain test, all 1,198 directed patterns and 64 others on
+simulation of the chain test, all 1,312 directed patterns and 64 others on
 the routed netlist must match the fault simulator's expected responses, and
 a copy with one expected bit flipped must fail on that bit alone (``make
 pattern-sim``). Transition faults are not graded.
@@ -139,6 +142,6 @@ Not checked
 -----------
 
 No tester or outside tool has read the STIL file, only the project's own
-reader. The serial simulation covers about 1,260 of the 2,992 patterns, at
+reader. The serial simulation covers 1,376 of the 3,107 patterns, at
 zero delay. The redundancy (UR) and UX proofs have not been checked by
 another tool.
