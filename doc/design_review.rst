@@ -352,9 +352,13 @@ sign-off runs.
        mbist as well.
      - minor
      - Closed as ordinary paths; no exception. The bank flops stand beside
-       their macro's pins, so the paths are short.
-     - sign-off slack in func and mbist at SS and FF; the worst bank
-       endpoint of every mode in the worst-path excerpt (run 11)
+       their macro's pins, so the paths are short. The sign-off timer does
+       carry scan_mode = 0 through the gate, so in func and mbist the banks
+       have no clock and their inputs no check there; the same paths are
+       timed in capture at the functional periods.
+     - sign-off slack in capture at SS and FF (worst bank ends +46.2 ps setup,
+       +12.6 ps hold) and ``make bank-paths`` with the case value lifted in
+       func and mbist (+38.4 ps, +38.1 ps); worst-path excerpt (run 11)
    * - 31
      - Using the delay lines' read register as the bank does not fit: it
        loads only with engine_enable, behind the stall gate, and the collar
