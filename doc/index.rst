@@ -7,7 +7,8 @@ transmit path of the radio SoC. Samples from the carrier combiner are cut into
 256-sample windows with half overlap, cleaned twice by clipping, FFT, per-bin
 weighting, inverse FFT and subtraction, and passed on to the DPD block at up to
 265.6 MS/s. The block is one flat level in ASAP7 at 1.0625 GHz, with ten SRAM
-macros and 55,985 cells after synthesis.
+macros, a memory bypass for scan around each, and 57,613 cells after
+synthesis (release 2.0).
 
 .. toctree::
    :maxdepth: 2
@@ -19,3 +20,4 @@ macros and 55,985 cells after synthesis.
    design_review
    release_1.0
    release_1.1
+   release_2.0

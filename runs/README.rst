@@ -23,23 +23,38 @@ run   commit       stage reached      WNS (ps)  TNS (ps)  hold      overflow  DR
 1.0   1c62114      release build      +32.7     0.0       +8.8      1         0      9,131.5
 09    32c9dc8      ECO, sign-off      +32.7     0.0       +8.8      --        0      9,131.5
 1.1   7fda8df      release build      +32.7     0.0       +8.8      --        0      9,131.5
+10    572c65d      routed, sign-off   +31.1     0.0       +9.6      27        0      9,418.9
+11    c38aa79      routed, sign-off   +32.4     0.0       +8.8      1         0      9,331.8
+2.0   d395ffb      release build      +32.4     0.0       +8.8      1         0      9,331.8
 ====  ===========  =================  ========  ========  ========  ========  =====  ===============
 
 Runs 05 to 08 follow the reading of run 04. Run 05 tried registers that store
 their complement and set FFT_WIDTH to 18 (synthesis cell area above), run 06
 measured stuck-at coverage, run 07 answered the mutant survivors, and run 08
 is the closing layout (``08_closure.rst``, worst endpoints in
-``08_worst_paths.rst``). ``signoff.csv`` holds the figures of run 08's
-sign-off, written with ``--record``. The release build (row 1.0) rebuilt run
+``08_worst_paths.rst``). ``signoff.csv`` held the figures of run 08's
+sign-off, written with ``--record``, until release 2.0. The release build (row 1.0) rebuilt run
 08's layout from a clean checkout of 1c62114 and passed sign-off with the
 release bars (``doc/release_1.0.rst``). ``netlist_checks.rst`` records the
 gate-level checks of the netlists.
 
 Run 09 is the metal-only ECO of release 1.1 on release 1.0's routed database: 13 spare cells rewired and 22 nets routed again,
 with no global route of its own, so it has no overflow figure. Its commit is
-the last change of the ECO script. Its sign-off figures, written with
-``--record``, stand in ``signoff.csv`` under ``brodick_cfr_eco1``, beside
+the last change of the ECO script. Its sign-off figures were written with
+``--record`` under ``brodick_cfr_eco1`` (``signoff.csv`` at bf15310), beside
 release 1.0's, which were renewed once the SRAM power was read at the
 specification's figures (43.3 mW). The release build (row 1.1) rebuilt
 release 1.0's layout and the ECO from a clean checkout and passed sign-off on
 both with the release bars (release note 1.1).
+
+Runs 10 to 12 are release 2.0, the base-layer revision for test. Run 10 is the
+first layout of the new RTL, with the trial outlines that found the macro pin
+access, the observe XORs and the bank bands; its row is the first whole
+sign-off run, whose only failure was the record. Run 11 is the closing layout
+of the frozen RTL (worst endpoints in ``11_worst_paths.rst``), and
+``signoff.csv`` holds its figures, written by ``make signoff-record``. Run 12
+is its stuck-at grading against the 98% bar. From release 2.0 the overflow
+column counts the gcell edges over their adjusted capacity at the end of
+global routing, every one with free tracks. The release build (row 2.0)
+rebuilt run 11's layout byte for byte from a clean checkout and passed
+sign-off with the release bars (release note 2.0).
