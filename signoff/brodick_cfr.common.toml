@@ -9,18 +9,22 @@ related_clocks = [["clk_axi", "clk_core"]]
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CFR_GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CFR_GRADE = "$grade" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+vars = { CFR_GRADE = "$grade" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
+vars = { CFR_GRADE = "$grade" }
 
 # Scan is added after synthesis
 [[inserted]]

@@ -13,3 +13,7 @@ design = "design.json"
 synth = "build/flow/synth.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
+
+# Speed grade, read by the constraints of every mode
+[vars]
+grade = "1062"
