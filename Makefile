@@ -24,8 +24,33 @@ $(BENCH_BUILD)/obj/bench: $(BENCH_RTL) $(BENCH_FILES) $(wildcard sim/macros/*.v)
 	    $(BENCH_RTL) sim/macros/*.v sim/cells/*.v $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
 	    || { tail -30 $(BENCH_BUILD)/build.log; exit 1; }
 
+# Clock periods of the layout's speed grade, in ns, from the grade table
+GRADE_CORE_PERIOD := $(shell $(PYTHON) -c "import re; print(float(re.search(r'^ *$(FLOW_GRADE) \{core_period ([\d.]+) ', open('constraints/grades.sdc').read(), re.M).group(1)) / 1000)")
+GRADE_AXI_PERIOD := $(shell $(PYTHON) -c "print(round(2 * $(GRADE_CORE_PERIOD), 6))")
+
 bench: $(BENCH_BUILD)/obj/bench
-	$(BENCH_BUILD)/obj/bench +verilator+seed+$(SEED) +test=$(TEST) +period_ns=0.941177
+	$(BENCH_BUILD)/obj/bench +verilator+seed+$(SEED) +test=$(TEST) +period_ns=$(GRADE_CORE_PERIOD)
+
+# Rate bench of the 1.25 GHz grade, one run: make bench-rate SEED=2
+RATE_BUILD ?= build/bench_rate
+RATE_BENCH := tb/brodick_cfr_rate_tb.sv
+
+.PHONY: bench-rate rate-vectors
+
+$(RATE_BUILD)/obj/bench_rate: $(BENCH_RTL) $(RATE_BENCH) $(wildcard sim/macros/*.v) $(wildcard sim/cells/*.v)
+	mkdir -p $(RATE_BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --timescale 1ns/1ps \
+	    --x-initial unique --x-assign unique --Mdir $(RATE_BUILD)/obj -o bench_rate --top-module brodick_cfr_rate_tb \
+	    $(BENCH_RTL) sim/macros/*.v sim/cells/*.v $(RATE_BENCH) > $(RATE_BUILD)/build.log 2>&1 \
+	    || { tail -30 $(RATE_BUILD)/build.log; exit 1; }
+
+# A failing run exits non-zero, and a passing one must end on BENCH PASS.
+bench-rate: $(RATE_BUILD)/obj/bench_rate
+	$(RATE_BUILD)/obj/bench_rate +verilator+seed+$(SEED) +seed=$(SEED) +period_ns=0.8 > $(RATE_BUILD)/run.log 2>&1; \
+	    status=$$?; cat $(RATE_BUILD)/run.log; [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(RATE_BUILD)/run.log
+
+rate-vectors:
+	$(PYTHON) tests/cases/gen_rate_vectors.py
 
 # Model self-test and the committed vectors against their generators
 model-check:
@@ -111,7 +136,7 @@ FAULTSIM_MODEL = --netlist $(FAULTSIM_NETLIST) --chains $(FAULTSIM_CHAINS) --lib
 
 # Capture at the functional periods, shift at 10 ns (integration notes, section Scan)
 PATTERNS_STIL ?= $(FAULTSIM_BUILD)/$(FLOW_TOP).stil
-PATTERNS_PERIODS ?= --shift-period 10 --capture-period clk_core=0.941176 --capture-period clk_axi=1.882353
+PATTERNS_PERIODS ?= --shift-period 10 --capture-period clk_core=$(GRADE_CORE_PERIOD) --capture-period clk_axi=$(GRADE_AXI_PERIOD)
 
 .PHONY: stuck-at patterns faultsim-selftest
 

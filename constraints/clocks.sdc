@@ -1,10 +1,12 @@
 # Clocks, by mode
 
+source [file join [file dirname [info script]] grades.sdc]
+
 if {$sdc_mode eq "shift"} {
     set core_period 10000.0
     set axi_period 10000.0
 } else {
-    set core_period 941.176
+    set core_period [dict get $grade core_period]
     # Exactly twice the core period, so every AXI edge falls on a core edge.
     set axi_period [expr {2 * $core_period}]
 }

@@ -3,11 +3,12 @@ set sdc_mode flow
 set sdc_dir [file dirname [info script]]
 source [file join $sdc_dir clocks.sdc]
 
-# Functional mode
+# Functional and capture modes together
 # scan_en is left free, so the shift paths into SI pins are timed and get hold
 # repair at the functional period; the sign-off modes hold it by case analysis
-# or time it at the shift period.
-set_case_analysis 0 [get_ports scan_mode]
+# or time it at the shift period. scan_mode is left free as well, so repair
+# sees the capture paths through the memory bypass banks beside the functional
+# ones.
 
 source [file join $sdc_dir ports.sdc]
 source [file join $sdc_dir derates.sdc]
@@ -18,3 +19,7 @@ source [file join $sdc_dir derates.sdc]
 # registers would move by core periods and ask for 8 ns of delay.
 set_multicycle_path -setup -end 10 -from [get_ports scan_en]
 set_multicycle_path -hold -end 9 -from [get_ports scan_en]
+
+# scan_mode is set by the tester before any clock runs and never changes within
+# a mode, so no path from it is timed.
+set_false_path -from [get_ports scan_mode]

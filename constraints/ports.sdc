@@ -18,33 +18,33 @@ set axi_edge [at_mean_arrival clk_axi]
 set tck_edge [at_mean_arrival tck]
 
 # Samples in, west
-set_input_delay {*}$core_edge -max 376 [get_ports {in_data[*] in_valid}]
+set_input_delay {*}$core_edge -max [dict get $grade samples_in] [get_ports {in_data[*] in_valid}]
 set_input_delay {*}$core_edge -min 0 [get_ports {in_data[*] in_valid}]
 # in_ready has no budget of its own: it leaves with the samples' input budget,
 # so the block upstream sees it as early as it sends in_data.
-set_output_delay {*}$core_edge -max 376 [get_ports in_ready]
+set_output_delay {*}$core_edge -max [dict get $grade samples_in] [get_ports in_ready]
 set_output_delay {*}$core_edge -min 0 [get_ports in_ready]
 
 # Samples out, east
-set_output_delay {*}$core_edge -max 424 [get_ports {out_data[*] out_valid}]
+set_output_delay {*}$core_edge -max [dict get $grade samples_out] [get_ports {out_data[*] out_valid}]
 set_output_delay {*}$core_edge -min 0 [get_ports {out_data[*] out_valid}]
 # out_ready has no budget of its own: it arrives with the output budget of the
 # samples it answers.
-set_input_delay {*}$core_edge -max 424 [get_ports out_ready]
+set_input_delay {*}$core_edge -max [dict get $grade samples_out] [get_ports out_ready]
 set_input_delay {*}$core_edge -min 0 [get_ports out_ready]
 
 # Capture bus, north to south
-set_input_delay {*}$core_edge -max 470 [get_ports {cap_in[*]}]
+set_input_delay {*}$core_edge -max [dict get $grade capture] [get_ports {cap_in[*]}]
 set_input_delay {*}$core_edge -min 0 [get_ports {cap_in[*]}]
-set_output_delay {*}$core_edge -max 470 [get_ports {cap_out[*]}]
+set_output_delay {*}$core_edge -max [dict get $grade capture] [get_ports {cap_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {cap_out[*]}]
 
 # AXI4-Lite, south
 set axi_inputs [get_ports {axi_awaddr[*] axi_awvalid axi_wdata[*] axi_wstrb[*] axi_wvalid axi_bready axi_araddr[*] axi_arvalid axi_rready}]
 set axi_outputs [get_ports {axi_awready axi_wready axi_bresp[*] axi_bvalid axi_arready axi_rdata[*] axi_rresp[*] axi_rvalid}]
-set_input_delay {*}$axi_edge -max 847 $axi_inputs
+set_input_delay {*}$axi_edge -max [dict get $grade axi] $axi_inputs
 set_input_delay {*}$axi_edge -min 0 $axi_inputs
-set_output_delay {*}$axi_edge -max 847 $axi_outputs
+set_output_delay {*}$axi_edge -max [dict get $grade axi] $axi_outputs
 set_output_delay {*}$axi_edge -min 0 $axi_outputs
 
 # TAP, south

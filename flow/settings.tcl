@@ -2,6 +2,10 @@
 
 # All stages
 set design brodick_cfr
+# Speed grade that the layout is closed against (constraints/grades.sdc).
+# The 1.25 GHz grade's budgets are tighter than the base grade's everywhere,
+# so its layout closes the base grade too.
+set grade 1250
 set threads 8
 set site asap7sc7p5t
 set vt_list {RVT LVT}
@@ -16,6 +20,10 @@ set power_layers {M8 M9}
 set utilization 0.53
 set aspect_ratio 1.4
 set core_margin 2.16
+# Release 2.0's outline, derived at 53% from its netlist with the spares
+# counted. Both speed grades keep it, so that one SoC floorplan takes either;
+# the floorplan then reports the utilization that the netlist gives in it.
+set die_size {189.432 135.540}
 # Growth of the cell area from the scan-swapped netlist to the routed one, as
 # measured in run 03 (9,128 to 9,654 um2): port buffers 1.9%, the clock tree and
 # its repair 2.8%, placement and global-route repair the rest. With the earlier

@@ -3,7 +3,8 @@
 
 Utilization is judged as the floorplan planned it: the placed cells grown by
 the repair allowance of the settings, plus the spare cells and the macros, over
-the core, within 1.5 points of the target. The die must be 1.4:1 within 1%.
+the core, within 1.5 points of the target. The die must be 1.4:1 within 1%,
+and equal the fixed outline where the settings give one.
 """
 import argparse
 import glob
@@ -164,6 +165,10 @@ def main():
     aspect = float(settings["aspect_ratio"])
     check("aspect", abs(width / height - aspect) <= ASPECT_TOLERANCE * aspect,
           f"die {width:.3f} x {height:.3f} um, {width / height:.3f}:1, target {aspect}:1 (east-west long)")
+    if "die_size" in settings:
+        fixed = [float(v) for v in settings["die_size"].split()]
+        check("outline", abs(width - fixed[0]) < 0.0005 and abs(height - fixed[1]) < 0.0005,
+              f"die {width:.3f} x {height:.3f} um, fixed at {fixed[0]:.3f} x {fixed[1]:.3f} um")
 
     # Macros
     placed_macros = [c for c in components if c[1] in macros]

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import pathlib
 import re
 import subprocess
@@ -278,6 +279,17 @@ def sdc_case_values(path):
     return values
 
 
+def grade_period(path):
+    """Functional core period of the speed grade in CFR_GRADE, from the grade table."""
+    grade = os.environ.get("CFR_GRADE")
+    if not grade:
+        fail("CFR_GRADE names no speed grade")
+    row = re.search(r"^\s*" + re.escape(grade) + r" \{core_period ([\d.]+) ", read_text(path), re.M)
+    if not row:
+        fail(f"{path}: no core period for speed grade {grade}")
+    return row.group(1)
+
+
 def sdc_periods(path):
     text = read_text(path)
     branches = re.search(r'if \{\$sdc_mode eq "shift"\} \{(.*?)\} else \{(.*?)\n\}', text, re.S)
@@ -286,6 +298,7 @@ def sdc_periods(path):
         fail(f"{path}: cannot find the clock periods by mode")
     periods = {}
     for mode, body in zip(("shift", "functional"), branches.groups()):
+        body = body.replace("[dict get $grade core_period]", grade_period(pathlib.Path(path).parent / "grades.sdc"))
         core = re.search(r"set core_period ([\d.]+)", body)
         axi = re.search(r"set axi_period (?:([\d.]+)|\[expr \{(\d+) \* \$core_period\}\])", body)
         if not core or not axi:

@@ -20,6 +20,10 @@ committed = "views/brodick_cfr.sdc"
 built = "build/flow/views/brodick_cfr.sdc"
 
 [[rebuilt]]
+committed = "views/brodick_cfr_1250.sdc"
+built = "build/flow/views/brodick_cfr_1250.sdc"
+
+[[rebuilt]]
 committed = "views/brodick_cfr_chains.json"
 built = "build/flow/views/brodick_cfr_chains.json"
 

@@ -54,6 +54,19 @@ set core_width [expr {ceil(($die_width - 2 * $core_margin) / $site_width) * $sit
 set core_height [expr {ceil(($die_width / $aspect_ratio - 2 * $core_margin) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "floorplan: outline derived at %.0f%%: %.3f x %.3f um" [expr {100 * $utilization}] $die_width $die_height]
+
+# Fixed outline
+if {[info exists die_size]} {
+    lassign $die_size die_width die_height
+    set core_width [expr {$die_width - 2 * $core_margin}]
+    set core_height [expr {$die_height - 2 * $core_margin}]
+    set columns [expr {$core_width / $site_width}]
+    set rows [expr {$core_height / $row_height}]
+    if {abs($columns - round($columns)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+        error "floorplan: the core of $die_size is off the site grid ($columns sites, $rows rows)"
+    }
+}
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

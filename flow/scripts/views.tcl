@@ -1,6 +1,7 @@
 # Hand-off views of the final layout, one a session: a Liberty model for each
 # corner (with several corners loaded, the fast model takes the slow
-# clock-to-output), the abstract, and the constraints for integration
+# clock-to-output), the abstract, and the constraints for integration, one
+# file a speed grade
 
 set view $::env(VIEW)
 set corners [expr {$view in {slow fast} ? [list $view] : {slow}}]
@@ -20,13 +21,14 @@ switch $view {
     abstract {
         write_abstract_lef -bloat_occupied_layers $views/$design.lef
     }
-    constraints {
+    constraints -
+    constraints_1250 {
         # We write the functional SDC back out rather than hand over clocks.sdc
         # and ports.sdc, which need the sign-off helper, the mode variables and
         # the routed clock tree. With the tree flag left unset the port budgets
         # count from the clock at the port, so the file names ports and clocks
         # alone and a SoC team can read it with any timer.
         read_sdc $constraints/func.sdc
-        write_sdc $views/$design.sdc
+        write_sdc $views/[file tail $::env(VIEW_FILE)]
     }
 }
