@@ -21,6 +21,10 @@ FLOW_TOP ?= $(shell $(PYTHON) -c "import json; print(json.load(open('design.json
 # Settings that synthesis shares with the layout stages
 flow_setting = $(shell sed -n 's/^set $(1) {\{0,1\}\([^}]*\)}\{0,1\}$$/\1/p' $(FLOW_SETTINGS))
 
+# Speed grade of the constraints, for every stage and check
+FLOW_GRADE ?= $(call flow_setting,grade)
+export CFR_GRADE := $(FLOW_GRADE)
+
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_FINAL_FROM=$(FLOW_FINAL_FROM) \
     FLOW_HOLD_HOOK=tools/hooks/hold_repair.tcl
 LAYPNR_RUN = $(FLOW_ENV) $(LAYPNR) -threads $(FLOW_THREADS) -exit
@@ -61,7 +65,7 @@ $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/hash/synth.sha
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	env FLOW_TOP=$(FLOW_TOP) FLOW_OUT=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
 	    FLOW_VT_LIST="$(call flow_setting,vt_list)" FLOW_DONT_USE="$(call flow_setting,dont_use)" \
-	    FLOW_MACROS="$(call flow_setting,macros)" FLOW_RTL="$(FLOW_RTL)" FLOW_SDC=constraints/func.sdc \
+	    FLOW_MACROS="$(call flow_setting,macros)" FLOW_RTL="$(FLOW_RTL)" FLOW_SDC=constraints/flow.sdc \
 	    $(GATESYN) tools/synth.tcl > $(FLOW_BUILD)/logs/synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/synth.log; exit 1; }
 	cp constraints/*.sdc $(FLOW_BUILD)/
 	$(PYTHON) $(FLOW_SCRIPTS)/unit_cells.py $(FLOW_BUILD)/synth.v $(FLOW_TOP) > $(FLOW_BUILD)/reports/synth_units.rpt

@@ -37,7 +37,7 @@ read_sdc -read_dir /opt/signoff $env(FLOW_SDC)
 # The inner stages are the equivalence check's hints, so they are kept beside
 # the netlist they belong to.
 file delete -force $out/stages
-synthesize -stages $out/stages
+synthesize -stages $out/stages -effort high
 report_results
 
 write_netlist $out/synth.v

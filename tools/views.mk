@@ -8,16 +8,23 @@ FLOW_VIEWS := $(FLOW_BUILD)/views
 VIEWS_RAW := $(FLOW_VIEWS)/raw
 VIEWS_COMMITTED := views
 
-VIEWS_KINDS := slow fast abstract constraints
+VIEWS_KINDS := slow fast abstract constraints constraints_1250
 view_file_slow := $(FLOW_TOP)_slow.lib
 view_file_fast := $(FLOW_TOP)_fast.lib
 view_file_abstract := $(FLOW_TOP).lef
 view_file_constraints := $(FLOW_TOP).sdc
+view_file_constraints_1250 := $(FLOW_TOP)_1250.sdc
 view_title_slow := $(FLOW_TOP) timing model, slow corner (SS)
 view_title_fast := $(FLOW_TOP) timing model, fast corner (FF)
 view_title_abstract := $(FLOW_TOP) abstract
-view_title_constraints := $(FLOW_TOP) functional constraints for integration
+view_title_constraints := $(FLOW_TOP) functional constraints for integration, 1.0625 GHz grade
+view_title_constraints_1250 := $(FLOW_TOP) functional constraints for integration, 1.25 GHz grade
 view_note_constraints := --note "Port budgets count from the mean clock arrival at the block's registers."
+view_note_constraints_1250 := $(view_note_constraints)
+# The timing models and the abstract serve both grades; each grade has its
+# own integration SDC.
+view_grade_constraints := 1062
+view_grade_constraints_1250 := 1250
 
 VIEWS_TEXT := $(foreach view,$(VIEWS_KINDS),$(FLOW_VIEWS)/$(view_file_$(view)))
 # The chain and MBIST descriptions for the test program are made by rules of
@@ -44,7 +51,8 @@ $(FLOW_VIEWS)/source.txt: FORCE
 define flow_view
 $(VIEWS_RAW)/$(view_file_$(1)): $(FLOW_BUILD)/hash/views.sha $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef
 	@mkdir -p $(VIEWS_RAW) $(FLOW_BUILD)/logs
-	VIEW=$(1) VIEWS_RAW=$(VIEWS_RAW) $(LAYPNR_RUN) $(FLOW_SCRIPTS)/views.tcl > $(FLOW_BUILD)/logs/views_$(1).log 2>&1 \
+	VIEW=$(1) VIEW_FILE=$(view_file_$(1)) VIEWS_RAW=$(VIEWS_RAW) CFR_GRADE=$(or $(view_grade_$(1)),$(FLOW_GRADE)) \
+	    $(LAYPNR_RUN) $(FLOW_SCRIPTS)/views.tcl > $(FLOW_BUILD)/logs/views_$(1).log 2>&1 \
 	    || { grep -E 'Error|ERROR' $(FLOW_BUILD)/logs/views_$(1).log | tail -20; exit 1; }
 
 $(FLOW_VIEWS)/$(view_file_$(1)): $(VIEWS_RAW)/$(view_file_$(1)) $(FLOW_VIEWS)/source.txt scripts/views_header.py
@@ -74,6 +82,7 @@ VIEWS_SLOW_LIB ?= $(FLOW_VIEWS)/$(view_file_slow)
 VIEWS_FAST_LIB ?= $(FLOW_VIEWS)/$(view_file_fast)
 VIEWS_LEF ?= $(FLOW_VIEWS)/$(view_file_abstract)
 VIEWS_SDC ?= $(FLOW_VIEWS)/$(view_file_constraints)
+VIEWS_SDC_1250 ?= $(FLOW_VIEWS)/$(view_file_constraints_1250)
 VIEWS_TECH_LEF ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 check-views: check-views-liberty check-views-abstract
@@ -92,3 +101,4 @@ check-views-liberty:
 check-views-abstract:
 	$(PYTHON) scripts/check_views.py lef --lef $(VIEWS_LEF) --def $(FLOW_BUILD)/final.def --tech $(VIEWS_TECH_LEF)
 	$(PYTHON) scripts/check_views.py sdc --sdc $(VIEWS_SDC) --lef $(VIEWS_LEF)
+	$(PYTHON) scripts/check_views.py sdc --sdc $(VIEWS_SDC_1250) --lef $(VIEWS_LEF)
