@@ -74,16 +74,22 @@ build/macros/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/macro_liberty.py
 macro-liberty: $(MACRO_LIBERTY)
 	$(PYTHON) scripts/macro_liberty.py check --kit $(PLATFORM_DIR)/lib/NLDM $^
 
-# Sign-off groups that need only the sources
+# Sign-off groups that need only the sources, for both speed grades
+SIGNOFF_CONFIGS := brodick_cfr brodick_cfr_1250
+
 signoff-ci: macro-liberty
-	$(SIGNOFF) run signoff/brodick_cfr.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	for config in $(SIGNOFF_CONFIGS); do \
+	    $(SIGNOFF) run signoff/$$config.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_$$config || exit 1; \
+	done
 
 # Constraints and taps on the placed layout
 early: $(FLOW_BUILD)/place.odb macro-liberty
-	$(SIGNOFF) run signoff/brodick_cfr.toml --early $(FLOW_BUILD)/place.def --out build/signoff/early
+	for config in $(SIGNOFF_CONFIGS); do \
+	    $(SIGNOFF) run signoff/$$config.toml --early $(FLOW_BUILD)/place.def --out build/signoff/early_$$config || exit 1; \
+	done
 
 # What CI runs on every landing
-ci: tools-present model-check faultsim-selftest signoff-ci flow-ci check-floorplan early equiv scan-sim mbist-sim
+ci: tools-present model-check faultsim-selftest signoff-ci bench-rate flow-ci check-floorplan early equiv scan-sim mbist-sim
 
 # Chain and MBIST descriptions of the routed layout for the test program
 TEST_PROGRAM_CHAINS := $(FLOW_BUILD)/views/$(FLOW_TOP)_chains.json
@@ -106,18 +112,25 @@ readme-picture-routed: flow-picture-final
 	convert $(FLOW_BUILD)/final.png -resize 520x -colors 64 doc/images/brodick_cfr_routed.png
 
 # Release build: the layout to GDS with its views, the sign-off command with
-# the release bars, then the project's own checks on the routed layout, the
-# stuck-at grading and the serial simulation of the patterns. Runs outside CI.
+# the release bars under both grades' configurations, then the project's own
+# checks on the routed layout, the stuck-at grading, the serial simulation of
+# the patterns and the rate bench. Runs outside CI.
 # A release run compares its figures with runs/signoff.csv, which a run of
 # its own renews (make signoff-record) when the layout has changed.
 .PHONY: signoff-record
 
 signoff: $(FLOW_BUILD)/final.gds $(FLOW_POWER_SOURCES) handoff macro-liberty
-	$(SIGNOFF) run signoff/brodick_cfr.toml --release -j 8 --out build/signoff/full
-	$(MAKE) -k check-floorplan check-layout routed-checks check-views equiv pattern-sim EQUIV_NETLIST=$(FLOW_BUILD)/final.v
+	status=0; for config in $(SIGNOFF_CONFIGS); do \
+	    $(SIGNOFF) run signoff/$$config.toml --release -j 8 --out build/signoff/full_$$config || status=1; \
+	done; \
+	$(MAKE) -k check-floorplan check-layout routed-checks check-views equiv pattern-sim bench-rate \
+	    EQUIV_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
+	exit $$status
 
 signoff-record: $(FLOW_BUILD)/final.gds $(FLOW_POWER_SOURCES) handoff macro-liberty
-	$(SIGNOFF) run signoff/brodick_cfr.toml --record -j 8 --out build/signoff/record
+	for config in $(SIGNOFF_CONFIGS); do \
+	    $(SIGNOFF) run signoff/$$config.toml --record -j 8 --out build/signoff/record_$$config || exit 1; \
+	done
 
 # Stuck-at fault coverage of the routed scan design, with our own fault
 # simulator (scripts/faultsim), and the graded patterns in STIL. Both resets

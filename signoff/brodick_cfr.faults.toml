@@ -67,3 +67,11 @@ build = "sed -i 0,/0.218,/s//0.228,/ build/macros/fakeram_256x64.lib"
 command = "make -o build/macros/fakeram_256x64.lib macro-liberty"
 says = "CHECK FAIL build/macros/fakeram_256x64.lib"
 needs = ["build/macros/fakeram_256x64.lib"]
+
+# Rate bench of the 1.25 GHz grade: an input FIFO of 6 entries loses a sample
+# of the bufferless source after an engine bubble
+[[fault]]
+name = "input_fifo_short"
+patch = "tests/faults/rate_fifo_short.patch"
+command = "make bench-rate"
+says = "source overrun"
