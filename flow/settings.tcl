@@ -51,6 +51,11 @@ set scan_out_gate_cell AND2x2_ASAP7_75t_R
 
 # Placement
 set place_density 0.70
+# Growth of the cell area from detailed placement to the routed layout (clock
+# tree, timing and hold repair): 2.4% in release 2.0, 3.5% at 800 ps (run 14).
+# The floorplan check plans the routed utilization with it, since the placed
+# cells already hold the port buffers and the placement repair.
+set route_allowance 0.04
 # Each scan bypass bank is held in a band this wide beside its macro's pins,
 # outside the halo, so that its observe and read paths stay short.
 set bank_band 8.0

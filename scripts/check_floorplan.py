@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Holds a placed DEF and the flow settings to the floorplan and scan targets.
 
-Utilization is judged as the floorplan planned it: the placed cells grown by
-the repair allowance of the settings, plus the spare cells and the macros, over
-the core, within 1.5 points of the target. The die must be 1.4:1 within 1%,
-and equal the fixed outline where the settings give one.
+Utilization is judged as the routed layout will have it: the placed cells grown
+by the allowance from placement to routing of the settings, plus the spare
+cells and the macros, over the core, within 1.5 points of the target. The die
+must be 1.4:1 within 1%, and equal the fixed outline where the settings give
+one.
 """
 import argparse
 import glob
@@ -152,12 +153,12 @@ def main():
     spare_area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in spares)
     cell_area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in components if c[1] not in macros)
     macro_area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in components if c[1] in macros)
-    allowance = float(settings["repair_allowance"])
+    allowance = float(settings["route_allowance"])
     target = 100 * float(settings["utilization"])
     placed = 100 * (cell_area + macro_area) / core_area
     planned = 100 * ((cell_area - spare_area) * (1 + allowance) + spare_area + macro_area) / core_area
     check("utilization", abs(planned - target) <= UTILIZATION_TOLERANCE,
-          f"{placed:.1f}% placed, {planned:.1f}% with the {100 * allowance:.1f}% repair allowance, "
+          f"{placed:.1f}% placed, {planned:.1f}% with the {100 * allowance:.1f}% allowance to routing, "
           f"{len(spares)} spare cells of {spare_area:.1f} um2 included, target {target:.0f}% +- {UTILIZATION_TOLERANCE}")
 
     # Outline
