@@ -76,7 +76,9 @@ module cfr_iteration (
   localparam int READ_LEAD = 4;
   localparam int DECISION_LEAD = 9;
   localparam int BANK_RELEASE_DELAY = 8;
-  localparam int NOISE_PATH_LIMIT = 640;
+  // The specification allows 640 cycles, but at 307.2 MS/s the input FIFO
+  // holds the stream only up to about 608, so the check stops at 600.
+  localparam int NOISE_PATH_LIMIT = 600;
 
   // signal-memory regions: H0..H3 hops, C0..C2 central results, E edge results
   localparam logic [2:0] REGION_CENTRAL = 3'd4;
