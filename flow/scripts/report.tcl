@@ -28,7 +28,9 @@ proc unit_of {name} {
     return [expr {[string first . $name] < 0 ? "(top)" : [lindex [split $name .] 0]}]
 }
 set units [dict create]
-foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
+set misses [dict create]
+set period [get_property [get_clocks clk_core] period]
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
     set slack [get_property $path slack]
     if {$slack >= 0} break
     set from [get_full_name [get_property $path startpoint]]
@@ -39,6 +41,23 @@ foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint
     }
     lassign [dict get $units $key] count worst first last
     dict set units $key [list [incr count] $worst $first $last]
+
+    # Size of the miss by the unit at the end, bypass banks apart
+    set end_unit [unit_of $to]
+    if {[string match *.u_bypass.bank* $to]} { append end_unit " banks" }
+    if {![dict exists $misses $end_unit]} {
+        dict set misses $end_unit [list $slack 0 0 0]
+    }
+    lassign [dict get $misses $end_unit] worst large middle small
+    set share [expr {-$slack / $period}]
+    if {$share > 0.10} {
+        incr large
+    } elseif {$share > 0.05} {
+        incr middle
+    } else {
+        incr small
+    }
+    dict set misses $end_unit [list [expr {min($worst, $slack)}] $large $middle $small]
 }
 set file [open $out/${stage}_${mode}_units.rpt w]
 puts $file [format "%-44s %6s %9s  %s" "from unit -> to unit" ends "worst ps" "worst path"]
@@ -46,6 +65,15 @@ puts $file [format "(slack in ps from the timer, %s mode, %s stage)" $mode $stag
 dict for {key value} $units {
     lassign $value count worst first last
     puts $file [format "%-44s %6d %9.1f  %s -> %s" $key $count $worst $first $last]
+}
+close $file
+
+set file [open $out/${stage}_${mode}_misses.rpt w]
+puts $file [format "%-28s %6s %9s %9s %9s %9s" "end unit" ends "worst ps" ">10%" "5-10%" "<5%"]
+puts $file [format "(failing endpoints by the size of the miss against the %.1f ps period, %s mode, %s stage)" $period $mode $stage]
+dict for {key value} $misses {
+    lassign $value worst large middle small
+    puts $file [format "%-28s %6d %9.1f %9d %9d %9d" $key [expr {$large + $middle + $small}] $worst $large $middle $small]
 }
 close $file
 
