@@ -20,6 +20,9 @@ source [file join $sdc_dir derates.sdc]
 set_multicycle_path -setup -end 10 -from [get_ports scan_en]
 set_multicycle_path -hold -end 9 -from [get_ports scan_en]
 
-# scan_mode is set by the tester before any clock runs and never changes within
-# a mode, so no path from it is timed.
-set_false_path -from [get_ports scan_mode]
+# scan_mode is set by the tester before the clocks of a mode start and never
+# changes within it (each sign-off mode holds it by case analysis), so its
+# paths get ten periods for setup, which keeps their endpoints constrained,
+# and no hold check, which would only pad a static net.
+set_multicycle_path -setup -end 10 -from [get_ports scan_mode]
+set_false_path -hold -from [get_ports scan_mode]

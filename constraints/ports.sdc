@@ -64,6 +64,10 @@ if {$sdc_mode in {shift flow}} {
     set_input_delay {*}$core_edge -max $scan_budget [get_ports scan_en]
     set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 }
+if {$sdc_mode eq "flow"} {
+    set_input_delay {*}$core_edge -max $scan_budget [get_ports scan_mode]
+    set_input_delay {*}$core_edge -min 0 [get_ports scan_mode]
+}
 
 # Resets
 # rst_core_n and rst_axi_n enter two-flop synchronizers as data, and trst_n
