@@ -37,7 +37,7 @@ read_sdc -read_dir /opt/signoff $env(FLOW_SDC)
 # The inner stages are the equivalence check's hints, so they are kept beside
 # the netlist they belong to.
 file delete -force $out/stages
-synthesize -stages $out/stages -effort high
+synthesize -stages $out/stages -effort max -goal area
 report_results
 
 write_netlist $out/synth.v
