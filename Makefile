@@ -119,9 +119,11 @@ readme-picture-routed: flow-picture-final
 # its own renews (make signoff-record) when the layout has changed.
 .PHONY: signoff-record
 
+SIGNOFF_JOBS ?= 8
+
 signoff: $(FLOW_BUILD)/final.gds $(FLOW_POWER_SOURCES) handoff macro-liberty
 	status=0; for config in $(SIGNOFF_CONFIGS); do \
-	    $(SIGNOFF) run signoff/$$config.toml --release -j 8 --out build/signoff/full_$$config || status=1; \
+	    $(SIGNOFF) run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/full_$$config || status=1; \
 	done; \
 	$(MAKE) -k check-floorplan check-layout routed-checks check-views equiv pattern-sim bench-rate \
 	    EQUIV_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
@@ -129,7 +131,7 @@ signoff: $(FLOW_BUILD)/final.gds $(FLOW_POWER_SOURCES) handoff macro-liberty
 
 signoff-record: $(FLOW_BUILD)/final.gds $(FLOW_POWER_SOURCES) handoff macro-liberty
 	for config in $(SIGNOFF_CONFIGS); do \
-	    $(SIGNOFF) run signoff/$$config.toml --record -j 8 --out build/signoff/record_$$config || exit 1; \
+	    $(SIGNOFF) run signoff/$$config.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/record_$$config || exit 1; \
 	done
 
 # Stuck-at fault coverage of the routed scan design, with our own fault
