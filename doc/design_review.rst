@@ -11,7 +11,9 @@ layout and its records, and rows 24 to 27 from working through the
 STATUS.CLIP_SEEN change of release 1.1, made in metal only from spare cells.
 Rows 28 to 32 come from the review of the release 2.0 plan (the memory bypass
 for scan), and rows 33 to 37 from hazards that the release 2.0 work found.
-Later changes to the architecture are reviewed the same way and added here.
+Rows 38 to 42 come from the review of the release 3.0 plan (the 1.25 GHz
+grade), and rows 43 to 49 from what the release 3.0 work found. Later changes
+to the architecture are reviewed the same way and added here.
 
 The covering tests are the runs of the top-level testbench (test=NAME), the unit
 benches in tests/unit, the assertions in the iteration control, the four-state
@@ -425,3 +427,144 @@ sign-off runs.
        growth, rounded so that every pin stays on its tracks.
      - check-floorplan: pin order (it fails on the first release 2.0
        layouts); run 11
+   * - 38
+     - At 307.2 MS/s and 1.25 GHz a sample comes every 4.069 cycles. Just
+       after a bubble, hop m+4 starts to arrive about 530 cycles after
+       window m+1 starts, while hop m's region is freed only behind the
+       subtractor's read, from about S + L. With a noise path of 640 cycles
+       about 26 samples would queue against 16 entries, and a source without
+       a buffer would lose samples. The locked testbench paces 245.76 MS/s
+       against 1.0625 GHz, so it never reaches this case.
+     - serious
+     - No pipeline stage was added (row 43), so the noise path stays at 580
+       cycles. The rate bench measures at most 9 of the 16 entries filled
+       after a bubble, below the review's estimate of about 12, so the FIFO
+       allows about 608 cycles. The iteration control's assertion holds the
+       noise path to 600 cycles.
+     - make bench-rate: a bufferless source and a sink at 307.2 MS/s, 160
+       hops with at least two bubbles, output equal to the model, no sample
+       waiting more than 3 cycles; it fails with a 6-entry FIFO (sign-off
+       fault input_fifo_short); the noise-path assertion in every run
+   * - 39
+     - The integration notes gave the SoC 1.67% of VSS at 613 mA for eight
+       copies. At about 52 mW a copy in the 1.25 GHz grade eight copies draw
+       about 743 mA, the same SoC grid drops about 14.2 mV, and with the
+       block's own drop the rail reaches about 3.6% against 3%. The block's
+       2.4% check does not see it.
+     - serious
+     - The integration notes give each grade its own split of the 3%: the
+       current per copy and per bump, the block's drop at 1.25 times the
+       workload, and the SoC's share at that current as a voltage, with a
+       note that the SoC grid must be stiffer for the faster grade.
+     - sign-off power and ir under ``brodick_cfr_1250``; integration notes,
+       section Power and drop (run 14)
+   * - 40
+     - Pipeline stages of about 1,500 cells would take the routed layout to
+       about 54.05% before upsizing and hold padding, against the check's
+       54.5%, and an outline derived again at 53% from 54.5% would be about
+       26,400 um2, over both grades' die-area goal, with the pins moved.
+     - moderate
+     - The outline and pins stay release 2.0's, and the area budget is
+       1.9 points for stages, upsizing and hold padding together. No stage
+       was needed, and synthesis at maximum effort with the area goal keeps
+       the layout at 53.65%.
+     - check-floorplan (outline and planned utilization), check-layout
+       (routed utilization), sign-off goal die_area_um2 under both
+       configurations (run 14)
+   * - 41
+     - Sign-off carries scan_mode = 0 through the bypass banks' clock gates,
+       so only capture checks the 540 bank inputs. The worst of them had
+       +46.2 ps at 941 ps, about -95 ps at 800 ps, and nothing before
+       sign-off timed them.
+     - moderate
+     - The flow constraints leave scan_mode free, so synthesis and every
+       repair step time the capture paths through the banks with the
+       functional ones; a false path from scan_mode, which is static within
+       a mode, keeps the port itself untimed.
+     - run 13 (bank ends by the size of the miss); sign-off slack in capture
+       at SS and FF under ``brodick_cfr_1250``; worst bank ends in
+       ``runs/14_worst_paths.rst``
+   * - 42
+     - A flop made SLVT for a setup path gives about 14 ps less
+       clock-to-output at FF, which breaks a +9.9 ps scan-input hold check
+       behind it (u_bin_weight.bin_im[1][9]/SI).
+     - minor
+     - A threshold swap is kept only where every arc through the cell keeps
+       its hold margin at FF in every mode. The closing layout needed no
+       SLVT cell, so no swap was made.
+     - sign-off hold at FF in every mode under both configurations;
+       check-layout SLVT share (0%)
+   * - 43
+     - The plan's estimate that the release 2.0 paths would be about 110 ps
+       short at 800 ps timed release 2.0's netlist, which synthesis had
+       built for 941 ps and stopped improving once it met that clock.
+       Pipeline stages for it would have spent most of the area budget and
+       the FIFO's reserve.
+     - moderate
+     - The trial synthesizes the same RTL for 800 ps. It missed by 5.7 ps at
+       most after placement, 17 endpoints, all under 1% of the period, so
+       the RTL stays as release 2.0 froze it.
+     - run 13 (failing ends by unit and size of the miss for both netlists)
+   * - 44
+     - The floorplan derived the outline from the netlist, so the larger
+       800 ps netlist gave 191.862 x 137.160 um and moved every pin edge, and
+       the faster grade would not have dropped into the SoC floorplan of
+       release 2.0.
+     - serious
+     - The settings fix the outline at release 2.0's 189.432 x 135.540 um,
+       and the floorplan check compares the die with it.
+     - check-floorplan: outline (it fails on the trial's layout)
+   * - 45
+     - The floorplan check grew the placed cells by the 5.8% allowance that
+       was measured from the scan netlist to routing, although the placed
+       cells already hold the port buffers and the placement repair. It
+       planned 54.7% for the layout that routed at 53.86% and failed it.
+     - minor
+     - The check grows the placed cells by the growth from placement to
+       routing, 4% (3.5% measured at 800 ps, 2.4% in release 2.0).
+     - check-floorplan: 53.6% planned for the closing layout of run 14
+       (routed 53.65%) and 54.0% for layout 14b (53.86%); it fails layout
+       14a at 54.8%, which routed at 54.55%
+   * - 46
+     - Synthesis for 800 ps at its default effort gave 404 um2 more cells and
+       macros than release 2.0, and that layout routed at 54.55%, just
+       outside the check's 54.5%.
+     - moderate
+     - Synthesis runs at maximum effort with the area goal, 11,367 um2, and
+       the layout routes at 53.65%. At high effort synthesis keeps the build
+       it rates best by period and area, which was its medium build once the
+       scan_mode endpoints were constrained (11,682 um2, 54.52% routed).
+       Barring the AO32x1 cells used as AO22 gates cost area and was dropped
+       (run 13).
+     - check-layout utilization; runs 13 and 14
+   * - 47
+     - The chain and MBIST descriptions read the functional core period from
+       the constraints as a number. With the period in the grade table they
+       stopped, and a description with the base grade's period would have
+       run the MBIST simulation of the faster grade at 941 ps.
+     - minor
+     - The descriptions take the period of the grade that make passes in
+       CFR_GRADE, the layout's (1.25 GHz).
+     - make test-program; make mbist-sim on the routed netlist at 800 ps
+   * - 48
+     - With scan_mode free and a false path from it, the flow constraints
+       left the enables of the ten bank clock gates and the TAP's gate with
+       no check, and the CI check of the placed layout failed on 11
+       unconstrained endpoints.
+     - minor
+     - scan_mode gets an input delay in the flow constraints, ten periods
+       for setup and no hold check, since it is static within a mode (every
+       sign-off mode holds it by case analysis).
+     - make flow-ci (check_setup clean)
+   * - 49
+     - The model writer takes each input's setup arc from the path with the
+       latest data arrival, not from the worst slack. Where two endpoints
+       have different setup times, such as a rising and a falling D, the
+       arc can come out optimistic: out_ready for falling data was 2.2 ps
+       under the layout in both models of an intermediate layout.
+     - minor
+     - None in the flow, since the writer has no option for it. The check
+       of the models against flat timing runs on every layout, and the
+       closing layout passes it (every figure within 1.1 ps).
+     - make check-views (run 14)
+

@@ -17,7 +17,9 @@ Ports
 Every output on clk_core or clk_axi comes straight from a flop, and none
 depends combinationally on an input. Port budgets are the time outside the block
 for the clock period, counted from the mean clock arrival at the block's
-registers.
+registers. The table gives them for the 1.0625 GHz grade. The block also comes
+as a 1.25 GHz grade with the same ports, pins and behaviour, whose budgets keep
+the same share of the shorter period (section Speed grades).
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +228,51 @@ registers.
 in_ready and out_ready have no budget of their own in the limits, which give one
 only for the in_* inputs and the out_* outputs. Each takes the budget of its
 interface, so in_ready gets an output delay of 376 ps and out_ready an input delay
-of 424 ps.
+of 424 ps (320 ps and 360 ps in the 1.25 GHz grade).
+
+Speed grades
+------------
+
+Both grades are one layout. The SoC runs clk_core at the grade's frequency and
+clk_axi at half of it, and the neighbouring blocks run on the same clocks, so
+every budget is the same share of the period in both grades. TCK and the scan
+shift clock do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 1.0625 GHz grade
+     - 1.25 GHz grade
+   * - clk_core
+     - 941.176 ps
+     - 800 ps
+   * - clk_axi
+     - 1,882.353 ps
+     - 1,600 ps
+   * - in_data, in_valid, in_ready (40% of clk_core)
+     - 376 ps
+     - 320 ps
+   * - out_data, out_valid, out_ready (45%)
+     - 424 ps
+     - 360 ps
+   * - cap_in, cap_out (50%)
+     - 470 ps
+     - 400 ps
+   * - AXI (45% of clk_axi)
+     - 847 ps
+     - 720 ps
+   * - tms, tdi, tdo
+     - 8 ns (40% of tck)
+     - 8 ns
+   * - scan_in, scan_out
+     - 40% of clk_core, 4 ns in shift
+     - 40% of clk_core, 4 ns in shift
+
+Each grade has its own integration SDC (integration notes, section Hand-off
+views). The throughput in cycles, the latencies in cycles and every register
+are the same in both grades.
 
 In functional use scan_mode and scan_en are 0, and scan_in is ignored.
 
@@ -337,6 +383,14 @@ later. Then no sample is lost, and in_ready is never low for more than 16 cycles
 in a row. The engine may skip about one even slot in thirteen, and may stall for a
 few frames when the output runs late, and neither is seen at the ports apart
 from the handshakes.
+
+In the 1.25 GHz grade the composite rate is 307.2 MS/s, one sample per 4.069
+cycles, and only about one even slot in 59 is a bubble. A source with no buffer
+of its own offers each sample from its arrival and must have it taken before
+the next one arrives 4 or 5 cycles later. With such a source and a sink at the
+same rate, no sample waits more than 3 cycles, so none is lost. The input FIFO
+fills most just after a bubble, when a whole hop region is still being read
+for the window in flight, and then holds at most about 9 samples of its 16.
 
 The first output sample of window 0 leaves about 1,420 cycles after the window
 starts, and the window starts at the first 512-cycle boundary after hop 0 is in

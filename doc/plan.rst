@@ -453,8 +453,136 @@ transfer already accepted and for an access in the first cycle after the reset
 ends, is given in the interface specification (section Resets of one domain).
 
 
-Modes
-=====
+Speed grades
+============
+
+One RTL and one layout serve two speed grades. The 1.25 GHz grade is for
+radio units whose carrier combiner delivers a 307.2 MS/s composite, which
+needs 4 x 307.2 = 1,228.8 MHz at four cycles a sample. Ports, pin places,
+outline, registers, test access and every count in cycles are the same in
+both. The layout is closed against the faster grade's constraints, whose
+budgets are tighter everywhere, and it is signed off under both grades'
+configurations, ``brodick_cfr`` and ``brodick_cfr_1250``. The constraints of
+every mode take the grade's periods and port budgets from one table
+(``constraints/grades.sdc``), chosen by ``CFR_GRADE``.
+
+.. list-table:: Speed grades
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 1.0625 GHz grade
+     - 1.25 GHz grade
+   * - clk_core period
+     - 941.176 ps
+     - 800 ps
+   * - clk_axi period (edges on every other clk_core edge)
+     - 1,882.353 ps
+     - 1,600 ps
+   * - tck, scan shift
+     - 20 ns, 10 ns
+     - 20 ns, 10 ns
+   * - throughput, 128 samples per 512 cycles
+     - 265.6 MS/s
+     - 312.5 MS/s
+   * - composite rate, cycles a sample
+     - 245.76 MS/s, 4.323
+     - 307.2 MS/s, 4.069
+   * - even slots that are bubbles at the composite rate
+     - 7.5% (1 in 13.4)
+     - 1.7% (1 in 59)
+   * - samples in and in_ready, 40%
+     - 376 ps
+     - 320 ps
+   * - samples out and out_ready, 45%
+     - 424 ps
+     - 360 ps
+   * - capture bus each way, 50%
+     - 470 ps
+     - 400 ps
+   * - AXI, 45% of clk_axi
+     - 847 ps
+     - 720 ps
+   * - TAP and scan ports
+     - 40% of their period
+     - 40% of their period
+   * - SRAM power, 256x64 and other macros
+     - 2.0 and 1.2 mW
+     - 2.353 and 1.412 mW (scaled with the access rate)
+   * - noise path, clipper to subtractor
+     - 580 cycles
+     - 580 cycles
+
+Timing at 800 ps
+----------------
+
+Release 2.0's netlist, synthesized for 941 ps, misses 800 ps by up to
+118.5 ps once placed, in the twiddle and W16 multipliers, the weighting, the
+clipper's Newton step and the bypass banks of the inverse FFT's delay lines
+(run 13). The same RTL synthesized for 800 ps misses by 5.7 ps at most, with
+RVT and LVT cells alone, and repair closes it after the clock tree. The
+earlier figure measured the cell choice of the slower grade, not the depth of
+the logic, so no pipeline stage was added. The noise path stays at 580
+cycles, and the model and the unit benches are unchanged.
+
+Synthesis maps to RVT and LVT only. The flow's repair may use SLVT after
+placement, and so may a routed ECO, both only on failing paths, under a working
+ceiling of 20% of the cells that keeps 5 points of the specification's 25% for
+a last ECO. A threshold swap is kept only if every arc through the cell
+keeps its hold margin at FF in every mode, since a flop made SLVT gives about
+14 ps less clock-to-output at FF and can break a hold check behind it. The
+closing layout needed no SLVT cell (run 14), so the swap rule was not
+exercised.
+
+The flow constraints leave scan_mode free besides scan_en, so repair times the
+capture paths through the bypass banks together with the functional ones.
+Sign-off carries scan_mode = 0 through the banks' clock gates in func and
+mbist, so capture is the only mode that checks the 540 bank inputs.
+
+Input FIFO at 307.2 MS/s
+------------------------
+
+A hop region of the signal memory is freed word by word as the subtractor of
+window m+1 reads hop m, L cycles and more after the window starts. At
+307.2 MS/s a hop takes 520.8 cycles, 8.8 more than two slots, so the time
+from a hop's completion to the start of its window shrinks by 8.8 cycles a
+hop until an even slot finds its hop incomplete and runs empty. Just after
+such a bubble the window starts almost a whole slot after its hop completed,
+and hop m+4 starts to arrive about 530 to 540 cycles after window m+1
+started. Its
+samples queue in the input FIFO until the subtractor frees the first words of
+hop m's region, so the queue grows by one sample every 4.069 cycles of noise
+path beyond that point.
+
+The rate bench measures the queue at L = 580 as 7 to 9 samples just after a
+bubble (seeds 1 to 10), below the estimate of about 12 that the design review
+made from the slot timing (row 38). With 16 entries the FIFO keeps 7 samples,
+about 28 cycles of noise path, in reserve. A run with the hop release held
+back by 16 cycles, standing in for a longer noise path, still never lowered
+in_ready at 16 or 14 entries. The FIFO therefore allows a noise path of
+about 608 cycles at this rate, less than the specification's 640, and the
+iteration control's assertion holds the noise path to 600 cycles, so a later
+stage that would overrun the FIFO fails the benches. A longer noise path
+would need the FIFO derived again (32 entries cost about 512 flops).
+
+Area budget
+-----------
+
+The faster grade keeps release 2.0's outline (189.432 x 135.540 um) and pin
+table, so both grades drop into one SoC floorplan, and the routed utilization
+must stay within the floorplan check's 53 +- 1.5 points. An outline derived
+again at 53% from 54.5% would be about 26,400 um2, over the die-area goal of
+both grades, so it is no fallback. Release 2.0 routes at 52.59%, which
+leaves 1.9 points, about 460 um2 of routed cells, for the faster grade.
+
+Synthesis for 800 ps costs that area, not pipeline flops. At the default
+effort it gave 11,698 um2 of cells and macros with the flow constraints,
+404 um2 over release 2.0, and that layout routed at 54.55%, just outside the
+budget (run 14). At maximum effort with the area goal synthesis gives
+11,367 um2, and the layout routes at 53.65% (64,666 cells, 43.3% LVT). The
+floorplan check plans the routed figure from the placed cells with a growth
+of 4% to routing (3.5% measured at 800 ps, 2.4% in release 2.0).
+
 
 .. list-table:: Timing modes
    :header-rows: 1
@@ -593,6 +721,13 @@ Memory bypass for scan) and takes STATUS.CLIP_SEEN into the RTL with release
 are all free again for the next metal-only change. The release 2.0 RTL is
 frozen again at commit 78f448a, the commit whose RTL passes the sign-off
 function group, equivalence and the stuck-at bar (runs 10 to 12).
+
+Release 3.0 adds the 1.25 GHz grade (section Speed grades). Its trial
+(run 13) placed the frozen RTL against the 800 ps constraints, and once
+synthesis aimed at 800 ps no path missed by more than 1% of the period, well
+within the 5% that the freeze asks of a trial. No pipeline stage was needed,
+so the RTL of release 3.0 is release 2.0's, frozen at 78f448a, and only the
+constraints, synthesis and the layout flow changed.
 
 Outline
 -------
@@ -737,8 +872,8 @@ Budgets and risks
      - Derivation
      - Margin
    * - throughput
-     - 128 samples per 512 cycles, 265.6 MS/s
-     - 8.1% over 245.76 MS/s
+     - 128 samples per 512 cycles, 265.6 MS/s (312.5 MS/s at 1.25 GHz)
+     - 8.1% over 245.76 MS/s (1.7% over 307.2 MS/s)
    * - noise path
      - 24 + 270 + 6 + 270 + 2 + 8 = 580
      - 60 cycles to 640
@@ -748,12 +883,15 @@ Budgets and risks
    * - input FIFO at the composite rate
      - 16 x 4.323 = 69 cycles of input against a wait of at most about 8
      - about 61 cycles
+   * - input FIFO at 307.2 MS/s
+     - at most 9 of 16 entries filled after a bubble (rate bench)
+     - 7 entries, about 28 cycles of noise path
    * - utilization
-     - (1.065 x (8,056 + 770) + 3,341) / 24,290 + 0.43% taps
-     - 52.9% planned, 52.6% routed (release 2.0, run 11)
+     - (1.065 x (8,129 + 770) + 3,341) / 24,290 + 0.43% taps
+     - 53.2% planned, 53.65% routed (release 3.0, run 14)
    * - SRAM power
-     - 2 x 2.0 + 8 x 1.2 mW
-     - 13.6 mW
+     - 2 x 2.0 + 8 x 1.2 mW (2 x 2.353 + 8 x 1.412 mW at 1.25 GHz)
+     - 13.6 mW (16.0 mW)
 
 Static IR drop at 1.25 times the peak workload power must stay within 3% per
 rail, so within 2.4% at the workload's own power. The plan estimated peak power
@@ -765,11 +903,12 @@ every bump over the block is a source.
 
 The specification allows SLVT for at most 25% of the cells. The twiddle
 multipliers, the clipper's multipliers and the MBIST muxes ahead of each SRAM
-are pipelined for 941 ps with RVT and LVT cells first.
+are pipelined for 941 ps with RVT and LVT cells first, and close at 800 ps
+with the same stages once synthesis aims at that period (run 13).
 
 The capture bus needs M5 to M7 tracks through a middle that the FFT paths
-crowd, with 470 ps budgets at each end. Its stages sit near their pins, and the
-corridor keeps macros out of its way.
+crowd, with 470 ps budgets at each end (400 ps at 1.25 GHz). Its stages sit
+near their pins, and the corridor keeps macros out of its way.
 
 Shift hold at the fast corner across clk_core, clk_axi and the capture-bus
 flops is closed by the lockup latches and by hold repair with scan_en free in the
