@@ -4,11 +4,12 @@ Brodick-CFR integration notes
 
 Brodick-CFR is the crest factor reducer of one transmit path, and the SoC carries
 eight copies, one per path. Each is one flat hard block, ``brodick_cfr``, of
-189.432 x 135.540 um in ASAP7 (core 185.112 x 131.220 um, 52.6% utilized after
-routing, release 2.0, run 11), an outline set from the measured synthesis and
-the area that layout adds to it. Release 2.0 grew the outline from release
-1.x's 186.732 x 133.380 um for the memory bypass for scan and the spare
-cells, and the SoC floorplan must take the new size and pin places below. The block sits between the carrier combiner on its west
+189.432 x 135.540 um in ASAP7 (core 185.112 x 131.220 um, 53.65% utilized
+after routing, release 3.0, run 14). Release 2.0 grew the outline from
+release 1.x's 186.732 x 133.380 um for the memory bypass for scan and the
+spare cells. Release 3.0 keeps release 2.0's outline and pin places, and the
+one layout serves both speed grades, 1.0625 GHz and 1.25 GHz, so one SoC
+floorplan takes either. The block sits between the carrier combiner on its west
 side and the DPD on its east side, and the DPD's capture bus runs straight
 through it from north to south. These notes give what the SoC must supply and
 what it can assume. The behaviour at the ports is in the interface
@@ -18,21 +19,28 @@ specification.
 Clocks
 ======
 
+One layout serves two speed grades, and the SoC supplies the clocks of the
+grade it uses (interface specification, section Speed grades).
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 24 62
+   :widths: 14 15 15 56
 
    * - Port
-     - Frequency
+     - 1.0625 GHz grade
+     - 1.25 GHz grade
      - What the SoC supplies
    * - clk_core
      - 1.0625 GHz
+     - 1.25 GHz
      - the core clock
    * - clk_axi
      - 531.25 MHz
+     - 625 MHz
      - clk_core divided by two in the SoC's clock controller, rising edges
        aligned with every other clk_core rising edge at the block's ports
    * - tck
+     - 50 MHz
      - 50 MHz
      - the test clock, asynchronous to both
 
@@ -44,12 +52,13 @@ insertion delay as well. Any skew between the two at the ports comes straight
 out of the 30 ps setup and 8 ps hold uncertainty of the core clock.
 
 The block's own trees have the insertion delays below, from the port to the
-mean arrival at the registers, on the extracted routed layout of release 2.0
-(run 11, ``make check-layout``). The
-port budgets count from that mean arrival, so the SoC's tree must deliver the
-clock to the block's clock port early by this much for the budgets to hold
-as stated. Equivalently, the SoC may time its side against the Liberty
-models, whose arcs include these delays.
+mean arrival at the registers behind the ports, as sign-off measures them on
+the extracted routed layout of release 3.0 (run 14). The layout is the same in
+both grades, and so are these delays. The port budgets count from that mean
+arrival, so the SoC's tree must deliver the clock to the block's clock port
+early by this much for the budgets to hold as stated. Equivalently, the SoC
+may time its side against the Liberty models, whose arcs include these
+delays.
 
 .. list-table::
    :header-rows: 1
@@ -59,17 +68,23 @@ models, whose arcs include these delays.
      - Slow corner (SS)
      - Fast corner (FF)
    * - clk_core
-     - 267.9 ps
-     - 158.4 ps
+     - 260.9 ps
+     - 148.1 ps
    * - clk_axi
-     - 272.5 ps
-     - 155.3 ps
+     - 260.7 ps
+     - 147.9 ps
+
+At SS the latest clk_core register behind a port clocks 17.9 ps after the
+mean, within the 40 ps that sign-off allows.
 
 In scan shift the tester drives clk_core and clk_axi at 10 ns (100 MHz) with
 aligned edges, and tck at 20 ns. In scan capture both run at their functional
 periods (launch on capture), again with aligned edges, so the SoC's test clock
 controller gives clk_axi one pulse for every two on clk_core. MBIST runs on
-clk_core at full speed.
+clk_core at full speed. The test program is written at the 1.25 GHz grade's
+periods, with capture at 800 and 1,600 ps and MBIST at 800 ps. A part of the
+1.0625 GHz grade runs the same patterns and MBIST sequence at 941.176 and
+1,882.353 ps (test program notes).
 
 
 Resets
@@ -132,7 +147,7 @@ Pins on the north and south edges are on the vertical layers M5 and M7, and
 pins on the east and west edges on the horizontal layers M4 and M6, each on
 the routing tracks (48 nm apart on M4 and M5, 64 nm on M6 and M7). Pins of
 one bus alternate between the two layers. The exact positions are those of
-the LEF abstract in ``views/``. In release 2.0 they lie as follows (distances
+the LEF abstract in ``views/``. In release 2.0 and 3.0 they lie as follows (distances
 from the south-west corner of the die). Every pin keeps release 1.x's edge,
 layer and order, and the pins of each edge moved together with the outline:
 1.152 um north on the west and east edges and 1.344 um east on the north and
@@ -217,16 +232,16 @@ mode, and the scan ports keep 40% of their period in every mode.
      - Outside budget
      - Clock
    * - in_data, in_valid (in), in_ready (out)
-     - 376 ps
+     - 376 ps (320 ps at 1.25 GHz)
      - clk_core
    * - out_data, out_valid (out), out_ready (in)
-     - 424 ps
+     - 424 ps (360 ps)
      - clk_core
    * - cap_in, cap_out
-     - 470 ps each way
+     - 470 ps each way (400 ps)
      - clk_core
    * - axi_*
-     - 847 ps
+     - 847 ps (720 ps)
      - clk_axi
    * - tms, tdi, tdo
      - 40% of the tck period (8 ns)
@@ -259,52 +274,107 @@ outline was 2.7 um narrower and left out the fourth VSS column, at 187.5 um,
 so it had only 9 VSS bumps. The SoC must confirm the bump positions before
 the power grid is frozen.
 
-.. list-table:: Power and drop at the workload (release 2.0)
+.. list-table:: Power and drop at the workload (release 3.0, one layout)
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 15 15 15 15
 
    * - Figure
-     - One copy
-     - Eight copies
+     - 1.0625 GHz, one copy
+     - eight copies
+     - 1.25 GHz, one copy
+     - eight copies
    * - power (full rate, nearly every window clipping)
-     - 42.9 mW
-     - 343 mW
+     - 44.1 mW
+     - 353 mW
+     - 51.9 mW
+     - 415 mW
    * - of it in the SRAM macros
      - 13.7 mW
      - 109 mW
+     - 16.1 mW
+     - 129 mW
    * - current at 0.7 V
-     - 61.3 mA
-     - 491 mA
+     - 63.1 mA
+     - 504 mA
+     - 74.2 mA
+     - 593 mA
    * - current at 1.25 times the workload
-     - 76.7 mA
-     - 613 mA
-   * - static drop from the bumps, VDD / VSS
-     - 0.93% / 1.06%
+     - 78.8 mA
+     - 631 mA
+     - 92.7 mA
+     - 742 mA
+   * - current per bump (12 of each rail) at 1.25 times
+     - 6.6 mA
+     - --
+     - 7.7 mA
+     - --
+   * - static drop from the bumps at the workload, VDD / VSS
+     - 1.00% / 0.96%
+     - --
+     - 1.18% / 1.13%
      - --
 
-These figures come from the whole sign-off run of release 2.0 (``make
-signoff-record``, run 11), and the release build gave the same. The SRAM
-power is the specification's figure for each macro, 2.0 mW for each 256x64
-RAM and 1.2 mW for each of the other eight macros, 13.6 mW in all. The other
-0.05 mW in the macro row is the switching of the nets that the macros'
-outputs drive. Sign-off adds the specification's figures to the macros'
-Liberty power, and the kit's fakeram and fakeregfile views carry power of
-their own, so sign-off reads copies of those views with every power group
-removed (``make macro-liberty``) and their timing unchanged. The memory
-bypass draws no clock power in mission mode, since its clock gates are shut
-while scan_mode is 0. Release 1.1 measured 43.3 mW and a drop of 0.66% /
-1.16% over its outline. Power and drop stay estimates until the SRAMs have
-real views.
+These figures come from the whole sign-off runs of release 3.0 under each
+grade's configuration (``make signoff-record``, run 14), on the one layout.
+The SRAM power is the specification's figure for each macro at the grade's
+access rate: 2.0 mW for each 256x64 RAM and 1.2 mW for each of the other
+eight macros at 1.0625 GHz, 2.353 and 1.412 mW at 1.25 GHz. Sign-off adds
+these to the macros' Liberty power, and the kit's fakeram and fakeregfile
+views carry power of their own, so sign-off reads copies of those views with
+every power group removed (``make macro-liberty``) and their timing
+unchanged. The memory bypass draws no clock power in mission mode, since its
+clock gates are shut while scan_mode is 0. Power and drop stay estimates
+until the SRAMs have real views.
 
 The specification allows 3% of static drop per rail at 1.25 times the
-workload's power, which sign-off checks as 2.4% at the workload. The block
-takes 1.25 x 1.06% = 1.33% of the 3% on VSS and 1.16% on VDD, measured from
-the bumps down. That leaves 1.67% on VSS (11.7 mV) and 1.84% on VDD (12.9 mV)
-for the package and the SoC's grid above the bumps. Each copy draws its
-current from its own bumps, so eight copies add nothing to one another's drop
-as long as each sits over the bump grid as assumed (see Placing the copies).
-At 1.25 times the workload, each bump carries about 6.4 mA (derived).
+workload's power, which sign-off checks as 2.4% at the workload. Each copy
+draws its current from its own bumps, so eight copies add nothing to one
+another's drop as long as each sits over the bump grid as assumed (see
+Placing the copies). What the block leaves to the package and the SoC's grid
+above the bumps is the SoC's share, and it is a voltage at the current of
+eight copies:
 
+.. list-table:: Share of the 3% at 1.25 times the workload
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.0625 GHz grade
+     - 1.25 GHz grade
+   * - block's drop, VDD / VSS
+     - 1.25% / 1.20%
+     - 1.47% / 1.41%
+   * - SoC's share, VDD / VSS
+     - 1.75% / 1.80% (12.3 / 12.6 mV)
+     - 1.53% / 1.59% (10.7 / 11.1 mV)
+   * - current of eight copies
+     - 631 mA
+     - 742 mA
+
+The SoC grid must therefore be stiffer for the faster grade. The base grade
+leaves the SoC 12.6 mV on VSS at 631 mA, about 20 milliohm from the package
+to the bumps (release 2.0: 11.7 mV at 613 mA). The 1.25 GHz grade leaves
+11.1 mV at 742 mA, about 15 milliohm, so that path must have about a quarter
+less resistance than the base grade needs. Eight copies of the 1.25 GHz grade
+on a grid sized for the base grade would drop about 14.8 mV above the bumps
+and, with the block's own drop, about 3.5% on VSS.
+
+In both grades the worst point of each rail lies at the pin corner of the
+inverse FFT's 32-word delay line, ``u_inv_delay32``, at x = 111.6 um,
+y = 19.4 to 19.7 um, among the macro's clock buffers. This is where VDD's
+drop rose in release 2.0, from 0.66% to 0.93%. The release 1.0 layout, built
+again from 1c62114 and analysed with the same sign-off command, has its worst
+VDD point at the same macro's pins at 2.95 mV, with the two clock buffers of
+the macro's pins (``clk_macro``) in the rows beside the pins. From release
+2.0 the rows beside the pins hold the bypass bank in its 8 um band, so those
+two buffers stand in the first row beyond the macro's end, next to the
+bank's clock gate and the root buffer of the bank's gated clock. Four clock
+drivers that switch every cycle then share about 3 um of one row at the
+macro's corner, and in release 2.0 the point read 6.50 mV. The grid itself
+did not get weaker (the median VDD drop fell from 1.18 to 1.07 mV), and VSS
+did not rise, since its worst point already lay at the same kind of corner
+of ``u_fwd_delay32`` in release 1.0 (8.10 mV) and gained a fourth column of
+bumps with the wider outline.
 
 Scan
 ====
@@ -324,21 +394,21 @@ Scan
    * - capture
      - 1
      - 0
-     - clk_core and clk_axi at their functional periods, aligned
+     - clk_core and clk_axi at the grade's functional periods, aligned
    * - mission
      - 0
      - 0
      - functional
 
 The block has 16 scan chains, from scan_in[i] to scan_out[i], stitched in
-placement order, whose lengths agree within 2%. In release 2.0 they hold 660
-flops each, 10,560 in all. Every flop outside the TAP is on a chain, the
-capture-bus stages and the 540 flops of the memory bypass banks included, and
-the 48 spare flops are on none. A lockup latch sits where a chain passes
-between clk_core and clk_axi, which happens once. scan_en is also the test
-enable of every clock gate outside the TAP. The chain description in
-``views/`` gives each chain's cells in shift order with their clock, RTL
-register and polarity, and the test program notes explain it.
+placement order, whose lengths agree within 2%. In release 3.0 (run 14) they
+hold 660 flops each, 10,560 in all, as in release 2.0. Every flop outside the
+TAP is on a chain, the capture-bus stages and the 540 flops of the memory
+bypass banks included, and the 48 spare flops are on none. A lockup latch sits
+where a chain passes between clk_core and clk_axi, which happens once. scan_en
+is also the test enable of every clock gate outside the TAP. The chain
+description in ``views/`` gives each chain's cells in shift order with their
+clock, RTL register and polarity, and the test program notes explain it.
 
 While scan_mode is 1, each of the ten SRAM wrappers puts a bank of scan flops
 in place of its macro: the bank loads, at every clk_core edge, the word that
@@ -351,12 +421,14 @@ bypass for scan), and the test program needs nothing else from the SoC:
 scan_mode is held at 1 in shift and capture and at 0 in mission mode and
 MBIST, when the banks draw no clock.
 
-The stuck-at patterns reach a test coverage of 98.22% in the industry's sense
-(fault coverage 93.35%) on the routed netlist of release 2.0 (run 12),
-against 90.25% in release 1.x. The patterns are handed
-over in STIL (IEEE 1450) with their test protocol, written by ``make
-patterns`` from the routed netlist (test program notes, sections Scan
-patterns in STIL and Serial simulation). Transition faults are not graded.
+The stuck-at patterns reach a test coverage of 98.24% in the industry's sense
+(fault coverage 93.87%) on the routed netlist of release 3.0 (run 15),
+against 98.22% in release 2.0 and 90.25% in release 1.x. The patterns are
+handed over in STIL (IEEE 1450) with their test protocol, written by ``make
+patterns`` from the routed netlist with the capture clocks at the 1.25 GHz
+grade's periods. The 1.0625 GHz grade applies the same patterns with the
+capture clocks at its own periods (test program notes, sections Scan patterns
+in STIL and Serial simulation). Transition faults are not graded.
 
 
 Spare cells
@@ -487,7 +559,7 @@ MBIST
 =====
 
 The ten SRAMs are tested by March C- at full speed through the TAP. A test
-needs clk_core at 1.0625 GHz, rst_core_n released, scan_mode and scan_en at 0,
+needs clk_core at the grade's frequency, rst_core_n released, scan_mode and scan_en at 0,
 and trst_n high. The test program runs it as follows.
 
 1. Reset the TAP, either with trst_n low and TMS high while it rises, or with
@@ -529,18 +601,18 @@ over from there.
    * - File
      - Contents
    * - ``brodick_cfr.lef``
-     - LEF abstract: the 186.732 x 133.380 um outline, the 601 signal pins
+     - LEF abstract: the 189.432 x 135.540 um outline, the 601 signal pins
        with their layers and shapes as placed, VDD and VSS on the M9 straps,
        and obstructions over M1 to M9 across the whole block
    * - ``brodick_cfr_slow.lib``
      - timing model at the slow corner (SS, 0.63 V, 100 C)
    * - ``brodick_cfr_fast.lib``
      - timing model at the fast corner (FF, 0.77 V, 0 C)
-   * - ``brodick_cfr.sdc``
-     - functional constraints: the three clocks with their uncertainty, the
-       port budgets, the assumed drivers and loads, case analysis on
-       scan_mode and scan_en, the exceptions on the resets and the TAP
-       crossings, and the derates
+   * - ``brodick_cfr.sdc``, ``brodick_cfr_1250.sdc``
+     - functional constraints of the 1.0625 GHz and the 1.25 GHz grade: the
+       three clocks with their uncertainty, the port budgets, the assumed
+       drivers and loads, case analysis on scan_mode and scan_en, the
+       exceptions on the resets and the TAP crossings, and the derates
    * - ``brodick_cfr_chains.json``
      - the 16 scan chains with their cells in shift order, clock, RTL
        register and polarity, and the shift and capture protocol (test
@@ -602,7 +674,7 @@ whichever is larger. A pin, group or corner that is missing on either side,
 an arc without a path or a path without an arc, and any line that the check
 cannot read fail it.
 
-On the routed layout of release 2.0 (run 11), 2,290 figures were compared at
+On the closing layout of release 3.0 (run 14), 2,298 figures were compared at
 each corner and all passed. The worst difference in each group, model minus
 layout, was:
 
@@ -617,53 +689,63 @@ layout, was:
      - Worst figure at slow
    * - samples in
      - 34
-     - +0.85
-     - +0.28
-     - in_ready, late, rise
+     - -0.353
+     - +0.132
+     - in_ready, early, rise
    * - samples out
      - 34
-     - -0.94
-     - +0.37
-     - out_data[29], early, rise
+     - -1.093
+     - -0.292
+     - out_data[24], early, rise
    * - capture bus
      - 384
-     - +0.68
-     - +0.37
-     - cap_out[157], late, fall
+     - -0.709
+     - -0.410
+     - cap_out[64], early, fall
    * - AXI
      - 106
-     - +0.55
-     - +0.30
-     - axi_wvalid, setup, fall
+     - +0.828
+     - +0.455
+     - axi_awaddr[10], setup, fall
    * - TAP
      - 5
-     - +0.34
-     - +0.13
-     - tdo, late, fall
+     - -0.198
+     - -0.066
+     - tdo, early, fall
    * - scan
      - 34
-     - -0.01
-     - -0.01
-     - scan_in[3], setup, rise
+     - +0.005
+     - +0.005
+     - scan_in[1], setup, fall
    * - resets
      - 2
-     - -0.00
-     - -0.00
+     - +0.004
+     - +0.005
      - rst_axi_n, setup, fall
 
-Setup figures agree within 0.55 ps and hold figures within 0.01 ps. The
-larger differences, up to 0.94 ps, are on clock-to-output delays.
+The largest difference is on a clock-to-output delay, out_data[24] early at
+slow, where the model gives 418.21 ps and the layout 419.30 ps. That is
+1.09 ps, inside the 1% allowed on a figure of that size. Setup figures agree
+within 0.83 ps and hold figures within 0.01 ps.
+
+On an intermediate layout of run 14 the check failed on the setup of out_ready
+for falling data, where both models were optimistic by 2.2 ps (slow) and
+2.4 ps (fast). The model writer takes the path with the latest data arrival
+rather than the one with the worst slack, so we run the check on every layout,
+and on the closing layout that arc passes.
 
 The same target holds the abstract to ``final.def``: every pin with its
-direction and shapes within the 1 nm manufacturing grid (667 shapes on 603
-pins), the outline, VDD and VSS as the only supply pins and on M8 or M9
-only, and obstructions that cover the wiring of each routed layer (M1 to M9).
-It also reads the SDC for names inside the block (pins, cells, nets,
-reference pins) and for a clock, budget or case analysis on every port. Each
-of the three checks was seen to fail on a planted fault: one late
-clock-to-output arc of out_data[0] 5% slower, the in_data[0] pin moved by
-48 nm, and a reference pin on a tdi budget. The sign-off configuration keeps
-the three as faults.
+direction and shapes within the 1 nm manufacturing grid, the outline, VDD and
+VSS as the only supply pins and on M8 or M9 only, and obstructions that cover
+the wiring of each routed layer (M1 to M9). It also reads the SDC of each grade
+for names inside the block (pins, cells, nets, reference pins) and for a clock,
+budget or case analysis on every port. Each of the three checks was seen to
+fail on a planted fault: one late clock-to-output arc of out_data[0] 5% slower,
+the in_data[0] pin moved by 48 nm, and a reference pin on a tdi budget. The
+sign-off configuration keeps the three as faults. On the closing layout of
+run 14 the abstract matched 667 shapes on 603 pins, and the SDC of each grade
+constrained all 601 ports with three clocks and named no pin inside the
+block.
 
 The check leaves out the transition tables, pin capacitances and limits, the
 clock tree, period and pulse width arcs, loads and slews other than those of

@@ -18,6 +18,11 @@ files are made by ``make test-program`` into ``build/flow/views/`` and
 committed under ``views/`` with the other views. Each opens with the same four
 fields.
 
+Release 3.0 has one layout for both speed grades, and the descriptions are
+written at the 1.25 GHz grade's periods. A part of the 1.0625 GHz grade takes
+the same chains, patterns and MBIST sequence with clk_core and clk_axi at its
+own periods, as the sections below give.
+
 .. list-table:: Header of both files
    :header-rows: 1
    :widths: 22 78
@@ -101,15 +106,16 @@ differ exactly when the chain inverts.
 In the run 04 layout chain 0 had 660 cells, an even number of inverting
 outputs, so it did not invert. Cell 1 is loaded through the QN of cell 0,
 hence ``load`` inverted. Chain 15 had 659 cells and inverted, so its cell 513
-had opposite polarities. In the run 08 layout, whose description is in
-``views/``, the chains hold 626 or 627 cells (10,018 in all), chain 0 has 627
-and inverts, and chain 15 has 626 and does not.
+had opposite polarities. In the release 3.0 layout (run 14), whose description
+is in ``views/``, every chain holds 660 cells (10,560 in all), so no chain
+inverts, and 5,280 cells are loaded inverted.
 
 A chain that passes from one clock to the other has a lockup latch at the
 change. The latch is clocked like the cell before it and is open while that
 clock is low, so it adds no shift. In the run 04 layout only chain 15 changes
 clock, from clk_core to clk_axi, with the latch ``scan_lockup_15`` between cells
-512 and 513.
+512 and 513. In release 3.0 chain 15 is again the only one, with
+``scan_lockup_15`` between cells 513 and 514.
 
 Protocol
 --------
@@ -132,8 +138,9 @@ The chain description carries the protocol as data, under ``protocol``.
    * - capture
      - 1
      - 0
-     - launch on capture at the functional periods: clk_core at 941.176 ps,
-       clk_axi at twice that with one pulse for every two clk_core pulses,
+     - launch on capture at the grade's functional periods, clk_core at 800 ps
+       and clk_axi at 1,600 ps in the description (941.176 and 1,882.353 ps in
+       the 1.0625 GHz grade), one clk_axi pulse for every two clk_core pulses,
        rising edges aligned
    * - functional
      - 0
@@ -240,11 +247,12 @@ means it is not compared. Data registers shift least significant bit first.
 Sequence
 --------
 
-The conditions are clk_core at 1.0625 GHz, ``rst_core_n`` and ``trst_n`` high,
-and ``scan_mode`` and ``scan_en`` low. The TAP is reset with ``trst_n`` low and
-TMS high while it rises, tck idle low. The core reset must have ended before the
-first step. The simulation waits 64 clk_core cycles after ``rst_core_n`` rises,
-and less was not tried.
+The conditions are clk_core at the grade's frequency (the description gives the
+800 ps period), ``rst_core_n`` and ``trst_n`` high, and ``scan_mode`` and
+``scan_en`` low. The TAP is reset with ``trst_n`` low and TMS high while it
+rises, tck idle low. The core reset must have ended before the first step. The
+simulation waits 64 clk_core cycles after ``rst_core_n`` rises, and less was
+not tried.
 
 .. list-table:: From the TAP reset to a running test
    :header-rows: 1
@@ -284,7 +292,8 @@ To poll, the program loads MBIST_STATUS once (``load MBIST_STATUS``, TDI
 cycles, which start at its fourth character (``shift_first`` 3), and its TDO
 string is that of a passing test. While the test runs the status reads
 ``0x0001``. The program stops when DONE (bit 1) reads 1, or fails after the
-time-out of 294 us.
+time-out of 250 us. That is three times the run time through the TAP at 800 ps,
+and still more than twice the 98.078 us of the 1.0625 GHz grade.
 
 Result
 ------
@@ -329,35 +338,43 @@ Run time
 The controller counts are taken from the RTL and measured again by the
 netlist simulation, which must see exactly these figures.
 
-.. list-table:: Run time at 1.0625 GHz
+.. list-table:: Run time
    :header-rows: 1
-   :widths: 30 24 16 30
+   :widths: 26 24 12 19 19
 
    * - Figure
      - Field
      - Cycles
-     - Time
+     - 800 ps
+     - 941.176 ps
    * - RUNNING high
      - ``running_cycles``
      - 103,115
+     - 82.492 us
      - 97.049 us
    * - START to DONE
      - ``start_to_done_cycles``
      - 103,119
+     - 82.495 us
      - 97.053 us
    * - DONE to the TAP's copy
      - ``status_copy_cycles``
      - 1,025
      -
+     -
    * - START to DONE through the TAP
      -
      -
+     - at most 83.375 us
      - at most 98.078 us
 
 START to DONE adds the two synchronizer stages, the start pulse and the
 sequencer's first cycle to RUNNING. The last row also allows three tck periods
-for the TAP's flag synchronizer. The RTL testbench reports 103,121 cycles, since
-it counts to the first AXI read of the status that returns DONE.
+for the TAP's flag synchronizer. The description gives the times at 800 ps
+(``running_us``, ``start_to_done_us`` and ``start_to_tap_done_us``). The cycles
+are the same in both grades, so at 941.176 ps each time is the cycles times
+that period. The RTL testbench reports 103,120 or 103,121 cycles at 800 ps,
+since it counts to the first AXI read of the status that returns DONE.
 
 Fields
 ------
@@ -426,7 +443,7 @@ bit. ``make routed-checks`` runs both on the routed netlist with the hand-off
 files, and the other runs get descriptions of their own netlist from the same
 generator.
 
-.. list-table:: Runs on the run 04 layout, and on scratch copies with one change
+.. list-table:: Runs on the run 04 and release 3.0 layouts, and on scratch copies with one change
    :header-rows: 1
    :widths: 40 60
 
@@ -434,10 +451,11 @@ generator.
      - Outcome
    * - ``scan-sim``, routed netlist
      - pass, 21,261 output bits, 337,504 register reads, 10,547 unloaded bits
-       (run 08: 20,206 output bits, 320,576 register reads, 10,018 unloaded
-       bits)
+       (release 3.0 at 800 ps, run 14: 21,248 output bits, 337,920 register
+       reads, 10,560 unloaded bits)
    * - ``mbist-sim``, routed netlist, clean and with a stuck 0 in memory 7
      - pass, ``0x0002`` and ``0x4D76``, 103,115, 103,119 and 1,025 cycles
+       (release 3.0 at 800 ps: ``0x0002`` and ``0x4D76``, each after 9 polls)
    * - SI of chain 7 cell 300 moved to the flop's own D
      - the generator stops at chain 7, and ``scan-sim`` with the good
        description fails on chain 7
@@ -522,7 +540,7 @@ denominator. The report also gives the test coverage without the AU faults,
 for information only. The simulator sorts faults into finer classes of its own
 (run 06), which map as below.
 
-.. list-table:: Fault classes, release 2.0 routed netlist
+.. list-table:: Fault classes, release 3.0 routed netlist
    :header-rows: 1
    :widths: 10 22 48 20
 
@@ -533,15 +551,15 @@ for information only. The simulator sorts faults into finer classes of its own
    * - DT
      - detected
      - DS, DL, DR, DD
-     - 334,574
+     - 346,360
    * - UT
      - tied
      - UT-tie
-     - 1,169
+     - 1,162
    * - UU
      - unused
      - UO-none
-     - 2,032
+     - 1,284
    * - UB
      - blocked by a tie
      - none
@@ -549,16 +567,16 @@ for information only. The simulator sorts faults into finer classes of its own
    * - UR
      - redundant
      - UR-input, UR, UL
-     - 14,585
+     - 13,970
    * - AU
      - ATPG-untestable
      - UO-macro, UC-macro, UX, UT-protocol, UO-blocked, UO-nonscan,
        UC-nonscan, UC-open
-     - 5,091
+     - 5,342
    * - ND
      - not detected
      - AB, NT
-     - 971
+     - 871
 
 The simulator proves its UR faults with ``scan_mode`` and the resets held, so
 a fault that only the protocol makes redundant would be counted there and not
@@ -569,131 +587,142 @@ that synthesis tied to the same net, and they are redundant in any mode.
 Figures
 -------
 
-Release 2.0 adds the memory bypass for scan (Test logic, section Memory bypass
-for scan). The bank flops observe what each wrapper drives onto its macro's
-pins, and every reader of a macro sees the bank, so the logic around the ten
-SRAMs is tested by scan. The table compares the release 1.1 netlist (the ECO'd
-``final.v``, SHA-256 ``5725e7c2``) with the release 2.0 routed netlist
-(``final.v``, SHA-256 ``6cff4363``, chain description ``39a7437e``, the
-layout of runs 11 and 12), each graded by ``make stuck-at`` with its own chain
-description.
+Release 2.0 added the memory bypass for scan (Test logic, section Memory
+bypass for scan). The bank flops observe what each wrapper drives onto its
+macro's pins, and every reader of a macro sees the bank, so the logic around
+the ten SRAMs is tested by scan. The bypass raised the test coverage from
+90.32% on the release 1.1 netlist to 98.22% on release 2.0's. The release 1.1
+build itself reported 90.25%, before three changes of the simulator. The chain
+test's frames replaced 256 frames of random values, ``trst_n`` came to be held
+low, and aborted faults now stay in the simulation of later directed patterns.
+
+Release 3.0 keeps release 2.0's RTL, but its netlist is new. Synthesis aims at
+800 ps at maximum effort with the area goal, and repair works against the
+1.25 GHz grade (run 14). The table compares the release 2.0 routed netlist
+(``final.v``, SHA-256 ``6cff4363``, chain description ``39a7437e``, runs 11
+and 12) with that of the closing release 3.0 layout (``final.v``, SHA-256
+``dcd37689``, chain description ``a4b8d1ce``, runs 14 and 15), each graded by
+``make stuck-at`` with its own chain description.
 
 .. list-table:: Stuck-at figures, collapsed faults
    :header-rows: 1
    :widths: 52 24 24
 
    * - Figure
-     - Release 1.1
      - Release 2.0
+     - Release 3.0
    * - faults after collapsing
-     - 343,305
      - 358,422
+     - 368,989
    * - detected (DT)
-     - 296,482
      - 334,574
+     - 346,360
    * - undetectable (UT, UU, UB, UR)
-     - 15,037
      - 17,786
+     - 16,416
    * - ATPG-untestable (AU)
-     - 30,478
      - 5,091
+     - 5,342
    * - aborted (AB)
-     - 1,308
      - 971
+     - 871
    * - test coverage
-     - 90.32%
      - 98.22%
+     - 98.24%
    * - fault coverage
-     - 86.36%
      - 93.35%
+     - 93.87%
    * - test coverage without the AU faults (for information)
-     - 99.56%
      - 99.71%
+     - 99.75%
    * - capture patterns applied, pseudo-random and directed
-     - 16,384 and 546
      - 16,384 and 1,312
+     - 16,384 and 892
    * - patterns kept, pseudo-random and directed
-     - 1,760 and 546
      - 1,795 and 1,312
+     - 1,861 and 892
    * - run time of ``make stuck-at`` on 4 threads
-     - 96 s
      - 84 s
+     - 65 s
 
-The release 1.1 build itself reported 90.25% for that netlist. Three changes
-of the simulator came since. The chain test's frames replace 256 frames of
-random values, ``trst_n`` is held low, and aborted faults stay in the
-simulation of later directed patterns. The first two together, with the
-pseudo-random patterns that change with them, gave 90.22%, and the third
-90.32%.
+The release 3.0 netlist has 10,567 more collapsed faults, from the mix of
+cells that synthesis picks at maximum effort and the buffers that repair adds
+(run 14), and the shares barely move. Of its 13,970 redundant faults, 13,323
+sit on inputs that share a net with another input of the same cell, mostly on
+the AO32x1 cells that synthesis uses as AO22 gates (run 13).
 
 .. list-table:: Classes by unit where the bypass acts (collapsed faults)
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
    * - Unit
-     - Faults 1.1
-     - AU 1.1
-     - TC % 1.1
      - Faults 2.0
      - AU 2.0
      - TC % 2.0
+     - Faults 3.0
+     - AU 3.0
+     - TC % 3.0
    * - ``u_sig0``, ``u_sig1``
-     - 6,425
-     - 5,249
-     - 13.37
      - 7,810
      - 9
      - 99.74
+     - 8,629
+     - 110
+     - 98.66
    * - ``u_mask0``, ``u_mask1``
-     - 6,592
-     - 3,195
-     - 48.01
      - 8,085
      - 350
      - 95.34
+     - 8,422
+     - 378
+     - 95.14
    * - six delay lines
-     - 26,540
-     - 18,010
-     - 26.27
      - 35,064
      - 2,367
      - 92.47
+     - 36,152
+     - 2,461
+     - 92.44
    * - ``u_iteration``
-     - 25,346
-     - 2,112
-     - 91.04
      - 27,719
      - 647
      - 97.43
+     - 27,276
+     - 699
+     - 97.24
    * - every unit
-     - 343,305
-     - 30,478
-     - 90.32
      - 358,422
      - 5,091
      - 98.22
+     - 368,989
+     - 5,342
+     - 98.24
 
-The report gives every unit. Outside these units the figures hardly move.
+The report gives every unit. Of these groups only the signal memories lose
+more than a few tenths of a point, though single delay lines move by up to
+1.4 points either way. In ``u_sig0`` 83 faults now reach only macro inputs
+(UO-macro), where the two memories had 9 AU faults between them in release
+2.0.
 
 What stays open
 ---------------
 
-Of the 6,062 faults that keep the test coverage from 100%, 5,091 are AU.
+Of the 6,213 faults that keep the test coverage of release 3.0 from 100%,
+5,342 are AU.
 
-* 2,751 belong to the bypass itself. ``scan_mode`` selects the bank at every
+* 2,639 belong to the bypass itself. ``scan_mode`` selects the bank at every
   read-data mux, so a 1 stuck on the select and every fault on the mux's
   macro side cannot be seen (UT-protocol and UO-blocked, in the wrappers and in
   ``u_iteration``, whose registers the mux cells feed).
-* 598 sit on cells whose only loads are macro pins, between the net that the
-  bank observes and the pin, mostly hold buffers that layout put in front of
-  the macros (UO-macro).
-* 1,456 are in the TAP, which ``scan_mode`` holds in reset and which is tested
+* 684 sit on cells whose only loads are macro pins, between the net that the
+  bank observes and the pin (UO-macro).
+* 1,430 are in the TAP, which ``scan_mode`` holds in reset and which is tested
   through its own pins.
-* 241 reach only the 48 spare flops, 24 more are proved untestable while the
-  macros' and the TAP's outputs are unknown (UX), and 21 are held by
-  ``scan_mode`` or the resets elsewhere.
+* 242 reach only the 48 spare flops, 325 more are proved untestable while the
+  macros' and the TAP's outputs are unknown (UX, 24 in release 2.0), and 22
+  are held by ``scan_mode`` or the resets elsewhere.
 
-PODEM gave up on the other 971, 840 of them in the two FFTs. On an earlier
+PODEM gave up on the other 871, 763 of them in the two FFTs. On an earlier
 release 2.0 routed netlist (``final.v``, SHA-256 ``efba3902``) a limit of
 10,000 backtracks left 849 aborted instead of 1,143 and raised the test
 coverage from 98.11% to 98.19%, but the directed patterns took 153 s instead
@@ -757,7 +786,7 @@ Scan data run in time order. The first character of a ``scan_in`` string is
 shifted in first and ends in the last cell, and the first character of a
 ``scan_out`` string is strobed first and comes from the last cell. Every
 string is as long as the longest chain. A shorter chain takes padding at the
-start of its load and X at the end of its unload. In the release 2.0 netlist
+start of its load and X at the end of its unload. In the release 3.0 netlist
 all 16 chains hold 660 cells, and no expected bit is X, since the bypass
 blocks the macros' read data and ``scan_mode`` holds the TAP.
 
@@ -781,7 +810,7 @@ Protocol
 
    * - Event
      - ``shift``, 10 ns
-     - ``capture``, 1.882353 ns
+     - ``capture``, 1.6 ns
    * - inputs change
      - 0 ns
      - 0 ns
@@ -790,10 +819,10 @@ Protocol
      - not strobed
    * - clk_core pulse
      - 7 ns to 9 ns
-     - 0 ns to 0.470588 ns
+     - 0 ns to 0.4 ns
    * - clk_axi pulse
      - 7 ns to 9 ns
-     - 0 ns to 0.9411765 ns
+     - 0 ns to 0.8 ns
 
 In shift both clocks run at 10 ns with aligned edges. ``scan_in`` changes
 3 ns after the last rising edge and ``scan_out`` is strobed 2 ns before the
@@ -802,28 +831,35 @@ shift period before the capture edge and rises a capture period after it. The
 capture table spans one clk_axi period at the functional frequency, with each
 clock high for half of its own period and both rising at its start.
 
+The file is written at the 1.25 GHz grade's periods. A part of the 1.0625 GHz
+grade takes the same patterns with the capture table at 1.882353 ns, clk_core
+high from 0 to 0.470588 ns and clk_axi from 0 to 0.941176 ns. Nothing else in
+the file depends on the grade.
+
 The first load of the chain test shifts out the power-up state and compares
 nothing. The second load compares everything the first put in, and the first
 pattern's load compares the second. After the last capture, ``last_unload``
 shifts out the result with ``scan_in`` at 0.
 
-.. list-table:: Release 2.0 routed netlist
+.. list-table:: Release 3.0 routed netlist
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - capture patterns, pseudo-random and directed
-     - 3,107 (1,795 and 1,312)
+     - 2,753 (1,861 and 892)
    * - loads, with the chain test's two and the last unload
-     - 3,110
+     - 2,756
    * - file size
-     - 79.0 MB
+     - 70.1 MB
    * - tester time at 10 ns per shift (derived)
-     - 20.6 ms
+     - 18.2 ms
 
 The tester time counts 661 shift-table vectors per load and one of each
-table per capture: 3,110 x 661 x 10 ns + 3,107 x 11.88 ns.
+table per capture, 2,756 x 661 x 10 ns + 2,753 x 11.6 ns. The longer capture
+of the 1.0625 GHz grade adds 0.8 us, which does not show at this precision.
+Release 2.0 had 3,107 capture patterns, 79.0 MB and 20.6 ms.
 
 Read back and graded again
 --------------------------
@@ -834,9 +870,9 @@ turned back into flop states through the chains' polarity, the chain test's
 second load becomes the shift frames, and the capture patterns are simulated
 against every fault. The target fails unless the file detects exactly the
 faults that the grading detected, and unless every expected value in it equals
-the fault simulator's good machine. On the release 2.0 routed netlist the
-file detects the same 334,574 faults, a test coverage of 98.22%, and all
-33,692,308 expected bits agree. On the placed release 2.0 netlist, before
+the fault simulator's good machine. On the release 3.0 routed netlist the
+file detects the same 346,360 faults, a test coverage of 98.24%, and all
+29,853,532 expected bits agree. On the placed release 2.0 netlist, before
 aborted faults were kept in the simulation, this check failed with 384 faults
 that the file detected and the grading had counted as aborted.
 
@@ -858,25 +894,25 @@ pseudo-random ones (``PATTERN_SIM_OTHERS``), with the unload of each pattern
 paired with the next pattern of the sample. A second run takes the same sample
 with one expected bit flipped, the first compared ``scan_out`` bit of the first
 directed pattern's unload. The target passes only when the clean run passes
-and the second run fails on that bit and on nothing else. On 4 threads each
-run takes two to three minutes in the simulator.
+and the second run fails on that bit and on nothing else. On the release 3.0
+netlist the clean run took 80 s in the simulator and the second 124 s.
 
-.. list-table:: ``make pattern-sim``, release 2.0 routed netlist
+.. list-table:: ``make pattern-sim``, release 3.0 routed netlist
    :header-rows: 1
    :widths: 40 60
 
    * - Run
      - Outcome
    * - clean
-     - pass, 1,376 capture patterns (1,312 directed, 64 pseudo-random) and
-       the chain test, 914,272 vectors, 14,942,464 expected bits compared, no
+     - pass, 956 capture patterns (892 directed, 64 pseudo-random) and the
+       chain test, 635,812 vectors, 10,387,984 expected bits compared, no
        mismatch
    * - one expected bit flipped
-     - fails with 1 mismatch, ``scan_out[15]`` in the first shift vector of
-       the load after the first directed pattern
-   * - release 1.1 netlist, clean
-     - pass, 610 capture patterns (546 directed), 386,185 vectors,
-       6,114,679 bits compared, no mismatch
+     - fails with 1 mismatch, on the flipped bit alone, ``scan_out[15]`` in
+       vector 1 of ``directed_16385``, the first directed pattern
+   * - release 2.0 netlist, clean
+     - pass, 1,376 capture patterns (1,312 directed), 914,272 vectors,
+       14,942,464 bits compared, no mismatch
 
 On the release 1.1 netlist the first serial run failed with 2,168,862
 mismatches. The capture procedure left the clocks pulsing from the shift, so
@@ -888,10 +924,10 @@ Not checked
 
 * Transition faults are not graded, and no pattern launches a transition on
   purpose.
-* Only 1,376 of the 3,107 capture patterns are simulated serially. The others
+* Only 956 of the 2,753 capture patterns are simulated serially. The others
   rest on the second grading, whose good machine is the fault simulator's own.
 * The serial simulation is zero-delay with ideal clock edges. The waveform
-  times are not checked against the layout's timing.
+  times of neither grade are checked against the layout's timing.
 * The STIL file was read by our own reader only, not by a tester's tools.
 * The untestable classes rest on our structural analysis and on PODEM's
   proofs, which no other tool has checked.
