@@ -438,7 +438,8 @@ sign-off runs.
      - serious
      - No pipeline stage was added (row 43), so the noise path stays at 580
        cycles. The rate bench measures at most 9 of the 16 entries filled
-       after a bubble, below the review's estimate of about 12, so the FIFO
+       after a bubble, a little below the 10 to 12 that the slot timing gives
+       at that noise path (plan, section Input FIFO at 307.2 MS/s), so the FIFO
        allows about 608 cycles. The iteration control's assertion holds the
        noise path to 600 cycles.
      - make bench-rate: a bufferless source and a sink at 307.2 MS/s, 160

@@ -549,14 +549,15 @@ from a hop's completion to the start of its window shrinks by 8.8 cycles a
 hop until an even slot finds its hop incomplete and runs empty. Just after
 such a bubble the window starts almost a whole slot after its hop completed,
 and hop m+4 starts to arrive about 530 to 540 cycles after window m+1
-started. Its
-samples queue in the input FIFO until the subtractor frees the first words of
-hop m's region, so the queue grows by one sample every 4.069 cycles of noise
-path beyond that point.
+started. Its samples queue in the input FIFO until the subtractor frees the
+first words of hop m's region, so the queue grows by one sample every 4.069
+cycles of noise path beyond that point. With L = 580 this estimate gives 10
+to 12 samples.
 
 The rate bench measures the queue at L = 580 as 7 to 9 samples just after a
-bubble (seeds 1 to 10), below the estimate of about 12 that the design review
-made from the slot timing (row 38). With 16 entries the FIFO keeps 7 samples,
+bubble (seeds 1 to 10), a little below that estimate, whose arrival and
+release times are read off the slot timing and were not traced cycle by
+cycle (design review, row 38). With 16 entries the FIFO keeps 7 samples,
 about 28 cycles of noise path, in reserve. A run with the hop release held
 back by 16 cycles, standing in for a longer noise path, still never lowered
 in_ready at 16 or 14 entries. The FIFO therefore allows a noise path of

@@ -26,6 +26,11 @@ run   commit       stage reached      WNS (ps)  TNS (ps)  hold      overflow  DR
 10    572c65d      routed, sign-off   +31.1     0.0       +9.6      27        0      9,418.9
 11    c38aa79      routed, sign-off   +32.4     0.0       +8.8      1         0      9,331.8
 2.0   d395ffb      release build      +32.4     0.0       +8.8      1         0      9,331.8
+13    94b012d      detailed place     -5.7      -55.4     --        --        --     9,413.7
+14a   94b012d      routed, flow       +14.2     0.0       +4.4      --        0      9,808.2
+14b   36dd6b1      routed, sign-off   +8.6      0.0       +9.5      48        0      9,640.2
+14    c6afc1d      routed, sign-off   +13.9     0.0       +9.3      1         0      9,589.4
+3.0   c480752      release build      +13.9     0.0       +9.3      1         0      9,589.4
 ====  ===========  =================  ========  ========  ========  ========  =====  ===============
 
 Runs 05 to 08 follow the reading of run 04. Run 05 tried registers that store
@@ -58,3 +63,21 @@ column counts the gcell edges over their adjusted capacity at the end of
 global routing, every one with free tracks. The release build (row 2.0)
 rebuilt run 11's layout byte for byte from a clean checkout and passed
 sign-off with the release bars (release note 2.0).
+
+Runs 13 to 15 are release 3.0, the 1.25 GHz grade on release 2.0's RTL. From
+run 13 on, WNS, TNS and hold are those of the 1.25 GHz grade at 800 ps (the
+1.0625 GHz grade's setup is in the run records). Run 13 is the trial: the
+frozen RTL synthesized for 800 ps and placed with release 2.0's flow, timed
+under ideal clocks at detailed placement (``13_trial_800ps.rst``). Run 14
+built three layouts (``14_release3_closure.rst``): 14a at default synthesis
+effort, whose routed utilization was over the check's bound and which was
+only timed by the flow, 14b at high effort, signed off under both grades but
+failing the CI constraint check, and the closing layout, whose figures
+``signoff.csv`` holds under ``brodick_cfr`` and ``brodick_cfr_1250``, written
+by ``make signoff-record``. Runs 13 and 14a were built from the sources of
+94b012d, whose grade constraints they introduced, with the make include of
+the next tools commit; run 13's synthesis still read the functional
+constraints. Run 14b was built from the sources of 36dd6b1. Run 15 is the stuck-at grading of the closing layout. The release
+build (row 3.0) rebuilt run 14's layout from a clean checkout and passed
+sign-off under both configurations with the release bars (release note 3.0).
+
