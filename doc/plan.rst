@@ -727,8 +727,11 @@ Release 3.0 adds the 1.25 GHz grade (section Speed grades). Its trial
 (run 13) placed the frozen RTL against the 800 ps constraints, and once
 synthesis aimed at 800 ps no path missed by more than 1% of the period, well
 within the 5% that the freeze asks of a trial. No pipeline stage was needed,
-so the RTL of release 3.0 is release 2.0's, frozen at 78f448a, and only the
-constraints, synthesis and the layout flow changed.
+so the RTL of release 3.0 is release 2.0's but for the bound of the
+iteration control's noise-path assertion (600 cycles, section Input FIFO at
+307.2 MS/s), which synthesis drops, so the netlist is the same. The RTL is
+frozen again at 054fd53, and otherwise only the constraints, synthesis and
+the layout flow changed.
 
 Outline
 -------
