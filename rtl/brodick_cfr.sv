@@ -117,6 +117,7 @@ module brodick_cfr (
   cfr_axi_regs u_regs (
     .clk(clk_axi),
     .rst_n(axi_rst_n),
+    .scan_en(scan_en),
     .axi_awaddr(axi_awaddr),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
@@ -171,6 +172,7 @@ module brodick_cfr (
   cfr_mask_port u_mask_port (
     .clk(clk_core),
     .rst_n(core_ready),
+    .scan_en(scan_en),
     .bank_in_use(bank_in_use),
     .run(run),
     .bank_sel(bank_sel),
@@ -239,6 +241,7 @@ module brodick_cfr (
   cfr_input u_input (
     .clk(clk_core),
     .rst_n(engine_rst_n),
+    .scan_en(scan_en),
     .in_data(in_data),
     .in_valid(in_valid),
     .in_ready(in_ready),
@@ -253,6 +256,7 @@ module brodick_cfr (
   cfr_output u_output (
     .clk(clk_core),
     .rst_n(engine_rst_n),
+    .scan_en(scan_en),
     .word_valid(out_word_valid),
     .word_data(out_word_data),
     .word_ready(out_word_ready),
@@ -290,6 +294,7 @@ module brodick_cfr (
     .clk_core(clk_core),
     .clk_engine(clk_engine),
     .rst_n(engine_rst_n),
+    .scan_en(scan_en),
     .engine_enable(engine_enable),
     .run(run),
     .bank_sel(bank_sel),
@@ -408,6 +413,7 @@ module brodick_cfr (
   cfr_fft_dif u_fft_dif (
     .clk(clk_engine),
     .rst_n(engine_rst_n),
+    .scan_en(scan_en),
     .start(fwd_start),
     .in_re(noise_i),
     .in_im(noise_q),
@@ -531,6 +537,7 @@ module brodick_cfr (
   cfr_fft_dit u_fft_dit (
     .clk(clk_engine),
     .rst_n(engine_rst_n),
+    .scan_en(scan_en),
     .start(inv_start),
     .in_re(shaped_re),
     .in_im(shaped_im),

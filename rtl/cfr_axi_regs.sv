@@ -7,6 +7,7 @@
 module cfr_axi_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [11:0] axi_awaddr,
   input  logic        axi_awvalid,
@@ -121,15 +122,10 @@ module cfr_axi_regs (
     if (!rst_n) begin
       write_busy <= 1'b0;
       write_mask_pending <= 1'b0;
-      write_bank <= 1'b0;
-      write_mask_word <= '0;
-      mask_wdata <= '0;
       axi_bvalid <= 1'b0;
       axi_bresp <= OKAY;
       run <= 1'b0;
       bank_sel <= 1'b0;
-      clip_level1 <= '0;
-      clip_level2 <= '0;
       flush_toggle <= 1'b0;
       flush_pending <= 1'b0;
     end else begin
@@ -144,9 +140,6 @@ module cfr_axi_regs (
 
       if (write_accept) begin
         write_busy <= 1'b1;
-        write_bank <= axi_awaddr[10];
-        write_mask_word <= axi_awaddr[9:2];
-        mask_wdata <= axi_wdata;
         if (axi_awaddr[11]) begin
           if (core_ready && axi_wstrb == 4'b1111) begin
             write_mask_pending <= 1'b1;
@@ -168,12 +161,7 @@ module cfr_axi_regs (
                 flush_pending <= 1'b1;
               end
             end
-            ADDR_CLIP_LEVEL: begin
-              if (axi_wstrb[0]) clip_level1[7:0] <= axi_wdata[7:0];
-              if (axi_wstrb[1]) clip_level1[15:8] <= axi_wdata[15:8];
-              if (axi_wstrb[2]) clip_level2[7:0] <= axi_wdata[23:16];
-              if (axi_wstrb[3]) clip_level2[15:8] <= axi_wdata[31:24];
-            end
+            ADDR_CLIP_LEVEL: ;
             default: begin
               axi_bresp <= SLVERR;
             end
@@ -214,12 +202,8 @@ module cfr_axi_regs (
       read_busy <= 1'b0;
       read_register_pending <= 1'b0;
       read_mask_pending <= 1'b0;
-      read_word <= '0;
-      read_bank <= 1'b0;
-      read_mask_word <= '0;
       axi_rvalid <= 1'b0;
       axi_rresp <= OKAY;
-      axi_rdata <= '0;
     end else begin
       if (axi_rvalid && axi_rready) begin
         axi_rvalid <= 1'b0;
@@ -228,9 +212,6 @@ module cfr_axi_regs (
 
       if (read_accept) begin
         read_busy <= 1'b1;
-        read_word <= axi_araddr[11:2];
-        read_bank <= axi_araddr[10];
-        read_mask_word <= axi_araddr[9:2];
         if (!axi_araddr[11]) begin
           read_register_pending <= 1'b1;
         end else if (core_ready) begin
@@ -238,7 +219,6 @@ module cfr_axi_regs (
         end else begin
           axi_rvalid <= 1'b1;
           axi_rresp <= SLVERR;
-          axi_rdata <= '0;
         end
       end
 
@@ -247,31 +227,11 @@ module cfr_axi_regs (
         read_register_pending <= 1'b0;
         axi_rvalid <= 1'b1;
         axi_rresp <= OKAY;
-        axi_rdata <= '0;
         case (read_word)
-          ADDR_ID: axi_rdata <= ID_VALUE;
-          ADDR_CTRL: axi_rdata <= {23'd0, flush_read, 6'd0, bank_sel, run};
-          ADDR_CLIP_LEVEL: axi_rdata <= {clip_level2, clip_level1};
-          ADDR_STATUS: begin
-            if (core_ready) begin
-              axi_rdata <= {25'd0, clip_seen, mbist_running, active, in_use, flush_read, core_ready};
-            end else begin
+          ADDR_ID, ADDR_CTRL, ADDR_CLIP_LEVEL: ;
+          ADDR_STATUS, ADDR_MBIST, ADDR_WINDOWS: begin
+            if (!core_ready)
               axi_rresp <= SLVERR;
-            end
-          end
-          ADDR_MBIST: begin
-            if (core_ready) begin
-              axi_rdata <= {16'd0, mbist_status};
-            end else begin
-              axi_rresp <= SLVERR;
-            end
-          end
-          ADDR_WINDOWS: begin
-            if (core_ready) begin
-              axi_rdata <= {16'd0, window_count};
-            end else begin
-              axi_rresp <= SLVERR;
-            end
           end
           default: axi_rresp <= SLVERR;
         endcase
@@ -282,12 +242,10 @@ module cfr_axi_regs (
         read_mask_pending <= 1'b0;
         axi_rvalid <= 1'b1;
         axi_rresp <= SLVERR;
-        axi_rdata <= '0;
       end else if (read_mask_pending && mask_req && !mask_write && mask_ack) begin
         read_mask_pending <= 1'b0;
         axi_rvalid <= 1'b1;
         axi_rresp <= mask_error ? SLVERR : OKAY;
-        axi_rdata <= mask_error ? 32'd0 : mask_rdata;
       end
     end
   end
@@ -308,6 +266,122 @@ module cfr_axi_regs (
       mask_req <= 1'b1;
       mask_write <= 1'b0;
     end
+  end
+
+  // Write, read and clip-level registers load only on an AXI access. Each
+  // group has its own clock gate, open in reset for the synchronous clear.
+  logic write_clk;
+  logic read_clk;
+  logic rdata_clk;
+  logic clip_write;
+
+  assign clip_write = write_accept && !axi_awaddr[11] && write_word == ADDR_CLIP_LEVEL;
+
+  cfr_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(!rst_n || write_accept),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (!rst_n) begin
+      write_bank <= 1'b0;
+      write_mask_word <= '0;
+      mask_wdata <= '0;
+    end else begin
+      write_bank <= axi_awaddr[10];
+      write_mask_word <= axi_awaddr[9:2];
+      mask_wdata <= axi_wdata;
+    end
+  end
+
+  // clip levels, one gate per byte lane
+  wire [31:0] clip_levels;
+
+  assign clip_level1 = clip_levels[15:0];
+  assign clip_level2 = clip_levels[31:16];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_clip_lane
+    logic lane_clk;
+
+    cfr_clock_gate u_gate (
+      .clk(clk),
+      .enable(!rst_n || (clip_write && axi_wstrb[lane])),
+      .test_enable(scan_en),
+      .gated_clk(lane_clk)
+    );
+
+    logic [7:0] level;
+
+    always_ff @(posedge lane_clk) begin
+      if (!rst_n)
+        level <= '0;
+      else
+        level <= axi_wdata[8*lane +: 8];
+    end
+
+    assign clip_levels[8*lane +: 8] = level;
+  end
+
+  cfr_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(!rst_n || read_accept),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (!rst_n) begin
+      read_word <= '0;
+      read_bank <= 1'b0;
+      read_mask_word <= '0;
+    end else begin
+      read_word <= axi_araddr[11:2];
+      read_bank <= axi_araddr[10];
+      read_mask_word <= axi_araddr[9:2];
+    end
+  end
+
+  // read data: zero unless a register or mask word is returned
+  logic        mask_read_done;
+  logic        rdata_load;
+  logic [31:0] rdata_next;
+
+  assign mask_read_done = read_mask_pending && core_ready && mask_req && !mask_write && mask_ack;
+  assign rdata_load = !rst_n || (read_accept && axi_araddr[11] && !core_ready) || read_register_pending
+                      || (read_mask_pending && (!core_ready || mask_read_done));
+
+  always_comb begin
+    rdata_next = '0;
+    if (read_mask_pending) begin
+      if (mask_read_done && !mask_error)
+        rdata_next = mask_rdata;
+    end else if (read_register_pending) begin
+      case (read_word)
+        ADDR_ID: rdata_next = ID_VALUE;
+        ADDR_CTRL: rdata_next = {23'd0, flush_read, 6'd0, bank_sel, run};
+        ADDR_CLIP_LEVEL: rdata_next = {clip_level2, clip_level1};
+        ADDR_STATUS: if (core_ready) rdata_next = {25'd0, clip_seen, mbist_running, active, in_use, flush_read, core_ready};
+        ADDR_MBIST: if (core_ready) rdata_next = {16'd0, mbist_status};
+        ADDR_WINDOWS: if (core_ready) rdata_next = {16'd0, window_count};
+        default: ;
+      endcase
+    end
+  end
+
+  cfr_clock_gate u_rdata_gate (
+    .clk(clk),
+    .enable(rdata_load),
+    .test_enable(scan_en),
+    .gated_clk(rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    if (!rst_n)
+      axi_rdata <= '0;
+    else
+      axi_rdata <= rdata_next;
   end
 
 endmodule

@@ -10,6 +10,7 @@ module cfr_fft_dif
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 start,
   input  logic [15:0]          in_re,
   input  logic [15:0]          in_im,
@@ -236,6 +237,8 @@ module cfr_fft_dif
     .WIDTH(2 * BF4_WIDTH)
   ) u_bf4_line (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_data(bf4_line_in),
     .out_data(bf4_line_out)
   );
@@ -299,6 +302,8 @@ module cfr_fft_dif
     .WIDTH(2 * BF5_WIDTH)
   ) u_bf5_line (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_data(bf5_line_in),
     .out_data(bf5_line_out)
   );
@@ -325,6 +330,8 @@ module cfr_fft_dif
     .WIDTH(2 * BF6_WIDTH)
   ) u_bf6_line (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_data(bf6_line_in),
     .out_data(bf6_line_out)
   );
@@ -364,6 +371,8 @@ module cfr_fft_dif
     .WIDTH(2 * BF7_WIDTH)
   ) u_bf7_line (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_data(bf7_line_in),
     .out_data(bf7_line_out)
   );
@@ -390,6 +399,8 @@ module cfr_fft_dif
     .WIDTH(2 * BF7_WIDTH)
   ) u_bf8_line (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_data(bf8_line_in),
     .out_data(bf8_line_out)
   );

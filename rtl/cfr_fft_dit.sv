@@ -9,6 +9,7 @@ module cfr_fft_dit
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 start,
   input  logic [FFT_WIDTH-1:0] in_re,
   input  logic [FFT_WIDTH-1:0] in_im,
@@ -157,6 +158,8 @@ module cfr_fft_dit
     .WIDTH(2 * BF1_WIDTH)
   ) u_bf1_line (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_data(bf1_line_in),
     .out_data(bf1_line_out)
   );
@@ -183,6 +186,8 @@ module cfr_fft_dit
     .WIDTH(2 * BF2_WIDTH)
   ) u_bf2_line (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_data(bf2_line_in),
     .out_data(bf2_line_out)
   );
@@ -222,6 +227,8 @@ module cfr_fft_dit
     .WIDTH(2 * BF3_WIDTH)
   ) u_bf3_line (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_data(bf3_line_in),
     .out_data(bf3_line_out)
   );
@@ -248,6 +255,8 @@ module cfr_fft_dit
     .WIDTH(2 * BF4_WIDTH)
   ) u_bf4_line (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_data(bf4_line_in),
     .out_data(bf4_line_out)
   );
@@ -308,6 +317,8 @@ module cfr_fft_dit
     .WIDTH(2 * BF5_WIDTH)
   ) u_bf5_line (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_data(bf5_line_in),
     .out_data(bf5_line_out)
   );

@@ -6,6 +6,7 @@
 module cfr_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [31:0] in_data,
   input  logic        in_valid,
@@ -36,9 +37,24 @@ module cfr_input (
   assign push = in_valid && in_ready;
   assign fifo_count_next = fifo_count + {4'd0, push} - {4'd0, pop};
 
-  always_ff @(posedge clk) begin
-    if (push)
-      fifo[write_ptr] <= in_data;
+  // one clock gate per word
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word
+    logic word_clk;
+
+    cfr_clock_gate u_gate (
+      .clk(clk),
+      .enable(push && write_ptr == 4'(i)),
+      .test_enable(scan_en),
+      .gated_clk(word_clk)
+    );
+
+    logic [31:0] word;
+
+    always_ff @(posedge word_clk) begin
+      word <= in_data;
+    end
+
+    assign fifo[i] = word;
   end
 
   always_ff @(posedge clk) begin
@@ -100,10 +116,32 @@ module cfr_input (
         end
       end
     end
-    if (accept && low_valid)
-      word_data <= {sample, low_sample};
-    if (accept && !low_valid)
-      low_sample <= sample;
+  end
+
+  // packer words
+  logic word_clk;
+  logic low_clk;
+
+  cfr_clock_gate u_word_gate (
+    .clk(clk),
+    .enable(accept && low_valid),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  cfr_clock_gate u_low_gate (
+    .clk(clk),
+    .enable(accept && !low_valid),
+    .test_enable(scan_en),
+    .gated_clk(low_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_data <= {sample, low_sample};
+  end
+
+  always_ff @(posedge low_clk) begin
+    low_sample <= sample;
   end
 
   always_ff @(posedge clk) begin

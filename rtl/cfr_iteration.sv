@@ -8,6 +8,7 @@ module cfr_iteration (
   input  logic        clk_core,
   input  logic        clk_engine,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        engine_enable,
 
   // control registers
@@ -198,10 +199,44 @@ module cfr_iteration (
   assign hop_ready = in_count[9:6] != window_count[3:0];
   assign start_window = run && hop_ready;
 
+  // Each entry has its own gate on the engine clock, open in reset so that
+  // the synchronous clear still reaches it.
+  for (genvar i = 0; i < 4; i++) begin : g_slot
+    logic slot_clk;
+
+    cfr_clock_gate u_gate (
+      .clk(clk_engine),
+      .enable(!rst_n || (decision_due && next_slot == 2'(i))),
+      .test_enable(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    slot_t entry;
+
+    always_ff @(posedge slot_clk) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else if (i % 2 == 0) begin
+        entry.active <= start_window;
+        entry.second <= 1'b0;
+        entry.first <= !started;
+        entry.bank <= bank_sel;
+        entry.window <= window_count[3:0];
+        entry.central <= window_central;
+        entry.level1 <= clip_level1;
+        entry.level2 <= clip_level2;
+      end else begin
+        // iteration 2 of the window three slots back
+        entry <= slot_table[(i + 1) % 4];
+        entry.second <= 1'b1;
+      end
+    end
+
+    assign slot_table[i] = entry;
+  end
+
   always_ff @(posedge clk_engine) begin
     if (!rst_n) begin
-      for (int i = 0; i < 4; i++)
-        slot_table[i] <= '0;
       slot_pending <= '0;
       started <= 1'b0;
       window_central <= '0;
@@ -209,14 +244,6 @@ module cfr_iteration (
     end else begin
       if (decision_due) begin
         if (!next_slot[0]) begin
-          slot_table[next_slot].active <= start_window;
-          slot_table[next_slot].second <= 1'b0;
-          slot_table[next_slot].first <= !started;
-          slot_table[next_slot].bank <= bank_sel;
-          slot_table[next_slot].window <= window_count[3:0];
-          slot_table[next_slot].central <= window_central;
-          slot_table[next_slot].level1 <= clip_level1;
-          slot_table[next_slot].level2 <= clip_level2;
           slot_pending[next_slot] <= start_window;
           if (start_window) begin
             started <= 1'b1;
@@ -224,9 +251,6 @@ module cfr_iteration (
             window_central <= (window_central == 2'd2) ? 2'd0 : window_central + 2'd1;
           end
         end else begin
-          // iteration 2 of the window three slots back
-          slot_table[next_slot] <= slot_table[partner_slot];
-          slot_table[next_slot].second <= 1'b1;
           slot_pending[next_slot] <= slot_table[partner_slot].active;
         end
       end
@@ -338,30 +362,76 @@ module cfr_iteration (
       if (write_req && write_second)
         central_count <= central_count + 10'd2;
     end
-    if (tick[1:0] == 2'd2) begin
-      write_plan_second <= write_plan_slot.second;
-      write_plan_index <= {write_plan_slot.window, ~write_plan_word[5], write_plan_word[4:1], 1'b1};
-      write_plan_addr <= result_address(write_plan_slot, write_plan_word);
-    end
-    if (tick[1:0] == 2'd0) begin
-      write_second <= write_plan_second;
-      write_addr <= write_plan_addr;
-    end
+  end
+
+  // plan and write registers, each loading once in a frame
+  logic plan_clk;
+  logic write_clk;
+
+  cfr_clock_gate u_plan_gate (
+    .clk(clk_engine),
+    .enable(tick[1:0] == 2'd2),
+    .test_enable(scan_en),
+    .gated_clk(plan_clk)
+  );
+
+  cfr_clock_gate u_write_gate (
+    .clk(clk_engine),
+    .enable(tick[1:0] == 2'd0),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge plan_clk) begin
+    write_plan_second <= write_plan_slot.second;
+    write_plan_index <= {write_plan_slot.window, ~write_plan_word[5], write_plan_word[4:1], 1'b1};
+    write_plan_addr <= result_address(write_plan_slot, write_plan_word);
+  end
+
+  always_ff @(posedge write_clk) begin
+    write_second <= write_plan_second;
+    write_addr <= write_plan_addr;
   end
 
   // result packing: even position low, odd position high
   assign result_sample = {sub_out_q, sub_out_i};
 
-  always_ff @(posedge clk_engine) begin
-    case (result_time[1:0])
-      2'd0: result_low <= result_sample;
-      2'd1: result_pair <= {result_sample, result_low};
-      2'd2: result_low <= result_sample;
-      default: begin
-        write_data0 <= result_pair;
-        write_data1 <= {result_sample, result_low};
-      end
-    endcase
+  logic result_low_clk;
+  logic result_pair_clk;
+  logic write_data_clk;
+
+  cfr_clock_gate u_result_low_gate (
+    .clk(clk_engine),
+    .enable(!result_time[0]),
+    .test_enable(scan_en),
+    .gated_clk(result_low_clk)
+  );
+
+  cfr_clock_gate u_result_pair_gate (
+    .clk(clk_engine),
+    .enable(result_time[1:0] == 2'd1),
+    .test_enable(scan_en),
+    .gated_clk(result_pair_clk)
+  );
+
+  cfr_clock_gate u_write_data_gate (
+    .clk(clk_engine),
+    .enable(result_time[1:0] == 2'd3),
+    .test_enable(scan_en),
+    .gated_clk(write_data_clk)
+  );
+
+  always_ff @(posedge result_low_clk) begin
+    result_low <= result_sample;
+  end
+
+  always_ff @(posedge result_pair_clk) begin
+    result_pair <= {result_sample, result_low};
+  end
+
+  always_ff @(posedge write_data_clk) begin
+    write_data0 <= result_pair;
+    write_data1 <= {result_sample, result_low};
   end
 
   // shared slot: input writer on macro frame_parity, output reader on the other
@@ -410,16 +480,37 @@ module cfr_iteration (
       out_capture <= out_read;
       out_word_valid <= out_capture;
     end
-    if (frame_phase == 2'd2) begin
-      shared_we[frame_parity] <= 1'b1;
-      shared_we[!frame_parity] <= 1'b0;
-      shared_addr[frame_parity] <= {1'b0, in_count[7:6], in_count[5:1]};
-      shared_addr[!frame_parity] <= {REGION_CENTRAL + {1'b0, out_central}, out_count[5:1]};
-      shared_wdata <= in_word_data;
-      out_capture_macro <= out_count[0];
-    end
-    if (out_capture)
-      out_word_data <= out_capture_macro ? sig1_rdata : sig0_rdata;
+  end
+
+  // shared-slot request and output word registers
+  logic shared_clk;
+  logic out_word_clk;
+
+  cfr_clock_gate u_shared_gate (
+    .clk(clk_core),
+    .enable(frame_phase == 2'd2),
+    .test_enable(scan_en),
+    .gated_clk(shared_clk)
+  );
+
+  cfr_clock_gate u_out_word_gate (
+    .clk(clk_core),
+    .enable(out_capture),
+    .test_enable(scan_en),
+    .gated_clk(out_word_clk)
+  );
+
+  always_ff @(posedge shared_clk) begin
+    shared_we[frame_parity] <= 1'b1;
+    shared_we[!frame_parity] <= 1'b0;
+    shared_addr[frame_parity] <= {1'b0, in_count[7:6], in_count[5:1]};
+    shared_addr[!frame_parity] <= {REGION_CENTRAL + {1'b0, out_central}, out_count[5:1]};
+    shared_wdata <= in_word_data;
+    out_capture_macro <= out_count[0];
+  end
+
+  always_ff @(posedge out_word_clk) begin
+    out_word_data <= out_capture_macro ? sig1_rdata : sig0_rdata;
   end
 
   // stall: the next engine frame writes a central word whose previous window
@@ -484,15 +575,46 @@ module cfr_iteration (
       signal_capture0 <= signal_grant0;
       signal_capture1 <= signal_grant1;
     end
-    if (clip_capture0)
-      clip_hold0 <= sig0_rdata;
-    if (clip_capture1)
-      clip_hold1 <= sig1_rdata;
-    if (signal_capture0)
-      signal_hold0 <= sig0_rdata;
-    if (signal_capture1)
-      signal_hold1 <= sig1_rdata;
   end
+
+  // holding registers, each loading once in a frame at most
+  logic clip_hold0_clk;
+  logic clip_hold1_clk;
+  logic signal_hold0_clk;
+  logic signal_hold1_clk;
+
+  cfr_clock_gate u_clip_hold0_gate (
+    .clk(clk_core),
+    .enable(clip_capture0),
+    .test_enable(scan_en),
+    .gated_clk(clip_hold0_clk)
+  );
+
+  cfr_clock_gate u_clip_hold1_gate (
+    .clk(clk_core),
+    .enable(clip_capture1),
+    .test_enable(scan_en),
+    .gated_clk(clip_hold1_clk)
+  );
+
+  cfr_clock_gate u_signal_hold0_gate (
+    .clk(clk_core),
+    .enable(signal_capture0),
+    .test_enable(scan_en),
+    .gated_clk(signal_hold0_clk)
+  );
+
+  cfr_clock_gate u_signal_hold1_gate (
+    .clk(clk_core),
+    .enable(signal_capture1),
+    .test_enable(scan_en),
+    .gated_clk(signal_hold1_clk)
+  );
+
+  always_ff @(posedge clip_hold0_clk) clip_hold0 <= sig0_rdata;
+  always_ff @(posedge clip_hold1_clk) clip_hold1 <= sig1_rdata;
+  always_ff @(posedge signal_hold0_clk) signal_hold0 <= sig0_rdata;
+  always_ff @(posedge signal_hold1_clk) signal_hold1 <= sig1_rdata;
 
   // clipper stream: position p in engine cycle t0 + p; the slot fields are
   // looked up a cycle early to keep the table mux off the sample path

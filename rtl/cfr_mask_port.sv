@@ -7,6 +7,7 @@
 module cfr_mask_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [1:0]  bank_in_use,
   input  logic        run,
@@ -64,7 +65,6 @@ module cfr_mask_port (
       reset_seen <= 1'b1;
       mask_ack <= 1'b0;
       mask_error <= 1'b0;
-      mask_rdata <= '0;
     end else begin
       access <= start && !reset_seen;
       capture <= access && !mask_write && !denied;
@@ -75,15 +75,12 @@ module cfr_mask_port (
       end else if (start && reset_seen) begin
         mask_ack <= 1'b1;
         mask_error <= 1'b1;
-        mask_rdata <= '0;
       end else if (access && (mask_write || denied)) begin
         mask_ack <= 1'b1;
         mask_error <= denied;
-        mask_rdata <= '0;
       end else if (capture) begin
         mask_ack <= 1'b1;
         mask_error <= 1'b0;
-        mask_rdata <= mask_bank ? sw_rdata1 : sw_rdata0;
       end
     end
   end
@@ -93,6 +90,26 @@ module cfr_mask_port (
   always_ff @(posedge clk) begin
     flush_seen <= flush_toggle;
     flush_req <= rst_n && (flush_toggle != flush_seen);
+  end
+
+  // read data, loaded only when an access ends
+  logic refused;
+  logic rdata_clk;
+
+  assign refused = (start && reset_seen) || (access && (mask_write || denied));
+
+  cfr_clock_gate u_rdata_gate (
+    .clk(clk),
+    .enable(!rst_n || (mask_req && (refused || capture))),
+    .test_enable(scan_en),
+    .gated_clk(rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    if (!rst_n || refused)
+      mask_rdata <= '0;
+    else
+      mask_rdata <= mask_bank ? sw_rdata1 : sw_rdata0;
   end
 
 endmodule

@@ -3,6 +3,7 @@
 module cfr_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        word_valid,
   input  logic [63:0] word_data,
@@ -32,9 +33,24 @@ module cfr_output (
   assign load = (!out_valid || out_ready) && (fifo_count != 3'd0);
   assign pop = load && half;
 
-  always_ff @(posedge clk) begin
-    if (word_valid)
-      fifo[write_ptr] <= word_data;
+  // one clock gate per word
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word
+    logic word_clk;
+
+    cfr_clock_gate u_gate (
+      .clk(clk),
+      .enable(word_valid && write_ptr == 2'(i)),
+      .test_enable(scan_en),
+      .gated_clk(word_clk)
+    );
+
+    logic [63:0] word;
+
+    always_ff @(posedge word_clk) begin
+      word <= word_data;
+    end
+
+    assign fifo[i] = word;
   end
 
   always_ff @(posedge clk) begin
@@ -57,8 +73,20 @@ module cfr_output (
       else if (out_ready)
         out_valid <= 1'b0;
     end
-    if (load)
-      out_data <= half ? head[63:32] : head[31:0];
+  end
+
+  // output register
+  logic out_clk;
+
+  cfr_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= half ? head[63:32] : head[31:0];
   end
 
 endmodule

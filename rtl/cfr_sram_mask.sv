@@ -108,9 +108,18 @@ module cfr_sram_mask (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!engine_enable && last_read)
-      saved_rdata <= read_data;
+  // read data saved over a stall
+  logic saved_clk;
+
+  cfr_clock_gate u_saved_gate (
+    .clk(clk),
+    .enable(!engine_enable && last_read),
+    .test_enable(scan_en),
+    .gated_clk(saved_clk)
+  );
+
+  always_ff @(posedge saved_clk) begin
+    saved_rdata <= read_data;
   end
 
   always_ff @(posedge clk) begin
