@@ -22,6 +22,7 @@ module cfr_axi_regs_tb;
   logic axi_rst_n = 1'b0;
   logic core_rst_n = 1'b0;
   logic core_ready;
+  logic scan_en = 1'b0;
 
   // clk_axi rises on every other clk_core rising edge
   always begin
@@ -95,6 +96,7 @@ module cfr_axi_regs_tb;
   cfr_axi_regs u_regs (
     .clk             (clk_axi),
     .rst_n           (axi_rst_n),
+    .scan_en         (scan_en),
     .axi_awaddr      (axi_awaddr),
     .axi_awvalid     (axi_awvalid),
     .axi_awready     (axi_awready),
@@ -140,6 +142,7 @@ module cfr_axi_regs_tb;
   cfr_mask_port u_mask_port (
     .clk          (clk_core),
     .rst_n        (core_ready),
+    .scan_en      (scan_en),
     .bank_in_use  (bank_in_use),
     .run          (run),
     .bank_sel     (bank_sel),
@@ -450,6 +453,213 @@ module cfr_axi_regs_tb;
     end
   end
 
+  // Gated register models. Every group is computed from the pins sampled at
+  // its clock edge, as the registers loaded before clock gating, and compared
+  // with the registers just after the edge. With scan_en high every gate is
+  // open, so each group loads what it would load on an access.
+  logic [40:0] write_group_model = 'x;
+  logic [7:0]  clip_lane_model [4] = '{default: 'x};
+  logic [18:0] read_group_model = 'x;
+  logic [31:0] rdata_model = 'x;
+  logic        register_pending_model = 1'b0;
+  logic        mask_pending_model = 1'b0;
+  logic [31:0] mask_rdata_model = 'x;
+
+  int write_group_loads = 0;
+  int write_group_holds = 0;
+  int write_group_resets = 0;
+  int write_group_scan_loads = 0;
+  int clip_lane_loads [4] = '{default: 0};
+  int clip_lane_holds [4] = '{default: 0};
+  int clip_lane_resets [4] = '{default: 0};
+  int clip_lane_scan_loads [4] = '{default: 0};
+  int read_group_loads = 0;
+  int read_group_holds = 0;
+  int read_group_resets = 0;
+  int read_group_scan_loads = 0;
+  int rdata_register_loads = 0;
+  int rdata_mask_loads = 0;
+  int rdata_refusals = 0;
+  int rdata_holds = 0;
+  int rdata_resets = 0;
+  int rdata_scan_loads = 0;
+  int mask_rdata_loads = 0;
+  int mask_rdata_refusals = 0;
+  int mask_rdata_holds = 0;
+  int mask_rdata_resets = 0;
+  int mask_rdata_scan_loads = 0;
+
+  function automatic logic [31:0] register_value(input logic [9:0] word);
+    logic [1:0] in_use;
+    logic       flush;
+    in_use = bank_in_use | {run && bank_sel, run && !bank_sel};
+    flush = u_regs.flush_pending || flush_busy;
+    case (word)
+      ID[11:2]: return 32'h4346_5231;
+      CTRL[11:2]: return {23'd0, flush, 6'd0, bank_sel, run};
+      CLIP_LEVEL[11:2]: return {clip_level2, clip_level1};
+      STATUS[11:2]: return core_ready ? {25'd0, clip_seen, mbist_running, active, in_use, flush, 1'b1} : 32'd0;
+      MBIST[11:2]: return core_ready ? {16'd0, mbist_status} : 32'd0;
+      WINDOWS[11:2]: return core_ready ? {16'd0, window_count} : 32'd0;
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  always @(posedge clk_axi) begin : axi_group_models
+    logic        write_accept;
+    logic        read_accept;
+    logic        clip_write;
+    logic [40:0] write_pins;
+    logic [18:0] read_pins;
+    logic [31:0] rdata_before;
+    logic        rdata_loaded;
+    logic        register_next;
+    logic        mask_next;
+
+    write_accept = axi_awready && axi_awvalid && axi_wvalid;
+    read_accept = axi_arready && axi_arvalid;
+    clip_write = write_accept && axi_awaddr[11:2] == CLIP_LEVEL[11:2];
+    write_pins = {axi_awaddr[10], axi_awaddr[9:2], axi_wdata};
+    read_pins = {axi_araddr[11:2], axi_araddr[10], axi_araddr[9:2]};
+
+    // read data as the ungated register loaded it
+    rdata_before = rdata_model;
+    rdata_loaded = 1'b0;
+    register_next = register_pending_model;
+    mask_next = mask_pending_model;
+    if (!axi_rst_n) begin
+      if (rdata_model != 32'd0)
+        rdata_resets++;
+      rdata_model = '0;
+      register_next = 1'b0;
+      mask_next = 1'b0;
+    end else begin
+      if (read_accept) begin
+        if (!axi_araddr[11]) begin
+          register_next = 1'b1;
+        end else if (core_ready) begin
+          mask_next = 1'b1;
+        end else begin
+          rdata_model = '0;
+          rdata_loaded = 1'b1;
+          rdata_refusals++;
+        end
+      end
+      if (register_pending_model) begin
+        register_next = 1'b0;
+        rdata_model = register_value(read_group_model[18:9]);
+        rdata_loaded = 1'b1;
+        rdata_register_loads++;
+      end
+      if (mask_pending_model && !core_ready) begin
+        mask_next = 1'b0;
+        rdata_model = '0;
+        rdata_loaded = 1'b1;
+        rdata_refusals++;
+      end else if (mask_pending_model && mask_req && !mask_write && mask_ack) begin
+        mask_next = 1'b0;
+        rdata_model = mask_error ? 32'd0 : mask_rdata;
+        rdata_loaded = 1'b1;
+        rdata_mask_loads++;
+      end
+      if (!rdata_loaded && scan_en) begin
+        rdata_model = '0;
+        rdata_scan_loads += int'(rdata_before != 32'd0);
+      end else if (!rdata_loaded && rdata_before != 32'd0) begin
+        rdata_holds++;
+      end
+    end
+    register_pending_model = register_next;
+    mask_pending_model = mask_next;
+
+    // write address and data
+    if (!axi_rst_n) begin
+      write_group_resets += int'(write_group_model != '0);
+      write_group_model = '0;
+    end else if (write_accept) begin
+      write_group_loads += int'(write_pins != write_group_model);
+      write_group_model = write_pins;
+    end else if (scan_en) begin
+      write_group_scan_loads += int'(write_pins != write_group_model);
+      write_group_model = write_pins;
+    end else begin
+      write_group_holds += int'(write_pins != write_group_model);
+    end
+
+    // clip levels by byte lane
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!axi_rst_n) begin
+        clip_lane_resets[lane] += int'(clip_lane_model[lane] != '0);
+        clip_lane_model[lane] = '0;
+      end else if (clip_write && axi_wstrb[lane]) begin
+        clip_lane_loads[lane] += int'(axi_wstrb == 4'(1 << lane) && axi_wdata[8*lane +: 8] != clip_lane_model[lane]);
+        clip_lane_model[lane] = axi_wdata[8*lane +: 8];
+      end else if (scan_en) begin
+        clip_lane_scan_loads[lane] += int'(axi_wdata[8*lane +: 8] != clip_lane_model[lane]);
+        clip_lane_model[lane] = axi_wdata[8*lane +: 8];
+      end else begin
+        clip_lane_holds[lane] += int'(clip_write && axi_wdata[8*lane +: 8] != clip_lane_model[lane]);
+      end
+    end
+
+    // read address
+    if (!axi_rst_n) begin
+      read_group_resets += int'(read_group_model != '0);
+      read_group_model = '0;
+    end else if (read_accept) begin
+      read_group_loads += int'(read_pins != read_group_model);
+      read_group_model = read_pins;
+    end else if (scan_en) begin
+      read_group_scan_loads += int'(read_pins != read_group_model);
+      read_group_model = read_pins;
+    end else begin
+      read_group_holds += int'(read_pins != read_group_model);
+    end
+
+    #0.2;
+    if ({u_regs.write_bank, u_regs.write_mask_word, u_regs.mask_wdata} !== write_group_model)
+      check(1'b0, $sformatf("write group %h, expected %h", {u_regs.write_bank, u_regs.write_mask_word, u_regs.mask_wdata}, write_group_model));
+    if ({clip_level2, clip_level1} !== {clip_lane_model[3], clip_lane_model[2], clip_lane_model[1], clip_lane_model[0]})
+      check(1'b0, $sformatf("clip levels %h, expected %h", {clip_level2, clip_level1},
+                            {clip_lane_model[3], clip_lane_model[2], clip_lane_model[1], clip_lane_model[0]}));
+    if ({u_regs.read_word, u_regs.read_bank, u_regs.read_mask_word} !== read_group_model)
+      check(1'b0, $sformatf("read group %h, expected %h", {u_regs.read_word, u_regs.read_bank, u_regs.read_mask_word}, read_group_model));
+    if (axi_rdata !== rdata_model)
+      check(1'b0, $sformatf("RDATA %h, expected %h (loads only when a read returns data or is refused)", axi_rdata, rdata_model));
+  end
+
+  // mask port read data: loads where mask_ack rises, zero unless a read is served
+  always @(posedge clk_core) begin : mask_rdata_model_update
+    logic        reset;
+    logic        ack_before;
+    logic        write_before;
+    logic [31:0] bank_data;
+    reset = !core_ready;
+    ack_before = mask_ack;
+    write_before = mask_write;
+    bank_data = mask_bank ? sw_rdata1 : sw_rdata0;
+    #0.2;
+    if (reset) begin
+      mask_rdata_resets += int'(mask_rdata_model != '0);
+      mask_rdata_model = '0;
+    end else if (!ack_before && mask_ack) begin
+      if (write_before || mask_error) begin
+        mask_rdata_refusals += int'(mask_rdata_model != '0);
+        mask_rdata_model = '0;
+      end else begin
+        mask_rdata_loads += int'(mask_rdata_model != bank_data);
+        mask_rdata_model = bank_data;
+      end
+    end else if (scan_en) begin
+      mask_rdata_scan_loads += int'(mask_rdata_model != bank_data);
+      mask_rdata_model = bank_data;
+    end else begin
+      mask_rdata_holds += int'(mask_rdata_model != bank_data);
+    end
+    if (mask_rdata !== mask_rdata_model)
+      check(1'b0, $sformatf("mask_rdata %h, expected %h (loads only when an access ends)", mask_rdata, mask_rdata_model));
+  end
+
   // capture pipe: random bus, two stages
   int capture_cycles = 0;
   int capture_errors = 0;
@@ -591,6 +801,12 @@ module cfr_axi_regs_tb;
     expect_write(CLIP_LEVEL, 32'h0, 4'b0000, OKAY, "CLIP_LEVEL no strobe");
     expect_read(CLIP_LEVEL, 32'hDDCC_BBAA, OKAY, "CLIP_LEVEL unchanged without strobe");
     check(clip_level1 == 16'hBBAA && clip_level2 == 16'hDDCC, "clip level outputs after byte writes");
+    expect_write(CLIP_LEVEL, 32'h1122_3344, 4'b0101, OKAY, "CLIP_LEVEL bytes 0 and 2");
+    expect_read(CLIP_LEVEL, 32'hDD22_BB44, OKAY, "CLIP_LEVEL bytes 0 and 2");
+    expect_write(CLIP_LEVEL, 32'h5566_7788, 4'b1010, OKAY, "CLIP_LEVEL bytes 1 and 3");
+    expect_read(CLIP_LEVEL, 32'h5522_7744, OKAY, "CLIP_LEVEL bytes 1 and 3");
+    expect_write(CLIP_LEVEL, 32'h99AA_BBCC, 4'b0110, OKAY, "CLIP_LEVEL bytes 1 and 2");
+    expect_read(CLIP_LEVEL, 32'h55AA_BB44, OKAY, "CLIP_LEVEL bytes 1 and 2");
 
     // STATUS bits one by one, including the RUN term of the selected bank
     expect_write(CTRL, 32'h0, 4'b1111, OKAY, "CTRL clear");
@@ -664,6 +880,21 @@ module cfr_axi_regs_tb;
         end
       end
     end
+
+    // RDATA keeps the last read data over writes, idle cycles and status changes
+    expect_read(mask_address(1, 5), mask_reference[1][5], OKAY, "mask read before writes");
+    expect_write(CLIP_LEVEL, 32'h0102_0304, 4'b1111, OKAY, "CLIP_LEVEL write behind a read");
+    mask_write_checked(1, 6, 32'h0606_1616);
+    window_count = 16'h1234;
+    active = 1'b1;
+    axi_steps(6);
+    check(axi_rdata === mask_reference[1][5], $sformatf("RDATA %08h after writes, expected the last read %08h", axi_rdata, mask_reference[1][5]));
+    active = 1'b0;
+    window_count = 16'h4110;
+    expect_read(12'h01C, 32'h0, SLVERR, "unmapped read clears RDATA");
+    expect_write(CLIP_LEVEL, 32'h0102_0304, 4'b1111, OKAY, "CLIP_LEVEL write behind a refused read");
+    axi_steps(4);
+    check(axi_rdata === 32'h0, "RDATA stays 0 after a refused read");
 
     // bank in use from the core
     bank_in_use = 2'b01;
@@ -873,6 +1104,20 @@ module cfr_axi_regs_tb;
       expect_read(address, index == 0 ? 32'h1 : index == 1 ? 32'h0 : 32'h4110, OKAY, $sformatf("read of %03h in the first cycle after the core reset", address));
     end
 
+    // a core reset in the very cycle a mask read is accepted refuses it and clears RDATA
+    expect_read(ID, 32'h4346_5231, OKAY, "ID before a mask read refused at its accept");
+    axi_araddr = mask_address(0, 33);
+    axi_arvalid = 1'b1;
+    axi_step();
+    check(axi_arready === 1'b1, "ARREADY for a mask read");
+    core_rst_n = 1'b0;
+    axi_step();
+    axi_arvalid = 1'b0;
+    read_response(0, data, response);
+    check(response == SLVERR && data === 32'h0, $sformatf("mask read refused at its accept answers %b %08h", response, data));
+    core_rst_n = 1'b1;
+    axi_step();
+
     // mask write and read in the first cycle after a core reset
     core_rst_n = 1'b0;
     axi_steps(3);
@@ -894,6 +1139,18 @@ module cfr_axi_regs_tb;
       core_rst_n = 1'b1;
       expect_read(mask_address(0, 33), 32'h3333_0000, OKAY, "mask read after a one-cycle core reset");
     end
+
+    // mask_rdata held after a read, cleared by a core reset alone, loaded by a read right after it
+    expect_read(mask_address(0, 33), 32'h3333_0000, OKAY, "mask read before a core reset");
+    core_steps(5);
+    check(mask_rdata === 32'h3333_0000, $sformatf("mask_rdata %08h holds the word read", mask_rdata));
+    align();
+    core_rst_n = 1'b0;
+    core_steps(1);
+    check(mask_rdata === 32'h0, $sformatf("mask_rdata %08h after a one-cycle core reset", mask_rdata));
+    core_rst_n = 1'b1;
+    expect_read(mask_address(1, 150), 32'h1500_1500, OKAY, "mask read right after a core reset");
+    check(mask_rdata === 32'h1500_1500, $sformatf("mask_rdata %08h after the read", mask_rdata));
 
     // MBIST clears RUN and takes both banks
     expect_write(CTRL, 32'h3, 4'b1111, OKAY, "RUN before MBIST clear");
@@ -954,6 +1211,49 @@ module cfr_axi_regs_tb;
     expect_read(mask_address(1, 9), mask_memory(1, 9), OKAY, "mask channel usable after an AXI reset");
     mask_write_checked(1, 9, 32'h0909_0909);
 
+    // scan_en opens every gate: each group loads its pins at every edge
+    expect_read(mask_address(0, 33), 32'h3333_0000, OKAY, "mask read before scan_en");
+    axi_awaddr = 12'h7A8;
+    axi_wdata = 32'hA5C3_5A3C;
+    axi_wstrb = 4'b0000;
+    axi_araddr = 12'hDF4;
+    scan_en = 1'b1;
+    axi_steps(3);
+    scan_en = 1'b0;
+    check({u_regs.write_bank, u_regs.write_mask_word, u_regs.mask_wdata} === {1'b1, 8'hEA, 32'hA5C3_5A3C}, "write group loads with scan_en");
+    check({clip_level2, clip_level1} === 32'hA5C3_5A3C, "every clip level lane loads with scan_en");
+    check({u_regs.read_word, u_regs.read_bank, u_regs.read_mask_word} === {10'h37D, 1'b1, 8'h7D}, "read group loads with scan_en");
+    check(axi_rdata === 32'h0, "RDATA loads with scan_en");
+    check(mask_rdata === 32'h5A5A_A5A5, $sformatf("mask_rdata %08h loads with scan_en", mask_rdata));
+    axi_wdata = 32'h0;
+    axi_steps(3);
+    check({clip_level2, clip_level1} === 32'hA5C3_5A3C, "clip levels hold once scan_en is low");
+
+    // AXI reset alone in mid-traffic, then a write and a read in the first cycle after it
+    for (int delay = 0; delay < 8; delay++) begin
+      new_value = 32'h4000_0000 + (delay << 16) + delay;
+      fork
+        write_address(mask_address(1, 40 + delay), 32'hDEAD_0040 + delay, 4'b1111, TIMEOUT, accepted);
+        read_address(delay % 2 == 0 ? mask_address(0, 33) : ID, TIMEOUT, accepted2);
+      join
+      check(accepted && accepted2, "mask write and read accepted before an AXI reset");
+      axi_steps(delay);
+      axi_rst_n = 1'b0;
+      axi_step();
+      axi_rst_n = 1'b1;
+      if (delay >= 4) axi_step();
+      fork
+        axi_write(CLIP_LEVEL, new_value, 4'b1111, response);
+        axi_read(mask_address(1, 150), data, response2);
+      join
+      check(response == OKAY && {clip_level2, clip_level1} === new_value,
+            $sformatf("CLIP_LEVEL write %0d cycles after an AXI reset %0d cycles into traffic", delay >= 4, delay));
+      check(response2 == OKAY && data == 32'h1500_1500,
+            $sformatf("mask read %0d cycles after an AXI reset %0d cycles into traffic gives %08h", delay >= 4, delay, data));
+      expect_read(CLIP_LEVEL, new_value, OKAY, "CLIP_LEVEL after an AXI reset in mid-traffic");
+      mask_write_checked(1, 40 + delay, new_value);
+    end
+
     // every mask word written in this bench is still there
     for (int bank = 0; bank < 2; bank++) begin
       for (int word = 0; word < 256; word++) begin
@@ -962,6 +1262,27 @@ module cfr_axi_regs_tb;
         end
       end
     end
+
+    // every gated group loaded, held against changed pins, cleared in reset and opened by scan_en
+    $display("write group: %0d loads, %0d holds, %0d resets; read group: %0d loads, %0d holds, %0d resets",
+             write_group_loads, write_group_holds, write_group_resets, read_group_loads, read_group_holds, read_group_resets);
+    $display("RDATA: %0d register and %0d mask loads, %0d refusals, %0d holds, %0d resets; mask_rdata: %0d loads, %0d refusals, %0d holds, %0d resets",
+             rdata_register_loads, rdata_mask_loads, rdata_refusals, rdata_holds, rdata_resets,
+             mask_rdata_loads, mask_rdata_refusals, mask_rdata_holds, mask_rdata_resets);
+    check(write_group_loads > 0 && write_group_holds > 0 && write_group_resets > 0 && write_group_scan_loads > 0,
+          "write group seen to load, hold, reset and open with scan_en");
+    for (int lane = 0; lane < 4; lane++) begin
+      $display("clip lane %0d: %0d loads by its strobe alone, %0d holds, %0d resets",
+               lane, clip_lane_loads[lane], clip_lane_holds[lane], clip_lane_resets[lane]);
+      check(clip_lane_loads[lane] > 0 && clip_lane_holds[lane] > 0 && clip_lane_resets[lane] > 0 && clip_lane_scan_loads[lane] > 0,
+            $sformatf("clip lane %0d seen to load alone, hold, reset and open with scan_en", lane));
+    end
+    check(read_group_loads > 0 && read_group_holds > 0 && read_group_resets > 0 && read_group_scan_loads > 0,
+          "read group seen to load, hold, reset and open with scan_en");
+    check(rdata_register_loads > 0 && rdata_mask_loads > 0 && rdata_refusals > 0 && rdata_holds > 0 && rdata_resets > 0
+          && rdata_scan_loads > 0, "RDATA seen to load, be refused, hold, reset and open with scan_en");
+    check(mask_rdata_loads > 0 && mask_rdata_refusals > 0 && mask_rdata_holds > 0 && mask_rdata_resets > 0
+          && mask_rdata_scan_loads > 0, "mask_rdata seen to load, be refused, hold, reset and open with scan_en");
 
     // capture pipe result
     wait (capture_cycles >= 398);

@@ -9,6 +9,7 @@ module cfr_control_tb;
   // clock and reset
   logic clk_core = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
 
   always begin
     #470 clk_core = 1'b1;
@@ -78,6 +79,7 @@ module cfr_control_tb;
   cfr_input u_input (
     .clk(clk_core),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_data(in_data),
     .in_valid(in_valid),
     .in_ready(in_ready),
@@ -93,6 +95,7 @@ module cfr_control_tb;
     .clk_core(clk_core),
     .clk_engine(clk_engine),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .engine_enable(engine_enable),
     .run(run),
     .bank_sel(bank_sel),
@@ -136,6 +139,7 @@ module cfr_control_tb;
   cfr_output u_output (
     .clk(clk_core),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .word_valid(out_word_valid),
     .word_data(out_word_data),
     .word_ready(out_word_ready),
@@ -181,6 +185,289 @@ module cfr_control_tb;
     .sub_out_q(sub_out_q),
     .errors(engine_errors)
   );
+
+  // gated register groups of the iteration control, checked against the enables
+  // they replaced
+  localparam int GROUPS = 15;
+
+  typedef logic [41:0] slot_bits_t;
+
+  string       group_name [GROUPS] = '{"slot entry 0", "slot entry 1", "slot entry 2", "slot entry 3",
+                                       "write plan", "write", "result_low", "result_pair", "write data",
+                                       "shared slot", "out_word_data", "clip_hold0", "clip_hold1",
+                                       "signal_hold0", "signal_hold1"};
+  int          group_errors [GROUPS];
+  int          group_loads [GROUPS];
+  int          group_holds [GROUPS];
+  int          group_clears [GROUPS];
+  int          group_scan_loads [GROUPS];
+  int          group_deferred [GROUPS];
+  logic        check_on = 1'b0;
+  logic        engine_frozen;
+  logic        engine_was_stalled = 1'b0;
+  logic        stall_seen = 1'b0;
+
+  initial #(941 * 5) check_on = 1'b1;
+
+  // a stalled core cycle, and the first engine edge after one
+  assign engine_frozen = rst_n && !engine_enable;
+
+  always @(posedge clk_core) begin
+    engine_was_stalled <= engine_frozen;
+    if (engine_frozen)
+      stall_seen <= 1'b1;
+  end
+
+  function automatic logic [7:0] result_word_address(slot_bits_t slot, logic [6:0] k);
+    if (k[6] ^ k[5])
+      return {3'd4 + {1'b0, slot[33:32]}, ~k[5], k[4:1]};
+    return {3'd7, k[5:1]};
+  endfunction
+
+  // slot table: even entries start a window, odd ones copy the entry after them
+  slot_bits_t slot_bits [4];
+  slot_bits_t slot_start;
+
+  assign slot_start = {u_iteration.start_window, 1'b0, !u_iteration.started, bank_sel,
+                       window_count[3:0], u_iteration.window_central, clip_level1, clip_level2};
+
+  for (genvar i = 0; i < 4; i++) begin : g_slot_check
+    slot_bits_t partner;
+
+    assign slot_bits[i] = u_iteration.slot_table[i];
+    assign partner = u_iteration.slot_table[(i + 1) % 4];
+
+    cfr_control_gate_check #(.NAME($sformatf("slot entry %0d", i)), .WIDTH(42)) u_check (
+      .clk(clk_engine),
+      .check_clk(clk_core),
+      .check_on(check_on),
+      .clear(!rst_n),
+      .load(u_iteration.decision_due && u_iteration.next_slot == 2'(i)),
+      .scan_en(scan_en),
+      .next(i % 2 == 0 ? slot_start : {partner[41], 1'b1, partner[39:0]}),
+      .value(slot_bits[i]),
+      .gate_clk(u_iteration.g_slot[i].u_gate.clk),
+      .gated_clk(u_iteration.g_slot[i].slot_clk),
+      .frozen(engine_frozen),
+      .resumed(engine_was_stalled),
+      .errors(group_errors[i]),
+      .loads(group_loads[i]),
+      .holds(group_holds[i]),
+      .clears(group_clears[i]),
+      .scan_loads(group_scan_loads[i]),
+      .deferred(group_deferred[i])
+    );
+  end
+
+  // write plan and write registers
+  slot_bits_t  plan_slot;
+  logic [6:0]  plan_word;
+
+  assign plan_slot = u_iteration.write_plan_slot;
+  assign plan_word = u_iteration.write_plan_word;
+
+  cfr_control_gate_check #(.NAME("write plan"), .WIDTH(19)) u_plan_check (
+    .clk(clk_engine),
+    .check_clk(clk_core),
+    .check_on(check_on),
+    .clear(1'b0),
+    .load(u_iteration.tick[1:0] == 2'd2),
+    .scan_en(scan_en),
+    .next({plan_slot[40], plan_slot[37:34], ~plan_word[5], plan_word[4:1], 1'b1,
+           result_word_address(plan_slot, plan_word)}),
+    .value({u_iteration.write_plan_second, u_iteration.write_plan_index, u_iteration.write_plan_addr}),
+    .gate_clk(u_iteration.u_plan_gate.clk),
+    .gated_clk(u_iteration.plan_clk),
+    .frozen(engine_frozen),
+    .resumed(engine_was_stalled),
+    .errors(group_errors[4]),
+    .loads(group_loads[4]),
+    .holds(group_holds[4]),
+    .clears(group_clears[4]),
+    .scan_loads(group_scan_loads[4]),
+    .deferred(group_deferred[4])
+  );
+
+  cfr_control_gate_check #(.NAME("write"), .WIDTH(9)) u_write_check (
+    .clk(clk_engine),
+    .check_clk(clk_core),
+    .check_on(check_on),
+    .clear(1'b0),
+    .load(u_iteration.tick[1:0] == 2'd0),
+    .scan_en(scan_en),
+    .next({u_iteration.write_plan_second, u_iteration.write_plan_addr}),
+    .value({u_iteration.write_second, u_iteration.write_addr}),
+    .gate_clk(u_iteration.u_write_gate.clk),
+    .gated_clk(u_iteration.write_clk),
+    .frozen(engine_frozen),
+    .resumed(engine_was_stalled),
+    .errors(group_errors[5]),
+    .loads(group_loads[5]),
+    .holds(group_holds[5]),
+    .clears(group_clears[5]),
+    .scan_loads(group_scan_loads[5]),
+    .deferred(group_deferred[5])
+  );
+
+  // result packing and write data
+  logic [1:0]  result_phase;
+  logic [31:0] result_sample;
+
+  assign result_phase = u_iteration.result_time[1:0];
+  assign result_sample = {sub_out_q, sub_out_i};
+
+  cfr_control_gate_check #(.NAME("result_low"), .WIDTH(32)) u_result_low_check (
+    .clk(clk_engine),
+    .check_clk(clk_core),
+    .check_on(check_on),
+    .clear(1'b0),
+    .load(result_phase == 2'd0 || result_phase == 2'd2),
+    .scan_en(scan_en),
+    .next(result_sample),
+    .value(u_iteration.result_low),
+    .gate_clk(u_iteration.u_result_low_gate.clk),
+    .gated_clk(u_iteration.result_low_clk),
+    .frozen(engine_frozen),
+    .resumed(engine_was_stalled),
+    .errors(group_errors[6]),
+    .loads(group_loads[6]),
+    .holds(group_holds[6]),
+    .clears(group_clears[6]),
+    .scan_loads(group_scan_loads[6]),
+    .deferred(group_deferred[6])
+  );
+
+  cfr_control_gate_check #(.NAME("result_pair"), .WIDTH(64)) u_result_pair_check (
+    .clk(clk_engine),
+    .check_clk(clk_core),
+    .check_on(check_on),
+    .clear(1'b0),
+    .load(result_phase == 2'd1),
+    .scan_en(scan_en),
+    .next({result_sample, u_iteration.result_low}),
+    .value(u_iteration.result_pair),
+    .gate_clk(u_iteration.u_result_pair_gate.clk),
+    .gated_clk(u_iteration.result_pair_clk),
+    .frozen(engine_frozen),
+    .resumed(engine_was_stalled),
+    .errors(group_errors[7]),
+    .loads(group_loads[7]),
+    .holds(group_holds[7]),
+    .clears(group_clears[7]),
+    .scan_loads(group_scan_loads[7]),
+    .deferred(group_deferred[7])
+  );
+
+  cfr_control_gate_check #(.NAME("write data"), .WIDTH(128)) u_write_data_check (
+    .clk(clk_engine),
+    .check_clk(clk_core),
+    .check_on(check_on),
+    .clear(1'b0),
+    .load(result_phase == 2'd3),
+    .scan_en(scan_en),
+    .next({u_iteration.result_pair, result_sample, u_iteration.result_low}),
+    .value({u_iteration.write_data0, u_iteration.write_data1}),
+    .gate_clk(u_iteration.u_write_data_gate.clk),
+    .gated_clk(u_iteration.write_data_clk),
+    .frozen(engine_frozen),
+    .resumed(engine_was_stalled),
+    .errors(group_errors[8]),
+    .loads(group_loads[8]),
+    .holds(group_holds[8]),
+    .clears(group_clears[8]),
+    .scan_loads(group_scan_loads[8]),
+    .deferred(group_deferred[8])
+  );
+
+  // shared slot: the input writer takes macro frame_parity, the output reader the other
+  logic        shared_parity;
+  logic [7:0]  shared_in_address;
+  logic [7:0]  shared_out_address;
+
+  assign shared_parity = u_iteration.frame_parity;
+  assign shared_in_address = {1'b0, u_iteration.in_count[7:6], u_iteration.in_count[5:1]};
+  assign shared_out_address = {3'd4 + {1'b0, u_iteration.out_central}, u_iteration.out_count[5:1]};
+
+  cfr_control_gate_check #(.NAME("shared slot"), .WIDTH(83)) u_shared_check (
+    .clk(clk_core),
+    .check_clk(clk_core),
+    .check_on(check_on),
+    .clear(1'b0),
+    .load(u_iteration.frame_phase == 2'd2),
+    .scan_en(scan_en),
+    .next({shared_parity ? 2'b10 : 2'b01,
+           shared_parity ? shared_in_address : shared_out_address,
+           shared_parity ? shared_out_address : shared_in_address,
+           in_word_data, u_iteration.out_count[0]}),
+    .value({u_iteration.shared_we, u_iteration.shared_addr[1], u_iteration.shared_addr[0],
+            u_iteration.shared_wdata, u_iteration.out_capture_macro}),
+    .gate_clk(1'b0),
+    .gated_clk(1'b0),
+    .frozen(1'b0),
+    .resumed(1'b0),
+    .errors(group_errors[9]),
+    .loads(group_loads[9]),
+    .holds(group_holds[9]),
+    .clears(group_clears[9]),
+    .scan_loads(group_scan_loads[9]),
+    .deferred(group_deferred[9])
+  );
+
+  cfr_control_gate_check #(.NAME("out_word_data"), .WIDTH(64)) u_out_word_check (
+    .clk(clk_core),
+    .check_clk(clk_core),
+    .check_on(check_on),
+    .clear(1'b0),
+    .load(u_iteration.out_capture),
+    .scan_en(scan_en),
+    .next(u_iteration.out_capture_macro ? sig1_rdata : sig0_rdata),
+    .value(out_word_data),
+    .gate_clk(1'b0),
+    .gated_clk(1'b0),
+    .frozen(1'b0),
+    .resumed(1'b0),
+    .errors(group_errors[10]),
+    .loads(group_loads[10]),
+    .holds(group_holds[10]),
+    .clears(group_clears[10]),
+    .scan_loads(group_scan_loads[10]),
+    .deferred(group_deferred[10])
+  );
+
+  // holding registers, loaded in the cycle after their own read
+  logic [3:0]  hold_capture;
+  logic [63:0] hold_value [4];
+
+  assign hold_capture = {u_iteration.signal_capture1, u_iteration.signal_capture0,
+                         u_iteration.clip_capture1, u_iteration.clip_capture0};
+  assign hold_value[0] = u_iteration.clip_hold0;
+  assign hold_value[1] = u_iteration.clip_hold1;
+  assign hold_value[2] = u_iteration.signal_hold0;
+  assign hold_value[3] = u_iteration.signal_hold1;
+
+  for (genvar i = 0; i < 4; i++) begin : g_hold_check
+    cfr_control_gate_check #(.NAME(i < 2 ? $sformatf("clip_hold%0d", i) : $sformatf("signal_hold%0d", i - 2)),
+                             .WIDTH(64)) u_check (
+      .clk(clk_core),
+      .check_clk(clk_core),
+      .check_on(check_on),
+      .clear(1'b0),
+      .load(hold_capture[i]),
+      .scan_en(scan_en),
+      .next(i % 2 == 0 ? sig0_rdata : sig1_rdata),
+      .value(hold_value[i]),
+      .gate_clk(1'b0),
+      .gated_clk(1'b0),
+      .frozen(1'b0),
+      .resumed(1'b0),
+      .errors(group_errors[11 + i]),
+      .loads(group_loads[11 + i]),
+      .holds(group_holds[11 + i]),
+      .clears(group_clears[11 + i]),
+      .scan_loads(group_scan_loads[11 + i]),
+      .deferred(group_deferred[11 + i])
+    );
+  end
 
   // reference: output j is input j - 64 (zero before the first 64) after both iterations
   typedef struct packed {
@@ -377,7 +664,7 @@ module cfr_control_tb;
       fail("in_ready high with RUN = 0");
 
     // parameters each window was started with
-    if (rst_n && window_count != window_seen) begin
+    if (rst_n && reset_seen && window_count != window_seen) begin
       if (window_count != window_seen + 16'd1)
         fail("window counter skipped");
       window_log.push_back(regs_at_edge);
@@ -386,7 +673,7 @@ module cfr_control_tb;
     window_seen <= window_count;
 
     // a bank stays in use from a window's start until its iteration 2 has read the last bin
-    if (rst_n && window_count != window_seen)
+    if (rst_n && reset_seen && window_count != window_seen)
       windows_weighting[regs_at_edge.bank]++;
     if (rst_n && weight_active && weight_iteration && weight_pos == 8'd255)
       windows_weighting[weight_bank]--;
@@ -440,6 +727,15 @@ module cfr_control_tb;
       @(negedge clk_core);
     if (out_count < count)
       fail($sformatf("only %0d of %0d outputs after %0d cycles", out_count, count, limit));
+  endtask
+
+  task automatic wait_window(int count, int limit);
+    int start;
+    start = cycle;
+    while (window_count != count && cycle - start < limit)
+      @(negedge clk_core);
+    if (window_count != count)
+      fail($sformatf("window %0d not started after %0d cycles", count, limit));
   endtask
 
   task automatic reset_cluster();
@@ -648,9 +944,86 @@ module cfr_control_tb;
     wait_outputs(out_count + 128 * 4, 6000);
   endtask
 
-  // sequence
+  // Reset alone, with RUN, source and sink left running. The slot entries sit
+  // behind gates that must open in reset, or a window of the old traffic would
+  // run on after it.
+  task automatic reset_in_traffic(int length, logic in_stall);
+    int active_entries;
+    int start;
+    @(negedge clk_core);
+    start = cycle;
+    if (in_stall)
+      while (engine_enable && cycle - start < 20000)
+        @(negedge clk_core);
+    if (in_stall && engine_enable)
+      fail("no engine stall to reset in");
+    active_entries = 0;
+    for (int i = 0; i < 4; i++)
+      active_entries += slot_bits[i][41];
+    if (active_entries == 0)
+      fail("no active slot entry when the reset came");
+    rst_n = 1'b0;
+    in_log.delete();
+    window_log.delete();
+    out_time.delete();
+    out_count = 0;
+    window_done = -1;
+    source_sent = 0;
+    wait_cycles(length);
+    for (int i = 0; i < 4; i++)
+      if (slot_bits[i] !== '0)
+        fail($sformatf("slot entry %0d is %h at the end of a %0d-cycle reset", i, slot_bits[i], length));
+    rst_n = 1'b1;
+
+    // in_ready rises on the first edge, and the waiting sample goes in on the next
+    @(negedge clk_core);
+    if (!(in_ready && in_valid))
+      fail("no push in the first cycle after the reset");
+    $display("  reset for %0d cycles%s with %0d active slot entries", length, in_stall ? " in a stall" : "",
+             active_entries);
+  endtask
+
+  task automatic test_reset();
+    $display("reset alone in mid-traffic");
+    reset_cluster();
+    run = 1'b1;
+    source_mode = SOURCE_FULL;
+    sink_mode = SINK_HOLDS;
+    wait_window(6, 20000);
+    reset_in_traffic(5, 1'b0);
+    wait_window(5, 20000);
+    reset_in_traffic(1, 1'b1);
+    wait_window(5, 20000);
+    reset_in_traffic(1, 1'b0);
+    wait_outputs(128 * 8, 30000);
+    reset_in_traffic(3, 1'b1);
+    sink_mode = SINK_FULL;
+    wait_outputs(128 * 8, 10000);
+    source_mode = SOURCE_IDLE;
+    wait_cycles(3000);
+    if (out_count != 128 * window_count)
+      fail("output not drained after the resets");
+  endtask
+
   string test;
 
+  // every group must have loaded and held a new value; the write and result_low
+  // registers load in the first engine cycle after a stall
+  task automatic gate_summary();
+    for (int g = 0; g < GROUPS; g++) begin
+      $display("  %s: %0d loads, %0d holds, %0d clears, %0d deferred", group_name[g], group_loads[g],
+               group_holds[g], group_clears[g], group_deferred[g]);
+      errors += group_errors[g];
+      if (group_loads[g] == 0 || group_holds[g] == 0)
+        fail($sformatf("%s never loaded or never held a new value", group_name[g]));
+    end
+    if ((test == "all" || test == "stalls") && !stall_seen)
+      fail("the engine never stalled");
+    if (stall_seen && (group_deferred[5] == 0 || group_deferred[6] == 0))
+      fail("no load of the write or result_low registers was held over a stall");
+  endtask
+
+  // sequence
   initial begin
     if (!$value$plusargs("test=%s", test))
       test = "all";
@@ -666,18 +1039,23 @@ module cfr_control_tb;
       test_run_toggle();
     if (test == "all" || test == "bank")
       test_bank_swap();
+    if (test == "all" || test == "reset")
+      test_reset();
+    gate_summary();
     errors += engine_errors;
-    if (errors == 0)
+    if (errors == 0) begin
       $display("BENCH PASS");
-    else
+    end else begin
       $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1, "cfr_control_tb failed");
+    end
     $finish;
   end
 
   initial begin
     #(941 * 400000);
     $display("BENCH FAIL: watchdog");
-    $finish;
+    $fatal(1, "cfr_control_tb timed out");
   end
 
 endmodule

@@ -3,6 +3,8 @@ rtl/cfr_fft_twiddle_rom.sv
 rtl/cfr_fft_twiddle.sv
 rtl/cfr_fft_w16.sv
 rtl/cfr_fft_butterfly.sv
+rtl/cfr_clock_gate.sv
+sim/cells/ICGx1_ASAP7_75t_R.v
 rtl/cfr_fft_delay.sv
 rtl/cfr_fft_clamp.sv
 rtl/cfr_fft_dit.sv

@@ -1,6 +1,7 @@
 // Mask wrapper: engine reads under random stalls in whole four-cycle frames,
 // software accesses in the cycles the engine leaves free, then the same
-// traffic and the collar's in scan mode against the memory bypass.
+// traffic and the collar's in scan mode against the memory bypass, and the
+// gated save register S.
 // +collide makes both ports ask in one cycle, which the assertion must catch.
 `timescale 1ps/1ps
 module cfr_sram_mask_tb;
@@ -163,6 +164,35 @@ module cfr_sram_mask_tb;
           $sformatf("bank clock %b at an edge with scan_mode | scan_en %b", u_mask.u_bypass.bank_clk, enable_at_edge));
   end
 
+  // S loads at a stalled edge right after an engine read and holds
+  // otherwise, or at every edge while scan_en opens its gate. The macro's data
+  // is sw_rdata.
+  logic [31:0] saved_expected = 'x;
+  logic saved_last_read = 1'b0;
+  int saved_loads = 0;
+  int saved_holds = 0;
+  int saved_scan_loads = 0;
+  int stalled_read_checks = 0;
+  logic last_edge_engine = 1'b0;
+
+  always @(posedge clk) begin : saved_check
+    logic [31:0] data;
+    data = sw_rdata;
+    if (!engine_enable && saved_last_read) begin
+      saved_loads++;
+      saved_expected = data;
+    end else if (scan_en) begin
+      saved_scan_loads += int'(data !== saved_expected);
+      saved_expected = data;
+    end else begin
+      saved_holds += int'(data !== saved_expected);
+    end
+    saved_last_read = rst_n && engine_enable && eng_read;
+    #1;
+    if (u_mask.saved_rdata !== saved_expected)
+      check(1'b0, $sformatf("S holds %h, expected %h (loads only at a stall right after a read)", u_mask.saved_rdata, saved_expected));
+  end
+
   always @(posedge clk) begin
     logic engine_edge;
     logic next_enable;
@@ -173,7 +203,9 @@ module cfr_sram_mask_tb;
     if (engine_edge && read_issued[0] && !scan_mode) begin
       check(eng_rdata == read_expected[0], $sformatf("engine read at cycle %0d: %h, expected %h", engine_cycles, eng_rdata, read_expected[0]));
       engine_checks++;
+      stalled_read_checks += int'(!last_edge_engine);
     end
+    last_edge_engine = engine_edge;
     if (sw_read_pending && !scan_mode) begin
       check(sw_rdata == sw_expected, $sformatf("software read: %h, expected %h", sw_rdata, sw_expected));
       software_checks++;
@@ -296,6 +328,12 @@ module cfr_sram_mask_tb;
     software_running = 1'b1;
     repeat (CYCLES / 4) @(posedge clk);
     engine_running = 1'b0;
+    repeat (20) @(posedge clk);
+
+    // scan_en opens the gate of S, with stalls and software reads only
+    scan_en <= 1'b1;
+    repeat (200) @(posedge clk);
+    scan_en <= 1'b0;
     software_running = 1'b0;
     repeat (20) @(posedge clk);
 
@@ -310,6 +348,11 @@ module cfr_sram_mask_tb;
         check(data_seen[k] == 2'b11, $sformatf("bit %0d of O seen at %b only", k, data_seen[k]));
     end
     check(bank_pulses > SCAN_CYCLES, $sformatf("bank clocked %0d times", bank_pulses));
+    $display("S: %0d loads at a stall after a read, %0d holds against new data, %0d loads with scan_en; %0d engine reads across a stall",
+             saved_loads, saved_holds, saved_scan_loads, stalled_read_checks);
+    check(saved_loads > 1000 && saved_holds > 1000 && saved_scan_loads > 20,
+          "S seen to load after a read at a stall, hold, and open with scan_en");
+    check(stalled_read_checks > 1000, $sformatf("only %0d engine reads checked across a stall", stalled_read_checks));
     $display("cfr_sram_mask_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "cfr_sram_mask_tb failed");
