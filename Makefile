@@ -174,3 +174,14 @@ patterns: stuck-at
 faultsim-selftest: $(FAULTSIM_BUILD)/engine
 	$(PYTHON) scripts/faultsim/selftest.py --engine $< --liberty $(PLATFORM_DIR)/lib/NLDM \
 	    --output $(FAULTSIM_BUILD)/selftest
+
+# Power of a sign-off run by group, unit, clock gate and clock tree level:
+# make power-groups POWER_SIGNOFF=build/signoff/record_brodick_cfr POWER_OUT=runs/16_power_release3_1062.rst
+POWER_NETLIST ?= $(FLOW_BUILD)/final.v
+POWER_REGISTERS ?= $(dir $(POWER_NETLIST))synth_registers.tsv
+
+.PHONY: power-groups
+
+power-groups:
+	$(PYTHON) scripts/power_groups.py --signoff $(POWER_SIGNOFF) --netlist $(POWER_NETLIST) \
+	    --registers $(POWER_REGISTERS) --out $(POWER_OUT)
