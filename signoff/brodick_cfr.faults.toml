@@ -68,8 +68,9 @@ command = "make -o build/macros/fakeram_256x64.lib macro-liberty"
 says = "CHECK FAIL build/macros/fakeram_256x64.lib"
 needs = ["build/macros/fakeram_256x64.lib"]
 
-# Rate bench of the 1.25 GHz grade: an input FIFO of 6 entries loses a sample
-# of the bufferless source after an engine bubble
+# Rate bench of the 1.25 GHz grade: an input FIFO of 7 entries, two short of
+# the 9 that the worst bubble placement fills, loses a sample of the bufferless
+# source
 [[fault]]
 name = "input_fifo_short"
 patch = "tests/faults/rate_fifo_short.patch"

@@ -10,7 +10,12 @@ module brodick_cfr_rate_tb #(
   // A sink with a single credit falls behind for good at the first bubble,
   // and the engine then stalls in place of every later bubble. The run
   // needs bubbles, so the sink may bank a burst of up to 64 samples.
-  parameter int SINK_CREDITS = 64
+  parameter int SINK_CREDITS = 64,
+
+  // At the worst bubble placement 12 samples wait for the first released
+  // word of the hop region, and the packer holds 3 of them, so the FIFO
+  // itself peaks at 9. A lower peak means the run missed that placement.
+  parameter int FIFO_PEAK_MIN = 9
 );
 
   localparam int HOP = 128;
@@ -98,7 +103,7 @@ module brodick_cfr_rate_tb #(
   realtime core_low;
   bit      clocks_on = 1'b0;
   bit      tck_on = 1'b0;
-  longint  watchdog_cycles = 150000;
+  longint  watchdog_cycles = 0;
   int      errors = 0;
 
   // vectors
@@ -367,6 +372,25 @@ module brodick_cfr_rate_tb #(
   int     bubble_windows [$];
   longint start_gap_max = 0;
 
+  // input FIFO fill, read inside the design, overall and after each bubble
+  int     fifo_peak = 0;
+  longint fifo_peak_cycle = 0;
+  int     fifo_peak_window = 0;
+  int     bubble_peak = 0;
+  int     bubble_peaks [$];
+
+  always @(posedge clk_core) begin : fifo_probe
+    int fill;
+    fill = int'(dut.u_input.fifo_count);
+    if (source_on && fill > fifo_peak) begin
+      fifo_peak = fill;
+      fifo_peak_cycle = cycle;
+      fifo_peak_window = windows_started;
+    end
+    if (source_on && fill > bubble_peak)
+      bubble_peak = fill;
+  end
+
   task automatic poll_windows();
     logic [31:0] value;
     int count;
@@ -385,6 +409,9 @@ module brodick_cfr_rate_tb #(
         if (gap > BUBBLE_GAP) begin
           skipped = int'((gap + 256) / 512) - 1;
           bubbles += skipped;
+          if (bubble_windows.size() > 0)
+            bubble_peaks.push_back(bubble_peak);
+          bubble_peak = 0;
           bubble_windows.push_back(windows_started);
           note($sformatf("window %0d started %0d cycles after window %0d, %0d bubble(s)",
                          windows_started, gap, windows_started - 1, skipped));
@@ -404,6 +431,13 @@ module brodick_cfr_rate_tb #(
       if (windows_started - bubble_windows[i] >= WINDOWS_AFTER_BUBBLE_MIN)
         count++;
     return count;
+  endfunction
+
+  function automatic string peak_list();
+    string text = "";
+    foreach (bubble_peaks[i])
+      text = {text, i == 0 ? "" : " ", $sformatf("%0d", bubble_peaks[i])};
+    return text;
   endfunction
 
   // reset and set-up
@@ -495,6 +529,7 @@ module brodick_cfr_rate_tb #(
       hops = int'(plan[1]);
     source_total = hops * HOP;
     out_expected = hops * HOP;
+    watchdog_cycles = 20000 + 640 * longint'(hops);
 
     reset_all();
     checks_on = 1'b1;
@@ -547,6 +582,11 @@ module brodick_cfr_rate_tb #(
     $display("FIGURE sink_credits_max %0d", sink_credits_max);
     $display("FIGURE stream_cycles %0d", stream_end - stream_start);
     $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE fifo_peak %0d", fifo_peak);
+    if (bubble_windows.size() > 0 && windows_started - bubble_windows[$] >= WINDOWS_AFTER_BUBBLE_MIN)
+      bubble_peaks.push_back(bubble_peak);
+    note($sformatf("input FIFO peak %0d at cycle %0d, %0d windows started; after each bubble: %s",
+                   fifo_peak, fifo_peak_cycle, fifo_peak_window, peak_list()));
     note($sformatf("%0d samples in, %0d windows started, %0d output samples checked, %0d mismatches",
                    source_taken, windows_started, out_count, out_mismatches));
     if (waiting_low_max > IN_READY_LOW_LIMIT)
@@ -555,6 +595,9 @@ module brodick_cfr_rate_tb #(
     if (source_overruns == 0 && bubbles_followed() < BUBBLES_MIN)
       fail($sformatf("%0d bubbles followed by %0d windows or more, the run needs %0d",
                      bubbles_followed(), WINDOWS_AFTER_BUBBLE_MIN, BUBBLES_MIN));
+    if (source_overruns == 0 && fifo_peak < FIFO_PEAK_MIN)
+      fail($sformatf("input FIFO peaked at %0d samples, below the %0d of the worst bubble placement",
+                     fifo_peak, FIFO_PEAK_MIN));
     finish_bench();
   end
 

@@ -18,7 +18,12 @@ HOP = cfr_model.HOP
 # output as window 1 + (n - 1) mod PERIOD_HOPS. 4096 samples are a whole
 # number of the carrier generator's FFT lengths, so the repeat is seamless.
 PERIOD_HOPS = 32
-STREAM_HOPS = 160
+
+# A bubble comes every 58 hops or so, and each falls a third of a cycle later
+# against the input writer's frame than the one before. 1664 hops give 28
+# bubbles, which step through the whole 8.8-cycle range of placements, the
+# worst one for the input FIFO included, whatever the start phase.
+STREAM_HOPS = 1664
 SIGNAL_SEED = 21
 LEVELS = bench.LEVELS_A
 MASK = 0
