@@ -118,8 +118,9 @@ module cfr_input (
     end
   end
 
-  // packer words
+  // packer words, a gate per sample
   logic word_clk;
+  logic word_high_clk;
   logic low_clk;
 
   cfr_clock_gate u_word_gate (
@@ -129,6 +130,13 @@ module cfr_input (
     .gated_clk(word_clk)
   );
 
+  cfr_clock_gate u_word_high_gate (
+    .clk(clk),
+    .enable(accept && low_valid),
+    .test_enable(scan_en),
+    .gated_clk(word_high_clk)
+  );
+
   cfr_clock_gate u_low_gate (
     .clk(clk),
     .enable(accept && !low_valid),
@@ -136,9 +144,18 @@ module cfr_input (
     .gated_clk(low_clk)
   );
 
+  logic [31:0] word_low;
+  logic [31:0] word_high;
+
   always_ff @(posedge word_clk) begin
-    word_data <= {sample, low_sample};
+    word_low <= low_sample;
   end
+
+  always_ff @(posedge word_high_clk) begin
+    word_high <= sample;
+  end
+
+  assign word_data = {word_high, word_low};
 
   always_ff @(posedge low_clk) begin
     low_sample <= sample;

@@ -337,9 +337,9 @@ module cfr_iteration (
   logic [9:0] central_count;
   logic [31:0] result_sample;
   logic [31:0] result_low;
-  logic [63:0] result_pair;
-  logic [63:0] write_data0;
-  logic [63:0] write_data1;
+  wire [63:0] result_pair;
+  wire [63:0] write_data0;
+  wire [63:0] write_data1;
 
   assign write_plan_slot = slot_table[write_plan_time[9:8]];
   assign write_plan_word = {write_plan_time[7:2], 1'b0};
@@ -397,8 +397,6 @@ module cfr_iteration (
   assign result_sample = {sub_out_q, sub_out_i};
 
   logic result_low_clk;
-  logic result_pair_clk;
-  logic write_data_clk;
 
   cfr_clock_gate u_result_low_gate (
     .clk(clk_engine),
@@ -407,31 +405,60 @@ module cfr_iteration (
     .gated_clk(result_low_clk)
   );
 
-  cfr_clock_gate u_result_pair_gate (
-    .clk(clk_engine),
-    .enable(result_time[1:0] == 2'd1),
-    .test_enable(scan_en),
-    .gated_clk(result_pair_clk)
-  );
-
-  cfr_clock_gate u_write_data_gate (
-    .clk(clk_engine),
-    .enable(result_time[1:0] == 2'd3),
-    .test_enable(scan_en),
-    .gated_clk(write_data_clk)
-  );
-
   always_ff @(posedge result_low_clk) begin
     result_low <= result_sample;
   end
 
-  always_ff @(posedge result_pair_clk) begin
-    result_pair <= {result_sample, result_low};
-  end
+  // pair and write data in halves, a gate each
+  logic [63:0] next_data1;
 
-  always_ff @(posedge write_data_clk) begin
-    write_data0 <= result_pair;
-    write_data1 <= {result_sample, result_low};
+  assign next_data1 = {result_sample, result_low};
+
+  for (genvar half = 0; half < 2; half++) begin : g_result_half
+    logic pair_clk;
+    logic data0_clk;
+    logic data1_clk;
+
+    cfr_clock_gate u_result_pair_gate (
+      .clk(clk_engine),
+      .enable(result_time[1:0] == 2'd1),
+      .test_enable(scan_en),
+      .gated_clk(pair_clk)
+    );
+
+    cfr_clock_gate u_write_data0_gate (
+      .clk(clk_engine),
+      .enable(result_time[1:0] == 2'd3),
+      .test_enable(scan_en),
+      .gated_clk(data0_clk)
+    );
+
+    cfr_clock_gate u_write_data1_gate (
+      .clk(clk_engine),
+      .enable(result_time[1:0] == 2'd3),
+      .test_enable(scan_en),
+      .gated_clk(data1_clk)
+    );
+
+    logic [31:0] pair;
+    logic [31:0] data0;
+    logic [31:0] data1;
+
+    always_ff @(posedge pair_clk) begin
+      pair <= half == 0 ? result_low : result_sample;
+    end
+
+    always_ff @(posedge data0_clk) begin
+      data0 <= result_pair[32*half +: 32];
+    end
+
+    always_ff @(posedge data1_clk) begin
+      data1 <= next_data1[32*half +: 32];
+    end
+
+    assign result_pair[32*half +: 32] = pair;
+    assign write_data0[32*half +: 32] = data0;
+    assign write_data1[32*half +: 32] = data1;
   end
 
   // shared slot: input writer on macro frame_parity, output reader on the other
@@ -444,7 +471,8 @@ module cfr_iteration (
   logic [1:0] shared_req;
   logic [1:0] shared_we;
   logic [7:0] shared_addr [2];
-  logic [63:0] shared_wdata;
+  wire [63:0] shared_wdata;
+  wire [63:0] out_word_value;
   logic       out_read;
   logic       out_capture;
   logic       out_capture_macro;
@@ -484,7 +512,6 @@ module cfr_iteration (
 
   // shared-slot request and output word registers
   logic shared_clk;
-  logic out_word_clk;
 
   cfr_clock_gate u_shared_gate (
     .clk(clk_core),
@@ -493,25 +520,50 @@ module cfr_iteration (
     .gated_clk(shared_clk)
   );
 
-  cfr_clock_gate u_out_word_gate (
-    .clk(clk_core),
-    .enable(out_capture),
-    .test_enable(scan_en),
-    .gated_clk(out_word_clk)
-  );
-
   always_ff @(posedge shared_clk) begin
     shared_we[frame_parity] <= 1'b1;
     shared_we[!frame_parity] <= 1'b0;
     shared_addr[frame_parity] <= {1'b0, in_count[7:6], in_count[5:1]};
     shared_addr[!frame_parity] <= {REGION_CENTRAL + {1'b0, out_central}, out_count[5:1]};
-    shared_wdata <= in_word_data;
     out_capture_macro <= out_count[0];
   end
 
-  always_ff @(posedge out_word_clk) begin
-    out_word_data <= out_capture_macro ? sig1_rdata : sig0_rdata;
+  // 64-bit words in halves, a gate each, so that no gate drives more than 32
+  // registers and none needs a clock tree below it
+  for (genvar half = 0; half < 2; half++) begin : g_word_half
+    logic shared_data_clk;
+    logic out_word_clk;
+
+    cfr_clock_gate u_shared_data_gate (
+      .clk(clk_core),
+      .enable(frame_phase == 2'd2),
+      .test_enable(scan_en),
+      .gated_clk(shared_data_clk)
+    );
+
+    cfr_clock_gate u_out_word_gate (
+      .clk(clk_core),
+      .enable(out_capture),
+      .test_enable(scan_en),
+      .gated_clk(out_word_clk)
+    );
+
+    logic [31:0] shared_data;
+    logic [31:0] out_word;
+
+    always_ff @(posedge shared_data_clk) begin
+      shared_data <= in_word_data[32*half +: 32];
+    end
+
+    always_ff @(posedge out_word_clk) begin
+      out_word <= out_capture_macro ? sig1_rdata[32*half +: 32] : sig0_rdata[32*half +: 32];
+    end
+
+    assign shared_wdata[32*half +: 32] = shared_data;
+    assign out_word_value[32*half +: 32] = out_word;
   end
+
+  assign out_word_data = out_word_value;
 
   // stall: the next engine frame writes a central word whose previous window
   // has not been read out yet
@@ -558,10 +610,10 @@ module cfr_iteration (
   logic        clip_capture1;
   logic        signal_capture0;
   logic        signal_capture1;
-  logic [63:0] clip_hold0;
-  logic [63:0] clip_hold1;
-  logic [63:0] signal_hold0;
-  logic [63:0] signal_hold1;
+  wire [63:0] clip_hold0;
+  wire [63:0] clip_hold1;
+  wire [63:0] signal_hold0;
+  wire [63:0] signal_hold1;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -577,44 +629,58 @@ module cfr_iteration (
     end
   end
 
-  // holding registers, each loading once in a frame at most
-  logic clip_hold0_clk;
-  logic clip_hold1_clk;
-  logic signal_hold0_clk;
-  logic signal_hold1_clk;
+  // Holding registers, each loading once in a frame at most. Each half has
+  // a gate of its own, so that no gate drives more than 32 registers and none
+  // needs a clock tree below it.
+  for (genvar half = 0; half < 2; half++) begin : g_hold
+    logic clip0_clk;
+    logic clip1_clk;
+    logic signal0_clk;
+    logic signal1_clk;
 
-  cfr_clock_gate u_clip_hold0_gate (
-    .clk(clk_core),
-    .enable(clip_capture0),
-    .test_enable(scan_en),
-    .gated_clk(clip_hold0_clk)
-  );
+    cfr_clock_gate u_clip0_gate (
+      .clk(clk_core),
+      .enable(clip_capture0),
+      .test_enable(scan_en),
+      .gated_clk(clip0_clk)
+    );
 
-  cfr_clock_gate u_clip_hold1_gate (
-    .clk(clk_core),
-    .enable(clip_capture1),
-    .test_enable(scan_en),
-    .gated_clk(clip_hold1_clk)
-  );
+    cfr_clock_gate u_clip1_gate (
+      .clk(clk_core),
+      .enable(clip_capture1),
+      .test_enable(scan_en),
+      .gated_clk(clip1_clk)
+    );
 
-  cfr_clock_gate u_signal_hold0_gate (
-    .clk(clk_core),
-    .enable(signal_capture0),
-    .test_enable(scan_en),
-    .gated_clk(signal_hold0_clk)
-  );
+    cfr_clock_gate u_signal0_gate (
+      .clk(clk_core),
+      .enable(signal_capture0),
+      .test_enable(scan_en),
+      .gated_clk(signal0_clk)
+    );
 
-  cfr_clock_gate u_signal_hold1_gate (
-    .clk(clk_core),
-    .enable(signal_capture1),
-    .test_enable(scan_en),
-    .gated_clk(signal_hold1_clk)
-  );
+    cfr_clock_gate u_signal1_gate (
+      .clk(clk_core),
+      .enable(signal_capture1),
+      .test_enable(scan_en),
+      .gated_clk(signal1_clk)
+    );
 
-  always_ff @(posedge clip_hold0_clk) clip_hold0 <= sig0_rdata;
-  always_ff @(posedge clip_hold1_clk) clip_hold1 <= sig1_rdata;
-  always_ff @(posedge signal_hold0_clk) signal_hold0 <= sig0_rdata;
-  always_ff @(posedge signal_hold1_clk) signal_hold1 <= sig1_rdata;
+    logic [31:0] clip0;
+    logic [31:0] clip1;
+    logic [31:0] signal0;
+    logic [31:0] signal1;
+
+    always_ff @(posedge clip0_clk) clip0 <= sig0_rdata[32*half +: 32];
+    always_ff @(posedge clip1_clk) clip1 <= sig1_rdata[32*half +: 32];
+    always_ff @(posedge signal0_clk) signal0 <= sig0_rdata[32*half +: 32];
+    always_ff @(posedge signal1_clk) signal1 <= sig1_rdata[32*half +: 32];
+
+    assign clip_hold0[32*half +: 32] = clip0;
+    assign clip_hold1[32*half +: 32] = clip1;
+    assign signal_hold0[32*half +: 32] = signal0;
+    assign signal_hold1[32*half +: 32] = signal1;
+  end
 
   // clipper stream: position p in engine cycle t0 + p; the slot fields are
   // looked up a cycle early to keep the table mux off the sample path

@@ -33,9 +33,11 @@ module cfr_output (
   assign load = (!out_valid || out_ready) && (fifo_count != 3'd0);
   assign pop = load && half;
 
-  // one clock gate per word
+  // Two clock gates per word, one per sample, so that each gate drives its 32
+  // registers without a clock tree of its own
   for (genvar i = 0; i < DEPTH; i++) begin : g_word
     logic word_clk;
+    logic high_clk;
 
     cfr_clock_gate u_gate (
       .clk(clk),
@@ -44,13 +46,25 @@ module cfr_output (
       .gated_clk(word_clk)
     );
 
-    logic [63:0] word;
+    cfr_clock_gate u_high_gate (
+      .clk(clk),
+      .enable(word_valid && write_ptr == 2'(i)),
+      .test_enable(scan_en),
+      .gated_clk(high_clk)
+    );
+
+    logic [31:0] low;
+    logic [31:0] high;
 
     always_ff @(posedge word_clk) begin
-      word <= word_data;
+      low <= word_data[31:0];
     end
 
-    assign fifo[i] = word;
+    always_ff @(posedge high_clk) begin
+      high <= word_data[63:32];
+    end
+
+    assign fifo[i] = {high, low};
   end
 
   always_ff @(posedge clk) begin
