@@ -177,11 +177,15 @@ faultsim-selftest: $(FAULTSIM_BUILD)/engine
 
 # Power of a sign-off run by group, unit, clock gate and clock tree level:
 # make power-groups POWER_SIGNOFF=build/signoff/record_brodick_cfr POWER_OUT=runs/16_power_release3_1062.rst
+# An earlier run is put beside it with POWER_BEFORE=build/signoff/... POWER_BEFORE_NETLIST=build/.../final.v
 POWER_NETLIST ?= $(FLOW_BUILD)/final.v
 POWER_REGISTERS ?= $(dir $(POWER_NETLIST))synth_registers.tsv
+POWER_BEFORE_REGISTERS ?= $(dir $(POWER_BEFORE_NETLIST))synth_registers.tsv
 
 .PHONY: power-groups
 
 power-groups:
 	$(PYTHON) scripts/power_groups.py --signoff $(POWER_SIGNOFF) --netlist $(POWER_NETLIST) \
-	    --registers $(POWER_REGISTERS) --out $(POWER_OUT)
+	    --registers $(POWER_REGISTERS) --out $(POWER_OUT) \
+	    $(if $(POWER_BEFORE),--before $(POWER_BEFORE) --before-netlist $(POWER_BEFORE_NETLIST) \
+	    --before-registers $(POWER_BEFORE_REGISTERS))
