@@ -83,9 +83,13 @@ module brodick_cfr (
   logic engine_enable;
   logic clk_engine;
 
+  logic engine_clock_enable;
+
+  assign engine_clock_enable = engine_enable | ~engine_rst_n;
+
   cfr_clock_gate u_engine_gate (
     .clk(clk_core),
-    .enable(engine_enable | ~engine_rst_n),
+    .enable(engine_clock_enable),
     .test_enable(scan_en),
     .gated_clk(clk_engine)
   );
@@ -412,6 +416,8 @@ module brodick_cfr (
 
   cfr_fft_dif u_fft_dif (
     .clk(clk_engine),
+    .free_clk(clk_core),
+    .clk_enable(engine_clock_enable),
     .rst_n(engine_rst_n),
     .scan_en(scan_en),
     .start(fwd_start),
@@ -536,6 +542,8 @@ module brodick_cfr (
 
   cfr_fft_dit u_fft_dit (
     .clk(clk_engine),
+    .free_clk(clk_core),
+    .clk_enable(engine_clock_enable),
     .rst_n(engine_rst_n),
     .scan_en(scan_en),
     .start(inv_start),

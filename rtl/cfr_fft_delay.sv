@@ -2,13 +2,15 @@
 // are addressed: DEPTH - 1 words are written in turn, each behind its own
 // clock gate on a one-hot write pointer, and the word about to be written is
 // read into the output register in the same cycle. Only one word and the
-// output register load in a cycle, which saves the clock and data power of a
-// shifting line for the same flop count and delay.
+// output register load in a cycle, for the flop count and delay of a shifting
+// line.
 module cfr_fft_delay #(
   parameter int DEPTH = 1,
   parameter int WIDTH = 1
 ) (
   input  logic             clk,
+  input  logic             free_clk,
+  input  logic             clk_enable,
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic [WIDTH-1:0] in_data,
@@ -30,13 +32,15 @@ module cfr_fft_delay #(
         pointer <= {pointer[WORDS-2:0], pointer[WORDS-1]};
     end
 
-    // words
+    // Words. Each gate takes the engine clock's enable into its own and is fed
+    // ahead of the engine gate, so that a word's clock passes one gate, not
+    // two in a row, and its branch of the tree is no longer than the rest.
     for (genvar i = 0; i < WORDS; i++) begin : g_word
       logic word_clk;
 
       cfr_clock_gate u_gate (
-        .clk(clk),
-        .enable(pointer[i]),
+        .clk(free_clk),
+        .enable(pointer[i] && clk_enable),
         .test_enable(scan_en),
         .gated_clk(word_clk)
       );

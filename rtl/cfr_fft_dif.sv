@@ -9,6 +9,8 @@ module cfr_fft_dif
   import cfr_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 free_clk,
+  input  logic                 clk_enable,
   input  logic                 rst_n,
   input  logic                 scan_en,
   input  logic                 start,
@@ -237,6 +239,8 @@ module cfr_fft_dif
     .WIDTH(2 * BF4_WIDTH)
   ) u_bf4_line (
     .clk(clk),
+    .free_clk(free_clk),
+    .clk_enable(clk_enable),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .in_data(bf4_line_in),
@@ -302,6 +306,8 @@ module cfr_fft_dif
     .WIDTH(2 * BF5_WIDTH)
   ) u_bf5_line (
     .clk(clk),
+    .free_clk(free_clk),
+    .clk_enable(clk_enable),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .in_data(bf5_line_in),
@@ -330,6 +336,8 @@ module cfr_fft_dif
     .WIDTH(2 * BF6_WIDTH)
   ) u_bf6_line (
     .clk(clk),
+    .free_clk(free_clk),
+    .clk_enable(clk_enable),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .in_data(bf6_line_in),
@@ -371,6 +379,8 @@ module cfr_fft_dif
     .WIDTH(2 * BF7_WIDTH)
   ) u_bf7_line (
     .clk(clk),
+    .free_clk(free_clk),
+    .clk_enable(clk_enable),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .in_data(bf7_line_in),
@@ -399,6 +409,8 @@ module cfr_fft_dif
     .WIDTH(2 * BF7_WIDTH)
   ) u_bf8_line (
     .clk(clk),
+    .free_clk(free_clk),
+    .clk_enable(clk_enable),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .in_data(bf8_line_in),

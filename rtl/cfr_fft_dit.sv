@@ -8,6 +8,8 @@ module cfr_fft_dit
   import cfr_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 free_clk,
+  input  logic                 clk_enable,
   input  logic                 rst_n,
   input  logic                 scan_en,
   input  logic                 start,
@@ -158,6 +160,8 @@ module cfr_fft_dit
     .WIDTH(2 * BF1_WIDTH)
   ) u_bf1_line (
     .clk(clk),
+    .free_clk(free_clk),
+    .clk_enable(clk_enable),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .in_data(bf1_line_in),
@@ -186,6 +190,8 @@ module cfr_fft_dit
     .WIDTH(2 * BF2_WIDTH)
   ) u_bf2_line (
     .clk(clk),
+    .free_clk(free_clk),
+    .clk_enable(clk_enable),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .in_data(bf2_line_in),
@@ -227,6 +233,8 @@ module cfr_fft_dit
     .WIDTH(2 * BF3_WIDTH)
   ) u_bf3_line (
     .clk(clk),
+    .free_clk(free_clk),
+    .clk_enable(clk_enable),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .in_data(bf3_line_in),
@@ -255,6 +263,8 @@ module cfr_fft_dit
     .WIDTH(2 * BF4_WIDTH)
   ) u_bf4_line (
     .clk(clk),
+    .free_clk(free_clk),
+    .clk_enable(clk_enable),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .in_data(bf4_line_in),
@@ -317,6 +327,8 @@ module cfr_fft_dit
     .WIDTH(2 * BF5_WIDTH)
   ) u_bf5_line (
     .clk(clk),
+    .free_clk(free_clk),
+    .clk_enable(clk_enable),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .in_data(bf5_line_in),

@@ -120,6 +120,11 @@ module cfr_iteration (
     return !slot.second && slot.first && !k[6];
   endfunction
 
+  // the engine gate's enable, for the gates of engine registers
+  logic engine_running;
+
+  assign engine_running = engine_enable || !rst_n;
+
   // frame counter: phase in bits 1:0, owner of the shared slot in bit 2
   logic [2:0] frame_count;
   logic [1:0] frame_phase;
@@ -199,14 +204,16 @@ module cfr_iteration (
   assign hop_ready = in_count[9:6] != window_count[3:0];
   assign start_window = run && hop_ready;
 
-  // Each entry has its own gate on the engine clock, open in reset so that
-  // the synchronous clear still reaches it.
+  // Each entry has its own gate, open in reset so that the synchronous clear
+  // still reaches it. Gates of engine registers are fed ahead of the engine
+  // gate and take its enable into their own, so that a stall freezes them
+  // while their clock passes one gate, not two in a row.
   for (genvar i = 0; i < 4; i++) begin : g_slot
     logic slot_clk;
 
     cfr_clock_gate u_gate (
-      .clk(clk_engine),
-      .enable(!rst_n || (decision_due && next_slot == 2'(i))),
+      .clk(clk_core),
+      .enable(!rst_n || (engine_enable && decision_due && next_slot == 2'(i))),
       .test_enable(scan_en),
       .gated_clk(slot_clk)
     );
@@ -369,15 +376,15 @@ module cfr_iteration (
   logic write_clk;
 
   cfr_clock_gate u_plan_gate (
-    .clk(clk_engine),
-    .enable(tick[1:0] == 2'd2),
+    .clk(clk_core),
+    .enable(engine_running && tick[1:0] == 2'd2),
     .test_enable(scan_en),
     .gated_clk(plan_clk)
   );
 
   cfr_clock_gate u_write_gate (
-    .clk(clk_engine),
-    .enable(tick[1:0] == 2'd0),
+    .clk(clk_core),
+    .enable(engine_running && tick[1:0] == 2'd0),
     .test_enable(scan_en),
     .gated_clk(write_clk)
   );
@@ -399,8 +406,8 @@ module cfr_iteration (
   logic result_low_clk;
 
   cfr_clock_gate u_result_low_gate (
-    .clk(clk_engine),
-    .enable(!result_time[0]),
+    .clk(clk_core),
+    .enable(engine_running && !result_time[0]),
     .test_enable(scan_en),
     .gated_clk(result_low_clk)
   );
@@ -420,22 +427,22 @@ module cfr_iteration (
     logic data1_clk;
 
     cfr_clock_gate u_result_pair_gate (
-      .clk(clk_engine),
-      .enable(result_time[1:0] == 2'd1),
+      .clk(clk_core),
+      .enable(engine_running && result_time[1:0] == 2'd1),
       .test_enable(scan_en),
       .gated_clk(pair_clk)
     );
 
     cfr_clock_gate u_write_data0_gate (
-      .clk(clk_engine),
-      .enable(result_time[1:0] == 2'd3),
+      .clk(clk_core),
+      .enable(engine_running && result_time[1:0] == 2'd3),
       .test_enable(scan_en),
       .gated_clk(data0_clk)
     );
 
     cfr_clock_gate u_write_data1_gate (
-      .clk(clk_engine),
-      .enable(result_time[1:0] == 2'd3),
+      .clk(clk_core),
+      .enable(engine_running && result_time[1:0] == 2'd3),
       .test_enable(scan_en),
       .gated_clk(data1_clk)
     );

@@ -29,6 +29,8 @@ module cfr_fft_dit_tb;
 
   cfr_fft_dit u_dut (
     .clk(clk),
+    .free_clk(clk),
+    .clk_enable(1'b1),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .start(start),
