@@ -189,3 +189,13 @@ power-groups:
 	    --registers $(POWER_REGISTERS) --out $(POWER_OUT) \
 	    $(if $(POWER_BEFORE),--before $(POWER_BEFORE) --before-netlist $(POWER_BEFORE_NETLIST) \
 	    --before-registers $(POWER_BEFORE_REGISTERS))
+
+# Hold buffers of a routed netlist by chain, mode, cause and unit:
+# make hold-buffers HOLD_NETLIST=build/release3/final.v HOLD_OUT=build/release3_hold.rst
+# The report goes to standard output without HOLD_OUT.
+HOLD_NETLIST ?= $(FLOW_BUILD)/final.v
+
+.PHONY: hold-buffers
+
+hold-buffers:
+	$(PYTHON) scripts/hold_buffers.py $(HOLD_NETLIST) --lef-dir $(PLATFORM_DIR)/lef $(if $(HOLD_OUT),--out $(HOLD_OUT))
