@@ -90,6 +90,12 @@ set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_trim_buffers {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set clock_macro_buffer BUFx4_ASAP7_75t_L
 set clock_max_skew 25
+set clock_tree_args {}
+# Clock gates with at most this many registers would drive them without a
+# tree of their own, at the size below. The trial of run 17 found 92 ps of
+# slew at SS behind such gates, so every gate keeps a tree (0).
+set clock_gate_direct_max 0
+set clock_gate_sizes {40 ICGx5_ASAP7_75t_L}
 set setup_margin 10
 set hold_margin 10
 

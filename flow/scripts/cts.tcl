@@ -1,6 +1,11 @@
 # Clock trees, then setup and hold repair on propagated clocks at both corners
 
 set corners {slow fast}
+# A trial of tree settings also loads the typical corner for its clock power
+set trial [info exists ::env(CTS_TRIAL_ARGS)]
+if {$trial} {
+    set corners {slow fast typical}
+}
 source [file join [file dirname [info script]] load.tcl]
 load_design dplace
 load_constraints
@@ -33,9 +38,112 @@ foreach entry $macro_clocks {
 }
 puts "cts: [llength $macro_clocks] macro clock pins off the tree"
 
+# Clock gates to the centre of their registers
+# The placer sees a gate's output as one more high-fanout net, so a gate can
+# sit well off its registers and drag its subtree's first wire across them.
+# Each gate that drives its registers straight moves to the mean location of
+# its sinks, and the legalizer then finds it a site. A gate with a tree of its
+# own (the engine gate) stays where placement put it, near its tree's root:
+# centred, it added 15 ps of insertion delay in a trial on release 3.0.
+proc gate_sinks {inst} {
+    set sinks {}
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        return $sinks
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend sinks [$iterm getInst]
+        }
+    }
+    return $sinks
+}
+proc gate_offsets {label} {
+    set count 0
+    set total 0.0
+    set worst 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set sinks [gate_sinks $inst]
+        if {[llength $sinks] == 0 || [llength $sinks] > $::clock_gate_direct_max} continue
+        set sx 0.0
+        set sy 0.0
+        foreach sink $sinks {
+            lassign [$sink getLocation] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        lassign [$inst getLocation] x y
+        set dx [expr {$sx / [llength $sinks] - $x}]
+        set dy [expr {$sy / [llength $sinks] - $y}]
+        set distance [expr {(abs($dx) + abs($dy)) / [[ord::get_db_block] getDefUnits]}]
+        set total [expr {$total + $distance}]
+        set worst [expr {max($worst, $distance)}]
+        incr count
+        if {$label eq "before"} {
+            $inst setLocation [expr {int($x + $dx)}] [expr {int($y + $dy)}]
+        }
+    }
+    puts [format "cts: %d clock gates %s centring, mean %.1f um, worst %.1f um from their sinks' centre" \
+        $count $label [expr {$count ? $total / $count : 0.0}] $worst]
+}
+gate_offsets before
+detailed_placement
+gate_offsets after
+
+# Small gates as leaf drivers
+# A gate that the tree builder buffers below adds its own delay and a leaf
+# level to its registers, and the builder then delays every other register to
+# match: with 92 such gates, many behind the engine gate, insertion rose from
+# 261 to 325 ps at SS. A gate with few enough registers is sized to drive them
+# itself and left out of the tree (skip_nets); once the tree stands, it moves
+# from the leaf net it landed on up to that leaf buffer's input, where its own
+# delay stands in for the leaf buffer's.
+set direct_max [expr {$trial && [info exists ::env(CTS_TRIAL_GATES)] ? $::env(CTS_TRIAL_GATES) : $clock_gate_direct_max}]
+set db [ord::get_db]
+set direct_gates {}
+set direct_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set sinks [llength [gate_sinks $inst]]
+    if {$sinks == 0 || $sinks > $direct_max} continue
+    foreach {limit size} $clock_gate_sizes {
+        if {$sinks <= $limit} break
+    }
+    $inst swapMaster [$db findMaster $size]
+    lappend direct_gates $inst
+    lappend direct_nets [[[$inst findITerm GCLK] getNet] getName]
+}
+puts "cts: [llength $direct_gates] clock gates drive their registers straight"
+if {[llength $direct_nets] > 0} {
+    set_cts_config -skip_nets $direct_nets
+}
+
 # Trees
+set tree_args [expr {$trial ? $::env(CTS_TRIAL_ARGS) : $clock_tree_args}]
+puts "cts: tree settings {$tree_args}"
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew -no_inverters
+    -max_skew $clock_max_skew -no_inverters {*}$tree_args
+
+# Direct gates up one level
+set lifted 0
+foreach inst $direct_gates {
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {![string match BUF* [[$leaf getMaster] getName]]} continue
+    set feed [[$leaf findITerm A] getNet]
+    $pin disconnect
+    $pin connect $feed
+    incr lifted
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $net
+    }
+}
+puts "cts: $lifted direct clock gates moved up to their leaf buffer's input"
 
 # Register leaves of each clock
 # A leaf qualifies if only buffers stand between it and the port, so that no
@@ -154,6 +262,43 @@ while {$axi_arrival < $core_arrival && $added < 40} {
 }
 puts "cts: $added buffers ahead of the clk_axi tree"
 report_latencies balanced
+
+# Trial: the tree's cells, latency, skew and clock power, then stop
+if {$trial} {
+    set masters {}
+    set leaves 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] || ![string match clk* [$inst getName]]} continue
+        dict incr masters $master
+        set net [[$inst findITerm Y] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+                incr leaves
+                break
+            }
+        }
+    }
+    puts "cts-trial: buffers $masters, $leaves drive registers"
+    set worst 0.0
+    set worst_net ""
+    foreach net $direct_nets {
+        foreach pin [get_pins -of_objects [get_nets $net]] {
+            if {[get_property $pin direction] ne "input"} continue
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_net $net
+            }
+        }
+    }
+    puts [format "cts-trial: worst register slew behind a direct gate %.1f ps (net %s)" $worst $worst_net]
+    report_clock_latency -corner slow
+    report_clock_skew -setup -corner slow
+    report_clock_skew -hold -corner fast
+    report_power -corner typical
+    exit
+}
 
 # Setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin
