@@ -130,6 +130,17 @@ bank-paths: $(FLOW_BUILD)/final.odb
 	    grep '^bank-paths:' $(FLOW_BUILD)/logs/bank_paths_$${mode}_$$corner.log; \
 	done; done
 
+# Trial of clock-tree settings on the placed database, one session each
+# (flow/cts_trials.txt), summed up by scripts/cts_trial_table.py
+cts-trial: $(FLOW_BUILD)/dplace.odb
+	@mkdir -p $(FLOW_BUILD)/cts_trial
+	@grep -v '^#' flow/cts_trials.txt | while IFS='|' read -r label gates args reason; do label=$$(echo $$label); \
+	    echo "cts-trial: $$label, gates up to $$(echo $$gates) direct, {$$(echo $$args)}"; \
+	    CTS_TRIAL_GATES=$$(echo $$gates) CTS_TRIAL_ARGS="$$args" $(LAYPNR_RUN) $(FLOW_SCRIPTS)/cts.tcl > $(FLOW_BUILD)/cts_trial/$$label.log 2>&1 \
+	        || { echo "cts-trial: $$label failed"; grep -E 'Error|ERROR' $(FLOW_BUILD)/cts_trial/$$label.log | tail -5; exit 1; }; \
+	done
+	$(PYTHON) scripts/cts_trial_table.py --trials flow/cts_trials.txt --logs $(FLOW_BUILD)/cts_trial
+
 check-floorplan: $(FLOW_BUILD)/dplace.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/dplace.def --settings $(FLOW_SETTINGS) \
 	    --chains $(FLOW_BUILD)/chains --platform $(PLATFORM_DIR)
