@@ -91,6 +91,9 @@ set clock_trim_buffers {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BU
 set clock_macro_buffer BUFx4_ASAP7_75t_L
 set clock_max_skew 25
 set clock_tree_args {}
+# Clock gates with at most this many registers move to their centre before
+# the tree; the engine gate, with thousands, roots a tree of its own.
+set clock_gate_centre_max 100
 # Clock gates with at most this many registers would drive them without a
 # tree of their own, at the size below. The trial of run 17 found 92 ps of
 # slew at SS behind such gates, so every gate keeps a tree (0).

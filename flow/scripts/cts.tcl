@@ -65,7 +65,7 @@ proc gate_offsets {label} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
         set sinks [gate_sinks $inst]
-        if {[llength $sinks] == 0 || [llength $sinks] > $::clock_gate_direct_max} continue
+        if {[llength $sinks] == 0 || [llength $sinks] > $::clock_gate_centre_max} continue
         set sx 0.0
         set sy 0.0
         foreach sink $sinks {
