@@ -478,10 +478,11 @@ sign-off runs.
        +46.2 ps at 941 ps, about -95 ps at 800 ps, and nothing before
        sign-off timed them.
      - moderate
-     - The flow constraints leave scan_mode free, so synthesis and every
-       repair step time the capture paths through the banks with the
-       functional ones; a false path from scan_mode, which is static within
-       a mode, keeps the port itself untimed.
+     - The flow constraints leave scan_mode free of case analysis, so
+       synthesis and every repair step time the capture paths through the
+       banks with the functional ones. The port itself gets an input delay
+       with a ten-period setup multicycle and no hold check, since it is
+       static within a mode (row 48).
      - run 13 (bank ends by the size of the miss); sign-off slack in capture
        at SS and FF under ``brodick_cfr_1250``; worst bank ends in
        ``runs/14_worst_paths.rst``

@@ -54,9 +54,11 @@ paths it named.
 The same RTL synthesized for 800 ps
 -----------------------------------
 
-::
+Synthesis estimated the layout 2 ps short of 800 ps, with 61,023 cells and
+11,610.3 um2 (its message is kept in the tools notes, section Log excerpts).
+Placed and timed:
 
-    Note: [FLOW-040] 61023 cells, 10624 of them registers, area 11610.3; the clock of 800 ps is missed by 2 ps, by an estimate of the layout
+::
 
     setup WNS -5.7 ps, TNS -55.4 ps, hold WNS 16.7 ps
     cells 64142 (SLVT 0.0%), cell area 9413.7 um2, macro area 3341.0 um2
