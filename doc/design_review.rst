@@ -12,8 +12,10 @@ STATUS.CLIP_SEEN change of release 1.1, made in metal only from spare cells.
 Rows 28 to 32 come from the review of the release 2.0 plan (the memory bypass
 for scan), and rows 33 to 37 from hazards that the release 2.0 work found.
 Rows 38 to 42 come from the review of the release 3.0 plan (the 1.25 GHz
-grade), and rows 43 to 49 from what the release 3.0 work found. Later changes
-to the architecture are reviewed the same way and added here.
+grade), and rows 43 to 49 from what the release 3.0 work found. Rows 50 to
+55 come from the review of the release 4.0 plan (power recovery), and rows
+56 to 60 from what the release 4.0 work found. Later changes to the
+architecture are reviewed the same way and added here.
 
 The covering tests are the runs of the top-level testbench (test=NAME), the unit
 benches in tests/unit, the assertions in the iteration control, the four-state
@@ -437,15 +439,17 @@ sign-off runs.
        against 1.0625 GHz, so it never reaches this case.
      - serious
      - No pipeline stage was added (row 43), so the noise path stays at 580
-       cycles. The rate bench measures at most 9 of the 16 entries filled
-       after a bubble, a little below the 10 to 12 that the slot timing gives
-       at that noise path (plan, section Input FIFO at 307.2 MS/s), so the FIFO
-       allows about 608 cycles. The iteration control's assertion holds the
-       noise path to 600 cycles.
-     - make bench-rate: a bufferless source and a sink at 307.2 MS/s, 160
-       hops with at least two bubbles, output equal to the model, no sample
-       waiting more than 3 cycles; it fails with a 6-entry FIFO (sign-off
-       fault input_fifo_short); the noise-path assertion in every run
+       cycles. Traced cycle by cycle, the worst bubble placement queues 12
+       samples, the top of the 10 to 12 that the slot timing gives (plan,
+       section Input FIFO at 307.2 MS/s): 9 in the FIFO and 3 in the packer.
+       The FIFO allows about 608 cycles, and the iteration control's
+       assertion holds the noise path to 600 cycles.
+     - make bench-rate: a bufferless source and a sink at 307.2 MS/s, 1,664
+       hops that carry the bubble through every placement (28 bubbles),
+       output equal to the model, no sample waiting more than 3 cycles, and
+       a FIFO peak of 9 reached in every seed; it fails with a 7-entry FIFO,
+       two short of that need (sign-off fault input_fifo_short); the
+       noise-path assertion in every run
    * - 39
      - The integration notes gave the SoC 1.67% of VSS at 613 mA for eight
        copies. At about 52 mW a copy in the 1.25 GHz grade eight copies draw
@@ -569,4 +573,93 @@ sign-off runs.
        of the models against flat timing runs on every layout, and the
        closing layout passes it (every figure within 1.1 ps).
      - make check-views (run 14)
-
+   * - 50
+     - Gating the enable registers alone gives about 2.6 mW at 1.0625 GHz
+       against the 3.53 mW that the goal needs. The mask and delay-line read
+       registers load every engine cycle, and the workload is the full-rate
+       stream, so the engine has no bubbles to gate.
+     - serious
+     - Groups are chosen by their enable's duty in the workload, and the
+       16- and 8-word flop delay lines of both FFTs became addressed lines
+       with a gate per word (plan, section Power).
+     - sign-off goal power_mw under both configurations; power by group and
+       unit before and after, with each gate's enable duty (runs 16 and 18)
+   * - 51
+     - The delay-line lever had been dropped for its read muxes' area, but
+       the hold muxes that gating removes pay for them.
+     - moderate
+     - Taken, with the same delay in cycles and the same flop count.
+     - FFT unit benches with a delay check of every line on every cycle;
+       check-layout utilization; sign-off setup at 800 ps
+   * - 52
+     - A register fed from a port loses its hold mux's delay: axi_wdata into
+       the AXI write group had +9.8 ps at FF with the mux as its slowest
+       stage, and in_data into the FIFO words is the same kind.
+     - minor
+     - Hold repair pads these ends inside the port budgets, and the hold
+       buffers are counted by cause.
+     - sign-off hold at FF in every mode under both configurations;
+       ``make hold-buffers`` (run 18: 88 buffers behind in_data, 2 behind axi_wdata)
+   * - 53
+     - A gate for engine registers fed from clk_core on its local enable
+       alone would load during a stall and break the freeze.
+     - moderate
+     - Gates of engine registers take the engine gate's enable into their
+       own (first built behind the engine gate, see row 56).
+     - control bench: no gated engine register sees an edge in a stall, and
+       a load due in a stall happens in the first engine cycle after it;
+       the top-level testbench's stall runs
+   * - 54
+     - Gates that only synthesis inserts would exist in the netlist alone.
+     - minor
+     - No gate is inferred; every gate is a ``cfr_clock_gate`` in the RTL.
+     - make equiv on the routed netlist; gates by unit in run 18
+   * - 55
+     - Gates on the TAP and the MBIST sequencer save nothing: the TAP runs on
+       tck and the sequencer is behind its own gate.
+     - minor
+     - Both left out.
+     - power by unit before and after (run 18)
+   * - 56
+     - With the gates of engine registers behind the engine gate, a word's
+       clock passed two gates in a row, and the tree builder delayed every
+       other register to match: insertion at SS of 325 ps at the tree stage
+       against 281 ps in release 3.0.
+     - moderate
+     - Those gates run ahead of the engine gate with its enable in their
+       own, and 64-bit groups have a gate per half.
+     - run 17; control bench (row 53)
+   * - 57
+     - Gates that drive their registers without a tree of their own (an
+       ICGx5 for 32 to 40 registers) give 92 ps of slew at SS, which would
+       break the 60 ps clock-slew limit at TT.
+     - moderate
+     - Every gate keeps a tree (``clock_gate_direct_max`` is 0).
+     - run 17 (trial); sign-off clock slew at TT
+   * - 58
+     - Insertion at SS grew from 261.8 to 284.2 ps on the routed layout,
+       since every gated branch carries its gate and a leaf level and the
+       builder matches it in every other branch. Clusters of 16 took 17 ps
+       off for 0.98 mW.
+     - moderate
+     - Open: the plan's bound is missed, the power margin was kept, and the
+       integration notes give the new delays.
+     - make check-layout (clk_axi balance line); run 17
+   * - 59
+     - Shift paths took 1,712 hold buffers, 1,653 of them where a chain
+       passes from one gate's registers to another's (release 3.0: 420 and
+       326), since chains are stitched by place and every gated branch has
+       its own delay.
+     - minor
+     - None in this release; an order of each chain by gate domain would
+       take most of them out.
+     - make hold-buffers (run 18); sign-off hold in shift
+   * - 60
+     - An addressed delay line is not exact through a reset: for DEPTH
+       cycles after it the line gives stale words, where a shifting line gave
+       stale samples too. Nothing reads a line's output before the FFT's
+       first pass fills it.
+     - minor
+     - None needed; the FFT unit benches check each line's delay from
+       DEPTH cycles after a reset in mid-stream.
+     - FFT unit benches; the top-level testbench's reset runs

@@ -554,13 +554,15 @@ first words of hop m's region, so the queue grows by one sample every 4.069
 cycles of noise path beyond that point. With L = 580 this estimate gives 10
 to 12 samples.
 
-The rate bench measures the queue at L = 580 as 7 to 9 samples just after a
-bubble (seeds 1 to 10), a little below that estimate, whose arrival and
-release times are read off the slot timing and were not traced cycle by
-cycle (design review, row 38). With 16 entries the FIFO keeps 7 samples,
-about 28 cycles of noise path, in reserve. A run with the hop release held
-back by 16 cycles, standing in for a longer noise path, still never lowered
-in_ready at 16 or 14 entries. The FIFO therefore allows a noise path of
+Traced cycle by cycle in the rate bench, the worst bubble placement has the
+first sample of hop m+4 arrive 522 cycles after window m+1 starts, and the
+input writer takes its first word 570 cycles after that start, once the
+subtractor has read word 0 of hop m, so 12 samples queue, the top of the
+estimate. The packer holds 3 of them, so the FIFO itself fills 9 of its 16
+entries. The bench reaches that in every seed, because its 1,664 hops move
+the bubble through every placement, and a FIFO of 8 entries loses a sample
+there (design review, row 38). With 16 entries the FIFO keeps 7 samples,
+about 28 cycles of noise path, in reserve, so it allows a noise path of
 about 608 cycles at this rate, less than the specification's 640, and the
 iteration control's assertion holds the noise path to 600 cycles, so a later
 stage that would overrun the FIFO fails the benches. A longer noise path
@@ -615,6 +617,222 @@ corners for hold, with the uncertainties of the specification (setup 30 ps on
 clk_core and 55 ps on clk_axi, hold 8 ps).
 
 
+Power
+=====
+
+Release 4.0 takes power out of the block without changing its function,
+ports, pin places, outline, registers, test access, latency or throughput.
+One RTL and one layout still serve both grades. Eight copies of the faster
+grade drew about 415 mW at the workload in release 3.0, and most of what was
+not SRAM was clock.
+
+Where the power went
+--------------------
+
+Sign-off power of release 3.0 at the base grade was 44.14 mW (TT, the locked
+testbench's workload). Run 16 breaks it down by group from the sign-off
+run's power per instance:
+
+.. list-table:: Release 3.0 at 1.0625 GHz
+   :header-rows: 1
+   :widths: 50 15 15
+
+   * - Group
+     - mW
+     - Share
+   * - SRAM macros (the specification's figures)
+     - 13.65
+     - 31%
+   * - registers (10,625)
+     - 15.38
+     - 35%
+   * - clock tree (576 cells)
+     - 5.86
+     - 13%
+   * - repair and hold buffers
+     - 2.22
+     - 5%
+   * - combinational cells and the rest
+     - 7.04
+     - 16%
+
+A register whose clock runs costs about 1.53 uW with its data still (1.80 uW
+at 1.25 GHz), almost all of it internal power of its clock pin, and each
+clock sink carries about 0.55 uW of the tree. So a register that is clocked
+only when it loads saves nearly all of its power. The block had 13 clock
+gates, the engine gate stayed open through the workload, and 2,583 registers
+loaded through a hold mux on a flop clocked every cycle.
+
+Targets
+-------
+
+Workload power must be at most 40.6 mW at 1.0625 GHz and 47.7 mW at
+1.25 GHz, 8% below release 3.0 (12% of the power outside the SRAMs). Every
+other figure of release 3.0 holds: sign-off in every mode at both grades,
+the outline (die area at most 25,700 um2) and pin table, routed utilization
+53 +- 1.5 points, the SLVT cap, the drop limit and each grade's SoC share,
+stuck-at test coverage of at least 98%, 16 chains within 2%, MBIST at speed,
+the noise path and the rate bench. The clock tree's insertion delay at SS
+(260.9 ps in release 3.0) must not grow.
+
+Clock gating
+------------
+
+Each group of registers that loads on one enable, eight bits or more, and
+whose enable is low in most cycles of the workload has a clock gate in the
+RTL, a ``cfr_clock_gate`` with scan_en as its test enable, and lost its hold
+mux. The duties below are the enables' static probabilities in the sign-off
+workload, read by ``scripts/power_groups.py`` from the activity of the
+gate-level run (run 18).
+
+.. list-table:: Gated groups
+   :header-rows: 1
+   :widths: 16 36 12 12 24
+
+   * - Unit
+     - Group
+     - Registers
+     - Gates
+     - Enable and duty
+   * - u_input
+     - FIFO words
+     - 512
+     - 16
+     - push to the word, 0.007
+   * - u_input
+     - packer word and low sample
+     - 96
+     - 3
+     - a sample accepted, 0.05
+   * - u_output
+     - FIFO words, a gate per sample
+     - 256
+     - 8
+     - word written to the entry, 0.013
+   * - u_output
+     - out_data
+     - 32
+     - 1
+     - sample loaded, 0.11
+   * - u_iteration
+     - holding registers, a gate per half
+     - 256
+     - 8
+     - capture of the read, 0.08 to 0.11
+   * - u_iteration
+     - slot-table entries
+     - 168
+     - 4
+     - decision for the slot, 0.002
+   * - u_iteration
+     - result pair, write data, plan and write registers
+     - 348
+     - 9
+     - one phase of the frame, 0.25
+   * - u_iteration
+     - result_low
+     - 32
+     - 1
+     - two phases of the frame, 0.5
+   * - u_iteration
+     - shared-slot request and write data, output word
+     - 147
+     - 5
+     - frame phase 2 or a capture, 0.05 to 0.25
+   * - u_regs
+     - write, read, read data and the clip-level lanes
+     - 124
+     - 7
+     - an AXI access, below 0.06
+   * - u_mask_port, u_mask0, u_mask1
+     - mask read data, saved read data
+     - 96
+     - 3
+     - an access ending, a stall after a read, below 0.03
+
+Groups whose enable is high nearly always are left alone: the mask read
+registers and the delay-line wrappers' read registers, which load on every
+engine cycle. The TAP (on tck) and the MBIST sequencer (behind its own gate)
+are left alone too, since a gate there only adds cells (design review,
+finding 30). The capture bus has no valid, and the engine pipelines load
+every cycle of the full-rate workload, so neither is gated.
+
+Every gated group is 42 registers or fewer, since 64-bit words have a gate
+per half. This keeps each gate's own tree to one level of leaves.
+
+Addressed delay lines
+---------------------
+
+The 16-word and 8-word flop delay lines of both FFTs shifted every word
+every engine cycle. Each is now DEPTH - 1 words written in turn, each behind
+its own gate on a one-hot write pointer, and the word about to be
+overwritten is read into the output register in the same cycle. A sample
+written in cycle t is read in cycle t + DEPTH - 1 and leaves the register in
+cycle t + DEPTH, so the delay in cycles and the flop count stay (the pointer
+adds 15 or 7 flops a line, 44 in all). Only one word and the output register
+load in a cycle, and the 15:1 read mux sits between flops, off the FFT's
+longest paths. The lines of four words and less still shift. The FFT unit
+benches check every line's delay against its input on every cycle.
+
+Gates of engine registers
+-------------------------
+
+Registers on clk_engine freeze for whole frames in a stall. A gate of its own
+behind the engine gate would put two gates in a row into their clock, and
+the tree builder would then delay every other register by that gate and a
+leaf level: 325 ps of insertion at SS against 281 ps at the same stage of
+release 3.0 (run 17). The gates of engine registers therefore run from
+clk_core ahead of the engine gate and take its enable into their own
+(``engine_enable | ~engine_rst_n``, the engine gate's own), so a stall still
+freezes them (design review, finding 28).
+
+Clock tree
+----------
+
+Each gate with up to 100 registers is moved to the centre of its registers
+before the tree is built (mean offset from 15.2 to 0.9 um). The engine gate,
+which roots a tree of thousands, stays where placement put it. Leaf
+clustering and the leaf buffer were chosen from a trial of seven settings at
+the tree stage (run 17, ``make cts-trial``), and the builder's own clustering
+with BUFx8 leaves was kept. Small gates driving their registers without a
+tree of their own lowered insertion by 11 ps but left 92 ps of slew at SS, so
+every gate keeps a tree. Clusters of 16 lowered insertion by 17 ps for
+0.98 mW, most of the margin to the power goal.
+
+Every gated branch still carries its gate and one leaf level more than an
+ungated one, and the builder delays the ungated branches to match, so
+insertion at SS grew from 261.8 to 284.2 ps (layout check, run 18). The
+plan's bound that it must not grow is missed, and the integration notes give
+the new figures.
+
+Hazards
+-------
+
+* Reset. A register with a synchronous reset behind a gate has the gate open
+  while reset is asserted (slot entries, AXI and mask registers). The unit
+  benches assert each reset alone in mid-traffic and access the unit in the
+  first cycle after it.
+* Port registers. The FIFO words take in_data and out_data leaves from a
+  gated register. The tree balances them with the rest, and sign-off's
+  check of port registers against the mean arrival holds them.
+* Engine stall. See above; the control bench checks that no gated engine
+  register sees an edge in a stall and that a load due in a stall happens
+  in the first engine cycle after it.
+* Hold at the ports. Without its hold mux a register fed from a port loses
+  that delay at FF (axi_wdata into the AXI write group, in_data into the
+  FIFO words). Hold repair pads those ends at their registers, inside the
+  port budgets, and the hold buffers are counted by cause in the run record.
+* Enable timing. A gate's clock arrives earlier than its registers' by the
+  subtree behind it, so its enable has less than a period. Clock-gating
+  checks stay on in every mode of both grades.
+* Hold between gated and ungated registers, and in shift, where scan_en
+  opens every gate and chains pass from one gate's registers to another's.
+* Test. A gate's enable logic is observed only through the registers behind
+  it, and its test pin through the chain test.
+* Measurement. The workload is the locked testbench's, unchanged, at each
+  grade's period, so any gain is the design's.
+
+
 Test
 ====
 
@@ -625,11 +843,13 @@ global placement, with lengths within 2% of each other. A DLLx1 lockup latch sit
 wherever a chain passes from one clock to the other, and no chain ends on the
 first stage of a synchronizer. The clock gates are ICGx1 cells behind
 ``cfr_clock_gate``: the engine clock, the MBIST controller's march clock, the
-TAP's shift register and, from release 2.0, one for each memory bypass bank.
-All but the TAP's take scan_en as their test enable, and the TAP's takes
-scan_mode. From release 2.0 the logic around the SRAMs is reached by scan
+TAP's shift register, from release 2.0 one for each memory bypass bank, and
+from release 4.0 the 108 gates of section Power. All but the TAP's take
+scan_en as their test enable, and the TAP's takes scan_mode, so shift clocks
+every chain flop. From release 2.0 the logic around the SRAMs is reached by scan
 through a memory bypass in each wrapper (section Memory bypass for scan), and
-the chains hold 10,560 flops, 660 in each.
+the chains hold 10,560 flops, 660 in each. The 44 write-pointer flops of
+release 4.0's addressed delay lines make 10,604, 662 or 663 in each.
 
 One March C- controller tests all ten SRAMs at speed on clk_core, one after
 another, with the solid background and six alternating ones, so that a short
@@ -732,6 +952,16 @@ iteration control's noise-path assertion (600 cycles, section Input FIFO at
 307.2 MS/s), which synthesis drops, so the netlist is the same. The RTL is
 frozen again at 054fd53, and otherwise only the constraints, synthesis and
 the layout flow changed.
+
+Release 4.0 lifts the freeze for power (section Power). The gated RTL went
+through three layouts on the way: gates of engine registers behind the engine
+gate, then 64-bit groups split in halves, then the gates of engine registers
+fed ahead of the engine gate (runs 17 and 18). On the last, placed timing at
+800 ps with scan, the gates, derates and uncertainty missed by 0.9 ps after
+the tree stage's repair (0.1% of the period) and met at global route, and
+the routed
+layout drew 38.94 mW at the base grade against the 40.6 mW goal. The RTL is
+frozen again at fbb4b20.
 
 Outline
 -------
