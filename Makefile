@@ -88,8 +88,15 @@ early: $(FLOW_BUILD)/place.odb macro-liberty
 	    $(SIGNOFF) run signoff/$$config.toml --early $(FLOW_BUILD)/place.def --out build/signoff/early_$$config || exit 1; \
 	done
 
+# Every unit bench, each failing on its own verdict
+UNIT_BENCHES := $(basename $(notdir $(wildcard tests/unit/*.f)))
+
+.PHONY: units
+
+units: $(addprefix unit-,$(UNIT_BENCHES))
+
 # What CI runs on every landing
-ci: tools-present model-check faultsim-selftest signoff-ci bench-rate flow-ci check-floorplan early equiv scan-sim mbist-sim
+ci: tools-present model-check faultsim-selftest units signoff-ci bench-rate flow-ci check-floorplan early equiv scan-sim mbist-sim
 
 # Chain and MBIST descriptions of the routed layout for the test program
 TEST_PROGRAM_CHAINS := $(FLOW_BUILD)/views/$(FLOW_TOP)_chains.json
