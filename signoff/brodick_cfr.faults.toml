@@ -58,7 +58,37 @@ name = "swapped_handshake_gate"
 build = "python3 tests/faults/swap_gate.py build/flow/dplace.v axi_bready"
 command = "make -o build/flow/synth.v -o build/flow/dplace.odb equiv EQUIV_THREADS=4"
 says = "differs from the RTL"
-needs = ["build/flow/synth.v", "build/flow/dplace.v", "build/flow/stages/*"]
+# Synthesis's inner stages, named one by one, since a build folder past 3 GB
+# copies built files over 1 MB only when named
+needs = [
+    "build/flow/synth.v",
+    "build/flow/dplace.v",
+    "build/flow/stages/ladder.txt",
+    "build/flow/stages/hints.lec",
+    "build/flow/stages/read.v",
+    "build/flow/stages/wa.v",
+    "build/flow/stages/w1.v",
+    "build/flow/stages/w2.v",
+    "build/flow/stages/w3.v",
+    "build/flow/stages/w4.v",
+    "build/flow/stages/w5.v",
+    "build/flow/stages/w6.v",
+    "build/flow/stages/words.v",
+    "build/flow/stages/filled.v",
+    "build/flow/stages/merged.v",
+    "build/flow/stages/clean.v",
+    "build/flow/stages/swept.v",
+    "build/flow/stages/gathered.v",
+    "build/flow/stages/joined.v",
+    "build/flow/stages/tidied.v",
+    "build/flow/stages/spread.v",
+    "build/flow/stages/picked.v",
+    "build/flow/stages/sums.v",
+    "build/flow/stages/cells.v",
+    "build/flow/stages/adders.v",
+    "build/flow/stages/mapped.v",
+    "build/flow/stages/sized.v",
+]
 
 # Macro Liberty: one clock-to-output value of a copy changed after writing
 [[fault]]
