@@ -451,3 +451,15 @@ flush at a hop boundary, RUN cleared and set again with new clip levels, and a
 bank swap with a lone window. All runs also check that out_* holds while not
 taken, in_ready and out_valid in reset, in_ready with RUN = 0, and that a bank is
 in use while any window tagged with it is in flight.
+
+From release 4.0 each group of registers behind a clock gate is checked after
+every edge against the enable that its gate replaced: it loads when the
+enable is high and holds otherwise, and the slot-table entries clear in
+reset. No gated engine register sees an edge in a stall, and a load due in a
+stall happens in the first engine cycle after it. The ``reset`` run asserts
+the reset alone four times in mid-traffic, twice in a stall, and pushes a
+sample in the first cycle after each. ``make unit-cfr_input`` and ``make
+unit-cfr_output`` test the two port units alone: the FIFO words at full
+rate, with in_valid and out_ready toggling, after 1- to 4-cycle resets with
+an access in the first cycle after them, and with scan_en opening every
+gate.

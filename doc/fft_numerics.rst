@@ -448,6 +448,9 @@ margin: 3.5 peak and 0.75 rms for each FFT and 6 for the round trip at 20
 bits, and 2.5 and 0.55 (forward), 7.5 and 1.3 (inverse) and 26 (round trip)
 at 18 bits. The unit benches (``make unit-cfr_fft_dif`` and ``make
 unit-cfr_fft_dit``) stream seven back-to-back passes of the vectors in
-``tests/cases/fft`` and compare every output word with the model. The last
+``tests/cases/fft`` and compare every output word with the model. They also
+check every flop delay line on every cycle, the addressed lines of 16 and 8
+words as well as the shifting ones, against its own input DEPTH cycles
+before, and run the passes again after a reset in mid-stream. The last
 pass of each is the worst-case input of the forward output and of the
 fullest inverse step.
