@@ -18,10 +18,10 @@ files are made by ``make test-program`` into ``build/flow/views/`` and
 committed under ``views/`` with the other views. Each opens with the same four
 fields.
 
-Release 3.0 has one layout for both speed grades, and the descriptions are
-written at the 1.25 GHz grade's periods. A part of the 1.0625 GHz grade takes
-the same chains, patterns and MBIST sequence with clk_core and clk_axi at its
-own periods, as the sections below give.
+Release 4.0, like release 3.0, has one layout for both speed grades, and the
+descriptions are written at the 1.25 GHz grade's periods. A part of the
+1.0625 GHz grade takes the same chains, patterns and MBIST sequence with
+clk_core and clk_axi at its own periods, as the sections below give.
 
 .. list-table:: Header of both files
    :header-rows: 1
@@ -106,16 +106,17 @@ differ exactly when the chain inverts.
 In the run 04 layout chain 0 had 660 cells, an even number of inverting
 outputs, so it did not invert. Cell 1 is loaded through the QN of cell 0,
 hence ``load`` inverted. Chain 15 had 659 cells and inverted, so its cell 513
-had opposite polarities. In the release 3.0 layout (run 14), whose description
-is in ``views/``, every chain holds 660 cells (10,560 in all), so no chain
-inverts, and 5,280 cells are loaded inverted.
+had opposite polarities. In the release 4.0 layout (run 18), whose description
+is in ``views/``, chains 0 to 11 hold 663 cells and chains 12 to 15 hold 662
+(10,604 in all). The twelve longer chains have an odd number of cells and
+invert, the four shorter ones do not, and 5,296 cells are loaded inverted.
 
 A chain that passes from one clock to the other has a lockup latch at the
 change. The latch is clocked like the cell before it and is open while that
 clock is low, so it adds no shift. In the run 04 layout only chain 15 changes
 clock, from clk_core to clk_axi, with the latch ``scan_lockup_15`` between cells
-512 and 513. In release 3.0 chain 15 is again the only one, with
-``scan_lockup_15`` between cells 513 and 514.
+512 and 513. In release 4.0 chain 15 is again the only one, with
+``scan_lockup_15`` between cells 515 and 516.
 
 Protocol
 --------
@@ -443,7 +444,7 @@ bit. ``make routed-checks`` runs both on the routed netlist with the hand-off
 files, and the other runs get descriptions of their own netlist from the same
 generator.
 
-.. list-table:: Runs on the run 04 and release 3.0 layouts, and on scratch copies with one change
+.. list-table:: Runs on the run 04 and release 4.0 layouts, and on scratch copies with one change
    :header-rows: 1
    :widths: 40 60
 
@@ -451,11 +452,11 @@ generator.
      - Outcome
    * - ``scan-sim``, routed netlist
      - pass, 21,261 output bits, 337,504 register reads, 10,547 unloaded bits
-       (release 3.0 at 800 ps, run 14: 21,248 output bits, 337,920 register
-       reads, 10,560 unloaded bits)
+       (release 4.0 at 800 ps, run 18: 21,348 output bits, 339,328 register
+       reads, 10,604 unloaded bits)
    * - ``mbist-sim``, routed netlist, clean and with a stuck 0 in memory 7
      - pass, ``0x0002`` and ``0x4D76``, 103,115, 103,119 and 1,025 cycles
-       (release 3.0 at 800 ps: ``0x0002`` and ``0x4D76``, each after 9 polls)
+       (release 4.0 at 800 ps: ``0x0002`` and ``0x4D76``, each after 9 polls)
    * - SI of chain 7 cell 300 moved to the flop's own D
      - the generator stops at chain 7, and ``scan-sim`` with the good
        description fails on chain 7
@@ -540,7 +541,7 @@ denominator. The report also gives the test coverage without the AU faults,
 for information only. The simulator sorts faults into finer classes of its own
 (run 06), which map as below.
 
-.. list-table:: Fault classes, release 3.0 routed netlist
+.. list-table:: Fault classes, release 4.0 routed netlist
    :header-rows: 1
    :widths: 10 22 48 20
 
@@ -551,15 +552,15 @@ for information only. The simulator sorts faults into finer classes of its own
    * - DT
      - detected
      - DS, DL, DR, DD
-     - 346,360
+     - 336,442
    * - UT
      - tied
      - UT-tie
-     - 1,162
+     - 1,173
    * - UU
      - unused
      - UO-none
-     - 1,284
+     - 1,298
    * - UB
      - blocked by a tie
      - none
@@ -567,16 +568,16 @@ for information only. The simulator sorts faults into finer classes of its own
    * - UR
      - redundant
      - UR-input, UR, UL
-     - 13,970
+     - 11,965
    * - AU
      - ATPG-untestable
      - UO-macro, UC-macro, UX, UT-protocol, UO-blocked, UO-nonscan,
        UC-nonscan, UC-open
-     - 5,342
+     - 5,355
    * - ND
      - not detected
      - AB, NT
-     - 871
+     - 1,019
 
 The simulator proves its UR faults with ``scan_mode`` and the resets held, so
 a fault that only the protocol makes redundant would be counted there and not
@@ -598,131 +599,158 @@ low, and aborted faults now stay in the simulation of later directed patterns.
 
 Release 3.0 keeps release 2.0's RTL, but its netlist is new. Synthesis aims at
 800 ps at maximum effort with the area goal, and repair works against the
-1.25 GHz grade (run 14). The table compares the release 2.0 routed netlist
-(``final.v``, SHA-256 ``6cff4363``, chain description ``39a7437e``, runs 11
-and 12) with that of the closing release 3.0 layout (``final.v``, SHA-256
-``dcd37689``, chain description ``a4b8d1ce``, runs 14 and 15), each graded by
-``make stuck-at`` with its own chain description.
+1.25 GHz grade (run 14). Release 4.0 adds 108 clock gates and addressed delay
+lines in both FFTs (plan, section Power), and its chains hold the 44
+write-pointer flops of those lines. The table compares the release 2.0 routed
+netlist (``final.v``, SHA-256 ``6cff4363``, chain description ``39a7437e``,
+runs 11 and 12), that of the closing release 3.0 layout (``final.v``, SHA-256
+``dcd37689``, chain description ``a4b8d1ce``, runs 14 and 15) and that of the
+closing release 4.0 layout (``final.v``, SHA-256 ``1f55ce43``, chain
+description ``416b5d74``, runs 18 and 19), each graded by ``make stuck-at``
+with its own chain description.
 
 .. list-table:: Stuck-at figures, collapsed faults
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 46 18 18 18
 
    * - Figure
      - Release 2.0
      - Release 3.0
+     - Release 4.0
    * - faults after collapsing
      - 358,422
      - 368,989
+     - 357,252
    * - detected (DT)
      - 334,574
      - 346,360
+     - 336,442
    * - undetectable (UT, UU, UB, UR)
      - 17,786
      - 16,416
+     - 14,436
    * - ATPG-untestable (AU)
      - 5,091
      - 5,342
+     - 5,355
    * - aborted (AB)
      - 971
      - 871
+     - 1,019
    * - test coverage
      - 98.22%
      - 98.24%
+     - 98.14%
    * - fault coverage
      - 93.35%
      - 93.87%
+     - 94.17%
    * - test coverage without the AU faults (for information)
      - 99.71%
      - 99.75%
+     - 99.70%
    * - capture patterns applied, pseudo-random and directed
      - 16,384 and 1,312
      - 16,384 and 892
+     - 16,384 and 904
    * - patterns kept, pseudo-random and directed
      - 1,795 and 1,312
      - 1,861 and 892
-   * - run time of ``make stuck-at`` on 4 threads
-     - 84 s
-     - 65 s
+     - 1,953 and 904
+   * - run time of ``make stuck-at``
+     - 84 s, 4 threads
+     - 65 s, 4 threads
+     - 86 s, 3 threads
 
-The release 3.0 netlist has 10,567 more collapsed faults, from the mix of
-cells that synthesis picks at maximum effort and the buffers that repair adds
-(run 14), and the shares barely move. Of its 13,970 redundant faults, 13,323
-sit on inputs that share a net with another input of the same cell, mostly on
-the AO32x1 cells that synthesis uses as AO22 gates (run 13).
+The release 3.0 netlist has 10,567 more collapsed faults than release 2.0's,
+from the mix of cells that synthesis picks at maximum effort and the buffers
+that repair adds (run 14), and the shares barely move. Of its 13,970 redundant
+faults, 13,323 sit on inputs that share a net with another input of the same
+cell, mostly on the AO32x1 cells that synthesis uses as AO22 gates (run 13).
+
+The release 4.0 netlist has 11,737 fewer collapsed faults than release 3.0's.
+Most of them went with the hold muxes that the clock gates replaced, and those
+were nearly all detected or redundant. The AU faults stay at about the same
+number in a denominator 9,757 faults smaller, and PODEM gave up on 148 more
+faults. Each of the two costs about 0.05 points of test coverage. The only
+clock gates with undetected faults are the bypass banks' and the TAP's, with
+the same faults as in release 3.0 (run 19).
 
 .. list-table:: Classes by unit where the bypass acts (collapsed faults)
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
    * - Unit
-     - Faults 2.0
-     - AU 2.0
-     - TC % 2.0
      - Faults 3.0
      - AU 3.0
      - TC % 3.0
+     - Faults 4.0
+     - AU 4.0
+     - TC % 4.0
    * - ``u_sig0``, ``u_sig1``
-     - 7,810
-     - 9
-     - 99.74
      - 8,629
      - 110
      - 98.66
+     - 8,670
+     - 118
+     - 98.57
    * - ``u_mask0``, ``u_mask1``
-     - 8,085
-     - 350
-     - 95.34
      - 8,422
      - 378
      - 95.14
+     - 7,588
+     - 414
+     - 94.14
    * - six delay lines
-     - 35,064
-     - 2,367
-     - 92.47
      - 36,152
      - 2,461
      - 92.44
+     - 36,210
+     - 2,506
+     - 92.30
    * - ``u_iteration``
-     - 27,719
-     - 647
-     - 97.43
      - 27,276
      - 699
      - 97.24
+     - 19,522
+     - 651
+     - 96.47
    * - every unit
-     - 358,422
-     - 5,091
-     - 98.22
      - 368,989
      - 5,342
      - 98.24
+     - 357,252
+     - 5,355
+     - 98.14
 
-The report gives every unit. Of these groups only the signal memories lose
-more than a few tenths of a point, though single delay lines move by up to
-1.4 points either way. In ``u_sig0`` 83 faults now reach only macro inputs
-(UO-macro), where the two memories had 9 AU faults between them in release
-2.0.
+The report gives every unit. ``u_iteration`` lost 7,754 faults with its hold
+muxes, nearly all detected, while the AU faults of the read-data muxes that
+feed its registers stay, so it loses 0.8 points. The masks lose a point,
+``u_mask1`` alone 2.1, and single delay lines move by up to 1.4 points either
+way. Most of that comes from faults on cells whose only loads are macro pins
+(UO-macro), 684 in release 3.0 and 760 now, whose number follows the layout.
+In release 2.0 the two signal memories had 9 AU faults between them, and since
+release 3.0 about a hundred of theirs reach only macro inputs.
 
 What stays open
 ---------------
 
-Of the 6,213 faults that keep the test coverage of release 3.0 from 100%,
-5,342 are AU.
+Of the 6,374 faults that keep the test coverage of release 4.0 from 100%,
+5,355 are AU.
 
-* 2,639 belong to the bypass itself. ``scan_mode`` selects the bank at every
+* 2,632 belong to the bypass itself. ``scan_mode`` selects the bank at every
   read-data mux, so a 1 stuck on the select and every fault on the mux's
   macro side cannot be seen (UT-protocol and UO-blocked, in the wrappers and in
   ``u_iteration``, whose registers the mux cells feed).
-* 684 sit on cells whose only loads are macro pins, between the net that the
+* 760 sit on cells whose only loads are macro pins, between the net that the
   bank observes and the pin (UO-macro).
-* 1,430 are in the TAP, which ``scan_mode`` holds in reset and which is tested
+* 1,403 are in the TAP, which ``scan_mode`` holds in reset and which is tested
   through its own pins.
-* 242 reach only the 48 spare flops, 325 more are proved untestable while the
+* 241 reach only the 48 spare flops, 297 more are proved untestable while the
   macros' and the TAP's outputs are unknown (UX, 24 in release 2.0), and 22
   are held by ``scan_mode`` or the resets elsewhere.
 
-PODEM gave up on the other 871, 763 of them in the two FFTs. On an earlier
+PODEM gave up on the other 1,019, 892 of them in the two FFTs. On an earlier
 release 2.0 routed netlist (``final.v``, SHA-256 ``efba3902``) a limit of
 10,000 backtracks left 849 aborted instead of 1,143 and raised the test
 coverage from 98.11% to 98.19%, but the directed patterns took 153 s instead
@@ -786,8 +814,11 @@ Scan data run in time order. The first character of a ``scan_in`` string is
 shifted in first and ends in the last cell, and the first character of a
 ``scan_out`` string is strobed first and comes from the last cell. Every
 string is as long as the longest chain. A shorter chain takes padding at the
-start of its load and X at the end of its unload. In the release 3.0 netlist
-all 16 chains hold 660 cells, and no expected bit is X, since the bypass
+start of its load and X at the end of its unload. In the release 4.0 netlist
+the strings have 663 characters, and chains 12 to 15, of 662 cells, take one
+bit of padding and one X. The chain test's second unload compares that last
+bit as well, since it is the padding of its own load. Apart from those X and
+the first load of the chain test, no expected bit is X, since the bypass
 blocks the macros' read data and ``scan_mode`` holds the TAP.
 
 Protocol
@@ -798,8 +829,9 @@ Protocol
 ``load_unload`` and one ``capture``.
 
 * ``load_unload`` raises ``scan_en``, holds the pattern inputs at 0 and shifts
-  660 times. Each shift drives ``scan_in``, strobes ``scan_out`` and pulses
-  both clocks. The unload of the pattern before travels with the load.
+  663 times, the length of the longest chain. Each shift drives ``scan_in``,
+  strobes ``scan_out`` and pulses both clocks. The unload of the pattern
+  before travels with the load.
 * ``capture`` first drops ``scan_en`` and applies the pattern's inputs, with
   the clocks stopped, and strobes every output. Its second vector pulses
   clk_core and clk_axi once, together, as the fault simulator assumes.
@@ -841,25 +873,26 @@ nothing. The second load compares everything the first put in, and the first
 pattern's load compares the second. After the last capture, ``last_unload``
 shifts out the result with ``scan_in`` at 0.
 
-.. list-table:: Release 3.0 routed netlist
+.. list-table:: Release 4.0 routed netlist
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - capture patterns, pseudo-random and directed
-     - 2,753 (1,861 and 892)
+     - 2,857 (1,953 and 904)
    * - loads, with the chain test's two and the last unload
-     - 2,756
+     - 2,860
    * - file size
-     - 70.1 MB
+     - 73.0 MB
    * - tester time at 10 ns per shift (derived)
-     - 18.2 ms
+     - 19.0 ms
 
-The tester time counts 661 shift-table vectors per load and one of each
-table per capture, 2,756 x 661 x 10 ns + 2,753 x 11.6 ns. The longer capture
+The tester time counts 664 shift-table vectors per load and one of each
+table per capture, 2,860 x 664 x 10 ns + 2,857 x 11.6 ns. The longer capture
 of the 1.0625 GHz grade adds 0.8 us, which does not show at this precision.
-Release 2.0 had 3,107 capture patterns, 79.0 MB and 20.6 ms.
+Release 3.0 had 2,753 capture patterns, 70.1 MB and 18.2 ms, and release 2.0
+had 3,107, 79.0 MB and 20.6 ms.
 
 Read back and graded again
 --------------------------
@@ -870,9 +903,9 @@ turned back into flop states through the chains' polarity, the chain test's
 second load becomes the shift frames, and the capture patterns are simulated
 against every fault. The target fails unless the file detects exactly the
 faults that the grading detected, and unless every expected value in it equals
-the fault simulator's good machine. On the release 3.0 routed netlist the
-file detects the same 346,360 faults, a test coverage of 98.24%, and all
-29,853,532 expected bits agree. On the placed release 2.0 netlist, before
+the fault simulator's good machine. On the release 4.0 routed netlist the
+file detects the same 336,442 faults, a test coverage of 98.14%, and all
+31,107,016 expected bits agree. On the placed release 2.0 netlist, before
 aborted faults were kept in the simulation, this check failed with 384 faults
 that the file detected and the grading had counted as aborted.
 
@@ -894,22 +927,26 @@ pseudo-random ones (``PATTERN_SIM_OTHERS``), with the unload of each pattern
 paired with the next pattern of the sample. A second run takes the same sample
 with one expected bit flipped, the first compared ``scan_out`` bit of the first
 directed pattern's unload. The target passes only when the clean run passes
-and the second run fails on that bit and on nothing else. On the release 3.0
-netlist the clean run took 80 s in the simulator and the second 124 s.
+and the second run fails on that bit and on nothing else. On the release 4.0
+netlist the clean run took 176 s in the simulator and the second 187 s.
 
-.. list-table:: ``make pattern-sim``, release 3.0 routed netlist
+.. list-table:: ``make pattern-sim``, release 4.0 routed netlist
    :header-rows: 1
    :widths: 40 60
 
    * - Run
      - Outcome
    * - clean
-     - pass, 956 capture patterns (892 directed, 64 pseudo-random) and the
-       chain test, 635,812 vectors, 10,387,984 expected bits compared, no
+     - pass, 968 capture patterns (904 directed, 64 pseudo-random) and the
+       chain test, 646,681 vectors, 10,560,796 expected bits compared, no
        mismatch
    * - one expected bit flipped
      - fails with 1 mismatch, on the flipped bit alone, ``scan_out[15]`` in
-       vector 1 of ``directed_16385``, the first directed pattern
+       vector 1 of ``directed_16385``, which carries the unload of the first
+       directed pattern
+   * - release 3.0 netlist, clean
+     - pass, 956 capture patterns (892 directed), 635,812 vectors,
+       10,387,984 bits compared, no mismatch
    * - release 2.0 netlist, clean
      - pass, 1,376 capture patterns (1,312 directed), 914,272 vectors,
        14,942,464 bits compared, no mismatch
@@ -924,7 +961,7 @@ Not checked
 
 * Transition faults are not graded, and no pattern launches a transition on
   purpose.
-* Only 956 of the 2,753 capture patterns are simulated serially. The others
+* Only 968 of the 2,857 capture patterns are simulated serially. The others
   rest on the second grading, whose good machine is the fault simulator's own.
 * The serial simulation is zero-delay with ideal clock edges. The waveform
   times of neither grade are checked against the layout's timing.
