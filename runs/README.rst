@@ -81,3 +81,20 @@ constraints. Run 14b was built from the sources of 36dd6b1. Run 15 is the stuck-
 build (row 3.0) rebuilt run 14's layout from a clean checkout and passed
 sign-off under both configurations with the release bars (release note 3.0).
 
+
+Runs 16 to 19 are release 4.0, power recovery by clock gating. Run 16 is the
+power breakdown of release 3.0's sign-off runs at both grades
+(``16_power_release3_1062.rst`` and ``16_power_release3_1250.rst``, written
+by ``scripts/power_groups.py``). Run 17 is the trial of clock-tree settings on
+the placed layout of the gated RTL (``17_clock_tree_trial.rst``, ``make
+cts-trial``). Run 18 built three layouts of the gated RTL
+(``18_release4_closure.rst``): 18a with the gates of engine registers behind
+the engine gate, routed and timed by the flow and measured by a sign-off
+power run, 18b placed only, for the trial, and the closing layout, whose
+figures ``signoff.csv`` holds under both configurations, written by ``make
+signoff-record``. Its power before and after, hold buffers and worst paths
+are in ``18_power_1062.rst``, ``18_power_1250.rst``,
+``18_hold_buffers.rst`` (and ``18_hold_buffers_release3.rst``) and
+``18_worst_paths.rst``. Run 19 is the stuck-at grading of the closing
+layout. From run 18 on, the table's WNS and hold are still the 1.25 GHz
+grade's.

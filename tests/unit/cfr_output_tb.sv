@@ -119,6 +119,29 @@ module cfr_output_tb;
       check(out_valid === 1'b0, "out_valid high in reset");
   end
 
+  // Gated registers change only at a rising edge of clk. A gate whose clock
+  // pin runs inverted loads at the falling edge with the same data, which
+  // the next-state checks cannot see.
+  logic [63:0] words_after_edge [4];
+  logic [31:0] out_after_edge;
+  logic        edge_seen = 1'b0;
+  int          edge_checks = 0;
+
+  always @(posedge clk) begin
+    if (edge_seen) begin
+      for (int i = 0; i < 4; i++)
+        check(u_output.fifo[i] === words_after_edge[i],
+              $sformatf("FIFO word %0d changed between rising edges", i));
+      check(out_data === out_after_edge, "out_data changed between rising edges");
+      edge_checks++;
+    end
+    #100;
+    for (int i = 0; i < 4; i++)
+      words_after_edge[i] = u_output.fifo[i];
+    out_after_edge = out_data;
+    edge_seen = 1'b1;
+  end
+
   // FIFO words and out_data behind their gates
   localparam int GROUPS = 5;
 
