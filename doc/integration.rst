@@ -4,12 +4,12 @@ Brodick-CFR integration notes
 
 Brodick-CFR is the crest factor reducer of one transmit path, and the SoC carries
 eight copies, one per path. Each is one flat hard block, ``brodick_cfr``, of
-189.432 x 135.540 um in ASAP7 (core 185.112 x 131.220 um, 53.65% utilized
-after routing, release 3.0, run 14). Release 2.0 grew the outline from
+189.432 x 135.540 um in ASAP7 (core 185.112 x 131.220 um, 53.35% utilized
+after routing, release 4.0, run 18). Release 2.0 grew the outline from
 release 1.x's 186.732 x 133.380 um for the memory bypass for scan and the
-spare cells. Release 3.0 keeps release 2.0's outline and pin places, and the
-one layout serves both speed grades, 1.0625 GHz and 1.25 GHz, so one SoC
-floorplan takes either. The block sits between the carrier combiner on its west
+spare cells. Releases 3.0 and 4.0 keep release 2.0's outline and pin places,
+and the one layout serves both speed grades, 1.0625 GHz and 1.25 GHz, so one
+SoC floorplan takes either. The block sits between the carrier combiner on its west
 side and the DPD on its east side, and the DPD's capture bus runs straight
 through it from north to south. These notes give what the SoC must supply and
 what it can assume. The behaviour at the ports is in the interface
@@ -53,8 +53,12 @@ out of the 30 ps setup and 8 ps hold uncertainty of the core clock.
 
 The block's own trees have the insertion delays below, from the port to the
 mean arrival at the registers behind the ports, as sign-off measures them on
-the extracted routed layout of release 3.0 (run 14). The layout is the same in
-both grades, and so are these delays. The port budgets count from that mean
+the extracted routed layout of release 4.0 (run 18). The layout is the same in
+both grades, and so are these delays. They grew by about 23 ps from release
+3.0 (260.9 and 260.7 ps at SS), because release 4.0's clock gates add a gate
+and a leaf level to every gated branch and the tree builder delays the other
+branches to match (plan, section Power). An SoC floorplanned for release 3.0
+must start the block's clock that much earlier. The port budgets count from that mean
 arrival, so the SoC's tree must deliver the clock to the block's clock port
 early by this much for the budgets to hold as stated. Equivalently, the SoC
 may time its side against the Liberty models, whose arcs include these
@@ -68,13 +72,13 @@ delays.
      - Slow corner (SS)
      - Fast corner (FF)
    * - clk_core
-     - 260.9 ps
-     - 148.1 ps
+     - 283.3 ps
+     - 161.8 ps
    * - clk_axi
-     - 260.7 ps
-     - 147.9 ps
+     - 283.4 ps
+     - 161.2 ps
 
-At SS the latest clk_core register behind a port clocks 17.9 ps after the
+At SS the latest clk_core register behind a port clocks 11.5 ps after the
 mean, within the 40 ps that sign-off allows.
 
 In scan shift the tester drives clk_core and clk_axi at 10 ns (100 MHz) with
@@ -274,7 +278,7 @@ outline was 2.7 um narrower and left out the fourth VSS column, at 187.5 um,
 so it had only 9 VSS bumps. The SoC must confirm the bump positions before
 the power grid is frozen.
 
-.. list-table:: Power and drop at the workload (release 3.0, one layout)
+.. list-table:: Power and drop at the workload (release 4.0, one layout)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -284,39 +288,45 @@ the power grid is frozen.
      - 1.25 GHz, one copy
      - eight copies
    * - power (full rate, nearly every window clipping)
-     - 44.1 mW
-     - 353 mW
-     - 51.9 mW
-     - 415 mW
+     - 38.9 mW
+     - 312 mW
+     - 45.8 mW
+     - 366 mW
    * - of it in the SRAM macros
      - 13.7 mW
      - 109 mW
      - 16.1 mW
      - 129 mW
    * - current at 0.7 V
-     - 63.1 mA
-     - 504 mA
-     - 74.2 mA
-     - 593 mA
+     - 55.6 mA
+     - 445 mA
+     - 65.4 mA
+     - 523 mA
    * - current at 1.25 times the workload
-     - 78.8 mA
-     - 631 mA
-     - 92.7 mA
-     - 742 mA
+     - 69.5 mA
+     - 556 mA
+     - 81.8 mA
+     - 654 mA
    * - current per bump (12 of each rail) at 1.25 times
-     - 6.6 mA
+     - 5.8 mA
      - --
-     - 7.7 mA
+     - 6.8 mA
      - --
    * - static drop from the bumps at the workload, VDD / VSS
-     - 1.00% / 0.96%
+     - 0.58% / 0.93%
      - --
-     - 1.18% / 1.13%
+     - 0.68% / 1.10%
      - --
 
-These figures come from the whole sign-off runs of release 3.0 under each
-grade's configuration (``make signoff-record``, run 14), on the one layout.
-The SRAM power is the specification's figure for each macro at the grade's
+These figures come from the whole sign-off runs of release 4.0 under each
+grade's configuration (``make signoff-record``, run 18), on the one layout.
+Release 3.0 drew 44.1 and 51.9 mW, and the clock gates of release 4.0 took
+5.2 and 6.1 mW out (plan, section Power), most of it from the registers'
+clock pins and the clock tree. The figures hold for the full-rate workload of
+the locked testbench; the gated registers draw more at a workload that
+loads them more often, and the figures approach release 3.0's as the
+enables' duties approach one. The SRAM power is the specification's figure for each
+macro at the grade's
 access rate: 2.0 mW for each 256x64 RAM and 1.2 mW for each of the other
 eight macros at 1.0625 GHz, 2.353 and 1.412 mW at 1.25 GHz. Sign-off adds
 these to the macros' Liberty power, and the kit's fakeram and fakeregfile
@@ -342,26 +352,30 @@ eight copies:
      - 1.0625 GHz grade
      - 1.25 GHz grade
    * - block's drop, VDD / VSS
-     - 1.25% / 1.20%
-     - 1.47% / 1.41%
+     - 0.72% / 1.17%
+     - 0.85% / 1.37%
    * - SoC's share, VDD / VSS
-     - 1.75% / 1.80% (12.3 / 12.6 mV)
-     - 1.53% / 1.59% (10.7 / 11.1 mV)
+     - 2.28% / 1.83% (15.9 / 12.8 mV)
+     - 2.15% / 1.63% (15.0 / 11.4 mV)
    * - current of eight copies
-     - 631 mA
-     - 742 mA
+     - 556 mA
+     - 654 mA
 
-The SoC grid must therefore be stiffer for the faster grade. The base grade
-leaves the SoC 12.6 mV on VSS at 631 mA, about 20 milliohm from the package
-to the bumps (release 2.0: 11.7 mV at 613 mA). The 1.25 GHz grade leaves
-11.1 mV at 742 mA, about 15 milliohm, so that path must have about a quarter
+The SoC grid must still be stiffer for the faster grade. The base grade
+leaves the SoC 12.8 mV on VSS at 556 mA, about 23 milliohm from the package
+to the bumps (release 3.0: 12.6 mV at 631 mA). The 1.25 GHz grade leaves
+11.4 mV at 654 mA, about 17 milliohm, so that path must have about a quarter
 less resistance than the base grade needs. Eight copies of the 1.25 GHz grade
-on a grid sized for the base grade would drop about 14.8 mV above the bumps
-and, with the block's own drop, about 3.5% on VSS.
+on a grid sized for the base grade would drop about 15.1 mV above the bumps
+and, with the block's own drop, about 3.5% on VSS. Release 4.0 draws 12%
+less current than release 3.0, but its VSS drop fell only from 0.96% to
+0.93% at the base grade, since the worst point stays at the same cluster of
+clock drivers (below), so the SoC's share is about what it was.
 
 In both grades the worst point of each rail lies at the pin corner of the
-inverse FFT's 32-word delay line, ``u_inv_delay32``, at x = 111.6 um,
-y = 19.4 to 19.7 um, among the macro's clock buffers. This is where VDD's
+inverse FFT's 32-word delay line, ``u_inv_delay32``, at x = 111.1 to
+111.9 um, y = 19.2 to 19.4 um, among the macro's clock buffers (release 3.0:
+x = 111.6 um, y = 19.4 to 19.7 um). This is where VDD's
 drop rose in release 2.0, from 0.66% to 0.93%. The release 1.0 layout, built
 again from 1c62114 and analysed with the same sign-off command, has its worst
 VDD point at the same macro's pins at 2.95 mV, with the two clock buffers of
@@ -401,12 +415,15 @@ Scan
      - functional
 
 The block has 16 scan chains, from scan_in[i] to scan_out[i], stitched in
-placement order, whose lengths agree within 2%. In release 3.0 (run 14) they
-hold 660 flops each, 10,560 in all, as in release 2.0. Every flop outside the
+placement order, whose lengths agree within 2%. In release 4.0 (run 18) they
+hold 662 or 663 flops, 10,604 in all, 44 more than in release 3.0 for the
+write pointers of the addressed delay lines. Every flop outside the
 TAP is on a chain, the capture-bus stages and the 540 flops of the memory
 bypass banks included, and the 48 spare flops are on none. A lockup latch sits
 where a chain passes between clk_core and clk_axi, which happens once. scan_en
-is also the test enable of every clock gate outside the TAP. The chain
+is also the test enable of every clock gate outside the TAP, the 108 power
+gates of release 4.0 included, so shift clocks every chain flop whatever the
+gates' enables hold. The chain
 description in ``views/`` gives each chain's cells in shift order with their
 clock, RTL register and polarity, and the test program notes explain it.
 
@@ -421,9 +438,10 @@ bypass for scan), and the test program needs nothing else from the SoC:
 scan_mode is held at 1 in shift and capture and at 0 in mission mode and
 MBIST, when the banks draw no clock.
 
-The stuck-at patterns reach a test coverage of 98.24% in the industry's sense
-(fault coverage 93.87%) on the routed netlist of release 3.0 (run 15),
-against 98.22% in release 2.0 and 90.25% in release 1.x. The patterns are
+The stuck-at patterns reach a test coverage of 98.14% in the industry's sense
+(fault coverage 94.17%) on the routed netlist of release 4.0 (run 19),
+against 98.24% in release 3.0, 98.22% in release 2.0 and 90.25% in release
+1.x. Every pin fault of release 4.0's 108 new clock gates is detected. The patterns are
 handed over in STIL (IEEE 1450) with their test protocol, written by ``make
 patterns`` from the routed netlist with the capture clocks at the 1.25 GHz
 grade's periods. The 1.0625 GHz grade applies the same patterns with the
@@ -674,7 +692,7 @@ whichever is larger. A pin, group or corner that is missing on either side,
 an arc without a path or a path without an arc, and any line that the check
 cannot read fail it.
 
-On the closing layout of release 3.0 (run 14), 2,298 figures were compared at
+On the closing layout of release 4.0 (run 18), 2,298 figures were compared at
 each corner and all passed. The worst difference in each group, model minus
 layout, was:
 
@@ -689,44 +707,45 @@ layout, was:
      - Worst figure at slow
    * - samples in
      - 34
-     - -0.353
-     - +0.132
-     - in_ready, early, rise
+     - +0.471
+     - +0.229
+     - in_ready, late, rise
    * - samples out
      - 34
-     - -1.093
-     - -0.292
-     - out_data[24], early, rise
+     - -0.806
+     - -0.262
+     - out_data[26], early, rise
    * - capture bus
      - 384
-     - -0.709
-     - -0.410
-     - cap_out[64], early, fall
+     - -0.698
+     - +0.349
+     - cap_out[100], early, rise
    * - AXI
      - 106
-     - +0.828
-     - +0.455
-     - axi_awaddr[10], setup, fall
+     - +0.507
+     - +0.390
+     - axi_awaddr[11], setup, rise
    * - TAP
      - 5
-     - -0.198
-     - -0.066
-     - tdo, early, fall
+     - +0.306
+     - -0.016
+     - tdo, late, fall
    * - scan
      - 34
-     - +0.005
-     - +0.005
-     - scan_in[1], setup, fall
+     - -0.005
+     - -0.005
+     - scan_in[10], hold, fall
    * - resets
      - 2
-     - +0.004
-     - +0.005
-     - rst_axi_n, setup, fall
+     - +0.003
+     - -0.005
+     - rst_core_n, setup, rise
 
-The largest difference is on a clock-to-output delay, out_data[24] early at
-slow, where the model gives 418.21 ps and the layout 419.30 ps. That is
-1.09 ps, inside the 1% allowed on a figure of that size. Setup figures agree
-within 0.83 ps and hold figures within 0.01 ps.
+The largest difference is on a clock-to-output delay, out_data[26] early at
+slow, where the model gives 436.54 ps and the layout 437.35 ps. That is
+0.81 ps, inside the 1% allowed on a figure of that size. Setup figures agree
+within 0.51 ps and hold figures within 0.01 ps (release 3.0: 1.09, 0.83 and
+0.01 ps).
 
 On an intermediate layout of run 14 the check failed on the setup of out_ready
 for falling data, where both models were optimistic by 2.2 ps (slow) and
