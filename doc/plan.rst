@@ -683,7 +683,9 @@ whose enable is low in most cycles of the workload has a clock gate in the
 RTL, a ``cfr_clock_gate`` with scan_en as its test enable, and lost its hold
 mux. The duties below are the enables' static probabilities in the sign-off
 workload, read by ``scripts/power_groups.py`` from the activity of the
-gate-level run (run 18).
+gate-level run (run 18). The delay-line words of the next section add 44
+gates and 1,628 registers, with duties of 0.067 (15 words) and 0.143
+(7 words).
 
 .. list-table:: Gated groups
    :header-rows: 1
@@ -726,8 +728,8 @@ gate-level run (run 18).
      - decision for the slot, 0.002
    * - u_iteration
      - result pair, write data, plan and write registers
-     - 348
-     - 9
+     - 220
+     - 8
      - one phase of the frame, 0.25
    * - u_iteration
      - result_low
@@ -804,6 +806,18 @@ ungated one, and the builder delays the ungated branches to match, so
 insertion at SS grew from 261.8 to 284.2 ps (layout check, run 18). The
 plan's bound that it must not grow is missed, and the integration notes give
 the new figures.
+
+Result
+------
+
+The closing layout draws 38.94 mW at 1.0625 GHz and 45.80 mW at 1.25 GHz,
+5.20 and 6.12 mW less than release 3.0 (11.8%), and meets both goals (run
+18). Registers take 4.07 mW of the base grade's saving, the tree 0.91 mW and
+repair buffers 0.21 mW, and the gates add 0.07 mW. Every other figure of
+release 3.0 holds but the tree's insertion delay (section Clock tree). The
+engine's 5,291 ungated registers and their tree, 11.47 mW, are now the
+largest share outside the SRAMs, and only a workload with engine bubbles
+would let the engine gate save any of it.
 
 Hazards
 -------
