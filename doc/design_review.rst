@@ -362,7 +362,9 @@ sign-off runs.
        timed in capture at the functional periods.
      - sign-off slack in capture at SS and FF (worst bank ends +46.2 ps setup,
        +12.6 ps hold) and ``make bank-paths`` with the case value lifted in
-       func and mbist (+38.4 ps, +38.1 ps); worst-path excerpt (run 11)
+       func and mbist (+38.4 ps, +38.1 ps); worst-path excerpt (run 11).
+       Release 4.0's layout at 800 ps: sign-off's capture +33.1 ps setup,
+       +12.3 ps hold; ``make bank-paths`` +25.1 ps, +38.7 ps (run 18)
    * - 31
      - Using the delay lines' read register as the bank does not fit: it
        loads only with engine_enable, behind the stall gate, and the collar

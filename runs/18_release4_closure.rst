@@ -129,6 +129,23 @@ branch of the tree. The worst bank end has +33.1 ps of setup in capture at
 gate-enable end +70.7 ps of setup (in_valid into an input FIFO word's gate)
 and +64.1 ps of hold.
 
+``make bank-paths`` times the bank D inputs with scan_mode's case value
+lifted, one session a mode and corner. It ran on the release build's routed
+layout of 1cab058, whose DEF equals this run's, at both grades' constraints
+(``CFR_GRADE`` 1250, the flow's, and 1062). The three modes give the same
+paths; at 800 ps::
+
+    bank-paths: func    slow setup    +25.1 ps at u_inv_delay128.u_bypass.bank[1]$_DFF_P_/D from u_fft_dit.u_bf7.out_re[0]$_DFF_P_/QN (540 bank inputs)
+    bank-paths: func    fast hold     +38.7 ps at u_sig1.u_bypass.bank[23]$_DFF_P_/D from u_iteration.g_result_half[0].data1[23]$_DFF_P_/QN (540 bank inputs)
+    bank-paths: capture slow setup    +25.1 ps at u_inv_delay128.u_bypass.bank[1]$_DFF_P_/D from u_fft_dit.u_bf7.out_re[0]$_DFF_P_/QN (540 bank inputs)
+    bank-paths: capture fast hold     +38.7 ps at u_sig1.u_bypass.bank[23]$_DFF_P_/D from u_iteration.g_result_half[0].data1[23]$_DFF_P_/QN (540 bank inputs)
+
+At 941 ps the worst setup end is the same at +166.3 ps, and hold is the
+same. As in run 11, the flow's timer reads about 8 ps less setup slack than
+sign-off's capture timing (+33.1 ps); sign-off's worst bank hold end
+(+12.3 ps) is a scan input, which this report does not time. Run 14 did not
+run this report; release 3.0's layout has no figure here.
+
 Power
 -----
 
