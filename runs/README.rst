@@ -31,6 +31,9 @@ run   commit       stage reached      WNS (ps)  TNS (ps)  hold      overflow  DR
 14b   36dd6b1      routed, sign-off   +8.6      0.0       +9.5      48        0      9,640.2
 14    c6afc1d      routed, sign-off   +13.9     0.0       +9.3      1         0      9,589.4
 3.0   c480752      release build      +13.9     0.0       +9.3      1         0      9,589.4
+18a   2b985bc      routed, flow       +9.2      0.0       +9.1      --        --     --
+18    44c030c      routed, sign-off   +5.1      0.0       +9.2      7         0      9,517.2
+4.0   1cab058      release build      +5.1      0.0       +9.2      7         0      9,517.2
 ====  ===========  =================  ========  ========  ========  ========  =====  ===============
 
 Runs 05 to 08 follow the reading of run 04. Run 05 tried registers that store
