@@ -206,3 +206,14 @@ HOLD_NETLIST ?= $(FLOW_BUILD)/final.v
 
 hold-buffers:
 	$(PYTHON) scripts/hold_buffers.py $(HOLD_NETLIST) --lef-dir $(PLATFORM_DIR)/lef $(if $(HOLD_OUT),--out $(HOLD_OUT))
+
+# Scan chain wire length and gate-domain changes of the routed layout, beside
+# an earlier layout's with CHAIN_BEFORE=build/release4/flow
+CHAIN_DEF ?= $(FLOW_BUILD)/final.def
+
+.PHONY: chain-report
+
+chain-report:
+	$(PYTHON) scripts/chain_report.py --def $(CHAIN_DEF) --chains $(dir $(CHAIN_DEF))chains \
+	    $(if $(CHAIN_BEFORE),--before-def $(CHAIN_BEFORE)/final.def --before-chains $(CHAIN_BEFORE)/chains) \
+	    $(if $(CHAIN_OUT),--out $(CHAIN_OUT))

@@ -72,32 +72,81 @@ foreach inst $flops {
     }
 }
 
+# Gate domain of a flop: the first clock gate behind its clock pin, else
+# the clock port
+proc gate_domain {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$inst getName]
+        }
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
 # Placement order: a serpentine through bands as tall as a chain's share of
-# the core, so each chain stays in its own stretch of the die
+# the core, so each chain stays in its own stretch of the die. Inside a band
+# the flops of one gate domain are stitched in a row, and the domains follow
+# each other by their centroid along the band's direction. A shift path between
+# two domains crosses their clock skew and needs hold buffers at the fast
+# corner, so a chain changes domain only where its band does.
 set core [$block getCoreArea]
-set band [expr {max(1, ([$core yMax] - [$core yMin]) / (2 * $scan_chains))}]
-set order {}
+set band [expr {max(1, ([$core yMax] - [$core yMin]) / $scan_chains)}]
+set clock_rank {clk_core 0 clk_axi 1 tck 2}
+set members [dict create]
+set gate_of [dict create]
 foreach inst $flops {
+    set root [dict get $domain $inst]
+    set rank [expr {[dict exists $clock_rank $root] ? [dict get $clock_rank $root] : 3}]
+    set gate [gate_domain [[$inst findITerm CLK] getNet]]
+    if {$gate eq ""} {
+        error "scan: no gate domain found behind [$inst getName]"
+    }
+    dict set gate_of $inst $gate
     lassign [$inst getLocation] x y
     set row [expr {($y - [$core yMin]) / $band}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend order [list [dict get $domain $inst] $row $key $inst]
+    dict lappend members [list $rank $row $gate] [list $x $inst]
 }
 
 # Clocks one after another, so that a chain changes clock at most once
 # between clk_core and clk_axi; each change gets a lockup latch.
-set clock_rank {clk_core 0 clk_axi 1 tck 2}
-set ranked {}
-foreach entry $order {
-    lassign $entry root row key inst
-    set rank [expr {[dict exists $clock_rank $root] ? [dict get $clock_rank $root] : 3}]
-    lappend ranked [list $rank $row $key $inst]
+set groups {}
+dict for {key entries} $members {
+    lassign $key rank row gate
+    set sign [expr {$row % 2 ? -1 : 1}]
+    set sum 0
+    set sorted {}
+    foreach entry $entries {
+        lassign $entry x inst
+        incr sum $x
+        lappend sorted [list [expr {$sign * $x}] $inst]
+    }
+    set centroid [expr {$sign * double($sum) / [llength $entries]}]
+    set sorted [lsort -integer -index 0 $sorted]
+    lappend groups [list $rank $row $centroid $gate [lmap entry $sorted { lindex $entry 1 }]]
 }
 # lsort is stable, so the last key sorted is the first key of the order
-set ranked [lsort -integer -index 2 $ranked]
-set ranked [lsort -integer -index 1 $ranked]
-set ranked [lsort -integer -index 0 $ranked]
-set ordered [lmap entry $ranked { lindex $entry 3 }]
+set groups [lsort -dictionary -index 3 $groups]
+set groups [lsort -real -index 2 $groups]
+set groups [lsort -integer -index 1 $groups]
+set groups [lsort -integer -index 0 $groups]
+set ordered {}
+foreach group $groups {
+    lappend ordered {*}[lindex $group 4]
+}
+puts "scan: [llength $groups] gate-domain groups over [expr {([$core yMax] - [$core yMin] + $band - 1) / $band}] bands"
 
 # Sixteen chains of equal length, one flop apart at most
 set total [llength $ordered]
@@ -140,6 +189,7 @@ set chain_dir $build/chains
 file mkdir $chain_dir
 foreach old [glob -nocomplain $chain_dir/*.txt] { file delete $old }
 set lockups 0
+set changes 0
 for {set c 0} {$c < $scan_chains} {incr c} {
     set chain [lindex $chains $c]
     set file [open [format "%s/chain_%02d.txt" $chain_dir $c] w]
@@ -170,6 +220,9 @@ for {set c 0} {$c < $scan_chains} {incr c} {
             [$latch findITerm Q] connect $net
             puts $file "$position [$latch getName] lockup [dict get $domain $previous] 0"
             incr lockups
+        }
+        if {$previous ne "" && [dict get $gate_of $previous] ne [dict get $gate_of $inst]} {
+            incr changes
         }
         [$inst findITerm SI] disconnect
         [$inst findITerm SI] connect $net
@@ -220,7 +273,7 @@ for {set c 0} {$c < $scan_chains} {incr c} {
     close $file
     puts [format "scan: chain %2d has %d flops" $c [llength $chain]]
 }
-puts "scan: $total flops on $scan_chains chains, $lockups lockup latches"
+puts "scan: $total flops on $scan_chains chains, $lockups lockup latches, $changes gate-domain changes"
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
