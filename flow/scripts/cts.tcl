@@ -183,10 +183,14 @@ foreach net [$block getNets] {
     }
 }
 
-# Each macro clock pin gets a leaf buffer of its own beside it, fed from the net
-# that feeds the nearest register leaf, so it is clocked with the registers
-# and its long wire and pin load stay off their leaf (hung straight on a leaf,
-# the macros took the slew at its registers to 165 ps).
+# Each macro clock pin gets a leaf buffer of its own, fed from the net that
+# feeds the nearest register leaf, so it is clocked with the registers and its
+# pin load stays off their leaf (hung straight on a leaf, the macros took the
+# slew at its registers to 165 ps). The buffer stands beside that leaf buffer
+# and drives the wire to the macro itself. Placed at the macro pin, it put up
+# to 65 um of wire on the feed net, which made every leaf under that net up to
+# 30 ps late; those leaves clock the macros' read registers, and the worst
+# path of release 4.0 at 800 ps started there.
 foreach entry $macro_clocks {
     lassign $entry iterm port
     set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -202,6 +206,8 @@ foreach entry $macro_clocks {
         if {$distance < $best_distance} {
             set best $net
             set best_distance $distance
+            set best_x $x
+            set best_y $y
         }
     }
     if {$best eq ""} {
@@ -210,7 +216,7 @@ foreach entry $macro_clocks {
     set feed [[[[$best getFirstOutput] getInst] findITerm A] getNet]
     $iterm connect $feed
     insert_buffer -buffer_cell $clock_macro_buffer -load_pins [get_pins $name] \
-        -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
+        -location [list [expr {double($best_x) / $dbu}] [expr {double($best_y) / $dbu}]] \
         -buffer_name clk_macro -net_name clk_macro
     puts [format "cts: %s on %s through its own buffer, %.1f um from the nearest leaf" $name \
         [$feed getName] [expr {double($best_distance) / $dbu}]]
