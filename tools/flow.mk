@@ -179,3 +179,16 @@ tools-present:
 	@for tool in $(GATESYN) $(LAYPNR) eqcheck poppy; do \
 	    command -v $$tool >/dev/null || { echo "CHECK FAIL: $$tool is not installed"; exit 1; }; \
 	done
+
+# Capture bus nets and congestion at global route, beside an earlier layout's
+# with CAPTURE_BEFORE=build/release4/flow (its groute.odb and logs)
+.PHONY: capture-tracks
+
+capture-tracks: $(FLOW_BUILD)/groute.odb
+	$(LAYPNR_RUN) $(FLOW_SCRIPTS)/capture_tracks.tcl > $(FLOW_BUILD)/logs/capture_tracks.log 2>&1 \
+	    || { grep -E 'Error|ERROR' $(FLOW_BUILD)/logs/capture_tracks.log | tail -5; exit 1; }
+	$(if $(CAPTURE_BEFORE),FLOW_BUILD=$(CAPTURE_BEFORE) PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -threads $(FLOW_THREADS) -exit \
+	    $(FLOW_SCRIPTS)/capture_tracks.tcl > $(FLOW_BUILD)/logs/capture_tracks_before.log 2>&1 \
+	    || { grep -E 'Error|ERROR' $(FLOW_BUILD)/logs/capture_tracks_before.log | tail -5; exit 1; })
+	$(PYTHON) scripts/capture_tracks.py --tracks $(FLOW_BUILD)/logs/capture_tracks.log --groute $(FLOW_BUILD)/logs/groute.log \
+	    $(if $(CAPTURE_BEFORE),--before-tracks $(FLOW_BUILD)/logs/capture_tracks_before.log --before-groute $(CAPTURE_BEFORE)/logs/groute.log)
