@@ -14,7 +14,9 @@ for scan), and rows 33 to 37 from hazards that the release 2.0 work found.
 Rows 38 to 42 come from the review of the release 3.0 plan (the 1.25 GHz
 grade), and rows 43 to 49 from what the release 3.0 work found. Rows 50 to
 55 come from the review of the release 4.0 plan (power recovery), and rows
-56 to 60 from what the release 4.0 work found. Later changes to the
+56 to 60 from what the release 4.0 work found. Rows 61 to 64 come from the
+review of the release 5.0 plan (at-speed test), and rows 65 onwards from what
+the release 5.0 work found. Later changes to the
 architecture are reviewed the same way and added here.
 
 The covering tests are the runs of the top-level testbench (test=NAME), the unit
@@ -644,8 +646,9 @@ sign-off runs.
        builder matches it in every other branch. Clusters of 16 took 17 ps
        off for 0.98 mW.
      - moderate
-     - Open: the plan's bound is missed, the power margin was kept, and the
-       integration notes give the new delays.
+     - Open in release 4.0: the plan's bound was missed, the power margin
+       was kept, and the integration notes gave the new delays. Release 5.0
+       found the larger cause (row 65); insertion is 259.6 ps again.
      - make check-layout (clk_axi balance line); run 17
    * - 59
      - Shift paths took 1,712 hold buffers, 1,653 of them where a chain
@@ -653,8 +656,8 @@ sign-off runs.
        326), since chains are stitched by place and every gated branch has
        its own delay.
      - minor
-     - None in this release; an order of each chain by gate domain would
-       take most of them out.
+     - None in release 4.0. Release 5.0 stitches each chain by gate domain:
+       shift takes 101 hold buffers (run 21).
      - make hold-buffers (run 18); sign-off hold in shift
    * - 60
      - An addressed delay line is not exact through a reset: for DEPTH
@@ -665,3 +668,67 @@ sign-off runs.
      - None needed; the FFT unit benches check each line's delay from
        DEPTH cycles after a reset in mid-stream.
      - FFT unit benches; the top-level testbench's reset runs
+   * - 61
+     - The delay-annotated runs would carry no delay for the LVT cells, the
+       clock gates or the SRAMs: LVT masters were thin modules around the
+       RVT models and our own ICG, XOR and SRAM models had no specify block.
+       The whole clock tree is LVT, so an FF shift run would clock every flop
+       at its port edge plus wire delay, and a slowed LVT flop would change
+       nothing.
+     - serious
+     - Every master gets a model with its own paths and checks: LVT and SLVT
+       copies of the kit's RVT modules made at run time, specify blocks in
+       the ICG, XOR and SRAM models (SRAM figures from the kit's Liberty, as
+       estimates). A run fails when any instance is left without delays.
+     - make sdf-runs: the annotation count of each run; the planted slow LVT
+       flop failing the at-speed transition run (run 23)
+   * - 62
+     - A 90% bar over all transition faults is out of reach, or reached
+       through the shift: SI and SE of every scan cell are 12.4% of the list,
+       and launch on capture never moves SE or observes SI.
+     - serious
+     - The scan-path and clock-pin classes are counted apart and given beside
+       the bar's figure with the figure over all faults; the bar applies to
+       the rest; shift frames detect nothing at speed. A first grading of
+       release 4.0's netlist came before the layout work (run 20).
+     - make transition on the closing layout (run 22); the fault simulator's
+       known-answer self-test (make faultsim-selftest, in CI)
+   * - 63
+     - Filling don't-care bits cannot lower the launch toggles of random
+       patterns, which switch about twice the workload's register activity,
+       while the grid is signed off at 1.25 times its power.
+     - moderate
+     - The transition set comes from low-toggle pseudo-random loads and
+       directed cubes with adjacent fill; each pattern's launch toggles are
+       held to a cap derived from 1.25 times the workload's power, and the
+       worst patterns' cycle power comes from the layout's power engine.
+     - launch toggles per pattern against the cap (runs 20 and 22); make
+       capture-power on the worst patterns, with the scaled static drop
+   * - 64
+     - Timing checks on synchronizers' first stages would fail the MBIST
+       runs, since tck edges creep through the core cycle and land in the
+       first stage's window.
+     - moderate
+     - Checks are off by instance on the first stage of each synchronizer,
+       from the rule the chain stitching uses; every other violation fails
+       the run.
+     - make sdf-mbist at both grades' periods at SS and FF, with the count
+       of timing-check violations outside the listed first stages (run 23)
+   * - 65
+     - Each macro's clock buffer stood at the macro pin and hung on the net
+       that feeds the nearest register leaf, so up to 65 um of wire loaded
+       that net and made every leaf under it up to 30 ps late. Those leaves
+       clock the macros' read registers, and release 4.0's worst path at
+       800 ps (+5.1 ps) launched there, 52 ps after its capture clock.
+     - moderate
+     - The buffer stands beside the nearest leaf buffer and drives the wire
+       to the macro. Mean insertion at SS fell from 283.3 to 259.6 ps and the
+       worst path at 800 ps gained 12 ps.
+     - run 21 (worst paths, sign-off clock figures); make check-layout
+   * - 66
+     - Chains by gate domain lengthen the chain wires: cell-to-cell length
+       18.8 to 32.3 mm, routed 51.3 to 69.0 mm.
+     - minor
+     - None needed: global route overflows on 36 gcell edges, all with free
+       tracks, and the capture bus keeps its length.
+     - make capture-tracks and make chain-report (run 21)

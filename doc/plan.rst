@@ -876,6 +876,177 @@ backgrounds and the run time are given in the test logic section below.
 .. include:: test_logic.rst
 
 
+At-speed test
+=============
+
+Release 4.0's patterns grade stuck-at faults with one capture pulse, so a
+part with a slow cell at 800 ps passes them, and every simulation of the test
+logic on the routed netlist was zero-delay. Release 5.0 adds a
+transition-delay pattern set, applied by launch on capture, and runs the test
+logic's simulations with the layout's delays. Function, ports, pin places,
+outline, registers, clock gates and test access stay as in release 4.0, and the
+RTL does not change. The chains are stitched again by clock-gate domain, so
+the layout is built again and signed off under both grades.
+
+Fault model
+-----------
+
+Each cell pin of the stuck-at list carries a slow-to-rise and a slow-to-fall
+fault, collapsed through buffers and inverters only. The project's fault
+simulator grades them on the routed netlist with the classes of the
+industry, as for stuck-at, and AU faults count against the coverage.
+
+Launch on capture can never move a scan cell's SE pin or observe its SI pin,
+and a clock pin's delay belongs to the tree, which timing sign-off covers. So
+two classes are counted apart from the rest and given beside the bar's figure
+with the figure over all faults:
+
+* the scan path: SI and SE pins of the scan cells, the pins on the scan_en and
+  scan_mode nets, the scan ports, the lockup latches and the scan_out gates;
+* the clock pins: every pin on the clock network, the clock pins of flops,
+  latches and gates and the tree's buffers.
+
+A fault that only the chain test's shift cycles see is not detected at speed
+and does not count. The macros stay black boxes with the bypass banks
+selected by scan_mode, since MBIST tests the paths through them at speed.
+Faults that only a port can launch or observe are untestable here, because
+the tester holds the inputs and strobes no output between launch and capture.
+
+Capture procedures
+------------------
+
+scan_en is not timed at speed (it has a multicycle of ten core periods), so
+launch off shift is not possible. After the load scan_en falls, and at least
+ten core periods later the procedure's pulses follow. The shift period of
+10 ns gives that room at both grades (8.0 and 9.41 ns are needed). Every
+relation that capture mode times is launched and captured at its functional
+spacing: core to core, core to AXI and AXI to core one core period, AXI to
+AXI two. The fault simulator's frames and the STIL timing both read the one
+table of pulses, ``constraints/test_procedures.tsv``:
+
+.. list-table:: Capture procedures (T is the grade's core period)
+   :header-rows: 1
+   :widths: 14 10 12 26 38
+
+   * - Procedure
+     - Pulse
+     - Time
+     - Clocks
+     - Relations launched and captured
+   * - stuck_at
+     - 1
+     - 0
+     - clk_core, clk_axi
+     - one capture, the stuck-at set
+   * - loc_core
+     - 1, 2
+     - 0, T
+     - clk_core, clk_core
+     - core to core
+   * - loc_axi
+     - 1, 2, 3
+     - 0, T, 2T
+     - clk_axi, clk_core, both
+     - AXI to core (0 to T), core to core and core to AXI (T to 2T), AXI to
+       AXI (0 to 2T)
+
+Inputs hold their values from the load to the unload and outputs are strobed
+only in shift. Each clock gate's latch takes its enable in the low phase
+before a pulse, so the simulator evaluates every gate per pulse from the state
+at that time, and a group whose gate is shut at the launch cannot launch.
+scan_mode, scan_en and the resets are static from launch to capture and the
+TAP is held in Test-Logic-Reset with tck still, so no capture needs a mask.
+The pattern generator checks that against the constraints (``make
+exceptions``) rather than assuming it.
+
+Targets
+-------
+
+Coverage. Transition test coverage must be at least 90% over every fault
+outside the scan-path and clock-pin classes, on the closing layout. A bar over
+all faults would sit above the ceiling: SI and SE of 10,604 scan cells are
+42,416 faults, 12.4% of the list, and with stuck-at's AU and aborted faults
+that leaves about 85.7%. Stuck-at coverage stays at 98% or more.
+
+Capture power. The grid is signed off at 1.25 times the workload's power, so
+no pattern's launch-to-capture cycle may draw more. The cap on launch
+toggles follows from the power groups of run 18, in which the data-dependent
+part (register switching, logic and repair buffers) rises with the share of
+registers that switch and the rest does not.
+
+Shift hold. At most 500 hold buffers on shift paths, against 1,712 in release
+4.0 and 420 in release 3.0.
+
+Tester time. Both sets at both grades' capture periods with the 10 ns shift,
+given in the test program notes.
+
+Every other figure of release 4.0 holds: sign-off under both configurations in
+every mode, the outline and die-area goal, the pin table, utilization 53 +-
+1.5, the SLVT cap, the drop limits, the power goals (40.6 and 47.7 mW), 16
+chains within 2%, the noise path and the rate bench.
+
+Chains by gate domain
+---------------------
+
+Chains are stitched after the first global placement in serpentine bands,
+one band per chain, with a lockup latch only where the clock changes. Inside a
+band the flops of one gate domain (the first gate or clock port behind the
+clock pin) are stitched in a row, and the domains follow each other along the
+band by their centroid. A chain then changes domain only where its band
+does, and a shift path that crosses the skew between two gated branches is
+the exception rather than the rule. Lengths stay within 2%, and no chain ends
+on the first stage of a synchronizer.
+
+Simulation with the layout's delays
+-----------------------------------
+
+The SDF comes from the routed layout's parasitics at SS and at FF, one corner
+a session. Every cell and macro master in the netlist gets a model with its
+own paths and checks. The LVT and SLVT variants are made at run time from the
+kit's RVT models, and the clock-gate, XOR and SRAM models carry specify
+blocks (the SRAM figures are the kit's Liberty estimates). A run fails when
+any instance is left without delays. The first stage of each synchronizer has
+its checks turned off by instance, since its data is asynchronous by design,
+and any other violation fails the run. Each run is made at SS and at FF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Run
+     - Clocks
+   * - chain shift of every chain
+     - 10 ns
+   * - MBIST, March C- on all ten SRAMs, clean and with a stuck bit
+     - each grade's core period
+   * - a serial sample of stuck-at and transition patterns
+     - each grade's capture periods, 10 ns shift
+
+A copy of the SDF with one cell on a tested path slowed past the period must
+make the at-speed transition run fail on the expected bits, while the
+stuck-at run with it still passes.
+
+Hazards
+-------
+
+* Capture spacing. A procedure that captured an AXI end one core period after
+  its launch, or a core end less than a period after, would fail good parts.
+  The STIL timing and the simulator's frames come from one table.
+* Unknowns over two pulses. Unknowns from the macros and the unreset flops off
+  the chains spread further in two frames. The bypass banks keep the read data
+  known in scan_mode, and what stays unknown is counted.
+* Gates at launch. A group whose gate is shut at the launch cannot launch, and
+  its enable often depends on other groups' state. Directed patterns set the
+  enable as part of the launch condition.
+* Chain wiring. Stitching by domain lengthens chain wires across the crowded
+  middle, so congestion and the capture bus's tracks are checked at global
+  route before detailed routing (``make capture-tracks``).
+* Hold in shift still crosses domains where a band changes domain and where a
+  chain changes clock, at FF.
+* Run time. The transition grading and the delay-annotated runs go into the
+  release build. CI keeps the fault simulator's self-test, extended to
+  transition faults with a known answer.
+
 First floorplan
 ===============
 
