@@ -6,4 +6,11 @@ module XOR2x1_ASAP7_75t_R (Y, A, B);
 
   assign Y = A ^ B;
 
+  specify
+    if (B) (A => Y) = 0;
+    if (~B) (A => Y) = 0;
+    if (A) (B => Y) = 0;
+    if (~A) (B => Y) = 0;
+  endspecify
+
 endmodule

@@ -127,4 +127,37 @@ module fakeram7_256x32 (
       rd_out <= {32{1'bx}};
   end
 
+  // Timing, with the figures of the kit's Liberty view, which are estimates:
+  // clock to read data 218 ps, setup and hold 50 ps, period 157 ps. The
+  // Liberty gives no pulse width, so each phase is checked for half the period.
+  // A violated check leaves the read data unknown, or the word at the address
+  // (every word if the address is unknown).
+  reg read_notifier;
+  reg write_notifier;
+
+  always @(read_notifier)
+    rd_out <= {32{1'bx}};
+
+  always @(write_notifier)
+    if (^addr_in === 1'bx)
+      for (int word = 0; word < 256; word++)
+        mem[word] = {32{1'bx}};
+    else
+      mem[addr_in] = {32{1'bx}};
+
+  specify
+    (posedge clk *> (rd_out : 1'bx)) = (218, 218);
+    $setup (ce_in, posedge clk, 50, read_notifier);
+    $hold (posedge clk, ce_in, 50, read_notifier);
+    $setup (we_in, posedge clk, 50, write_notifier);
+    $hold (posedge clk, we_in, 50, write_notifier);
+    $setup (addr_in, posedge clk, 50, read_notifier);
+    $hold (posedge clk, addr_in, 50, read_notifier);
+    $setup (wd_in, posedge clk, 50, write_notifier);
+    $hold (posedge clk, wd_in, 50, write_notifier);
+    $period (posedge clk, 157, read_notifier);
+    $width (posedge clk, 78, 0, read_notifier);
+    $width (negedge clk, 78, 0, read_notifier);
+  endspecify
+
 endmodule

@@ -134,4 +134,44 @@ module fakeregfile_64x64 (
       rdata_out <= {64{1'bx}};
   end
 
+  // Timing, with the figures of the kit's Liberty view, which are estimates:
+  // clock to read data 218 ps, setup and hold 50 ps, period 157 ps. The
+  // Liberty gives no pulse width, so each phase is checked for half the period.
+  // A violated check leaves the read data unknown, or the word at the write
+  // address (every word if the address is unknown).
+  reg read_notifier;
+  reg write_notifier;
+
+  always @(read_notifier)
+    rdata_out <= {64{1'bx}};
+
+  always @(write_notifier)
+    if (^waddr_in === 1'bx)
+      for (int word = 0; word < 64; word++)
+        mem[word] = {64{1'bx}};
+    else
+      mem[waddr_in] = {64{1'bx}};
+
+  specify
+    (posedge rclk *> (rdata_out : 1'bx)) = (218, 218);
+    $setup (ren_in, posedge rclk, 50, read_notifier);
+    $hold (posedge rclk, ren_in, 50, read_notifier);
+    $setup (raddr_in, posedge rclk, 50, read_notifier);
+    $hold (posedge rclk, raddr_in, 50, read_notifier);
+    $period (posedge rclk, 157, read_notifier);
+    $width (posedge rclk, 78, 0, read_notifier);
+    $width (negedge rclk, 78, 0, read_notifier);
+    $setup (wen_in, posedge wclk, 50, write_notifier);
+    $hold (posedge wclk, wen_in, 50, write_notifier);
+    $setup (waddr_in, posedge wclk, 50, write_notifier);
+    $hold (posedge wclk, waddr_in, 50, write_notifier);
+    $setup (wdata_in, posedge wclk, 50, write_notifier);
+    $hold (posedge wclk, wdata_in, 50, write_notifier);
+    $setup (wmask_in, posedge wclk, 50, write_notifier);
+    $hold (posedge wclk, wmask_in, 50, write_notifier);
+    $period (posedge wclk, 157, write_notifier);
+    $width (posedge wclk, 78, 0, write_notifier);
+    $width (negedge wclk, 78, 0, write_notifier);
+  endspecify
+
 endmodule
