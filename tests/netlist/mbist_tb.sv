@@ -13,6 +13,8 @@ module mbist_tb;
   int fault_address = 0;
   int fault_bit = 0;
   int fault_value = 1;
+  // Core period of the MBIST description, or +core_period_ps=N
+  int core_period_ps = CORE_PERIOD_PS;
 
   initial begin : watchdog
     #(TIMEOUT_PS + 64'(20_000_000));
@@ -67,9 +69,11 @@ module mbist_tb;
     void'($value$plusargs("fault_address=%d", fault_address));
     void'($value$plusargs("fault_bit=%d", fault_bit));
     void'($value$plusargs("fault_value=%d", fault_value));
+    void'($value$plusargs("core_period_ps=%d", core_period_ps));
+    $display("MBIST core period %0d ps, tck period %0d ps", core_period_ps, 2 * TAP_HALF_PS);
     tck_half_ps = TAP_HALF_PS;
-    core_high_ps = CORE_PERIOD_PS / 2;
-    core_low_ps = CORE_PERIOD_PS - CORE_PERIOD_PS / 2;
+    core_high_ps = core_period_ps / 2;
+    core_low_ps = core_period_ps - core_period_ps / 2;
 
     // Resets with the core clocks running, tck idle and TMS high
     #(1000);

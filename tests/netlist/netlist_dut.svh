@@ -88,6 +88,11 @@
     .scan_out(scan_out)
   );
 
+  // Delay-annotated runs hold the notifiers of the synchronizers' first stages
+`ifdef NETLIST_TIMED
+  `include "first_stages.svh"
+`endif
+
   // Both clocks change in one statement group, so no flop on clk_axi sees a
   // core flop's new value at a shared edge. clk_axi rises on every other
   // clk_core rise, or on every one with axi_full_rate (scan shift).

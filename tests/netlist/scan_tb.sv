@@ -38,8 +38,16 @@ module scan_tb;
       unload[chain][position] = expected ^ unload_polarity;
   endfunction
 
+  // Shift period of the chain description, or +shift_period_ps=N
+  function automatic int shift_half();
+    int period_ps;
+    return $value$plusargs("shift_period_ps=%d", period_ps) ? period_ps / 2 : SHIFT_HALF_PS;
+  endfunction
+
+  int shift_half_ps = shift_half();
+
   initial begin : watchdog
-    #(64'(TOTAL + 100) * 2 * SHIFT_HALF_PS);
+    #(64'(TOTAL + 100) * 2 * shift_half_ps + 1000);
     $fatal(1, "SCAN FAIL: watchdog");
   end
 
@@ -60,8 +68,8 @@ module scan_tb;
     rst_core_n = SCAN_RST_CORE_N;
     rst_axi_n = SCAN_RST_AXI_N;
     axi_full_rate = AXI_EVERY_PULSE;
-    core_high_ps = SHIFT_HALF_PS;
-    core_low_ps = SHIFT_HALF_PS;
+    core_high_ps = shift_half_ps;
+    core_low_ps = shift_half_ps;
     for (int c = 0; c < CHAINS; c++)
       scan_in[c] = pattern[c][0];
     #(1000);
@@ -106,6 +114,7 @@ module scan_tb;
     end
 
     failures = 0;
+    $display("Shift period %0d ps", 2 * shift_half_ps);
     for (int c = 0; c < CHAINS; c++) begin
       $display("chain %2d: %4d cells, %s, %0d output errors, %0d register errors, %0d unload errors", c,
                CHAIN_LENGTH[c], CHAIN_INVERTS[c] ? "inverting" : "not inverting", stream_errors[c],
