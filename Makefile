@@ -206,3 +206,6 @@ HOLD_NETLIST ?= $(FLOW_BUILD)/final.v
 
 hold-buffers:
 	$(PYTHON) scripts/hold_buffers.py $(HOLD_NETLIST) --lef-dir $(PLATFORM_DIR)/lef $(if $(HOLD_OUT),--out $(HOLD_OUT))
+
+# Delay-annotated runs of the routed netlist, part of the release build
+include tools/sdf.mk
