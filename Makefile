@@ -156,11 +156,14 @@ FAULTSIM_MODEL = --netlist $(FAULTSIM_NETLIST) --chains $(FAULTSIM_CHAINS) --lib
     --hold rst_core_n=1 --hold rst_axi_n=1 --hold trst_n=0 --pulse clk_core --pulse clk_axi \
     --engine $(FAULTSIM_BUILD)/engine --threads $(FAULTSIM_THREADS)
 
-# Capture at the functional periods, shift at 10 ns (integration notes, section Scan)
+# Pattern sets in the STIL file, which carries the timing of both grades from
+# the procedure table (integration notes, section Scan)
 PATTERNS_STIL ?= $(FAULTSIM_BUILD)/$(FLOW_TOP).stil
-PATTERNS_PERIODS ?= --shift-period 10 --capture-period clk_core=$(GRADE_CORE_PERIOD) --capture-period clk_axi=$(GRADE_AXI_PERIOD)
+PATTERNS_SETS ?= stuck-at
+PATTERNS_TRANSITION ?= $(FAULTSIM_BUILD)/transition
+PATTERNS_TABLES = --procedures constraints/test_procedures.tsv --grades constraints/grades.sdc
 
-.PHONY: stuck-at patterns faultsim-selftest
+.PHONY: stuck-at patterns patterns-only faultsim-selftest
 
 $(FAULTSIM_BUILD)/engine: scripts/faultsim/engine.cpp
 	@mkdir -p $(FAULTSIM_BUILD)
@@ -171,11 +174,17 @@ stuck-at: $(FAULTSIM_BUILD)/engine $(FAULTSIM_CHAINS)
 	    --min-test-coverage $(FAULTSIM_MIN_TEST_COVERAGE) $(FAULTSIM_ARGS)
 
 # The STIL file is read back and graded again, and must detect exactly the
-# faults of the grading.
-patterns: stuck-at
+# faults of each set's grading.
+patterns: $(PATTERNS_SETS)
+	@$(MAKE) --no-print-directory patterns-only
+
+# The gradings as they stand, without running them again
+patterns-only:
 	$(PYTHON) scripts/patterns/stil.py --patterns $(FAULTSIM_BUILD)/patterns.txt --chains $(FAULTSIM_CHAINS) \
-	    $(PATTERNS_PERIODS) --output $(PATTERNS_STIL)
+	    $(if $(filter transition,$(PATTERNS_SETS)),--transition $(PATTERNS_TRANSITION)/patterns.txt) \
+	    $(PATTERNS_TABLES) --tester-time $(FAULTSIM_BUILD)/tester_time.txt --output $(PATTERNS_STIL)
 	$(PYTHON) scripts/patterns/regrade.py $(FAULTSIM_MODEL) --stil $(PATTERNS_STIL) --graded $(FAULTSIM_BUILD) \
+	    $(if $(filter transition,$(PATTERNS_SETS)),--transition $(PATTERNS_TRANSITION)) \
 	    --output $(FAULTSIM_BUILD)/regrade
 
 faultsim-selftest: $(FAULTSIM_BUILD)/engine

@@ -11,7 +11,7 @@ import faultsim  # noqa: E402
 import stil  # noqa: E402
 
 
-def split_calls(statements, model):
+def split_calls(statements, model, procedures=("stuck_at",)):
     """Chain test loads, capture patterns and the last unload, from the pattern's calls."""
     scan_ins = [chain["scan_in"] for chain in model.chains]
     scan_outs = [chain["scan_out"] for chain in model.chains]
@@ -25,7 +25,8 @@ def split_calls(statements, model):
             raise ValueError(f"STIL: call of {name} where a load_unload was expected")
         entry = {"label": label, "load": [parameters[port] for port in scan_ins],
                  "shifted_out": [parameters[port] for port in scan_outs]}
-        if index + 1 < len(calls) and calls[index + 1][2] == "capture":
+        if index + 1 < len(calls) and calls[index + 1][2] in procedures:
+            entry["procedure"] = calls[index + 1][2]
             entry["capture"] = calls[index + 1][3]
             patterns.append(entry)
             index += 2
@@ -62,7 +63,8 @@ def check_structure(data, model, polarity):
 def main():
     parser = faultsim.arguments(__doc__.splitlines()[0])
     parser.add_argument("--stil", required=True)
-    parser.add_argument("--graded", required=True, help="output folder of the grading")
+    parser.add_argument("--graded", required=True, help="output folder of the stuck-at grading")
+    parser.add_argument("--transition", help="output folder of the transition grading")
     args = parser.parse_args()
     try:
         mismatches = regrade(args)
@@ -74,10 +76,30 @@ def main():
 
 
 def regrade(args):
-    model, polarity, _ = faultsim.prepare(args)
     data = stil.Stil(args.stil)
+    names = [name for name in data.patterns if name.endswith("_stuck_at")]
+    others = [name for name in data.patterns if name not in names]
+    if len(names) != 1:
+        raise ValueError(f"STIL: {len(names)} stuck-at Pattern blocks")
+    if others and not args.transition:
+        raise ValueError(f"STIL: {', '.join(others)} not graded again, since no --transition grading is given")
+    problems = regrade_stuck_at(args, data, names[0])
+    for name in others:
+        problems += regrade_transition(args, data, name)
+    return problems
+
+
+def regrade_transition(args, data, name):
+    """The transition set graded again by the fault simulator's launch-on-capture engine."""
+    if not hasattr(faultsim, "transition_regrade"):
+        raise RuntimeError(f"{name}: the fault simulator has no launch-on-capture grading to read the set back with")
+    return faultsim.transition_regrade(args, data, name)
+
+
+def regrade_stuck_at(args, data, name):
+    model, polarity, _ = faultsim.prepare(args)
     check_structure(data, model, polarity)
-    chain_test, patterns, last = split_calls(data.statements(), model)
+    chain_test, patterns, last = split_calls(data.statements(name), model)
     output = pathlib.Path(args.output)
     output.mkdir(parents=True, exist_ok=True)
     problems = []

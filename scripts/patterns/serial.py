@@ -14,11 +14,11 @@ MISMATCH = re.compile(r"PATTERN MISMATCH (\S+) (\S+) vector (\d+): expected ([01
 RESULT = re.compile(r"PATTERN (PASS|FAIL): .* (\d+) mismatches")
 
 
-def units(data):
-    """The pattern's calls grouped: the setup macro, then loads, each with the capture that follows it."""
-    statements = data.statements()
+def units(data, pattern, procedures):
+    """A pattern's calls grouped: the setup macro, then loads, each with the capture that follows it."""
+    statements = data.statements(pattern)
     if not statements or statements[0][1] != "Macro":
-        raise ValueError("STIL: the pattern does not start with a macro call")
+        raise ValueError(f"STIL: {pattern} does not start with a macro call")
     calls = statements[1:]
     result = []
     index = 0
@@ -26,8 +26,9 @@ def units(data):
         label, kind, name, parameters = calls[index]
         if kind != "Call" or name != "load_unload":
             raise ValueError(f"STIL: {kind} {name} where a load_unload call was expected")
-        unit = {"label": label, "load": parameters, "capture": None}
-        if index + 1 < len(calls) and calls[index + 1][2] == "capture":
+        unit = {"label": label, "load": parameters, "capture": None, "procedure": None}
+        if index + 1 < len(calls) and calls[index + 1][2] in procedures:
+            unit["procedure"] = calls[index + 1][2]
             unit["capture"] = calls[index + 1][3]
             index += 1
         result.append(unit)
@@ -35,25 +36,35 @@ def units(data):
     return statements[0], result
 
 
-def sample(data, others):
-    """Every directed pattern and the first others, with the chain test and each unload paired again."""
-    setup, file_units = units(data)
+def pick(file_units, leading, directed_bound, others):
+    """Positions of every directed pattern of each procedure up to the bound, and the first others of each."""
+    picked, counts = [], {}
+    for position in range(leading, len(file_units) - 1):
+        unit = file_units[position]
+        count = counts.setdefault(unit["procedure"], {"directed": 0, "others": 0})
+        if unit["label"].startswith("directed_"):
+            if directed_bound is None or count["directed"] < directed_bound:
+                picked.append(position)
+                count["directed"] += 1
+        elif count["others"] < others:
+            picked.append(position)
+            count["others"] += 1
+    return picked, counts
+
+
+def sample(data, pattern, procedures, others, directed_bound=None, chain_test=True):
+    """Chosen patterns of one Pattern block, with the chain test and each unload paired again."""
+    setup, file_units = units(data, pattern, procedures)
     scan_outs = data.scan_out
     leading = 0
     while leading < len(file_units) and file_units[leading]["capture"] is None:
         leading += 1
-    if leading == 0 or leading == len(file_units) or file_units[-1]["capture"] is not None \
+    if (chain_test and leading == 0) or leading == len(file_units) or file_units[-1]["capture"] is not None \
             or any(unit["capture"] is None for unit in file_units[leading:-1]):
-        raise ValueError("STIL: expected the chain test, the capture patterns and a last unload, in that order")
-    picked = list(range(leading))
-    directed = taken = 0
-    for position in range(leading, len(file_units) - 1):
-        if file_units[position]["label"].startswith("directed_"):
-            picked.append(position)
-            directed += 1
-        elif taken < others:
-            picked.append(position)
-            taken += 1
+        raise ValueError(f"STIL: expected {'the chain test, ' if chain_test else ''}the capture patterns and a "
+                         f"last unload in {pattern}, in that order")
+    chosen, counts = pick(file_units, leading, directed_bound, others)
+    picked = list(range(leading)) + chosen
 
     sequence = []
     previous = None
@@ -65,9 +76,11 @@ def sample(data, others):
         parameters.update({signal: text for signal, text in source["load"].items() if signal in scan_outs})
         sequence.append({"label": unit["label"], "kind": "Call", "name": "load_unload", "parameters": parameters})
         if unit["capture"] is not None:
-            sequence.append({"label": unit["label"], "kind": "Call", "name": "capture", "parameters": unit["capture"]})
+            sequence.append({"label": unit["label"], "kind": "Call", "name": unit["procedure"],
+                             "parameters": unit["capture"]})
         previous = position
-    return setup, sequence, directed, taken
+    setup_call = {"label": "test_setup", "kind": setup[1], "name": setup[2], "parameters": setup[3]}
+    return [setup_call] + sequence, counts
 
 
 def corrupt(sequence, scan_outs):
@@ -78,7 +91,7 @@ def corrupt(sequence, scan_outs):
     value now expected.
     """
     for index, call in enumerate(sequence):
-        if call["name"] == "capture" and call["label"].startswith("directed_"):
+        if call["name"] == "stuck_at" and call["label"].startswith("directed_"):
             unload = next(item for item in sequence[index + 1:] if item["name"] == "load_unload")
             for signal in scan_outs:
                 text = unload["parameters"][signal]
@@ -121,6 +134,10 @@ def table_timing(data, name, inputs, outputs, clocks):
 
 def write(args):
     data = stil.Stil(args.stil)
+    timing = f"grade_{args.grade}"
+    if timing not in data.timings:
+        raise ValueError(f"STIL: no Timing block {timing} (there are {sorted(data.timings)})")
+    data.tables = data.timings[timing]
     inputs = [name for name, direction in data.signals.items() if direction == "In"]
     outputs = [name for name, direction in data.signals.items() if direction == "Out"]
     clocks = [name for name in inputs if any(
@@ -128,8 +145,21 @@ def write(args):
     driven = [name for name in inputs if name not in clocks]
     scan_ins = [name for name in driven if name in data.scan_in]
     scan_outs = [name for name in outputs if name in data.scan_out]
-    setup, sequence, directed, others = sample(data, args.others)
-    planted = corrupt(sequence, scan_outs) if args.corrupt else None
+    procedures = [name for name in data.procedures if name != "load_unload"]
+
+    calls, picked = [], []
+    for pattern in data.patterns:
+        stuck_at = pattern.endswith("_stuck_at")
+        if not stuck_at and args.transition_directed is None:
+            continue
+        part, counts = sample(data, pattern, procedures, args.others if stuck_at else args.transition_others,
+                              None if stuck_at else args.transition_directed, chain_test=stuck_at)
+        calls += part
+        for procedure, count in sorted(counts.items()):
+            picked.append((procedure, count["directed"], count["others"]))
+    planted = corrupt(calls, scan_outs) if args.corrupt else None
+    directed = sum(count for _, count, _ in picked)
+    others = sum(count for _, _, count in picked)
 
     tables = sorted(data.tables)
     timing = [table_timing(data, name, driven, outputs, clocks) for name in tables]
@@ -144,7 +174,6 @@ def write(args):
     other_outputs = [name for name in outputs if name not in scan]
     quiet = False
     duration = 0
-    calls = [{"label": "test_setup", "kind": setup[1], "name": setup[2], "parameters": setup[3]}] + sequence
     for call in calls:
         for vector, (table, values) in enumerate(data.vectors(call["kind"], call["name"], call["parameters"])):
             changed = any(state.get(name) != value for name, value in values.items() if name not in scan)
@@ -240,7 +269,9 @@ def write(args):
 
     if planted:
         (output / "planted.txt").write_text(" ".join(str(item) for item in planted) + "\n")
-    print(f"serial: {args.stil}: {directed} directed and {others} other patterns with the chain test, "
+    print(f"serial: {args.stil} at grade {args.grade}: "
+          + ", ".join(f"{procedure}: {count} directed and {more} others" for procedure, count, more in picked)
+          + f", with the chain test, "
           f"{len(full_in) + len(shift_in):,} vectors ({len(shift_in):,} shift), data in {output}"
           + (f", expected {planted[1]} in vector {planted[2]} of {planted[0]} flipped to {planted[3]}"
              if planted else ""))
@@ -267,7 +298,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--stil")
     parser.add_argument("--output")
-    parser.add_argument("--others", type=int, default=64, help="patterns besides the directed ones, first in the file")
+    parser.add_argument("--grade", help="speed grade whose Timing block drives the run")
+    parser.add_argument("--others", type=int, default=64, help="stuck-at patterns besides the directed ones, "
+                        "first in the file")
+    parser.add_argument("--transition-directed", type=int, help="directed transition patterns of each procedure, "
+                        "first in the file; the transition set is left out without it")
+    parser.add_argument("--transition-others", type=int, default=8, help="other transition patterns of each "
+                        "procedure, first in the file")
     parser.add_argument("--corrupt", action="store_true", help="flip one expected bit")
     parser.add_argument("--planted", help="with --log: check a run with a flipped bit")
     parser.add_argument("--log")

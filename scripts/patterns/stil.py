@@ -8,6 +8,10 @@ import pathlib
 import re
 import sys
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import procedures as procedure_table  # noqa: E402
+
 WRAP = 100
 TOKEN = re.compile(r'\s+|//[^\n]*|\{\*.*?\*\}|"[^"]*"|\'[^\']*\'|[{};=:]|[^\s{};="\']+', re.DOTALL)
 TIME = re.compile(r"^\s*([0-9.]+)\s*(ns|ps)\s*$")
@@ -16,7 +20,7 @@ TIME = re.compile(r"^\s*([0-9.]+)\s*(ns|ps)\s*$")
 # Pattern file of the fault simulator
 
 def read_pattern_file(path):
-    data = {"chains": [], "records": []}
+    data = {"chains": [], "records": [], "path": str(path)}
     record = None
     ended = False
     for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
@@ -25,6 +29,8 @@ def read_pattern_file(path):
         key, _, rest = line.partition(" ")
         fields = rest.split()
         if record is not None and key in ("inputs", "outputs"):
+            record[key] = fields[0]
+        elif record is not None and key in ("procedure", "toggles"):
             record[key] = fields[0]
         elif key in ("design", "summary", "longest"):
             data[key] = rest
@@ -43,6 +49,8 @@ def read_pattern_file(path):
             data["chains"][int(chain)]["cells"].append((name, int(load), int(pin)))
         elif key == "record":
             record = {"name": fields[0], "kind": fields[1], "load": [], "unload": []}
+            if len(fields) > 2:
+                record["procedure"] = fields[2]
             data["records"].append(record)
         elif key in ("load", "unload"):
             record[key].append(fields[1])
@@ -54,6 +62,13 @@ def read_pattern_file(path):
         raise ValueError(f"{path}: no end line, the file is cut short")
     data["longest"] = int(data["longest"])
     return data
+
+
+def same_design(first, second):
+    """Two pattern files of one netlist, chains and protocol."""
+    for key in ("design", "netlist_sha256", "inputs", "outputs", "pattern_inputs", "longest", "chains", "shift"):
+        if first.get(key) != second.get(key):
+            raise ValueError(f"{second['path']}: {key} differs from {first['path']}'s")
 
 
 # Writer
@@ -82,18 +97,20 @@ def expected(text):
     return text.translate(str.maketrans("01", "LH"))
 
 
-def check_periods(args, chains_path):
-    """The periods given must be those of the chain description's protocol, to the picosecond."""
+def check_periods(grades, chains_path, shift_period):
+    """The chain description's protocol must give the shift period and one grade's capture periods."""
     if not str(chains_path).endswith(".json"):
         return
     protocol = json.loads(pathlib.Path(chains_path).read_text())["protocol"]
-    given = {"shift": {"clk_core": args.shift_period, "clk_axi": args.shift_period}, "capture": args.capture}
-    for mode in ("shift", "capture"):
-        for clock in ("clk_core", "clk_axi"):
-            described = protocol[mode].get(f"{clock}_period_ns")
-            if described is None or abs(described - given[mode][clock]) > 0.001:
-                raise ValueError(f"{clock} in {mode}: period {given[mode][clock]} ns, the chain description "
-                                 f"gives {described}")
+    for clock in ("clk_core", "clk_axi"):
+        described = protocol["shift"].get(f"{clock}_period_ns")
+        if described is None or abs(described - shift_period) > 0.001:
+            raise ValueError(f"{clock} in shift: period {shift_period} ns, the chain description gives {described}")
+    core = protocol["capture"].get("clk_core_period_ns")
+    axi = protocol["capture"].get("clk_axi_period_ns")
+    if not any(core is not None and axi is not None and abs(core - period / 1000) <= 0.001
+               and abs(axi - 2 * period / 1000) <= 0.001 for period in grades.values()):
+        raise ValueError(f"capture periods {core} and {axi} ns of the chain description are no grade's")
 
 
 def check_cells(data, chains_path):
@@ -119,17 +136,79 @@ def check_cells(data, chains_path):
                                  f"description gives {int(inverted)}")
 
 
+def procedure_vectors(table, name, pulsed, core_periods):
+    """Vectors of a capture procedure after its settling vectors: the clocks pulsed by each."""
+    pulses = table.pulses(name)
+    if name == "stuck_at":
+        if len(pulses) != 1 or sorted(pulses[0]["clocks"]) != sorted(pulsed):
+            raise ValueError("the stuck_at procedure must pulse every clock once")
+        return [("capture", pulses[0]["clocks"])]
+    for first, second in zip(pulses, pulses[1:]):
+        if abs(second["time"] - first["time"] - 1) > 1e-9:
+            raise ValueError(f"{name}: pulses {first['index']} and {second['index']} are not one core period apart")
+    if abs(pulses[0]["time"]) > 1e-9:
+        raise ValueError(f"{name}: the first pulse is not at time 0")
+    for pulse in pulses:
+        unknown = [clock for clock in pulse["clocks"] if clock not in pulsed]
+        if unknown:
+            raise ValueError(f"{name}: pulse {pulse['index']} names {unknown}, the patterns pulse {pulsed}")
+    return [("at_speed", pulse["clocks"]) for pulse in pulses]
+
+
+def tester_time(sets, table, grades, longest, settle):
+    """Tester time of each set at each grade, in ms: vectors of 10 ns and of the capture tables."""
+    shift = table.shift_period_ns
+    rows = []
+    for label, records in sets:
+        for grade, period in grades.items():
+            core = period / 1000
+            cycles = {"capture": 2 * core, "at_speed": core}
+            total = shift  # test_setup
+            captures = 0
+            for record in records:
+                total += shift * (1 + longest)
+                procedure = record.get("procedure")
+                if record["kind"] == "chain_test":
+                    continue
+                captures += 1
+                settling = 1 if procedure == "stuck_at" else settle
+                total += shift * settling + sum(cycles[kind] for kind, _ in record["vectors"])
+            total += shift * (1 + longest)
+            rows.append((label, grade, captures, total / 1e6))
+    return rows
+
+
 def write(args):
-    data = read_pattern_file(args.patterns)
-    check_periods(args, args.chains)
-    check_cells(data, args.chains)
+    table = procedure_table.read(args.procedures)
+    grades = procedure_table.grade_periods(args.grades)
+    stuck_at = read_pattern_file(args.patterns)
+    sets = [("stuck_at", stuck_at)]
+    if args.transition:
+        transition = read_pattern_file(args.transition)
+        same_design(stuck_at, transition)
+        sets.append(("transition", transition))
+    shift_period = table.shift_period_ns
+    if abs(shift_period - 10.0) > 1e-9:
+        raise ValueError("the shift waveforms are laid out for a 10 ns period")
+    check_periods(grades, args.chains, shift_period)
+    check_cells(stuck_at, args.chains)
+
+    data = stuck_at
     inputs, outputs, pattern_inputs = data["inputs"], data["outputs"], data["pattern_inputs"]
     pulsed = data["pulsed"]
     scan_ins = [chain["scan_in"] for chain in data["chains"]]
     scan_outs = [chain["scan_out"] for chain in data["chains"]]
     longest = data["longest"]
-    if set(pulsed) != set(args.capture) or len(pulsed) != 2:
-        raise ValueError(f"capture periods given for {sorted(args.capture)}, the patterns pulse {pulsed}")
+    if sorted(table.pulsed_clocks()) != sorted(pulsed):
+        raise ValueError(f"the procedure table pulses {table.pulsed_clocks()}, the patterns {pulsed}")
+    for label, patterns in sets:
+        for record in patterns["records"]:
+            if record["kind"] == "chain_test":
+                continue
+            record.setdefault("procedure", "stuck_at" if label == "stuck_at" else None)
+            if (record["procedure"] == "stuck_at") != (label == "stuck_at"):
+                raise ValueError(f"{patterns['path']}: {record['name']} has procedure {record['procedure']}")
+            record["vectors"] = procedure_vectors(table, record["procedure"], pulsed, grades)
 
     # Inputs that no pattern sets: the protocol holds them, idle clocks stay low
     held = {}
@@ -146,21 +225,35 @@ def write(args):
     if len(shift_only) != 1:
         raise ValueError(f"expected one input that differs between shift and capture, found {sorted(shift_only)}")
     scan_enable = shift_only.pop()
+    for label, patterns in sets[1:]:
+        if patterns["capture"] != data["capture"]:
+            raise ValueError(f"{patterns['path']}: the capture settings differ from the stuck-at set's")
+
+    # scan_en falls in the shift-period vectors before the first pulse, enough
+    # of them for the settling time at the slowest grade
+    settle = max(table.settle_vectors(period / 1000) for period in grades.values())
+    procedures_used = sorted({record["procedure"] for _, patterns in sets for record in patterns["records"]
+                              if record["kind"] != "chain_test"})
 
     # Inputs change 3 ns after the last rising edge and outputs are strobed 2 ns
     # before the next, inside the 4 ns budgets of the chain ports.
     shift_drive, shift_strobe, shift_rise, shift_fall = 0.0, 5.0, 7.0, 9.0
-    capture_period = max(args.capture.values())
+    title = " and ".join(label.replace("_", "-") for label, _ in sets)
     lines = ['STIL 1.0;', '']
     lines += [
         'Header {',
-        f'    Title "{data["design"]} stuck-at scan patterns";',
+        f'    Title "{data["design"]} {title} scan patterns";',
         f'    Source "{data["netlist"]}, SHA-256 {data["netlist_sha256"]}";',
         '    History {',
-        f'        Ann {{* Generated by scripts/patterns/stil.py from {args.patterns} *}}',
-        f'        Ann {{* {data["summary"]} *}}',
+        f'        Ann {{* Generated by scripts/patterns/stil.py from '
+        f'{" and ".join(patterns["path"] for _, patterns in sets)} *}}',
+    ]
+    lines += [f'        Ann {{* {patterns["summary"]} *}}' for _, patterns in sets]
+    lines += [
         '        Ann {* Scan data: the first character is shifted in or strobed first. A chain shorter than the '
         'longest takes padding at the start of its load and X at the end of its unload. *}',
+        '        Ann {* Timing: one Timing block per speed grade, chosen by the PatternExec of the set and '
+        'grade. *}',
         '    }',
         '}',
         '',
@@ -186,33 +279,45 @@ def write(args):
         "",
     ]
 
-    if abs(args.shift_period - 10.0) > 1e-9:
-        raise ValueError("the shift waveforms are laid out for a 10 ns period")
-    lines += [
-        "Timing {",
-        '    WaveformTable "shift" {',
-        f"        Period {seconds(args.shift_period)};",
-        "        Waveforms {",
-        f'            "_in" {{ 01 {{ {seconds(shift_drive)} D/U; }} }}',
-        f'            "_clocks" {{ 0 {{ \'0ns\' D; }} P {{ \'0ns\' D; {seconds(shift_rise)} U; '
-        f'{seconds(shift_fall)} D; }} }}',
-        f'            "_po" {{ LHX {{ \'0ns\' X; {seconds(shift_strobe)} L/H/X; }} }}',
-        "        }",
-        "    }",
-        '    WaveformTable "capture" {',
-        f"        Period {seconds(capture_period)};",
-        "        Waveforms {",
-        '            "_in" { 01 { \'0ns\' D/U; } }',
-    ]
-    for clock in pulsed:
-        lines.append(f'            "{clock}" {{ 0 {{ \'0ns\' D; }} P {{ \'0ns\' U; {seconds(args.capture[clock] / 2)} D; }} }}')
-    lines += [
-        '            "_po" { X { \'0ns\' X; } }',
-        "        }",
-        "    }",
-        "}",
-        "",
-    ]
+    for grade, period in grades.items():
+        core, axi = period / 1000, 2 * period / 1000
+        capture = {"clk_core": core, "clk_axi": axi}
+        lines += [
+            f'Timing "grade_{grade}" {{',
+            '    WaveformTable "shift" {',
+            f"        Period {seconds(shift_period)};",
+            "        Waveforms {",
+            f'            "_in" {{ 01 {{ {seconds(shift_drive)} D/U; }} }}',
+            f'            "_clocks" {{ 0 {{ \'0ns\' D; }} P {{ \'0ns\' D; {seconds(shift_rise)} U; '
+            f'{seconds(shift_fall)} D; }} }}',
+            f'            "_po" {{ LHX {{ \'0ns\' X; {seconds(shift_strobe)} L/H/X; }} }}',
+            "        }",
+            "    }",
+            '    WaveformTable "capture" {',
+            f"        Period {seconds(max(capture.values()))};",
+            "        Waveforms {",
+            '            "_in" { 01 { \'0ns\' D/U; } }',
+        ]
+        for clock in pulsed:
+            lines.append(f'            "{clock}" {{ 0 {{ \'0ns\' D; }} P {{ \'0ns\' U; '
+                         f'{seconds(capture[clock] / 2)} D; }} }}')
+        lines += [
+            '            "_po" { X { \'0ns\' X; } }',
+            "        }",
+            "    }",
+        ]
+        if len(sets) > 1:
+            lines += [
+                '    WaveformTable "at_speed" {',
+                f"        Period {seconds(core)};",
+                "        Waveforms {",
+                '            "_in" { 01 { \'0ns\' D/U; } }',
+                f'            "_clocks" {{ 0 {{ \'0ns\' D; }} P {{ \'0ns\' U; {seconds(core / 2)} D; }} }}',
+                '            "_po" { X { \'0ns\' X; } }',
+                "        }",
+                "    }",
+            ]
+        lines += ["}", ""]
 
     lines.append("ScanStructures {")
     for number, chain in enumerate(data["chains"]):
@@ -233,52 +338,58 @@ def write(args):
         lines += ["        ;", "    }"]
     lines += ["}", ""]
 
-    name = f"{data['design']}_stuck_at"
-    lines += [
-        'PatternBurst "stuck_at" {',
-        f'    PatList {{ "{name}"; }}',
-        "}",
-        "",
-        "PatternExec {",
-        '    PatternBurst "stuck_at";',
-        "}",
-        "",
-    ]
+    for label, _ in sets:
+        lines += [f'PatternBurst "{label}" {{', f'    PatList {{ "{data["design"]}_{label}"; }}', "}", ""]
+    for label, _ in sets:
+        for grade in grades:
+            lines += [f'PatternExec "{label}_{grade}" {{', f'    Timing "grade_{grade}";',
+                      f'    PatternBurst "{label}";', "}", ""]
 
     chains = len(scan_ins)
     lines += [
         "Procedures {",
         '    "load_unload" {',
         '        W "shift";',
-        f'        V {{ "_clocks" = 00; "{scan_enable}" = {held[scan_enable]}; '
+        f'        V {{ "_clocks" = {"0" * len(pulsed)}; "{scan_enable}" = {held[scan_enable]}; '
         f'"_pi" = {repeat(len(pattern_inputs), 0)}; "_po" = {repeat(len(outputs), "X")}; }}',
-        f'        Shift {{ V {{ "_clocks" = PP; "_si" = {"#" * chains}; "_so" = {"#" * chains}; }} }}',
+        f'        Shift {{ V {{ "_clocks" = {"P" * len(pulsed)}; "_si" = {"#" * chains}; '
+        f'"_so" = {"#" * chains}; }} }}',
         "    }",
-        '    "capture" {',
-        '        W "shift";',
-        f'        V {{ "_clocks" = 00; "{scan_enable}" = {data["capture"][scan_enable]}; '
-        f'"_pi" = {repeat(len(pattern_inputs), "#")}; '
-        f'"_po" = {repeat(len(outputs), "#")}; }}',
-        '        W "capture";',
-        f'        V {{ "_clocks" = PP; "_po" = {repeat(len(outputs), "X")}; }}',
-        "    }",
-        "}",
-        "",
     ]
+    for procedure in procedures_used:
+        vectors = procedure_vectors(table, procedure, pulsed, grades)
+        lines += [f'    "{procedure}" {{', '        W "shift";']
+        if procedure == "stuck_at":
+            lines.append(f'        V {{ "_clocks" = {"0" * len(pulsed)}; "{scan_enable}" = '
+                         f'{data["capture"][scan_enable]}; "_pi" = {repeat(len(pattern_inputs), "#")}; '
+                         f'"_po" = {repeat(len(outputs), "#")}; }}')
+        else:
+            # Outputs are not strobed: the tester reads them only after the unload
+            lines.append(f'        V {{ "_clocks" = {"0" * len(pulsed)}; "{scan_enable}" = '
+                         f'{data["capture"][scan_enable]}; "_pi" = {repeat(len(pattern_inputs), "#")}; '
+                         f'"_po" = {repeat(len(outputs), "X")}; }}')
+            lines += [f'        V {{ "_clocks" = {"0" * len(pulsed)}; }}'] * (settle - 1)
+        current = None
+        for kind, clocks in vectors:
+            if kind != current:
+                lines.append(f'        W "{kind}";')
+                current = kind
+            wave = "".join("P" if clock in clocks else "0" for clock in pulsed)
+            lines.append(f'        V {{ "_clocks" = {wave}; "_po" = {repeat(len(outputs), "X")}; }}')
+        lines.append("    }")
+    lines += ["}", ""]
 
     settings = " ".join(f'"{port}" = {value};' for port, value in held.items())
     lines += [
         "MacroDefs {",
         '    "test_setup" {',
         '        W "shift";',
-        f'        V {{ "_clocks" = 00; {settings} "_pi" = {repeat(len(pattern_inputs), 0)}; '
+        f'        V {{ "_clocks" = {"0" * len(pulsed)}; {settings} "_pi" = {repeat(len(pattern_inputs), 0)}; '
         f'"_po" = {repeat(len(outputs), "X")}; }}',
         "    }",
         "}",
         "",
     ]
-
-    lines += [f'Pattern "{name}" {{', '    W "shift";', '    "test_setup": Macro "test_setup";']
 
     def load_unload(label, loads, unloads):
         result = [f'    "{label}": Call "load_unload" {{']
@@ -289,29 +400,45 @@ def write(args):
         result.append("    }")
         return result
 
-    previous = None
-    captures = 0
-    for record in data["records"]:
-        # the first load shifts out the power-up state, which is not compared
-        lines += load_unload(record["name"], record["load"], previous or ["X" * len(text) for text in record["load"]])
-        if record["kind"] != "chain_test":
-            captures += 1
-            lines += [
-                '    Call "capture" {',
-                f'        "_pi" = {wrapped(record["inputs"], 12)};',
-                f'        "_po" = {wrapped(expected(record["outputs"]), 12)};',
-                "    }",
-            ]
-        previous = record["unload"]
-    lines += load_unload("last_unload", ["0" * longest] * chains, previous)
-    lines += ["}", ""]
+    counts = []
+    for label, patterns in sets:
+        name = f"{data['design']}_{label}"
+        lines += [f'Pattern "{name}" {{', '    W "shift";', '    "test_setup": Macro "test_setup";']
+        previous = None
+        captures = 0
+        for record in patterns["records"]:
+            # the first load shifts out what the set before left, which is not compared
+            lines += load_unload(record["name"], record["load"],
+                                 previous or ["X" * len(text) for text in record["load"]])
+            if record["kind"] != "chain_test":
+                captures += 1
+                lines.append(f'    Call "{record["procedure"]}" {{')
+                lines.append(f'        "_pi" = {wrapped(record["inputs"], 12)};')
+                if record["procedure"] == "stuck_at":
+                    lines.append(f'        "_po" = {wrapped(expected(record["outputs"]), 12)};')
+                lines.append("    }")
+            previous = record["unload"]
+        lines += load_unload("last_unload", ["0" * longest] * chains, previous)
+        lines += ["}", ""]
+        counts.append((label, captures))
 
     text = "\n".join(lines)
     pathlib.Path(args.output).write_text(text)
     digest = hashlib.sha256(text.encode()).hexdigest()[:8]
     size = len(text.encode())
-    print(f"STIL: {args.output}, {captures:,} capture patterns after the chain test, {size / 1e6:.1f} MB, "
-          f"SHA-256 {digest}")
+    print(f"STIL: {args.output}, " + ", ".join(f"{count:,} {label} capture patterns" for label, count in counts)
+          + f", timing of grades {', '.join(grades)}, {size / 1e6:.1f} MB, SHA-256 {digest}")
+
+    rows = tester_time([(label, patterns["records"]) for label, patterns in sets], table, grades, longest, settle)
+    report = ["# Generated by scripts/patterns/stil.py: tester time of each set at each grade, shift at "
+              f"{shift_period:g} ns over {longest} cells, capture as the procedures give it",
+              "set grade patterns ms"]
+    for label, grade, captures, milliseconds in rows:
+        report.append(f"{label} {grade} {captures} {milliseconds:.3f}")
+        print(f"STIL: tester time of the {label.replace('_', '-')} set at grade {grade}: {captures:,} patterns, "
+              f"{milliseconds:.2f} ms")
+    if args.tester_time:
+        pathlib.Path(args.tester_time).write_text("\n".join(report) + "\n")
 
 
 # Reader
@@ -416,9 +543,13 @@ def assignments(node):
 
 
 class Stil:
-    """A STIL file read into its signals, groups, timing, scan chains, procedures, macros and pattern."""
+    """A STIL file read into its signals, groups, timing, scan chains, procedures, macros and patterns.
 
-    def __init__(self, path):
+    Each named Timing block is kept; tables holds the one of the chosen exec,
+    or of the only Timing block.
+    """
+
+    def __init__(self, path, exec_name=None):
         text = pathlib.Path(path).read_text()
         blocks = parse_blocks(text)
         if not blocks or blocks[0].words[:2] != [("word", "STIL"), ("word", "1.0")]:
@@ -427,11 +558,14 @@ class Stil:
         self.scan_in = set()
         self.scan_out = set()
         self.groups = {}
+        self.timings = {}
         self.tables = {}
         self.chains = []
         self.procedures = {}
         self.macros = {}
-        self.pattern = None
+        self.patterns = {}
+        self.bursts = {}
+        self.execs = {}
         self._compiled = {}
         for block in blocks[1:]:
             keyword = block.words[0][1]
@@ -442,6 +576,8 @@ class Stil:
                     members = [item.strip().strip('"') for item in child.words[2][1].split("+")]
                     self.groups[child.name()] = members
             elif keyword == "Timing":
+                domain = block.name(1) if len(block.words) > 1 else ""
+                self.tables = self.timings.setdefault(domain, {})
                 for table in block.children:
                     self._table(table)
             elif keyword == "ScanStructures":
@@ -452,17 +588,39 @@ class Stil:
             elif keyword == "MacroDefs":
                 self.macros = {child.name(): child.children for child in block.children}
             elif keyword == "Pattern":
-                if self.pattern is not None:
-                    raise ValueError(f"{path}: more than one Pattern block")
-                self.pattern = block.children
-            elif keyword not in ("Header", "PatternBurst", "PatternExec"):
+                if block.name(1) in self.patterns:
+                    raise ValueError(f"{path}: two Pattern blocks named {block.name(1)}")
+                self.patterns[block.name(1)] = block.children
+            elif keyword == "PatternBurst":
+                lists = [child for child in block.children if child.words[0][1] == "PatList"]
+                self.bursts[block.name(1)] = [entry.name() for item in lists for entry in item.children]
+            elif keyword == "PatternExec":
+                entry = {child.words[0][1]: child.name(1) for child in block.children}
+                self.execs[block.name(1) if len(block.words) > 1 else ""] = entry
+            elif keyword != "Header":
                 raise ValueError(f"{path}: block {keyword} is not read")
-        if self.pattern is None:
+        if not self.patterns:
             raise ValueError(f"{path}: no Pattern block")
         for group, members in self.groups.items():
             unknown = [member for member in members if member not in self.signals]
             if unknown:
                 raise ValueError(f"{path}: group {group} names unknown signals {unknown[:3]}")
+        for name, entry in self.execs.items():
+            if entry.get("Timing", "") not in self.timings or entry.get("PatternBurst") not in self.bursts:
+                raise ValueError(f"{path}: PatternExec {name} names a Timing or PatternBurst that is not there")
+        for burst, names in self.bursts.items():
+            if any(name not in self.patterns for name in names):
+                raise ValueError(f"{path}: PatternBurst {burst} names a Pattern that is not there")
+        if exec_name is not None:
+            if exec_name not in self.execs:
+                raise ValueError(f"{path}: no PatternExec {exec_name} (there are {sorted(self.execs)})")
+            self.tables = self.timings[self.execs[exec_name].get("Timing", "")]
+            self.pattern_names = self.bursts[self.execs[exec_name]["PatternBurst"]]
+        else:
+            # with several Timing blocks and no exec, no table's timing is known
+            if len(self.timings) > 1:
+                self.tables = {}
+            self.pattern_names = list(self.patterns)
 
     def _signals(self, block):
         for child in block.children:
@@ -540,10 +698,14 @@ class Stil:
             return [name]
         raise ValueError(f"STIL: unknown signal or group {name}")
 
-    def statements(self):
-        """The pattern's calls in order: (label, kind, name, parameters by signal)."""
+    def statements(self, pattern=None):
+        """A pattern's calls in order: (label, kind, name, parameters by signal)."""
+        if pattern is None:
+            if len(self.pattern_names) != 1:
+                raise ValueError(f"STIL: {len(self.pattern_names)} patterns, name the one to read")
+            pattern = self.pattern_names[0]
         result = []
-        for node in self.pattern:
+        for node in self.patterns[pattern]:
             keyword = node.words[0][1]
             if keyword == "W":
                 continue
@@ -599,7 +761,7 @@ class Stil:
             keyword = node.words[0][1]
             if keyword == "W":
                 table = node.name(1)
-                if table not in self.tables:
+                if not any(table in tables for tables in self.timings.values()):
                     raise ValueError(f"STIL: no WaveformTable {table}")
             elif keyword == "V":
                 yield table, expand(self.compiled(node))
@@ -620,17 +782,14 @@ class Stil:
 
 def parse(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--patterns", required=True, help="pattern file of scripts/faultsim/faultsim.py")
+    parser.add_argument("--patterns", required=True, help="stuck-at pattern file of scripts/faultsim/faultsim.py")
+    parser.add_argument("--transition", help="transition pattern file of the same netlist")
     parser.add_argument("--chains", required=True, help="chain description, for its protocol and polarities")
-    parser.add_argument("--shift-period", type=float, required=True, help="ns, both clocks")
-    parser.add_argument("--capture-period", action="append", default=[], help="CLOCK=NS")
+    parser.add_argument("--procedures", required=True, help="procedure table, constraints/test_procedures.tsv")
+    parser.add_argument("--grades", required=True, help="grade table, constraints/grades.sdc")
+    parser.add_argument("--tester-time", help="table of tester time by set and grade")
     parser.add_argument("--output", required=True)
-    args = parser.parse_args(argv)
-    args.capture = {}
-    for entry in args.capture_period:
-        clock, _, value = entry.partition("=")
-        args.capture[clock] = float(value)
-    return args
+    return parser.parse_args(argv)
 
 
 def main():
