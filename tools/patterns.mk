@@ -5,8 +5,15 @@
 
 PATTERN_SIM_BUILD ?= $(FAULTSIM_BUILD)/serial
 PATTERN_SIM_NETLIST ?= $(FAULTSIM_NETLIST)
-# Every directed pattern is simulated, and this many others
+PATTERN_SIM_GRADE ?= $(FLOW_GRADE)
+# Every directed stuck-at pattern is simulated, and this many others
 PATTERN_SIM_OTHERS ?= 64
+# Of each transition procedure, the first directed patterns up to the bound
+# and this many others
+PATTERN_SIM_TRANSITION_DIRECTED ?= 24
+PATTERN_SIM_TRANSITION_OTHERS ?= 8
+PATTERN_SIM_ARGS = --stil $(PATTERNS_STIL) --grade $(PATTERN_SIM_GRADE) --others $(PATTERN_SIM_OTHERS) \
+    --transition-directed $(PATTERN_SIM_TRANSITION_DIRECTED) --transition-others $(PATTERN_SIM_TRANSITION_OTHERS)
 
 .PHONY: pattern-sim pattern-sim-only pattern-sim-run
 
@@ -15,10 +22,8 @@ pattern-sim: patterns
 
 # The STIL file as it stands, without grading it again
 pattern-sim-only:
-	$(PYTHON) scripts/patterns/serial.py --stil $(PATTERNS_STIL) --others $(PATTERN_SIM_OTHERS) \
-	    --output $(PATTERN_SIM_BUILD)/clean
-	$(PYTHON) scripts/patterns/serial.py --stil $(PATTERNS_STIL) --others $(PATTERN_SIM_OTHERS) --corrupt \
-	    --output $(PATTERN_SIM_BUILD)/flipped
+	$(PYTHON) scripts/patterns/serial.py $(PATTERN_SIM_ARGS) --output $(PATTERN_SIM_BUILD)/clean
+	$(PYTHON) scripts/patterns/serial.py $(PATTERN_SIM_ARGS) --corrupt --output $(PATTERN_SIM_BUILD)/flipped
 	@rm -f $(PATTERN_SIM_BUILD)/clean/pattern_tb.log $(PATTERN_SIM_BUILD)/flipped/pattern_tb.log
 	@$(MAKE) --no-print-directory pattern-sim-run PATTERN_SIM_RUN=clean
 	@# The flipped run must fail, so its exit is ignored and the check of its log decides
