@@ -153,7 +153,7 @@ def write(args):
         if not stuck_at and args.transition_directed is None:
             continue
         part, counts = sample(data, pattern, procedures, args.others if stuck_at else args.transition_others,
-                              None if stuck_at else args.transition_directed, chain_test=stuck_at)
+                              args.directed if stuck_at else args.transition_directed, chain_test=stuck_at)
         calls += part
         for procedure, count in sorted(counts.items()):
             picked.append((procedure, count["directed"], count["others"]))
@@ -301,6 +301,8 @@ def main():
     parser.add_argument("--grade", help="speed grade whose Timing block drives the run")
     parser.add_argument("--others", type=int, default=64, help="stuck-at patterns besides the directed ones, "
                         "first in the file")
+    parser.add_argument("--directed", type=int, help="directed stuck-at patterns, first in the file; every one "
+                        "without it")
     parser.add_argument("--transition-directed", type=int, help="directed transition patterns of each procedure, "
                         "first in the file; the transition set is left out without it")
     parser.add_argument("--transition-others", type=int, default=8, help="other transition patterns of each "
