@@ -269,6 +269,66 @@ def command_plant(args):
     return 0
 
 
+MISMATCH = re.compile(r"PATTERN MISMATCH (\S+) (\S+) vector (\d+): expected ([01]), read ([01xz])")
+RESULT = re.compile(r"PATTERN (PASS|FAIL): .* (\d+) mismatches")
+
+
+def fanout_flops(cells, start):
+    """Flops that the output of one cell reaches through logic, by their data and scan pins."""
+    readers = {}
+    for name, (master, pins) in cells.items():
+        for pin, net in pins.items():
+            readers.setdefault(net, []).append((name, pin))
+    outputs = ("Y", "QN", "Q", "CON", "SN", "GCLK")
+    nets = [net for pin, net in cells[start][1].items() if pin in outputs]
+    seen, flops = set(nets), set()
+    while nets:
+        net = nets.pop()
+        for name, pin in readers.get(net, []):
+            master, pins = cells[name]
+            if SEQUENTIAL.match(master) or master.startswith(("DLL", "DHL")):
+                if pin != "CLK":
+                    flops.add(name)
+                continue
+            for out_pin, out_net in pins.items():
+                if out_pin in outputs and out_net not in seen:
+                    seen.add(out_net)
+                    nets.append(out_net)
+    return flops
+
+
+def command_planted(args):
+    """The run with the slowed cell must fail, and only on cells that the cell's output reaches."""
+    import json
+    cells = read_netlist(args.netlist)
+    if args.instance not in cells:
+        print(f"SDF FAIL: {args.instance} is not in {args.netlist}")
+        return 1
+    reached = fanout_flops(cells, args.instance)
+    chains = {chain["scan_out"]: chain for chain in json.loads(pathlib.Path(args.chains).read_text())["chains"]}
+    log = pathlib.Path(args.log).read_text(errors="replace")
+    result = RESULT.search(log)
+    listed = MISMATCH.findall(log)
+    outside = []
+    for label, signal, vector, expected, value in listed:
+        chain = chains.get(signal)
+        position = chain["length"] - int(vector) if chain else -1
+        cell = chain["cells"][position]["instance"] if chain and 0 <= position < chain["length"] else None
+        if cell is None or cell not in reached:
+            outside.append(f"{signal} vector {vector} of {label} ({cell or 'no cell'})")
+    count = int(result.group(2)) if result else 0
+    print(f"sdf: {args.instance} reaches {len(reached)} flops; the run ended with "
+          f"'{result.group(0) if result else 'no result line'}', {len(listed)} mismatches listed")
+    if result and result.group(1) == "FAIL" and count > 0 and listed and not outside:
+        print(f"SDF PASS: the run with {args.instance} slowed failed on {count} bits, every listed one a cell "
+              "that it reaches")
+        return 0
+    for item in outside[:10]:
+        print(f"  outside its reach: {item}")
+    print(f"SDF FAIL: the run with {args.instance} slowed did not fail as expected")
+    return 1
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     commands = parser.add_subparsers(dest="command", required=True)
@@ -292,10 +352,15 @@ def main():
     plant.add_argument("--pin", required=True)
     plant.add_argument("--add", type=float, required=True, help="ps added to each of its delays")
     plant.add_argument("--output", required=True)
+    planted = commands.add_parser("planted", help="the run with the slowed cell failed on the expected bits")
+    planted.add_argument("--netlist", required=True)
+    planted.add_argument("--chains", required=True, help="chain description")
+    planted.add_argument("--instance", required=True)
+    planted.add_argument("--log", required=True)
     args = parser.parse_args()
     try:
         return {"stages": command_stages, "annotation": command_annotation, "violations": command_violations,
-                "plant": command_plant}[args.command](args)
+                "plant": command_plant, "planted": command_planted}[args.command](args)
     except (OSError, ValueError, KeyError) as error:
         print(f"SDF FAIL: {error}")
         return 1
