@@ -28,7 +28,7 @@ SDF_CORE_PS_1250 := 800
 # -tchk_xgen: notifiers set unknown values; a report alone would switch it off.
 SDF_OPTIONS := +neg_tchk -sdf_macro none -sdf_port_wires -tchk_xgen
 
-.PHONY: sdf sdf-shift sdf-mbist sdf-patterns sdf-planted sdf-runs
+.PHONY: sdf sdf-shift sdf-mbist sdf-patterns sdf-planted sdf-runs sdf-checks
 
 # One corner a laypnr session
 $(SDF_LAYOUT)/final_%.sdf: $(SDF_LAYOUT)/final.odb $(SDF_LAYOUT)/final.spef $(FLOW_SCRIPTS)/sdf.tcl $(FLOW_SCRIPTS)/load.tcl
@@ -89,15 +89,100 @@ $(sdf_shift_runs): sdf-shift@%: $(SDF_LAYOUT)/final_%.sdf $(SDF_BUILD)/first_sta
 # MBIST at each grade's core period, clean and with the stuck bit of mbist-sim
 sdf-mbist: $(sdf_mbist_runs)
 
-sdf_word = $(word $(2),$(subst @, ,$(1)))
-
-$(sdf_mbist_runs): sdf-mbist@%: $(SDF_BUILD)/first_stages.svh $(SDF_MBIST_DESCRIPTION) $(SDF_DESCRIPTION)
-	@$(MAKE) --no-print-directory $(SDF_LAYOUT)/final_$(call sdf_word,$*,1).sdf
-	@mkdir -p $(SDF_BUILD)/mbist_$(subst @,_,$*)
+define sdf_mbist_rule
+sdf-mbist@$(1)@$(2)@$(3): $(SDF_LAYOUT)/final_$(1).sdf $(SDF_BUILD)/first_stages.svh $(SDF_MBIST_DESCRIPTION) $(SDF_DESCRIPTION)
+	@mkdir -p $(SDF_BUILD)/mbist_$(1)_$(2)_$(3)
 	@$(PYTHON) scripts/test_program.py mbist-bench --mbist $(SDF_MBIST_DESCRIPTION) --chains $(SDF_DESCRIPTION) \
-	    --output $(SDF_BUILD)/mbist_$(subst @,_,$*)/mbist_program.svh
-	$(call sdf_sim,mbist_tb,$(call sdf_word,$*,1),$(SDF_BUILD)/mbist_$(subst @,_,$*),\
-	    +core_period_ps=$(SDF_CORE_PS_$(call sdf_word,$*,2)) $(if $(filter fault,$(call sdf_word,$*,3)),$(MBIST_FAULT)))
+	    --output $(SDF_BUILD)/mbist_$(1)_$(2)_$(3)/mbist_program.svh
+	$$(call sdf_sim,mbist_tb,$(1),$(SDF_BUILD)/mbist_$(1)_$(2)_$(3),+core_period_ps=$(SDF_CORE_PS_$(2)) $(if $(filter fault,$(3)),$(MBIST_FAULT)))
+endef
+
+$(foreach corner,$(SDF_CORNERS),$(foreach grade,$(SDF_GRADES),$(foreach run,pass fault,\
+    $(eval $(call sdf_mbist_rule,$(corner),$(grade),$(run))))))
+
+# Serial sample of the STIL file's stuck-at and transition patterns at each
+# grade's capture periods (the file's Timing block of the grade)
+SDF_PATTERNS_STIL ?= $(PATTERNS_STIL)
+SDF_PATTERN_DIRECTED ?= 4
+SDF_PATTERN_OTHERS ?= 4
+SDF_TRANSITION_DIRECTED ?= 4
+SDF_TRANSITION_OTHERS ?= 2
+sdf_pattern_runs := $(foreach corner,$(SDF_CORNERS),$(foreach grade,$(SDF_GRADES),sdf-patterns@$(corner)@$(grade)))
+
+.PHONY: $(sdf_pattern_runs) sdf-planted-run
+
+sdf-patterns: $(sdf_pattern_runs)
+
+# The transition set is checked for last, so that the stuck-at sample runs
+# while the STIL file holds no transition set yet.
+define sdf_pattern_rule
+sdf-patterns@$(1)@$(2): $(SDF_LAYOUT)/final_$(1).sdf $(SDF_BUILD)/first_stages.svh
+	@test -f $(SDF_PATTERNS_STIL) || { echo "SDF FAIL: no STIL file $(SDF_PATTERNS_STIL)"; exit 1; }
+	@mkdir -p $(SDF_BUILD)/patterns_$(1)_$(2)
+	$(PYTHON) scripts/patterns/serial.py --stil $(SDF_PATTERNS_STIL) --grade $(2) --directed $(SDF_PATTERN_DIRECTED) \
+	    --others $(SDF_PATTERN_OTHERS) --transition-directed $(SDF_TRANSITION_DIRECTED) \
+	    --transition-others $(SDF_TRANSITION_OTHERS) --output $(SDF_BUILD)/patterns_$(1)_$(2) \
+	    | tee $(SDF_BUILD)/patterns_$(1)_$(2)/serial.txt
+	$$(call sdf_sim,pattern_tb,$(1),$(SDF_BUILD)/patterns_$(1)_$(2))
+	@grep -q 'loc_' $(SDF_BUILD)/patterns_$(1)_$(2)/serial.txt \
+	    || { echo "SDF FAIL: $(SDF_PATTERNS_STIL) holds no transition patterns; the stuck-at sample ran alone"; exit 1; }
+endef
+
+$(foreach corner,$(SDF_CORNERS),$(foreach grade,$(SDF_GRADES),$(eval $(call sdf_pattern_rule,$(corner),$(grade)))))
+
+# A copy of the SS file with one LVT flop's clock to output slowed past the
+# period. The at-speed transition sample at 800 ps must fail, only on cells
+# that the flop reaches, and the stuck-at sample with the same file must pass,
+# since its capture comes more than 10 ns after the last shift. 1200 ps keeps
+# the late edge clear of the next pulses of both launch-on-capture procedures.
+SDF_PLANTED_CELL ?= u_clipper.sample_i[17][10]$$_DFF_P_
+SDF_PLANTED_PIN ?= QN
+SDF_PLANTED_ADD ?= 1200
+SDF_PLANTED_GRADE ?= 1250
+SDF_PLANTED := $(SDF_BUILD)/planted
+SDF_PLANTED_SDF := $(SDF_PLANTED)/final_slow_planted.sdf
+
+sdf-planted: $(SDF_LAYOUT)/final_slow.sdf $(SDF_BUILD)/first_stages.svh $(SDF_DESCRIPTION)
+	@test -f $(SDF_PATTERNS_STIL) || { echo "SDF FAIL: no STIL file $(SDF_PATTERNS_STIL)"; exit 1; }
+	@mkdir -p $(SDF_PLANTED)
+	$(PYTHON) scripts/sdf_runs.py plant --sdf $(SDF_LAYOUT)/final_slow.sdf --instance '$(SDF_PLANTED_CELL)' \
+	    --pin $(SDF_PLANTED_PIN) --add $(SDF_PLANTED_ADD) --output $(SDF_PLANTED_SDF)
+	$(PYTHON) scripts/patterns/serial.py --stil $(SDF_PATTERNS_STIL) --grade $(SDF_PLANTED_GRADE) --directed 0 --others 0 \
+	    --transition-directed $(SDF_TRANSITION_DIRECTED) --transition-others $(SDF_TRANSITION_OTHERS) \
+	    --output $(SDF_PLANTED)/transition | tee $(SDF_PLANTED)/transition_serial.txt
+	$(PYTHON) scripts/patterns/serial.py --stil $(SDF_PATTERNS_STIL) --grade $(SDF_PLANTED_GRADE) \
+	    --directed $(SDF_PATTERN_DIRECTED) --others $(SDF_PATTERN_OTHERS) --output $(SDF_PLANTED)/stuck_at
+	@status=0; \
+	$(MAKE) --no-print-directory sdf-planted-run SDF_PLANTED_RUN=stuck_at || status=1; \
+	$(MAKE) --no-print-directory sdf-planted-run SDF_PLANTED_RUN=transition || true; \
+	grep -q 'loc_' $(SDF_PLANTED)/transition_serial.txt \
+	    || { echo "SDF FAIL: $(SDF_PATTERNS_STIL) holds no transition patterns to fail"; status=1; }; \
+	$(PYTHON) scripts/sdf_runs.py planted --netlist $(SDF_NETLIST) --chains $(SDF_DESCRIPTION) \
+	    --instance '$(SDF_PLANTED_CELL)' --log $(SDF_PLANTED)/transition/pattern_tb.log || status=1; \
+	exit $$$$status
+
+# One run with the planted file, without prerequisites
+sdf-planted-run:
+	$(call sdf_sim,pattern_tb,slow,$(SDF_PLANTED)/$(SDF_PLANTED_RUN),,$(SDF_PLANTED_SDF))
+
+# The checks on small cases of their own (tests/cases/sdf), a few seconds:
+# a cell without an entry and a violation on a data flop must fail them,
+# one on a first stage must not.
+SDF_CASES := tests/cases/sdf
+
+sdf-checks:
+	@mkdir -p $(SDF_BUILD)/checks
+	$(PYTHON) scripts/sdf_runs.py stages --netlist $(SDF_CASES)/netlist.v --list $(SDF_BUILD)/checks/stages.txt \
+	    --output $(SDF_BUILD)/checks/stages.svh
+	@grep -q '^u_sync.meta' $(SDF_BUILD)/checks/stages.txt || { echo "SDF FAIL: the small case's first stage not found"; exit 1; }
+	@! $(PYTHON) scripts/sdf_runs.py annotation --netlist $(SDF_CASES)/netlist.v --sdf $(SDF_CASES)/missing_cell.sdf \
+	    --log $(SDF_CASES)/missing_cell.log || { echo "SDF FAIL: the annotation check passed a missing cell"; exit 1; }
+	$(PYTHON) scripts/sdf_runs.py violations --report $(SDF_CASES)/first_stage_only.txt \
+	    --stages $(SDF_BUILD)/checks/stages.txt --scope bench.dut --run first-stage
+	@! $(PYTHON) scripts/sdf_runs.py violations --report $(SDF_CASES)/data_flop_setup.txt \
+	    --stages $(SDF_BUILD)/checks/stages.txt --scope bench.dut --run data-flop \
+	    || { echo "SDF FAIL: the violation check passed a setup violation"; exit 1; }
+	@echo "SDF PASS: the checks fail a missing cell and a data flop's violation, and pass a first stage's"
 
 sdf-runs:
 	@start=$$(date +%s); status=0; \
