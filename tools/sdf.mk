@@ -8,7 +8,9 @@ SDF_NETLIST ?= $(SDF_LAYOUT)/final.v
 SDF_DESCRIPTION ?= $(TEST_PROGRAM_CHAINS)
 SDF_MBIST_DESCRIPTION ?= $(TEST_PROGRAM_MBIST)
 SDF_THREADS ?= 4
-SDF_SIM_THREADS ?= 4
+# sdf-runs runs two simulations at a time on two threads each
+SDF_JOBS ?= 2
+SDF_SIM_THREADS ?= 2
 SDF_CORNERS := slow fast
 SDF_GRADES := 1062 1250
 
@@ -188,7 +190,7 @@ sdf-runs:
 	@start=$$(date +%s); status=0; \
 	for target in sdf sdf-shift sdf-mbist sdf-patterns sdf-planted; do \
 	    begin=$$(date +%s); \
-	    $(MAKE) --no-print-directory -k $$target || status=1; \
+	    $(MAKE) --no-print-directory -k -j$(SDF_JOBS) $$target || status=1; \
 	    echo "SDF TIME: make $$target took $$(( $$(date +%s) - begin )) s"; \
 	done; \
 	echo "SDF TIME: make sdf-runs took $$(( $$(date +%s) - start )) s"; \
