@@ -121,7 +121,7 @@ readme-picture-routed: flow-picture-final
 # Release build: the layout to GDS with its views, the sign-off command with
 # the release bars under both grades' configurations, then the project's own
 # checks on the routed layout, the stuck-at grading, the serial simulation of
-# the patterns and the rate bench. Runs outside CI.
+# the patterns, the rate bench and the delay-annotated runs. Runs outside CI.
 # A release run compares its figures with runs/signoff.csv, which a run of
 # its own renews (make signoff-record) when the layout has changed.
 .PHONY: signoff-record
@@ -132,7 +132,7 @@ signoff: $(FLOW_BUILD)/final.gds $(FLOW_POWER_SOURCES) handoff macro-liberty
 	status=0; for config in $(SIGNOFF_CONFIGS); do \
 	    $(SIGNOFF) run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/full_$$config || status=1; \
 	done; \
-	$(MAKE) -k check-floorplan check-layout routed-checks check-views equiv pattern-sim bench-rate \
+	$(MAKE) -k check-floorplan check-layout routed-checks check-views equiv pattern-sim bench-rate sdf-runs \
 	    EQUIV_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	exit $$status
 
