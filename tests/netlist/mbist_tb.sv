@@ -52,8 +52,19 @@ module mbist_tb;
     end
   end
 
-  function automatic void expect_figure(input string name, input longint measured, input longint described);
-    if (measured == described)
+  // The TAP copy crosses into tck and back. With the layout's delays the tck
+  // edges move against clk_core by the difference of the two trees' insertion
+  // delays, so in a delay-annotated run the copy may take one core cycle more
+  // than the description's zero-delay figure.
+`ifdef NETLIST_TIMED
+  localparam int COPY_SLACK = 1;
+`else
+  localparam int COPY_SLACK = 0;
+`endif
+
+  function automatic void expect_figure(input string name, input longint measured, input longint described,
+                                        input int slack = 0);
+    if (measured >= described && measured <= described + slack)
       return;
     figure_errors++;
     $error("%s took %0d clk_core cycles, the MBIST description gives %0d", name, measured, described);
@@ -112,7 +123,7 @@ module mbist_tb;
              done_edge - start_edges, copy_edge - done_edge);
     expect_figure("RUNNING", running_edges, RUNNING_CYCLES);
     expect_figure("START to DONE", done_edge - start_edges, START_TO_DONE_CYCLES);
-    expect_figure("DONE to the TAP copy", copy_edge - done_edge, STATUS_COPY_CYCLES);
+    expect_figure("DONE to the TAP copy", copy_edge - done_edge, STATUS_COPY_CYCLES, COPY_SLACK);
 
     expected = fault_memory < 0 ? STATUS_PASS : failure_status(fault_memory, fault_address);
     if (status === expected && tdo_errors == 0 && figure_errors == 0)
