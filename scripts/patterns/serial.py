@@ -36,13 +36,17 @@ def units(data, pattern, procedures):
     return statements[0], result
 
 
-def pick(file_units, leading, directed_bound, others):
+def pick(file_units, leading, directed_bound, others, only=None):
     """Positions of every directed pattern of each procedure up to the bound, and the first others of each."""
     picked, counts = [], {}
     for position in range(leading, len(file_units) - 1):
         unit = file_units[position]
         count = counts.setdefault(unit["procedure"], {"directed": 0, "others": 0})
-        if unit["label"].startswith("directed_"):
+        if only is not None:
+            if unit["label"] in only:
+                picked.append(position)
+                count["directed" if "directed_" in unit["label"] else "others"] += 1
+        elif "directed_" in unit["label"]:
             if directed_bound is None or count["directed"] < directed_bound:
                 picked.append(position)
                 count["directed"] += 1
@@ -52,7 +56,7 @@ def pick(file_units, leading, directed_bound, others):
     return picked, counts
 
 
-def sample(data, pattern, procedures, others, directed_bound=None, chain_test=True):
+def sample(data, pattern, procedures, others, directed_bound=None, chain_test=True, only=None):
     """Chosen patterns of one Pattern block, with the chain test and each unload paired again."""
     setup, file_units = units(data, pattern, procedures)
     scan_outs = data.scan_out
@@ -63,8 +67,8 @@ def sample(data, pattern, procedures, others, directed_bound=None, chain_test=Tr
             or any(unit["capture"] is None for unit in file_units[leading:-1]):
         raise ValueError(f"STIL: expected {'the chain test, ' if chain_test else ''}the capture patterns and a "
                          f"last unload in {pattern}, in that order")
-    chosen, counts = pick(file_units, leading, directed_bound, others)
-    picked = list(range(leading)) + chosen
+    chosen, counts = pick(file_units, leading, directed_bound, others, only)
+    picked = (list(range(leading)) if only is None else []) + chosen
 
     sequence = []
     previous = None
@@ -83,15 +87,18 @@ def sample(data, pattern, procedures, others, directed_bound=None, chain_test=Tr
     return [setup_call] + sequence, counts
 
 
-def corrupt(sequence, scan_outs):
+def corrupt(sequence, scan_outs, procedures):
     """Flip the first compared scan_out bit of the first directed pattern's unload.
 
-    Returns the call in which the bit is strobed, its signal, the vector within
-    the call (the load_unload's first vector comes before the shift) and the
-    value now expected.
+    The pattern is a transition one when the sample holds any. Returns the
+    call in which the bit is strobed, its signal, the vector within the call
+    (the load_unload's first vector comes before the shift) and the value now
+    expected.
     """
+    at_speed = [name for name in procedures if name != "stuck_at"]
+    wanted = at_speed if any(call["name"] in at_speed for call in sequence) else ["stuck_at"]
     for index, call in enumerate(sequence):
-        if call["name"] == "stuck_at" and call["label"].startswith("directed_"):
+        if call["name"] in wanted and "directed_" in call["label"]:
             unload = next(item for item in sequence[index + 1:] if item["name"] == "load_unload")
             for signal in scan_outs:
                 text = unload["parameters"][signal]
@@ -147,17 +154,23 @@ def write(args):
     scan_outs = [name for name in outputs if name in data.scan_out]
     procedures = [name for name in data.procedures if name != "load_unload"]
 
+    only = set(args.only.split(",")) if args.only else None
     calls, picked = [], []
     for pattern in data.patterns:
         stuck_at = pattern.endswith("_stuck_at")
-        if not stuck_at and args.transition_directed is None:
+        if (not stuck_at and args.transition_directed is None and only is None) or (stuck_at and only is not None):
             continue
         part, counts = sample(data, pattern, procedures, args.others if stuck_at else args.transition_others,
-                              None if stuck_at else args.transition_directed, chain_test=stuck_at)
+                              None if stuck_at else args.transition_directed, chain_test=stuck_at and only is None,
+                              only=only)
+        if only is not None:
+            found = {call["label"] for call in part if call["name"] in procedures}
+            if found != only:
+                raise ValueError(f"STIL: no pattern {sorted(only - found)[0]} in {pattern}")
         calls += part
         for procedure, count in sorted(counts.items()):
             picked.append((procedure, count["directed"], count["others"]))
-    planted = corrupt(calls, scan_outs) if args.corrupt else None
+    planted = corrupt(calls, scan_outs, procedures) if args.corrupt else None
     directed = sum(count for _, count, _ in picked)
     others = sum(count for _, _, count in picked)
 
@@ -175,6 +188,7 @@ def write(args):
     quiet = False
     duration = 0
     for call in calls:
+        dump = int(only is not None and call["name"] in procedures and call["name"] != "stuck_at")
         for vector, (table, values) in enumerate(data.vectors(call["kind"], call["name"], call["parameters"])):
             changed = any(state.get(name) != value for name, value in values.items() if name not in scan)
             state.update(values)
@@ -198,10 +212,10 @@ def write(args):
                 full_out.append("".join(state[name] for name in reversed(outputs)))
                 kind, index = 0, len(full_in) - 1
             if runs and runs[-1][0] == kind and runs[-1][1] == tables.index(table) \
-                    and runs[-1][2] + runs[-1][3] == index and runs[-1][4] == call["label"]:
+                    and runs[-1][2] + runs[-1][3] == index and runs[-1][4] == call["label"] and runs[-1][6] == dump:
                 runs[-1][3] += 1
             else:
-                runs.append([kind, tables.index(table), index, 1, call["label"], vector])
+                runs.append([kind, tables.index(table), index, 1, call["label"], vector, dump])
             previous = (table, call["label"])
             duration += timing[tables.index(table)]["period"]
 
@@ -213,8 +227,8 @@ def write(args):
     memory("full_out.mem", full_out)
     memory("shift_in.mem", shift_in or ["0" * len(scan_ins)])
     memory("shift_out.mem", shift_out or ["x" * len(scan_outs)])
-    (output / "runs.mem").write_text("".join(f"{kind:x} {table:x} {index:x} {count:x} {vector:x}\n"
-                                             for kind, table, index, count, _, vector in runs))
+    (output / "runs.mem").write_text("".join(f"{kind:x} {table:x} {index:x} {count:x} {vector:x} {dump:x}\n"
+                                             for kind, table, index, count, _, vector, dump in runs))
 
     def array(values):
         return "'{" + ", ".join(str(value) for value in values) + "}"
@@ -267,12 +281,15 @@ def write(args):
     lines += ["endtask", ""]
     (output / "pattern_data.svh").write_text("\n".join(lines) + "\n")
 
+    if only is not None:
+        (output / "dumped.txt").write_text("".join(f"{call['label']} {call['name']}\n" for call in calls
+                                                   if call["name"] in procedures))
     if planted:
         (output / "planted.txt").write_text(" ".join(str(item) for item in planted) + "\n")
     print(f"serial: {args.stil} at grade {args.grade}: "
           + ", ".join(f"{procedure}: {count} directed and {more} others" for procedure, count, more in picked)
-          + f", with the chain test, "
-          f"{len(full_in) + len(shift_in):,} vectors ({len(shift_in):,} shift), data in {output}"
+          + (", with the chain test, " if only is None else ", ")
+          + f"{len(full_in) + len(shift_in):,} vectors ({len(shift_in):,} shift), data in {output}"
           + (f", expected {planted[1]} in vector {planted[2]} of {planted[0]} flipped to {planted[3]}"
              if planted else ""))
 
@@ -305,6 +322,8 @@ def main():
                         "first in the file; the transition set is left out without it")
     parser.add_argument("--transition-others", type=int, default=8, help="other transition patterns of each "
                         "procedure, first in the file")
+    parser.add_argument("--only", help="LABEL,...: these transition patterns alone, their capture procedures "
+                        "marked for the bench's VCD")
     parser.add_argument("--corrupt", action="store_true", help="flip one expected bit")
     parser.add_argument("--planted", help="with --log: check a run with a flipped bit")
     parser.add_argument("--log")

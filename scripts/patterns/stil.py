@@ -20,7 +20,8 @@ TIME = re.compile(r"^\s*([0-9.]+)\s*(ns|ps)\s*$")
 # Pattern file of the fault simulator
 
 def read_pattern_file(path):
-    data = {"chains": [], "records": [], "path": str(path)}
+    """A stuck-at pattern file, or a transition one (format transition 1, with a procedure on each record)."""
+    data = {"chains": [], "records": [], "path": str(path), "format": None, "procedures": []}
     record = None
     ended = False
     for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
@@ -28,11 +29,13 @@ def read_pattern_file(path):
             continue
         key, _, rest = line.partition(" ")
         fields = rest.split()
-        if record is not None and key in ("inputs", "outputs"):
+        if record is not None and key in ("inputs", "outputs", "toggles"):
             record[key] = fields[0]
-        elif record is not None and key in ("procedure", "toggles"):
-            record[key] = fields[0]
-        elif key in ("design", "summary", "longest"):
+        elif key == "format":
+            if rest != "transition 1":
+                raise ValueError(f"{path}:{number}: format '{rest}' is not read")
+            data["format"] = rest
+        elif key in ("design", "summary", "longest", "toggle_cap"):
             data[key] = rest
         elif key == "netlist":
             data["netlist"], data["netlist_sha256"] = fields
@@ -40,6 +43,8 @@ def read_pattern_file(path):
             data[key] = fields
         elif key in ("capture", "shift"):
             data[key] = dict(item.split("=") for item in fields)
+        elif key == "procedure" and record is None:
+            data["procedures"].append(fields)
         elif key == "chain":
             index, scan_in, scan_out, length, inverted = fields
             data["chains"].append({"scan_in": scan_in, "scan_out": scan_out, "length": int(length),
@@ -48,9 +53,11 @@ def read_pattern_file(path):
             chain, position, name, load, pin = fields
             data["chains"][int(chain)]["cells"].append((name, int(load), int(pin)))
         elif key == "record":
-            record = {"name": fields[0], "kind": fields[1], "load": [], "unload": []}
-            if len(fields) > 2:
-                record["procedure"] = fields[2]
+            if data["format"]:
+                kind = "directed" if "_directed_" in fields[0] else "random"
+                record = {"name": fields[0], "kind": kind, "procedure": fields[1], "load": [], "unload": []}
+            else:
+                record = {"name": fields[0], "kind": fields[1], "load": [], "unload": []}
             data["records"].append(record)
         elif key in ("load", "unload"):
             record[key].append(fields[1])
@@ -62,6 +69,19 @@ def read_pattern_file(path):
         raise ValueError(f"{path}: no end line, the file is cut short")
     data["longest"] = int(data["longest"])
     return data
+
+
+def check_procedures(data, table):
+    """The procedure lines of a transition file must be the table's pulses."""
+    for name, index, time, clocks, roles in data["procedures"]:
+        pulse = table.pulses(name)[int(index) - 1]
+        if abs(pulse["time"] - float(time)) > 1e-9 or pulse["clocks"] != clocks.split(",") \
+                or pulse["roles"] != roles.split(","):
+            raise ValueError(f"{data['path']}: pulse {index} of {name} differs from the procedure table")
+    used = {record["procedure"] for record in data["records"]}
+    listed = {fields[0] for fields in data["procedures"]}
+    if used - listed:
+        raise ValueError(f"{data['path']}: records use procedures {sorted(used - listed)} that the header lacks")
 
 
 def same_design(first, second):
@@ -156,25 +176,24 @@ def procedure_vectors(table, name, pulsed, core_periods):
 
 
 def tester_time(sets, table, grades, longest, settle):
-    """Tester time of each set at each grade, in ms: vectors of 10 ns and of the capture tables."""
+    """Tester time of each set at each grade in ns: shift-table vectors, and the capture tables' vectors."""
     shift = table.shift_period_ns
     rows = []
     for label, records in sets:
         for grade, period in grades.items():
             core = period / 1000
             cycles = {"capture": 2 * core, "at_speed": core}
-            total = shift  # test_setup
+            shifting = shift * (1 + (1 + longest))  # test_setup and the last unload
+            capturing = 0.0
             captures = 0
             for record in records:
-                total += shift * (1 + longest)
-                procedure = record.get("procedure")
+                shifting += shift * (1 + longest)
                 if record["kind"] == "chain_test":
                     continue
                 captures += 1
-                settling = 1 if procedure == "stuck_at" else settle
-                total += shift * settling + sum(cycles[kind] for kind, _ in record["vectors"])
-            total += shift * (1 + longest)
-            rows.append((label, grade, captures, total / 1e6))
+                shifting += shift * (1 if record["procedure"] == "stuck_at" else settle)
+                capturing += sum(cycles[kind] for kind, _ in record["vectors"])
+            rows.append((label, grade, captures, shifting, capturing))
     return rows
 
 
@@ -185,7 +204,10 @@ def write(args):
     sets = [("stuck_at", stuck_at)]
     if args.transition:
         transition = read_pattern_file(args.transition)
+        if transition["format"] != "transition 1":
+            raise ValueError(f"{args.transition}: not a transition pattern file")
         same_design(stuck_at, transition)
+        check_procedures(transition, table)
         sets.append(("transition", transition))
     shift_period = table.shift_period_ns
     if abs(shift_period - 10.0) > 1e-9:
@@ -248,7 +270,7 @@ def write(args):
         f'        Ann {{* Generated by scripts/patterns/stil.py from '
         f'{" and ".join(patterns["path"] for _, patterns in sets)} *}}',
     ]
-    lines += [f'        Ann {{* {patterns["summary"]} *}}' for _, patterns in sets]
+    lines += [f'        Ann {{* {patterns["summary"]} *}}' for _, patterns in sets if "summary" in patterns]
     lines += [
         '        Ann {* Scan data: the first character is shifted in or strobed first. A chain shorter than the '
         'longest takes padding at the start of its load and X at the end of its unload. *}',
@@ -430,13 +452,15 @@ def write(args):
           + f", timing of grades {', '.join(grades)}, {size / 1e6:.1f} MB, SHA-256 {digest}")
 
     rows = tester_time([(label, patterns["records"]) for label, patterns in sets], table, grades, longest, settle)
-    report = ["# Generated by scripts/patterns/stil.py: tester time of each set at each grade, shift at "
-              f"{shift_period:g} ns over {longest} cells, capture as the procedures give it",
-              "set grade patterns ms"]
-    for label, grade, captures, milliseconds in rows:
-        report.append(f"{label} {grade} {captures} {milliseconds:.3f}")
+    report = ["# Generated by scripts/patterns/stil.py: tester time of each set at each grade, shift-table "
+              f"vectors at {shift_period:g} ns over {longest} cells and the capture tables' vectors",
+              "set grade patterns shift_ms capture_us total_ms"]
+    for label, grade, captures, shifting, capturing in rows:
+        report.append(f"{label} {grade} {captures} {shifting / 1e6:.4f} {capturing / 1e3:.3f} "
+                      f"{(shifting + capturing) / 1e6:.4f}")
         print(f"STIL: tester time of the {label.replace('_', '-')} set at grade {grade}: {captures:,} patterns, "
-              f"{milliseconds:.2f} ms")
+              f"{(shifting + capturing) / 1e6:.3f} ms ({shifting / 1e6:.3f} ms in shift-period vectors, "
+              f"{capturing / 1e3:.2f} us at the capture periods)")
     if args.tester_time:
         pathlib.Path(args.tester_time).write_text("\n".join(report) + "\n")
 

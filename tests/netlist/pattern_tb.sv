@@ -9,7 +9,7 @@ module pattern_tb;
   logic [OUTPUTS-1:0] full_out [FULL];
   logic [SCAN_INS-1:0] shift_in [SHIFTS];
   logic [SCAN_OUTS-1:0] shift_out [SHIFTS];
-  int runs [RUNS * 5];
+  int runs [RUNS * 6];
 
   longint compared = 0;
   longint vectors = 0;
@@ -99,9 +99,21 @@ module pattern_tb;
     $finish;
   end
 
+  // With +vcd=FILE, the vectors of the runs marked for it are dumped: the
+  // launch and capture pulses of the patterns chosen for capture power
+  string vcd;
+  bit dumping = 1'b0;
+
   initial begin : run_patterns
     logic [CLOCKS-1:0] clocks;
     int kind, wft, start, count, first;
+    bit dump;
+
+    if ($value$plusargs("vcd=%s", vcd)) begin
+      $dumpfile(vcd);
+      $dumpvars(2, dut);
+      $dumpoff;
+    end
 
     $readmemb({DATA, "/full_in.mem"}, full_in);
     $readmemb({DATA, "/full_out.mem"}, full_out);
@@ -111,11 +123,19 @@ module pattern_tb;
 
     clocks = '0;
     for (int r = 0; r < RUNS; r++) begin
-      kind = runs[5 * r];
-      wft = runs[5 * r + 1];
-      start = runs[5 * r + 2];
-      count = runs[5 * r + 3];
-      first = runs[5 * r + 4];
+      kind = runs[6 * r];
+      wft = runs[6 * r + 1];
+      start = runs[6 * r + 2];
+      count = runs[6 * r + 3];
+      first = runs[6 * r + 4];
+      dump = runs[6 * r + 5] != 0 && vcd != "";
+      if (dump != dumping) begin
+        if (dump)
+          $dumpon;
+        else
+          $dumpoff;
+        dumping = dump;
+      end
       for (int i = 0; i < count; i++) begin
         if (kind == 0)
           clocks = pulsed(full_in[start + i]);
