@@ -32,7 +32,7 @@ pattern-sim-only:
 	    --log $(PATTERN_SIM_BUILD)/flipped/pattern_tb.log
 
 pattern-sim-run:
-	$(call netlist_sim,pattern_tb,$(PATTERN_SIM_NETLIST),$(PATTERN_SIM_BUILD)/$(PATTERN_SIM_RUN))
+	$(call netlist_sim,pattern_tb,$(PATTERN_SIM_NETLIST),$(PATTERN_SIM_BUILD)/$(PATTERN_SIM_RUN),$(PATTERN_SIM_PLUSARGS))
 
 # Timing exceptions of capture mode at each grade, as laypnr reads them on the
 # routed layout, against the capture procedures. The transition grading runs
@@ -81,3 +81,55 @@ exceptions-planted:
 	    else \
 	        cat $$log; echo "EXCEPTIONS FAIL: the planted copy was not refused on its multicycle alone (exit $$status)"; exit 1; \
 	    fi
+
+# Capture power of the transition patterns with the most launch toggles, at
+# each grade. The serial bench dumps their capture procedures, each window
+# from a launch pulse to the next pulse becomes a VCD of its own, and laypnr
+# gives its power on the routed layout at TT, as sign-off does for the
+# workload. The workload's power and static drop are release 4.0's (run 18
+# and the integration notes, section Power).
+CAPTURE_POWER_BUILD ?= $(FAULTSIM_BUILD)/capture_power
+CAPTURE_POWER_PATTERNS ?= $(PATTERNS_TRANSITION)/patterns.txt
+CAPTURE_POWER_COUNT ?= 4
+CAPTURE_POWER_LAYOUT ?= $(PATTERNS_LAYOUT)
+CAPTURE_POWER_1062 ?= --workload 38.94 --drop-vdd 0.58 --drop-vss 0.93 --limits signoff/brodick_cfr.limits.toml
+CAPTURE_POWER_1250 ?= --workload 45.80 --drop-vdd 0.68 --drop-vss 1.10 --limits signoff/brodick_cfr_1250.limits.toml
+
+.PHONY: capture-power capture-power-grade
+
+capture-power: macro-liberty
+	@mkdir -p $(CAPTURE_POWER_BUILD)
+	$(PYTHON) scripts/patterns/capture_power.py worst --patterns $(CAPTURE_POWER_PATTERNS) --count $(CAPTURE_POWER_COUNT) \
+	    --output $(CAPTURE_POWER_BUILD)/worst.txt > $(CAPTURE_POWER_BUILD)/worst.list
+	@status=0; for grade in $(PATTERNS_GRADES); do \
+	    $(MAKE) --no-print-directory capture-power-grade CAPTURE_POWER_GRADE=$$grade || status=1; \
+	done; exit $$status
+
+capture_power_folder = $(CAPTURE_POWER_BUILD)/$(CAPTURE_POWER_GRADE)
+
+capture-power-grade:
+	$(PYTHON) scripts/patterns/serial.py --stil $(PATTERNS_STIL) --grade $(CAPTURE_POWER_GRADE) \
+	    --only $$(cat $(CAPTURE_POWER_BUILD)/worst.list) --output $(capture_power_folder)/sim
+	@rm -f $(capture_power_folder)/sim/capture.vcd $(capture_power_folder)/power.log
+	@$(MAKE) --no-print-directory pattern-sim-run PATTERN_SIM_BUILD=$(capture_power_folder) PATTERN_SIM_RUN=sim \
+	    NETLIST_SIM_THREADS=$(PATTERNS_THREADS) PATTERN_SIM_PLUSARGS=+vcd=$(capture_power_folder)/sim/capture.vcd
+	$(PYTHON) scripts/patterns/capture_power.py windows --vcd $(capture_power_folder)/sim/capture.vcd \
+	    --dumped $(capture_power_folder)/sim/dumped.txt --grade $(CAPTURE_POWER_GRADE) --grades constraints/grades.sdc \
+	    --output $(capture_power_folder)/windows
+	@printf '%s\n' 'set platform $$::env(PLATFORM_DIR)' \
+	    'foreach vt {RVT LVT SLVT} { foreach group {INVBUF_$${vt}_TT_nldm_220122.lib.gz SIMPLE_$${vt}_TT_nldm_211120.lib.gz AO_$${vt}_TT_nldm_211120.lib.gz OA_$${vt}_TT_nldm_211120.lib.gz SEQ_$${vt}_TT_nldm_220123.lib} { read_liberty $$platform/lib/NLDM/asap7sc7p5t_[subst $$group] } }' \
+	    'foreach lib {$(MACRO_LIBERTY)} { read_liberty $$lib }' \
+	    'read_db $(CAPTURE_POWER_LAYOUT)/final.odb' 'read_spef $(CAPTURE_POWER_LAYOUT)/final.spef' \
+	    'read_sdc constraints/capture.sdc' \
+	    'foreach line [split [read [open $(capture_power_folder)/windows/windows.txt]] "\n"] {' \
+	    '    if {[lindex $$line 0] ne "window"} continue' \
+	    '    puts "POWER WINDOW [lindex $$line 4]"' \
+	    '    read_vcd -scope pattern_tb/dut [lindex $$line 4]' \
+	    '    report_power' \
+	    '}' > $(capture_power_folder)/power.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) CFR_GRADE=$(CAPTURE_POWER_GRADE) $(LAYPNR) -threads $(PATTERNS_THREADS) -exit \
+	    $(capture_power_folder)/power.tcl > $(capture_power_folder)/power.log 2>&1 \
+	    || { grep -E 'Error|ERROR' $(capture_power_folder)/power.log | tail -20; exit 1; }
+	$(PYTHON) scripts/patterns/capture_power.py report --windows $(capture_power_folder)/windows/windows.txt \
+	    --log $(capture_power_folder)/power.log --grade $(CAPTURE_POWER_GRADE) --grades constraints/grades.sdc \
+	    --netlist $(PATTERN_SIM_NETLIST) $(CAPTURE_POWER_$(CAPTURE_POWER_GRADE)) --output $(capture_power_folder)/report.txt
