@@ -329,9 +329,8 @@ static Graph read_model(const std::string& path) {
 
 static int thread_count = 4;
 
-static void parallel_for(size_t count, const std::function<void(size_t, int)>& body) {
+static void parallel_for(size_t count, const std::function<void(size_t, int)>& body, size_t chunk = 64) {
     std::atomic<size_t> next(0);
-    const size_t chunk = 64;
     auto run = [&](int worker) {
         for (;;) {
             size_t start = next.fetch_add(chunk);
@@ -662,6 +661,7 @@ struct Podem {
     std::vector<std::vector<int>> bucket;
     u32 now = 1, search = 1;
     int site = -1, forced = 0, observed_d = 0, top = 0;
+    int condition = -1, condition_value = 0;  // a node that the test must also set, or -1
     std::vector<int8_t> assigned;
 
     Podem(const Graph& g, const Structure& s, const Frame& b) : graph(g), structure(s), base(b) {
@@ -835,6 +835,17 @@ struct Podem {
     // Next decision (source and value). -1 means this branch cannot detect the
     // fault, -2 that the search gave up.
     int objective(int& value) {
+        if (condition >= 0) {
+            int have = good(condition);
+            if (have >= 0 && have != condition_value) return -1;
+            if (have < 0) {
+                int source = backtrace(condition, condition_value, value);
+                if (source >= 0) return source;
+                source = find_source({condition});
+                value = 0;
+                return source;
+            }
+        }
         int site_value = good(site);
         if (site_value == forced) return -1;
         if (site_value < 0) {
@@ -931,7 +942,7 @@ struct Podem {
         std::vector<Decision> stack;
         int backtracks = 0, result = 0;
         for (;;) {
-            if (observed_d > 0) {
+            if (observed_d > 0 && (condition < 0 || good(condition) == condition_value)) {
                 result = 1;
                 break;
             }
@@ -986,8 +997,9 @@ struct Podem {
 // Main
 
 struct Options {
-    std::string model, output, shift_frames, apply, write_patterns;
+    std::string model, output, shift_frames, apply, write_patterns, transition;
     int random_patterns = 16384;
+    int random_run = 8;
     int backtracks = 100;
     int directed_limit = 1 << 30;
     u64 seed = 1;
@@ -996,6 +1008,591 @@ struct Options {
 
 static double seconds_since(std::chrono::steady_clock::time_point start) {
     return std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+}
+
+// Transition faults, launch on capture, on a time-frame expansion of the
+// capture (one copy of the logic per pulse)
+
+struct TransitionFault {
+    int initial = 0;         // the site's value before the slow transition
+    int done = 0;            // detected by an earlier procedure
+    int clock = 0;           // a clock pin's slow rise: the pin misses every pulse but the last
+    std::vector<int> sites;  // the site's node in each frame
+};
+
+struct Expansion {
+    int frames = 0;
+    std::vector<int> frame_start;  // first node of each frame after the first
+    int cap = 0;
+    std::vector<std::vector<int>> load, launched;  // per chain and position: state before and after the launch
+    std::vector<std::vector<uint8_t>> polarity;    // per chain and position: scan-in bit to state
+    std::vector<int> inputs;
+    std::vector<std::vector<int>> state, clock;  // per scan cell and frame: state node and clock pin node
+    std::vector<TransitionFault> faults;
+};
+
+static Expansion read_expansion(const Graph& graph, const std::string& path) {
+    std::ifstream in(path);
+    if (!in) fail("cannot open " + path);
+    Expansion x;
+    std::string word;
+    int version = 0, count = 0;
+    auto expect = [&](const char* keyword) {
+        in >> word;
+        if (!in || word != keyword) fail(path + ": expected " + keyword);
+    };
+    auto node = [&]() {
+        int value = -1;
+        in >> value;
+        if (!in || value < 0 || value >= graph.nodes) fail(path + ": bad node");
+        return value;
+    };
+    expect("transition");
+    in >> version;
+    if (version != 1) fail(path + " is not a transition file");
+    expect("frames");
+    in >> x.frames;
+    if (x.frames < 2 || x.frames > 8) fail(path + ": 2 to 8 frames");
+    for (int k = 1; k < x.frames; ++k) x.frame_start.push_back(node());
+    expect("cap");
+    in >> x.cap;
+    expect("chains");
+    in >> count;
+    x.load.resize(count);
+    x.launched.resize(count);
+    x.polarity.resize(count);
+    for (int c = 0; c < count; ++c) {
+        int length = 0;
+        expect("chain");
+        in >> length;
+        for (int p = 0; p < length; ++p) {
+            x.load[c].push_back(node());
+            x.launched[c].push_back(node());
+            int inverted = 0;
+            in >> inverted;
+            x.polarity[c].push_back(inverted ? 1 : 0);
+        }
+    }
+    expect("inputs");
+    in >> count;
+    for (int i = 0; i < count; ++i) x.inputs.push_back(node());
+    expect("states");
+    in >> count;
+    x.state.resize(count);
+    x.clock.resize(count);
+    for (int i = 0; i < count; ++i)
+        for (int k = 0; k < x.frames; ++k) {
+            x.state[i].push_back(node());
+            x.clock[i].push_back(node());
+        }
+    expect("faults");
+    in >> count;
+    x.faults.resize(count);
+    for (auto& fault : x.faults) {
+        in >> fault.initial >> fault.done >> fault.clock;
+        if (fault.clock && fault.initial) fail(path + ": a clock fault must be slow to rise");
+        for (int k = 0; k < x.frames; ++k) fault.sites.push_back(node());
+    }
+    expect("end");
+    return x;
+}
+
+// Levels that keep every frame above the one before it, so that a site's
+// faulty value in one frame is known when its copy in the next is evaluated
+static void frame_levels(Graph& graph, const std::vector<int>& starts) {
+    std::vector<int> frame_of(graph.nodes, 0);
+    for (int node = 0; node < graph.nodes; ++node)
+        frame_of[node] = std::upper_bound(starts.begin(), starts.end(), node) - starts.begin();
+    int floor = 0;
+    for (size_t frame = 0; frame <= starts.size(); ++frame) {
+        int highest = floor;
+        for (int node : graph.order) {
+            if (frame_of[node] != (int)frame) continue;
+            int level = floor;
+            for (int k = graph.fanin_start[node]; k < graph.fanin_start[node + 1]; ++k)
+                level = std::max(level, graph.level[graph.fanin[k]] + 1);
+            graph.level[node] = level;
+            highest = std::max(highest, level);
+        }
+        floor = highest + 1;
+    }
+    std::stable_sort(graph.order.begin(), graph.order.end(), [&](int a, int b) { return graph.level[a] < graph.level[b]; });
+    graph.max_level = graph.level[graph.order.back()];
+}
+
+// Lanes in which frame k makes the fault's slow transition. A clock node is
+// high in a frame when its pulse reaches it, and every pulse is a rise.
+static inline u64 launch_lanes(const Frame& frame, const TransitionFault& fault, int k) {
+    if (fault.clock) return k + 1 < (int)fault.sites.size() ? frame.h[fault.sites[k]] : 0;
+    if (k == 0) return 0;
+    int before = fault.sites[k - 1], after = fault.sites[k];
+    return fault.initial ? frame.h[before] & frame.l[after] : frame.l[before] & frame.h[after];
+}
+
+// Lanes that detect the fault: in each frame that makes the slow transition the
+// site keeps its previous value, and the faulty machine runs on from its own state
+static u64 propagate_transition(const Graph& graph, const Frame& frame, Worker& w, const TransitionFault& fault) {
+    int frames = fault.sites.size();
+    u64 mask[8] = {0};
+    bool any = false;
+    for (int k = 0; k < frames; ++k) {
+        mask[k] = launch_lanes(frame, fault, k);
+        any |= mask[k] != 0;
+    }
+    if (!any) return 0;
+    ++w.now;
+    u64 detected = 0;
+    int bottom = graph.max_level + 1, top = 0;
+    const auto& observed = graph.observed[CAPTURE];
+    auto queue = [&](int node) {
+        if (w.queued[node] == w.now) return;
+        w.queued[node] = w.now;
+        w.bucket[graph.level[node]].push_back(node);
+        top = std::max(top, graph.level[node]);
+        bottom = std::min(bottom, graph.level[node]);
+    };
+    for (int k = 0; k < frames; ++k)
+        if (mask[k]) queue(fault.sites[k]);
+    for (int level = bottom; level <= top; ++level) {
+        auto& nodes = w.bucket[level];
+        for (size_t i = 0; i < nodes.size(); ++i) {
+            int node = nodes[i];
+            u64 out_h, out_l;
+            if (graph.type[node] < 0) {
+                out_h = frame.h[node];
+                out_l = frame.l[node];
+            } else {
+                const Type& t = graph.types[graph.type[node]];
+                u64 h[32], l[32];
+                int start = graph.fanin_start[node];
+                for (int k = 0; k < t.inputs; ++k) {
+                    int source = graph.fanin[start + k];
+                    bool faulty = w.stamp[source] == w.now;
+                    h[k] = faulty ? w.h[source] : frame.h[source];
+                    l[k] = faulty ? w.l[source] : frame.l[source];
+                }
+                evaluate(t, h, l, out_h, out_l);
+            }
+            for (int k = 0; k < frames; ++k) {
+                if (node != fault.sites[k] || !mask[k]) continue;
+                u64 bh = 0, bl = ~0ull;
+                if (!fault.clock) {
+                    int before = fault.sites[k - 1];
+                    bool faulty = w.stamp[before] == w.now;
+                    bh = faulty ? w.h[before] : frame.h[before];
+                    bl = faulty ? w.l[before] : frame.l[before];
+                }
+                out_h = (out_h & ~mask[k]) | (bh & mask[k]);
+                out_l = (out_l & ~mask[k]) | (bl & mask[k]);
+            }
+            if (out_h == frame.h[node] && out_l == frame.l[node]) continue;
+            w.stamp[node] = w.now;
+            w.h[node] = out_h;
+            w.l[node] = out_l;
+            if (observed[node]) detected |= (frame.h[node] & out_l) | (frame.l[node] & out_h);
+            for (int k = graph.fanout_start[node]; k < graph.fanout_start[node + 1]; ++k) queue(graph.fanout[k]);
+        }
+        nodes.clear();
+    }
+    return detected;
+}
+
+// Scan cells whose state the launch pulse changes, per lane; an unknown state counts as a change
+static void launch_toggles(const Expansion& x, const Frame& frame, int* toggles) {
+    for (int lane = 0; lane < 64; ++lane) toggles[lane] = 0;
+    for (size_t c = 0; c < x.load.size(); ++c)
+        for (size_t p = 0; p < x.load[c].size(); ++p) {
+            int before = x.load[c][p], after = x.launched[c][p];
+            u64 changed = ~((frame.h[before] & frame.h[after]) | (frame.l[before] & frame.l[after]));
+            while (changed) {
+                ++toggles[__builtin_ctzll(changed)];
+                changed &= changed - 1;
+            }
+        }
+}
+
+static int run_transition(Options& options) {
+    auto start = std::chrono::steady_clock::now();
+    Graph graph = read_model(options.model);
+    Expansion x = read_expansion(graph, options.transition);
+    frame_levels(graph, x.frame_start);
+    double time_read = seconds_since(start);
+    int faults = x.faults.size();
+    int frames = x.frames;
+
+    // Free sources: the load of every chain and the held inputs, nothing else
+    const auto& sources = graph.free_sources[CAPTURE];
+    std::vector<int> slot(graph.nodes, -1);
+    for (size_t i = 0; i < sources.size(); ++i) slot[sources[i]] = i;
+    size_t listed = x.inputs.size();
+    for (auto& chain : x.load) listed += chain.size();
+    for (auto& chain : x.load)
+        for (int node : chain)
+            if (slot[node] < 0) fail("a load node is not a free source");
+    for (int node : x.inputs)
+        if (slot[node] < 0) fail("an input node is not a free source");
+    if (listed != sources.size()) fail("the free sources are not exactly the loads and the inputs");
+
+    // Structure: constants, observability at the unload, and whether a site can move between frames
+    auto phase = std::chrono::steady_clock::now();
+    Structure structure = analyse(graph);
+    const auto& constant = structure.constant[CAPTURE];
+    auto reached = [&](const std::vector<int>& seeds) {
+        std::vector<uint8_t> mark(graph.nodes, 0);
+        for (int node : seeds) mark[node] = 1;
+        for (int node : graph.order) {
+            if (graph.type[node] < 0 || constant[node] >= 0) continue;
+            int begin = graph.fanin_start[node];
+            for (int k = 0; begin + k < graph.fanin_start[node + 1] && !mark[node]; ++k)
+                if (mark[graph.fanin[begin + k]] && depends(graph, node, k, constant)) mark[node] = 1;
+        }
+        return mark;
+    };
+    std::vector<int> load_nodes;
+    for (auto& chain : x.load) load_nodes.insert(load_nodes.end(), chain.begin(), chain.end());
+    std::vector<uint8_t> from_input = reached(x.inputs), from_state = reached(load_nodes);
+    // moved[k]: nodes of frame k that can differ from their copy in frame k - 1,
+    // behind the cells that the pulse between the two frames can clock
+    std::vector<std::vector<uint8_t>> moved(frames);
+    for (int k = 1; k < frames; ++k) {
+        std::vector<int> seeds;
+        for (size_t i = 0; i < x.state.size(); ++i)
+            if (constant[x.clock[i][k - 1]] != 0) seeds.push_back(x.state[i][k]);
+        moved[k] = reached(seeds);
+    }
+
+    std::vector<int> status(faults, UNDETECTED), first(faults, -1), flags(faults, 0), reach(faults, 0), origins(faults, 0);
+    std::vector<uint8_t> launchable(faults * 8, 0);
+    std::vector<int> active;
+    for (int f = 0; f < faults; ++f) {
+        const auto& fault = x.faults[f];
+        bool settable = false, moves = false, seen = false;
+        for (int k = 0; k + 1 < frames && fault.clock; ++k) {
+            int site = fault.sites[k];
+            if (constant[site] == 0) continue;
+            settable = moves = true;
+            bool observable = constant[site] >= 0 ? structure.open_observable[CAPTURE][site]
+                                                  : structure.observable[CAPTURE][site];
+            if (!observable) continue;
+            seen = true;
+            launchable[f * 8 + k] = 1;
+        }
+        for (int k = 1; k < frames && !fault.clock; ++k) {
+            int before = fault.sites[k - 1], after = fault.sites[k];
+            int cb = constant[before], ca = constant[after];
+            if (!((cb < 0 || cb == fault.initial) && (ca < 0 || ca == 1 - fault.initial))) continue;
+            settable = true;
+            if (!(cb >= 0 && ca >= 0) && !moved[k][after]) continue;
+            moves = true;
+            bool observable = ca >= 0 ? structure.open_observable[CAPTURE][after] : structure.observable[CAPTURE][after];
+            if (!observable) continue;
+            seen = true;
+            launchable[f * 8 + k] = 1;
+        }
+        // reach bit 8: seen at an output port through gates that the constants leave open
+        for (int k = 0; k < frames; ++k) {
+            int site = fault.sites[k];
+            reach[f] |= structure.reach[site] & ~8;
+            if (constant[site] >= 0 ? structure.open_observable[SHIFT][site] : structure.observable[SHIFT][site])
+                reach[f] |= 8;
+        }
+        int last = fault.sites[frames - 1];
+        for (int site : fault.sites)
+            origins[f] |= structure.xsources[site] | (from_input[site] ? 8 : 0) | (from_state[site] ? 16 : 0);
+        if (!settable) flags[f] = TIED | (structure.tie_constant[last] >= 0 ? TIED_BY_TIE : 0);
+        else if (!moves) flags[f] = UNCONTROLLED;
+        else if (!seen) flags[f] = UNOBSERVABLE;
+        if (!flags[f] && !fault.done) active.push_back(f);
+    }
+    double time_structure = seconds_since(phase);
+
+    std::vector<Worker> workers(thread_count);
+    for (auto& w : workers) w.size(graph);
+
+    auto run_batch = [&](const Frame& frame, int new_status, int pattern_base, u64 lanes) {
+        std::vector<u64> found(active.size(), 0);
+        parallel_for(active.size(), [&](size_t i, int worker) {
+            found[i] = propagate_transition(graph, frame, workers[worker], x.faults[active[i]]) & lanes;
+        });
+        size_t keep = 0;
+        int newly = 0;
+        for (size_t i = 0; i < active.size(); ++i) {
+            int f = active[i];
+            if (found[i]) {
+                status[f] = new_status;
+                first[f] = pattern_base + __builtin_ctzll(found[i]);
+                ++newly;
+            } else {
+                active[keep++] = f;
+            }
+        }
+        active.resize(keep);
+        return newly;
+    };
+
+    // Kept patterns: their source words, lanes and launch toggles
+    struct Batch {
+        std::vector<u64> words;
+        int base, lanes;
+        u64 applied;
+        const char* kind;
+    };
+    std::vector<Batch> batches;
+    std::vector<int> toggles_of;
+    int toggles[64];
+
+    // Pseudo-random loads in runs of equal scan-in bits along each chain
+    phase = std::chrono::steady_clock::now();
+    Frame frame;
+    int random_used = 0, random_dropped = 0;
+    int random_batches = (options.random_patterns + 63) / 64;
+    for (int batch = 0; batch < random_batches && !active.empty(); ++batch) {
+        std::vector<u64> words(sources.size(), 0);
+        u64 counter = options.seed * 0x100000001ull + (u64)batch * 1000003ull;
+        for (size_t c = 0; c < x.load.size(); ++c) {
+            u64 bits = mix(counter + c * 7919ull);
+            for (size_t p = 0; p < x.load[c].size(); ++p) {
+                u64 change = ~0ull;
+                for (int r = 1; r < options.random_run; r <<= 1) change &= mix(counter ^ (c << 40) ^ (p << 20) ^ (u64)r * 0x5bd1e995ull);
+                if (p) bits ^= change;
+                words[slot[x.load[c][p]]] = x.polarity[c][p] ? ~bits : bits;
+            }
+        }
+        for (size_t i = 0; i < x.inputs.size(); ++i) words[slot[x.inputs[i]]] = mix(counter + (1ull << 50) + i);
+        simulate(graph, CAPTURE, words.data(), nullptr, frame);
+        launch_toggles(x, frame, toggles);
+        u64 lanes = 0;
+        for (int lane = 0; lane < 64; ++lane) {
+            toggles_of.push_back(toggles[lane]);
+            if (toggles[lane] <= x.cap) lanes |= 1ull << lane;
+            else ++random_dropped;
+        }
+        run_batch(frame, DETECTED_RANDOM, batch * 64, lanes);
+        batches.push_back({words, batch * 64, 64, lanes, "random"});
+        random_used = (batch + 1) * 64;
+        if (batch % 32 == 31)
+            std::cerr << "random " << random_used << " patterns, " << active.size() << " faults left, "
+                      << seconds_since(phase) << " s" << std::endl;
+    }
+    double time_random = seconds_since(phase);
+
+    // Directed patterns: PODEM on the expansion for the site in one frame,
+    // with its copy in the frame before at the initial value
+    phase = std::chrono::steady_clock::now();
+    int directed_patterns = 0, directed_dropped = 0, targets = 0, proven = 0, aborted = 0, escapes = 0;
+    Frame base;
+    simulate(graph, CAPTURE, nullptr, nullptr, base);
+    for (int node = 0; node < graph.nodes; ++node) {
+        base.h[node] &= 3;
+        base.l[node] &= 3;
+    }
+    std::vector<int> source_chain(sources.size(), -1);
+    if (options.directed) {
+        std::vector<std::unique_ptr<Podem>> engines;
+        for (int t = 0; t < thread_count; ++t) {
+            engines.emplace_back(new Podem(graph, structure, base));
+            engines.back()->limit = options.backtracks;
+        }
+        std::vector<int> queue(active.begin(), active.end());
+        const size_t group = 128;
+        size_t position = 0;
+        while (position < queue.size() && targets < options.directed_limit) {
+            std::vector<int> batch_faults;
+            while (position < queue.size() && batch_faults.size() < group && targets < options.directed_limit) {
+                int f = queue[position++];
+                if (status[f] != UNDETECTED) continue;
+                batch_faults.push_back(f);
+                ++targets;
+            }
+            if (batch_faults.empty()) break;
+            std::vector<int> outcome(batch_faults.size(), 0);
+            std::vector<std::vector<std::pair<int, int>>> cubes(batch_faults.size());
+            parallel_for(batch_faults.size(), [&](size_t i, int worker) {
+                const auto& fault = x.faults[batch_faults[i]];
+                Podem& podem = *engines[worker];
+                bool gave_up = false;
+                int f = batch_faults[i];
+                for (int k = 0; k < frames && outcome[i] != 1; ++k) {
+                    if (!launchable[f * 8 + k]) continue;
+                    podem.unknowns_free = false;
+                    podem.condition = fault.clock ? -1 : fault.sites[k - 1];
+                    podem.condition_value = fault.initial;
+                    int result = podem.run(fault.sites[k], fault.initial, cubes[i]);
+                    if (result == 1) outcome[i] = 1;
+                    else if (result < 0) gave_up = true;
+                }
+                if (outcome[i] != 1) {
+                    outcome[i] = gave_up ? -1 : 2;
+                    for (int k = 0; k < frames && outcome[i] == 2; ++k) {
+                        if (!launchable[f * 8 + k]) continue;
+                        std::vector<std::pair<int, int>> unused;
+                        podem.unknowns_free = true;
+                        podem.condition = fault.clock ? -1 : fault.sites[k - 1];
+                        podem.condition_value = fault.initial;
+                        if (podem.run(fault.sites[k], fault.initial, unused) != 0) outcome[i] = 3;
+                    }
+                    podem.unknowns_free = false;
+                }
+                podem.condition = -1;
+            }, 1);
+
+            std::vector<std::vector<int8_t>> patterns;
+            for (size_t i = 0; i < batch_faults.size(); ++i) {
+                int f = batch_faults[i];
+                if (outcome[i] == 2) { status[f] = REDUNDANT; ++proven; continue; }
+                if (outcome[i] == 3) { status[f] = BLOCKED_BY_X; ++proven; continue; }
+                if (outcome[i] == -1) { status[f] = ABORTED; continue; }
+                int chosen = -1;
+                for (size_t p = 0; p < patterns.size() && chosen < 0; ++p) {
+                    bool fits = true;
+                    for (auto& [source, value] : cubes[i]) {
+                        int8_t have = patterns[p][slot[source]];
+                        if (have >= 0 && have != value) { fits = false; break; }
+                    }
+                    if (fits) chosen = p;
+                }
+                if (chosen < 0) {
+                    chosen = patterns.size();
+                    patterns.emplace_back(sources.size(), -1);
+                }
+                for (auto& [source, value] : cubes[i]) patterns[chosen][slot[source]] = value;
+            }
+
+            // Adjacent fill: a free scan-in bit repeats the nearest care bit before it on its chain
+            for (auto& pattern : patterns) {
+                for (size_t c = 0; c < x.load.size(); ++c) {
+                    int last = -1;
+                    for (size_t p = 0; p < x.load[c].size() && last < 0; ++p) {
+                        int8_t v = pattern[slot[x.load[c][p]]];
+                        if (v >= 0) last = v ^ x.polarity[c][p];
+                    }
+                    if (last < 0) last = 0;
+                    for (size_t p = 0; p < x.load[c].size(); ++p) {
+                        int8_t& v = pattern[slot[x.load[c][p]]];
+                        if (v >= 0) last = v ^ x.polarity[c][p];
+                        else v = last ^ x.polarity[c][p];
+                    }
+                }
+                for (int node : x.inputs)
+                    if (pattern[slot[node]] < 0) pattern[slot[node]] = 0;
+            }
+
+            for (size_t offset = 0; offset < patterns.size(); offset += 64) {
+                size_t count = std::min<size_t>(64, patterns.size() - offset);
+                std::vector<u64> words(sources.size(), 0);
+                for (size_t i = 0; i < sources.size(); ++i)
+                    for (size_t p = 0; p < count; ++p)
+                        if (patterns[offset + p][i] == 1) words[i] |= 1ull << p;
+                simulate(graph, CAPTURE, words.data(), nullptr, frame);
+                launch_toggles(x, frame, toggles);
+                int pattern_base = random_used + directed_patterns + (int)offset;
+                u64 lanes = 0;
+                for (size_t p = 0; p < count; ++p) {
+                    toggles_of.push_back(toggles[p]);
+                    if (toggles[p] <= x.cap) lanes |= 1ull << p;
+                    else ++directed_dropped;
+                }
+                std::vector<int> still;
+                for (int f : active) if (status[f] == UNDETECTED || status[f] == ABORTED) still.push_back(f);
+                active.swap(still);
+                run_batch(frame, DETECTED_DIRECTED, pattern_base, lanes);
+                batches.push_back({words, pattern_base, (int)count, lanes, "directed"});
+            }
+            directed_patterns += patterns.size();
+            for (size_t i = 0; i < batch_faults.size(); ++i) {
+                int f = batch_faults[i];
+                if (outcome[i] == 1 && status[f] == UNDETECTED) {
+                    status[f] = ABORTED;
+                    ++escapes;
+                }
+            }
+            std::cerr << "directed " << targets << " targets of " << queue.size() << ", " << directed_patterns
+                      << " patterns, " << seconds_since(phase) << " s" << std::endl;
+            std::vector<int> still;
+            for (int f : active) if (status[f] == UNDETECTED || status[f] == ABORTED) still.push_back(f);
+            active.swap(still);
+        }
+        for (int f = 0; f < faults; ++f) aborted += status[f] == ABORTED;
+    }
+    double time_directed = seconds_since(phase);
+
+    // Effective patterns, and the kept ones with their good unload
+    int total_patterns = random_used + directed_patterns;
+    std::vector<uint8_t> useful(total_patterns + 1, 0);
+    for (int f = 0; f < faults; ++f)
+        if (first[f] >= 0) useful[first[f]] = 1;
+    int random_effective = 0, directed_effective = 0, directed_kept = 0;
+    for (int p = 0; p < random_used; ++p) random_effective += useful[p];
+    for (int p = random_used; p < total_patterns; ++p) directed_effective += useful[p];
+    if (!options.write_patterns.empty()) {
+        std::ofstream out(options.write_patterns);
+        if (!out) fail("cannot write " + options.write_patterns);
+        std::vector<int> observed_nodes;
+        for (int node = 0; node < graph.nodes; ++node)
+            if (graph.observed[CAPTURE][node]) observed_nodes.push_back(node);
+        out << "sources " << sources.size();
+        for (int node : sources) out << " " << node;
+        out << "\nobserved " << observed_nodes.size();
+        for (int node : observed_nodes) out << " " << node;
+        out << "\n";
+        for (const Batch& batch : batches) {
+            bool directed = batch.kind[0] == 'd';
+            u64 keep = 0;
+            for (int lane = 0; lane < batch.lanes; ++lane)
+                if ((batch.applied >> lane & 1) && (directed || useful[batch.base + lane])) keep |= 1ull << lane;
+            if (!keep) continue;
+            simulate(graph, CAPTURE, batch.words.data(), nullptr, frame);
+            for (int lane = 0; lane < batch.lanes; ++lane) {
+                if (!(keep >> lane & 1)) continue;
+                directed_kept += directed;
+                std::string in(sources.size(), '0'), response(observed_nodes.size(), 'X');
+                for (size_t i = 0; i < sources.size(); ++i)
+                    if (batch.words[i] >> lane & 1) in[i] = '1';
+                for (size_t i = 0; i < observed_nodes.size(); ++i) {
+                    int node = observed_nodes[i];
+                    if (frame.h[node] >> lane & 1) response[i] = '1';
+                    else if (frame.l[node] >> lane & 1) response[i] = '0';
+                }
+                out << "pattern " << batch.base + lane << " " << batch.kind << (useful[batch.base + lane] ? " first" : " none")
+                    << " " << toggles_of[batch.base + lane] << "\nin " << in << "\nout " << response << "\n";
+            }
+        }
+        out << "end\n";
+        if (!out) fail("cannot write " + options.write_patterns);
+    }
+
+    std::ofstream out(options.output);
+    if (!out) fail("cannot write " + options.output);
+    int highest = 0;
+    for (int value : toggles_of) highest = std::max(highest, value);
+    out << "stat nodes " << graph.nodes << "\n";
+    out << "stat frames " << frames << "\n";
+    out << "stat faults " << faults << "\n";
+    out << "stat threads " << thread_count << "\n";
+    out << "stat seed " << options.seed << "\n";
+    out << "stat random_run " << options.random_run << "\n";
+    out << "stat cap " << x.cap << "\n";
+    out << "stat random_patterns " << random_used << "\n";
+    out << "stat random_dropped " << random_dropped << "\n";
+    out << "stat random_effective " << random_effective << "\n";
+    out << "stat directed_targets " << targets << "\n";
+    out << "stat directed_patterns " << directed_patterns << "\n";
+    out << "stat directed_dropped " << directed_dropped << "\n";
+    out << "stat directed_kept " << directed_kept << "\n";
+    out << "stat directed_effective " << directed_effective << "\n";
+    out << "stat directed_proven " << proven << "\n";
+    out << "stat directed_aborted " << aborted << "\n";
+    out << "stat directed_escapes " << escapes << "\n";
+    out << "stat backtrack_limit " << options.backtracks << "\n";
+    out << "stat toggles_applied_max " << highest << "\n";
+    out << "stat time_read " << time_read << "\n";
+    out << "stat time_structure " << time_structure << "\n";
+    out << "stat time_random " << time_random << "\n";
+    out << "stat time_directed " << time_directed << "\n";
+    for (int f = 0; f < faults; ++f)
+        out << "fault " << status[f] << " " << first[f] << " " << flags[f] << " " << reach[f] << " " << origins[f] << "\n";
+    out << "end\n";
+    return 0;
 }
 
 int main(int argc, char** argv) {
@@ -1015,11 +1612,14 @@ int main(int argc, char** argv) {
         else if (arg == "--directed-limit") options.directed_limit = std::stoi(next());
         else if (arg == "--no-directed") options.directed = false;
         else if (arg == "--seed") options.seed = std::stoull(next());
+        else if (arg == "--transition") options.transition = next();
+        else if (arg == "--random-run") options.random_run = std::max(1, std::stoi(next()));
         else if (options.model.empty()) options.model = arg;
         else if (options.output.empty()) options.output = arg;
         else fail("unexpected argument " + arg);
     }
     if (options.model.empty() || options.output.empty()) fail("usage: engine MODEL OUTPUT [options]");
+    if (!options.transition.empty()) return run_transition(options);
     if (options.shift_frames.empty()) fail("no --shift-frames");
 
     auto start = std::chrono::steady_clock::now();
@@ -1257,6 +1857,8 @@ int main(int argc, char** argv) {
                     ++escapes;
                 }
             }
+            std::cerr << "directed " << targets << " targets of " << queue.size() << ", " << directed_patterns
+                      << " patterns, " << seconds_since(phase) << " s" << std::endl;
             std::vector<int> still;
             for (int f : active) if (status[f] == UNDETECTED || status[f] == ABORTED) still.push_back(f);
             active.swap(still);

@@ -636,6 +636,432 @@ def run(args):
     return model, classes, test_coverage
 
 
+# Transition faults, launch on capture
+
+# Classes of transition faults, as for stuck-at, and the industry class of each
+TRANSITION_CLASSES = {
+    "DR": ("detected", "DT", "by pseudo-random low-toggle patterns"),
+    "DD": ("detected", "DT", "by directed patterns"),
+    "UT-tie": ("untestable", "UT", "no transition, tied by a tie cell"),
+    "UT-protocol": ("untestable", "AU", "no transition, held by the scan protocol"),
+    "UC-held": ("untestable", "AU", "no scan cell before it changes at a pulse: gates shut or clock not pulsed"),
+    "UC-port": ("untestable", "AU", "set only by input ports, which hold through the capture"),
+    "UC-macro": ("untestable", "AU", "set only by macro outputs"),
+    "UC-nonscan": ("untestable", "AU", "set only by non-scan flops"),
+    "UC-open": ("untestable", "AU", "set only by undriven inputs"),
+    "UO-none": ("untestable", "UU", "drives nothing"),
+    "UO-port": ("untestable", "AU", "seen only at output ports, which are not strobed, past blocked scan paths"),
+    "UO-macro": ("untestable", "AU", "reaches only macro inputs (and non-scan flops)"),
+    "UO-nonscan": ("untestable", "AU", "reaches only non-scan flops"),
+    "UO-blocked": ("untestable", "AU", "every path to a scan cell blocked by the scan protocol's constants"),
+    "UX": ("untestable", "AU", "proved untestable while macro and non-scan outputs are unknown"),
+    "UR": ("untestable", "UR", "proved untestable by test generation on the frames of every procedure"),
+    "UF-clock": ("untestable", "AU", "slow fall at a clock pin, which moves no rising edge"),
+    "AB": ("not detected", "ND", "test generation gave up at the backtrack limit"),
+    "NT": ("not detected", "ND", "not targeted"),
+}
+# Order in which the procedures' verdicts on an undetected fault give way
+RANK = ["AB", "NT", "UX", "UO-blocked", "UO-macro", "UO-nonscan", "UO-port", "UC-held", "UC-macro", "UC-nonscan",
+        "UC-port", "UC-open", "UT-protocol", "UF-clock", "UR", "UO-none", "UT-tie"]
+GROUPS = (fault_model.FUNCTIONAL, fault_model.SCAN_PATH, fault_model.CLOCK_PIN)
+
+
+def classify_transition(status, first, flags, reach, origins):
+    if status == DETECTED_RANDOM:
+        return "DR"
+    if status == DETECTED_DIRECTED:
+        return "DD"
+    if flags & TIED:
+        return "UT-tie" if flags & TIED_BY_TIE else "UT-protocol"
+    if flags & UNCONTROLLED:
+        if origins & 16:
+            return "UC-held"
+        if origins & 8:
+            return "UC-port"
+        if origins & fault_model.X_MACRO:
+            return "UC-macro"
+        if origins & fault_model.X_NONSCAN:
+            return "UC-nonscan"
+        return "UC-open"
+    if flags & UNOBSERVABLE:
+        if reach & fault_model.END_PORT:
+            return "UO-port"
+        if reach & fault_model.END_OBSERVED:
+            return "UO-blocked"
+        if reach & fault_model.END_MACRO:
+            return "UO-macro"
+        if reach & fault_model.END_NONSCAN:
+            return "UO-nonscan"
+        return "UO-none"
+    if status == REDUNDANT:
+        return "UR"
+    if status == BLOCKED_BY_X:
+        return "UX"
+    if status == ABORTED:
+        return "AB"
+    return "NT"
+
+
+def read_transition_results(path, count):
+    stats, records = {}, []
+    ended = False
+    for line in pathlib.Path(path).read_text().splitlines():
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == "stat":
+            stats[fields[1]] = int(fields[2]) if fields[2].lstrip("-").isdigit() else float(fields[2])
+        elif fields[0] == "fault" and len(fields) == 6:
+            records.append(tuple(int(item) for item in fields[1:]))
+        elif fields[0] == "end":
+            ended = True
+        else:
+            raise ValueError(f"{path}: cannot read '{line}'")
+    if not ended or len(records) != count:
+        raise ValueError(f"{path}: {len(records)} fault results for {count} faults")
+    return stats, records
+
+
+def read_transition_patterns(path):
+    lines = pathlib.Path(path).read_text().splitlines()
+    if len(lines) < 3 or lines[0].split()[:1] != ["sources"] or lines[1].split()[:1] != ["observed"] \
+            or lines[-1] != "end" or (len(lines) - 3) % 3:
+        raise ValueError(f"{path}: not a pattern file of the engine")
+    sources = [int(item) for item in lines[0].split()[2:]]
+    observed = [int(item) for item in lines[1].split()[2:]]
+    patterns = []
+    for index in range(2, len(lines) - 1, 3):
+        head, given, response = lines[index].split(), lines[index + 1].split(), lines[index + 2].split()
+        if len(head) != 5 or head[0] != "pattern" or given[0] != "in" or response[0] != "out" \
+                or len(given[1]) != len(sources) or len(response[1]) != len(observed):
+            raise ValueError(f"{path}:{index + 1}: expected a pattern")
+        patterns.append({"index": int(head[1]), "kind": head[2], "first": head[3] == "first",
+                         "toggles": int(head[4]), "in": given[1], "out": response[1]})
+    return sources, observed, patterns
+
+
+class Expansion:
+    """The node numbers of one procedure's frames, in the shape that ScanView reads."""
+
+    def __init__(self, model, mapping):
+        last = mapping[-1]
+        ports = pattern_inputs(model)
+        self.chains = model.chains
+        self.inputs = ports
+        self.outputs = []
+        self.state_node = {name: mapping[0][node] for name, node in model.state_node.items()}
+        self.capture_node = {name: last[node] for name, node in model.capture_node.items()}
+        self.net_node = {port: mapping[0][model.net_node[port]] for port in ports}
+        self.node_kind = {node: "s" for node in self.net_node.values()}
+        self.node_value = {node: (fault_model.FREE, fault_model.FREE) for node in self.net_node.values()}
+
+
+def write_expansion(path, model, polarity, mapping, starts, faults, done, cap):
+    """The engine's view of one procedure: frames, loads, inputs and the sites of every fault in every frame.
+
+    A clock pin's slow rise is marked, since the engine takes it as a pulse
+    that the pin misses; faults in done are skipped.
+    """
+    frames = len(mapping)
+    with open(path, "w") as out:
+        out.write(f"transition 1\nframes {frames} {' '.join(map(str, starts[1:]))}\ncap {cap}\n")
+        out.write(f"chains {len(model.chains)}\n")
+        for number, chain in enumerate(model.chains):
+            names = flops_of(chain)
+            out.write(f"chain {len(names)}")
+            for position, name in enumerate(names):
+                node = model.state_node[name]
+                out.write(f" {mapping[0][node]} {mapping[1][node]} {polarity[number]['load'][position]}")
+            out.write("\n")
+        ports = pattern_inputs(model)
+        out.write(f"inputs {len(ports)} {' '.join(str(mapping[0][model.net_node[port]]) for port in ports)}\n")
+        names = [name for chain in model.chains for name in flops_of(chain)]
+        out.write(f"states {len(names)}\n")
+        for name in names:
+            clock = model.node_fanin[model.capture_node[name]][0]
+            out.write(" ".join(f"{mapping[frame][model.state_node[name]]} {mapping[frame][clock]}"
+                               for frame in range(frames)) + "\n")
+        out.write(f"faults {len(faults)}\n")
+        for key in faults:
+            node, rise = key
+            sites = " ".join(str(mapping[frame][node]) for frame in range(frames))
+            clock = int(node in model.clock_nodes and rise == fault_model.SLOW_TO_RISE)
+            out.write(f"{1 - rise} {int(key in done)} {clock} {sites}\n")
+        out.write("end\n")
+
+
+def transition_report(args, model, keys, classes, groups, results, procedures, patterns, elapsed):
+    """Report lines, summary and the bar's figure: classes by group and unit, patterns and launch toggles."""
+    members = model.transition_classes
+    lines = [f"Transition fault coverage of {model.top}, launch on capture", ""]
+    digest = hashlib.sha256(pathlib.Path(args.netlist).read_bytes()).hexdigest()[:8]
+    flops = sum(1 for chain in model.chains for stage in chain["stages"] if stage["kind"] == "flop")
+    pins = sum(len(members[key]) for key in keys)
+    lines += [
+        f"netlist      {args.netlist} (SHA-256 {digest}), {len(model.instances):,} instances",
+        f"chains       {args.chains}: {len(model.chains)} chains, {flops:,} scan flops",
+        f"non-scan     {len(model.nonscan)} flops and {len(model.macros)} macros give X in every frame",
+        "held         " + " ".join(f"{port}={value}" for port, value in sorted(model.protocol["capture"].items()))
+        + ", inputs held from the load to the unload, outputs not strobed",
+        f"procedures   {args.procedures}: "
+        + "; ".join(f"{name} " + ", ".join(f"{'+'.join(pulse['clocks'])} at {pulse['time']:g}T"
+                                          for pulse in procedures[name]) for name in args.procedure),
+        f"faults       {pins:,} on cell pins (slow-to-rise and slow-to-fall), {len(keys):,} after collapsing "
+        "through buffers and inverters",
+        f"toggle cap   {args.toggle_cap:,} scan cells changing state at the launch pulse",
+        "",
+    ]
+
+    def counts_of(selected):
+        codes = collections.Counter(classes[key] for key in selected)
+        industry = collections.Counter()
+        for code, number in codes.items():
+            industry[TRANSITION_CLASSES[code][1]] += number
+        return codes, industry, len(selected)
+
+    by_group = {group: [key for key in keys if groups[key] == group] for group in GROUPS}
+    rows = []
+    figures_of = {}
+    for label, selected in [("functional (the bar)", by_group[fault_model.FUNCTIONAL]),
+                            ("scan path", by_group[fault_model.SCAN_PATH]),
+                            ("clock pins", by_group[fault_model.CLOCK_PIN]), ("all faults", keys)]:
+        _, industry, total = counts_of(selected)
+        test_coverage, coverage, _ = figures(industry, total)
+        figures_of[label] = (test_coverage, coverage, industry, total)
+        rows.append([label, f"{total:,}"] + [f"{industry[name]:,}" for name in INDUSTRY]
+                    + [f"{test_coverage:.2f}", f"{coverage:.2f}"])
+    functional = figures_of["functional (the bar)"]
+    lines += ["Result (collapsed faults)", ""]
+    lines += table(["faults", "count"] + list(INDUSTRY) + ["TC %", "FC %"], rows, "l" + "r" * (len(INDUSTRY) + 3))
+    lines += ["", "Test coverage leaves UT, UU, UB and UR out of the denominator. No fault is credited from the "
+              "chain test's shift cycles.", ""]
+
+    # Classes
+    codes_all, _, total_all = counts_of(keys)
+    rows = []
+    for code, (group, name, description) in TRANSITION_CLASSES.items():
+        row_counts = [sum(1 for key in by_group[g] if classes[key] == code) for g in GROUPS]
+        if codes_all[code] or code in ("DR", "DD", "AB"):
+            rows.append([code, name, description] + [f"{number:,}" for number in row_counts]
+                        + [f"{codes_all[code]:,}", f"{percent(codes_all[code], total_all):.2f}"])
+    lines += ["Classes", ""]
+    lines += table(["class", "industry", "meaning", "functional", "scan path", "clock pins", "all", "% of all"],
+                   rows, "lllrrrrr")
+    lines.append("")
+
+    # Procedures
+    rows = []
+    for name in args.procedure:
+        stats = results[name]
+        detected = sum(1 for key in keys if classes[key] in ("DR", "DD") and model.transition_first[key][0] == name)
+        kept = [pattern for pattern in patterns if pattern["procedure"] == name]
+        rows.append([name, f"{stats['random_patterns']:,}", f"{stats['random_dropped']:,}",
+                     f"{stats['random_effective']:,}", f"{stats['directed_targets']:,}",
+                     f"{stats['directed_patterns']:,}", f"{stats['directed_dropped']:,}", f"{len(kept):,}",
+                     f"{detected:,}", f"{stats['directed_aborted']:,}", f"{stats['time_random'] + stats['time_directed']:.0f}"])
+    lines += ["Patterns by procedure (each procedure grades the faults the ones before it left)", ""]
+    lines += table(["procedure", "random", "over cap", "random kept", "targets", "directed", "over cap", "kept",
+                    "detected", "aborted", "engine s"], rows, "lrrrrrrrrrr")
+    lines += ["", f"Pseudo-random loads repeat each scan-in bit along the chain with a new run starting at every "
+              f"bit with probability 1/{args.random_run}. Directed cubes are filled by repeating the nearest care "
+              "bit before each free bit on its chain. A pattern over the cap is not applied.", ""]
+
+    # Launch toggles
+    toggles = [pattern["toggles"] for pattern in patterns]
+    if toggles:
+        worst = sorted(patterns, key=lambda pattern: -pattern["toggles"])[:10]
+        lines += ["Launch toggles of the kept patterns", "",
+                  f"cap {args.toggle_cap:,}, maximum {max(toggles):,}, mean {sum(toggles) / len(toggles):,.0f}, "
+                  f"over the cap {sum(1 for value in toggles if value > args.toggle_cap)}", ""]
+        lines += table(["pattern", "procedure", "kind", "toggles", "of cap %"],
+                       [[pattern["name"], pattern["procedure"], pattern["kind"], f"{pattern['toggles']:,}",
+                         f"{percent(pattern['toggles'], args.toggle_cap):.1f}"] for pattern in worst], "lllrr")
+        edges = [0, 250, 500, 1000, 2000, 3000, 4000, 5000, 6000, 10 ** 9]
+        rows = []
+        for low, high in zip(edges, edges[1:]):
+            number = sum(1 for value in toggles if low <= value < high)
+            if number:
+                rows.append([f"{low:,} to {high - 1:,}" if high < 10 ** 9 else f"{low:,} and more", f"{number:,}"])
+        lines += [""] + table(["launch toggles", "patterns"], rows, "lr") + [""]
+
+    # Classes by unit, functional faults
+    unit_industry = collections.defaultdict(collections.Counter)
+    unit_codes = collections.defaultdict(collections.Counter)
+    unit_other = collections.Counter()
+    for key in keys:
+        unit = model.unit[members[key][0].instance.name]
+        if groups[key] != fault_model.FUNCTIONAL:
+            unit_other[unit] += 1
+            continue
+        unit_industry[unit][TRANSITION_CLASSES[classes[key]][1]] += 1
+        unit_codes[unit][classes[key]] += 1
+    rows = []
+    for unit in sorted(unit_industry, key=lambda name: (-sum(unit_industry[name].values()), name)):
+        entry = unit_industry[unit]
+        faults = sum(entry.values())
+        unit_test, unit_fault, _ = figures(entry, faults)
+        limiting = sorted(((number, code) for code, number in unit_codes[unit].items()
+                           if TRANSITION_CLASSES[code][0] != "detected"), key=lambda item: (-item[0], item[1]))[:2]
+        rows.append([unit, f"{faults:,}"] + [f"{entry[name]:,}" for name in INDUSTRY]
+                    + [f"{unit_test:.2f}", f"{unit_fault:.2f}", f"{unit_other[unit]:,}",
+                       ", ".join(f"{code} {number:,}" for number, code in limiting)])
+    _, industry, total = counts_of(by_group[fault_model.FUNCTIONAL])
+    rows.append(["total", f"{total:,}"] + [f"{industry[name]:,}" for name in INDUSTRY]
+                + [f"{functional[0]:.2f}", f"{functional[1]:.2f}", f"{len(keys) - total:,}", ""])
+    lines += ["Functional faults by unit (cells take the unit of the registers they feed)", ""]
+    lines += table(["unit", "faults"] + list(INDUSTRY) + ["TC %", "FC %", "scan and clock", "largest other classes"],
+                   rows, "l" + "r" * (len(INDUSTRY) + 4) + "l")
+    lines += ["", f"run time {elapsed:.0f} s", ""]
+
+    all_faults = figures_of["all faults"]
+    summary = [
+        f"TRANSITION {model.top}: test coverage {functional[0]:.2f}% over {functional[3]:,} functional faults, "
+        f"{figures_of['scan path'][0]:.2f}% scan path ({figures_of['scan path'][3]:,}), "
+        f"{figures_of['clock pins'][0]:.2f}% clock pins ({figures_of['clock pins'][3]:,}), "
+        f"{all_faults[0]:.2f}% over all {all_faults[3]:,}, {len(patterns):,} patterns kept, "
+        f"launch toggles at most {max(toggles) if toggles else 0:,} against a cap of {args.toggle_cap:,}",
+    ]
+    return lines, summary, functional[0]
+
+
+def write_transition_patterns(path, args, model, polarity, procedures, patterns):
+    """The kept patterns for the tester: per pattern its procedure, loads, held inputs, unload and launch toggles."""
+    longest = longest_chain(model)
+    digest = hashlib.sha256(pathlib.Path(args.netlist).read_bytes()).hexdigest()
+    with open(path, "w") as out:
+        out.write(f"# Generated by scripts/faultsim/faultsim.py from {args.netlist}, {args.chains} "
+                  f"and {args.procedures}\n")
+        out.write("format transition 1\n")
+        out.write(f"design {model.top}\n")
+        out.write(f"netlist {args.netlist} {digest}\n")
+        out.write(f"inputs {' '.join(model.inputs)}\n")
+        out.write(f"outputs {' '.join(model.outputs)}\n")
+        out.write(f"pattern_inputs {' '.join(pattern_inputs(model))}\n")
+        out.write(f"clocks {' '.join(model.protocol['clocks'])}\n")
+        out.write("capture " + " ".join(f"{port}={value}" for port, value in sorted(model.protocol["capture"].items()))
+                  + "\n")
+        out.write("shift " + " ".join(f"{port}={value}" for port, value in sorted(model.protocol["shift"].items()))
+                  + "\n")
+        for name in args.procedure:
+            for number, pulse in enumerate(procedures[name], 1):
+                out.write(f"procedure {name} {number} {pulse['time']:g} {','.join(pulse['clocks'])} "
+                          f"{','.join(pulse['roles'])}\n")
+        out.write(f"toggle_cap {args.toggle_cap}\n")
+        out.write(f"longest {longest}\n")
+        for number, chain in enumerate(model.chains):
+            names = flops_of(chain)
+            out.write(f"chain {number} {chain['scan_in']} {chain['scan_out']} {len(names)} "
+                      f"{polarity[number]['chain']}\n")
+            for position, name in enumerate(names):
+                out.write(f"cell {number} {position} {name} {polarity[number]['load'][position]} "
+                          f"{polarity[number]['pin'][position]}\n")
+        for pattern in patterns:
+            out.write(f"record {pattern['name']} {pattern['procedure']}\n")
+            out.write(f"toggles {pattern['toggles']}\n")
+            for number, text in enumerate(pattern["load"]):
+                out.write(f"load {number} {text}\n")
+            out.write(f"inputs {pattern['inputs']}\n")
+            for number, text in enumerate(pattern["unload"]):
+                out.write(f"unload {number} {text}\n")
+        out.write("end\n")
+
+
+def run_transition(args):
+    started = time.monotonic()
+    model, polarity, timings = prepare(args)
+    procedures, _ = fault_model.read_procedures(args.procedures)
+    for name in args.procedure:
+        if name not in procedures:
+            raise ValueError(f"{args.procedures}: no procedure {name}")
+        for pulse in procedures[name]:
+            unknown = set(pulse["clocks"]) - set(model.protocol["clocks"])
+            if unknown:
+                raise ValueError(f"{args.procedures}: {name} pulses {', '.join(sorted(unknown))}, not a clock")
+    output = pathlib.Path(args.output)
+    output.mkdir(parents=True, exist_ok=True)
+
+    step = time.monotonic()
+    _, members = fault_model.transition_faults(model, args.shift_enable)
+    model.transition_classes = members
+    keys = list(members)
+    groups = {key: members[key][0].group for key in keys}
+    timings.append(("transition faults", time.monotonic() - step))
+
+    classes = {key: "UF-clock" for key in keys if key[0] in model.clock_nodes and key[1] == fault_model.SLOW_TO_FALL}
+    model.transition_first = {}
+    done = set(classes)
+    results = {}
+    patterns = []
+    for name in args.procedure:
+        step = time.monotonic()
+        folder = output / name
+        folder.mkdir(exist_ok=True)
+        mapping, starts = fault_model.unroll(model, procedures[name], folder / "model.txt")
+        write_expansion(folder / "transition.txt", model, polarity, mapping, starts, keys, done, args.toggle_cap)
+        command = [args.engine, str(folder / "model.txt"), str(folder / "engine.txt"), "--transition",
+                   str(folder / "transition.txt"), "--threads", str(args.threads), "--random", str(args.random),
+                   "--random-run", str(args.random_run), "--backtracks", str(args.backtracks), "--seed", str(args.seed),
+                   "--write-patterns", str(folder / "engine_patterns.txt")]
+        if args.no_directed:
+            command.append("--no-directed")
+        if args.directed_limit is not None:
+            command += ["--directed-limit", str(args.directed_limit)]
+        with open(folder / "engine.log", "w") as log:
+            finished = subprocess.run(command, stderr=log)
+        if finished.returncode != 0:
+            last = (folder / "engine.log").read_text().strip().splitlines()[-1:]
+            raise RuntimeError(f"engine exited with {finished.returncode}: {' '.join(last)}")
+        stats, records = read_transition_results(folder / "engine.txt", len(keys))
+        results[name] = stats
+        for key, record in zip(keys, records):
+            if key in done:
+                continue
+            code = classify_transition(*record)
+            if TRANSITION_CLASSES[code][0] == "detected":
+                done.add(key)
+                classes[key] = code
+                model.transition_first[key] = (name, record[1])
+            elif key not in classes or RANK.index(code) < RANK.index(classes[key]):
+                classes[key] = code
+
+        # Kept patterns as the tester sees them
+        sources, observed, kept = read_transition_patterns(folder / "engine_patterns.txt")
+        view = ScanView(Expansion(model, mapping), polarity, sources, observed)
+        for pattern in kept:
+            tester = view.tester(pattern["in"], pattern["out"])
+            patterns.append({"name": f"{name}_{pattern['kind']}_{pattern['index']}", "procedure": name,
+                             "kind": pattern["kind"], "toggles": pattern["toggles"], "load": tester["load"],
+                             "inputs": tester["inputs"], "unload": tester["unload"]})
+        timings.append((f"{name}", time.monotonic() - step))
+
+    over = [pattern["name"] for pattern in patterns if pattern["toggles"] > args.toggle_cap]
+    if over:
+        raise RuntimeError(f"{len(over)} kept patterns over the toggle cap, the first {over[0]}")
+    write_transition_patterns(output / "patterns.txt", args, model, polarity, procedures, patterns)
+    lines, summary, test_coverage = transition_report(args, model, keys, classes, groups, results, procedures,
+                                                      patterns, time.monotonic() - started)
+    (output / "report.txt").write_text("\n".join(lines) + "\n")
+    with open(output / "faults.txt", "w") as out:
+        out.write("# class group unit fault (representative) members\n")
+        for key in keys:
+            if TRANSITION_CLASSES[classes[key]][0] == "detected":
+                continue
+            first = members[key][0]
+            out.write(f"{classes[key]} {groups[key].replace(' ', '_')} {model.unit[first.instance.name]} "
+                      f"{first.label()} {len(members[key])}\n")
+    timings.append(("total", time.monotonic() - started))
+    (output / "times.txt").write_text("".join(f"{name:22s}{seconds:8.1f}\n" for name, seconds in timings))
+    if args.min_test_coverage is not None:
+        verdict = "PASS" if test_coverage >= args.min_test_coverage else "FAIL"
+        summary.append(f"TRANSITION {verdict}: test coverage {test_coverage:.2f}% over the functional faults against "
+                       f"{args.min_test_coverage}%")
+    (output / "summary.txt").write_text("\n".join(summary) + "\n")
+    print("\n".join(summary))
+    print(f"transition: report in {output / 'report.txt'}, undetected faults in {output / 'faults.txt'}, "
+          f"{len(patterns):,} patterns in {output / 'patterns.txt'}, {timings[-1][1]:.0f} s")
+    return model, classes, test_coverage
+
+
 def arguments(description):
     parser = argparse.ArgumentParser(description=description)
     parser.add_argument("--netlist", default="build/flow/final.v")
@@ -663,16 +1089,28 @@ def arguments(description):
 def parse(argv=None):
     parser = arguments(__doc__.splitlines()[0])
     parser.add_argument("--min-test-coverage", type=float,
-                        help="lowest test coverage (UT, UU, UB and UR faults out of the denominator), in percent")
-    return parser.parse_args(argv)
+                        help="lowest test coverage (UT, UU, UB and UR faults out of the denominator), in percent; "
+                        "for transition faults over the functional faults")
+    parser.add_argument("--transition", action="store_true", help="grade transition faults, launch on capture")
+    parser.add_argument("--procedures", default="constraints/test_procedures.tsv")
+    parser.add_argument("--procedure", action="append", help="procedure of the table, in the order graded")
+    parser.add_argument("--toggle-cap", type=int, default=0, help="most scan cells that may change at the launch")
+    parser.add_argument("--random-run", type=int, default=8, help="mean run of equal scan-in bits in random loads")
+    args = parser.parse_args(argv)
+    if args.transition:
+        args.procedure = args.procedure or ["loc_core", "loc_axi"]
+        if args.toggle_cap <= 0:
+            parser.error("--transition needs a --toggle-cap above 0")
+    return args
 
 
 def main():
     args = parse()
+    name = "TRANSITION" if args.transition else "STUCK-AT"
     try:
-        _, _, test_coverage = run(args)
+        _, _, test_coverage = (run_transition if args.transition else run)(args)
     except (OSError, ValueError, RuntimeError) as error:
-        print(f"STUCK-AT FAIL: {error}")
+        print(f"{name} FAIL: {error}")
         sys.exit(2)
     if args.min_test_coverage is not None and test_coverage < args.min_test_coverage:
         sys.exit(1)

@@ -1,6 +1,7 @@
 """Gate-level model of a scan netlist for the engine, with its collapsed stuck-at faults."""
 
 import collections
+import pathlib
 import re
 
 import liberty
@@ -13,6 +14,8 @@ END_OBSERVED, END_MACRO, END_NONSCAN = 1, 2, 4
 X_MACRO, X_NONSCAN, X_FLOATING = 1, 2, 4
 # Fault flag: the fault changes no output of its cell
 NO_EFFECT = 16
+# End point of the time-frame expansion: an output port, which transition patterns do not strobe
+END_PORT = 8
 
 ANCHOR = re.compile(r"^(DFF|SDF|DLL|DHL|ICG|fake)")
 
@@ -750,3 +753,223 @@ def chain_polarity(model):
             raise ValueError(f"chain {number}: no fixed polarity into {chain['scan_out']}")
         result.append({"load": load, "pin": pin, "chain": inversion ^ step})
     return result
+
+
+# Transition faults
+
+SLOW_TO_FALL, SLOW_TO_RISE = 0, 1
+SCAN_PATH, CLOCK_PIN, FUNCTIONAL = "scan path", "clock pin", "functional"
+
+
+class TransitionFault:
+    __slots__ = ("instance", "pin", "rise", "key", "group")
+
+    def __init__(self, instance, pin, rise, key, group):
+        self.instance = instance
+        self.pin = pin
+        self.rise = rise
+        self.key = key
+        self.group = group
+
+    def label(self):
+        return f"{self.instance.name}/{self.pin} {'str' if self.rise else 'stf'}"
+
+
+def _scan_nets(model, ports):
+    """Nets of the given ports, followed through buffers and inverters."""
+    nets = set(port for port in ports if port in model.sinks or port in model.driver)
+    queue = collections.deque(nets)
+    while queue:
+        net = queue.popleft()
+        for instance, pin in model.sinks.get(net, ()):
+            if instance == "port":
+                continue
+            cell = model.cells[instance.master]
+            if len(cell.inputs()) == 1 and len(cell.outputs()) == 1 and not (cell.ff or cell.latch):
+                for out_net in instance.pins.get(cell.outputs()[0], []):
+                    if out_net not in nets:
+                        nets.add(out_net)
+                        queue.append(out_net)
+    return nets
+
+
+def transition_faults(model, shift_enable="scan_en", scan_mode="scan_mode"):
+    """Slow-to-rise and slow-to-fall faults on every pin of the stuck-at list, collapsed through buffers and inverters."""
+    held_nets = _scan_nets(model, [shift_enable, scan_mode])
+    scan_ports = {chain["scan_in"] for chain in model.chains} | {chain["scan_out"] for chain in model.chains}
+    scan_out_gates = set()
+    for chain in model.chains:
+        source = model.driver.get(chain["scan_out"])
+        if source and source[0] != "port":
+            scan_out_gates.add(source[0].name)
+
+    def group_of(instance, pin):
+        nets = instance.pins.get(pin, [])
+        net = nets[0] if nets else None
+        if instance.name in model.lockups or instance.name in scan_out_gates:
+            return SCAN_PATH
+        if instance.name in model.scan_flops and pin in ("SI", "SE"):
+            return SCAN_PATH
+        if net in held_nets or net in scan_ports:
+            return SCAN_PATH
+        if net in model.clock_nets:
+            return CLOCK_PIN
+        return FUNCTIONAL
+
+    pins = []
+    seen = set()
+    for fault in model.faults:
+        if (fault.instance.name, fault.pin) in seen:
+            continue
+        seen.add((fault.instance.name, fault.pin))
+        pins.append((fault.instance, fault.pin, fault.key[0]))
+
+    faults = []
+    for instance, pin, node in pins:
+        group = group_of(instance, pin)
+        for rise in (SLOW_TO_FALL, SLOW_TO_RISE):
+            faults.append(TransitionFault(instance, pin, rise, (node, rise), group))
+
+    # Buffers and inverters pass a transition on, inverted or not
+    parent = {}
+
+    def find(key):
+        parent.setdefault(key, key)
+        while parent[key] != key:
+            parent[key] = parent[parent[key]]
+            key = parent[key]
+        return key
+
+    def union(first, second):
+        first, second = find(first), find(second)
+        if first != second:
+            parent[max(first, second)] = min(first, second)
+
+    pin_nodes = {(instance.name, pin): node for instance, pin, node in pins}
+    for instance in model.instances.values():
+        cell = model.cells[instance.master]
+        if cell.is_black_box() or cell.ff or cell.latch or cell.is_clock_gate():
+            continue
+        if len(cell.inputs()) != 1 or len(cell.outputs()) != 1:
+            continue
+        source = pin_nodes.get((instance.name, cell.inputs()[0]))
+        target = pin_nodes.get((instance.name, cell.outputs()[0]))
+        if source is None or target is None or model.node_kind[target] != "g":
+            continue
+        program = list(model.types[model.node_type[target]][0])
+        if program not in ([0], [0, liberty.NOT]):
+            continue
+        inverted = int(program == [0, liberty.NOT])
+        for rise in (SLOW_TO_FALL, SLOW_TO_RISE):
+            union((source, rise), (target, rise ^ inverted))
+
+    members = collections.defaultdict(list)
+    for fault in faults:
+        members[find(fault.key)].append(fault)
+    classes = {}
+    for group in members.values():
+        group.sort(key=lambda fault: (fault.pin not in model.cells[fault.instance.master].outputs(),
+                                      fault.instance.order, fault.pin, fault.rise))
+        classes[group[0].key] = group
+    return faults, classes
+
+
+def read_procedures(path):
+    """Procedures of the capture table: name to a list of pulses, each a set of clocks and its roles."""
+    procedures = collections.OrderedDict()
+    settings = {}
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) == 5:
+            name, pulse, time, clocks, roles = fields
+            pulses = procedures.setdefault(name, [])
+            if int(pulse) != len(pulses) + 1:
+                raise ValueError(f"{path}:{number}: pulse {pulse} of {name} out of order")
+            pulses.append({"time": float(time), "clocks": clocks.split(","), "roles": roles.split(",")})
+        elif len(fields) == 2:
+            settings[fields[0]] = fields[1]
+        else:
+            raise ValueError(f"{path}:{number}: cannot read '{line}'")
+    if not procedures:
+        raise ValueError(f"{path}: no procedures")
+    return procedures, settings
+
+
+def unroll(model, pulses, path):
+    """Write the time-frame expansion of the capture: one copy of the logic per pulse.
+
+    Frame k holds the values before pulse k + 1, from the state that the
+    earlier pulses left. Scan states of frame 0 are the load, those of later
+    frames the captures of the frame before. Inputs, ties and unknown sources
+    are shared by all frames, and each clock port takes its pulse. Only the
+    captures of the last frame are observed. Returns the node of every
+    one-frame node in every frame, the frames' first nodes and the loads.
+    """
+    clock_ports = {model.net_node[port]: port for port in model.protocol["clocks"] if port in model.net_node}
+    state_sources = {node: name for name, node in model.state_node.items()}
+    count = len(model.node_kind)
+    shared = [node for node in range(count) if model.node_kind[node] == "s"
+              and node not in clock_ports and node not in state_sources]
+    per_frame = [node for node in range(count) if node not in set(shared)]
+    frames = len(pulses)
+    mapping = [dict() for _ in range(frames)]
+    total = 0
+    starts = []
+    for node in shared:
+        mapping[0][node] = total
+        total += 1
+    for frame in range(frames):
+        starts.append(total if frame else 0)
+        if frame:
+            mapping[frame].update((node, mapping[0][node]) for node in shared)
+        for node in per_frame:
+            mapping[frame][node] = total
+            total += 1
+
+    lines = [None] * total
+    def end(node):
+        flags = model.node_end[node]
+        return flags & ~END_OBSERVED | END_PORT if flags & END_OBSERVED else flags
+
+    for node in shared:
+        capture, shift = model.node_value[node]
+        lines[mapping[0][node]] = f"s {capture} {capture} {end(node)} {model.node_xkind[node]}"
+    for frame, pulse in enumerate(pulses):
+        table = mapping[frame]
+        for node in per_frame:
+            if node in clock_ports:
+                value = HIGH if clock_ports[node] in pulse["clocks"] else LOW
+                line = f"s {value} {value} {end(node)} 0"
+            elif node in state_sources:
+                if frame == 0:
+                    line = f"s {FREE} {FREE} 0 0"
+                else:
+                    before = mapping[frame - 1][model.capture_node[state_sources[node]]]
+                    line = f"g {model.type_of(IDENTITY, 1)} 0 1 {before}"
+            else:
+                fanin = [table[item] for item in model.node_fanin[node]]
+                line = f"g {model.node_type[node]} {end(node)} {len(fanin)} {' '.join(map(str, fanin))}"
+            lines[table[node]] = line
+
+    # The shift mode's observed nodes carry the output ports of every frame, so
+    # that the engine can tell faults that only a port would see
+    last = mapping[frames - 1]
+    observed = {last[model.capture_node[name]]: "1 0" for name in model.capture_node}
+    for node in range(count):
+        if model.node_end[node] & END_OBSERVED:
+            for frame in range(frames):
+                observed.setdefault(mapping[frame][node], "0 1")
+    with open(path, "w") as out:
+        out.write("faultsim 1\n")
+        out.write(f"types {len(model.types)}\n")
+        for program, inputs in model.types:
+            out.write(f"{inputs} {len(program)} {' '.join(map(str, program))}\n")
+        out.write(f"nodes {total}\n")
+        out.write("\n".join(lines) + "\n")
+        out.write(f"observe {len(observed)}\n")
+        for node in sorted(observed):
+            out.write(f"{node} {observed[node]}\n")
+        out.write("faults 0\nend\n")
+    return mapping, starts

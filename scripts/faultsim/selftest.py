@@ -14,6 +14,8 @@ import faultsim  # noqa: E402
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--case", default="tests/cases/faultsim")
+    parser.add_argument("--transition-case", default="tests/cases/faultsim_transition")
+    parser.add_argument("--procedures", default="constraints/test_procedures.tsv")
     parser.add_argument("--engine", default="build/faultsim/engine")
     parser.add_argument("--liberty", default="/opt/orfs/flow/platforms/asap7/lib/NLDM")
     parser.add_argument("--output", default="build/faultsim/selftest")
@@ -127,12 +129,128 @@ def main():
         misses += 1
 
     checks = len(expected) + 5
+    transition_checks, transition_misses, transition_expected = transition(options, output)
+    checks += transition_checks
+    misses += transition_misses
     print(f"{checks - misses} passed, {misses} failed")
     if misses:
         sys.exit(1)
     print(f"FAULTSIM SELFTEST PASS: {len(expected)} faults in their expected classes, {len(found)} pin faults "
           "classified, a swapped chain and a short frame file refused, the kept patterns graded again alike, "
-          "a bar above the figure failed, an aborted fault credited to a later pattern")
+          "a bar above the figure failed, an aborted fault credited to a later pattern; "
+          f"{transition_expected} transition faults in their expected classes, groups and procedures, "
+          "the same faults by directed patterns alone, a wrong expected class caught, a toggle cap kept, "
+          "a transition bar above the figure failed")
+
+
+def read_transition_expected(path):
+    """Expected transition faults: label, class (ours or industry), group and detecting procedure (or -)."""
+    expected = []
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        groups = [group.replace(" ", "_") for group in faultsim.GROUPS]
+        if len(fields) != 5 or fields[1] not in ("str", "stf") or fields[3] not in groups \
+                or (fields[2] not in faultsim.TRANSITION_CLASSES and fields[2] not in faultsim.INDUSTRY):
+            raise ValueError(f"{path}:{number}: cannot read '{line}'")
+        expected.append((f"{fields[0]} {fields[1]}", fields[2], fields[3].replace("_", " "), fields[4]))
+    return expected
+
+
+def compare_transition(model, classes, expected):
+    """Lines for every expected fault whose class, group or detecting procedure differs."""
+    found = {}
+    for key, members in model.transition_classes.items():
+        for fault in members:
+            procedure = model.transition_first.get(key, ("-",))[0]
+            found[fault.label()] = (classes[key], fault.group, procedure)
+    problems = []
+    for label, wanted, group, procedure in expected:
+        if label not in found:
+            problems.append(f"{label} is not in the fault list")
+            continue
+        code, got_group, got_procedure = found[label]
+        industry = faultsim.TRANSITION_CLASSES[code][1]
+        if wanted not in (code, industry) or group != got_group or procedure != got_procedure:
+            problems.append(f"{label} ended in {code} ({industry}), {got_group}, {got_procedure}; "
+                            f"expected {wanted}, {group}, {procedure}")
+    return problems
+
+
+def transition(options, output):
+    """Known-answer transition case with two clocks; returns the checks, the misses and the expected count."""
+    case = pathlib.Path(options.transition_case)
+    arguments = [
+        "--transition", "--procedures", options.procedures, "--toggle-cap", "20",
+        "--netlist", str(case / "transition.v"), "--chains", str(case / "chains"),
+        "--capture-sdc", str(case / "capture.sdc"), "--shift-sdc", str(case / "shift.sdc"),
+        "--clocks-sdc", str(case / "clocks.sdc"), "--pulse", "clk_core", "--pulse", "clk_axi",
+        "--liberty", options.liberty, "--engine", options.engine, "--threads", "2", "--random", "256",
+    ]
+    folder = output / "transition"
+    misses = 0
+    try:
+        expected = read_transition_expected(case / "expected.txt")
+        model, classes, _ = faultsim.run_transition(faultsim.parse(arguments + ["--output", str(folder)]))
+    except (OSError, ValueError, RuntimeError) as error:
+        print(f"FAULTSIM SELFTEST FAIL: the transition run stopped: {error}")
+        return 1, 1, 0
+    for problem in compare_transition(model, classes, expected):
+        print(f"FAULTSIM SELFTEST FAIL: {problem}")
+        misses += 1
+
+    # The comparison must catch one expected class changed
+    wrong = list(expected)
+    label, wanted, group, procedure = wrong[0]
+    wrong[0] = (label, "UR" if wanted != "UR" else "DR", group, procedure)
+    if not compare_transition(model, classes, wrong):
+        print(f"FAULTSIM SELFTEST FAIL: {label} expected in {wrong[0][1]} was not reported as a miss")
+        misses += 1
+
+    # A cap of one toggle leaves no kept pattern above it, and drops some
+    capped = faultsim.parse(arguments + ["--output", str(folder / "capped")])
+    capped.toggle_cap = 1
+    try:
+        faultsim.run_transition(capped)
+        toggles = [int(line.split()[1]) for line in (folder / "capped" / "patterns.txt").read_text().splitlines()
+                   if line.startswith("toggles ")]
+        report = (folder / "capped" / "report.txt").read_text()
+        if any(value > 1 for value in toggles) or "over the cap 0" not in report:
+            print(f"FAULTSIM SELFTEST FAIL: with a cap of 1 the kept patterns have {max(toggles, default=0)} toggles")
+            misses += 1
+        dropped = sum(faultsim.read_transition_results(folder / "capped" / name / "engine.txt",
+                                                       len(model.transition_classes))[0]["random_dropped"]
+                      for name in ("loc_core", "loc_axi"))
+        if not dropped:
+            print("FAULTSIM SELFTEST FAIL: a cap of 1 dropped no pseudo-random pattern")
+            misses += 1
+    except (OSError, ValueError, RuntimeError) as error:
+        print(f"FAULTSIM SELFTEST FAIL: the capped transition run stopped: {error}")
+        misses += 1
+
+    # Without pseudo-random patterns, directed ones on the frames must find the same faults,
+    # u_rbuf's among them, which launch only with u_ce loaded so that u_gate is open
+    try:
+        bare = faultsim.parse(arguments + ["--output", str(folder / "bare"), "--random", "0"])
+        bare_model, bare_classes, _ = faultsim.run_transition(bare)
+        directed = [(label, "DD" if wanted == "DT" else wanted, group, procedure)
+                    for label, wanted, group, procedure in expected]
+        for problem in compare_transition(bare_model, bare_classes, directed):
+            print(f"FAULTSIM SELFTEST FAIL: without pseudo-random patterns {problem}")
+            misses += 1
+    except (OSError, ValueError, RuntimeError) as error:
+        print(f"FAULTSIM SELFTEST FAIL: the transition run without pseudo-random patterns stopped: {error}")
+        misses += 1
+
+    # A bar above the figure must fail the run with exit code 1
+    bar = subprocess.run([sys.executable, str(pathlib.Path(__file__).resolve().parent / "faultsim.py")] + arguments
+                         + ["--output", str(folder / "bar"), "--min-test-coverage", "100.5"],
+                         stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if bar.returncode != 1 or "TRANSITION FAIL: test coverage" not in bar.stdout:
+        print(f"FAULTSIM SELFTEST FAIL: a transition bar of 100.5% gave exit code {bar.returncode}")
+        misses += 1
+    return 2 * len(expected) + 4, misses, len(expected)
 
 
 if __name__ == "__main__":
