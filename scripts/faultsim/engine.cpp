@@ -1024,7 +1024,7 @@ struct Expansion {
     int frames = 0;
     std::vector<int> frame_start;  // first node of each frame after the first
     int cap = 0;
-    std::vector<std::vector<int>> load, launched;  // per chain and position: state before and after the launch
+    std::vector<std::vector<int>> load;            // per chain and position: the loaded state
     std::vector<std::vector<uint8_t>> polarity;    // per chain and position: scan-in bit to state
     std::vector<int> inputs;
     std::vector<std::vector<int>> state, clock;  // per scan cell and frame: state node and clock pin node
@@ -1059,7 +1059,6 @@ static Expansion read_expansion(const Graph& graph, const std::string& path) {
     expect("chains");
     in >> count;
     x.load.resize(count);
-    x.launched.resize(count);
     x.polarity.resize(count);
     for (int c = 0; c < count; ++c) {
         int length = 0;
@@ -1067,7 +1066,6 @@ static Expansion read_expansion(const Graph& graph, const std::string& path) {
         in >> length;
         for (int p = 0; p < length; ++p) {
             x.load[c].push_back(node());
-            x.launched[c].push_back(node());
             int inverted = 0;
             in >> inverted;
             x.polarity[c].push_back(inverted ? 1 : 0);
@@ -1197,18 +1195,22 @@ static u64 propagate_transition(const Graph& graph, const Frame& frame, Worker& 
     return detected;
 }
 
-// Scan cells whose state the launch pulse changes, per lane; an unknown state counts as a change
+// Scan cells whose state a launch pulse changes, per lane, the most over the
+// pulses before the last; an unknown state counts as a change
 static void launch_toggles(const Expansion& x, const Frame& frame, int* toggles) {
     for (int lane = 0; lane < 64; ++lane) toggles[lane] = 0;
-    for (size_t c = 0; c < x.load.size(); ++c)
-        for (size_t p = 0; p < x.load[c].size(); ++p) {
-            int before = x.load[c][p], after = x.launched[c][p];
+    for (int k = 1; k < x.frames; ++k) {
+        int count[64] = {0};
+        for (const auto& cell : x.state) {
+            int before = cell[k - 1], after = cell[k];
             u64 changed = ~((frame.h[before] & frame.h[after]) | (frame.l[before] & frame.l[after]));
             while (changed) {
-                ++toggles[__builtin_ctzll(changed)];
+                ++count[__builtin_ctzll(changed)];
                 changed &= changed - 1;
             }
         }
+        for (int lane = 0; lane < 64; ++lane) toggles[lane] = std::max(toggles[lane], count[lane]);
+    }
 }
 
 static int run_transition(Options& options) {

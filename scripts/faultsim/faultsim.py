@@ -771,7 +771,7 @@ def write_expansion(path, model, polarity, mapping, starts, faults, done, cap):
             out.write(f"chain {len(names)}")
             for position, name in enumerate(names):
                 node = model.state_node[name]
-                out.write(f" {mapping[0][node]} {mapping[1][node]} {polarity[number]['load'][position]}")
+                out.write(f" {mapping[0][node]} {polarity[number]['load'][position]}")
             out.write("\n")
         ports = pattern_inputs(model)
         out.write(f"inputs {len(ports)} {' '.join(str(mapping[0][model.net_node[port]]) for port in ports)}\n")

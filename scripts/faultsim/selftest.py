@@ -208,22 +208,23 @@ def transition(options, output):
         print(f"FAULTSIM SELFTEST FAIL: {label} expected in {wrong[0][1]} was not reported as a miss")
         misses += 1
 
-    # A cap of one toggle leaves no kept pattern above it, and drops some
+    # A cap of three toggles leaves no kept pattern above it, and drops some
     capped = faultsim.parse(arguments + ["--output", str(folder / "capped")])
-    capped.toggle_cap = 1
+    capped.toggle_cap = 3
     try:
         faultsim.run_transition(capped)
         toggles = [int(line.split()[1]) for line in (folder / "capped" / "patterns.txt").read_text().splitlines()
                    if line.startswith("toggles ")]
         report = (folder / "capped" / "report.txt").read_text()
-        if any(value > 1 for value in toggles) or "over the cap 0" not in report:
-            print(f"FAULTSIM SELFTEST FAIL: with a cap of 1 the kept patterns have {max(toggles, default=0)} toggles")
+        if not toggles or any(value > 3 for value in toggles) or "over the cap 0" not in report:
+            print(f"FAULTSIM SELFTEST FAIL: with a cap of 3 the {len(toggles)} kept patterns have up to "
+                  f"{max(toggles, default=0)} toggles")
             misses += 1
         dropped = sum(faultsim.read_transition_results(folder / "capped" / name / "engine.txt",
                                                        len(model.transition_classes))[0]["random_dropped"]
                       for name in ("loc_core", "loc_axi"))
         if not dropped:
-            print("FAULTSIM SELFTEST FAIL: a cap of 1 dropped no pseudo-random pattern")
+            print("FAULTSIM SELFTEST FAIL: a cap of 3 dropped no pseudo-random pattern")
             misses += 1
     except (OSError, ValueError, RuntimeError) as error:
         print(f"FAULTSIM SELFTEST FAIL: the capped transition run stopped: {error}")
