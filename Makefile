@@ -182,6 +182,26 @@ faultsim-selftest: $(FAULTSIM_BUILD)/engine
 	$(PYTHON) scripts/faultsim/selftest.py --engine $< --liberty $(PLATFORM_DIR)/lib/NLDM \
 	    --output $(FAULTSIM_BUILD)/selftest
 
+# Transition coverage, launch on capture, with the same simulator and holds.
+# Each procedure of the table is graded in turn on the faults the one before
+# left. The bar applies to the faults outside the scan path and the clock
+# pins. The cap on the scan cells that change at the launch pulse follows
+# from 1.25 times the workload's power (run 20).
+FAULTSIM_TRANSITION_BUILD ?= $(FAULTSIM_BUILD)/transition
+FAULTSIM_PROCEDURES ?= constraints/test_procedures.tsv
+FAULTSIM_TRANSITION_MIN_TEST_COVERAGE ?= 90
+FAULTSIM_TOGGLE_CAP ?= 5750
+FAULTSIM_TRANSITION_BACKTRACKS ?= 10
+FAULTSIM_TRANSITION_ARGS ?=
+
+.PHONY: transition
+
+transition: $(FAULTSIM_BUILD)/engine $(FAULTSIM_CHAINS)
+	$(PYTHON) scripts/faultsim/faultsim.py --transition --procedures $(FAULTSIM_PROCEDURES) $(FAULTSIM_MODEL) \
+	    --toggle-cap $(FAULTSIM_TOGGLE_CAP) --backtracks $(FAULTSIM_TRANSITION_BACKTRACKS) \
+	    --output $(FAULTSIM_TRANSITION_BUILD) --min-test-coverage $(FAULTSIM_TRANSITION_MIN_TEST_COVERAGE) \
+	    $(FAULTSIM_TRANSITION_ARGS)
+
 # Power of a sign-off run by group, unit, clock gate and clock tree level:
 # make power-groups POWER_SIGNOFF=build/signoff/record_brodick_cfr POWER_OUT=runs/16_power_release3_1062.rst
 # An earlier run is put beside it with POWER_BEFORE=build/signoff/... POWER_BEFORE_NETLIST=build/.../final.v
