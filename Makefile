@@ -157,10 +157,11 @@ FAULTSIM_MODEL = --netlist $(FAULTSIM_NETLIST) --chains $(FAULTSIM_CHAINS) --lib
     --engine $(FAULTSIM_BUILD)/engine --threads $(FAULTSIM_THREADS)
 
 # Pattern sets in the STIL file, which carries the timing of both grades from
-# the procedure table (integration notes, section Scan)
+# the procedure table (integration notes, section Scan). Both sets:
+# make patterns PATTERNS_SETS="stuck-at transition"
 PATTERNS_STIL ?= $(FAULTSIM_BUILD)/$(FLOW_TOP).stil
 PATTERNS_SETS ?= stuck-at
-PATTERNS_TRANSITION ?= $(FAULTSIM_BUILD)/transition
+PATTERNS_TRANSITION ?= $(FAULTSIM_TRANSITION_BUILD)
 PATTERNS_TABLES = --procedures constraints/test_procedures.tsv --grades constraints/grades.sdc
 
 .PHONY: stuck-at patterns patterns-only faultsim-selftest

@@ -90,10 +90,43 @@ def regrade(args):
 
 
 def regrade_transition(args, data, name):
-    """The transition set graded again by the fault simulator's launch-on-capture engine."""
-    if not hasattr(faultsim, "transition_regrade"):
-        raise RuntimeError(f"{name}: the fault simulator has no launch-on-capture grading to read the set back with")
-    return faultsim.transition_regrade(args, data, name)
+    """The transition set against its grading, record by record, then graded again.
+
+    The fault simulator's launch-on-capture engine grades only the patterns it
+    makes itself and takes no given ones, so the second grading cannot run:
+    the comparison with the grading's pattern file is done and reported, and
+    the set then fails.
+    """
+    graded = stil.read_pattern_file(pathlib.Path(args.transition) / "patterns.txt")
+    scan_ins = [chain["scan_in"] for chain in data.chains]
+    scan_outs = [chain["scan_out"] for chain in data.chains]
+    procedures = {fields[0] for fields in graded["procedures"]}
+    calls = [item for item in data.statements(name) if item[1] == "Call"]
+    records = graded["records"]
+    problems = []
+    if len(calls) != 2 * len(records) + 1:
+        raise ValueError(f"STIL: {name} has {len(calls)} calls for {len(records)} graded patterns")
+    inputs = [port for port in graded["pattern_inputs"]]
+    for number, record in enumerate(records):
+        (label, _, load_name, load), (_, _, procedure, capture) = calls[2 * number], calls[2 * number + 1]
+        unload = calls[2 * number + 2][3]
+        if load_name != "load_unload" or procedure not in procedures or label != record["name"]:
+            raise ValueError(f"STIL: {label} is not a load and a capture procedure in the grading's order")
+        if procedure != record["procedure"]:
+            problems.append(f"{label}: procedure {procedure}, the grading {record['procedure']}")
+        if [load[port] for port in scan_ins] != record["load"]:
+            problems.append(f"{label}: the load differs from the grading's")
+        if "".join(capture[port] for port in inputs) != record["inputs"]:
+            problems.append(f"{label}: the inputs differ from the grading's")
+        if [tester_bits(unload[port]) for port in scan_outs] != record["unload"]:
+            problems.append(f"{label}: the unload differs from the grading's")
+    for problem in problems[:20]:
+        print(f"REGRADE: {problem}")
+    differing = {problem.split(":")[0] for problem in problems}
+    print(f"REGRADE: {name}: {len(records):,} patterns, {len(records) - len(differing):,} equal to the grading's "
+          f"loads, inputs, procedures and unloads")
+    raise RuntimeError(f"{name}: not graded again, since the fault simulator's launch-on-capture engine takes no "
+                       "given patterns")
 
 
 def regrade_stuck_at(args, data, name):
