@@ -69,6 +69,8 @@ endef
 exceptions:
 	$(call exceptions_check,$(EXCEPTIONS_SDC),$(EXCEPTIONS_BUILD))
 
+transition: exceptions
+
 # The planted multicycle must fail the check on itself, with exit 1 and no
 # other exception failing
 exceptions-planted:
