@@ -70,6 +70,9 @@ def parse_statement(interpreter, command, words):
         if word in FLAGS:
             statement["flags"].add(word)
             index += 1
+        elif word == "-group":
+            statement["lists"].setdefault("group", []).append(words[index + 1])
+            index += 2
         elif word in LISTS:
             items = interpreter.splitlist(words[index + 1])
             statement["lists"].setdefault(word.lstrip("-").split("_")[-1], []).extend(items)
@@ -115,6 +118,8 @@ class Design:
 
     def start(self, item):
         kind, _, name = item.partition(":")
+        if kind == "ports" and name in self.pulsed:
+            return ("clock", name)
         if kind == "ports":
             return ("static", ("inputs", name, "held from before the launch to after the capture"))
         if kind == "clocks":
