@@ -133,11 +133,12 @@ endef
 $(foreach corner,$(SDF_CORNERS),$(foreach grade,$(SDF_GRADES),$(eval $(call sdf_pattern_rule,$(corner),$(grade)))))
 
 # A copy of the SS file with one LVT flop's clock to output slowed past the
-# period. The at-speed transition sample at 800 ps must fail, only on cells
+# period. The flop is u_fft_dif.rotate[1], whose QN transitions the grading of
+# release 4.0's layout detects and which reaches 578 flops. The at-speed transition sample at 800 ps must fail, only on cells
 # that the flop reaches, and the stuck-at sample with the same file must pass,
 # since its capture comes more than 10 ns after the last shift. 1200 ps keeps
 # the late edge clear of the next pulses of both launch-on-capture procedures.
-SDF_PLANTED_CELL ?= u_clipper.sample_i[17][10]$$_DFF_P_
+SDF_PLANTED_CELL ?= u_fft_dif.rotate[1]$$_DFF_P_
 SDF_PLANTED_PIN ?= QN
 SDF_PLANTED_ADD ?= 1200
 SDF_PLANTED_GRADE ?= 1250
