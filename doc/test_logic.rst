@@ -429,3 +429,97 @@ Verilator (``--binary --timing``).
 In the MBIST, TAP, delay and mask testbenches every bypass bank's clock must
 pulse at an edge exactly when scan_mode or scan_en was 1 before it. The top
 testbench's bypass checks are listed in the testbench notes.
+
+Simulation with the layout's delays
+-----------------------------------
+
+The shift, MBIST and pattern benches of ``tests/netlist`` also run on the
+routed netlist with the delays of the routed layout. ``make sdf`` writes an
+SDF file for each corner from the final database and its SPEF, one corner a
+session, and every arc gets values whether or not the constraints time it.
+Runs at SS take the file's late values and runs at FF its early ones.
+
+Every cell and macro master of the netlist has a model with its own paths and
+timing checks, so that each SDF entry annotates something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Masters
+     - Model
+   * - RVT cells
+     - the kit's models, copied at run time at a precision of 1 ps
+   * - LVT and SLVT cells
+     - the RVT model renamed, with its specify block, made at run time in the
+       build folder
+   * - ``ICGx1_ASAP7_75t_R``, ``XOR2x1_ASAP7_75t_R`` and their variants
+     - ``sim/cells``, with the paths and checks of the kit's model under the
+       condition names of the Liberty
+   * - SRAM macros
+     - ``sim/macros``, with paths and setup, hold, period and width checks
+       from the kit's Liberty view
+   * - tie cells, taps and fillers
+     - no delays (taps and fillers are not in the netlist)
+
+The SRAM figures are estimates, since the macros are placeholders whose one
+Liberty view carries nominal figures: 218 ps from clock to read data, 50 ps of setup
+and hold on every input, a 157 ps period, and half that period as the
+shortest pulse, which the Liberty does not give.
+
+A run fails unless every cell with delays has an SDF entry of its own type,
+every entry names such a cell, and the simulator reports every entry applied
+and no instance left without delays. Timing checks are on, negative limits
+included, and a violation sets the cell's state unknown. The first stage of
+each synchronizer reads asynchronous data by design, so its checks are off:
+the bench holds its notifier, and its violations are counted apart. The first
+stages are found on the netlist by the rule of the chain stitching: a flop
+whose D reads ``rst_core_n``, ``rst_axi_n`` or ``trst_n``, a flop of another
+clock or a ``DFFASRHQN``. Here the rule covers the TAP's flops as well, and it
+follows the buffers and inverters that the routed netlist puts between two
+flops.
+
+.. list-table:: First stages on release 4.0's layout
+   :header-rows: 1
+
+   * - Flop
+     - Reads
+   * - ``u_core_reset_sync.meta``
+     - ``rst_core_n``
+   * - ``u_axi_reset_sync.meta``
+     - ``rst_axi_n``
+   * - ``u_mbist.u_start_sync.meta``
+     - START from ``u_tap.mbist_start`` on ``tck``
+   * - ``u_tap.u_status_sync.meta``
+     - ``u_mbist.tap_status_valid`` on ``clk_core``
+   * - ``u_mask_port.flush_seen``
+     - ``u_regs.flush_toggle`` on ``clk_axi``
+
+Any other violation fails the run. The runs are these, each at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bench
+     - Clocks
+   * - ``sdf-shift``
+     - every chain shifted and read back (``scan_tb``)
+     - 10 ns
+   * - ``sdf-mbist``
+     - March C- on all ten SRAMs from the TAP, clean and with the stuck bit of
+       ``mbist-sim`` (``mbist_tb``)
+     - 941 ps and 800 ps core period, 20 ns ``tck``
+   * - ``sdf-patterns``
+     - the chain test and the first four directed and four other stuck-at
+       patterns, and the first four directed and two other transition
+       patterns of each procedure, serially (``pattern_tb``)
+     - each grade's Timing block of the STIL file, 10 ns shift
+   * - ``sdf-planted``
+     - the transition sample at 800 ps with one LVT flop's clock to output
+       1200 ps late, which must fail on scan cells that the flop reaches, and
+       the stuck-at sample with the same file, which must pass
+     - 800 ps capture, 10 ns shift
+
+The bench's clocks step in whole picoseconds, so the base grade runs at
+941 ps. ``make sdf-runs`` runs them all and ``make sdf-checks`` shows each
+check failing on a small case of its own (``tests/cases/sdf``).
