@@ -162,7 +162,7 @@ sdf-planted: $(SDF_LAYOUT)/final_slow.sdf $(SDF_BUILD)/first_stages.svh $(SDF_DE
 	    || { echo "SDF FAIL: $(SDF_PATTERNS_STIL) holds no transition patterns to fail"; status=1; }; \
 	$(PYTHON) scripts/sdf_runs.py planted --netlist $(SDF_NETLIST) --chains $(SDF_DESCRIPTION) \
 	    --instance '$(SDF_PLANTED_CELL)' --log $(SDF_PLANTED)/transition/pattern_tb.log || status=1; \
-	exit $$$$status
+	exit $$status
 
 # One run with the planted file, without prerequisites
 sdf-planted-run:
