@@ -8,9 +8,10 @@ SDF_NETLIST ?= $(SDF_LAYOUT)/final.v
 SDF_DESCRIPTION ?= $(TEST_PROGRAM_CHAINS)
 SDF_MBIST_DESCRIPTION ?= $(TEST_PROGRAM_MBIST)
 SDF_THREADS ?= 4
-# sdf-runs runs two simulations at a time on two threads each
-SDF_JOBS ?= 2
-SDF_SIM_THREADS ?= 2
+# sdf-runs runs four simulations at a time on one thread each, since a second
+# thread did not make one run faster
+SDF_JOBS ?= 4
+SDF_SIM_THREADS ?= 1
 SDF_CORNERS := slow fast
 SDF_GRADES := 1062 1250
 
