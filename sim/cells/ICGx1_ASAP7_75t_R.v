@@ -19,8 +19,10 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   assign GCLK = CLK & enable_latched;
 
   // The checks take no delayed signals, since the bench in Verilator reads
-  // this model too and leaves specify blocks out. A negative hold limit then
-  // counts as zero. The conditions carry the kit's names, as the SDF does.
+  // this model too and leaves specify blocks out. Without them a negative hold
+  // limit cannot act, and any enable change within the setup limit before the
+  // edge counts as a violation, which is stricter than the Liberty's window.
+  // The conditions carry the kit's names, as the SDF does.
   wire adacond0, adacond1;
 
   assign adacond0 = ENA | (~ENA & SE);
