@@ -28,7 +28,8 @@ SDF_CORE_PS_1250 := 800
 # -sdf_macro none: the macro models keep their own specify blocks, which the
 # simulator would otherwise replace by checks at the pins without notifiers.
 # -sdf_port_wires: the wires to the design's output ports take their delays.
-# -tchk_xgen: notifiers set unknown values; a report alone would switch it off.
+# -tchk_xgen: notifiers set unknown values, which -sdf or a report alone
+# would switch off.
 SDF_OPTIONS := +neg_tchk -sdf_macro none -sdf_port_wires -tchk_xgen
 
 .PHONY: sdf sdf-shift sdf-mbist sdf-patterns sdf-planted sdf-runs sdf-checks
