@@ -52,10 +52,10 @@ module mbist_tb;
     end
   end
 
-  // The TAP copy crosses into tck and back. With the layout's delays the tck
-  // edges move against clk_core by the difference of the two trees' insertion
-  // delays, so in a delay-annotated run the copy may take one core cycle more
-  // than the description's zero-delay figure.
+  // The TAP copy crosses into tck and back, so with the layout's delays,
+  // which move the tck edges against clk_core, it may take one core cycle
+  // more than the description's zero-delay figure (1,026 against 1,025 at SS
+  // and 800 ps).
 `ifdef NETLIST_TIMED
   localparam int COPY_SLACK = 1;
 `else
