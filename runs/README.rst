@@ -44,7 +44,8 @@ is the closing layout (``08_closure.rst``, worst endpoints in
 sign-off, written with ``--record``, until release 2.0. The release build (row 1.0) rebuilt run
 08's layout from a clean checkout of 1c62114 and passed sign-off with the
 release bars (``doc/release_1.0.rst``). ``netlist_checks.rst`` records the
-gate-level checks of the netlists.
+gate-level checks of the netlists, and ``delay_annotated.rst`` the runs with
+the layout's delays.
 
 Run 09 is the metal-only ECO of release 1.1 on release 1.0's routed database: 13 spare cells rewired and 22 nets routed again,
 with no global route of its own, so it has no overflow figure. Its commit is
