@@ -170,13 +170,14 @@ sdf-planted: $(SDF_LAYOUT)/final_slow.sdf $(SDF_BUILD)/first_stages.svh $(SDF_DE
 sdf-planted-run:
 	$(call sdf_sim,pattern_tb,slow,$(SDF_PLANTED)/$(SDF_PLANTED_RUN),,$(SDF_PLANTED_SDF))
 
-# The checks on small cases of their own (tests/cases/sdf), a few seconds:
-# a cell without an entry and a violation on a data flop must fail them,
-# one on a first stage must not.
-SDF_CASES := tests/cases/sdf
+# The checks on small cases of their own, written by tests/cases/sdf, a few
+# seconds: a cell without an entry and a violation on a data flop must fail
+# them, one on a first stage must not.
+SDF_CASES := $(SDF_BUILD)/checks/cases
 
 sdf-checks:
 	@mkdir -p $(SDF_BUILD)/checks
+	$(PYTHON) tests/cases/sdf/write_cases.py $(SDF_CASES)
 	$(PYTHON) scripts/sdf_runs.py stages --netlist $(SDF_CASES)/netlist.v --list $(SDF_BUILD)/checks/stages.txt \
 	    --output $(SDF_BUILD)/checks/stages.svh
 	@grep -q '^u_sync.meta' $(SDF_BUILD)/checks/stages.txt || { echo "SDF FAIL: the small case's first stage not found"; exit 1; }
