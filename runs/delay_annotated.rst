@@ -82,6 +82,11 @@ for the base grade and 800 ps for the 1.25 GHz grade.
      - 800 ps
      - pass, status ``0x0002``, copy 1,026 cycles
      - 2,002 s
+   * - ``sdf-mbist``, stuck bit, again with the bench's allowance
+     - SS
+     - 800 ps
+     - pass, status ``0x4D76``, copy 1,026 cycles
+     - 1,921 s
    * - ``sdf-mbist``, clean
      - FF
      - 800 ps
@@ -206,9 +211,8 @@ What failed or was not checked
   sdf-planted`` passed in one call of 17 min 1 s, with the same 576
   mismatches (stuck-at sample 477 s, transition sample 463 s).
 - The SS MBIST runs at 800 ps ran before the bench allowed the copy one more
-  cycle. The clean one passed when run again with the allowance; the one with
-  the stuck bit was not run again to its end. The SS runs at 800 ps were the
-  slowest, about 33 to 39 min each.
+  cycle. Both passed when run again with the allowance. The SS runs at
+  800 ps were the slowest, 32 to 39 min each.
 - The planted check sees only the bench's first 20 mismatches, so the other
   556 were not held to the flop's reach.
 - The SRAM figures are the placeholder macros' nominal Liberty values, and
