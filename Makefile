@@ -121,7 +121,7 @@ readme-picture-routed: flow-picture-final
 # Release build: the layout to GDS with its views, the sign-off command with
 # the release bars under both grades' configurations, then the project's own
 # checks on the routed layout, the stuck-at grading, the serial simulation of
-# the patterns and the rate bench. Runs outside CI.
+# the patterns, the rate bench and the delay-annotated runs. Runs outside CI.
 # A release run compares its figures with runs/signoff.csv, which a run of
 # its own renews (make signoff-record) when the layout has changed.
 .PHONY: signoff-record
@@ -132,7 +132,7 @@ signoff: $(FLOW_BUILD)/final.gds $(FLOW_POWER_SOURCES) handoff macro-liberty
 	status=0; for config in $(SIGNOFF_CONFIGS); do \
 	    $(SIGNOFF) run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/full_$$config || status=1; \
 	done; \
-	$(MAKE) -k check-floorplan check-layout routed-checks check-views equiv pattern-sim bench-rate \
+	$(MAKE) -k check-floorplan check-layout routed-checks check-views equiv pattern-sim bench-rate sdf-runs \
 	    EQUIV_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	exit $$status
 
@@ -156,11 +156,15 @@ FAULTSIM_MODEL = --netlist $(FAULTSIM_NETLIST) --chains $(FAULTSIM_CHAINS) --lib
     --hold rst_core_n=1 --hold rst_axi_n=1 --hold trst_n=0 --pulse clk_core --pulse clk_axi \
     --engine $(FAULTSIM_BUILD)/engine --threads $(FAULTSIM_THREADS)
 
-# Capture at the functional periods, shift at 10 ns (integration notes, section Scan)
+# Pattern sets in the STIL file, which carries the timing of both grades from
+# the procedure table (integration notes, section Scan). Both sets:
+# make patterns PATTERNS_SETS="stuck-at transition"
 PATTERNS_STIL ?= $(FAULTSIM_BUILD)/$(FLOW_TOP).stil
-PATTERNS_PERIODS ?= --shift-period 10 --capture-period clk_core=$(GRADE_CORE_PERIOD) --capture-period clk_axi=$(GRADE_AXI_PERIOD)
+PATTERNS_SETS ?= stuck-at
+PATTERNS_TRANSITION ?= $(FAULTSIM_TRANSITION_BUILD)
+PATTERNS_TABLES = --procedures constraints/test_procedures.tsv --grades constraints/grades.sdc
 
-.PHONY: stuck-at patterns faultsim-selftest
+.PHONY: stuck-at patterns patterns-only faultsim-selftest
 
 $(FAULTSIM_BUILD)/engine: scripts/faultsim/engine.cpp
 	@mkdir -p $(FAULTSIM_BUILD)
@@ -171,16 +175,42 @@ stuck-at: $(FAULTSIM_BUILD)/engine $(FAULTSIM_CHAINS)
 	    --min-test-coverage $(FAULTSIM_MIN_TEST_COVERAGE) $(FAULTSIM_ARGS)
 
 # The STIL file is read back and graded again, and must detect exactly the
-# faults of the grading.
-patterns: stuck-at
+# faults of each set's grading.
+patterns: $(PATTERNS_SETS)
+	@$(MAKE) --no-print-directory patterns-only
+
+# The gradings as they stand, without running them again
+patterns-only:
 	$(PYTHON) scripts/patterns/stil.py --patterns $(FAULTSIM_BUILD)/patterns.txt --chains $(FAULTSIM_CHAINS) \
-	    $(PATTERNS_PERIODS) --output $(PATTERNS_STIL)
+	    $(if $(filter transition,$(PATTERNS_SETS)),--transition $(PATTERNS_TRANSITION)/patterns.txt) \
+	    $(PATTERNS_TABLES) --tester-time $(FAULTSIM_BUILD)/tester_time.txt --output $(PATTERNS_STIL)
 	$(PYTHON) scripts/patterns/regrade.py $(FAULTSIM_MODEL) --stil $(PATTERNS_STIL) --graded $(FAULTSIM_BUILD) \
+	    $(if $(filter transition,$(PATTERNS_SETS)),--transition $(PATTERNS_TRANSITION)) \
 	    --output $(FAULTSIM_BUILD)/regrade
 
 faultsim-selftest: $(FAULTSIM_BUILD)/engine
 	$(PYTHON) scripts/faultsim/selftest.py --engine $< --liberty $(PLATFORM_DIR)/lib/NLDM \
 	    --output $(FAULTSIM_BUILD)/selftest
+
+# Transition coverage, launch on capture, with the same simulator and holds.
+# Each procedure of the table is graded in turn on the faults the one before
+# left. The bar applies to the faults outside the scan path and the clock
+# pins. The cap on the scan cells that change at the launch pulse follows
+# from 1.25 times the workload's power (run 20).
+FAULTSIM_TRANSITION_BUILD ?= $(FAULTSIM_BUILD)/transition
+FAULTSIM_PROCEDURES ?= constraints/test_procedures.tsv
+FAULTSIM_TRANSITION_MIN_TEST_COVERAGE ?= 90
+FAULTSIM_TOGGLE_CAP ?= 5750
+FAULTSIM_TRANSITION_BACKTRACKS ?= 10
+FAULTSIM_TRANSITION_ARGS ?=
+
+.PHONY: transition
+
+transition: $(FAULTSIM_BUILD)/engine $(FAULTSIM_CHAINS)
+	$(PYTHON) scripts/faultsim/faultsim.py --transition --procedures $(FAULTSIM_PROCEDURES) $(FAULTSIM_MODEL) \
+	    --toggle-cap $(FAULTSIM_TOGGLE_CAP) --backtracks $(FAULTSIM_TRANSITION_BACKTRACKS) \
+	    --output $(FAULTSIM_TRANSITION_BUILD) --min-test-coverage $(FAULTSIM_TRANSITION_MIN_TEST_COVERAGE) \
+	    $(FAULTSIM_TRANSITION_ARGS)
 
 # Power of a sign-off run by group, unit, clock gate and clock tree level:
 # make power-groups POWER_SIGNOFF=build/signoff/record_brodick_cfr POWER_OUT=runs/16_power_release3_1062.rst
@@ -217,3 +247,6 @@ chain-report:
 	$(PYTHON) scripts/chain_report.py --def $(CHAIN_DEF) --chains $(dir $(CHAIN_DEF))chains \
 	    $(if $(CHAIN_BEFORE),--before-def $(CHAIN_BEFORE)/final.def --before-chains $(CHAIN_BEFORE)/chains) \
 	    $(if $(CHAIN_OUT),--out $(CHAIN_OUT))
+
+# Delay-annotated runs of the routed netlist, part of the release build
+include tools/sdf.mk

@@ -11,7 +11,7 @@ import faultsim  # noqa: E402
 import stil  # noqa: E402
 
 
-def split_calls(statements, model):
+def split_calls(statements, model, procedures=("stuck_at",)):
     """Chain test loads, capture patterns and the last unload, from the pattern's calls."""
     scan_ins = [chain["scan_in"] for chain in model.chains]
     scan_outs = [chain["scan_out"] for chain in model.chains]
@@ -25,7 +25,8 @@ def split_calls(statements, model):
             raise ValueError(f"STIL: call of {name} where a load_unload was expected")
         entry = {"label": label, "load": [parameters[port] for port in scan_ins],
                  "shifted_out": [parameters[port] for port in scan_outs]}
-        if index + 1 < len(calls) and calls[index + 1][2] == "capture":
+        if index + 1 < len(calls) and calls[index + 1][2] in procedures:
+            entry["procedure"] = calls[index + 1][2]
             entry["capture"] = calls[index + 1][3]
             patterns.append(entry)
             index += 2
@@ -62,7 +63,8 @@ def check_structure(data, model, polarity):
 def main():
     parser = faultsim.arguments(__doc__.splitlines()[0])
     parser.add_argument("--stil", required=True)
-    parser.add_argument("--graded", required=True, help="output folder of the grading")
+    parser.add_argument("--graded", required=True, help="output folder of the stuck-at grading")
+    parser.add_argument("--transition", help="output folder of the transition grading")
     args = parser.parse_args()
     try:
         mismatches = regrade(args)
@@ -74,10 +76,63 @@ def main():
 
 
 def regrade(args):
-    model, polarity, _ = faultsim.prepare(args)
     data = stil.Stil(args.stil)
+    names = [name for name in data.patterns if name.endswith("_stuck_at")]
+    others = [name for name in data.patterns if name not in names]
+    if len(names) != 1:
+        raise ValueError(f"STIL: {len(names)} stuck-at Pattern blocks")
+    if others and not args.transition:
+        raise ValueError(f"STIL: {', '.join(others)} not graded again, since no --transition grading is given")
+    problems = regrade_stuck_at(args, data, names[0])
+    for name in others:
+        problems += regrade_transition(args, data, name)
+    return problems
+
+
+def regrade_transition(args, data, name):
+    """The transition set against its grading, record by record, then graded again.
+
+    The fault simulator's launch-on-capture engine grades only the patterns it
+    makes itself and takes no given ones, so the second grading cannot run:
+    the comparison with the grading's pattern file is done and reported, and
+    the set then fails.
+    """
+    graded = stil.read_pattern_file(pathlib.Path(args.transition) / "patterns.txt")
+    scan_ins = [chain["scan_in"] for chain in data.chains]
+    scan_outs = [chain["scan_out"] for chain in data.chains]
+    procedures = {fields[0] for fields in graded["procedures"]}
+    calls = [item for item in data.statements(name) if item[1] == "Call"]
+    records = graded["records"]
+    problems = []
+    if len(calls) != 2 * len(records) + 1:
+        raise ValueError(f"STIL: {name} has {len(calls)} calls for {len(records)} graded patterns")
+    inputs = [port for port in graded["pattern_inputs"]]
+    for number, record in enumerate(records):
+        (label, _, load_name, load), (_, _, procedure, capture) = calls[2 * number], calls[2 * number + 1]
+        unload = calls[2 * number + 2][3]
+        if load_name != "load_unload" or procedure not in procedures or label != record["name"]:
+            raise ValueError(f"STIL: {label} is not a load and a capture procedure in the grading's order")
+        if procedure != record["procedure"]:
+            problems.append(f"{label}: procedure {procedure}, the grading {record['procedure']}")
+        if [load[port] for port in scan_ins] != record["load"]:
+            problems.append(f"{label}: the load differs from the grading's")
+        if "".join(capture[port] for port in inputs) != record["inputs"]:
+            problems.append(f"{label}: the inputs differ from the grading's")
+        if [tester_bits(unload[port]) for port in scan_outs] != record["unload"]:
+            problems.append(f"{label}: the unload differs from the grading's")
+    for problem in problems[:20]:
+        print(f"REGRADE: {problem}")
+    differing = {problem.split(":")[0] for problem in problems}
+    print(f"REGRADE: {name}: {len(records):,} patterns, {len(records) - len(differing):,} equal to the grading's "
+          f"loads, inputs, procedures and unloads")
+    raise RuntimeError(f"{name}: not graded again, since the fault simulator's launch-on-capture engine takes no "
+                       "given patterns")
+
+
+def regrade_stuck_at(args, data, name):
+    model, polarity, _ = faultsim.prepare(args)
     check_structure(data, model, polarity)
-    chain_test, patterns, last = split_calls(data.statements(), model)
+    chain_test, patterns, last = split_calls(data.statements(name), model)
     output = pathlib.Path(args.output)
     output.mkdir(parents=True, exist_ok=True)
     problems = []

@@ -13,6 +13,8 @@ module mbist_tb;
   int fault_address = 0;
   int fault_bit = 0;
   int fault_value = 1;
+  // Core period of the MBIST description, or +core_period_ps=N
+  int core_period_ps = CORE_PERIOD_PS;
 
   initial begin : watchdog
     #(TIMEOUT_PS + 64'(20_000_000));
@@ -50,8 +52,19 @@ module mbist_tb;
     end
   end
 
-  function automatic void expect_figure(input string name, input longint measured, input longint described);
-    if (measured == described)
+  // The TAP copy crosses into tck and back, so with the layout's delays,
+  // which move the tck edges against clk_core, it may take one core cycle
+  // more than the description's zero-delay figure (1,026 against 1,025 at SS
+  // and 800 ps).
+`ifdef NETLIST_TIMED
+  localparam int COPY_SLACK = 1;
+`else
+  localparam int COPY_SLACK = 0;
+`endif
+
+  function automatic void expect_figure(input string name, input longint measured, input longint described,
+                                        input int slack = 0);
+    if (measured >= described && measured <= described + slack)
       return;
     figure_errors++;
     $error("%s took %0d clk_core cycles, the MBIST description gives %0d", name, measured, described);
@@ -67,9 +80,11 @@ module mbist_tb;
     void'($value$plusargs("fault_address=%d", fault_address));
     void'($value$plusargs("fault_bit=%d", fault_bit));
     void'($value$plusargs("fault_value=%d", fault_value));
+    void'($value$plusargs("core_period_ps=%d", core_period_ps));
+    $display("MBIST core period %0d ps, tck period %0d ps", core_period_ps, 2 * TAP_HALF_PS);
     tck_half_ps = TAP_HALF_PS;
-    core_high_ps = CORE_PERIOD_PS / 2;
-    core_low_ps = CORE_PERIOD_PS - CORE_PERIOD_PS / 2;
+    core_high_ps = core_period_ps / 2;
+    core_low_ps = core_period_ps - core_period_ps / 2;
 
     // Resets with the core clocks running, tck idle and TMS high
     #(1000);
@@ -108,7 +123,7 @@ module mbist_tb;
              done_edge - start_edges, copy_edge - done_edge);
     expect_figure("RUNNING", running_edges, RUNNING_CYCLES);
     expect_figure("START to DONE", done_edge - start_edges, START_TO_DONE_CYCLES);
-    expect_figure("DONE to the TAP copy", copy_edge - done_edge, STATUS_COPY_CYCLES);
+    expect_figure("DONE to the TAP copy", copy_edge - done_edge, STATUS_COPY_CYCLES, COPY_SLACK);
 
     expected = fault_memory < 0 ? STATUS_PASS : failure_status(fault_memory, fault_address);
     if (status === expected && tdo_errors == 0 && figure_errors == 0)
