@@ -74,10 +74,13 @@ def sample(data, pattern, procedures, others, directed_bound=None, chain_test=Tr
     previous = None
     for position in picked + [len(file_units) - 1]:
         unit = file_units[position]
-        # the unload of the previous pick travels with the load that follows it in the file
+        # the unload of the previous pick travels with the load that follows it
+        # in the file; before the first pick nothing was captured, unless it
+        # is the first in the file, whose unload is not compared
         source = unit if previous is None else file_units[previous + 1]
         parameters = {signal: text for signal, text in unit["load"].items() if signal not in scan_outs}
-        parameters.update({signal: text for signal, text in source["load"].items() if signal in scan_outs})
+        parameters.update({signal: text if previous is not None or position == 0 else "X" * len(text)
+                           for signal, text in source["load"].items() if signal in scan_outs})
         sequence.append({"label": unit["label"], "kind": "Call", "name": "load_unload", "parameters": parameters})
         if unit["capture"] is not None:
             sequence.append({"label": unit["label"], "kind": "Call", "name": unit["procedure"],
