@@ -8,6 +8,7 @@ static drop of the sign-off run scaled to it.
 """
 
 import argparse
+import json
 import pathlib
 import re
 import sys
@@ -19,7 +20,7 @@ import procedures as procedure_table  # noqa: E402
 import stil  # noqa: E402
 
 TOTAL = re.compile(r"^Total\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)")
-WINDOW = re.compile(r"^window (\S+) (\S+) (\d+) (\S+) ?(.*)$")
+WINDOW = re.compile(r"^window (\S+) (\S+) (\d+) (\d+) (\S+) ?(.*)$")
 # Clock and enable of each SRAM port, by the macro models' pin names
 MACRO_PORTS = {"clk": "ce_in", "rclk": "ren_in", "wclk": "wen_in"}
 
@@ -46,11 +47,12 @@ def worst(args):
 
 # VCD windows
 
-def read_vcd(path):
-    """Header text, the identifiers of the clock ports and the body's tokens by time."""
+def read_vcd(path, cells):
+    """Header text, the identifiers of the clock ports, SRAM pins and scan cell outputs, and the body."""
     header = []
     clocks = {}
     macros = {}
+    outputs = set()
     scope = []
     with open(path) as vcd:
         for line in vcd:
@@ -64,6 +66,9 @@ def read_vcd(path):
                 clocks[words[3]] = words[4]
             elif words[:1] == ["$var"] and len(scope) == 3 and words[4] in set(MACRO_PORTS) | set(MACRO_PORTS.values()):
                 macros.setdefault(scope[2].lstrip("\\"), {})[words[4]] = words[3]
+            elif words[:1] == ["$var"] and len(scope) == 3 and words[4] in ("Q", "QN") \
+                    and scope[2].lstrip("\\") in cells:
+                outputs.add(words[3])
             elif words[:1] == ["$enddefinitions"]:
                 break
         body = vcd.read()
@@ -71,7 +76,9 @@ def read_vcd(path):
         raise ValueError(f"{path}: the dut's clk_core and clk_axi are not both dumped")
     macros = {name: pins for name, pins in macros.items()
               if any(clock in pins and enable in pins for clock, enable in MACRO_PORTS.items())}
-    return "".join(header), clocks, macros, body
+    if len(outputs) != len(cells):
+        raise ValueError(f"{path}: {len(outputs)} scan cell outputs dumped, the chain description has {len(cells)}")
+    return "".join(header), clocks, macros, outputs, body
 
 
 def changes(body):
@@ -116,7 +123,9 @@ def changes(body):
 
 
 def windows(args):
-    header, clocks, macros, body = read_vcd(args.vcd)
+    description = json.loads(pathlib.Path(args.chains).read_text())
+    cells = {cell["instance"] for chain in description["chains"] for cell in chain["cells"]}
+    header, clocks, macros, outputs, body = read_vcd(args.vcd, cells)
     if len(macros) != args.macro_count:
         raise ValueError(f"{args.vcd}: {len(macros)} SRAM macros with their clocks and enables dumped, "
                          f"{args.macro_count} expected")
@@ -180,10 +189,10 @@ def windows(args):
                         last = time
                     out.write(f"{value}{identifier}\n" if len(value) == 1 else f"b{value} {identifier}\n")
                 out.write(f"#{period}\n")
-            toggles = len(inside)
-            written.append(f"window {label} {procedure} {number} {name} {','.join(sorted(accessed))}")
-            print(f"capture power: {label} ({procedure}), window {number} from {start} ps, {toggles:,} changes, "
-                  f"{len(accessed)} SRAMs accessed")
+            toggles = len({identifier for _, identifier, _ in inside if identifier in outputs})
+            written.append(f"window {label} {procedure} {number} {toggles} {name} {','.join(sorted(accessed))}")
+            print(f"capture power: {label} ({procedure}), window {number} from {start} ps, {len(inside):,} changes, "
+                  f"{toggles:,} scan cells toggle, {len(accessed)} SRAMs accessed")
     (output / "windows.txt").write_text("\n".join(written) + "\n")
 
 
@@ -203,11 +212,11 @@ def report(args):
         if match and current is not None:
             totals[current] = [float(value) for value in match.groups()]
             current = None
-    missing = [match.group(4) for match in listed if match.group(4) not in totals]
+    missing = [match.group(5) for match in listed if match.group(5) not in totals]
     if missing:
         raise ValueError(f"{args.log}: no power total for {missing[0]}")
 
-    figures = tomllib.loads(pathlib.Path(args.limits).read_text())["macro_mw"]
+    figures = tomllib.loads(pathlib.Path(args.limits).read_text())["power"]["macro_mw"]
     masters = {}
     for line in pathlib.Path(args.netlist).read_text().splitlines():
         words = line.split()
@@ -218,31 +227,31 @@ def report(args):
     period = procedure_table.grade_periods(args.grades)[args.grade]
     rows = []
     for match in listed:
-        label, procedure, number, path, accessed = match.groups()
+        label, procedure, number, toggles, path, accessed = match.groups()
         internal, switching, leakage, total = totals[path]
         cells = total * 1000
         unknown = [name for name in accessed.split(",") if name and name not in masters]
         if unknown:
             raise ValueError(f"SRAM {unknown[0]} is not a macro of {args.netlist}")
         memories = sum(figures[masters[name]] for name in accessed.split(",") if name)
-        rows.append((label, procedure, int(number), cells, memories, cells + memories))
-    worst_row = max(rows, key=lambda row: row[5])
-    scale = worst_row[5] / args.workload
+        rows.append((label, procedure, int(number), int(toggles), cells, memories, cells + memories))
+    worst_row = max(rows, key=lambda row: row[6])
+    scale = worst_row[6] / args.workload
     lines = [
         f"Capture power at grade {args.grade}, core period {period:g} ps",
         "",
         f"workload {args.workload:.2f} mW, limit {args.factor:g} x workload = {limit:.2f} mW; an SRAM whose clock "
         "rises with its enable high in the window adds its figure from the limits",
         "",
-        f"{'pattern':<16} {'procedure':<10} {'window':>6} {'cells mW':>9} {'SRAM mW':>8} {'total mW':>9} "
+        f"{'pattern':<24} {'procedure':<10} {'window':>6} {'toggles':>7} {'cells mW':>9} {'SRAM mW':>8} {'total mW':>9} "
         f"{'of limit':>9}",
     ]
-    for label, procedure, number, cells, memories, power in rows:
-        lines.append(f"{label:<16} {procedure:<10} {number:>6} {cells:>9.2f} {memories:>8.2f} {power:>9.2f} "
+    for label, procedure, number, toggles, cells, memories, power in rows:
+        lines.append(f"{label:<24} {procedure:<10} {number:>6} {toggles:>7} {cells:>9.2f} {memories:>8.2f} {power:>9.2f} "
                      f"{100 * power / limit:>8.1f}%")
     lines += [
         "",
-        f"worst window: {worst_row[0]} window {worst_row[2]}, {worst_row[5]:.2f} mW, {scale:.2f} x workload",
+        f"worst window: {worst_row[0]} window {worst_row[2]}, {worst_row[6]:.2f} mW, {scale:.2f} x workload",
         f"static drop scaled from the sign-off run's VDD {args.drop_vdd:.2f}% and VSS {args.drop_vss:.2f}%: "
         f"VDD {args.drop_vdd * scale:.2f}%, VSS {args.drop_vss * scale:.2f}% (limit {args.drop_limit:g}% at "
         f"{args.factor:g} x workload)",
@@ -250,8 +259,8 @@ def report(args):
     text = "\n".join(lines) + "\n"
     pathlib.Path(args.output).write_text(text)
     print(text, end="")
-    verdict = worst_row[5] <= limit and max(args.drop_vdd, args.drop_vss) * scale <= args.drop_limit
-    print(f"CAPTURE POWER {'PASS' if verdict else 'FAIL'}: grade {args.grade}, worst window {worst_row[5]:.2f} mW "
+    verdict = worst_row[6] <= limit and max(args.drop_vdd, args.drop_vss) * scale <= args.drop_limit
+    print(f"CAPTURE POWER {'PASS' if verdict else 'FAIL'}: grade {args.grade}, worst window {worst_row[6]:.2f} mW "
           f"against {limit:.2f} mW")
     return 0 if verdict else 1
 
@@ -269,6 +278,7 @@ def main():
     command.add_argument("--grade", required=True)
     command.add_argument("--grades", required=True, help="grade table, constraints/grades.sdc")
     command.add_argument("--macro-count", type=int, default=10, help="SRAM macros of the netlist")
+    command.add_argument("--chains", required=True, help="chain description, for the scan cells")
     command.add_argument("--output", required=True)
     command = commands.add_parser("report")
     command.add_argument("--windows", required=True)
