@@ -117,7 +117,7 @@ capture-power-grade:
 	    NETLIST_SIM_THREADS=$(PATTERNS_THREADS) PATTERN_SIM_PLUSARGS=+vcd=$(capture_power_folder)/sim/capture.vcd
 	$(PYTHON) scripts/patterns/capture_power.py windows --vcd $(capture_power_folder)/sim/capture.vcd \
 	    --dumped $(capture_power_folder)/sim/dumped.txt --grade $(CAPTURE_POWER_GRADE) --grades constraints/grades.sdc \
-	    --output $(capture_power_folder)/windows
+	    --chains $(FAULTSIM_CHAINS) --output $(capture_power_folder)/windows
 	@printf '%s\n' 'set platform $$::env(PLATFORM_DIR)' \
 	    'foreach vt {RVT LVT SLVT} { foreach group {INVBUF_$${vt}_TT_nldm_220122.lib.gz SIMPLE_$${vt}_TT_nldm_211120.lib.gz AO_$${vt}_TT_nldm_211120.lib.gz OA_$${vt}_TT_nldm_211120.lib.gz SEQ_$${vt}_TT_nldm_220123.lib} { read_liberty $$platform/lib/NLDM/asap7sc7p5t_[subst $$group] } }' \
 	    'foreach lib {$(MACRO_LIBERTY)} { read_liberty $$lib }' \
@@ -127,7 +127,7 @@ capture-power-grade:
 	    '    if {[lindex $$line 0] ne "window"} continue' \
 	    '    puts "POWER WINDOW [lindex $$line 4]"' \
 	    '    read_vcd -scope pattern_tb/dut [lindex $$line 4]' \
-	    '    report_power' \
+	    '    report_power -digits 4' \
 	    '}' > $(capture_power_folder)/power.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) CFR_GRADE=$(CAPTURE_POWER_GRADE) $(LAYPNR) -threads $(PATTERNS_THREADS) -exit \
 	    $(capture_power_folder)/power.tcl > $(capture_power_folder)/power.log 2>&1 \
