@@ -125,8 +125,8 @@ capture-power-grade:
 	    'read_sdc constraints/capture.sdc' \
 	    'foreach line [split [read [open $(capture_power_folder)/windows/windows.txt]] "\n"] {' \
 	    '    if {[lindex $$line 0] ne "window"} continue' \
-	    '    puts "POWER WINDOW [lindex $$line 4]"' \
-	    '    read_vcd -scope pattern_tb/dut [lindex $$line 4]' \
+	    '    puts "POWER WINDOW [lindex $$line 5]"' \
+	    '    read_vcd -scope pattern_tb/dut [lindex $$line 5]' \
 	    '    report_power -digits 4' \
 	    '}' > $(capture_power_folder)/power.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) CFR_GRADE=$(CAPTURE_POWER_GRADE) $(LAYPNR) -threads $(PATTERNS_THREADS) -exit \
