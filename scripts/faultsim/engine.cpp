@@ -999,7 +999,7 @@ struct Podem {
 struct Options {
     std::string model, output, shift_frames, apply, write_patterns, transition;
     int random_patterns = 16384;
-    int random_run = 8;
+    int random_run = 4;
     int backtracks = 100;
     int directed_limit = 1 << 30;
     u64 seed = 1;
@@ -1615,7 +1615,7 @@ int main(int argc, char** argv) {
         else if (arg == "--no-directed") options.directed = false;
         else if (arg == "--seed") options.seed = std::stoull(next());
         else if (arg == "--transition") options.transition = next();
-        else if (arg == "--random-run") options.random_run = std::max(1, std::stoi(next()));
+        else if (arg == "--random-run") options.random_run = std::max(2, std::stoi(next()));
         else if (options.model.empty()) options.model = arg;
         else if (options.output.empty()) options.output = arg;
         else fail("unexpected argument " + arg);

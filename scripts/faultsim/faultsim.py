@@ -862,8 +862,8 @@ def transition_report(args, model, keys, classes, groups, results, procedures, p
     lines += ["Patterns by procedure (each procedure grades the faults the ones before it left)", ""]
     lines += table(["procedure", "random", "over cap", "random kept", "targets", "directed", "over cap", "kept",
                     "detected", "aborted", "engine s"], rows, "lrrrrrrrrrr")
-    lines += ["", f"Pseudo-random loads repeat each scan-in bit along the chain with a new run starting at every "
-              f"bit with probability 1/{args.random_run}. Directed cubes are filled by repeating the nearest care "
+    lines += ["", f"Pseudo-random loads repeat each scan-in bit along the chain and change it at each bit with "
+              f"probability 1/{args.random_run}. Directed cubes are filled by repeating the nearest care "
               "bit before each free bit on its chain. A pattern over the cap is not applied.", ""]
 
     # Launch toggles
@@ -911,7 +911,28 @@ def transition_report(args, model, keys, classes, groups, results, procedures, p
     lines += ["Functional faults by unit (cells take the unit of the registers they feed)", ""]
     lines += table(["unit", "faults"] + list(INDUSTRY) + ["TC %", "FC %", "scan and clock", "largest other classes"],
                    rows, "l" + "r" * (len(INDUSTRY) + 4) + "l")
-    lines += ["", f"run time {elapsed:.0f} s", ""]
+
+    # Where the functional faults outside DT go, in points of the bar's test coverage
+    testable = functional[3] - sum(functional[2][name] for name in UNDETECTABLE)
+    causes = [
+        ("behind macros and non-scan flops", ("UC-macro", "UC-nonscan", "UO-macro", "UO-nonscan")),
+        ("ports only (held inputs, unstrobed outputs)", ("UC-port", "UO-port")),
+        ("unknown values (X)", ("UX", "UC-open")),
+        ("no cell before it changes (gates shut, clock not pulsed)", ("UC-held",)),
+        ("held or blocked by the protocol's constants", ("UT-protocol", "UO-blocked")),
+        ("test generation gave up", ("AB", "NT")),
+    ]
+    codes, _, _ = counts_of(by_group[fault_model.FUNCTIONAL])
+    rows = []
+    for label, members_of in causes:
+        number = sum(codes[code] for code in members_of)
+        rows.append([label, ", ".join(members_of), f"{number:,}", f"{percent(number, testable):.2f}"])
+    lines += ["Functional faults in the denominator and not detected, by cause", ""]
+    lines += table(["cause", "classes", "faults", "points"], rows, "llrr")
+    budget = f", and the bar of {args.min_test_coverage:g}% allows {100 - args.min_test_coverage:g}" \
+        if args.min_test_coverage is not None else ""
+    lines += ["", f"The points are shares of the {testable:,} functional faults in the denominator{budget}.", "",
+              f"run time {elapsed:.0f} s", ""]
 
     all_faults = figures_of["all faults"]
     summary = [
@@ -1095,8 +1116,11 @@ def parse(argv=None):
     parser.add_argument("--procedures", default="constraints/test_procedures.tsv")
     parser.add_argument("--procedure", action="append", help="procedure of the table, in the order graded")
     parser.add_argument("--toggle-cap", type=int, default=0, help="most scan cells that may change at the launch")
-    parser.add_argument("--random-run", type=int, default=8, help="mean run of equal scan-in bits in random loads")
+    parser.add_argument("--random-run", type=int, default=4,
+                        help="mean run of equal scan-in bits in random loads, a power of two from 2 (no runs)")
     args = parser.parse_args(argv)
+    if args.random_run < 2 or args.random_run & (args.random_run - 1):
+        parser.error("--random-run must be a power of two from 2")
     if args.transition:
         args.procedure = args.procedure or ["loc_core", "loc_axi"]
         if args.toggle_cap <= 0:
