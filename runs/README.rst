@@ -101,3 +101,8 @@ are in ``18_power_1062.rst``, ``18_power_1250.rst``,
 ``18_worst_paths.rst``. Run 19 is the stuck-at grading of the closing
 layout. From run 18 on, the table's WNS and hold are still the 1.25 GHz
 grade's.
+
+Run 20 opens release 5.0, at-speed test. It is the first transition grading
+of release 4.0's routed netlist (``20_transition_release4.rst``, ``make
+transition``), made before any layout of the release, so it has no row in the
+table.
