@@ -1343,9 +1343,31 @@ static int run_transition(Options& options) {
     std::vector<int> toggles_of;
     int toggles[64];
 
-    // Pseudo-random loads in runs of equal scan-in bits along each chain
+    // Patterns read from a file replace the pseudo-random and directed ones
     phase = std::chrono::steady_clock::now();
     Frame frame;
+    int applied_count = 0;
+    if (!options.apply.empty()) {
+        Stimulus applied = read_stimulus(graph, CAPTURE, options.apply, "patterns", "01");
+        applied_count = applied.count;
+        options.random_patterns = 0;
+        options.directed = false;
+        std::vector<u64> words, lows;
+        for (int batch = 0; batch * 64 < applied.count; ++batch) {
+            stimulus_words(applied, batch, words, lows);
+            simulate(graph, CAPTURE, words.data(), lows.data(), frame);
+            launch_toggles(x, frame, toggles);
+            int lanes = std::min(64, applied.count - batch * 64);
+            for (int lane = 0; lane < lanes; ++lane) toggles_of.push_back(toggles[lane]);
+            u64 mask = lanes == 64 ? ~0ull : (1ull << lanes) - 1;
+            run_batch(frame, DETECTED_APPLIED, batch * 64, mask);
+            batches.push_back({words, batch * 64, lanes, mask, "applied"});
+        }
+    }
+    double time_applied = seconds_since(phase);
+
+    // Pseudo-random loads in runs of equal scan-in bits along each chain
+    phase = std::chrono::steady_clock::now();
     int random_used = 0, random_dropped = 0;
     int random_batches = (options.random_patterns + 63) / 64;
     for (int batch = 0; batch < random_batches && !active.empty(); ++batch) {
@@ -1519,7 +1541,7 @@ static int run_transition(Options& options) {
     double time_directed = seconds_since(phase);
 
     // Effective patterns, and the kept ones with their good unload
-    int total_patterns = random_used + directed_patterns;
+    int total_patterns = std::max(applied_count, random_used + directed_patterns);
     std::vector<uint8_t> useful(total_patterns + 1, 0);
     for (int f = 0; f < faults; ++f)
         if (first[f] >= 0) useful[first[f]] = 1;
@@ -1538,7 +1560,7 @@ static int run_transition(Options& options) {
         for (int node : observed_nodes) out << " " << node;
         out << "\n";
         for (const Batch& batch : batches) {
-            bool directed = batch.kind[0] == 'd';
+            bool directed = batch.kind[0] != 'r';
             u64 keep = 0;
             for (int lane = 0; lane < batch.lanes; ++lane)
                 if ((batch.applied >> lane & 1) && (directed || useful[batch.base + lane])) keep |= 1ull << lane;
@@ -1574,6 +1596,7 @@ static int run_transition(Options& options) {
     out << "stat seed " << options.seed << "\n";
     out << "stat random_run " << options.random_run << "\n";
     out << "stat cap " << x.cap << "\n";
+    out << "stat applied_patterns " << applied_count << "\n";
     out << "stat random_patterns " << random_used << "\n";
     out << "stat random_dropped " << random_dropped << "\n";
     out << "stat random_effective " << random_effective << "\n";
@@ -1589,6 +1612,7 @@ static int run_transition(Options& options) {
     out << "stat toggles_applied_max " << highest << "\n";
     out << "stat time_read " << time_read << "\n";
     out << "stat time_structure " << time_structure << "\n";
+    out << "stat time_applied " << time_applied << "\n";
     out << "stat time_random " << time_random << "\n";
     out << "stat time_directed " << time_directed << "\n";
     for (int f = 0; f < faults; ++f)
@@ -1941,6 +1965,7 @@ int main(int argc, char** argv) {
     out << "stat threads " << thread_count << "\n";
     out << "stat seed " << options.seed << "\n";
     out << "stat shift_frames " << shift.count << "\n";
+    out << "stat applied_patterns " << applied_count << "\n";
     out << "stat random_patterns " << random_used << "\n";
     out << "stat random_effective " << random_effective << "\n";
     out << "stat applied_patterns " << applied_count << "\n";

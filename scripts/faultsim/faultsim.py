@@ -642,6 +642,7 @@ def run(args):
 TRANSITION_CLASSES = {
     "DR": ("detected", "DT", "by pseudo-random low-toggle patterns"),
     "DD": ("detected", "DT", "by directed patterns"),
+    "DP": ("detected", "DT", "by a pattern read back from a pattern file"),
     "UT-tie": ("untestable", "UT", "no transition, tied by a tie cell"),
     "UT-protocol": ("untestable", "AU", "no transition, held by the scan protocol"),
     "UC-held": ("untestable", "AU", "no scan cell before it changes at a pulse: gates shut or clock not pulsed"),
@@ -671,6 +672,8 @@ def classify_transition(status, first, flags, reach, origins):
         return "DR"
     if status == DETECTED_DIRECTED:
         return "DD"
+    if status == DETECTED_APPLIED:
+        return "DP"
     if flags & TIED:
         return "UT-tie" if flags & TIED_BY_TIE else "UT-protocol"
     if flags & UNCONTROLLED:
@@ -987,6 +990,102 @@ def write_transition_patterns(path, args, model, polarity, procedures, patterns)
         out.write("end\n")
 
 
+def read_transition_file(path):
+    """A transition pattern file: its netlist digest, procedures in file order and records."""
+    data = {"procedures": [], "records": []}
+    record = None
+    ended = False
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        if not line or line.startswith("#"):
+            continue
+        key, _, rest = line.partition(" ")
+        fields = rest.split()
+        if key == "format" and fields != ["transition", "1"]:
+            raise ValueError(f"{path}: not a transition pattern file")
+        if key == "netlist":
+            data["netlist_sha256"] = fields[1]
+        elif key == "procedure" and fields[0] not in data["procedures"]:
+            data["procedures"].append(fields[0])
+        elif key == "record":
+            record = {"name": fields[0], "procedure": fields[1], "load": [], "unload": []}
+            data["records"].append(record)
+        elif key in ("toggles", "inputs") and record is not None:
+            record[key] = fields[0] if fields else ""
+        elif key in ("load", "unload") and record is not None:
+            record[key].append(fields[1])
+        elif key == "end":
+            ended = True
+        elif key not in ("format", "design", "inputs", "outputs", "pattern_inputs", "clocks", "capture", "shift",
+                         "procedure", "toggle_cap", "longest", "chain", "cell"):
+            raise ValueError(f"{path}:{number}: unknown line '{key}'")
+    if not ended:
+        raise ValueError(f"{path}: no end line, the file is cut short")
+    return data
+
+
+def regrade_transition(args):
+    """Grade a transition pattern file again; returns the model, the classes and the problems found."""
+    model, polarity, _ = prepare(args)
+    graded = pathlib.Path(args.regrade)
+    data = read_transition_file(graded / "patterns.txt")
+    if data.get("netlist_sha256") != hashlib.sha256(pathlib.Path(args.netlist).read_bytes()).hexdigest():
+        raise ValueError(f"{graded / 'patterns.txt'} was graded on another netlist")
+    procedures, _ = fault_model.read_procedures(args.procedures)
+    output = pathlib.Path(args.output)
+    output.mkdir(parents=True, exist_ok=True)
+    _, members = fault_model.transition_faults(model, args.shift_enable)
+    model.transition_classes = members
+    keys = list(members)
+    classes = {key: "UF-clock" for key in keys if key[0] in model.clock_nodes and key[1] == fault_model.SLOW_TO_FALL}
+    model.transition_first = {}
+    done = set(classes)
+    problems = []
+    for name in data["procedures"]:
+        records = [record for record in data["records"] if record["procedure"] == name]
+        folder = output / name
+        folder.mkdir(exist_ok=True)
+        mapping, starts = fault_model.unroll(model, procedures[name], folder / "model.txt")
+        write_expansion(folder / "transition.txt", model, polarity, mapping, starts, keys, done, args.toggle_cap)
+        view = ScanView(Expansion(model, mapping), polarity, *read_transition_patterns(
+            graded / name / "engine_patterns.txt")[:2])
+        given = [view.engine(record["load"], record["inputs"]) for record in records]
+        columns = {node: "".join(column) for node, column in zip(view.sources, zip(*given))}
+        write_stimulus(folder / "applied.txt", "patterns", columns, len(given))
+        command = [args.engine, str(folder / "model.txt"), str(folder / "engine.txt"), "--transition",
+                   str(folder / "transition.txt"), "--threads", str(args.threads), "--apply",
+                   str(folder / "applied.txt"), "--write-patterns", str(folder / "engine_patterns.txt")]
+        with open(folder / "engine.log", "w") as log:
+            finished = subprocess.run(command, stderr=log)
+        if finished.returncode != 0:
+            raise RuntimeError(f"engine exited with {finished.returncode} on {name}'s patterns")
+        _, records_out = read_transition_results(folder / "engine.txt", len(keys))
+        for key, record in zip(keys, records_out):
+            if key in done:
+                continue
+            code = classify_transition(*record)
+            if code == "DP":
+                done.add(key)
+                classes[key] = code
+                model.transition_first[key] = (name, record[1])
+            elif key not in classes or RANK.index(code) < RANK.index(classes[key]):
+                classes[key] = code
+        _, _, again = read_transition_patterns(folder / "engine_patterns.txt")
+        if len(again) != len(records):
+            problems.append(f"{name}: {len(again)} patterns simulated of {len(records)}")
+            continue
+        for record, pattern in zip(records, again):
+            tester = view.tester(pattern["in"], pattern["out"])
+            if tester["unload"] != record["unload"] or str(pattern["toggles"]) != record["toggles"]:
+                problems.append(f"{record['name']}: unload or launch toggles differ from the file's")
+    undetected = {line.split()[3] + " " + line.split()[4] for line in (graded / "faults.txt").read_text().splitlines()
+                  if line and not line.startswith("#")}
+    again = {members[key][0].label() for key in keys if classes.get(key) != "DP"}
+    if undetected != again:
+        problems.append(f"{len(again - undetected)} faults undetected by the file that the grading detected, "
+                        f"{len(undetected - again)} the other way")
+    return model, classes, problems
+
+
 def run_transition(args):
     started = time.monotonic()
     model, polarity, timings = prepare(args)
@@ -1116,6 +1215,7 @@ def parse(argv=None):
     parser.add_argument("--procedures", default="constraints/test_procedures.tsv")
     parser.add_argument("--procedure", action="append", help="procedure of the table, in the order graded")
     parser.add_argument("--toggle-cap", type=int, default=0, help="most scan cells that may change at the launch")
+    parser.add_argument("--regrade", help="folder of a transition grading whose patterns.txt is graded again")
     parser.add_argument("--random-run", type=int, default=4,
                         help="mean run of equal scan-in bits in random loads, a power of two from 2 (no runs)")
     args = parser.parse_args(argv)
@@ -1130,6 +1230,19 @@ def parse(argv=None):
 
 def main():
     args = parse()
+    if args.transition and args.regrade:
+        try:
+            _, classes, problems = regrade_transition(args)
+        except (OSError, ValueError, RuntimeError) as error:
+            print(f"TRANSITION REGRADE FAIL: {error}")
+            sys.exit(2)
+        detected = sum(1 for code in classes.values() if code == "DP")
+        for problem in problems[:20]:
+            print(f"TRANSITION REGRADE FAIL: {problem}")
+        verdict = "FAIL" if problems else "PASS"
+        print(f"TRANSITION REGRADE {verdict}: {args.regrade}/patterns.txt detects {detected:,} faults, "
+              f"{len(problems)} differences from the grading")
+        sys.exit(1 if problems else 0)
     name = "TRANSITION" if args.transition else "STUCK-AT"
     try:
         _, _, test_coverage = (run_transition if args.transition else run)(args)

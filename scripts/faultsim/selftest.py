@@ -139,7 +139,8 @@ def main():
           "classified, a swapped chain and a short frame file refused, the kept patterns graded again alike, "
           "a bar above the figure failed, an aborted fault credited to a later pattern; "
           f"{transition_expected} transition faults in their expected classes, groups and procedures, "
-          "the same faults by directed patterns alone, a wrong expected class caught, a toggle cap kept, "
+          "the same faults by directed patterns alone, the pattern file read back alike, a wrong expected class "
+          "caught, a toggle cap kept, "
           "a transition bar above the figure failed")
 
 
@@ -208,6 +209,17 @@ def transition(options, output):
         print(f"FAULTSIM SELFTEST FAIL: {label} expected in {wrong[0][1]} was not reported as a miss")
         misses += 1
 
+    # The kept patterns, read back from the pattern file, must detect exactly the faults of the grading
+    try:
+        regrade = faultsim.parse(arguments + ["--output", str(folder / "regrade"), "--regrade", str(folder)])
+        _, _, problems = faultsim.regrade_transition(regrade)
+        for problem in problems:
+            print(f"FAULTSIM SELFTEST FAIL: transition patterns read back: {problem}")
+            misses += 1
+    except (OSError, ValueError, RuntimeError) as error:
+        print(f"FAULTSIM SELFTEST FAIL: the transition patterns read back stopped the run: {error}")
+        misses += 1
+
     # A cap of three toggles leaves no kept pattern above it, and drops some
     capped = faultsim.parse(arguments + ["--output", str(folder / "capped")])
     capped.toggle_cap = 3
@@ -251,7 +263,7 @@ def transition(options, output):
     if bar.returncode != 1 or "TRANSITION FAIL: test coverage" not in bar.stdout:
         print(f"FAULTSIM SELFTEST FAIL: a transition bar of 100.5% gave exit code {bar.returncode}")
         misses += 1
-    return 2 * len(expected) + 4, misses, len(expected)
+    return 2 * len(expected) + 5, misses, len(expected)
 
 
 if __name__ == "__main__":
