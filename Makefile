@@ -204,6 +204,15 @@ transition: $(FAULTSIM_BUILD)/engine $(FAULTSIM_CHAINS)
 	    --output $(FAULTSIM_TRANSITION_BUILD) --min-test-coverage $(FAULTSIM_TRANSITION_MIN_TEST_COVERAGE) \
 	    $(FAULTSIM_TRANSITION_ARGS)
 
+# The graded pattern file read back must detect exactly the grading's faults,
+# with the same unloads and launch toggles
+.PHONY: transition-regrade
+
+transition-regrade: $(FAULTSIM_BUILD)/engine
+	$(PYTHON) scripts/faultsim/faultsim.py --transition --regrade $(FAULTSIM_TRANSITION_BUILD) \
+	    --procedures $(FAULTSIM_PROCEDURES) $(FAULTSIM_MODEL) --toggle-cap $(FAULTSIM_TOGGLE_CAP) \
+	    --output $(FAULTSIM_TRANSITION_BUILD)/regrade
+
 # Power of a sign-off run by group, unit, clock gate and clock tree level:
 # make power-groups POWER_SIGNOFF=build/signoff/record_brodick_cfr POWER_OUT=runs/16_power_release3_1062.rst
 # An earlier run is put beside it with POWER_BEFORE=build/signoff/... POWER_BEFORE_NETLIST=build/.../final.v
