@@ -158,6 +158,16 @@ captures. The pattern file holds 5,978 patterns, 131 MB. A pseudo-random
 pattern is kept only when it detects a fault first. The run's own figures
 are in ``build/faultsim/transition/report.txt``.
 
+``make transition-regrade`` then read the pattern file back, turned each
+record's loads and inputs into the engine's sources again and graded the
+patterns alone, 272 s::
+
+    TRANSITION REGRADE PASS: build/faultsim/transition/patterns.txt detects 295,619 faults, 0 differences from the grading
+
+The same faults are detected, and every record's unload and launch toggles
+come out as the file has them. On the self-test's file, one unload bit
+flipped made the same check fail on that record.
+
 .. list-table:: Functional faults by unit (the largest, and the lowest)
    :header-rows: 1
 
@@ -446,8 +456,8 @@ its enable flop, a gate shut in every pulse, an AXI launch captured by
 ``clk_core`` and passed on, and one captured at T and overwritten at 2T.
 The same faults must be found with directed patterns alone. A cap of three
 toggles must keep some patterns and drop others, and a bar above the figure
-must fail. It passes in 16 s alone and 37 s on the loaded machine, both
-gradings included (89 checks). With a copy of the expected file in which
+must fail, and its pattern file must read back alike. It passes in 21 s
+on the shared machine, both gradings included (90 checks). With a copy of the expected file in which
 ``u_abuf/Y str`` was changed from DT to UR, it failed::
 
     FAULTSIM SELFTEST FAIL: u_abuf/Y str ended in DR (DT), functional, loc_axi; expected UR, functional, -
@@ -461,8 +471,8 @@ What was not checked
 --------------------
 
 The bar is missed, and the aborted faults were not split by cause. The
-patterns were not written in STIL, graded again from a file or simulated
-serially, and no power engine has seen their activity. The toggle cap rests
+patterns were not written in STIL or simulated serially, and no power
+engine has seen their activity. The toggle cap rests
 on the group powers of runs 18, not on a cycle's simulated power. The
 clock-pin rule, where a slow rise misses every launch pulse, is a model of
 ours and was not compared with another tool. The plan's check that nothing
