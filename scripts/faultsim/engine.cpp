@@ -1410,7 +1410,6 @@ static int run_transition(Options& options) {
         base.h[node] &= 3;
         base.l[node] &= 3;
     }
-    std::vector<int> source_chain(sources.size(), -1);
     if (options.directed) {
         std::vector<std::unique_ptr<Podem>> engines;
         for (int t = 0; t < thread_count; ++t) {
