@@ -282,30 +282,41 @@ denominator. The undetected ones fall as follows.
 Together they take 11.28 points. The structural causes alone take 3.40, well
 within the budget, so the bar is missed through the aborted faults. Test
 generation ran with a backtrack limit of 10 to keep the run near 14 minutes.
-To see what the aborted faults are, we took 40 of them at random from an
-earlier engine run of ``loc_core`` on this netlist (runs of eight, 16,384
-pseudo-random patterns, the same limit) and targeted them again alone with
-higher limits, in engine runs on that run's frames:
+To see what the aborted faults are, we drew 400 of them at random from this
+run's ``loc_core`` and targeted them again alone, on the same frames, with a
+limit of 1,000 (77 s). Earlier, 40 drawn from an engine run of ``loc_core``
+on this netlist (runs of eight, 16,384 pseudo-random patterns, the same
+limit of 10) went through limits up to 20,000.
 
-.. list-table:: 40 aborted faults of loc_core, targeted again
+.. list-table:: Aborted faults of loc_core, targeted again
    :header-rows: 1
 
-   * - backtrack limit
+   * - sample
+     - backtrack limit
      - detected
      - proved untestable
      - still aborted
      - time
-   * - 10
+   * - 400, this run
+     - 1,000
+     - 19
+     - 68 (1 of them UX)
+     - 313
+     - 77 s
+   * - 40, earlier run
+     - 10
      - 0
      - 0
      - 40
      - 3 s
-   * - 1,000
+   * - 40, earlier run
+     - 1,000
      - 1
      - 9
      - 30
      - 14 s
-   * - 20,000
+   * - 40, earlier run
+     - 20,000
      - 4
      - 14
      - 22
@@ -313,11 +324,13 @@ higher limits, in engine runs on that run's frames:
 
 Most of the aborted faults that the search settles turn out untestable under
 launch on capture. Proved untestable, a fault leaves the denominator as UR,
-following the stuck-at grading's convention. If the 40 stand for all 25,268,
-about 35% are untestable and 10% detectable, which would put the figure near
-92%. That is an estimate from 40 faults, not a result. A stronger search
-(learning, or targets grouped by state) is the fix, and it has to fit the
-run time.
+following the stuck-at grading's convention. If the 400 stand for all
+25,268, a limit of 1,000 would detect about 1,200 more and prove about
+4,200 redundant, which puts the figure near 90.3%, and the 40 at 20,000
+point to about 92%. These are estimates from samples, not results. At the
+400's pace, a limit of 1,000 on every aborted fault would take about 80
+minutes on four threads, so a stronger search (learning, or targets grouped
+by state) is the fix that fits the run time.
 
 Gate enables are not what limits the figure here. Only 14 functional faults
 sit where no cell can change, and the search takes the gates' enables as
