@@ -478,7 +478,9 @@ on the shared machine, both gradings included (90 checks). With a copy of the ex
     87 passed, 2 failed
 
 The self-test keeps a check of its own that changes one expected class and
-must see the comparison report it.
+must see the comparison report it. The grading's last guard, which stops the
+run when a kept pattern is over the cap, stopped it as it should when the
+engine was given a cap of 20 and the guard one of 3 (seven patterns over).
 
 What was not checked
 --------------------
