@@ -202,6 +202,7 @@ FAULTSIM_PROCEDURES ?= constraints/test_procedures.tsv
 FAULTSIM_TRANSITION_MIN_TEST_COVERAGE ?= 90
 FAULTSIM_TOGGLE_CAP ?= 5750
 FAULTSIM_TRANSITION_BACKTRACKS ?= 10
+FAULTSIM_TRANSITION_RANDOM ?= 32768
 FAULTSIM_TRANSITION_ARGS ?=
 
 .PHONY: transition
@@ -209,8 +210,18 @@ FAULTSIM_TRANSITION_ARGS ?=
 transition: $(FAULTSIM_BUILD)/engine $(FAULTSIM_CHAINS)
 	$(PYTHON) scripts/faultsim/faultsim.py --transition --procedures $(FAULTSIM_PROCEDURES) $(FAULTSIM_MODEL) \
 	    --toggle-cap $(FAULTSIM_TOGGLE_CAP) --backtracks $(FAULTSIM_TRANSITION_BACKTRACKS) \
+	    --random $(FAULTSIM_TRANSITION_RANDOM) \
 	    --output $(FAULTSIM_TRANSITION_BUILD) --min-test-coverage $(FAULTSIM_TRANSITION_MIN_TEST_COVERAGE) \
 	    $(FAULTSIM_TRANSITION_ARGS)
+
+# The graded pattern file read back must detect exactly the grading's faults,
+# with the same unloads and launch toggles
+.PHONY: transition-regrade
+
+transition-regrade: $(FAULTSIM_BUILD)/engine
+	$(PYTHON) scripts/faultsim/faultsim.py --transition --regrade $(FAULTSIM_TRANSITION_BUILD) \
+	    --procedures $(FAULTSIM_PROCEDURES) $(FAULTSIM_MODEL) --toggle-cap $(FAULTSIM_TOGGLE_CAP) \
+	    --output $(FAULTSIM_TRANSITION_BUILD)/regrade
 
 # Power of a sign-off run by group, unit, clock gate and clock tree level:
 # make power-groups POWER_SIGNOFF=build/signoff/record_brodick_cfr POWER_OUT=runs/16_power_release3_1062.rst
