@@ -180,12 +180,13 @@ patterns: $(PATTERNS_SETS)
 	@$(MAKE) --no-print-directory patterns-only
 
 # The gradings as they stand, without running them again
-patterns-only:
+patterns-only: $(FAULTSIM_BUILD)/engine
 	$(PYTHON) scripts/patterns/stil.py --patterns $(FAULTSIM_BUILD)/patterns.txt --chains $(FAULTSIM_CHAINS) \
 	    $(if $(filter transition,$(PATTERNS_SETS)),--transition $(PATTERNS_TRANSITION)/patterns.txt) \
 	    $(PATTERNS_TABLES) --tester-time $(FAULTSIM_BUILD)/tester_time.txt --output $(PATTERNS_STIL)
 	$(PYTHON) scripts/patterns/regrade.py $(FAULTSIM_MODEL) --stil $(PATTERNS_STIL) --graded $(FAULTSIM_BUILD) \
-	    $(if $(filter transition,$(PATTERNS_SETS)),--transition $(PATTERNS_TRANSITION)) \
+	    $(if $(filter transition,$(PATTERNS_SETS)),--transition $(PATTERNS_TRANSITION) \
+	    --procedures $(FAULTSIM_PROCEDURES) --toggle-cap $(FAULTSIM_TOGGLE_CAP)) \
 	    --output $(FAULTSIM_BUILD)/regrade
 
 faultsim-selftest: $(FAULTSIM_BUILD)/engine

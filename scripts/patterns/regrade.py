@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Grade the patterns of a STIL file again and hold them to the grading that wrote them."""
 
+import argparse
 import pathlib
 import sys
 
@@ -65,6 +66,8 @@ def main():
     parser.add_argument("--stil", required=True)
     parser.add_argument("--graded", required=True, help="output folder of the stuck-at grading")
     parser.add_argument("--transition", help="output folder of the transition grading")
+    parser.add_argument("--procedures", default="constraints/test_procedures.tsv")
+    parser.add_argument("--toggle-cap", type=int, default=0, help="launch-toggle cap of the transition grading")
     args = parser.parse_args()
     try:
         mismatches = regrade(args)
@@ -92,12 +95,14 @@ def regrade(args):
 def regrade_transition(args, data, name):
     """The transition set against its grading, record by record, then graded again.
 
-    The fault simulator's launch-on-capture engine grades only the patterns it
-    makes itself and takes no given ones, so the second grading cannot run:
-    the comparison with the grading's pattern file is done and reported, and
-    the set then fails.
+    The records as the STIL file gives them (procedure, load, inputs, unload)
+    are written into a pattern file beside the grading's header, and the fault
+    simulator grades that file again on the grading's own frames. Launch
+    toggles are not in the STIL file, so each record keeps the grading's.
     """
-    graded = stil.read_pattern_file(pathlib.Path(args.transition) / "patterns.txt")
+    graded_folder = pathlib.Path(args.transition)
+    graded_lines = (graded_folder / "patterns.txt").read_text().splitlines()
+    graded = stil.read_pattern_file(graded_folder / "patterns.txt")
     scan_ins = [chain["scan_in"] for chain in data.chains]
     scan_outs = [chain["scan_out"] for chain in data.chains]
     procedures = {fields[0] for fields in graded["procedures"]}
@@ -106,27 +111,61 @@ def regrade_transition(args, data, name):
     problems = []
     if len(calls) != 2 * len(records) + 1:
         raise ValueError(f"STIL: {name} has {len(calls)} calls for {len(records)} graded patterns")
-    inputs = [port for port in graded["pattern_inputs"]]
+    inputs = graded["pattern_inputs"]
+    header = []
+    for line in graded_lines:
+        if line.startswith("record "):
+            break
+        header.append(line)
+    written = [f"# Read back by scripts/patterns/regrade.py from {args.stil}, pattern {name}"]
+    written += [line for line in header if not line.startswith("#")]
     for number, record in enumerate(records):
         (label, _, load_name, load), (_, _, procedure, capture) = calls[2 * number], calls[2 * number + 1]
         unload = calls[2 * number + 2][3]
         if load_name != "load_unload" or procedure not in procedures or label != record["name"]:
             raise ValueError(f"STIL: {label} is not a load and a capture procedure in the grading's order")
+        loads = [load[port] for port in scan_ins]
+        applied = "".join(capture[port] for port in inputs)
+        unloads = [tester_bits(unload[port]) for port in scan_outs]
         if procedure != record["procedure"]:
             problems.append(f"{label}: procedure {procedure}, the grading {record['procedure']}")
-        if [load[port] for port in scan_ins] != record["load"]:
+        if loads != record["load"]:
             problems.append(f"{label}: the load differs from the grading's")
-        if "".join(capture[port] for port in inputs) != record["inputs"]:
+        if applied != record["inputs"]:
             problems.append(f"{label}: the inputs differ from the grading's")
-        if [tester_bits(unload[port]) for port in scan_outs] != record["unload"]:
+        if unloads != record["unload"]:
             problems.append(f"{label}: the unload differs from the grading's")
-    for problem in problems[:20]:
-        print(f"REGRADE: {problem}")
+        written += [f"record {label} {procedure}", f"toggles {record['toggles']}"]
+        written += [f"load {chain} {text}" for chain, text in enumerate(loads)]
+        written.append(f"inputs {applied}")
+        written += [f"unload {chain} {text}" for chain, text in enumerate(unloads)]
+    written.append("end")
     differing = {problem.split(":")[0] for problem in problems}
     print(f"REGRADE: {name}: {len(records):,} patterns, {len(records) - len(differing):,} equal to the grading's "
           f"loads, inputs, procedures and unloads")
-    raise RuntimeError(f"{name}: not graded again, since the fault simulator's launch-on-capture engine takes no "
-                       "given patterns")
+
+    # The read-back file in a folder laid out as the grading's, for the fault simulator
+    folder = pathlib.Path(args.output) / "transition_read_back"
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "patterns.txt").write_text("\n".join(written) + "\n")
+    for item in ["faults.txt"] + [f"{procedure}/engine_patterns.txt" for procedure in sorted(procedures)]:
+        target = folder / item
+        target.parent.mkdir(exist_ok=True)
+        if target.is_symlink() or target.exists():
+            target.unlink()
+        target.symlink_to((graded_folder / item).resolve())
+    again = argparse.Namespace(**vars(args))
+    again.regrade = str(folder)
+    again.output = str(pathlib.Path(args.output) / "transition")
+    _, classes, found = faultsim.regrade_transition(again)
+    problems += found
+    detected = sum(1 for code in classes.values() if code == "DP")
+    for problem in problems[:20]:
+        print(f"REGRADE: {problem}")
+    verdict = "PASS" if not problems else "FAIL"
+    print(f"REGRADE {verdict}: {args.stil} pattern {name} detects {detected:,} transition faults, "
+          f"{len(problems)} differences from the grading in {graded_folder}")
+    return len(problems)
 
 
 def regrade_stuck_at(args, data, name):
