@@ -994,6 +994,474 @@ struct Podem {
     }
 };
 
+// CDCL solver for one target's clauses: two watched literals, first-UIP
+// learning, activity order with saved phases, Luby restarts. A literal is
+// 2 * variable + sign; variable 0 is constant true.
+
+struct Solver {
+    struct Watch {
+        int clause, blocker;
+    };
+    std::vector<int> arena;  // per clause: size, then literals
+    std::vector<std::vector<Watch>> watches;
+    std::vector<int8_t> assigned, phase;
+    std::vector<int> level, reason, trail, trail_start, heap, heap_index;
+    std::vector<double> activity;
+    std::vector<uint8_t> seen;
+    std::vector<int> units;
+    double increment = 1;
+    size_t head = 0;
+    bool empty_clause = false;
+
+    int vars() const { return assigned.size(); }
+
+    void reset() {
+        arena.clear();
+        for (size_t i = 0; i < 2 * assigned.size(); ++i) watches[i].clear();
+        assigned.clear();
+        phase.clear();
+        level.clear();
+        reason.clear();
+        trail.clear();
+        trail_start.clear();
+        heap.clear();
+        heap_index.clear();
+        activity.clear();
+        seen.clear();
+        units.clear();
+        increment = 1;
+        head = 0;
+        empty_clause = false;
+        int t = variable();
+        units.push_back(2 * t);
+    }
+
+    int variable() {
+        int v = assigned.size();
+        assigned.push_back(-1);
+        phase.push_back(0);
+        level.push_back(0);
+        reason.push_back(-1);
+        activity.push_back(0);
+        seen.push_back(0);
+        heap_index.push_back(-1);
+        if (watches.size() < 2 * assigned.size()) watches.resize(2 * assigned.size());
+        return v;
+    }
+
+    int value(int literal) const {
+        int8_t a = assigned[literal >> 1];
+        return a < 0 ? -1 : a ^ (literal & 1);
+    }
+
+    void clause(std::initializer_list<int> literals) { clause(std::vector<int>(literals)); }
+
+    void clause(std::vector<int> literals) {
+        std::sort(literals.begin(), literals.end());
+        literals.erase(std::unique(literals.begin(), literals.end()), literals.end());
+        size_t keep = 0;
+        for (size_t i = 0; i < literals.size(); ++i) {
+            if (i + 1 < literals.size() && literals[i + 1] == (literals[i] ^ 1)) return;
+            if (literals[i] == 0) return;
+            if (literals[i] == 1) continue;
+            literals[keep++] = literals[i];
+        }
+        literals.resize(keep);
+        if (literals.empty()) { empty_clause = true; return; }
+        if (literals.size() == 1) { units.push_back(literals[0]); return; }
+        attach(literals);
+    }
+
+    int attach(const std::vector<int>& literals) {
+        int index = arena.size();
+        arena.push_back(literals.size());
+        arena.insert(arena.end(), literals.begin(), literals.end());
+        watches[literals[0]].push_back({index, literals[1]});
+        watches[literals[1]].push_back({index, literals[0]});
+        return index;
+    }
+
+    // Activity heap
+    bool above(int a, int b) const { return activity[a] > activity[b] || (activity[a] == activity[b] && a < b); }
+    void heap_up(int i) {
+        int v = heap[i];
+        while (i > 0 && above(v, heap[(i - 1) / 2])) {
+            heap[i] = heap[(i - 1) / 2];
+            heap_index[heap[i]] = i;
+            i = (i - 1) / 2;
+        }
+        heap[i] = v;
+        heap_index[v] = i;
+    }
+    void heap_down(int i) {
+        int v = heap[i], n = heap.size();
+        for (;;) {
+            int child = 2 * i + 1;
+            if (child >= n) break;
+            if (child + 1 < n && above(heap[child + 1], heap[child])) ++child;
+            if (!above(heap[child], v)) break;
+            heap[i] = heap[child];
+            heap_index[heap[i]] = i;
+            i = child;
+        }
+        heap[i] = v;
+        heap_index[v] = i;
+    }
+    void heap_insert(int v) {
+        if (heap_index[v] >= 0) return;
+        heap.push_back(v);
+        heap_up(heap.size() - 1);
+    }
+    int heap_pop() {
+        int v = heap[0];
+        heap_index[v] = -1;
+        int last = heap.back();
+        heap.pop_back();
+        if (!heap.empty()) {
+            heap[0] = last;
+            heap_index[last] = 0;
+            heap_down(0);
+        }
+        return v;
+    }
+    void bump(int v) {
+        activity[v] += increment;
+        if (activity[v] > 1e100) {
+            for (double& a : activity) a *= 1e-100;
+            increment *= 1e-100;
+        }
+        if (heap_index[v] >= 0) heap_up(heap_index[v]);
+    }
+
+    void enqueue(int literal, int from) {
+        int v = literal >> 1;
+        assigned[v] = !(literal & 1);
+        level[v] = trail_start.size();
+        reason[v] = from;
+        trail.push_back(literal);
+    }
+
+    int propagate() {
+        while (head < trail.size()) {
+            int falsified = trail[head++] ^ 1;
+            auto& list = watches[falsified];
+            size_t i = 0, j = 0;
+            int conflict = -1;
+            while (i < list.size()) {
+                Watch w = list[i++];
+                if (value(w.blocker) == 1) { list[j++] = w; continue; }
+                int* c = &arena[w.clause];
+                int size = c[0];
+                int* lits = c + 1;
+                if (lits[0] == falsified) std::swap(lits[0], lits[1]);
+                int first = lits[0];
+                if (first != w.blocker && value(first) == 1) { list[j++] = {w.clause, first}; continue; }
+                bool moved = false;
+                for (int k = 2; k < size; ++k) {
+                    if (value(lits[k]) != 0) {
+                        lits[1] = lits[k];
+                        lits[k] = falsified;
+                        watches[lits[1]].push_back({w.clause, first});
+                        moved = true;
+                        break;
+                    }
+                }
+                if (moved) continue;
+                list[j++] = {w.clause, first};
+                if (value(first) == 0) {
+                    conflict = w.clause;
+                    while (i < list.size()) list[j++] = list[i++];
+                } else {
+                    enqueue(first, w.clause);
+                }
+            }
+            list.resize(j);
+            if (conflict >= 0) {
+                head = trail.size();
+                return conflict;
+            }
+        }
+        return -1;
+    }
+
+    void backtrack(int to) {
+        if ((int)trail_start.size() <= to) return;
+        for (size_t i = trail.size(); i-- > (size_t)trail_start[to];) {
+            int v = trail[i] >> 1;
+            phase[v] = assigned[v];
+            assigned[v] = -1;
+            reason[v] = -1;
+            heap_insert(v);
+        }
+        trail.resize(trail_start[to]);
+        trail_start.resize(to);
+        head = trail.size();
+    }
+
+    static int luby(int i) {
+        int size = 1, sequence = 0;
+        while (size < i + 1) { ++sequence; size = 2 * size + 1; }
+        while (size - 1 != i) { size = (size - 1) >> 1; --sequence; i %= size; }
+        return 1 << sequence;
+    }
+
+    // 1 satisfiable (model in assigned), 0 unsatisfiable, -1 conflict limit reached
+    int solve(long limit) {
+        if (empty_clause) return 0;
+        for (int literal : units) {
+            int v = value(literal);
+            if (v == 0) return 0;
+            if (v < 0) enqueue(literal, -1);
+        }
+        if (propagate() >= 0) return 0;
+        for (int v = 1; v < vars(); ++v)
+            if (assigned[v] < 0) heap_insert(v);
+        long conflicts = 0;
+        int restarts = 0;
+        long next_restart = 100;
+        std::vector<int> learnt;
+        for (;;) {
+            int conflict = propagate();
+            if (conflict >= 0) {
+                if (trail_start.empty()) return 0;
+                if (++conflicts > limit) return -1;
+                learnt.assign(1, 0);
+                int current = trail_start.size(), count = 0, literal = -1;
+                size_t index = trail.size();
+                do {
+                    int* c = &arena[conflict];
+                    for (int k = literal < 0 ? 0 : 1; k < c[0]; ++k) {
+                        int q = c[1 + k], v = q >> 1;
+                        if (seen[v] || level[v] == 0) continue;
+                        seen[v] = 1;
+                        bump(v);
+                        if (level[v] >= current) ++count;
+                        else learnt.push_back(q);
+                    }
+                    while (!seen[trail[--index] >> 1]) {}
+                    literal = trail[index];
+                    conflict = reason[literal >> 1];
+                    seen[literal >> 1] = 0;
+                    --count;
+                } while (count > 0);
+                learnt[0] = literal ^ 1;
+                int back = 0;
+                for (size_t k = 1; k < learnt.size(); ++k) {
+                    seen[learnt[k] >> 1] = 0;
+                    if (level[learnt[k] >> 1] > level[learnt[1] >> 1]) std::swap(learnt[1], learnt[k]);
+                }
+                if (learnt.size() > 1) back = level[learnt[1] >> 1];
+                backtrack(back);
+                if (learnt.size() == 1) enqueue(learnt[0], -1);
+                else enqueue(learnt[0], attach(learnt));
+                increment /= 0.95;
+                continue;
+            }
+            if (conflicts >= next_restart) {
+                next_restart = conflicts + 100L * luby(++restarts);
+                backtrack(0);
+            }
+            int next = -1;
+            while (!heap.empty()) {
+                int v = heap_pop();
+                if (assigned[v] < 0) { next = v; break; }
+            }
+            if (next < 0) return 1;
+            trail_start.push_back(trail.size());
+            enqueue(2 * next + (phase[next] ? 0 : 1), -1);
+        }
+    }
+};
+
+// Test generation by satisfiability for one target on the expansion: the
+// good machine on the target's fan-in, the faulty one on its fan-out, in the
+// simulator's three-valued logic with each node a pair of literals (known
+// high, known low). An unknown source stays unknown, so a test holds for
+// every value it may take, unless the unknowns are made free.
+
+struct SatTarget {
+    const Graph& graph;
+    const Structure& structure;
+    Solver solver;
+    long limit = 10000;
+    bool unknowns_free = false;
+    std::vector<u32> good_stamp, faulty_stamp;
+    std::vector<int> good_h, good_l, faulty_h, faulty_l, difference;
+    u32 now = 0;
+    std::vector<int> cone, needed, stack;
+
+    SatTarget(const Graph& g, const Structure& s) : graph(g), structure(s) {
+        good_stamp.assign(g.nodes, 0);
+        faulty_stamp.assign(g.nodes, 0);
+        good_h.assign(g.nodes, 0);
+        good_l.assign(g.nodes, 0);
+        faulty_h.assign(g.nodes, 0);
+        faulty_l.assign(g.nodes, 0);
+        difference.assign(g.nodes, 0);
+    }
+
+    int fresh() { return 2 * solver.variable(); }
+
+    int both(int a, int b) {
+        if (a == 1 || b == 1 || a == (b ^ 1)) return 1;
+        if (a == 0 || a == b) return b;
+        if (b == 0) return a;
+        int x = fresh();
+        solver.clause({x ^ 1, a});
+        solver.clause({x ^ 1, b});
+        solver.clause({x, a ^ 1, b ^ 1});
+        return x;
+    }
+    int either(int a, int b) { return both(a ^ 1, b ^ 1) ^ 1; }
+
+    void gate(int node, const int* in_h, const int* in_l, int& out_h, int& out_l) {
+        const Type& t = graph.types[graph.type[node]];
+        int sh[32], sl[32], top = 0;
+        for (uint8_t op : t.program) {
+            if (op < 32) {
+                sh[top] = in_h[op];
+                sl[top] = in_l[op];
+                ++top;
+                continue;
+            }
+            switch (op) {
+            case PUSH_0: sh[top] = 1; sl[top] = 0; ++top; break;
+            case PUSH_1: sh[top] = 0; sl[top] = 1; ++top; break;
+            case PUSH_X: sh[top] = 1; sl[top] = 1; ++top; break;
+            case OP_NOT: std::swap(sh[top - 1], sl[top - 1]); break;
+            case OP_AND: --top; sh[top - 1] = both(sh[top - 1], sh[top]); sl[top - 1] = either(sl[top - 1], sl[top]); break;
+            case OP_OR: --top; sh[top - 1] = either(sh[top - 1], sh[top]); sl[top - 1] = both(sl[top - 1], sl[top]); break;
+            case OP_XOR: {
+                --top;
+                int ah = sh[top - 1], al = sl[top - 1], bh = sh[top], bl = sl[top];
+                sh[top - 1] = either(both(ah, bl), both(al, bh));
+                sl[top - 1] = either(both(ah, bh), both(al, bl));
+                break;
+            }
+            }
+        }
+        out_h = sh[0];
+        out_l = sl[0];
+        if (out_h > 1 && out_l > 1) solver.clause({out_h ^ 1, out_l ^ 1});
+    }
+
+    // Good machine of node and its fan-in, in topological order
+    void good(int root) {
+        if (good_stamp[root] == now) return;
+        stack.assign(1, root);
+        while (!stack.empty()) {
+            int node = stack.back();
+            if (good_stamp[node] == now) { stack.pop_back(); continue; }
+            int c = structure.constant[CAPTURE][node];
+            bool ready = true;
+            if (c < 0 && graph.type[node] >= 0)
+                for (int k = graph.fanin_start[node]; k < graph.fanin_start[node + 1]; ++k)
+                    if (good_stamp[graph.fanin[k]] != now) { ready = false; stack.push_back(graph.fanin[k]); }
+            if (!ready) continue;
+            stack.pop_back();
+            good_stamp[node] = now;
+            if (c >= 0) {
+                good_h[node] = c ? 0 : 1;
+                good_l[node] = c ? 1 : 0;
+            } else if (graph.type[node] < 0) {
+                int v = graph.value[CAPTURE][node];
+                if (v == FREE || (v == UNKNOWN && unknowns_free)) {
+                    good_h[node] = fresh();
+                    good_l[node] = good_h[node] ^ 1;
+                } else {
+                    good_h[node] = good_l[node] = 1;
+                }
+            } else {
+                int in_h[32], in_l[32], start = graph.fanin_start[node];
+                for (int k = 0; start + k < graph.fanin_start[node + 1]; ++k) {
+                    in_h[k] = good_h[graph.fanin[start + k]];
+                    in_l[k] = good_l[graph.fanin[start + k]];
+                }
+                gate(node, in_h, in_l, good_h[node], good_l[node]);
+            }
+        }
+    }
+
+    // 1 test (cube of free sources), 0 none, -1 limit reached. The site takes
+    // forced in the faulty machine; condition, when given, must hold in the good one.
+    int run(int site, int forced, int condition, int condition_value, std::vector<std::pair<int, int>>& cube) {
+        ++now;
+        solver.reset();
+        cube.clear();
+
+        // Fan-out cone that can still reach the unload
+        const auto& reachable = structure.open_observable[CAPTURE];
+        cone.clear();
+        if (!reachable[site]) return 0;
+        faulty_stamp[site] = now;
+        cone.push_back(site);
+        for (size_t i = 0; i < cone.size(); ++i) {
+            int node = cone[i];
+            for (int k = graph.fanout_start[node]; k < graph.fanout_start[node + 1]; ++k) {
+                int next = graph.fanout[k];
+                if (faulty_stamp[next] == now || !reachable[next]) continue;
+                faulty_stamp[next] = now;
+                cone.push_back(next);
+            }
+        }
+        std::stable_sort(cone.begin(), cone.end(), [&](int a, int b) { return graph.level[a] < graph.level[b]; });
+
+        // Good machine
+        for (int node : cone) {
+            good(node);
+            for (int k = graph.fanin_start[node]; k < graph.fanin_start[node + 1]; ++k) good(graph.fanin[k]);
+        }
+        if (condition >= 0) {
+            good(condition);
+            solver.clause({condition_value ? good_h[condition] : good_l[condition]});
+        }
+
+        // Faulty machine
+        for (int node : cone) {
+            if (node == site) {
+                faulty_h[node] = forced ? 0 : 1;
+                faulty_l[node] = forced ? 1 : 0;
+                continue;
+            }
+            int in_h[32], in_l[32], start = graph.fanin_start[node];
+            for (int k = 0; start + k < graph.fanin_start[node + 1]; ++k) {
+                int source = graph.fanin[start + k];
+                bool faulty = faulty_stamp[source] == now;
+                in_h[k] = faulty ? faulty_h[source] : good_h[source];
+                in_l[k] = faulty ? faulty_l[source] : good_l[source];
+            }
+            gate(node, in_h, in_l, faulty_h[node], faulty_l[node]);
+        }
+
+        // A difference, known in both machines, runs from the site to a scan cell
+        for (int node : cone) {
+            int d = fresh();
+            difference[node] = d;
+            solver.clause({d ^ 1, good_h[node], good_l[node]});
+            solver.clause({d ^ 1, faulty_h[node], faulty_l[node]});
+            solver.clause({d ^ 1, good_h[node] ^ 1, faulty_h[node] ^ 1});
+            solver.clause({d ^ 1, good_l[node] ^ 1, faulty_l[node] ^ 1});
+        }
+        for (int node : cone) {
+            if (graph.observed[CAPTURE][node]) continue;
+            std::vector<int> onward{difference[node] ^ 1};
+            for (int k = graph.fanout_start[node]; k < graph.fanout_start[node + 1]; ++k) {
+                int next = graph.fanout[k];
+                if (faulty_stamp[next] == now) onward.push_back(difference[next]);
+            }
+            solver.clause(onward);
+        }
+        solver.clause({difference[site]});
+
+        int result = solver.solve(limit);
+        if (result != 1) return result;
+        for (int node : graph.free_sources[CAPTURE])
+            if (good_stamp[node] == now && structure.constant[CAPTURE][node] < 0)
+                cube.push_back({node, solver.value(good_h[node])});
+        return 1;
+    }
+};
+
 // Main
 
 struct Options {
@@ -1001,6 +1469,8 @@ struct Options {
     int random_patterns = 16384;
     int random_run = 4;
     int backtracks = 100;
+    long conflicts = 0;
+    bool podem = true;
     int directed_limit = 1 << 30;
     u64 seed = 1;
     bool directed = true;
@@ -1404,6 +1874,8 @@ static int run_transition(Options& options) {
     // with its copy in the frame before at the initial value
     phase = std::chrono::steady_clock::now();
     int directed_patterns = 0, directed_dropped = 0, targets = 0, proven = 0, aborted = 0, escapes = 0;
+    int sat_targets = 0, sat_tests = 0, sat_proven = 0, sat_aborted = 0;
+    double sat_time = 0;
     Frame base;
     simulate(graph, CAPTURE, nullptr, nullptr, base);
     for (int node = 0; node < graph.nodes; ++node) {
@@ -1412,9 +1884,12 @@ static int run_transition(Options& options) {
     }
     if (options.directed) {
         std::vector<std::unique_ptr<Podem>> engines;
+        std::vector<std::unique_ptr<SatTarget>> solvers;
         for (int t = 0; t < thread_count; ++t) {
             engines.emplace_back(new Podem(graph, structure, base));
             engines.back()->limit = options.backtracks;
+            solvers.emplace_back(new SatTarget(graph, structure));
+            solvers.back()->limit = options.conflicts;
         }
         std::vector<int> queue(active.begin(), active.end());
         const size_t group = 128;
@@ -1428,14 +1903,15 @@ static int run_transition(Options& options) {
                 ++targets;
             }
             if (batch_faults.empty()) break;
-            std::vector<int> outcome(batch_faults.size(), 0);
+            std::vector<int> outcome(batch_faults.size(), 0), sat_outcome(batch_faults.size(), 0);
+            std::vector<double> sat_seconds(batch_faults.size(), 0);
             std::vector<std::vector<std::pair<int, int>>> cubes(batch_faults.size());
             parallel_for(batch_faults.size(), [&](size_t i, int worker) {
                 const auto& fault = x.faults[batch_faults[i]];
                 Podem& podem = *engines[worker];
-                bool gave_up = false;
+                bool gave_up = !options.podem;
                 int f = batch_faults[i];
-                for (int k = 0; k < frames && outcome[i] != 1; ++k) {
+                for (int k = 0; k < frames && outcome[i] != 1 && options.podem; ++k) {
                     if (!launchable[f * 8 + k]) continue;
                     podem.unknowns_free = false;
                     podem.condition = fault.clock ? -1 : fault.sites[k - 1];
@@ -1457,7 +1933,36 @@ static int run_transition(Options& options) {
                     podem.unknowns_free = false;
                 }
                 podem.condition = -1;
+
+                // Targets that PODEM gave up on go to the solver
+                if (outcome[i] != -1 || options.conflicts <= 0) return;
+                auto started = std::chrono::steady_clock::now();
+                SatTarget& sat = *solvers[worker];
+                int result[2] = {0, 0};
+                for (int free = 0; free < 2; ++free) {
+                    sat.unknowns_free = free;
+                    for (int k = 0; k < frames; ++k) {
+                        if (!launchable[f * 8 + k]) continue;
+                        std::vector<std::pair<int, int>> unused;
+                        int r = sat.run(fault.sites[k], fault.initial, fault.clock ? -1 : fault.sites[k - 1], fault.initial,
+                                        free ? unused : cubes[i]);
+                        if (r < 0) result[free] = -1;
+                        if (r == 1) { result[free] = 1; break; }
+                    }
+                    if (result[free] != 0) break;
+                }
+                outcome[i] = result[0] == 1 ? 1 : result[0] < 0 || result[1] < 0 ? -1 : result[1] == 1 ? 3 : 2;
+                sat_outcome[i] = outcome[i];
+                sat_seconds[i] = seconds_since(started);
             }, 1);
+            for (size_t i = 0; i < batch_faults.size(); ++i) {
+                if (!sat_outcome[i]) continue;
+                ++sat_targets;
+                sat_time += sat_seconds[i];
+                if (sat_outcome[i] == 1) ++sat_tests;
+                else if (sat_outcome[i] == -1) ++sat_aborted;
+                else ++sat_proven;
+            }
 
             std::vector<std::vector<int8_t>> patterns;
             for (size_t i = 0; i < batch_faults.size(); ++i) {
@@ -1608,12 +2113,19 @@ static int run_transition(Options& options) {
     out << "stat directed_aborted " << aborted << "\n";
     out << "stat directed_escapes " << escapes << "\n";
     out << "stat backtrack_limit " << options.backtracks << "\n";
+    out << "stat podem " << (options.podem ? 1 : 0) << "\n";
+    out << "stat sat_conflict_limit " << options.conflicts << "\n";
+    out << "stat sat_targets " << sat_targets << "\n";
+    out << "stat sat_tests " << sat_tests << "\n";
+    out << "stat sat_proven " << sat_proven << "\n";
+    out << "stat sat_aborted " << sat_aborted << "\n";
     out << "stat toggles_applied_max " << highest << "\n";
     out << "stat time_read " << time_read << "\n";
     out << "stat time_structure " << time_structure << "\n";
     out << "stat time_applied " << time_applied << "\n";
     out << "stat time_random " << time_random << "\n";
     out << "stat time_directed " << time_directed << "\n";
+    out << "stat time_sat_threads " << sat_time << "\n";
     for (int f = 0; f < faults; ++f)
         out << "fault " << status[f] << " " << first[f] << " " << flags[f] << " " << reach[f] << " " << origins[f] << "\n";
     out << "end\n";
@@ -1634,6 +2146,8 @@ int main(int argc, char** argv) {
         else if (arg == "--write-patterns") options.write_patterns = next();
         else if (arg == "--random") options.random_patterns = std::stoi(next());
         else if (arg == "--backtracks") options.backtracks = std::stoi(next());
+        else if (arg == "--sat-conflicts") options.conflicts = std::stol(next());
+        else if (arg == "--sat-only") options.podem = false;
         else if (arg == "--directed-limit") options.directed_limit = std::stoi(next());
         else if (arg == "--no-directed") options.directed = false;
         else if (arg == "--seed") options.seed = std::stoull(next());

@@ -658,7 +658,7 @@ TRANSITION_CLASSES = {
     "UX": ("untestable", "AU", "proved untestable while macro and non-scan outputs are unknown"),
     "UR": ("untestable", "UR", "proved untestable by test generation on the frames of every procedure"),
     "UF-clock": ("untestable", "AU", "slow fall at a clock pin, which moves no rising edge"),
-    "AB": ("not detected", "ND", "test generation gave up at the backtrack limit"),
+    "AB": ("not detected", "ND", "test generation gave up (PODEM's backtrack limit, then the solver's conflict limit)"),
     "NT": ("not detected", "ND", "not targeted"),
 }
 # Order in which the procedures' verdicts on an undetected fault give way
@@ -861,10 +861,11 @@ def transition_report(args, model, keys, classes, groups, results, procedures, p
         rows.append([name, f"{stats['random_patterns']:,}", f"{stats['random_dropped']:,}",
                      f"{stats['random_effective']:,}", f"{stats['directed_targets']:,}",
                      f"{stats['directed_patterns']:,}", f"{stats['directed_dropped']:,}", f"{len(kept):,}",
-                     f"{detected:,}", f"{stats['directed_aborted']:,}", f"{stats['time_random'] + stats['time_directed']:.0f}"])
+                     f"{detected:,}", f"{stats['sat_targets']:,}", f"{stats['sat_tests']:,}", f"{stats['sat_proven']:,}",
+                     f"{stats['directed_aborted']:,}"])
     lines += ["Patterns by procedure (each procedure grades the faults the ones before it left)", ""]
     lines += table(["procedure", "random", "over cap", "random kept", "targets", "directed", "over cap", "kept",
-                    "detected", "aborted", "engine s"], rows, "lrrrrrrrrrr")
+                    "detected", "to solver", "solver tests", "solver proofs", "aborted"], rows, "lrrrrrrrrrrrr")
     lines += ["", f"Pseudo-random loads repeat each scan-in bit along the chain and change it at each bit with "
               f"probability 1/{args.random_run}. Directed cubes are filled by repeating the nearest care "
               "bit before each free bit on its chain. A pattern over the cap is not applied.", ""]
@@ -1121,7 +1122,9 @@ def run_transition(args):
         command = [args.engine, str(folder / "model.txt"), str(folder / "engine.txt"), "--transition",
                    str(folder / "transition.txt"), "--threads", str(args.threads), "--random", str(args.random),
                    "--random-run", str(args.random_run), "--backtracks", str(args.backtracks), "--seed", str(args.seed),
-                   "--write-patterns", str(folder / "engine_patterns.txt")]
+                   "--write-patterns", str(folder / "engine_patterns.txt"), "--sat-conflicts", str(args.sat_conflicts)]
+        if args.sat_only:
+            command.append("--sat-only")
         if args.no_directed:
             command.append("--no-directed")
         if args.directed_limit is not None:
@@ -1153,6 +1156,8 @@ def run_transition(args):
                              "kind": pattern["kind"], "toggles": pattern["toggles"], "load": tester["load"],
                              "inputs": tester["inputs"], "unload": tester["unload"]})
         timings.append((f"{name}", time.monotonic() - step))
+        timings += [("  engine random", stats["time_random"]), ("  engine directed", stats["time_directed"]),
+                    ("  solver, thread sum", stats["time_sat_threads"])]
 
     over = [pattern["name"] for pattern in patterns if pattern["toggles"] > args.toggle_cap]
     if over:
@@ -1202,6 +1207,9 @@ def arguments(description):
     parser.add_argument("--backtracks", type=int, default=1000)
     parser.add_argument("--directed-limit", type=int)
     parser.add_argument("--no-directed", action="store_true")
+    parser.add_argument("--sat-conflicts", type=int, default=0,
+                        help="transition targets that PODEM gives up on go to the SAT solver with this conflict limit")
+    parser.add_argument("--sat-only", action="store_true", help="transition targets go to the SAT solver alone")
     parser.add_argument("--seed", type=int, default=1)
     return parser
 

@@ -139,7 +139,7 @@ def main():
           "classified, a swapped chain and a short frame file refused, the kept patterns graded again alike, "
           "a bar above the figure failed, an aborted fault credited to a later pattern; "
           f"{transition_expected} transition faults in their expected classes, groups and procedures, "
-          "the same faults by directed patterns alone, the pattern file read back alike, a wrong expected class "
+          "the same faults by directed patterns alone and by the SAT solver alone, the pattern file read back alike, a wrong expected class "
           "caught, a toggle cap kept, "
           "a transition bar above the figure failed")
 
@@ -256,6 +256,20 @@ def transition(options, output):
         print(f"FAULTSIM SELFTEST FAIL: the transition run without pseudo-random patterns stopped: {error}")
         misses += 1
 
+    # The SAT solver in place of PODEM must settle every target alike, the untestable ones included
+    try:
+        solver = faultsim.parse(arguments + ["--output", str(folder / "solver"), "--random", "0", "--sat-only",
+                                             "--sat-conflicts", "1000"])
+        solver_model, solver_classes, _ = faultsim.run_transition(solver)
+        directed = [(label, "DD" if wanted == "DT" else wanted, group, procedure)
+                    for label, wanted, group, procedure in expected]
+        for problem in compare_transition(solver_model, solver_classes, directed):
+            print(f"FAULTSIM SELFTEST FAIL: by the SAT solver alone {problem}")
+            misses += 1
+    except (OSError, ValueError, RuntimeError) as error:
+        print(f"FAULTSIM SELFTEST FAIL: the transition run by the SAT solver alone stopped: {error}")
+        misses += 1
+
     # A bar above the figure must fail the run with exit code 1
     bar = subprocess.run([sys.executable, str(pathlib.Path(__file__).resolve().parent / "faultsim.py")] + arguments
                          + ["--output", str(folder / "bar"), "--min-test-coverage", "100.5"],
@@ -263,7 +277,7 @@ def transition(options, output):
     if bar.returncode != 1 or "TRANSITION FAIL: test coverage" not in bar.stdout:
         print(f"FAULTSIM SELFTEST FAIL: a transition bar of 100.5% gave exit code {bar.returncode}")
         misses += 1
-    return 2 * len(expected) + 5, misses, len(expected)
+    return 3 * len(expected) + 5, misses, len(expected)
 
 
 if __name__ == "__main__":
