@@ -1937,21 +1937,23 @@ static int run_transition(Options& options) {
                 // Targets that PODEM gave up on go to the solver
                 if (outcome[i] != -1 || options.conflicts <= 0) return;
                 auto started = std::chrono::steady_clock::now();
+                // Unknowns freed first: most of these targets are untestable, and one proof then settles them
                 SatTarget& sat = *solvers[worker];
-                int result[2] = {0, 0};
-                for (int free = 0; free < 2; ++free) {
-                    sat.unknowns_free = free;
-                    for (int k = 0; k < frames; ++k) {
-                        if (!launchable[f * 8 + k]) continue;
-                        std::vector<std::pair<int, int>> unused;
-                        int r = sat.run(fault.sites[k], fault.initial, fault.clock ? -1 : fault.sites[k - 1], fault.initial,
-                                        free ? unused : cubes[i]);
-                        if (r < 0) result[free] = -1;
-                        if (r == 1) { result[free] = 1; break; }
-                    }
-                    if (result[free] != 0) break;
+                bool found = false, limited = false, blocked = false;
+                for (int k = 0; k < frames && !found; ++k) {
+                    if (!launchable[f * 8 + k]) continue;
+                    int condition = fault.clock ? -1 : fault.sites[k - 1];
+                    std::vector<std::pair<int, int>> unused;
+                    sat.unknowns_free = true;
+                    int freed = sat.run(fault.sites[k], fault.initial, condition, fault.initial, unused);
+                    if (freed == 0) continue;
+                    sat.unknowns_free = false;
+                    int held = sat.run(fault.sites[k], fault.initial, condition, fault.initial, cubes[i]);
+                    if (held == 1) found = true;
+                    else if (held < 0 || freed < 0) limited = true;
+                    else blocked = true;
                 }
-                outcome[i] = result[0] == 1 ? 1 : result[0] < 0 || result[1] < 0 ? -1 : result[1] == 1 ? 3 : 2;
+                outcome[i] = found ? 1 : limited ? -1 : blocked ? 3 : 2;
                 sat_outcome[i] = outcome[i];
                 sat_seconds[i] = seconds_since(started);
             }, 1);
