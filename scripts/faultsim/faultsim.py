@@ -793,7 +793,7 @@ def write_expansion(path, model, polarity, mapping, starts, faults, done, cap):
         out.write("end\n")
 
 
-def transition_report(args, model, keys, classes, groups, results, procedures, patterns, elapsed):
+def transition_report(args, model, keys, classes, groups, results, procedures, patterns):
     """Report lines, summary and the bar's figure: classes by group and unit, patterns and launch toggles."""
     members = model.transition_classes
     lines = [f"Transition fault coverage of {model.top}, launch on capture", ""]
@@ -935,8 +935,7 @@ def transition_report(args, model, keys, classes, groups, results, procedures, p
     lines += table(["cause", "classes", "faults", "points"], rows, "llrr")
     budget = f", and the bar of {args.min_test_coverage:g}% allows {100 - args.min_test_coverage:g}" \
         if args.min_test_coverage is not None else ""
-    lines += ["", f"The points are shares of the {testable:,} functional faults in the denominator{budget}.", "",
-              f"run time {elapsed:.0f} s", ""]
+    lines += ["", f"The points are shares of the {testable:,} functional faults in the denominator{budget}.", ""]
 
     all_faults = figures_of["all faults"]
     summary = [
@@ -1164,7 +1163,7 @@ def run_transition(args):
         raise RuntimeError(f"{len(over)} kept patterns over the toggle cap, the first {over[0]}")
     write_transition_patterns(output / "patterns.txt", args, model, polarity, procedures, patterns)
     lines, summary, test_coverage = transition_report(args, model, keys, classes, groups, results, procedures,
-                                                      patterns, time.monotonic() - started)
+                                                      patterns)
     (output / "report.txt").write_text("\n".join(lines) + "\n")
     with open(output / "faults.txt", "w") as out:
         out.write("# class group unit fault (representative) members\n")
