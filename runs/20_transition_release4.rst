@@ -482,10 +482,146 @@ must see the comparison report it. The grading's last guard, which stops the
 run when a kept pattern is over the cap, stopped it as it should when the
 engine was given a cap of 20 and the guard one of 3 (seven patterns over).
 
+SAT-based test generation
+-------------------------
+
+The engine now hands every target that PODEM gives up on to a SAT solver of
+its own (a small CDCL solver with learning and restarts, in
+``scripts/faultsim/engine.cpp``). For one site in one frame it builds the
+good machine over the fan-in of the site, of the frame before and of the
+fan-out cone, and the faulty machine over that fan-out cone, limited to
+nodes that can still reach a scan cell through gates the constants leave
+open. Both machines use the simulator's own three-valued logic, one pair of
+literals a node, operator by operator, so macros and non-scan flops stay
+unknown and a test must hold for every value they may take. The site's
+faulty copy keeps the value of the frame before, the good copy there must
+hold that value, and a chain of difference literals from the site to a scan
+cell of the unload carries the detection. The target is tried first with the
+unknowns freed. When no frame has a test even so, the fault is proved
+untestable (UR). When a test exists only with the unknowns freed, the fault
+is UX, as before. A target that reaches 10,000 conflicts
+(``FAULTSIM_TRANSITION_SAT_CONFLICTS``) stays AB. A cube is filled and
+fault-simulated like PODEM's, so a cube that does not detect its own target
+would leave it AB (none did). The solver is deterministic and each target's
+result depends only on the target.
+
+``make transition`` on the same netlist and chains, six threads
+(``FAULTSIM_THREADS=6``), 19 min 54 s with the machine shared::
+
+    TRANSITION brodick_cfr: test coverage 96.30% over 326,500 functional faults, 0.00% scan path (43,348), 48.61% clock pins (23,316), 81.88% over all 393,164, 8,079 patterns kept, launch toggles at most 4,451 against a cap of 5,750
+    TRANSITION PASS: test coverage 96.30% over the functional faults against 90.0%
+
+This run used the engine of the first solver commit, which tried each frame
+with the unknowns held before freeing them. The order was then swapped,
+since most targets are untestable and one proof settles them. On 300
+targets of ``loc_axi`` the swap gave the same class for every fault in 10.6 s
+of solver time instead of 14.4 s.
+
+.. list-table:: Release 4.0's netlist before and after the solver
+   :header-rows: 1
+
+   * - figure
+     - PODEM alone (limit 10)
+     - PODEM, then the solver
+   * - functional test coverage
+     - 88.72%
+     - 96.30%
+   * - functional DT
+     - 284,453
+     - 288,126
+   * - functional UR
+     - 1,313
+     - 22,751
+   * - functional AB
+     - 25,268
+     - 35
+   * - clock pins, test coverage
+     - 47.89%
+     - 48.61%
+   * - all faults, test coverage
+     - 76.33%
+     - 81.88%
+   * - patterns (``loc_core``, ``loc_axi``)
+     - 5,978 (5,530, 448)
+     - 8,079 (7,840, 239)
+   * - directed patterns
+     - 1,413
+     - 3,530
+   * - launch toggles, mean and highest
+     - 3,798, 4,451
+     - 3,855, 4,451
+   * - pattern file
+     - 131 MB
+     - 177 MB
+   * - run time
+     - 817 s, four threads
+     - 1,194 s, six threads
+
+.. list-table:: Targets left to the solver
+   :header-rows: 1
+
+   * - procedure
+     - targets
+     - to the solver
+     - tests
+     - proofs
+     - aborted
+     - directed time
+     - solver time, sum over threads
+   * - ``loc_core``
+     - 28,210
+     - 24,928
+     - 3,103
+     - 21,788
+     - 36
+     - 337 s
+     - 1,087 s
+   * - ``loc_axi``
+     - 23,525
+     - 21,970
+     - 49
+     - 21,889
+     - 32
+     - 595 s
+     - 2,577 s
+
+As the samples above suggested, most of what PODEM aborted is untestable
+under launch on capture. The proofs take UR out of the denominator, and the
+3,673 functional faults newly detected add 1.2 points. The AXI procedure adds
+little, since its three frames make its proofs slower and its targets are the
+ones ``loc_core`` already left. Of the 35 functional faults still aborted, 12
+sit in ``u_fft_dit``, 5 in ``u_fft_dif`` and 18 in ``u_clipper``. The 344
+clock-pin faults that were aborted are all proved untestable now.
+
+Two checks back the proofs. On 1,500 targets of ``loc_core`` (4,096
+pseudo-random patterns first), the solver alone proved 916 untestable, PODEM
+at 3,000 backtracks proved 166 (all among the 916) and aborted 962 in 703 s,
+and no fault that one of them proved untestable was detected by the other.
+Then 65,536 pseudo-random patterns of another seed were graded on this run's
+``loc_core`` frames: they detected none of its 23,288 proved faults, while
+they did detect 3 of the 36 aborted ones. Neither check is a proof of the
+solver, which was not compared with another SAT solver.
+
+``make transition-regrade`` read the new pattern file back, two threads, 299 s::
+
+    TRANSITION REGRADE PASS: build/faultsim/transition/patterns.txt detects 299,292 faults, 0 differences from the grading
+
+Only the transition mode calls the solver. ``make stuck-at`` on the same
+netlist with the new engine, two threads, 178 s, gave 98.14% again, and its
+report, fault list and pattern file are identical to those of the run
+above.
+
+The same netlist, seed and thread count give the same files. The
+self-test's case, graded twice at six threads with PODEM limited to no
+backtrack so that the solver settles the targets, gave byte-identical
+pattern and report files. The full grading of release 4.0's netlist was
+not run twice.
+
 What was not checked
 --------------------
 
-The bar is missed, and the aborted faults were not split by cause. The
+The first grading missed the bar, and its aborted faults were not split by
+cause. The
 patterns were not written in STIL or simulated serially, and no power
 engine has seen their activity. The toggle cap rests
 on the group powers of runs 18, not on a cycle's simulated power. The
