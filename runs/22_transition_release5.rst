@@ -1,0 +1,351 @@
+Run 22: transition coverage of the release 5.0 layout
+=====================================================
+
+Run 21 built the layout again with the chains stitched by gate domain. This
+run grades its routed netlist for transition-delay faults under launch on
+capture, with the rules of run 20 and the engine that hands PODEM's aborted
+targets to the SAT solver (run 20, section SAT-based test generation). The
+stuck-at figure of the same netlist is given at the end.
+
+Result
+------
+
+``make transition FAULTSIM_THREADS=6 FAULTSIM_NETLIST=build/rel5_final.v
+FAULTSIM_CHAINS=build/rel5_chains.json
+FAULTSIM_TRANSITION_BUILD=build/faultsim/transition_rel5``, with the
+netlist and chain description of run 21 copied into the build folder
+(netlist SHA-256 ``7f87cee1...``, 61,483 instances, 16 chains, 10,604 scan
+flops), 19 min 9 s with the machine shared::
+
+    TRANSITION brodick_cfr: test coverage 97.31% over 323,900 functional faults, 0.00% scan path (46,332), 48.59% clock pins (22,722), 81.98% over all 392,954, 7,602 patterns kept, launch toggles at most 4,619 against a cap of 5,750
+    TRANSITION PASS: test coverage 97.31% over the functional faults against 90.0%
+
+The functional faults reach 97.31%, 7.31 points above the bar. The run's
+own figures are in ``build/faultsim/transition_rel5/report.txt``.
+
+.. list-table:: Industry classes, collapsed faults
+   :header-rows: 1
+
+   * - faults
+     - count
+     - DT
+     - UT
+     - UU
+     - UR
+     - AU
+     - ND
+     - test coverage
+   * - functional (the bar)
+     - 323,900
+     - 288,629
+     - 3,882
+     - 674
+     - 22,739
+     - 7,938
+     - 38
+     - 97.31%
+   * - scan path
+     - 46,332
+     - 0
+     - 0
+     - 0
+     - 0
+     - 46,332
+     - 0
+     - 0.00%
+   * - clock pins
+     - 22,722
+     - 10,876
+     - 0
+     - 2
+     - 336
+     - 11,508
+     - 0
+     - 48.59%
+   * - all faults
+     - 392,954
+     - 299,505
+     - 3,882
+     - 676
+     - 23,075
+     - 65,778
+     - 38
+     - 81.98%
+
+No UB fault was found. The scan path is again wholly untestable at speed.
+SE never moves in the capture (25,526 faults, UT-protocol), SI is never
+selected (20,768, UO-blocked), and 38 others reach only ports or cannot
+change. Of the clock pins' 11,362 slow rises, 10,876 are detected, 336 are
+proved untestable, 82 are held by the protocol and 68 reach nothing, only
+macros or only non-scan flops. Every slow fall is UF-clock (11,360).
+
+Against release 4.0's netlist (run 20 with the solver), the functional
+count falls by 2,600 and the scan path grows by 2,984, while the functional
+faults blocked by the protocol's constants fall from 4,022 to 1,066. The
+groups are taken from the nets, and the layout of run 21 has far fewer hold
+buffers on its shift paths, which may account for part of the move. We did
+not trace it fault by fault.
+
+.. list-table:: Patterns by procedure
+   :header-rows: 1
+
+   * - procedure
+     - pseudo-random applied
+     - pseudo-random kept
+     - directed targets
+     - to the solver
+     - solver tests
+     - solver proofs
+     - directed patterns
+     - kept
+     - faults detected
+     - aborted at the end
+   * - ``loc_core``
+     - 32,768
+     - 4,384
+     - 28,327
+     - 24,446
+     - 2,586
+     - 21,819
+     - 2,990
+     - 7,374
+     - 297,780
+     - 39
+   * - ``loc_axi``
+     - 32,768
+     - 127
+     - 23,503
+     - 21,969
+     - 55
+     - 21,880
+     - 101
+     - 228
+     - 1,725
+     - 34
+
+No pattern was over the cap, and no solver cube failed to detect its own
+target. The pattern file holds 7,602 patterns, 167 MB.
+
+.. list-table:: Run time, six threads (``times.txt``)
+   :header-rows: 1
+
+   * - step
+     - time
+   * - netlist, Liberty, model and fault list
+     - 28 s
+   * - ``loc_core``, all
+     - 535 s
+   * - ``loc_core``, directed and solver
+     - 363 s
+   * - ``loc_axi``, all
+     - 556 s
+   * - ``loc_axi``, directed and solver
+     - 482 s
+   * - total
+     - 1,127 s
+
+The solver's time summed over the threads was 1,094 s in ``loc_core`` and
+1,639 s in ``loc_axi``.
+
+Functional faults by unit
+-------------------------
+
+.. list-table:: Functional faults by unit (the largest, and the lowest)
+   :header-rows: 1
+
+   * - unit
+     - faults
+     - TC %
+     - largest other classes
+   * - u_fft_dif
+     - 90,862
+     - 99.90
+     - UR 3,073, UO-blocked 74, AB 6
+   * - u_fft_dit
+     - 90,038
+     - 99.87
+     - UR 2,969, UO-blocked 94, AB 13
+   * - u_clipper
+     - 44,948
+     - 99.87
+     - UR 1,784, UO-none 142, AB 19
+   * - u_iteration
+     - 14,098
+     - 97.05
+     - UR 3,227, UC-macro 296
+   * - u_bin_weight
+     - 12,994
+     - 99.95
+     - UR 236
+   * - u_input
+     - 6,818
+     - 82.31
+     - UC-port 1,094, UR 565
+   * - delay lines (six)
+     - 32,742
+     - 94.15 to 95.48
+     - UR 692 to 1,529 each, UC-macro 128 to 224 each
+   * - u_sig0, u_sig1
+     - 8,208
+     - 97.30, 99.93
+     - UR 1,122 and 1,110
+   * - u_mask0, u_mask1
+     - 6,446
+     - 94.77, 94.99
+     - UR 454 and 482
+   * - u_output
+     - 2,876
+     - 97.18
+     - UR 109, UO-port 64
+   * - u_mbist
+     - 2,564
+     - 99.55
+     - UR 771
+   * - u_regs
+     - 2,466
+     - 34.60
+     - UO-blocked 662, UO-port 586
+   * - u_capture
+     - 1,602
+     - 48.19
+     - UC-port 388, UO-port 380
+   * - u_tap
+     - 1,562
+     - 0.14
+     - UT-protocol 1,164
+   * - all
+     - 323,900
+     - 97.31
+     -
+
+The datapath units are above 99%, and nearly all they do not detect is
+proved untestable. Beside their proved faults, the units around the macros
+lose mainly the faults that only macro outputs set. The register file, the capture port, the input FIFO and the
+TAP lose theirs to the ports and the protocol, as in run 20.
+
+Where the rest goes
+-------------------
+
+.. list-table:: Undetected functional faults in the denominator, by cause
+   :header-rows: 1
+
+   * - cause
+     - classes
+     - faults
+     - points
+   * - ports only (held inputs, unstrobed outputs)
+     - UC-port, UO-port
+     - 3,552
+     - 1.20
+   * - held or blocked by the protocol's constants
+     - UT-protocol, UO-blocked
+     - 2,240
+     - 0.76
+   * - behind the macros and the non-scan flops
+     - UC-macro, UC-nonscan, UO-macro, UO-nonscan
+     - 2,110
+     - 0.71
+   * - no cell before the site changes
+     - UC-held
+     - 36
+     - 0.01
+   * - test generation gave up
+     - AB
+     - 38
+     - 0.01
+   * - unknown values
+     - UX
+     - 0
+     - 0.00
+
+The points are shares of the 296,605 functional faults in the denominator.
+They add up to 2.69. The 38 aborted faults reached the solver's limit of
+10,000 conflicts in at least one procedure, 19 in ``u_clipper``, 13 in
+``u_fft_dit`` and 6 in ``u_fft_dif``. The port-only faults would need test points, as run 20
+found. The 22,739 faults proved untestable leave the denominator. Most sit in
+the FFTs, the clipper and the iteration control. They were not split by
+cause.
+
+Launch toggles and the cap
+--------------------------
+
+.. list-table:: Launch toggles of the kept patterns (cap 5,750)
+   :header-rows: 1
+
+   * - patterns
+     - count
+     - mean
+     - lowest
+     - highest
+   * - pseudo-random
+     - 4,511
+     - 3,795
+     - 655
+     - 4,458
+   * - directed
+     - 3,091
+     - 3,968
+     - 776
+     - 4,619
+   * - ``loc_core``
+     - 7,374
+     - 3,872
+     - 655
+     - 4,458
+   * - ``loc_axi``
+     - 228
+     - 3,653
+     - 680
+     - 4,619
+   * - all
+     - 7,602
+     - 3,865
+     - 655
+     - 4,619
+
+The highest pattern, ``loc_axi_directed_32803``, is at 80.3% of the cap.
+443 patterns lie between 500 and 999 toggles, 2,274 between 3,000 and 3,999
+and 4,885 between 4,000 and 4,999. Directed patterns now switch a little
+more than pseudo-random ones, probably because the solver's cubes set every
+free source of the target's cones and leave less to the adjacent fill.
+
+Read back
+---------
+
+``make transition-regrade FAULTSIM_NETLIST=build/rel5_final.v
+FAULTSIM_CHAINS=build/rel5_chains.json
+FAULTSIM_TRANSITION_BUILD=build/faultsim/transition_rel5``, two threads,
+220 s::
+
+    TRANSITION REGRADE PASS: build/faultsim/transition_rel5/patterns.txt detects 299,505 faults, 0 differences from the grading
+
+The file read back detects the grading's faults, and every unload and
+launch-toggle count comes out as the file has them.
+
+Stuck-at grading
+----------------
+
+``make stuck-at FAULTSIM_NETLIST=build/rel5_final.v
+FAULTSIM_CHAINS=build/rel5_chains.json FAULTSIM_BUILD=build/faultsim_rel5_stuck``,
+two threads, 180 s::
+
+    STUCK-AT brodick_cfr: test coverage 98.21%, fault coverage 94.24%, test coverage excluding AU faults 99.73%, 17,297 patterns applied, 2,866 kept, 357,339 collapsed faults
+    STUCK-AT PASS: test coverage 98.21% against 98.0%
+
+Release 4.0's netlist gave 98.14% with 2,857 patterns (run 19).
+
+Same inputs, same files
+-----------------------
+
+DETERMINISM
+
+What was not checked
+--------------------
+
+The proofs of the solver were not checked by another solver on this
+netlist. The untestable faults were not split by cause, and whether a
+different procedure (a launch from a gate's enable, or three core pulses)
+would detect some of them was not tried. The patterns were not written in
+STIL or simulated serially here, and the toggle cap still rests on the group
+powers of runs 18, not on a cycle's simulated power. The move of faults
+between the functional and scan-path groups against run 20 was not traced.
