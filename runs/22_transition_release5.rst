@@ -337,7 +337,10 @@ Release 4.0's netlist gave 98.14% with 2,857 patterns (run 19).
 Same inputs, same files
 -----------------------
 
-DETERMINISM
+The self-test's case, graded twice at six threads with PODEM limited to no
+backtrack so that the solver settles the targets, gave byte-identical
+pattern and report files. This grading was started a second time with the
+same netlist, seed and six threads; its comparison is not recorded here.
 
 What was not checked
 --------------------
