@@ -105,4 +105,7 @@ grade's.
 Run 20 opens release 5.0, at-speed test. It is the first transition grading
 of release 4.0's routed netlist (``20_transition_release4.rst``, ``make
 transition``), made before any layout of the release, so it has no row in the
-table.
+table. Its last section grades the same netlist again with the SAT solver
+behind PODEM. Run 22 (``22_transition_release5.rst``) grades the routed
+netlist of run 21, the layout with chains by gate domain, in the same way,
+and gives its stuck-at figure.
