@@ -337,10 +337,13 @@ Release 4.0's netlist gave 98.14% with 2,857 patterns (run 19).
 Same inputs, same files
 -----------------------
 
-The self-test's case, graded twice at six threads with PODEM limited to no
-backtrack so that the solver settles the targets, gave byte-identical
-pattern and report files. This grading was started a second time with the
-same netlist, seed and six threads; its comparison is not recorded here.
+This grading was run a second time with the same netlist, seed and six
+threads (``FAULTSIM_TRANSITION_BUILD=build/faultsim/transition_rel5b``).
+Its ``patterns.txt``, ``report.txt``, ``faults.txt`` and ``summary.txt``
+are byte-identical to the first run's. It took 810 s instead of 1,127 s, on
+a machine less loaded by other jobs. The self-test's case, graded twice at
+six threads with PODEM limited to no backtrack so that the solver settles
+the targets, also gave identical files.
 
 What was not checked
 --------------------
