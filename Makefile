@@ -186,7 +186,9 @@ faultsim-selftest: $(FAULTSIM_BUILD)/engine
 # Each procedure of the table is graded in turn on the faults the one before
 # left. The bar applies to the faults outside the scan path and the clock
 # pins. The cap on the scan cells that change at the launch pulse follows
-# from 1.25 times the workload's power (run 20).
+# from 1.25 times the workload's power (run 20). Targets that PODEM gives
+# up on go to the engine's SAT solver, and a target past its conflict limit
+# stays aborted.
 FAULTSIM_TRANSITION_BUILD ?= $(FAULTSIM_BUILD)/transition
 FAULTSIM_PROCEDURES ?= constraints/test_procedures.tsv
 FAULTSIM_TRANSITION_MIN_TEST_COVERAGE ?= 90

@@ -1,4 +1,4 @@
-// Stuck-at fault simulation and PODEM test generation on a full-scan model
+// Fault simulation and test generation (PODEM, then SAT for transition targets) on a full-scan model
 
 #include <algorithm>
 #include <atomic>
