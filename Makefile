@@ -197,12 +197,15 @@ faultsim-selftest: $(FAULTSIM_BUILD)/engine
 # Each procedure of the table is graded in turn on the faults the one before
 # left. The bar applies to the faults outside the scan path and the clock
 # pins. The cap on the scan cells that change at the launch pulse follows
-# from 1.25 times the workload's power (run 20).
+# from 1.25 times the workload's power (run 20). Targets that PODEM gives
+# up on go to the engine's SAT solver, and a target past its conflict limit
+# stays aborted.
 FAULTSIM_TRANSITION_BUILD ?= $(FAULTSIM_BUILD)/transition
 FAULTSIM_PROCEDURES ?= constraints/test_procedures.tsv
 FAULTSIM_TRANSITION_MIN_TEST_COVERAGE ?= 90
 FAULTSIM_TOGGLE_CAP ?= 5750
 FAULTSIM_TRANSITION_BACKTRACKS ?= 10
+FAULTSIM_TRANSITION_SAT_CONFLICTS ?= 10000
 FAULTSIM_TRANSITION_RANDOM ?= 32768
 FAULTSIM_TRANSITION_ARGS ?=
 
@@ -211,7 +214,7 @@ FAULTSIM_TRANSITION_ARGS ?=
 transition: $(FAULTSIM_BUILD)/engine $(FAULTSIM_CHAINS)
 	$(PYTHON) scripts/faultsim/faultsim.py --transition --procedures $(FAULTSIM_PROCEDURES) $(FAULTSIM_MODEL) \
 	    --toggle-cap $(FAULTSIM_TOGGLE_CAP) --backtracks $(FAULTSIM_TRANSITION_BACKTRACKS) \
-	    --random $(FAULTSIM_TRANSITION_RANDOM) \
+	    --sat-conflicts $(FAULTSIM_TRANSITION_SAT_CONFLICTS) --random $(FAULTSIM_TRANSITION_RANDOM) \
 	    --output $(FAULTSIM_TRANSITION_BUILD) --min-test-coverage $(FAULTSIM_TRANSITION_MIN_TEST_COVERAGE) \
 	    $(FAULTSIM_TRANSITION_ARGS)
 
