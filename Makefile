@@ -129,12 +129,37 @@ readme-picture-routed: flow-picture-final
 SIGNOFF_JOBS ?= 8
 
 signoff: $(FLOW_BUILD)/final.gds $(FLOW_POWER_SOURCES) handoff macro-liberty
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j4 release-configs release-checks release-patterns release-sdf; \
+	status=$$?; echo "RELEASE TIME: make signoff took $$(( $$(date +%s) - start )) s after the layout"; \
+	exit $$status
+
+# Four groups side by side: the sign-off command under both grades, the
+# layout and netlist checks, the two pattern sets with their STIL file,
+# serial simulation and capture power, and the delay-annotated runs, whose
+# pattern runs wait for the STIL file.
+.PHONY: release-configs release-checks release-stil release-patterns release-sdf release-sdf-early
+
+release-configs:
 	status=0; for config in $(SIGNOFF_CONFIGS); do \
 	    $(SIGNOFF) run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/full_$$config || status=1; \
-	done; \
-	$(MAKE) -k check-floorplan check-layout routed-checks check-views equiv pattern-sim bench-rate sdf-runs \
-	    EQUIV_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
-	exit $$status
+	done; exit $$status
+
+release-checks:
+	$(MAKE) --no-print-directory -k check-floorplan check-layout routed-checks check-views equiv bench-rate \
+	    EQUIV_NETLIST=$(FLOW_BUILD)/final.v
+
+release-stil:
+	$(MAKE) --no-print-directory patterns PATTERNS_SETS="stuck-at transition"
+
+release-patterns: release-stil
+	$(MAKE) --no-print-directory -k pattern-sim-only capture-power
+
+release-sdf-early:
+	$(MAKE) --no-print-directory -k -j$(SDF_JOBS) sdf sdf-shift sdf-mbist
+
+release-sdf: release-sdf-early release-stil
+	$(MAKE) --no-print-directory -k -j$(SDF_JOBS) sdf-patterns sdf-planted
 
 signoff-record: $(FLOW_BUILD)/final.gds $(FLOW_POWER_SOURCES) handoff macro-liberty
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -149,7 +174,7 @@ signoff-record: $(FLOW_BUILD)/final.gds $(FLOW_POWER_SOURCES) handoff macro-libe
 FAULTSIM_BUILD ?= build/faultsim
 FAULTSIM_NETLIST ?= $(FLOW_BUILD)/final.v
 FAULTSIM_CHAINS ?= $(TEST_PROGRAM_CHAINS)
-FAULTSIM_THREADS ?= 4
+FAULTSIM_THREADS ?= 6
 FAULTSIM_MIN_TEST_COVERAGE ?= 98
 FAULTSIM_ARGS ?=
 FAULTSIM_MODEL = --netlist $(FAULTSIM_NETLIST) --chains $(FAULTSIM_CHAINS) --liberty $(PLATFORM_DIR)/lib/NLDM \
