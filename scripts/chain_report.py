@@ -132,8 +132,9 @@ def main():
     routed = any(row[3] > 0 for row in after)
     lines = [f"Scan chains of ``{args.def_path}``", ""]
     header = ["chain", "cells", "cell to cell (um)", "routed (um)" if routed else "", "domain changes"]
-    lines.insert(1, "Routed length is that of the nets into each cell's scan input, functional loads of a flop's output included.")
-    lines.insert(2, "")
+    if routed:
+        lines += ["Routed length is that of the nets into each cell's scan input, functional loads of a flop's "
+                  "output included.", ""]
     if before:
         header += ["before: cell to cell (um)"] + (["before: routed (um)"] if routed else []) + ["before: domain changes"]
     header = [column for column in header if column]
