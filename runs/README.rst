@@ -34,6 +34,7 @@ run   commit       stage reached      WNS (ps)  TNS (ps)  hold      overflow  DR
 18a   2b985bc      routed, flow       +9.2      0.0       +9.1      --        --     --
 18    44c030c      routed, sign-off   +5.1      0.0       +9.2      7         0      9,517.2
 4.0   1cab058      release build      +5.1      0.0       +9.2      7         0      9,517.2
+21    2e622fa      routed, sign-off   +17.2     0.0       +9.3      36        0      9,384.0
 ====  ===========  =================  ========  ========  ========  ========  =====  ===============
 
 Runs 05 to 08 follow the reading of run 04. Run 05 tried registers that store
@@ -107,6 +108,13 @@ Run 20 opens release 5.0, at-speed test. It is the first transition grading
 of release 4.0's routed netlist (``20_transition_release4.rst``, ``make
 transition``), made before any layout of the release, so it has no row in the
 table. Its last section grades the same netlist again with the SAT solver
-behind PODEM. Run 22 (``22_transition_release5.rst``) grades the routed
-netlist of run 21, the layout with chains by gate domain, in the same way,
-and gives its stuck-at figure.
+behind PODEM. Run 21 is the closing layout (``21_release5_closure.rst``):
+release 4.0's netlist with the chains stitched by gate domain and the macro
+clock buffers moved to their register leaves, built from the stitch stage
+on. ``signoff.csv`` holds its figures under both configurations, written by
+``make signoff-record``. Its chains, hold buffers, power and worst paths are
+in ``21_chains.rst``, ``21_hold_buffers.rst``, ``21_power_1062.rst``,
+``21_power_1250.rst`` and ``21_worst_paths.rst``. Run 22
+(``22_transition_release5.rst``) grades the routed netlist of run 21, the
+layout with chains by gate domain, in the same way, and gives its stuck-at
+figure.
