@@ -45,8 +45,7 @@ is the closing layout (``08_closure.rst``, worst endpoints in
 sign-off, written with ``--record``, until release 2.0. The release build (row 1.0) rebuilt run
 08's layout from a clean checkout of 1c62114 and passed sign-off with the
 release bars (``doc/release_1.0.rst``). ``netlist_checks.rst`` records the
-gate-level checks of the netlists, and ``delay_annotated.rst`` the runs with
-the layout's delays.
+gate-level checks of the netlists.
 
 Run 09 is the metal-only ECO of release 1.1 on release 1.0's routed database: 13 spare cells rewired and 22 nets routed again,
 with no global route of its own, so it has no overflow figure. Its commit is
@@ -117,4 +116,6 @@ in ``21_chains.rst``, ``21_hold_buffers.rst``, ``21_power_1062.rst``,
 ``21_power_1250.rst`` and ``21_worst_paths.rst``. Run 22
 (``22_transition_release5.rst``) grades the routed netlist of run 21, the
 layout with chains by gate domain, in the same way, and gives its stuck-at
-figure.
+figure. Run 23 is the first set of simulations with the layout's delays
+(``23_delay_annotated_release4.rst``), made on release 4.0's routed layout
+while run 21 was built; the release build runs them on run 21's layout.

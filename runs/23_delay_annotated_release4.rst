@@ -1,5 +1,5 @@
-Delay-annotated runs of release 4.0's layout
-============================================
+Run 23: delay-annotated runs of release 4.0's layout
+====================================================
 
 Until now every gate-level run of the routed netlist was zero-delay, so no
 run had seen the clock tree's skew or a slow cell. These runs take the SDF of
