@@ -10,7 +10,9 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-LAYOUT_INPUTS = ["rtl", "constraints", "flow", "tools", "design.json", "signoff/brodick_cfr.limits.toml"]
+# The make includes of tests and simulation build nothing of the layout
+LAYOUT_INPUTS = ["rtl", "constraints", "flow", "tools", "design.json", "signoff/brodick_cfr.limits.toml",
+                 ":(exclude)tools/patterns.mk", ":(exclude)tools/sdf.mk", ":(exclude)tools/sim.mk"]
 GENERATOR = "scripts/test_program.py"
 FORMAT_VERSION = 1
 # Time between two status reads, with tck running in Run-Test/Idle
