@@ -37,7 +37,9 @@ VIEWS_HANDOFF = $(VIEWS_TEXT) $(VIEWS_TEST)
 # Source commit of the headers: the last one that changed what the layout is
 # built from, so committing views or documents does not move it, and the same
 # sources give the same files. A build from edited sources says so.
-VIEWS_SOURCES := rtl constraints flow tools design.json signoff/$(FLOW_TOP).limits.toml scripts/views_header.py
+# The make includes of tests and simulation build nothing of the layout.
+VIEWS_SOURCES := rtl constraints flow tools design.json signoff/$(FLOW_TOP).limits.toml scripts/views_header.py \
+    ':(exclude)tools/patterns.mk' ':(exclude)tools/sdf.mk' ':(exclude)tools/sim.mk'
 
 $(FLOW_VIEWS)/source.txt: FORCE
 	@mkdir -p $(@D)
