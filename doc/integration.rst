@@ -4,10 +4,10 @@ Brodick-CFR integration notes
 
 Brodick-CFR is the crest factor reducer of one transmit path, and the SoC carries
 eight copies, one per path. Each is one flat hard block, ``brodick_cfr``, of
-189.432 x 135.540 um in ASAP7 (core 185.112 x 131.220 um, 53.35% utilized
-after routing, release 4.0, run 18). Release 2.0 grew the outline from
+189.432 x 135.540 um in ASAP7 (core 185.112 x 131.220 um, 52.80% utilized
+after routing, release 5.0, run 21). Release 2.0 grew the outline from
 release 1.x's 186.732 x 133.380 um for the memory bypass for scan and the
-spare cells. Releases 3.0 and 4.0 keep release 2.0's outline and pin places,
+spare cells. Releases 3.0 to 5.0 keep release 2.0's outline and pin places,
 and the one layout serves both speed grades, 1.0625 GHz and 1.25 GHz, so one
 SoC floorplan takes either. The block sits between the carrier combiner on its west
 side and the DPD on its east side, and the DPD's capture bus runs straight
@@ -53,12 +53,12 @@ out of the 30 ps setup and 8 ps hold uncertainty of the core clock.
 
 The block's own trees have the insertion delays below, from the port to the
 mean arrival at the registers behind the ports, as sign-off measures them on
-the extracted routed layout of release 4.0 (run 18). The layout is the same in
-both grades, and so are these delays. They grew by about 23 ps from release
-3.0 (260.9 and 260.7 ps at SS), because release 4.0's clock gates add a gate
-and a leaf level to every gated branch and the tree builder delays the other
-branches to match (plan, section Power). An SoC floorplanned for release 3.0
-must start the block's clock that much earlier. The port budgets count from that mean
+the extracted routed layout of release 5.0 (run 21). The layout is the same in
+both grades, and so are these delays. They are back at release 3.0's (260.9
+and 260.7 ps at SS), 23.7 ps less than in release 4.0 (283.3 ps), since the
+macros' clock buffers no longer load the nets that feed the register leaves
+(design review, row 65). An SoC floorplanned for release 4.0 must start the
+block's clock that much later. The port budgets count from that mean
 arrival, so the SoC's tree must deliver the clock to the block's clock port
 early by this much for the budgets to hold as stated. Equivalently, the SoC
 may time its side against the Liberty models, whose arcs include these
@@ -72,19 +72,20 @@ delays.
      - Slow corner (SS)
      - Fast corner (FF)
    * - clk_core
-     - 283.3 ps
-     - 161.8 ps
+     - 259.6 ps
+     - 152.3 ps
    * - clk_axi
-     - 283.4 ps
-     - 161.2 ps
+     - 262.4 ps
+     - 150.7 ps
 
-At SS the latest clk_core register behind a port clocks 11.5 ps after the
+At SS the latest clk_core register behind a port clocks 7.0 ps after the
 mean, within the 40 ps that sign-off allows.
 
 In scan shift the tester drives clk_core and clk_axi at 10 ns (100 MHz) with
 aligned edges, and tck at 20 ns. In scan capture both run at their functional
-periods (launch on capture), again with aligned edges, so the SoC's test clock
-controller gives clk_axi one pulse for every two on clk_core. MBIST runs on
+periods, again with aligned edges: the stuck-at set takes one pulse of both
+clocks together, and the at-speed set the pulses of section At-speed
+capture. MBIST runs on
 clk_core at full speed. The test program is written at the 1.25 GHz grade's
 periods, with capture at 800 and 1,600 ps and MBIST at 800 ps. A part of the
 1.0625 GHz grade runs the same patterns and MBIST sequence at 941.176 and
@@ -278,7 +279,7 @@ outline was 2.7 um narrower and left out the fourth VSS column, at 187.5 um,
 so it had only 9 VSS bumps. The SoC must confirm the bump positions before
 the power grid is frozen.
 
-.. list-table:: Power and drop at the workload (release 4.0, one layout)
+.. list-table:: Power and drop at the workload (release 5.0, one layout)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -288,41 +289,42 @@ the power grid is frozen.
      - 1.25 GHz, one copy
      - eight copies
    * - power (full rate, nearly every window clipping)
-     - 38.9 mW
-     - 312 mW
-     - 45.8 mW
-     - 366 mW
+     - 38.6 mW
+     - 309 mW
+     - 45.4 mW
+     - 363 mW
    * - of it in the SRAM macros
      - 13.7 mW
      - 109 mW
      - 16.1 mW
      - 129 mW
    * - current at 0.7 V
-     - 55.6 mA
-     - 445 mA
-     - 65.4 mA
-     - 523 mA
+     - 55.2 mA
+     - 441 mA
+     - 64.9 mA
+     - 519 mA
    * - current at 1.25 times the workload
-     - 69.5 mA
-     - 556 mA
-     - 81.8 mA
-     - 654 mA
+     - 69.0 mA
+     - 552 mA
+     - 81.1 mA
+     - 649 mA
    * - current per bump (12 of each rail) at 1.25 times
-     - 5.8 mA
+     - 5.7 mA
      - --
      - 6.8 mA
      - --
    * - static drop from the bumps at the workload, VDD / VSS
-     - 0.58% / 0.93%
+     - 0.50% / 0.50%
      - --
-     - 0.68% / 1.10%
+     - 0.59% / 0.59%
      - --
 
-These figures come from the whole sign-off runs of release 4.0 under each
-grade's configuration (``make signoff-record``, run 18), on the one layout.
+These figures come from the whole sign-off runs of release 5.0 under each
+grade's configuration (``make signoff-record``, run 21), on the one layout.
 Release 3.0 drew 44.1 and 51.9 mW, and the clock gates of release 4.0 took
 5.2 and 6.1 mW out (plan, section Power), most of it from the registers'
-clock pins and the clock tree. The figures hold for the full-rate workload of
+clock pins and the clock tree. Release 5.0's smaller clock tree and fewer
+hold buffers take another 0.3 and 0.4 mW out (run 21). The figures hold for the full-rate workload of
 the locked testbench; the gated registers draw more at a workload that
 loads them more often, and the figures approach release 3.0's as the
 enables' duties approach one. The SRAM power is the specification's figure for each
@@ -352,43 +354,30 @@ eight copies:
      - 1.0625 GHz grade
      - 1.25 GHz grade
    * - block's drop, VDD / VSS
-     - 0.72% / 1.17%
-     - 0.85% / 1.37%
+     - 0.62% / 0.63%
+     - 0.73% / 0.74%
    * - SoC's share, VDD / VSS
-     - 2.28% / 1.83% (15.9 / 12.8 mV)
-     - 2.15% / 1.63% (15.0 / 11.4 mV)
+     - 2.38% / 2.37% (16.7 / 16.6 mV)
+     - 2.27% / 2.26% (15.9 / 15.8 mV)
    * - current of eight copies
-     - 556 mA
-     - 654 mA
+     - 552 mA
+     - 649 mA
 
 The SoC grid must still be stiffer for the faster grade. The base grade
-leaves the SoC 12.8 mV on VSS at 556 mA, about 23 milliohm from the package
-to the bumps (release 3.0: 12.6 mV at 631 mA). The 1.25 GHz grade leaves
-11.4 mV at 654 mA, about 17 milliohm, so that path must have about a quarter
-less resistance than the base grade needs. Eight copies of the 1.25 GHz grade
-on a grid sized for the base grade would drop about 15.1 mV above the bumps
-and, with the block's own drop, about 3.5% on VSS. Release 4.0 draws 12%
-less current than release 3.0, but its VSS drop fell only from 0.96% to
-0.93% at the base grade, since the worst point stays at the same cluster of
-clock drivers (below), so the SoC's share is about what it was.
+leaves the SoC 16.6 mV on VSS at 552 mA, about 30 milliohm from the package
+to the bumps, and the 1.25 GHz grade 15.8 mV at 649 mA, about 24 milliohm.
+Release 5.0 leaves the SoC more than release 4.0 did (12.8 and 11.4 mV on
+VSS), since the block's own worst point moved.
 
-In both grades the worst point of each rail lies at the pin corner of the
-inverse FFT's 32-word delay line, ``u_inv_delay32``, at x = 111.1 to
-111.9 um, y = 19.2 to 19.4 um, among the macro's clock buffers (release 3.0:
-x = 111.6 um, y = 19.4 to 19.7 um). This is where VDD's
-drop rose in release 2.0, from 0.66% to 0.93%. The release 1.0 layout, built
-again from 1c62114 and analysed with the same sign-off command, has its worst
-VDD point at the same macro's pins at 2.95 mV, with the two clock buffers of
-the macro's pins (``clk_macro``) in the rows beside the pins. From release
-2.0 the rows beside the pins hold the bypass bank in its 8 um band, so those
-two buffers stand in the first row beyond the macro's end, next to the
-bank's clock gate and the root buffer of the bank's gated clock. Four clock
-drivers that switch every cycle then share about 3 um of one row at the
-macro's corner, and in release 2.0 the point read 6.50 mV. The grid itself
-did not get weaker (the median VDD drop fell from 1.18 to 1.07 mV), and VSS
-did not rise, since its worst point already lay at the same kind of corner
-of ``u_fwd_delay32`` in release 1.0 (8.10 mV) and gained a fourth column of
-bumps with the wider outline.
+In both grades the worst point of each rail now lies in the middle of the
+die among the register tree's drivers, at x = 86.2 to 86.5 um, y = 37.8 to
+38.1 um (VDD at ``clkbuf_leaf_66_clk_core``, 3.50 mV at the base grade). In
+releases 2.0 to 4.0 it lay at the pin corner of ``u_inv_delay32``, at x =
+111.1 to 111.9 um, y = 19.2 to 19.4 um, where the two clock buffers of the
+macro's pins stood beside the bank's clock gate and the root buffer of the
+bank's gated clock, four clock drivers that switch every cycle in about 3 um
+of one row. From release 5.0 each macro's clock buffer stands beside its
+register leaf instead (design review, row 65), which took that cluster apart.
 
 Scan
 ====
@@ -405,19 +394,23 @@ Scan
      - 1
      - 1
      - clk_core and clk_axi at 10 ns, aligned
-   * - capture
+   * - capture, stuck-at
      - 1
      - 0
-     - clk_core and clk_axi at the grade's functional periods, aligned
+     - one pulse of clk_core and clk_axi together
+   * - capture, at speed
+     - 1
+     - 0
+     - two or three pulses at the grade's core period (below)
    * - mission
      - 0
      - 0
      - functional
 
 The block has 16 scan chains, from scan_in[i] to scan_out[i], stitched in
-placement order, whose lengths agree within 2%. In release 4.0 (run 18) they
-hold 662 or 663 flops, 10,604 in all, 44 more than in release 3.0 for the
-write pointers of the addressed delay lines. Every flop outside the
+placement order and, from release 5.0, by clock-gate domain inside each
+chain's band, whose lengths agree within 2%. In release 5.0 (run 21) they
+hold 662 or 663 flops, 10,604 in all, as in release 4.0. Every flop outside the
 TAP is on a chain, the capture-bus stages and the 540 flops of the memory
 bypass banks included, and the 48 spare flops are on none. A lockup latch sits
 where a chain passes between clk_core and clk_axi, which happens once. scan_en
@@ -446,7 +439,44 @@ handed over in STIL (IEEE 1450) with their test protocol, written by ``make
 patterns`` from the routed netlist with the capture clocks at the 1.25 GHz
 grade's periods. The 1.0625 GHz grade applies the same patterns with the
 capture clocks at its own periods (test program notes, sections Scan patterns
-in STIL and Serial simulation). Transition faults are not graded.
+in STIL and Serial simulation).
+
+At-speed capture
+----------------
+
+From release 5.0 a second set of patterns tests transition-delay faults by
+launch on capture, and the SoC's clock controller must give the block these
+pulses after each load, at the grade's core period T (941.176 ps or 800 ps).
+scan_en is not timed at speed, so it must fall at least ten core periods
+before the first pulse (the tester's 10 ns shift vector covers 9.41 and
+8.0 ns), stay low through the last pulse and rise only after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Procedure
+     - Pulses
+     - Clocks
+   * - ``loc_core``
+     - 0, T
+     - clk_core twice, clk_axi held low
+   * - ``loc_axi``
+     - 0, T, 2T
+     - clk_axi at 0, clk_core at T, both at 2T, so clk_axi's rising edges
+       fall on every second core edge as in function
+
+Every pulse is a full clock pulse, high for half a core period at least,
+with the rising edges at the times above and no other edge on either clock
+between the load and the unload. The inputs hold their values from the load
+to the unload, and no output is strobed between the last shift and the
+unload. A controller that can give only one of the procedures loses the
+other's faults: ``loc_axi`` alone covers every relation, but the set was
+graded with ``loc_core`` first.
+
+The figures of both sets, their pattern counts and their tester time per grade
+are in the test program notes (sections Transition coverage and Scan patterns
+in STIL).
 
 
 Spare cells

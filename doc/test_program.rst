@@ -18,10 +18,13 @@ files are made by ``make test-program`` into ``build/flow/views/`` and
 committed under ``views/`` with the other views. Each opens with the same four
 fields.
 
-Release 4.0, like release 3.0, has one layout for both speed grades, and the
-descriptions are written at the 1.25 GHz grade's periods. A part of the
-1.0625 GHz grade takes the same chains, patterns and MBIST sequence with
-clk_core and clk_axi at its own periods, as the sections below give.
+Release 5.0, like releases 3.0 and 4.0, has one layout for both speed
+grades, and the descriptions are written at the 1.25 GHz grade's periods. A
+part of the 1.0625 GHz grade takes the same chains, patterns and MBIST
+sequence with clk_core and clk_axi at its own periods, as the sections below
+give. From release 5.0 the scan patterns come in two sets: the stuck-at set
+with one capture pulse, and the transition set, launched and captured at
+speed.
 
 .. list-table:: Header of both files
    :header-rows: 1
@@ -106,16 +109,19 @@ differ exactly when the chain inverts.
 In the run 04 layout chain 0 had 660 cells, an even number of inverting
 outputs, so it did not invert. Cell 1 is loaded through the QN of cell 0,
 hence ``load`` inverted. Chain 15 had 659 cells and inverted, so its cell 513
-had opposite polarities. In the release 4.0 layout (run 18), whose description
+had opposite polarities. In the release 5.0 layout (run 21), whose description
 is in ``views/``, chains 0 to 11 hold 663 cells and chains 12 to 15 hold 662
-(10,604 in all). The twelve longer chains have an odd number of cells and
-invert, the four shorter ones do not, and 5,296 cells are loaded inverted.
+(10,604 in all), as in release 4.0. The twelve longer chains have an odd
+number of cells and invert, the four shorter ones do not, and 5,296 cells are
+loaded inverted. Release 5.0 stitches each chain by clock-gate domain, so the
+cells of a chain follow each other in a new order, and a test program must
+take the chain description of its own release.
 
 A chain that passes from one clock to the other has a lockup latch at the
 change. The latch is clocked like the cell before it and is open while that
 clock is low, so it adds no shift. In the run 04 layout only chain 15 changes
 clock, from clk_core to clk_axi, with the latch ``scan_lockup_15`` between cells
-512 and 513. In release 4.0 chain 15 is again the only one, with
+512 and 513. In releases 4.0 and 5.0 chain 15 is again the only one, with
 ``scan_lockup_15`` between cells 515 and 516.
 
 Protocol
