@@ -867,7 +867,9 @@ def transition_report(args, model, keys, classes, groups, results, procedures, p
     lines += table(["procedure", "random", "over cap", "random kept", "targets", "directed", "over cap", "kept",
                     "detected", "to solver", "solver tests", "solver proofs", "aborted"], rows, "lrrrrrrrrrrrr")
     lines += ["", f"Pseudo-random loads repeat each scan-in bit along the chain and change it at each bit with "
-              f"probability 1/{args.random_run}. Directed cubes are filled by repeating the nearest care "
+              f"probability 1/{args.random_run}"
+              + (f", and each block of 32 cells is random in one load out of {args.random_share} and holds state 0 "
+                 "otherwise" if args.random_share > 1 else "") + ". Directed cubes are filled by repeating the nearest care "
               "bit before each free bit on its chain. A pattern over the cap is not applied.", ""]
 
     # Launch toggles
@@ -1120,7 +1122,7 @@ def run_transition(args):
         write_expansion(folder / "transition.txt", model, polarity, mapping, starts, keys, done, args.toggle_cap)
         command = [args.engine, str(folder / "model.txt"), str(folder / "engine.txt"), "--transition",
                    str(folder / "transition.txt"), "--threads", str(args.threads), "--random", str(args.random),
-                   "--random-run", str(args.random_run), "--backtracks", str(args.backtracks), "--seed", str(args.seed),
+                   "--random-run", str(args.random_run), "--random-share", str(args.random_share), "--backtracks", str(args.backtracks), "--seed", str(args.seed),
                    "--write-patterns", str(folder / "engine_patterns.txt"), "--sat-conflicts", str(args.sat_conflicts)]
         if args.sat_only:
             command.append("--sat-only")
@@ -1225,7 +1227,12 @@ def parse(argv=None):
     parser.add_argument("--regrade", help="folder of a transition grading whose patterns.txt is graded again")
     parser.add_argument("--random-run", type=int, default=4,
                         help="mean run of equal scan-in bits in random loads, a power of two from 2 (no runs)")
+    parser.add_argument("--random-share", type=int, default=1,
+                        help="each block of 32 cells along a chain is random in one load out of this many "
+                             "and holds state 0 otherwise, a power of two")
     args = parser.parse_args(argv)
+    if args.random_share < 1 or args.random_share & (args.random_share - 1):
+        parser.error("--random-share must be a power of two")
     if args.random_run < 2 or args.random_run & (args.random_run - 1):
         parser.error("--random-run must be a power of two from 2")
     if args.transition:
