@@ -88,21 +88,23 @@ exceptions-planted:
 # each grade. The serial bench dumps their capture procedures, each window
 # from a launch pulse to the next pulse becomes a VCD of its own, and laypnr
 # gives its power on the routed layout at TT, as sign-off does for the
-# workload. The workload's power and static drop are release 4.0's (run 18
-# and the integration notes, section Power).
+# workload. The workload's power and static drop are release 5.0's sign-off
+# at each grade. With CAPTURE_POWER_SPREAD=1 the patterns are spread over the
+# toggle range instead, for the fit behind the toggle cap.
 CAPTURE_POWER_BUILD ?= $(FAULTSIM_BUILD)/capture_power
 CAPTURE_POWER_PATTERNS ?= $(PATTERNS_TRANSITION)/patterns.txt
 CAPTURE_POWER_COUNT ?= 4
 CAPTURE_POWER_LAYOUT ?= $(PATTERNS_LAYOUT)
-CAPTURE_POWER_1062 ?= --workload 38.94 --drop-vdd 0.58 --drop-vss 0.93 --limits signoff/brodick_cfr.limits.toml
-CAPTURE_POWER_1250 ?= --workload 45.80 --drop-vdd 0.68 --drop-vss 1.10 --limits signoff/brodick_cfr_1250.limits.toml
+CAPTURE_POWER_SPREAD ?=
+CAPTURE_POWER_1062 ?= --workload 38.62 --drop-vdd 0.50 --drop-vss 0.50 --limits signoff/brodick_cfr.limits.toml
+CAPTURE_POWER_1250 ?= --workload 45.42 --drop-vdd 0.59 --drop-vss 0.59 --limits signoff/brodick_cfr_1250.limits.toml
 
 .PHONY: capture-power capture-power-grade
 
 capture-power: macro-liberty
 	@mkdir -p $(CAPTURE_POWER_BUILD)
 	$(PYTHON) scripts/patterns/capture_power.py worst --patterns $(CAPTURE_POWER_PATTERNS) --count $(CAPTURE_POWER_COUNT) \
-	    --output $(CAPTURE_POWER_BUILD)/worst.txt > $(CAPTURE_POWER_BUILD)/worst.list
+	    $(if $(CAPTURE_POWER_SPREAD),--spread) --output $(CAPTURE_POWER_BUILD)/worst.txt > $(CAPTURE_POWER_BUILD)/worst.list
 	@status=0; for grade in $(PATTERNS_GRADES); do \
 	    $(MAKE) --no-print-directory capture-power-grade CAPTURE_POWER_GRADE=$$grade || status=1; \
 	done; exit $$status
