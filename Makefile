@@ -197,16 +197,19 @@ faultsim-selftest: $(FAULTSIM_BUILD)/engine
 # Each procedure of the table is graded in turn on the faults the one before
 # left. The bar applies to the faults outside the scan path and the clock
 # pins. The cap on the scan cells that change at the launch pulse follows
-# from 1.25 times the workload's power (run 20). Targets that PODEM gives
+# from 1.25 times the workload's power, fitted on measured capture windows
+# (run 22), and half of the pseudo-random load's blocks hold their quiet
+# state to stay under it. Targets that PODEM gives
 # up on go to the engine's SAT solver, and a target past its conflict limit
 # stays aborted.
 FAULTSIM_TRANSITION_BUILD ?= $(FAULTSIM_BUILD)/transition
 FAULTSIM_PROCEDURES ?= constraints/test_procedures.tsv
 FAULTSIM_TRANSITION_MIN_TEST_COVERAGE ?= 90
-FAULTSIM_TOGGLE_CAP ?= 5750
+FAULTSIM_TOGGLE_CAP ?= 2600
 FAULTSIM_TRANSITION_BACKTRACKS ?= 10
 FAULTSIM_TRANSITION_SAT_CONFLICTS ?= 10000
 FAULTSIM_TRANSITION_RANDOM ?= 32768
+FAULTSIM_TRANSITION_RANDOM_SHARE ?= 2
 FAULTSIM_TRANSITION_ARGS ?=
 
 .PHONY: transition
@@ -215,7 +218,7 @@ transition: $(FAULTSIM_BUILD)/engine $(FAULTSIM_CHAINS)
 	$(PYTHON) scripts/faultsim/faultsim.py --transition --procedures $(FAULTSIM_PROCEDURES) $(FAULTSIM_MODEL) \
 	    --toggle-cap $(FAULTSIM_TOGGLE_CAP) --backtracks $(FAULTSIM_TRANSITION_BACKTRACKS) \
 	    --sat-conflicts $(FAULTSIM_TRANSITION_SAT_CONFLICTS) --random $(FAULTSIM_TRANSITION_RANDOM) \
-	    --output $(FAULTSIM_TRANSITION_BUILD) --min-test-coverage $(FAULTSIM_TRANSITION_MIN_TEST_COVERAGE) \
+	    --random-share $(FAULTSIM_TRANSITION_RANDOM_SHARE) --output $(FAULTSIM_TRANSITION_BUILD) --min-test-coverage $(FAULTSIM_TRANSITION_MIN_TEST_COVERAGE) \
 	    $(FAULTSIM_TRANSITION_ARGS)
 
 # The graded pattern file read back must detect exactly the grading's faults,

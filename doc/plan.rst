@@ -969,10 +969,18 @@ all faults would sit above the ceiling: SI and SE of 10,604 scan cells are
 that leaves about 85.7%. Stuck-at coverage stays at 98% or more.
 
 Capture power. The grid is signed off at 1.25 times the workload's power, so
-no pattern's launch-to-capture cycle may draw more. The cap on launch
-toggles follows from the power groups of run 18, in which the data-dependent
-part (register switching, logic and repair buffers) rises with the share of
-registers that switch and the rest does not.
+no pattern's launch-to-capture cycle may draw more, which is 48.27 mW at
+1.0625 GHz and 56.78 mW at 1.25 GHz on release 5.0's layout. The cap on
+launch toggles is fitted to the power that the layout's power engine gives
+for simulated capture windows. Fifteen windows a grade from run 22's first
+set, 5 to 4,619 toggles in both procedures, fit the cells' power as 3.10 mW
+plus 11.27 uW a toggle at 1.0625 GHz and 3.64 mW plus 13.25 uW a toggle at
+1.25 GHz (r squared 0.992, a window at most 2.3 and 2.7 mW above the fit).
+A toggle with its fan-out thus costs about 10.6 fJ, where the register alone
+was taken at 0.3 fJ before. One window accessed all ten SRAMs, so their
+whole figures, 13.60 and 16.00 mW, are added to every pattern. The bound
+then allows 2,802 toggles at either grade, 2,602 with the largest excess
+over the fit, and the cap is 2,600.
 
 Shift hold. At most 500 hold buffers on shift paths, against 1,712 in release
 4.0 and 420 in release 3.0.
