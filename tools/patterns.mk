@@ -96,8 +96,8 @@ CAPTURE_POWER_PATTERNS ?= $(PATTERNS_TRANSITION)/patterns.txt
 CAPTURE_POWER_COUNT ?= 4
 CAPTURE_POWER_LAYOUT ?= $(PATTERNS_LAYOUT)
 CAPTURE_POWER_SPREAD ?=
-CAPTURE_POWER_1062 ?= --workload 38.62 --drop-vdd 0.50 --drop-vss 0.50 --limits signoff/brodick_cfr.limits.toml
-CAPTURE_POWER_1250 ?= --workload 45.42 --drop-vdd 0.59 --drop-vss 0.59 --limits signoff/brodick_cfr_1250.limits.toml
+CAPTURE_POWER_1062 ?= --workload 38.62 --drop-vdd 0.50 --drop-vss 0.50 --drop-limit 2.4 --limits signoff/brodick_cfr.limits.toml
+CAPTURE_POWER_1250 ?= --workload 45.42 --drop-vdd 0.59 --drop-vss 0.59 --drop-limit 2.4 --limits signoff/brodick_cfr_1250.limits.toml
 
 .PHONY: capture-power capture-power-grade
 
