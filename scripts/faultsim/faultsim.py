@@ -868,9 +868,10 @@ def transition_report(args, model, keys, classes, groups, results, procedures, p
                     "detected", "to solver", "solver tests", "solver proofs", "aborted"], rows, "lrrrrrrrrrrrr")
     lines += ["", f"Pseudo-random loads repeat each scan-in bit along the chain and change it at each bit with "
               f"probability 1/{args.random_run}"
-              + (f", and each block of 32 cells is random in one load out of {args.random_share} and holds state 0 "
+              + (f", and each block of 32 cells is random in one load out of {args.random_share} and holds state 1 "
                  "otherwise" if args.random_share > 1 else "") + ". Directed cubes are filled by repeating the nearest care "
-              "bit before each free bit on its chain. A pattern over the cap is not applied.", ""]
+              f"bit's {'state' if args.random_share > 1 else 'scan-in bit'} before each free bit on its chain. "
+              "A pattern over the cap is not applied.", ""]
 
     # Launch toggles
     toggles = [pattern["toggles"] for pattern in patterns]
@@ -1229,7 +1230,7 @@ def parse(argv=None):
                         help="mean run of equal scan-in bits in random loads, a power of two from 2 (no runs)")
     parser.add_argument("--random-share", type=int, default=1,
                         help="each block of 32 cells along a chain is random in one load out of this many "
-                             "and holds state 0 otherwise, a power of two")
+                             "and holds state 1 otherwise, a power of two")
     args = parser.parse_args(argv)
     if args.random_share < 1 or args.random_share & (args.random_share - 1):
         parser.error("--random-share must be a power of two")
