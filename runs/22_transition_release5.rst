@@ -7,6 +7,13 @@ capture, with the rules of run 20 and the engine that hands PODEM's aborted
 targets to the SAT solver (run 20, section SAT-based test generation). The
 stuck-at figure of the same netlist is given at the end.
 
+The netlist was graded twice. The first grading, in sections Result to
+Launch toggles and the cap, held the launch toggles to the old cap of 5,750. Its capture windows
+then drew up to 1.60 times the workload, so the cap was fitted again on
+measured windows and the set graded a second time at a cap of 2,600 with
+low-toggle loads (sections Toggle cap from capture power and Grading at the
+new cap). The second set is the one that ``make transition`` gives now.
+
 Result
 ------
 
@@ -308,6 +315,279 @@ The highest pattern, ``loc_axi_directed_32803``, is at 80.3% of the cap.
 and 4,885 between 4,000 and 4,999. Directed patterns now switch a little
 more than pseudo-random ones, probably because the solver's cubes set every
 free source of the target's cones and leave less to the adjacent fill.
+
+Toggle cap from capture power
+-----------------------------
+
+The cap of 5,750 came from the register switching of run 18's power groups,
+about 0.3 fJ a toggle. The STIL set of run 20 then measured 59.98 mW at
+1.0625 GHz in its worst capture window, 1.54 times the workload, so the cap
+is now fitted to measured windows instead. We wrote the STIL file of this
+run's two sets and ran ``make capture-power-grade`` at both grades on the
+layout of run 21 (``final.odb`` and ``final.spef`` copied into the build
+folder) with five patterns a procedure spread over the toggle range
+(``CAPTURE_POWER_SPREAD=1 CAPTURE_POWER_COUNT=5``), which gives fifteen
+windows a grade. The serial runs passed with no mismatch on 106,040 bits,
+and each grade took 11 min at three threads. The workload is release 5.0's
+sign-off at TT, 38.62 mW at 1.0625 GHz and 45.42 mW at 1.25 GHz, so the
+limits are 48.27 and 56.78 mW.
+
+.. list-table:: Capture windows of the first set, cells and SRAM figures in mW
+   :header-rows: 1
+
+   * - pattern
+     - window
+     - toggles
+     - cells 1062
+     - SRAM 1062
+     - cells 1250
+     - SRAM 1250
+   * - ``loc_axi_random_6104``
+     - 1
+     - 5
+     - 3.27
+     - 0.00
+     - 3.84
+     - 0.00
+   * - ``loc_axi_random_68``
+     - 1
+     - 15
+     - 3.31
+     - 0.00
+     - 3.88
+     - 0.00
+   * - ``loc_axi_directed_32793``
+     - 1
+     - 35
+     - 3.55
+     - 0.00
+     - 4.16
+     - 0.00
+   * - ``loc_axi_random_100``
+     - 1
+     - 74
+     - 4.17
+     - 0.00
+     - 4.90
+     - 0.00
+   * - ``loc_axi_directed_32803``
+     - 1
+     - 81
+     - 4.15
+     - 0.00
+     - 4.87
+     - 0.00
+   * - ``loc_core_random_1271``
+     - 1
+     - 655
+     - 10.84
+     - 6.80
+     - 12.74
+     - 8.00
+   * - ``loc_axi_random_68``
+     - 2
+     - 680
+     - 11.47
+     - 5.60
+     - 13.49
+     - 6.59
+   * - ``loc_axi_directed_32793``
+     - 2
+     - 961
+     - 12.10
+     - 6.00
+     - 14.22
+     - 7.06
+   * - ``loc_core_random_11479``
+     - 1
+     - 989
+     - 12.48
+     - 9.20
+     - 14.67
+     - 10.82
+   * - ``loc_core_random_20826``
+     - 1
+     - 3,793
+     - 48.09
+     - 3.20
+     - 56.56
+     - 3.77
+   * - ``loc_core_random_5189``
+     - 1
+     - 3,797
+     - 47.70
+     - 10.40
+     - 56.09
+     - 12.24
+   * - ``loc_axi_random_100``
+     - 2
+     - 3,830
+     - 48.37
+     - 13.60
+     - 56.88
+     - 16.00
+   * - ``loc_axi_random_6104``
+     - 2
+     - 3,877
+     - 48.84
+     - 10.40
+     - 57.44
+     - 12.24
+   * - ``loc_core_random_18975``
+     - 1
+     - 4,458
+     - 51.92
+     - 8.40
+     - 61.07
+     - 9.88
+   * - ``loc_axi_directed_32803``
+     - 2
+     - 4,619
+     - 50.26
+     - 10.40
+     - 59.11
+     - 12.24
+
+A least-squares line through the cells' power of the fifteen windows gives
+
+.. list-table:: Fit of the cells' power, P0 + k x launch toggles
+   :header-rows: 1
+
+   * - grade
+     - P0
+     - k
+     - r squared
+     - largest excess over the fit
+     - toggles at the limit with all ten SRAMs
+     - with the excess too
+   * - 1062
+     - 3.10 mW
+     - 11.27 uW
+     - 0.992
+     - 2.26 mW
+     - 2,802
+     - 2,602
+   * - 1250
+     - 3.64 mW
+     - 13.25 uW
+     - 0.992
+     - 2.66 mW
+     - 2,803
+     - 2,602
+
+Both grades give the same energy, about 10.6 fJ for a toggle with its
+fan-out, 35 times the register's own. The windows reach 3.2 to 13.6 mW of
+SRAM figures at 1.0625 GHz, and ``loc_axi_random_100`` accessed all ten.
+The fault simulator does not know which macros a pattern enables, so the SRAM
+term is taken at its worst, 13.60 and 16.00 mW, for every pattern. The cap
+is 2,600 at both grades, which leaves the fitted power with all ten SRAMs
+at 46.0 mW against 48.27 mW and 54.1 mW against 56.78 mW.
+
+The first set cannot meet it. Its launch toggles fall in two groups, 655 to
+999 and 3,750 to 4,619, with nothing between, and only 443 patterns lie
+below the cap. Trials on ``loc_core`` alone (4,096 pseudo-random loads, no
+directed targets) showed why. A load whose blocks hold state 0 still
+switches 3,000 to 3,500 cells, while one that holds state 1 switches 1,000
+to 2,200 with a quarter of its blocks random. Runs of equal scan-in bits
+and the adjacent fill of directed cubes alternate the state along the
+inverting chains, which is far from quiet. The engine therefore takes the
+random load in blocks of 32 cells, each random in one load out of two and
+held at state 1 otherwise, and fills directed cubes by repeating the care
+bit's state (``--random-share 2``, the default of ``make transition``).
+With 1,500 directed targets after the random loads, directed patterns came
+to mostly 250 to 2,000 toggles and random ones to 2,250 to 3,000, the ones
+over the cap being dropped.
+
+Grading at the new cap
+----------------------
+
+``make -o exceptions transition FAULTSIM_THREADS=6
+FAULTSIM_NETLIST=build/rel5_final.v FAULTSIM_CHAINS=build/rel5_chains.json
+FAULTSIM_TRANSITION_BUILD=build/faultsim/transition_cap``, with the
+Makefile's new defaults (cap 2,600, ``--random-share 2``), 18 min 41 s with
+the machine shared. The exceptions check was not run again here::
+
+    TRANSITION brodick_cfr: test coverage 97.15% over 323,900 functional faults, 0.00% scan path (46,332), 48.59% clock pins (22,722), 81.85% over all 392,954, 7,873 patterns kept, launch toggles at most 2,600 against a cap of 2,600
+    TRANSITION PASS: test coverage 97.15% over the functional faults against 90.0%
+
+The functional faults lose 0.16 points against the first set, and the
+other classes do not move. Nearly all of the loss is aborted faults, 511
+instead of 38. A directed cube whose pattern goes over the cap is dropped,
+and its target is left aborted (1,043 such targets in ``loc_core``). The
+report of this run says that a quiet block holds state 0. That sentence was
+wrong, the engine loads state 1, and the report text has been corrected
+since.
+
+.. list-table:: Patterns by procedure at the cap of 2,600
+   :header-rows: 1
+
+   * - procedure
+     - pseudo-random over the cap
+     - pseudo-random kept
+     - directed targets
+     - directed patterns
+     - directed over the cap
+     - kept
+     - faults detected
+     - aborted
+   * - ``loc_core``
+     - 17,972 of 32,768
+     - 4,436
+     - 29,789
+     - 3,826
+     - 798
+     - 7,464
+     - 296,939
+     - 880
+   * - ``loc_axi``
+     - 17,660 of 32,768
+     - 107
+     - 24,324
+     - 739
+     - 437
+     - 409
+     - 2,093
+     - 507
+
+.. list-table:: Launch toggles of the kept patterns (cap 2,600)
+   :header-rows: 1
+
+   * - patterns
+     - count
+     - mean
+     - lowest
+     - highest
+   * - pseudo-random
+     - 4,543
+     - 2,144
+     - 404
+     - 2,600
+   * - directed
+     - 3,330
+     - 1,538
+     - 103
+     - 2,600
+   * - ``loc_core``
+     - 7,464
+     - 1,890
+     - 103
+     - 2,600
+   * - ``loc_axi``
+     - 409
+     - 1,848
+     - 158
+     - 2,600
+   * - all
+     - 7,873
+     - 1,887
+     - 103
+     - 2,600
+
+189 patterns lie below 500 toggles, 1,327 between 500 and 999, 1,790
+between 1,000 and 1,999 and 4,567 between 2,000 and 2,600, of which 2,266
+are above 2,500. Nearly half of the pseudo-random loads went over the cap,
+so a share of 4 would waste fewer, at lower detection per load. We did not
+try it on the whole netlist.
 
 Read back
 ---------

@@ -109,4 +109,6 @@ transition``), made before any layout of the release, so it has no row in the
 table. Its last section grades the same netlist again with the SAT solver
 behind PODEM. Run 22 (``22_transition_release5.rst``) grades the routed
 netlist of run 21, the layout with chains by gate domain, in the same way,
-and gives its stuck-at figure.
+and gives its stuck-at figure. It then fits the launch-toggle cap to the
+power of measured capture windows and grades the netlist again at the new
+cap with low-toggle loads.
