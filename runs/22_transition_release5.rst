@@ -589,6 +589,12 @@ are above 2,500. Nearly half of the pseudo-random loads went over the cap,
 so a share of 4 would waste fewer, at lower detection per load. We did not
 try it on the whole netlist.
 
+``make transition-regrade`` on the second set, two threads, 5 min 15 s::
+
+    TRANSITION REGRADE PASS: build/faultsim/transition_cap/patterns.txt detects 299,032 faults, 0 differences from the grading
+
+``make faultsim-selftest`` still passes (its case keeps a share of 1).
+
 Read back
 ---------
 
@@ -635,3 +641,11 @@ would detect some of them was not tried. The patterns were not written in
 STIL or simulated serially here, and the toggle cap still rests on the group
 powers of runs 18, not on a cycle's simulated power. The move of faults
 between the functional and scan-path groups against run 20 was not traced.
+
+For the cap, the fit's fifteen windows have no point between 1,000 and 3,750
+toggles, since the first set had none there. The windows of the second set
+at 2,600 toggles check the fit where it matters. The SRAM term is taken at
+its worst for every pattern because the simulator does not tell which macros
+a pattern enables. A share of 4, a block size other than 32 and a fill of
+state 1 for directed cubes were not tried on the whole netlist, and the
+second grading was not run twice for byte-identical files.
