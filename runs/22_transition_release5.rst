@@ -595,6 +595,13 @@ try it on the whole netlist.
 
 ``make faultsim-selftest`` still passes (its case keeps a share of 1).
 
+``make patterns-only PATTERNS_SETS="stuck-at transition"``, on the stuck-at
+grading of this netlist and the second transition set, two threads, 8 min.
+The gradings were not run again by ``make patterns``::
+
+    REGRADE PASS: build/faultsim_rel5_stuck/brodick_cfr.stil detects 336,757 faults, the grading 336,757 (0 missed, 0 extra), test coverage 98.21%, 2,866 capture patterns, 31,205,008 expected bits compared with the good machine's, 0 differ
+    REGRADE PASS: build/faultsim_rel5_stuck/brodick_cfr.stil pattern brodick_cfr_transition detects 299,032 transition faults, 0 differences from the grading in build/faultsim/transition_cap
+
 Read back
 ---------
 
