@@ -602,6 +602,155 @@ The gradings were not run again by ``make patterns``::
     REGRADE PASS: build/faultsim_rel5_stuck/brodick_cfr.stil detects 336,757 faults, the grading 336,757 (0 missed, 0 extra), test coverage 98.21%, 2,866 capture patterns, 31,205,008 expected bits compared with the good machine's, 0 differ
     REGRADE PASS: build/faultsim_rel5_stuck/brodick_cfr.stil pattern brodick_cfr_transition detects 299,032 transition faults, 0 differences from the grading in build/faultsim/transition_cap
 
+Capture power of the second set
+-------------------------------
+
+``make capture-power-grade`` at both grades on the layout of run 21, with
+the four patterns of each procedure with the most launch toggles, which are
+also the highest by the fitted power (``CAPTURE_POWER_COUNT=4``, one thread
+each)::
+
+    worst window: loc_axi_directed_33071 window 2, 51.07 mW, 1.32 x workload
+    static drop scaled from the sign-off run's VDD 0.50% and VSS 0.50%: VDD 0.66%, VSS 0.66% (limit 2.4% at 1.25 x workload)
+    worst window: loc_axi_directed_33071 window 2, 60.07 mW, 1.32 x workload
+    static drop scaled from the sign-off run's VDD 0.59% and VSS 0.59%: VDD 0.78%, VSS 0.78% (limit 2.4% at 1.25 x workload)
+
+.. list-table:: Worst windows of the second set, mW (cells + SRAM figures), against 48.27 and 56.78 mW
+   :header-rows: 1
+
+   * - pattern
+     - window
+     - toggles
+     - 1062 measured
+     - 1062 total
+     - 1062 fitted, all SRAMs
+     - 1250 measured
+     - 1250 total
+     - 1250 fitted, all SRAMs
+   * - ``loc_axi_directed_33071``
+     - 1
+     - 41
+     - 3.50 + 0.00
+     - 3.50 (7.3%)
+     - 17.17
+     - 4.11 + 0.00
+     - 4.11 (7.2%)
+     - 20.18
+   * - ``loc_axi_directed_33071``
+     - 2
+     - 2,600
+     - 40.67 + 10.40
+     - 51.07 (105.8%)
+     - 46.01
+     - 47.83 + 12.24
+     - 60.07 (105.8%)
+     - 54.09
+   * - ``loc_axi_random_12774``
+     - 1
+     - 46
+     - 4.08 + 0.00
+     - 4.08 (8.4%)
+     - 17.22
+     - 4.79 + 0.00
+     - 4.79 (8.4%)
+     - 20.25
+   * - ``loc_axi_random_12774``
+     - 2
+     - 2,599
+     - 39.97 + 7.20
+     - 47.17 (97.7%)
+     - 45.99
+     - 47.01 + 8.47
+     - 55.48 (97.7%)
+     - 54.08
+   * - ``loc_axi_random_13913``
+     - 1
+     - 43
+     - 4.07 + 0.00
+     - 4.07 (8.4%)
+     - 17.19
+     - 4.78 + 0.00
+     - 4.78 (8.4%)
+     - 20.21
+   * - ``loc_axi_random_13913``
+     - 2
+     - 2,597
+     - 39.70 + 9.20
+     - 48.89 (101.3%)
+     - 45.97
+     - 46.68 + 10.82
+     - 57.51 (101.3%)
+     - 54.05
+   * - ``loc_axi_random_3998``
+     - 1
+     - 38
+     - 3.96 + 0.00
+     - 3.96 (8.2%)
+     - 17.13
+     - 4.65 + 0.00
+     - 4.65 (8.2%)
+     - 20.14
+   * - ``loc_axi_random_3998``
+     - 2
+     - 2,598
+     - 38.68 + 7.20
+     - 45.88 (95.0%)
+     - 45.98
+     - 45.49 + 8.47
+     - 53.97 (95.1%)
+     - 54.06
+   * - ``loc_core_random_15``
+     - 1
+     - 2,600
+     - 38.95 + 7.20
+     - 46.15 (95.6%)
+     - 46.01
+     - 45.81 + 8.47
+     - 54.28 (95.6%)
+     - 54.09
+   * - ``loc_core_random_294``
+     - 1
+     - 2,600
+     - 40.30 + 10.40
+     - 50.70 (105.0%)
+     - 46.01
+     - 47.40 + 12.24
+     - 59.64 (105.0%)
+     - 54.09
+   * - ``loc_core_random_809``
+     - 1
+     - 2,600
+     - 40.08 + 3.60
+     - 43.68 (90.5%)
+     - 46.01
+     - 47.13 + 4.24
+     - 51.37 (90.5%)
+     - 54.09
+   * - ``loc_core_random_956``
+     - 1
+     - 2,600
+     - 39.75 + 8.40
+     - 48.15 (99.7%)
+     - 46.01
+     - 46.75 + 9.88
+     - 56.63 (99.7%)
+     - 54.09
+
+Capture power fails at both grades: the worst window, ``loc_axi_directed_33071``,
+draws 51.07 mW against 48.27 mW and 60.07 mW against 56.78 mW, 1.32 times
+the workload, and four of the eight launch windows are over the limit with
+their own SRAM figures. The scaled static drop, 0.66% and 0.78%, stays well
+under the 2.4% limit. Each grade took 13 min 47 s at one thread.
+
+The fit was wrong in the middle of the range. At 2,600 toggles the cells
+draw 38.7 to 40.7 mW at 1.0625 GHz, where the line gave 32.4 mW, because the
+first set had no window between 1,000 and 3,750 toggles and the new loads
+switch more logic per toggle. A line through the low windows and these
+gives about 14.3 uW a toggle at 1.0625 GHz and 16.8 uW at 1.25 GHz, and a
+cap near 2,150 at both grades with all ten SRAMs. That cap was not graded
+or measured: the transition set at 2,600 stays over the limit, and this is
+open.
+
 Read back
 ---------
 
