@@ -980,7 +980,12 @@ A toggle with its fan-out thus costs about 10.6 fJ, where the register alone
 was taken at 0.3 fJ before. One window accessed all ten SRAMs, so their
 whole figures, 13.60 and 16.00 mW, are added to every pattern. The bound
 then allows 2,802 toggles at either grade, 2,602 with the largest excess
-over the fit, and the cap is 2,600.
+over the fit, and the cap was set at 2,600. The first windows had no point
+between 1,000 and 3,750 toggles, though, and the set graded at 2,600 draws
+38.7 to 40.7 mW in its cells at 1.0625 GHz where the line gives 32.4 mW. Its
+worst window is 1.32 times the workload at both grades, so the cap must fall
+further, to about 2,150 by a line through those windows, and be measured
+again.
 
 Shift hold. At most 500 hold buffers on shift paths, against 1,712 in release
 4.0 and 420 in release 3.0.
