@@ -7,6 +7,13 @@ capture, with the rules of run 20 and the engine that hands PODEM's aborted
 targets to the SAT solver (run 20, section SAT-based test generation). The
 stuck-at figure of the same netlist is given at the end.
 
+The netlist was graded twice. The first grading, in sections Result to
+Launch toggles and the cap, held the launch toggles to the old cap of 5,750. Its capture windows
+then drew up to 1.60 times the workload, so the cap was fitted again on
+measured windows and the set graded a second time at a cap of 2,600 with
+low-toggle loads (sections Toggle cap from capture power and Grading at the
+new cap). The second set is the one that ``make transition`` gives now.
+
 Result
 ------
 
@@ -309,6 +316,441 @@ and 4,885 between 4,000 and 4,999. Directed patterns now switch a little
 more than pseudo-random ones, probably because the solver's cubes set every
 free source of the target's cones and leave less to the adjacent fill.
 
+Toggle cap from capture power
+-----------------------------
+
+The cap of 5,750 came from the register switching of run 18's power groups,
+about 0.3 fJ a toggle. The STIL set of run 20 then measured 59.98 mW at
+1.0625 GHz in its worst capture window, 1.54 times the workload, so the cap
+is now fitted to measured windows instead. We wrote the STIL file of this
+run's two sets and ran ``make capture-power-grade`` at both grades on the
+layout of run 21 (``final.odb`` and ``final.spef`` copied into the build
+folder) with five patterns a procedure spread over the toggle range
+(``CAPTURE_POWER_SPREAD=1 CAPTURE_POWER_COUNT=5``), which gives fifteen
+windows a grade. The serial runs passed with no mismatch on 106,040 bits,
+and each grade took 11 min at three threads. The workload is release 5.0's
+sign-off at TT, 38.62 mW at 1.0625 GHz and 45.42 mW at 1.25 GHz, so the
+limits are 48.27 and 56.78 mW.
+
+.. list-table:: Capture windows of the first set, cells and SRAM figures in mW
+   :header-rows: 1
+
+   * - pattern
+     - window
+     - toggles
+     - cells 1062
+     - SRAM 1062
+     - cells 1250
+     - SRAM 1250
+   * - ``loc_axi_random_6104``
+     - 1
+     - 5
+     - 3.27
+     - 0.00
+     - 3.84
+     - 0.00
+   * - ``loc_axi_random_68``
+     - 1
+     - 15
+     - 3.31
+     - 0.00
+     - 3.88
+     - 0.00
+   * - ``loc_axi_directed_32793``
+     - 1
+     - 35
+     - 3.55
+     - 0.00
+     - 4.16
+     - 0.00
+   * - ``loc_axi_random_100``
+     - 1
+     - 74
+     - 4.17
+     - 0.00
+     - 4.90
+     - 0.00
+   * - ``loc_axi_directed_32803``
+     - 1
+     - 81
+     - 4.15
+     - 0.00
+     - 4.87
+     - 0.00
+   * - ``loc_core_random_1271``
+     - 1
+     - 655
+     - 10.84
+     - 6.80
+     - 12.74
+     - 8.00
+   * - ``loc_axi_random_68``
+     - 2
+     - 680
+     - 11.47
+     - 5.60
+     - 13.49
+     - 6.59
+   * - ``loc_axi_directed_32793``
+     - 2
+     - 961
+     - 12.10
+     - 6.00
+     - 14.22
+     - 7.06
+   * - ``loc_core_random_11479``
+     - 1
+     - 989
+     - 12.48
+     - 9.20
+     - 14.67
+     - 10.82
+   * - ``loc_core_random_20826``
+     - 1
+     - 3,793
+     - 48.09
+     - 3.20
+     - 56.56
+     - 3.77
+   * - ``loc_core_random_5189``
+     - 1
+     - 3,797
+     - 47.70
+     - 10.40
+     - 56.09
+     - 12.24
+   * - ``loc_axi_random_100``
+     - 2
+     - 3,830
+     - 48.37
+     - 13.60
+     - 56.88
+     - 16.00
+   * - ``loc_axi_random_6104``
+     - 2
+     - 3,877
+     - 48.84
+     - 10.40
+     - 57.44
+     - 12.24
+   * - ``loc_core_random_18975``
+     - 1
+     - 4,458
+     - 51.92
+     - 8.40
+     - 61.07
+     - 9.88
+   * - ``loc_axi_directed_32803``
+     - 2
+     - 4,619
+     - 50.26
+     - 10.40
+     - 59.11
+     - 12.24
+
+A least-squares line through the cells' power of the fifteen windows gives
+
+.. list-table:: Fit of the cells' power, P0 + k x launch toggles
+   :header-rows: 1
+
+   * - grade
+     - P0
+     - k
+     - r squared
+     - largest excess over the fit
+     - toggles at the limit with all ten SRAMs
+     - with the excess too
+   * - 1062
+     - 3.10 mW
+     - 11.27 uW
+     - 0.992
+     - 2.26 mW
+     - 2,802
+     - 2,602
+   * - 1250
+     - 3.64 mW
+     - 13.25 uW
+     - 0.992
+     - 2.66 mW
+     - 2,803
+     - 2,602
+
+Both grades give the same energy, about 10.6 fJ for a toggle with its
+fan-out, 35 times the register's own. The windows reach 3.2 to 13.6 mW of
+SRAM figures at 1.0625 GHz, and ``loc_axi_random_100`` accessed all ten.
+The fault simulator does not know which macros a pattern enables, so the SRAM
+term is taken at its worst, 13.60 and 16.00 mW, for every pattern. The cap
+is 2,600 at both grades, which leaves the fitted power with all ten SRAMs
+at 46.0 mW against 48.27 mW and 54.1 mW against 56.78 mW.
+
+The first set cannot meet it. Its launch toggles fall in two groups, 655 to
+999 and 3,750 to 4,619, with nothing between, and only 443 patterns lie
+below the cap. Trials on ``loc_core`` alone (4,096 pseudo-random loads, no
+directed targets) showed why. A load whose blocks hold state 0 still
+switches 3,000 to 3,500 cells, while one that holds state 1 switches 1,000
+to 2,200 with a quarter of its blocks random. Runs of equal scan-in bits
+and the adjacent fill of directed cubes alternate the state along the
+inverting chains, which is far from quiet. The engine therefore takes the
+random load in blocks of 32 cells, each random in one load out of two and
+held at state 1 otherwise, and fills directed cubes by repeating the care
+bit's state (``--random-share 2``, the default of ``make transition``).
+With 1,500 directed targets after the random loads, directed patterns came
+to mostly 250 to 2,000 toggles and random ones to 2,250 to 3,000, the ones
+over the cap being dropped.
+
+Grading at the new cap
+----------------------
+
+``make -o exceptions transition FAULTSIM_THREADS=6
+FAULTSIM_NETLIST=build/rel5_final.v FAULTSIM_CHAINS=build/rel5_chains.json
+FAULTSIM_TRANSITION_BUILD=build/faultsim/transition_cap``, with the
+Makefile's new defaults (cap 2,600, ``--random-share 2``), 18 min 41 s with
+the machine shared. The exceptions check was not run again here::
+
+    TRANSITION brodick_cfr: test coverage 97.15% over 323,900 functional faults, 0.00% scan path (46,332), 48.59% clock pins (22,722), 81.85% over all 392,954, 7,873 patterns kept, launch toggles at most 2,600 against a cap of 2,600
+    TRANSITION PASS: test coverage 97.15% over the functional faults against 90.0%
+
+The functional faults lose 0.16 points against the first set, and the
+other classes do not move. Nearly all of the loss is aborted faults, 511
+instead of 38. A directed cube whose pattern goes over the cap is dropped,
+and its target is left aborted (1,043 such targets in ``loc_core``). The
+report of this run says that a quiet block holds state 0. That sentence was
+wrong, the engine loads state 1, and the report text has been corrected
+since.
+
+.. list-table:: Patterns by procedure at the cap of 2,600
+   :header-rows: 1
+
+   * - procedure
+     - pseudo-random over the cap
+     - pseudo-random kept
+     - directed targets
+     - directed patterns
+     - directed over the cap
+     - kept
+     - faults detected
+     - aborted
+   * - ``loc_core``
+     - 17,972 of 32,768
+     - 4,436
+     - 29,789
+     - 3,826
+     - 798
+     - 7,464
+     - 296,939
+     - 880
+   * - ``loc_axi``
+     - 17,660 of 32,768
+     - 107
+     - 24,324
+     - 739
+     - 437
+     - 409
+     - 2,093
+     - 507
+
+.. list-table:: Launch toggles of the kept patterns (cap 2,600)
+   :header-rows: 1
+
+   * - patterns
+     - count
+     - mean
+     - lowest
+     - highest
+   * - pseudo-random
+     - 4,543
+     - 2,144
+     - 404
+     - 2,600
+   * - directed
+     - 3,330
+     - 1,538
+     - 103
+     - 2,600
+   * - ``loc_core``
+     - 7,464
+     - 1,890
+     - 103
+     - 2,600
+   * - ``loc_axi``
+     - 409
+     - 1,848
+     - 158
+     - 2,600
+   * - all
+     - 7,873
+     - 1,887
+     - 103
+     - 2,600
+
+189 patterns lie below 500 toggles, 1,327 between 500 and 999, 1,790
+between 1,000 and 1,999 and 4,567 between 2,000 and 2,600, of which 2,266
+are above 2,500. Nearly half of the pseudo-random loads went over the cap,
+so a share of 4 would waste fewer, at lower detection per load. We did not
+try it on the whole netlist.
+
+``make transition-regrade`` on the second set, two threads, 5 min 15 s::
+
+    TRANSITION REGRADE PASS: build/faultsim/transition_cap/patterns.txt detects 299,032 faults, 0 differences from the grading
+
+``make faultsim-selftest`` still passes (its case keeps a share of 1).
+
+``make patterns-only PATTERNS_SETS="stuck-at transition"``, on the stuck-at
+grading of this netlist and the second transition set, two threads, 8 min.
+The gradings were not run again by ``make patterns``::
+
+    REGRADE PASS: build/faultsim_rel5_stuck/brodick_cfr.stil detects 336,757 faults, the grading 336,757 (0 missed, 0 extra), test coverage 98.21%, 2,866 capture patterns, 31,205,008 expected bits compared with the good machine's, 0 differ
+    REGRADE PASS: build/faultsim_rel5_stuck/brodick_cfr.stil pattern brodick_cfr_transition detects 299,032 transition faults, 0 differences from the grading in build/faultsim/transition_cap
+
+Capture power of the second set
+-------------------------------
+
+``make capture-power-grade`` at both grades on the layout of run 21, with
+the four patterns of each procedure with the most launch toggles, which are
+also the highest by the fitted power (``CAPTURE_POWER_COUNT=4``, one thread
+each)::
+
+    worst window: loc_axi_directed_33071 window 2, 51.07 mW, 1.32 x workload
+    static drop scaled from the sign-off run's VDD 0.50% and VSS 0.50%: VDD 0.66%, VSS 0.66% (limit 2.4% at 1.25 x workload)
+    worst window: loc_axi_directed_33071 window 2, 60.07 mW, 1.32 x workload
+    static drop scaled from the sign-off run's VDD 0.59% and VSS 0.59%: VDD 0.78%, VSS 0.78% (limit 2.4% at 1.25 x workload)
+
+.. list-table:: Worst windows of the second set, mW (cells + SRAM figures), against 48.27 and 56.78 mW
+   :header-rows: 1
+
+   * - pattern
+     - window
+     - toggles
+     - 1062 measured
+     - 1062 total
+     - 1062 fitted, all SRAMs
+     - 1250 measured
+     - 1250 total
+     - 1250 fitted, all SRAMs
+   * - ``loc_axi_directed_33071``
+     - 1
+     - 41
+     - 3.50 + 0.00
+     - 3.50 (7.3%)
+     - 17.17
+     - 4.11 + 0.00
+     - 4.11 (7.2%)
+     - 20.18
+   * - ``loc_axi_directed_33071``
+     - 2
+     - 2,600
+     - 40.67 + 10.40
+     - 51.07 (105.8%)
+     - 46.01
+     - 47.83 + 12.24
+     - 60.07 (105.8%)
+     - 54.09
+   * - ``loc_axi_random_12774``
+     - 1
+     - 46
+     - 4.08 + 0.00
+     - 4.08 (8.4%)
+     - 17.22
+     - 4.79 + 0.00
+     - 4.79 (8.4%)
+     - 20.25
+   * - ``loc_axi_random_12774``
+     - 2
+     - 2,599
+     - 39.97 + 7.20
+     - 47.17 (97.7%)
+     - 45.99
+     - 47.01 + 8.47
+     - 55.48 (97.7%)
+     - 54.08
+   * - ``loc_axi_random_13913``
+     - 1
+     - 43
+     - 4.07 + 0.00
+     - 4.07 (8.4%)
+     - 17.19
+     - 4.78 + 0.00
+     - 4.78 (8.4%)
+     - 20.21
+   * - ``loc_axi_random_13913``
+     - 2
+     - 2,597
+     - 39.70 + 9.20
+     - 48.89 (101.3%)
+     - 45.97
+     - 46.68 + 10.82
+     - 57.51 (101.3%)
+     - 54.05
+   * - ``loc_axi_random_3998``
+     - 1
+     - 38
+     - 3.96 + 0.00
+     - 3.96 (8.2%)
+     - 17.13
+     - 4.65 + 0.00
+     - 4.65 (8.2%)
+     - 20.14
+   * - ``loc_axi_random_3998``
+     - 2
+     - 2,598
+     - 38.68 + 7.20
+     - 45.88 (95.0%)
+     - 45.98
+     - 45.49 + 8.47
+     - 53.97 (95.1%)
+     - 54.06
+   * - ``loc_core_random_15``
+     - 1
+     - 2,600
+     - 38.95 + 7.20
+     - 46.15 (95.6%)
+     - 46.01
+     - 45.81 + 8.47
+     - 54.28 (95.6%)
+     - 54.09
+   * - ``loc_core_random_294``
+     - 1
+     - 2,600
+     - 40.30 + 10.40
+     - 50.70 (105.0%)
+     - 46.01
+     - 47.40 + 12.24
+     - 59.64 (105.0%)
+     - 54.09
+   * - ``loc_core_random_809``
+     - 1
+     - 2,600
+     - 40.08 + 3.60
+     - 43.68 (90.5%)
+     - 46.01
+     - 47.13 + 4.24
+     - 51.37 (90.5%)
+     - 54.09
+   * - ``loc_core_random_956``
+     - 1
+     - 2,600
+     - 39.75 + 8.40
+     - 48.15 (99.7%)
+     - 46.01
+     - 46.75 + 9.88
+     - 56.63 (99.7%)
+     - 54.09
+
+Capture power fails at both grades: the worst window, ``loc_axi_directed_33071``,
+draws 51.07 mW against 48.27 mW and 60.07 mW against 56.78 mW, 1.32 times
+the workload, and four of the eight launch windows are over the limit with
+their own SRAM figures. The scaled static drop, 0.66% and 0.78%, stays well
+under the 2.4% limit. Each grade took 13 min 47 s at one thread.
+
+The fit was wrong in the middle of the range. At 2,600 toggles the cells
+draw 38.7 to 40.7 mW at 1.0625 GHz, where the line gave 32.4 mW, because the
+first set had no window between 1,000 and 3,750 toggles and the new loads
+switch more logic per toggle. A line through the low windows and these
+gives about 14.3 uW a toggle at 1.0625 GHz and 16.8 uW at 1.25 GHz, and a
+cap near 2,150 at both grades with all ten SRAMs. That cap was not graded
+or measured: the transition set at 2,600 stays over the limit, and this is
+open.
+
 Read back
 ---------
 
@@ -355,3 +797,11 @@ would detect some of them was not tried. The patterns were not written in
 STIL or simulated serially here, and the toggle cap still rests on the group
 powers of runs 18, not on a cycle's simulated power. The move of faults
 between the functional and scan-path groups against run 20 was not traced.
+
+For the cap, the fit's fifteen windows have no point between 1,000 and 3,750
+toggles, since the first set had none there. The windows of the second set
+at 2,600 toggles check the fit where it matters. The SRAM term is taken at
+its worst for every pattern because the simulator does not tell which macros
+a pattern enables. A share of 4, a block size other than 32 and a fill of
+state 1 for directed cubes were not tried on the whole netlist, and the
+second grading was not run twice for byte-identical files.

@@ -116,6 +116,8 @@ in ``21_chains.rst``, ``21_hold_buffers.rst``, ``21_power_1062.rst``,
 ``21_power_1250.rst`` and ``21_worst_paths.rst``. Run 22
 (``22_transition_release5.rst``) grades the routed netlist of run 21, the
 layout with chains by gate domain, in the same way, and gives its stuck-at
-figure. Run 23 is the first set of simulations with the layout's delays
+figure. It then fits the launch-toggle cap to the power of measured capture
+windows and grades the netlist again at the new cap with low-toggle loads.
+Run 23 is the first set of simulations with the layout's delays
 (``23_delay_annotated_release4.rst``), made on release 4.0's routed layout
 while run 21 was built; the release build runs them on run 21's layout.
