@@ -224,13 +224,15 @@ faultsim-selftest: $(FAULTSIM_BUILD)/engine
 # pins. The cap on the scan cells that change at the launch pulse follows
 # from 1.25 times the workload's power, fitted on measured capture windows
 # (run 22), and half of the pseudo-random load's blocks hold their quiet
-# state to stay under it. Targets that PODEM gives
+# state to stay under it. The first fit had no window between 1,000 and
+# 3,750 toggles and gave 2,600, whose set drew 1.32 times the workload; the
+# line through the low windows and that set's gives 2,150. Targets that PODEM gives
 # up on go to the engine's SAT solver, and a target past its conflict limit
 # stays aborted.
 FAULTSIM_TRANSITION_BUILD ?= $(FAULTSIM_BUILD)/transition
 FAULTSIM_PROCEDURES ?= constraints/test_procedures.tsv
 FAULTSIM_TRANSITION_MIN_TEST_COVERAGE ?= 90
-FAULTSIM_TOGGLE_CAP ?= 2600
+FAULTSIM_TOGGLE_CAP ?= 2150
 FAULTSIM_TRANSITION_BACKTRACKS ?= 10
 FAULTSIM_TRANSITION_SAT_CONFLICTS ?= 10000
 FAULTSIM_TRANSITION_RANDOM ?= 32768
