@@ -49,16 +49,18 @@ flow_previous_final := $(FLOW_FINAL_FROM).odb
 FORCE:
 
 # Input hashes: rewritten only when the content or the tool version changes
+# Each make writes its own temporary file, since the release build runs
+# several makes at once that all check these hashes.
 $(FLOW_BUILD)/hash/synth.sha: FORCE
 	@mkdir -p $(@D)
-	@{ $(GATESYN) --version; cat tools/synth.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_RTL) design.json; } | sha256sum > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@{ $(GATESYN) --version; cat tools/synth.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_RTL) design.json; } | sha256sum > $@.$$$$.new; \
+	cmp -s $@.$$$$.new $@ && rm $@.$$$$.new || mv $@.$$$$.new $@
 
 $(FLOW_BUILD)/hash/%.sha: FORCE
 	@mkdir -p $(@D)
 	@{ $(LAYPNR) -version; cat $(FLOW_SCRIPTS)/$*.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SETTINGS) $(FLOW_SDC) tools/hooks/*.tcl \
-	    $(if $(filter dplace,$*),$(FLOW_SCRIPTS)/spares.tcl) $(if $(filter floorplan,$*),flow/pins.tsv); } | sha256sum > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	    $(if $(filter dplace,$*),$(FLOW_SCRIPTS)/spares.tcl) $(if $(filter floorplan,$*),flow/pins.tsv); } | sha256sum > $@.$$$$.new; \
+	cmp -s $@.$$$$.new $@ && rm $@.$$$$.new || mv $@.$$$$.new $@
 
 # Synthesis
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/hash/synth.sha
