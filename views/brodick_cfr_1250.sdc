@@ -1,6 +1,6 @@
 # brodick_cfr functional constraints for integration, 1.25 GHz grade
 # Written by make handoff (flow/scripts/views.tcl, VIEW=constraints_1250)
-# from commit 7dd5003b0e2e
+# from commit f2871068f8bf
 # Port budgets count from the mean clock arrival at the block's registers.
 # libraries: asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz, asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz, asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz, asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz, asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib, asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz, asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz, asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz, asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz, asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib, asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz, asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz, asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz, asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz, asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib, fakeram_256x64.lib, fakeram7_256x32.lib, fakeregfile_128x64.lib, fakeregfile_64x64.lib, fakeregfile_32x46.lib
 ###############################################################################
