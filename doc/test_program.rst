@@ -770,16 +770,155 @@ functional periods, but a launch and capture pair is neither made nor
 simulated, so they carry no figure for delay faults.
 
 
+Transition coverage
+===================
+
+``make transition`` grades the routed netlist for transition-delay faults,
+launched and captured at speed, with the same fault simulator and the same
+holds as the stuck-at grading (plan, section At-speed test). It first runs
+the exceptions check (``make exceptions``), and it fails when the test
+coverage over the functional faults is below 90%
+(``FAULTSIM_TRANSITION_MIN_TEST_COVERAGE``). Its files go to
+``build/faultsim/transition``, and the same netlist, seed and thread count
+give the same files byte for byte.
+
+How the patterns are made
+-------------------------
+
+Every pin of the stuck-at list carries a slow-to-rise and a slow-to-fall
+fault, collapsed through buffers and inverters only. The capture is one frame
+per pulse of the procedure, from ``constraints/test_procedures.tsv``:
+``loc_core`` pulses clk_core at 0 and T, and ``loc_axi`` pulses clk_axi at 0,
+clk_core at T and both at 2T. A scan cell takes its next state at a pulse
+only when its clock pin pulses, and each clock gate is evaluated per pulse
+from the state before it. A fault acts from the first frame in which its site
+makes the slow transition, and it is detected only at the unload. Outputs are
+never strobed, and the chain test's shift cycles credit nothing.
+
+``loc_core`` is graded first and ``loc_axi`` then takes what it left. Each
+starts with 32,768 pseudo-random loads in which every block of 32 cells along
+a chain is random in one load out of two and otherwise holds the state that
+switches least, then directed patterns for the faults left: PODEM with 10
+backtracks, and for the targets it gives up on, a SAT solver in the engine
+with a limit of 10,000 conflicts. A solver that finds no test proves the
+fault untestable on the frames. Free bits of a directed pattern repeat the
+state of the nearest care bit before them. No pattern whose launch pulses
+change more than 2,150 scan cells is kept (the cap of plan section At-speed
+test, 20% of the cells).
+
+Classes
+-------
+
+The classes are those of the stuck-at grading. Two groups are counted apart
+from the bar: the scan path (SI and SE of every scan cell, the pins on the
+scan_en and scan_mode nets, the scan ports, the lockup latches and the
+scan_out gates), which launch on capture can never move or observe, and the
+clock pins, whose delay belongs to the tree. A slow fall on a clock pin moves
+no rising edge and is ATPG-untestable here.
+
+.. list-table:: Release 5.0 routed netlist, release build (collapsed faults)
+   :header-rows: 1
+   :widths: 22 12 12 10 10 12 12 10
+
+   * - Faults
+     - Count
+     - DT
+     - UT, UU
+     - UR
+     - AU
+     - ND
+     - Test coverage
+   * - functional (the bar)
+     - 323,900
+     - 285,358
+     - 4,556
+     - 22,739
+     - 7,938
+     - 3,309
+     - 96.21%
+   * - scan path
+     - 46,332
+     - 0
+     - 0
+     - 0
+     - 46,332
+     - 0
+     - 0.00%
+   * - clock pins
+     - 22,722
+     - 10,871
+     - 2
+     - 336
+     - 11,508
+     - 5
+     - 48.57%
+   * - all faults
+     - 392,954
+     - 296,229
+     - 4,558
+     - 23,075
+     - 65,778
+     - 3,314
+     - 81.09%
+
+The 485,406 pin faults collapse to 392,954. Of the functional faults left in
+the denominator and not detected, 1.20 points are seen only at ports, 1.12
+points are aborted (the solver's limit of 10,000 conflicts), 0.76 points are
+held or blocked by the protocol's constants and 0.71 points sit behind the
+macros and the non-scan flops. Only a test point would reach the port
+faults, most of them in ``u_input``, ``u_regs`` and ``u_capture``. Run 22
+gives the classes by unit.
+
+.. list-table:: Transition patterns by procedure
+   :header-rows: 1
+   :widths: 16 18 18 16 16 16
+
+   * - Procedure
+     - Pseudo-random kept
+     - Directed kept
+     - Over the cap, not kept
+     - Faults detected
+     - Aborted
+   * - ``loc_core``
+     - 1,123
+     - 7,553
+     - 31,337
+     - 292,677
+     - 5,142
+   * - ``loc_axi``
+     - 81
+     - 620
+     - 29,282
+     - 3,552
+     - 3,310
+
+The kept patterns change 1,166 scan cells at the launch on average and
+2,150 at most, the cap. The grading took 29.7 minutes on 6 threads in the
+release build, beside the sign-off runs. On the same netlist the stuck-at set
+reaches a test coverage of 98.21% with 2,866 patterns.
+
+Capture power
+-------------
+
+``make capture-power`` simulates the transition patterns with the most
+launch toggles serially, writes a VCD of each window from a launch pulse to
+the next pulse, and reads its power with the layout's power engine on the
+routed layout at TT, as sign-off does for the workload. The limit is 1.25
+times the workload's power, 48.27 mW at 1.0625 GHz and 56.78 mW at 1.25 GHz,
+and the static drop is scaled from sign-off's to the worst window.
+
+@@CAPPOWER_DOC@@
+
 Scan patterns in STIL
 =====================
 
-``make patterns`` grades the routed netlist as ``make stuck-at`` does and then
-writes the kept patterns in STIL (IEEE 1450-1999) to
-``build/faultsim/brodick_cfr.stil``. The file is what the tester program is
-built from. The generator (``scripts/patterns/stil.py``) takes the periods
-from the make call and fails when they differ from the chain description's
-protocol, and it fails when a chain's cells, order or polarity differ from the
-chain description.
+``make patterns PATTERNS_SETS="stuck-at transition"`` runs both gradings and
+writes their kept patterns in STIL (IEEE 1450-1999) to
+``build/faultsim/brodick_cfr.stil``, the file the tester program is built
+from. The generator (``scripts/patterns/stil.py``) takes the timing from the
+procedure table and the grade table (``constraints/grades.sdc``), and it fails
+when a chain's cells, order or polarity differ from the chain description or a
+pattern names a procedure the table does not hold.
 
 What the file holds
 -------------------
@@ -791,25 +930,33 @@ What the file holds
    * - Block
      - Contents
    * - ``Header``
-     - the netlist with its SHA-256 and the graded figures
+     - the netlist with its SHA-256 and the graded figures of both sets
    * - ``Signals``
      - every port, ``scan_in[i]`` marked ``ScanIn`` and ``scan_out[i]``
        ``ScanOut``
    * - ``SignalGroups``
-     - ``_clocks`` (clk_core, clk_axi), ``_in`` (every other input), ``_pi``
+     - ``_clocks`` (clk_axi, clk_core), ``_in`` (every other input), ``_pi``
        (the inputs that each pattern sets), ``_po`` (every output), ``_si``
        and ``_so``
    * - ``Timing``
-     - the waveform tables ``shift`` and ``capture``
+     - one block a grade, ``grade_1062`` and ``grade_1250``, each with the
+       waveform tables ``shift``, ``capture`` and ``at_speed``
+   * - ``PatternBurst``, ``PatternExec``
+     - the bursts ``stuck_at`` and ``transition``, and one PatternExec a set
+       and grade: ``stuck_at_1062``, ``stuck_at_1250``,
+       ``transition_1062``, ``transition_1250``
    * - ``ScanStructures``
      - the 16 chains, each with ``ScanLength``, ``ScanIn``, ``ScanOut``,
        ``ScanInversion`` and its cells in shift order from ``scan_in``
    * - ``Procedures``
-     - ``load_unload`` and ``capture``
+     - ``load_unload`` and the capture procedures ``stuck_at``, ``loc_core``
+       and ``loc_axi``
    * - ``MacroDefs``
      - ``test_setup``
    * - ``Pattern``
-     - the chain test, every kept pattern, and a last unload
+     - ``brodick_cfr_stuck_at``, with the chain test, every kept stuck-at
+       pattern and a last unload, and ``brodick_cfr_transition``, with every
+       kept transition pattern and a last unload
 
 In ``ScanCells`` a ``!`` stands before a cell whose QN pin holds the
 complement of what the cell before it holds on its own QN pin, both compared
@@ -819,86 +966,96 @@ when a bit leaves ``scan_out`` inverted.
 Scan data run in time order. The first character of a ``scan_in`` string is
 shifted in first and ends in the last cell, and the first character of a
 ``scan_out`` string is strobed first and comes from the last cell. Every
-string is as long as the longest chain. A shorter chain takes padding at the
-start of its load and X at the end of its unload. In the release 4.0 netlist
-the strings have 663 characters, and chains 12 to 15, of 662 cells, take one
-bit of padding and one X. The chain test's second unload compares that last
-bit as well, since it is the padding of its own load. Apart from those X and
-the first load of the chain test, no expected bit is X, since the bypass
-blocks the macros' read data and ``scan_mode`` holds the TAP.
+string is as long as the longest chain, 663 characters, and chains 12 to 15,
+of 662 cells, take one bit of padding at the start of their load and one X
+at the end of their unload. Apart from those X and the first load of the
+chain test, no expected stuck-at bit is X, since the bypass blocks the
+macros' read data and ``scan_mode`` holds the TAP. A transition unload has X
+wherever the good value after the last pulse is unknown.
 
 Protocol
 --------
 
 ``test_setup`` holds ``scan_mode``, ``scan_en`` and both resets at 1, and
 ``trst_n``, tck and every pattern input at 0. Each pattern is then one
-``load_unload`` and one ``capture``.
+``load_unload`` and one capture procedure.
 
 * ``load_unload`` raises ``scan_en``, holds the pattern inputs at 0 and shifts
-  663 times, the length of the longest chain. Each shift drives ``scan_in``,
-  strobes ``scan_out`` and pulses both clocks. The unload of the pattern
-  before travels with the load.
-* ``capture`` first drops ``scan_en`` and applies the pattern's inputs, with
-  the clocks stopped, and strobes every output. Its second vector pulses
-  clk_core and clk_axi once, together, as the fault simulator assumes.
+  663 times. Each shift drives ``scan_in``, strobes ``scan_out`` and pulses
+  both clocks. The unload of the pattern before travels with the load.
+* ``stuck_at`` first drops ``scan_en`` and applies the pattern's inputs in a
+  shift-table vector with the clocks stopped, and strobes every output. Its
+  second vector, in the ``capture`` table, pulses clk_core and clk_axi once,
+  together.
+* ``loc_core`` and ``loc_axi`` drop ``scan_en`` and apply the inputs in the
+  same way, so scan_en has settled for a whole 10 ns vector, more than the
+  ten core periods of its multicycle (9.41 ns and 8.0 ns). Then follow one
+  ``at_speed`` vector a pulse, one core period each: clk_core, clk_core for
+  ``loc_core``, and clk_axi, clk_core, both for ``loc_axi``. No output is
+  strobed in these vectors.
 
-.. list-table:: Waveform tables
+.. list-table:: Waveform tables of the 1.25 GHz grade
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 25 25 25 25
 
    * - Event
      - ``shift``, 10 ns
      - ``capture``, 1.6 ns
+     - ``at_speed``, 0.8 ns
    * - inputs change
+     - 0 ns
      - 0 ns
      - 0 ns
    * - outputs strobed
      - 5 ns
      - not strobed
+     - not strobed
    * - clk_core pulse
      - 7 ns to 9 ns
+     - 0 ns to 0.4 ns
      - 0 ns to 0.4 ns
    * - clk_axi pulse
      - 7 ns to 9 ns
      - 0 ns to 0.8 ns
+     - 0 ns to 0.4 ns
 
-In shift both clocks run at 10 ns with aligned edges. ``scan_in`` changes
-3 ns after the last rising edge and ``scan_out`` is strobed 2 ns before the
-next, inside the 4 ns budgets of the chain ports. ``scan_en`` falls a whole
-shift period before the capture edge and rises a capture period after it. The
-capture table spans one clk_axi period at the functional frequency, with each
-clock high for half of its own period and both rising at its start.
-
-The file is written at the 1.25 GHz grade's periods. A part of the 1.0625 GHz
-grade takes the same patterns with the capture table at 1.882353 ns, clk_core
-high from 0 to 0.470588 ns and clk_axi from 0 to 0.941176 ns. Nothing else in
-the file depends on the grade.
+``grade_1062`` has the same tables with the capture table at 1.882352 ns
+(clk_core high to 0.470588 ns, clk_axi to 0.941176 ns) and the at-speed table
+at 0.941176 ns, each clock high to 0.470588 ns. The tester picks the
+PatternExec of its set and grade, and nothing else in the file depends on the
+grade. In shift ``scan_in`` changes 3 ns after the last rising edge and
+``scan_out`` is strobed 2 ns before the next, inside the 4 ns budgets of the
+chain ports.
 
 The first load of the chain test shifts out the power-up state and compares
 nothing. The second load compares everything the first put in, and the first
-pattern's load compares the second. After the last capture, ``last_unload``
-shifts out the result with ``scan_in`` at 0.
+pattern's load compares the second. After the last capture of each burst,
+``last_unload`` shifts out the result with ``scan_in`` at 0.
 
-.. list-table:: Release 4.0 routed netlist
+.. list-table:: Release 5.0 routed netlist, release build
    :header-rows: 1
-   :widths: 60 40
+   :widths: 52 24 24
 
    * - Figure
-     - Value
-   * - capture patterns, pseudo-random and directed
-     - 2,857 (1,953 and 904)
-   * - loads, with the chain test's two and the last unload
-     - 2,860
-   * - file size
-     - 73.0 MB
-   * - tester time at 10 ns per shift (derived)
-     - 19.0 ms
+     - Stuck-at set
+     - Transition set
+   * - capture patterns
+     - 2,866
+     - 9,377
+   * - tester time at 1.0625 GHz
+     - 19.08 ms
+     - 62.38 ms
+   * - tester time at 1.25 GHz
+     - 19.08 ms
+     - 62.38 ms
+   * - file size, both sets
+     - 307.6 MB
+     -
 
-The tester time counts 664 shift-table vectors per load and one of each
-table per capture, 2,860 x 664 x 10 ns + 2,857 x 11.6 ns. The longer capture
-of the 1.0625 GHz grade adds 0.8 us, which does not show at this precision.
-Release 3.0 had 2,753 capture patterns, 70.1 MB and 18.2 ms, and release 2.0
-had 3,107, 79.0 MB and 20.6 ms.
+The tester time counts 664 shift-table vectors per load at 10 ns and the
+capture vectors, which add 5.4 us (stuck-at) and 18.3 us (transition) at the
+base grade and less at the faster one. Both sets together take 81.5 ms a
+part. Release 4.0's stuck-at set had 2,857 patterns, 73.0 MB and 19.0 ms.
 
 Read back and graded again
 --------------------------
@@ -909,9 +1066,12 @@ turned back into flop states through the chains' polarity, the chain test's
 second load becomes the shift frames, and the capture patterns are simulated
 against every fault. The target fails unless the file detects exactly the
 faults that the grading detected, and unless every expected value in it equals
-the fault simulator's good machine. On the release 4.0 routed netlist the
-file detects the same 336,442 faults, a test coverage of 98.14%, and all
-31,107,016 expected bits agree. On the placed release 2.0 netlist, before
+the fault simulator's good machine. The transition set is read back the
+same way and graded by the fault simulator from the file's loads, inputs and
+procedures, and each record must equal the grading's. In the release 5.0
+build the file's stuck-at set detects the same 336,757 faults (98.21%), with
+all 31,205,008 expected bits in agreement, and its transition set detects
+the same 296,229 faults, all 9,377 records equal to the grading's. On the placed release 2.0 netlist, before
 aborted faults were kept in the simulation, this check failed with 384 faults
 that the file detected and the grading had counted as aborted.
 

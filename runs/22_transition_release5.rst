@@ -751,6 +751,55 @@ cap near 2,150 at both grades with all ten SRAMs. That cap was not graded
 or measured: the transition set at 2,600 stays over the limit, and this is
 open.
 
+Third cap, in the release build
+-------------------------------
+
+The set graded at 2,600 drew 1.32 times the workload in its worst window. A
+line through the low windows of the first fit and the windows of that set
+gives about 14.3 uW a toggle at 1.0625 GHz and 16.8 uW at 1.25 GHz, which puts
+1.25 times the workload at about 2,150 toggles at both grades. The cap was set
+there (13083be), and the release build graded the netlist of run 21 at it
+(``make transition``, six threads, 29.7 minutes beside the sign-off runs)::
+
+    TRANSITION brodick_cfr: test coverage 96.21% over 323,900 functional faults, 0.00% scan path (46,332), 48.57% clock pins (22,722), 81.09% over all 392,954, 9,377 patterns kept, launch toggles at most 2,150 against a cap of 2,150
+    TRANSITION PASS: test coverage 96.21% over the functional faults against 90.0%
+
+.. list-table::
+   :header-rows: 1
+
+   * - cap
+     - functional coverage
+     - aborted
+     - patterns
+     - mean toggles
+     - worst window / workload
+   * - 5,750 (first set)
+     - 97.31%
+     - 38
+     - 7,602
+     - about 3,800
+     - 1.54
+   * - 2,600
+     - 97.15%
+     - 511
+     - 7,873
+     - 1,887
+     - 1.32
+   * - 2,150 (release build)
+     - 96.21%
+     - 3,309
+     - 9,377
+     - 1,166
+     - @@CP3@@
+
+At 2,150, 26,638 of ``loc_core``'s 32,768 pseudo-random loads and 4,699 of
+its directed patterns were over the cap and not kept, and 3,309 faults are
+left aborted (1.12 points), against 511 at 2,600. The stuck-at set of
+the same build reaches 98.21% with 2,866 patterns, and the STIL file with
+both sets grades again to the same faults (336,757 and 296,229).
+
+@@CP3TEXT@@
+
 Read back
 ---------
 
