@@ -732,3 +732,44 @@ sign-off runs.
      - None needed: global route overflows on 36 gcell edges, all with free
        tracks, and the capture bus keeps its length.
      - make capture-tracks and make chain-report (run 21)
+   * - 67
+     - The launch-toggle cap taken from the registers' own switching energy
+       (5,750 toggles) let the worst capture window draw 1.54 times the
+       workload: a toggle with its fan-out costs about 10.6 fJ, not 0.3 fJ.
+       A cap fitted on windows below 1,000 and above 3,750 toggles (2,600)
+       still gave 1.32 times.
+     - serious
+     - The cap is fitted on measured windows, 2,150 toggles, and random
+       loads hold half their blocks quiet. The worst windows draw 1.11
+       times the workload at both grades. A window that enabled all ten
+       SRAMs at the cap would still exceed it; the simulator does not know
+       which macros a pattern enables.
+     - make capture-power (runs 20 and 22, release build)
+   * - 68
+     - In the delay-annotated MBIST runs at SS and 800 ps, 67 setup checks
+       on engine data flops fire in the first cycles after time zero, though
+       sign-off's setup at 800 ps passes by 17.2 ps.
+     - moderate
+     - Open: not traced; the runs stay failed (run 23).
+     - make sdf-mbist
+   * - 69
+     - At SS and 800 ps the MBIST status copy for the TAP took 1,026 core
+       cycles with the layout's delays, against the description's 1,025.
+     - minor
+     - The MBIST bench allows the copy one cycle more in a delay-annotated
+       run; the cause (the tck edges against clk_core through the trees) was
+       not traced.
+     - make sdf-mbist (run 23)
+   * - 70
+     - The release build's groups ran several makes that checked the stage
+       input hashes at once and removed each other's temporary files, which
+       stopped the layout checks.
+     - minor
+     - Each make writes its own temporary file.
+     - the release build (release note 5.0)
+   * - 71
+     - The timed SRAM and cell models' checks fired in the zero-delay unit
+       benches, where data changes on the clock edge.
+     - minor
+     - Unit benches run without specify blocks.
+     - make units, in CI

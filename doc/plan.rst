@@ -983,9 +983,14 @@ then allows 2,802 toggles at either grade, 2,602 with the largest excess
 over the fit, and the cap was set at 2,600. The first windows had no point
 between 1,000 and 3,750 toggles, though, and the set graded at 2,600 draws
 38.7 to 40.7 mW in its cells at 1.0625 GHz where the line gives 32.4 mW. Its
-worst window is 1.32 times the workload at both grades, so the cap must fall
-further, to about 2,150 by a line through those windows, and be measured
-again.
+worst window is 1.32 times the workload at both grades, so the cap fell
+further, to 2,150 by a line through those windows. The release build graded
+the netlist at that cap (96.21% over the functional faults, run 22), and its
+worst windows drew 43.03 mW at 1.0625 GHz and 50.60 mW at 1.25 GHz, 1.11
+times the workload, within the limit. The static drop scaled to them is
+0.56% and 0.66%. The SRAMs that a window enables still add up to 9.2 mW of
+the 13.6 mW the cap allows for at the base grade, since the simulator does
+not know which macros a pattern enables.
 
 Shift hold. At most 500 hold buffers on shift paths, against 1,712 in release
 4.0 and 420 in release 3.0.

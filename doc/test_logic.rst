@@ -478,7 +478,7 @@ clock or a ``DFFASRHQN``. Here the rule covers the TAP's flops as well, and it
 follows the buffers and inverters that the routed netlist puts between two
 flops.
 
-.. list-table:: First stages on release 4.0's layout
+.. list-table:: First stages on the layouts of releases 4.0 and 5.0
    :header-rows: 1
 
    * - Flop

@@ -907,7 +907,28 @@ routed layout at TT, as sign-off does for the workload. The limit is 1.25
 times the workload's power, 48.27 mW at 1.0625 GHz and 56.78 mW at 1.25 GHz,
 and the static drop is scaled from sign-off's to the worst window.
 
-@@CAPPOWER_DOC@@
+.. list-table:: Worst capture windows of the release build's transition set
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Grade
+     - Worst window
+     - Times the workload
+     - Static drop scaled, VDD / VSS
+   * - 1.0625 GHz
+     - 43.03 mW (limit 48.27 mW)
+     - 1.11
+     - 0.56% / 0.56%
+   * - 1.25 GHz
+     - 50.60 mW (limit 56.78 mW)
+     - 1.11
+     - 0.66% / 0.66%
+
+Both come from ``loc_core_directed_39147``, whose launch changes 2,150 scan
+cells and enables five SRAMs. The cap holds what was measured, but a window
+that enabled all ten SRAMs at the cap would reach about 51.5 mW at the base
+grade, since the fault simulator does not know which macros a pattern
+enables.
 
 Scan patterns in STIL
 =====================
@@ -1088,13 +1109,36 @@ the kit's cell models, as the other gate-level benches do. Every vector is
 applied with the times of its waveform table, every non-X expected output is
 compared at its strobe, and any difference fails the run.
 
-The sample is the chain test, every directed pattern and the first 64
-pseudo-random ones (``PATTERN_SIM_OTHERS``), with the unload of each pattern
-paired with the next pattern of the sample. A second run takes the same sample
-with one expected bit flipped, the first compared ``scan_out`` bit of the first
-directed pattern's unload. The target passes only when the clean run passes
-and the second run fails on that bit and on nothing else. On the release 4.0
-netlist the clean run took 176 s in the simulator and the second 187 s.
+The sample is the chain test, every directed stuck-at pattern and the first
+64 pseudo-random ones (``PATTERN_SIM_OTHERS``), and of each transition
+procedure the first 24 directed and the first 8 pseudo-random patterns
+(``PATTERN_SIM_TRANSITION_DIRECTED`` and ``PATTERN_SIM_TRANSITION_OTHERS``),
+with the unload of each pattern paired with the next pattern of the sample.
+Transition patterns are applied with their at-speed vectors at the grade's
+core period, and their outputs are not compared. A second run takes the same
+sample with one expected bit flipped, in the unload of the first directed
+transition pattern. The target passes only when the clean run passes and the
+second run fails on that bit and on nothing else.
+
+.. list-table:: ``make pattern-sim``, release 5.0 build at 1.25 GHz
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Outcome
+   * - clean
+     - pass, 1,041 capture patterns (913 directed and 64 others of the
+       stuck-at set, 24 directed and 8 others of each transition
+       procedure) and the chain test, 696,060 vectors, 11,337,444 expected
+       bits compared, no mismatch, 393 s in the simulator
+   * - one expected bit flipped
+     - fails on the flipped bit alone, ``scan_out[15]`` in vector 1 of
+       ``loc_core_directed_32772``, which carries the unload of the first
+       directed transition pattern
+
+The same sample at 1.0625 GHz was not run; the delay-annotated runs apply a
+smaller sample at both grades (test logic notes, section Simulation with the
+layout's delays).
 
 .. list-table:: ``make pattern-sim``, release 4.0 routed netlist
    :header-rows: 1

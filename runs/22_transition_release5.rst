@@ -790,7 +790,7 @@ there (13083be), and the release build graded the netlist of run 21 at it
      - 3,309
      - 9,377
      - 1,166
-     - @@CP3@@
+     - 1.11
 
 At 2,150, 26,638 of ``loc_core``'s 32,768 pseudo-random loads and 4,699 of
 its directed patterns were over the cap and not kept, and 3,309 faults are
@@ -798,7 +798,24 @@ left aborted (1.12 points), against 511 at 2,600. The stuck-at set of
 the same build reaches 98.21% with 2,866 patterns, and the STIL file with
 both sets grades again to the same faults (336,757 and 296,229).
 
-@@CP3TEXT@@
+``make capture-power`` on the set of the release build, one grade at a
+time (17 minutes each, beside the sign-off runs), simulated the four
+patterns of each procedure with the most launch toggles and read each
+window's power on the routed layout at TT::
+
+    worst window: loc_core_directed_39147 window 1, 43.03 mW, 1.11 x workload
+    static drop scaled from the sign-off run's VDD 0.50% and VSS 0.50%: VDD 0.56%, VSS 0.56% (limit 2.4% at 1.25 x workload)
+    CAPTURE POWER PASS: grade 1062, worst window 43.03 mW against 48.27 mW
+    worst window: loc_core_directed_39147 window 1, 50.60 mW, 1.11 x workload
+    static drop scaled from the sign-off run's VDD 0.59% and VSS 0.59%: VDD 0.66%, VSS 0.66% (limit 2.4% at 1.25 x workload)
+    CAPTURE POWER PASS: grade 1250, worst window 50.60 mW against 56.78 mW
+
+The worst windows at 2,150 toggles draw 33.6 to 37.9 mW in their cells and
+3.2 to 9.2 mW in the SRAMs they enable at 1.0625 GHz, up to 89% of the limit.
+A window that enabled all ten SRAMs with the most toggles would come to about
+51.5 mW, over the limit, and the simulator does not tell which macros a
+pattern enables, so the cap holds the measured windows and not that worst
+case.
 
 Read back
 ---------

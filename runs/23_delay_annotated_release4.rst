@@ -1,4 +1,4 @@
-Run 23: delay-annotated runs of release 4.0's layout
+Run 23: delay-annotated runs of releases 4.0 and 5.0
 ====================================================
 
 Until now every gate-level run of the routed netlist was zero-delay, so no
@@ -232,3 +232,52 @@ What failed or was not checked
   941.176 ps.
 - The layout is release 4.0's. Release 5.0's layout, with the chains stitched
   by gate domain, has not been simulated here.
+
+Release 5.0's layout, in the release build
+------------------------------------------
+
+The release build ran the same targets on run 21's layout (``make
+sdf-runs`` in its groups, sources of bc1c897 for SDF, shift and MBIST, and
+of c8a7c31 for the pattern runs, which read the release build's STIL file).
+Every run annotated all 61,044 cells with every entry applied at both
+corners (728,390 IOPATH entries at SS, 732,926 at FF, 179,180 wires and
+453,728 timing checks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - SS
+     - FF
+   * - chain shift, 10 ns
+     - pass, no violation (214 s)
+     - pass, no violation (199 s)
+   * - MBIST at 941 ps, clean and stuck bit
+     - pass, pass, no violation
+     - pass, pass, no violation
+   * - MBIST at 800 ps, clean and stuck bit
+     - status right in both (0002, 4d76), but 67 setup violations in each:
+       FAIL
+     - pass, pass, no violation
+   * - patterns at 941 ps, 8 stuck-at and 12 transition patterns with the
+       chain test
+     - pass, no violation
+     - pass, no violation
+   * - patterns at 800 ps, the same sample
+     - pass, no violation
+     - pass, no violation
+
+The two SS runs at 800 ps fail on their timing checks. All 67 violations are
+setup checks on engine data flops (``u_subtract.difference_q``,
+``u_iteration.sub_sig_q``, ``u_fft_dif.u_w16a``, ``u_clipper.level_pipe``
+and others), at 1.61 to 1.67 ns, in the first cycles after time zero, while
+the engine's paths settle from the power-up unknowns and before the MBIST
+run holds the engine in reset. The limits reported are 69 to 82 ps, where
+the SDF gives the D pin of ``u_clipper.level_pipe[1][12]`` setup limits of 11
+to 34 ps at SS and its SE pin up to 70 ps, and sign-off's setup at SS and 800 ps passes with
++17.2 ps on the same layout. The violations look like the simulator's
+handling of the negative hold limits (the loosened checks above) on paths
+that timing closes with little margin, but this was not traced, and the
+runs stay failed. Release 4.0's layout had no violation in the same runs.
+
+@@PLANTED@@
