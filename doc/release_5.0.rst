@@ -18,7 +18,20 @@ an empty build folder. Two things in it were then run again in the same
 folder at later commits, whose changes touch only the pattern generation and
 the make rules: the layout and netlist checks, which a race between the
 build's groups had stopped (fixed in f287106), and both pattern sets with
-everything that reads them, at the launch-toggle cap of 13083be. @@TIMES@@
+everything that reads them, at the launch-toggle cap of 13083be. The layout took 9.6 minutes from an empty build folder (synthesis 3.0 of
+them) on 15 cores. The four groups then ran side by side, as ``make
+signoff`` starts them: the sign-off command under ``brodick_cfr`` took 73
+minutes beside the other groups, the delay-annotated shift and MBIST runs
+about 53 minutes, and the pattern group 41 minutes for both gradings, the STIL
+file and its read-back, then 18 minutes for the serial simulation and 17 for
+capture power, with the delay-annotated pattern runs and the planted cell
+beside them. The run under ``brodick_cfr_1250`` was started again at c8a7c31,
+and ``brodick_cfr`` with it, after its first start at bc1c897 had compared
+the build's views with committed views that a pull had already renewed
+(rebuilt, 4 of 7). Both verdicts below come from those runs at c8a7c31, on
+the same layout. Build and reruns took about 2.5 hours of wall clock, shared
+with a CI run, so a clean run of ``make signoff`` alone was not measured for
+this release.
 
 Verdicts
 ========
@@ -28,7 +41,59 @@ Verdicts
 Own checks
 ==========
 
-@@CHECKS@@
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - ``check-floorplan``
+     - 14 passed: utilization planned at 52.8% with the routing allowance,
+       the kept outline, macros, pin order, bank flops within 9.3 um of their
+       macro's pins, 16 chains of 662 or 663 flops (spread 0.15%), all
+       10,604 scan flops chained
+   * - ``check-layout``
+     - SLVT 0% (26,189 LVT of 61,473 cells), utilization 52.80%, outline,
+       pin sides, supply layers, mean arrival clk_core 260.9 ps and clk_axi
+       262.7 ps at SS (+1.8 ps; -2.1 ps at FF, bound 8 ps)
+   * - ``routed-checks``
+     - chain shift of all 16 chains, MBIST at 800 ps clean (``0x0002``) and
+       with a stuck bit (``0x4D76``), four-state reset (4,141 checks), on the
+       routed netlist with the hand-off descriptions
+   * - ``check-views``
+     - Liberty models within 1% or 1 ps of flat timing at both corners
+       (worst 0.87 ps, out_data[29] early at SS), LEF equal to the DEF, both
+       integration SDCs on ports only
+   * - ``equiv``
+     - routed netlist equal to the RTL with scan off, no name map, 54 s
+   * - ``bench-rate``
+     - no sample waits at 307.2 MS/s, none lost
+   * - ``exceptions``
+     - every exception of capture mode clear of the at-speed captures at
+       both grades, each with its reason
+   * - ``stuck-at``
+     - test coverage 98.21% (bar 98%), fault coverage 94.24%, 2,866
+       patterns
+   * - ``transition``
+     - test coverage 96.21% over the functional faults (bar 90%), scan path
+       0.00%, clock pins 48.57%, all faults 81.09%, 9,377 patterns, launch
+       toggles at most 2,150 (the cap), 29.7 minutes
+   * - ``patterns``
+     - STIL file with both sets (307.6 MB), graded again to the same 336,757
+       stuck-at and 296,229 transition faults
+   * - ``pattern-sim``
+     - chain test and 1,041 patterns of both sets at 1.25 GHz, 11,337,444
+       bits, no mismatch; the flipped bit fails alone
+   * - ``capture-power``
+     - worst window 43.03 mW (1.11 times the workload, limit 48.27 mW) at
+       1.0625 GHz and 50.60 mW (limit 56.78 mW) at 1.25 GHz, scaled drop
+       0.56% and 0.66%
+   * - ``sdf-runs``
+     - every one of 61,044 cells annotated in every run; chain shift, MBIST
+       at 941 ps, MBIST at 800 ps at FF and the pattern sample at both
+       grades pass at SS and FF with no violation; MBIST at SS and 800 ps
+       reads the right status but has 67 setup violations, clean and with the
+       stuck bit, and fails (run 23); the planted slow cell, chosen on release 4.0's transition set, is not reached by the release build's sample, so the transition run passed and ``sdf-planted`` fails (run 23)
 
 Figures
 =======
@@ -67,7 +132,11 @@ clock insertion at SS, clk_core             259.6 ps (release 4.0:
 hold buffers, of them on shift paths        1,611, 101 (release 4.0:
                                             3,401, 1,712)
 gate-domain changes along the chains        367 (release 4.0: 3,454)
-@@PATTERN_FIGURES@@
+stuck-at test coverage (fault coverage)     98.21% (94.24%), 2,866
+                                            patterns
+transition test coverage, functional        96.21%, 9,377 patterns
+faults (scan path, clock pins, all)         (0%, 48.6%, 81.1%)
+capture power, worst window / workload      1.11 at both grades
 router markers, DRC, LVS                    0, 0, pass
 ==========================================  ==========================
 
@@ -98,9 +167,69 @@ What changed from 4.0
 Hand-off files
 ==============
 
-@@HASHES@@
+The views are committed in ``views/``, and the release build wrote the same
+bytes (the rebuilt check). The other files stay in the release build's
+``build/flow`` and ``build/faultsim``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - SHA-256
+   * - ``views/brodick_cfr.lef``
+     - 40885218fec9c159bdd96575b4e5626c9d64d1a1750f997ab24b1db662eadef6
+   * - ``views/brodick_cfr_slow.lib``
+     - 249574b64472360d3bd75fadf22bffb29f22c45bf1a75aa3178401b5670b6b91
+   * - ``views/brodick_cfr_fast.lib``
+     - ae2029c8ee0f3016e757e9408de093675d9565a1457b482b8a7d6528fe4fccc9
+   * - ``views/brodick_cfr.sdc``
+     - 4e4abbb18633600f76d9fc7df885b97c03fc567ee5054ea44825bc4934037496
+   * - ``views/brodick_cfr_1250.sdc``
+     - d66586baa948e19018c6181a1afe56e8815d2be5f3edbd5904840f571cbf7fd7
+   * - ``views/brodick_cfr_chains.json``
+     - f0427e024608d485076e1d1355a3ffdfd27426dc2750c2920418e8dc7676f1f9
+   * - ``views/brodick_cfr_mbist.json``
+     - 5c2659826f7d8e63de3ff1f534670a1a890eea51ade51a8258406ab451a6c473
+   * - ``final.gds``
+     - f943c69c5f49e92d98614962d986bec639d5c8f8ca8842ffa0853b52b88b77d3
+   * - ``final.odb``
+     - 02b29fb0e330ff94ab5d4580652f467ebbaf2d4b5b39970124c0245888d68786
+   * - ``final.def``
+     - 61dfc474da9e8a877503998101fa8e5a1261cbccf6230baa81e80c9b38af8565
+   * - ``final.v``
+     - 7f87cee1b37394b75b4021943d543b593daca0a1e1f195bc43ea8ceeb6b2fd30
+   * - ``final.spef``
+     - 283fa11812a523db337c32495f7df4cc24a32cfd12fac0e520c298c8355dffcf
+   * - ``brodick_cfr.stil``
+     - 43ae168d54d63ec529556df5ede4256da035f3ff9200a519a9437dd1c2617985
+
+The GDS, database, DEF, netlist and SPEF came out with the same bytes in a
+second build, the layout of run 21 in another checkout, built from the
+stitch stage on release 4.0's placement with the same sources. @@STIL2@@
 
 What stays open
 ===============
 
-@@OPEN@@
+* The planted slow cell of ``make sdf-planted`` was chosen on release 4.0's
+  transition set, and the release build's sample launches no transition
+  through it, so the at-speed run did not fail and the check fails (run 23).
+  The flop must be chosen again from the new sample.
+* Delay-annotated MBIST at SS and 800 ps: 67 setup violations on engine
+  data flops in the first cycles after time zero, in the clean and the
+  stuck-bit run, though the status is right and sign-off's setup passes
+  (run 23, design review row 68). Not traced.
+* Capture power is met by the measured windows, but the cap counts toggles
+  only: a window that enabled all ten SRAMs at the cap would exceed the
+  limit at the base grade (about 51.5 mW against 48.3 mW).
+* Transition faults that only a port can launch or observe (1.20 points)
+  would need test points; the SAT solver's untestable proofs were not
+  checked by a second solver.
+* The MBIST bench allows the TAP's status copy one more core cycle in a
+  delay-annotated run (design review row 69).
+* Cells: 54,506 against the specification's estimate of 52,000.
+* Power is measured with the locked testbench's full-rate workload only, and
+  macro power and drop rest on the specification's SRAM figures.
+* The equivalence proofs hold scan_mode and scan_en at 0.
+* Mutants: the draw leaves two survivors that no test at the ports can see
+  (testbench notes).

@@ -280,4 +280,18 @@ handling of the negative hold limits (the loosened checks above) on paths
 that timing closes with little margin, but this was not traced, and the
 runs stay failed. Release 4.0's layout had no violation in the same runs.
 
-@@PLANTED@@
+The planted slow cell failed its check. ``make sdf-planted`` slows
+``u_fft_dif.rotate[1]``, the LVT flop chosen on release 4.0's transition set,
+by 1,200 ps at SS. The stuck-at sample with that SDF passed, as it must, but
+the transition sample at 800 ps passed too (12 capture patterns, 148,460
+bits, no mismatch), so the check failed::
+
+    sdf: u_fft_dif.rotate[1]$_DFF_P_ reaches 578 flops; the run ended with 'PATTERN PASS: 12 capture patterns (8 directed) and the chain test, 10668 vectors, 148460 expected bits compared, 0 mismatches', 0 mismatches listed
+    SDF FAIL: the run with u_fft_dif.rotate[1]$_DFF_P_ slowed did not fail as expected
+
+The transition set of the release build was graded at a lower toggle cap
+and differs from the one the flop was chosen on, and its first four directed
+and two other patterns of each procedure launch no transition through that
+flop to a compared cell. The flop must be chosen again from a pattern of the
+sample that detects a transition on it; that was not done in this session,
+and the check stays failed.
