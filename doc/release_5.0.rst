@@ -36,7 +36,14 @@ this release.
 Verdicts
 ========
 
-@@VERDICTS@@
+``signoff run signoff/brodick_cfr.toml --release`` and ``signoff run
+signoff/brodick_cfr_1250.toml --release`` on ``build/flow`` at c8a7c31 ended::
+
+    SIGNOFF PASS brodick_cfr: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS brodick_cfr_1250: 31 passed; not applicable: frozen, antenna, levels
+
+``tb/pending`` is empty. The first run under ``brodick_cfr``, at bc1c897,
+had ended ``SIGNOFF PASS brodick_cfr: 31 passed; not applicable: frozen, antenna, levels``.
 
 Own checks
 ==========
@@ -206,7 +213,9 @@ bytes (the rebuilt check). The other files stay in the release build's
 
 The GDS, database, DEF, netlist and SPEF came out with the same bytes in a
 second build, the layout of run 21 in another checkout, built from the
-stitch stage on release 4.0's placement with the same sources. @@STIL2@@
+stitch stage on release 4.0's placement with the same sources. A second build of the STIL file was started in that checkout but had not
+ended when this note was written, so its bytes were not compared; run 22
+showed the grading repeating byte for byte at six threads on the first set.
 
 What stays open
 ===============
