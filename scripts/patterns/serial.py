@@ -284,6 +284,9 @@ def write(args):
     lines += ["endtask", ""]
     (output / "pattern_data.svh").write_text("\n".join(lines) + "\n")
 
+    # Every capture of the sample, for the choice of the planted slow cell
+    (output / "sampled.txt").write_text("".join(f"{call['label']} {call['name']}\n" for call in calls
+                                                if call["name"] in procedures))
     if only is not None:
         (output / "dumped.txt").write_text("".join(f"{call['label']} {call['name']}\n" for call in calls
                                                    if call["name"] in procedures))
