@@ -135,35 +135,47 @@ endef
 $(foreach corner,$(SDF_CORNERS),$(foreach grade,$(SDF_GRADES),$(eval $(call sdf_pattern_rule,$(corner),$(grade)))))
 
 # A copy of the SS file with one LVT flop's clock to output slowed past the
-# period. The flop is u_fft_dif.rotate[1], whose QN transitions the grading of
-# release 4.0's layout detects and which reaches 578 flops. The at-speed transition sample at 800 ps must fail, only on cells
-# that the flop reaches, and the stuck-at sample with the same file must pass,
-# since its capture comes more than 10 ns after the last shift. 1200 ps keeps
-# the late edge clear of the next pulses of both launch-on-capture procedures.
-SDF_PLANTED_CELL ?= u_fft_dif.rotate[1]$$_DFF_P_
+# period. The flop is chosen on the at-speed sample itself: the sample's
+# captures are graded alone by the fault simulator, and the first LVT flop on
+# clk_core by name whose output the sample detects slow to rise and slow to
+# fall is slowed (scripts/patterns/sample_faults.py). Release 5.0's first
+# build slowed a flop chosen on release 4.0's set, which the new sample did
+# not reach. The at-speed transition sample at 800 ps must fail, only on
+# cells that the flop reaches, and the stuck-at sample with the same file
+# must pass, since its capture comes more than 10 ns after the last shift.
+# 1200 ps keeps the late edge clear of the next pulses of both
+# launch-on-capture procedures. SDF_PLANTED_CELL=NAME slows a given flop.
+SDF_PLANTED_CELL ?=
 SDF_PLANTED_PIN ?= QN
 SDF_PLANTED_ADD ?= 1200
 SDF_PLANTED_GRADE ?= 1250
 SDF_PLANTED := $(SDF_BUILD)/planted
 SDF_PLANTED_SDF := $(SDF_PLANTED)/final_slow_planted.sdf
+SDF_PLANTED_CHOICE := $(SDF_PLANTED)/cell.txt
 
-sdf-planted: $(SDF_LAYOUT)/final_slow.sdf $(SDF_BUILD)/first_stages.svh $(SDF_DESCRIPTION)
+sdf-planted: $(SDF_LAYOUT)/final_slow.sdf $(SDF_BUILD)/first_stages.svh $(SDF_DESCRIPTION) $(FAULTSIM_BUILD)/engine
 	@test -f $(SDF_PATTERNS_STIL) || { echo "SDF FAIL: no STIL file $(SDF_PATTERNS_STIL)"; exit 1; }
 	@mkdir -p $(SDF_PLANTED)
-	$(PYTHON) scripts/sdf_runs.py plant --sdf $(SDF_LAYOUT)/final_slow.sdf --instance '$(SDF_PLANTED_CELL)' \
-	    --pin $(SDF_PLANTED_PIN) --add $(SDF_PLANTED_ADD) --output $(SDF_PLANTED_SDF)
 	$(PYTHON) scripts/patterns/serial.py --stil $(SDF_PATTERNS_STIL) --grade $(SDF_PLANTED_GRADE) --directed 0 --others 0 \
 	    --transition-directed $(SDF_TRANSITION_DIRECTED) --transition-others $(SDF_TRANSITION_OTHERS) \
 	    --output $(SDF_PLANTED)/transition | tee $(SDF_PLANTED)/transition_serial.txt
+	$(if $(SDF_PLANTED_CELL),printf '%s\n' '$(SDF_PLANTED_CELL)' > $(SDF_PLANTED_CHOICE),\
+	$(PYTHON) scripts/patterns/sample_faults.py $(FAULTSIM_MODEL) --procedures $(FAULTSIM_PROCEDURES) \
+	    --toggle-cap $(FAULTSIM_TOGGLE_CAP) --transition $(PATTERNS_TRANSITION) \
+	    --sampled $(SDF_PLANTED)/transition/sampled.txt --description $(SDF_DESCRIPTION) \
+	    --output $(SDF_PLANTED)/sample --choice $(SDF_PLANTED_CHOICE))
+	cell=$$(cat $(SDF_PLANTED_CHOICE)); \
+	$(PYTHON) scripts/sdf_runs.py plant --sdf $(SDF_LAYOUT)/final_slow.sdf --instance "$$cell" \
+	    --pin $(SDF_PLANTED_PIN) --add $(SDF_PLANTED_ADD) --output $(SDF_PLANTED_SDF)
 	$(PYTHON) scripts/patterns/serial.py --stil $(SDF_PATTERNS_STIL) --grade $(SDF_PLANTED_GRADE) \
 	    --directed $(SDF_PATTERN_DIRECTED) --others $(SDF_PATTERN_OTHERS) --output $(SDF_PLANTED)/stuck_at
-	@status=0; \
+	@status=0; cell=$$(cat $(SDF_PLANTED_CHOICE)); \
 	$(MAKE) --no-print-directory sdf-planted-run SDF_PLANTED_RUN=stuck_at || status=1; \
 	$(MAKE) --no-print-directory sdf-planted-run SDF_PLANTED_RUN=transition || true; \
 	grep -q 'loc_' $(SDF_PLANTED)/transition_serial.txt \
 	    || { echo "SDF FAIL: $(SDF_PATTERNS_STIL) holds no transition patterns to fail"; status=1; }; \
 	$(PYTHON) scripts/sdf_runs.py planted --netlist $(SDF_NETLIST) --chains $(SDF_DESCRIPTION) \
-	    --instance '$(SDF_PLANTED_CELL)' --log $(SDF_PLANTED)/transition/pattern_tb.log || status=1; \
+	    --instance "$$cell" --log $(SDF_PLANTED)/transition/pattern_tb.log || status=1; \
 	exit $$status
 
 # One run with the planted file, without prerequisites
