@@ -8,6 +8,7 @@ module mbist_tb;
   `include "mbist_program.svh"
 
   localparam int RESET_CYCLES = 32;
+  localparam int SETTLE_PS = 10_000;
 
   int fault_memory = -1;
   int fault_address = 0;
@@ -86,8 +87,16 @@ module mbist_tb;
     core_high_ps = core_period_ps / 2;
     core_low_ps = core_period_ps - core_period_ps / 2;
 
+    // The static inputs, scan_en and scan_mode among them, hold their values
+    // from time zero and settle before the clocks start. With the layout's
+    // delays at SS, scan_en's value of time zero reaches the last SE pin
+    // 1.66 ns later, through the repair's chain of 20 buffers; with the
+    // clocks started at 1 ns, the first edges of gated clocks, unknown while
+    // their enables settle, came with SE still unknown and failed setup on
+    // 67 flops at 800 ps (run 23). The settle time is the capture
+    // procedures' 10 core periods at the slower grade.
+    #(SETTLE_PS);
     // Resets with the core clocks running, tck idle and TMS high
-    #(1000);
     trst_n = 1'b0;
     clocks_on = 1'b1;
     repeat (RESET_CYCLES)
