@@ -750,7 +750,11 @@ sign-off runs.
        on engine data flops fire in the first cycles after time zero, though
        sign-off's setup at 800 ps passes by 17.2 ps.
      - moderate
-     - Open: not traced; the runs stay failed (run 23).
+     - Traced with a VCD of the start: the pin that changed was SE, whose
+       value of time zero reached it through 20 repair buffers 1.66 ns
+       later, at the first, unknown edge of a gated clock. The bench now
+       holds the static inputs 10 ns before it starts the clocks, and both
+       runs pass with no violation (run 23).
      - make sdf-mbist
    * - 69
      - At SS and 800 ps the MBIST status copy for the TAP took 1,026 core
@@ -773,3 +777,21 @@ sign-off runs.
      - minor
      - Unit benches run without specify blocks.
      - make units, in CI
+   * - 72
+     - scan_en reaches the scan flops through the input buffer and a chain
+       of up to 20 repair buffers: 650 ps to the median SE pin and 1.66 ns
+       to the last at SS, in the delay-annotated start-up.
+     - minor
+     - Inside the ten core periods that scan_en has before the first capture
+       pulse (8 ns at 1.25 GHz) and the 10 ns shift vector; the integration
+       notes give the figure. The chain itself was not looked into.
+     - make sdf-mbist (run 23), make sdf-patterns
+   * - 73
+     - The planted slow cell was chosen on release 4.0's transition set; the
+       release build's sample launched no transition through it, so the
+       at-speed run passed and the check failed.
+     - moderate
+     - The flop is chosen on the sample itself, graded alone by the fault
+       simulator (scripts/patterns/sample_faults.py); the at-speed run then
+       fails on 35 bits, all in the flop's reach (run 23).
+     - make sdf-planted

@@ -449,7 +449,10 @@ launch on capture, and the SoC's clock controller must give the block these
 pulses after each load, at the grade's core period T (941.176 ps or 800 ps).
 scan_en is not timed at speed, so it must fall at least ten core periods
 before the first pulse (the tester's 10 ns shift vector covers 9.41 and
-8.0 ns), stay low through the last pulse and rise only after it.
+8.0 ns), stay low through the last pulse and rise only after it. In the
+layout, scan_en reaches the last of the 10,652 scan flops 1.66 ns after the
+port at SS (650 ps for the median flop), as the simulation with the
+layout's delays showed (design review, row 72).
 
 .. list-table::
    :header-rows: 1

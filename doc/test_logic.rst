@@ -517,9 +517,14 @@ Any other violation fails the run. The runs are these, each at SS and FF.
    * - ``sdf-planted``
      - the transition sample at 800 ps with one LVT flop's clock to output
        1200 ps late, which must fail on scan cells that the flop reaches, and
-       the stuck-at sample with the same file, which must pass
+       the stuck-at sample with the same file, which must pass; the flop is
+       the first LVT flop on clk_core whose QN the sample itself detects
+       slow to rise and slow to fall, by the fault simulator
+       (``scripts/patterns/sample_faults.py``)
      - 800 ps capture, 10 ns shift
 
 The bench's clocks step in whole picoseconds, so the base grade runs at
-941 ps. ``make sdf-runs`` runs them all and ``make sdf-checks`` shows each
+941 ps. The MBIST bench holds the static inputs for 10 ns before it starts
+the clocks, since scan_en's value of time zero takes up to 1.66 ns at SS to
+reach the scan flops (design review, row 72). ``make sdf-runs`` runs them all and ``make sdf-checks`` shows each
 check failing on a small case of its own (``tests/cases/sdf``).

@@ -278,7 +278,8 @@ to 34 ps at SS and its SE pin up to 70 ps, and sign-off's setup at SS and 800 ps
 +17.2 ps on the same layout. The violations look like the simulator's
 handling of the negative hold limits (the loosened checks above) on paths
 that timing closes with little margin, but this was not traced, and the
-runs stay failed. Release 4.0's layout had no violation in the same runs.
+runs stayed failed. Release 4.0's layout had no violation in the same runs.
+The next section traces them to the bench's start-up.
 
 The planted slow cell failed its check. ``make sdf-planted`` slows
 ``u_fft_dif.rotate[1]``, the LVT flop chosen on release 4.0's transition set,
@@ -293,5 +294,82 @@ The transition set of the release build was graded at a lower toggle cap
 and differs from the one the flop was chosen on, and its first four directed
 and two other patterns of each procedure launch no transition through that
 flop to a compared cell. The flop must be chosen again from a pattern of the
-sample that detects a transition on it; that was not done in this session,
-and the check stays failed.
+sample that detects a transition on it; the next section does that.
+
+Both misses traced and fixed on release 5.0's layout
+----------------------------------------------------
+
+These runs used the release build's folder of the section above (run 21's
+layout, SDF, STIL file and gradings), with the sources of 9e4ba94, which
+change only the MBIST bench, the serial sample's list of captures and the
+choice of the planted flop.
+
+**The SS 800 ps MBIST violations.** A copy of the bench that ends at 3 ns
+gave the same 67 violations in 7 s, with a VCD of the netlist. On
+``u_subtract.difference_q[5]``, reported at 1,658 ps against an edge at
+1,665 ps, the D pin stayed unknown throughout; the pins that changed were
+SE, from unknown to 0 at 1,655 ps, and CLK, from 0 to unknown at 1,665 ps.
+Traced back through the drivers, SE's change is the bench's scan_en value
+of time zero, which reaches the flop through the input buffer and a chain of
+20 repair buffers (``rebuffer2198`` to ``rebuffer4925``); CLK is the first
+edge of the engine's gated clock (``u_engine_gate.u_icg``), unknown while
+its enable has not settled. Over all 10,652 scan flops, scan_en's value
+arrives at SE after 650 ps in the median and 1,655 ps at the latest. The
+bench started the clocks at 1 ns, so at SS and 800 ps the first core edge
+reached the engine's leaves at about 1.66 ns, with SE still unknown; at
+941 ps and at FF the first edge came later than SE or SE came sooner. So
+the violations are a start-up artefact of the bench, not of the design's
+timing, and the guess above (the simulator's negative limits) was wrong:
+the limits of 69 to 82 ps were SE's, not D's.
+
+Two copies of the bench, ended at 3 ns and at 14 ns, confirmed the cause:
+with trst_n falling at 1 ns and the clocks started at 2 ns there were no
+violations, and with the static inputs held for 10 ns before the resets and
+clocks (the bench of 9e4ba94, the capture procedures' settle time of ten
+core periods at the slower grade) there were none either. The full runs
+with that bench::
+
+    MBIST PASS: status 0002 as expected, after 9 polls
+    [tchk] timing checks (notifier x-injection ON, unit 1ps): 0 violation(s) on 0 instance(s)
+    SDF TIME: mbist_tb at slow in build/sdf/mbist_slow_1250_pass took 905 s (exit 0)
+    MBIST PASS: status 4d76 as expected for the stuck bit in memory 7, after 9 polls
+    [tchk] timing checks (notifier x-injection ON, unit 1ps): 0 violation(s) on 0 instance(s)
+    SDF TIME: mbist_tb at slow in build/sdf/mbist_slow_1250_fault took 914 s (exit 0)
+
+The TAP copy still took 1,026 core cycles after DONE in both (design review,
+row 69). scan_en's 1.66 ns at SS is inside the ten core periods that the
+integration notes give it before the first capture pulse (8 ns at 1.25 GHz).
+
+**The planted slow cell.** ``make sdf-planted`` now takes the flop from the
+sample itself: ``scripts/patterns/sample_faults.py`` cuts the transition
+grading's pattern file to the sample's 12 captures, grades them alone on the
+grading's frames, and picks the first LVT flop on clk_core by name whose QN
+the sample detects slow to rise and slow to fall (55 s)::
+
+    sample: 12 captures (loc_axi, loc_core) detect 59,056 transition faults; 34 clk_core flops with masters ending _ASAP7_75t_L are detected slow to rise and slow to fall at QN
+    SAMPLE PASS: core_ready$_DFF_P_ (SDFHx1_ASAP7_75t_L) chosen, written to build/sdf/planted/cell.txt
+    sdf: build/sdf/planted/final_slow_planted.sdf: 1 delays of core_ready$_DFF_P_ to QN raised by 1200.0 ps
+    sdf: build/sdf/planted/stuck_at: 0 timing-check violations, 0 more on synchronizer first stages (checks off)
+    sdf: core_ready$_DFF_P_ reaches 90 flops; the run ended with 'PATTERN FAIL: 12 capture patterns (8 directed) and the chain test, 10668 vectors, 148460 expected bits compared, 35 mismatches', 20 mismatches listed
+    SDF PASS: the run with core_ready$_DFF_P_ slowed failed on 35 bits, every listed one a cell that it reaches
+
+The stuck-at sample with the planted file passed (423 s), and the at-speed
+sample failed on 35 bits (620 s), the first in ``loc_core_directed_32772``.
+The choice was seen to fail twice: asked for an SLVT flop (there are none)
+it ended ``SAMPLE FAIL: no flop to plant the slow cell on``, and given a
+capture that the grading does not hold it ended ``SAMPLE FAIL:
+loc_core_random_999999 of the sample is not in
+build/faultsim/transition/patterns.txt``; both exited 1.
+
+The release build of 9e4ba94 (a clean checkout, release note 5.0) ran every
+target again on the same layout bytes, and all passed: SDF at both corners
+(6 s each), chain shift (137 s at SS, 116 s at FF), the eight MBIST runs
+(916 to 1,037 s each, four at a time) with no violation and the TAP copy at
+1,026 cycles at SS and 800 ps, the four pattern runs (20 captures of both
+sets, 235,564 bits each, 1,147 to 1,187 s) with no violation, and the
+planted cell, chosen again as ``core_ready``, with the stuck-at sample
+passing (383 s) and the at-speed sample failing on 35 bits (715 s), every
+listed one in its reach.
+
+Still open from these runs: the planted check reads only the bench's first
+20 mismatches, and the TAP copy's extra cycle (row 69) is not traced.
