@@ -13,37 +13,36 @@ clock buffers stand beside their register leaves. One layout serves both
 grades, signed off under ``brodick_cfr`` (1.0625 GHz) and
 ``brodick_cfr_1250`` (1.25 GHz).
 
-The release build ran ``make signoff`` in a clean checkout of bc1c897 with
-an empty build folder. Two things in it were then run again in the same
-folder at later commits, whose changes touch only the pattern generation and
-the make rules: the layout and netlist checks, which a race between the
-build's groups had stopped (fixed in f287106), and both pattern sets with
-everything that reads them, at the launch-toggle cap of 13083be. The layout took 9.6 minutes from an empty build folder (synthesis 3.0 of
-them) on 15 cores. The four groups then ran side by side, as ``make
-signoff`` starts them: the sign-off command under ``brodick_cfr`` took 73
-minutes beside the other groups, the delay-annotated shift and MBIST runs
-about 53 minutes, and the pattern group 41 minutes for both gradings, the STIL
-file and its read-back, then 18 minutes for the serial simulation and 17 for
-capture power, with the delay-annotated pattern runs and the planted cell
-beside them. The run under ``brodick_cfr_1250`` was started again at c8a7c31,
-and ``brodick_cfr`` with it, after its first start at bc1c897 had compared
-the build's views with committed views that a pull had already renewed
-(rebuilt, 4 of 7). Both verdicts below come from those runs at c8a7c31, on
-the same layout. Build and reruns took about 2.5 hours of wall clock, shared
-with a CI run, so a clean run of ``make signoff`` alone was not measured for
-this release.
+The release build ran ``make signoff`` in a clean checkout of 9e4ba94 with
+an empty build folder, on 15 cores with no other job on the machine, and
+ended with exit 0 after 106.5 minutes (6,391 s). The layout took 6.8
+minutes (synthesis 2.1 of them), and the four groups then ran side by side,
+as ``make signoff`` starts them, for 99.7 minutes. The sign-off command,
+which runs the two configurations one after the other, is the longest
+group: 57 minutes under ``brodick_cfr`` and 47 under ``brodick_cfr_1250``.
+The pattern group wrote the STIL file after 33 minutes (the transition
+grading 29.9 of them) and ended with capture power after 65; the
+delay-annotated group ended with the planted slow cell after 79. Release
+4.0's clean build took 108 minutes alone.
+
+An earlier build of release 5.0, from a clean checkout of bc1c897 with
+reruns at 13083be and c8a7c31, had passed sign-off under both
+configurations but failed two delay-annotated checks: MBIST at SS and
+800 ps, and the planted slow cell. 73aca75, f9af407 and 9e4ba94 fix both
+(run 23, design review rows 68 and 73) and change nothing that the layout,
+the views or the STIL file are made from.
 
 Verdicts
 ========
 
 ``signoff run signoff/brodick_cfr.toml --release`` and ``signoff run
-signoff/brodick_cfr_1250.toml --release`` on ``build/flow`` at c8a7c31 ended::
+signoff/brodick_cfr_1250.toml --release`` on ``build/flow`` at 9e4ba94
+ended::
 
     SIGNOFF PASS brodick_cfr: 31 passed; not applicable: frozen, antenna, levels
     SIGNOFF PASS brodick_cfr_1250: 31 passed; not applicable: frozen, antenna, levels
 
-``tb/pending`` is empty. The first run under ``brodick_cfr``, at bc1c897,
-had ended ``SIGNOFF PASS brodick_cfr: 31 passed; not applicable: frozen, antenna, levels``.
+``tb/pending`` is empty.
 
 Own checks
 ==========
@@ -72,7 +71,7 @@ Own checks
        (worst 0.87 ps, out_data[29] early at SS), LEF equal to the DEF, both
        integration SDCs on ports only
    * - ``equiv``
-     - routed netlist equal to the RTL with scan off, no name map, 54 s
+     - routed netlist equal to the RTL with scan off, no name map, 77 s
    * - ``bench-rate``
      - no sample waits at 307.2 MS/s, none lost
    * - ``exceptions``
@@ -96,11 +95,13 @@ Own checks
        1.0625 GHz and 50.60 mW (limit 56.78 mW) at 1.25 GHz, scaled drop
        0.56% and 0.66%
    * - ``sdf-runs``
-     - every one of 61,044 cells annotated in every run; chain shift, MBIST
-       at 941 ps, MBIST at 800 ps at FF and the pattern sample at both
-       grades pass at SS and FF with no violation; MBIST at SS and 800 ps
-       reads the right status but has 67 setup violations, clean and with the
-       stuck bit, and fails (run 23); the planted slow cell, chosen on release 4.0's transition set, is not reached by the release build's sample, so the transition run passed and ``sdf-planted`` fails (run 23)
+     - every one of 61,044 cells annotated in every run, every entry
+       applied; chain shift, MBIST at 941 ps and 800 ps clean and with the
+       stuck bit, and the sample of 8 stuck-at and 12 transition patterns at
+       both grades pass at SS and FF with no timing-check violation; the
+       planted slow cell (``core_ready``, chosen on the sample) passes the
+       stuck-at sample and fails the at-speed one on 35 bits, all in its
+       reach
 
 Figures
 =======
@@ -167,7 +168,9 @@ What changed from 4.0
   capture-power`` gives the power of the worst capture windows.
 * SDF at SS and FF, timed models of every master, and the shift, MBIST and
   pattern runs with the layout's delays, with the planted slow cell (``make
-  sdf-runs``).
+  sdf-runs``). The planted flop is chosen on the at-speed sample itself
+  (``scripts/patterns/sample_faults.py``), and the MBIST bench holds the
+  static inputs 10 ns before it starts the clocks.
 * ``make capture-tracks`` reads the capture bus and congestion at global
   route.
 
@@ -211,23 +214,15 @@ bytes (the rebuilt check). The other files stay in the release build's
    * - ``brodick_cfr.stil``
      - 43ae168d54d63ec529556df5ede4256da035f3ff9200a519a9437dd1c2617985
 
-The GDS, database, DEF, netlist and SPEF came out with the same bytes in a
-second build, the layout of run 21 in another checkout, built from the
-stitch stage on release 4.0's placement with the same sources. A second build of the STIL file was started in that checkout but had not
-ended when this note was written, so its bytes were not compared; run 22
-showed the grading repeating byte for byte at six threads on the first set.
+A second build, ``make handoff`` and then the pattern group's STIL target
+in another clean checkout of 9e4ba94 with an empty build folder (38
+minutes, beside a CI run), wrote every file above with the same bytes, the
+STIL file included. The first release 5.0 build, from bc1c897 with the
+pattern chain run again at 13083be, had written the same bytes too.
 
 What stays open
 ===============
 
-* The planted slow cell of ``make sdf-planted`` was chosen on release 4.0's
-  transition set, and the release build's sample launches no transition
-  through it, so the at-speed run did not fail and the check fails (run 23).
-  The flop must be chosen again from the new sample.
-* Delay-annotated MBIST at SS and 800 ps: 67 setup violations on engine
-  data flops in the first cycles after time zero, in the clean and the
-  stuck-bit run, though the status is right and sign-off's setup passes
-  (run 23, design review row 68). Not traced.
 * Capture power is met by the measured windows, but the cap counts toggles
   only: a window that enabled all ten SRAMs at the cap would exceed the
   limit at the base grade (about 51.5 mW against 48.3 mW).
@@ -235,7 +230,13 @@ What stays open
   would need test points; the SAT solver's untestable proofs were not
   checked by a second solver.
 * The MBIST bench allows the TAP's status copy one more core cycle in a
-  delay-annotated run (design review row 69).
+  delay-annotated run (design review row 69); it took 1,026 cycles at SS
+  and 800 ps, and the cause was not traced. The planted check reads only
+  the bench's first 20 mismatches.
+* scan_en reaches the last scan flop 1.66 ns after the port at SS, through
+  a chain of up to 20 repair buffers (design review, row 72). That is inside
+  the ten core periods it has before a capture pulse, but why the repair
+  chained them was not looked into.
 * Cells: 54,506 against the specification's estimate of 52,000.
 * Power is measured with the locked testbench's full-rate workload only, and
   macro power and drop rest on the specification's SRAM figures.

@@ -35,7 +35,7 @@ run   commit       stage reached      WNS (ps)  TNS (ps)  hold      overflow  DR
 18    44c030c      routed, sign-off   +5.1      0.0       +9.2      7         0      9,517.2
 4.0   1cab058      release build      +5.1      0.0       +9.2      7         0      9,517.2
 21    2e622fa      routed, sign-off   +17.2     0.0       +9.3      36        0      9,384.0
-5.0   c8a7c31      release build      +17.2     0.0       +9.3      36        0      9,384.0
+5.0   9e4ba94      release build      +17.2     0.0       +9.3      36        0      9,384.0
 ====  ===========  =================  ========  ========  ========  ========  =====  ===============
 
 Runs 05 to 08 follow the reading of run 04. Run 05 tried registers that store
@@ -121,8 +121,11 @@ figure. It then fits the launch-toggle cap to the power of measured capture
 windows and grades the netlist again at the new cap with low-toggle loads.
 Run 23 is the first set of simulations with the layout's delays
 (``23_delay_annotated_release4.rst``), made on release 4.0's routed layout
-while run 21 was built; the release build runs them on run 21's layout,
-and its last section gives those results. The release build (row 5.0)
-rebuilt run 21's layout from a clean checkout of bc1c897, with parts run
-again at later commits that change only pattern generation and make rules,
-and both sign-off verdicts at c8a7c31 (release note 5.0).
+while run 21 was built; its later sections give the first release 5.0
+build's runs on run 21's layout, the two misses of that build, and their
+causes and fixes. The release build (row 5.0) rebuilt run 21's layout with
+the same bytes from a clean checkout of 9e4ba94, passed both sign-off
+configurations and every own check, and took 106.5 minutes alone (release
+note 5.0). A first release 5.0 build, from bc1c897 with parts run again up
+to c8a7c31, had passed sign-off but missed the two delay-annotated checks
+that 9e4ba94 fixes.
