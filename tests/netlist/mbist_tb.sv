@@ -53,10 +53,12 @@ module mbist_tb;
     end
   end
 
-  // The TAP copy crosses into tck and back, so with the layout's delays,
-  // which move the tck edges against clk_core, it may take one core cycle
-  // more than the description's zero-delay figure (1,026 against 1,025 at SS
-  // and 800 ps).
+  // The bench reads the controller's flops at the port's falling edge. With
+  // the layout's delays at SS and 800 ps, DONE's flop changes 365 ps after
+  // the port's rising edge, before that read, but the copy's valid flop
+  // changes 407 to 410 ps after it, behind the read at 400 ps, so the copy
+  // is counted one core cycle late (1,026 against the description's 1,025).
+  // The copy itself stays in clk_core.
 `ifdef NETLIST_TIMED
   localparam int COPY_SLACK = 1;
 `else
