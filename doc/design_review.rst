@@ -760,9 +760,11 @@ sign-off runs.
      - At SS and 800 ps the MBIST status copy for the TAP took 1,026 core
        cycles with the layout's delays, against the description's 1,025.
      - minor
-     - The MBIST bench allows the copy one cycle more in a delay-annotated
-       run; the cause (the tck edges against clk_core through the trees) was
-       not traced.
+     - Traced with monitors on the two flops: the bench reads them at the
+       port's falling edge, 400 ps after the rise, and at SS the valid flop
+       changes 407 to 410 ps after the rise (DONE's at 365 ps), so the read
+       counts the copy one cycle late; the design's copy takes 1,025 cycles.
+       The bench allows one cycle more in a delay-annotated run.
      - make sdf-mbist (run 23)
    * - 70
      - The release build's groups ran several makes that checked the stage

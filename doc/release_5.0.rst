@@ -230,9 +230,11 @@ What stays open
   would need test points; the SAT solver's untestable proofs were not
   checked by a second solver.
 * The MBIST bench allows the TAP's status copy one more core cycle in a
-  delay-annotated run (design review row 69); it took 1,026 cycles at SS
-  and 800 ps, and the cause was not traced. The planted check reads only
-  the bench's first 20 mismatches.
+  delay-annotated run (design review row 69): at SS and 800 ps it counted
+  1,026 cycles, which a later probe traced to the bench reading the flops
+  at the port's falling edge before the valid flop changes; the design's
+  copy takes 1,025 (run 23). The planted check reads only the bench's first
+  20 mismatches.
 * scan_en reaches the last scan flop 1.66 ns after the port at SS, through
   a chain of up to 20 repair buffers (design review, row 72). That is inside
   the ten core periods it has before a capture pulse, but why the repair

@@ -371,5 +371,23 @@ planted cell, chosen again as ``core_ready``, with the stuck-at sample
 passing (383 s) and the at-speed sample failing on 35 bits (715 s), every
 listed one in its reach.
 
+**The TAP copy's extra cycle** (design review, row 69). A copy of the bench
+with monitors on the two flops, run at SS and 800 ps on the release build's
+layout, counted 1,026 cycles as before and showed why::
+
+    PROBE done QN=0 at 82911565, 365 after the port's rise
+    PROBE valid QN=0 at 83731607, 407 after the port's rise
+    MBIST cycles: 103115 running, DONE 103119 after START, TAP copy 1026 after DONE
+
+The valid flop changes 820,042 ps, 1,025 core cycles, after DONE's, so the
+design's copy takes the description's 1,025 cycles. The bench reads both
+flops at the port's falling edge, 400 ps after the rise: DONE's flop has
+changed by then (365 ps) and the valid flop has not (407 to 410 ps, its
+clock arriving later), so the bench counts the copy one cycle late. At
+941 ps the read comes at 470 ps and at FF the flops change sooner, so those
+runs count 1,025. The bench's comment now gives this cause, in place of the
+crossing into tck that it had guessed (the copy stays in clk_core); the
+allowance of one cycle in delay-annotated runs stays.
+
 Still open from these runs: the planted check reads only the bench's first
-20 mismatches, and the TAP copy's extra cycle (row 69) is not traced.
+20 mismatches.
