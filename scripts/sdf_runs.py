@@ -319,10 +319,12 @@ def command_planted(args):
     count = int(result.group(2)) if result else 0
     print(f"sdf: {args.instance} reaches {len(reached)} flops; the run ended with "
           f"'{result.group(0) if result else 'no result line'}', {len(listed)} mismatches listed")
-    if result and result.group(1) == "FAIL" and count > 0 and listed and not outside:
-        print(f"SDF PASS: the run with {args.instance} slowed failed on {count} bits, every listed one a cell "
-              "that it reaches")
+    if result and result.group(1) == "FAIL" and count > 0 and len(listed) == count and not outside:
+        print(f"SDF PASS: the run with {args.instance} slowed failed on {count} bits, every one a cell that it "
+              "reaches")
         return 0
+    if result and len(listed) != count:
+        print(f"  {count} mismatches counted, {len(listed)} listed: run the bench with a larger +mismatch_list")
     for item in outside[:10]:
         print(f"  outside its reach: {item}")
     print(f"SDF FAIL: the run with {args.instance} slowed did not fail as expected")

@@ -14,6 +14,9 @@ module pattern_tb;
   longint compared = 0;
   longint vectors = 0;
   int mismatches = 0;
+  // Mismatches listed one by one; +mismatch_list=N lists more
+  int mismatch_list = 20;
+  initial void'($value$plusargs("mismatch_list=%d", mismatch_list));
 
   // A full vector sets every input and may compare every output. A shift
   // vector sets only scan_in, compares only scan_out and pulses the clocks of
@@ -21,7 +24,7 @@ module pattern_tb;
   task automatic report_mismatch(input int run, input int vector, input string name, input logic expected,
                                  input logic value);
     mismatches++;
-    if (mismatches <= 20)
+    if (mismatches <= mismatch_list)
       $display("PATTERN MISMATCH %s %s vector %0d: expected %b, read %b", RUN_LABEL[run], name, vector, expected,
                value);
   endtask
