@@ -178,9 +178,10 @@ sdf-planted: $(SDF_LAYOUT)/final_slow.sdf $(SDF_BUILD)/first_stages.svh $(SDF_DE
 	    --instance "$$cell" --log $(SDF_PLANTED)/transition/pattern_tb.log || status=1; \
 	exit $$status
 
-# One run with the planted file, without prerequisites
+# One run with the planted file, without prerequisites. Every mismatch is
+# listed, so that the check sees each failing bit.
 sdf-planted-run:
-	$(call sdf_sim,pattern_tb,slow,$(SDF_PLANTED)/$(SDF_PLANTED_RUN),,$(SDF_PLANTED_SDF))
+	$(call sdf_sim,pattern_tb,slow,$(SDF_PLANTED)/$(SDF_PLANTED_RUN),+mismatch_list=100000,$(SDF_PLANTED_SDF))
 
 # The checks on small cases of their own, written by tests/cases/sdf, a few
 # seconds: a cell without an entry and a violation on a data flop must fail
