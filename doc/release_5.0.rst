@@ -233,8 +233,9 @@ What stays open
   delay-annotated run (design review row 69): at SS and 800 ps it counted
   1,026 cycles, which a later probe traced to the bench reading the flops
   at the port's falling edge before the valid flop changes; the design's
-  copy takes 1,025 (run 23). The planted check reads only the bench's first
-  20 mismatches.
+  copy takes 1,025 (run 23). The planted check of the release build read
+  only the bench's first 20 of 35 mismatches; from 9d445a4 on the bench
+  lists them all and the check reads every one (run 23).
 * scan_en reaches the last scan flop 1.66 ns after the port at SS, through
   a chain of up to 20 repair buffers (design review, row 72). That is inside
   the ten core periods it has before a capture pulse, but why the repair

@@ -389,5 +389,21 @@ runs count 1,025. The bench's comment now gives this cause, in place of the
 crossing into tck that it had guessed (the copy stays in clk_core); the
 allowance of one cycle in delay-annotated runs stays.
 
-Still open from these runs: the planted check reads only the bench's first
-20 mismatches.
+**Every mismatch of the planted run.** The pattern bench listed only its
+first 20 mismatches, so the planted check could not see the other 15 bits.
+The bench now takes ``+mismatch_list=N``, ``make sdf-planted`` lists them
+all, and the check fails unless every counted mismatch is listed and in the
+flop's reach. On the release build's log (35 counted, 20 listed) it now
+fails, as it must::
+
+    sdf: core_ready$_DFF_P_ reaches 90 flops; the run ended with 'PATTERN FAIL: 12 capture patterns (8 directed) and the chain test, 10668 vectors, 148460 expected bits compared, 35 mismatches', 20 mismatches listed
+      35 mismatches counted, 20 listed: run the bench with a larger +mismatch_list
+    SDF FAIL: the run with core_ready$_DFF_P_ slowed did not fail as expected
+
+``make sdf-planted`` again on the release build's layout, with the sources
+of the commit that adds this paragraph, listed all 35 (25 on scan_out[3],
+7 on scan_out[6] and 2 on scan_out[2] in ``loc_core_directed_32772``, 1 on
+scan_out[2] in ``loc_axi_directed_32771``)::
+
+    sdf: core_ready$_DFF_P_ reaches 90 flops; the run ended with 'PATTERN FAIL: 12 capture patterns (8 directed) and the chain test, 10668 vectors, 148460 expected bits compared, 35 mismatches', 35 mismatches listed
+    SDF PASS: the run with core_ready$_DFF_P_ slowed failed on 35 bits, every one a cell that it reaches
