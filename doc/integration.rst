@@ -628,8 +628,7 @@ MBIST). The program polls DONE with a time-out of a few times the run time. To r
 status is also readable over AXI at address 0x010.
 
 The TAP copies the status on tck, so tck must keep running in Run-Test/Idle
-between two reads of MBIST_STATUS. With tck stopped, the first read after the
-test returns the status of the last read. The MBIST description in ``views/``
+between two reads of MBIST_STATUS. The MBIST description in ``views/``
 gives the sequence with the tck cycles between polls (500).
 
 A test halts the datapath and leaves test patterns in the masks, which no reset

@@ -5,10 +5,10 @@ Brodick-CFR interface specification
 Brodick-CFR takes a stream of complex samples on its west edge and returns the
 same stream, cleaned and delayed by 64 samples, on its east edge. Software sets
 the clip levels, the mask banks and the run state over AXI4-Lite, and the test
-program reaches the memory test through an IEEE 1149.1 TAP. The 192-bit capture
-bus of the DPD adaptation block passes through from north to south. This
-document gives everything seen at the ports and in the registers, and the
-testbench is written from it.
+program reaches the memory test through a TAP (section TAP and MBIST). The
+192-bit capture bus of the DPD adaptation block passes through from north to
+south. This document gives everything seen at the ports and in the registers,
+and the testbench is written from it.
 
 
 Ports
@@ -348,8 +348,10 @@ RUN
 With RUN = 1, each 512-cycle engine period starts the next window if its hop is
 complete in memory. With RUN = 0, no new window starts, windows already started
 finish both iterations and their output drains, and samples already accepted
-stay in memory. Setting RUN again continues the stream seamlessly, as if it had
-never stopped.
+stay in memory. in_ready falls one clk_core edge after the edge that accepts a
+RUN = 0 write, so a sample can still be taken at those two edges, and it is
+kept. Setting RUN again continues the stream seamlessly, as if it had never
+stopped.
 
 Flush
 -----
@@ -400,8 +402,9 @@ and is not checked.
 Capture bus
 -----------
 
-cap_out is cap_in delayed by exactly two clk_core cycles, in every mode. The
-stages have no reset, and no reset, stall or MBIST test affects them.
+cap_out is cap_in delayed by exactly two clk_core cycles, in every mode except
+scan shift, where the stage flops are on the chains. The stages have no reset,
+and no reset, stall or MBIST test affects them.
 
 
 .. include:: registers.rst
@@ -410,9 +413,12 @@ stages have no reset, and no reset, stall or MBIST test affects them.
 TAP and MBIST
 =============
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
-4'b0101. Data registers shift least significant bit first. tdo is defined in
-Shift-IR and Shift-DR only, where it changes on the falling edge of tck.
+The TAP uses the IEEE 1149.1 state machine and register protocol with the
+instructions below only. It has no boundary-scan register, and the IDCODE
+manufacturer field is 0. The 4-bit instruction register captures 4'b0101. Data
+registers shift least significant bit first. tdo changes on the falling edge of
+tck. It carries the shifted bit in Shift-IR and Shift-DR, and tdo is 0 outside
+Shift-IR and Shift-DR.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -501,9 +507,10 @@ Resets of one domain
      - Accepted samples are dropped, and out_valid falls without a handshake. An
        AXI access to a core address ends with SLVERR (read data 0). An access
        to ID, CTRL or CLIP_LEVEL completes normally.
-     - An AXI access whose valid rises in that cycle is accepted at the second
-       clk_axi edge, as at any other time, and served normally, core addresses
-       included. From rst_core_n rising this takes at most five clk_axi cycles.
+     - An AXI access whose valid rises in that cycle is served normally, and
+       accepted at the second clk_axi edge, except that a core address waits
+       until the datapath is out of reset, at most five clk_axi cycles after
+       rst_core_n rises.
        in_ready rises once the datapath is out of reset with RUN = 1, and the
        first sample accepted is sample 0 of hop 0. A STATUS read returns
        CLIP_SEEN = 0.
@@ -585,8 +592,11 @@ Collisions and Resets) and in the table of resets above.
    * - MBIST started while CLIP_SEEN is set
      - The flag clears with the datapath, and a STATUS read during the test
        returns CLIP_SEEN = 0.
-   * - START rising while the core is in reset
-     - Ignored. START must be written 0 and then 1 after the reset.
+   * - START rising near the release of rst_core_n
+     - START rising one clk_core cycle or more before rst_core_n rises is
+       ignored, and START must be written 0 and then 1 after the reset. One
+       rising three or more clk_core cycles after it starts a test, and one in
+       between may do either.
    * - Stream during any datapath reset
      - in_ready and out_valid are low.
    * - TAP reset while MBIST runs

@@ -73,7 +73,8 @@ DPD takes it.
      - 2,500
    * - TAP
      - ``cfr_tap``
-     - IEEE 1149.1 controller, IDCODE, BYPASS, MBIST registers
+     - TAP controller (IEEE 1149.1 state machine), IDCODE, BYPASS, MBIST
+       registers
      - 600
    * - MBIST
      - ``cfr_mbist``

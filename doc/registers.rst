@@ -98,8 +98,9 @@ CTRL fields
    * - 8
      - FLUSH
      - Writing 1 requests a flush. Reads 1 from the write until the last
-       padding sample is in memory (FLUSH_BUSY falls). Writing 0 does
-       nothing.
+       padding sample is in memory (FLUSH_BUSY falls). A FLUSH with no effect
+       (datapath in reset or MBIST running) reads 0, and a datapath reset or
+       MBIST clears it. Writing 0 does nothing.
 
 STATUS fields
 ~~~~~~~~~~~~~
@@ -403,6 +404,9 @@ follows the toggle through every reset, so a reset never produces a pulse.
 CTRL.FLUSH and STATUS.FLUSH_BUSY read 1 from the accepting edge until
 ``flush_busy`` from the input stage has been seen high and has fallen again.
 The input stage may raise ``flush_busy`` any number of cycles after the pulse.
+A FLUSH written while the datapath is in reset or MBIST runs flips nothing and
+reads 0, and a datapath reset or MBIST, which resets the input stage, clears
+both a pending request and ``flush_busy``.
 
 Signals between the units
 -------------------------

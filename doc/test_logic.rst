@@ -1,8 +1,9 @@
 Test logic
 ==========
 
-The test logic of Brodick-CFR has three parts. An IEEE 1149.1 TAP on ``tck``
-holds the test state and gives access to MBIST. One MBIST controller on
+The test logic of Brodick-CFR has three parts. A TAP on ``tck`` (its scope
+against IEEE 1149.1 is given in the interface specification, section TAP and
+MBIST) holds the test state and gives access to MBIST. One MBIST controller on
 ``clk_core`` runs March C- on the ten SRAMs, one memory after another at speed.
 Each SRAM sits in a wrapper with its own collar, which registers the
 controller's commands, drives the macro pins through one mux and compares the
@@ -191,9 +192,14 @@ When the status changes, the controller drops the flag, waits 512 cycles,
 loads the copy, waits 512 more and raises the flag again. The TAP passes the
 flag through ``cfr_sync`` on TCK and loads its own hold register from
 ``tap_status`` only while the synchronized flag is high. Its Capture-DR reads
-that hold register. The 482 ns before the copy changes covers the three TCK
-periods a synchronized flag can lag, so TCK must run at 7 MHz or faster (50 MHz
-is planned).
+that hold register. The copy changes 512 clk_core cycles after the flag falls,
+481.9 ns at 1.0625 GHz and 409.6 ns at 1.25 GHz. The hold register loads for
+the last time at the second rising TCK edge after the flag falls, the edge at
+which the synchronized flag falls, so at most two TCK periods after it. TCK
+must therefore run faster than 4.2 MHz at 1.0625 GHz (two periods within
+481.9 ns) and 4.9 MHz at 1.25 GHz (within 409.6 ns). The test program and the
+MBIST description ask for 7 MHz or faster at both grades, where two periods take
+286 ns (50 MHz is planned).
 
 Collars
 -------

@@ -244,7 +244,9 @@ to 9, one after another, with seven data backgrounds each (Test logic, section
 MBIST). The result lands in a 16-bit status word. The TAP keeps its own copy of
 that word, which it takes over 1,025 clk_core cycles after every change and only
 on tck edges. tck must therefore keep running while the program waits, at
-7 MHz or faster.
+7 MHz or faster at both grades (Test logic, section Status copy for the TAP,
+derives the bound for each grade). The MBIST description's ``tck_min_mhz``
+gives the same 7 MHz.
 
 The MBIST description gives the test as TAP vectors. Each step is a string of
 characters, one per tck cycle in time order, for TMS, for TDI and for the
